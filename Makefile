@@ -1,0 +1,47 @@
+# Walnut-LLR build and sign-off
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/walnut_llr.toml
+OUT := build
+
+.PHONY: all ci test model-check cases cases-check bench function early check-floorplan signoff lock clean
+
+all: place
+
+# reference model and vectors
+model-check:
+	$(PYTHON) model/check_float.py
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check tests/cases
+
+# sign-off groups that need only sources
+lock:
+	$(SIGNOFF) lock
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(OUT)/signoff/bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(OUT)/signoff/function
+
+include flow/flow.mk
+
+# constraints and taps on the placed database
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out $(OUT)/signoff/early
+
+check-floorplan: place
+	$(FLOORPLAN_CHECK)
+
+# what CI runs on every landing
+ci: model-check cases-check function place early check-floorplan
+
+test: ci
+
+clean:
+	rm -rf $(OUT)/*
