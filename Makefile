@@ -17,7 +17,7 @@ cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
 cases-check:
-	$(PYTHON) model/gen_cases.py --check tests/cases
+	$(PYTHON) model/gen_cases.py --check
 
 # sign-off groups that need only sources
 lock:
