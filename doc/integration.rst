@@ -1,0 +1,201 @@
+======================
+Walnut-LLR integration
+======================
+
+Walnut-LLR is placed once per carrier, eight times on the chip, as a hard macro with its own
+power grid up to M9. This note lists what the chip has to do for it. Port timing and behaviour
+are in ``interface.rst``, and the block's own budgets in ``spec.rst``.
+
+
+Placement and bumps
+===================
+
+The chip's bumps sit on a 50 um grid, VDD and VSS alternating as a checkerboard. The block's grid
+assumes that the bump array is centred on the block. For an outline of W x H um, the bump
+columns are at x = (W - 50 * floor(W / 50)) / 2 + 50i and the rows at
+y = (H - 50 * floor(H / 50)) / 2 + 50j, measured from the block's south-west corner. For the
+first-estimate outline of 244 x 122 um this gives:
+
+========= ========================
+Index     Position (um)
+========= ========================
+column i  x = 22 + 50i, i = 0 to 4
+row j     y = 11 + 50j, j = 0 to 2
+========= ========================
+
+Bump (i, j) is VDD when i + j is even and VSS when it is odd, so the four corner bumps are VDD and
+the block has 8 VDD and 7 VSS bumps. If the chip's checkerboard falls the other way over the
+block, the strap polarity in the grid script must be swapped before the grid is built. The
+block's M9 straps run under every pad (16 um square). The bump at (222, 111) stands over the
+keep-out, where only M8 and M9 are present. The outline is fixed at RTL freeze, and these
+positions move with it.
+
+The 30 x 30 um keep-out at the block's north-east corner is reserved for the chip's process and
+thermal monitor and its analog routes. The block puts no cells and no M1 to M7 routing there, and
+its M8 and M9 power straps cross it. The chip routes no signals over the block, because M1 to M7
+carry the block's own signals and M8 and M9 its power.
+
+
+Pins and budgets
+================
+
+The ports stand on the edge that faces their neighbour. Each budget is the share of the port's
+clock period that the chip may use outside the block. The block's constraints assume that every
+input is driven by ``BUFx2_ASAP7_75t_L``, that every output drives 5 fF, and that the external
+minimum delay is zero, so the chip must close hold across the boundary with its own delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 35 8 28 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - External budget
+     - Neighbour
+   * - West
+     - ``smp_*``
+     - 71
+     - 40% of ``clk``, 356 ps
+     - beamformer, abutting
+   * - North
+     - ``wgt_*``, west of the keep-out
+     - 131
+     - 55% of ``clk``, 489 ps
+     - channel estimator, across the die
+   * - East
+     - ``llr_*``, below the keep-out
+     - 131
+     - 45% of ``clk``, 400 ps
+     - LDPC decoder
+   * - South
+     - ``axil_*``
+     - 106
+     - 50% of ``ctl_clk``, 889 ps
+     - chip control bus
+   * - South
+     - ``ctl_phase``
+     - 1
+     - 50% of ``clk``, 444 ps
+     - chip clock divider
+   * - South
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - 5
+     - ``tms`` and ``tdi`` 50% of ``tck``, ``tdo`` 25% after the falling edge
+     - chip TAP chain
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 34
+     - 50% of the 10 ns shift clock
+     - chip test controller
+   * - South
+     - ``clk``, ``rst_n``, ``ctl_rst_n``
+     - 3
+     - none, resets reach their synchronizers within 889 ps
+     - chip clock and reset
+
+In functional and MBIST operation ``scan_en`` and ``test_mode`` must be 0. The 16 scan chains are
+stitched in the block's layout, and the chip connects ``scan_in`` and ``scan_out`` to its test
+controller.
+
+
+Clocks
+======
+
+``clk`` is the core clock, 1.125 GHz (889 ps), and the block balances its own tree from the pin.
+The AXI4-Lite master runs on the chip's divided clock at 562.5 MHz, which must come from the same
+core clock. The block does not take that clock. It takes its phase on ``ctl_phase`` and makes
+``ctl_clk`` from ``clk`` with an ICG.
+
+``ctl_phase`` is high in the core cycle after each rising edge of the divided clock and low in
+the other cycle. In other words, it is a copy of the divider's output taken as a data signal
+launched by ``clk``, and the chip may drive it from the divider flop or from a flop that follows
+it. The block registers ``ctl_phase`` on the next core edge and lets the following core edge
+through the ICG, so ``ctl_clk`` rises on the same core edges as the divided clock. The table
+shows six core edges, with the divided clock rising on edges 0, 2 and 4.
+
+=================================== ===== ===== ===== ===== ===== =====
+Core edge                           0     1     2     3     4     5
+=================================== ===== ===== ===== ===== ===== =====
+divided clock after the edge        1     0     1     0     1     0
+``ctl_phase`` after the edge        1     0     1     0     1     0
+block's phase register after it     0     1     0     1     0     1
+``ctl_clk`` rising edge             yes   no    yes   no    yes   no
+=================================== ===== ===== ===== ===== ===== =====
+
+If ``ctl_phase`` came one core cycle late, ``ctl_clk`` would rise on the odd edges, one core
+cycle off the divided clock, and every AXI4-Lite path across the boundary would lose a core
+period. ``ctl_clk`` is high for half a core period only, and the block uses its rising edges
+only. The chip must budget the skew between its divided clock at the AXI4-Lite master and the
+block's ``clk`` pin, because the block's ``ctl_clk`` edges follow ``clk`` through the block's tree
+and the ICG. ``ctl_phase`` must keep toggling whenever ``clk`` runs, also during resets, because
+the control domain and its reset synchronizer run on ``ctl_clk``.
+
+``tck`` runs at up to 50 MHz and is asynchronous to ``clk``. It may stop in mission mode.
+
+
+Resets
+======
+
+The block has one reset pin per domain, and each can be pulsed alone while the other domains
+keep running. What each one clears is listed in the interface document.
+
+============== ========== =================================== =======================================
+Pin            Domain     Minimum low time                    Notes
+============== ========== =================================== =======================================
+``rst_n``      core       4 ``clk`` cycles (3.6 ns)           assertion and release synchronized on
+                                                              ``clk``
+``ctl_rst_n``  control    4 ``ctl_clk`` cycles (7.1 ns)       assertion and release synchronized on
+                                                              ``ctl_clk``
+``trst_n``     TAP        one ``tck`` period (20 ns)          asynchronous, also with ``tck`` stopped
+============== ========== =================================== =======================================
+
+Both synchronized resets take effect at the second rising edge of the domain's clock after the pin
+changes, and the ready outputs follow one edge later. The chip's AXI4-Lite master and the
+interconnect in front of it must be reset together with ``ctl_rst_n``, because a control reset
+drops a transaction in progress. ``trst_n`` should be released with ``tms`` high or ``tck``
+stopped, so that its release does not meet a ``tck`` edge.
+
+A core reset and the start of an MBIST run drop ``llr_tvalid`` without a handshake, and the FIFO
+is empty afterwards. The chip must let the LDPC decoder know, so that it drops its partial slot.
+The next LLR beat after the reset or the run is the first beat of a slot.
+The beamformer and the estimator need do nothing special, because the block resynchronizes both
+input streams on the next slot's first set.
+
+
+What the chip must provide
+==========================
+
+* The JEDEC manufacturer code for the IDCODE. The block's IDCODE is 0x1A71_0001, whose
+  manufacturer field (bits 11 to 1) is zero. The chip must supply its own code before the netlist
+  is built.
+* Two slices for one carrier if the block is built with fewer than four lanes. At two lanes a
+  slice carries 70.3 M RE/s, below the 91.7 M of a 100 MHz, 30 kHz carrier. The chip then splits
+  each carrier's REs between two slices, each with its own weight sets, settings and LLR stream.
+* Its own share of the IR drop. The block's limit is 2.4% per rail at the power-virus power
+  (3% at 1.25 times that power), measured from ideal supplies at its bumps. The drop of the chip's
+  supply network up to the bumps adds to it, so the chip must hold that drop within its own share
+  of the chip-level limit.
+* Slot order on the streams. The estimator sends a slot's weight sets together and before their
+  groups' data, and each slot has at least 12 REs, as the interface document states.
+
+
+Power
+=====
+
+The first estimate is 92 mW per slice at the power-virus load, 30 mW of logic and 62 mW of SRAM.
+The SRAM figures are the requirement's estimates and are charged in full, whatever the activity,
+because no function reaches every macro in every cycle.
+
+======================= ===== ============ ============
+Macro                   Count Each (mW)    Total (mW)
+======================= ===== ============ ============
+``fakeram_256x128``     8     6            48
+``fakeram_256x64``      2     4            8
+``fakeregfile_128x64``  2     3            6
+total                   12                 62
+======================= ===== ============ ============
+
+The logic figure is an estimate until the power-virus run gives the activity on the routed
+netlist. The macros' timing and power views are typical-only, so every figure that rests on them
+is an estimate.

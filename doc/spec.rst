@@ -1,0 +1,621 @@
+========================
+Walnut-LLR specification
+========================
+
+Walnut-LLR combines the eight beams of one 100 MHz carrier into four MIMO layers with MMSE
+weights, removes the MMSE bias from each layer's symbol and turns the symbol into 8-bit max-log
+LLRs for the LDPC decoder. It is one flat ASAP7 block, ``walnut_llr``, clocked at 1.125 GHz
+(889 ps), with about 50,000 placed cells and 12 SRAM macros. The chip carries eight such slices,
+one per carrier.
+
+The detection model is the one of "Lattice Reduction Aided Multiple Input Multiple Output
+Detection Algorithm Design For 5G Communication", sections 3.2 to 3.4 (MMSE detection, the a
+posteriori SNR and LLRs of a linear detector). Its section 4.4 makes the case for reusing one
+result across neighbouring subcarriers, which is why we load one weight set per group of PRBs.
+The lattice-reduction detector of that work is not part of the block. Bits map to QAM symbols
+as in 3GPP TS 38.211 section 5.1.
+
+Port and register behaviour is specified in ``interface.rst``, and what the chip must provide in
+``integration.rst``.
+
+
+Data flow and pipeline
+======================
+
+The channel estimator sends one weight set per PRB group on the north port. Its first beat is a
+header with the group index, the slot number and the four inverse-diagonal terms d_k, and eight
+beats of weights follow. The loader writes the weights into the weight macros of the slot's
+buffer and hands the header to the SINR unit, which turns each d_k and the noise variance into
+a table entry for layer k. Because the header comes first, the SINR unit starts eight beats
+before the last weight arrives.
+
+The beamformer sends samples on the west port, one resource element (RE) of eight beams in four
+beats. The ingress frames REs, counts subcarriers within the symbol and derives the group
+index. It holds an RE until the group is valid, that is until the group's nine beats are written
+and its table entry is in place. The RE then moves into a double buffer, so that the next RE can
+arrive while the current one is combined.
+
+At ``LANES`` = 4, lane k computes layer k. In cycle b of the eight-cycle RE schedule, the sample
+of beam b is broadcast to every lane, and each lane multiplies it by its own weight for beam b
+and accumulates. A lane reads one 128-bit word (the weights of four beams) from its weight macro
+twice per RE and keeps it in its word register for four cycles. The other six cycles of every
+eight leave the macro free for the loader. At ``LANES`` = 2, lane k takes layers k and k + 2 in
+turn and an RE takes 16 cycles.
+
+The LLR generator reads the group's table entry, corrects each layer's symbol for the bias,
+computes the LLRs of every bit and packs the bytes into 128-bit beats, one layer every two
+cycles. A 256-entry FIFO holds the beats ahead of the east port.
+
+============== ================== =====================================================
+Unit           Module             Work
+============== ================== =====================================================
+Ingress        ``smp_ingress``    RE framing, slot and symbol flags, group index, hold
+                                  until the group is valid, RE double buffer
+Loader         ``wgt_loader``     set framing, slot buffer ownership, weight macro
+                                  writes, group bitmaps, settings shadows
+Lane           ``cmac_lane``      word register, complex multiply-accumulate over eight
+                                  beams, rounding to the symbol
+SINR unit      ``sinr_unit``      MSE, SINR and bias correction, one layer a cycle
+LLR generator  ``llr_gen``        bias removal, max-log LLRs, byte packing
+LLR buffer     ``llr_buffer``     256 x 128-bit FIFO over two 256x64 macros
+Egress         ``llr_egress``     stream master from output registers
+Control        ``ctl_regs``       AXI4-Lite slave on ``ctl_clk``, settings, status
+MBIST          ``mbist_ctrl``     March C- over all 12 macros in parallel
+TAP            ``jtag_tap``       IEEE 1149.1 controller on ``tck``
+============== ================== =====================================================
+
+Macros, clock gates and synchronizers sit behind the wrappers ``sram_256x128``, ``sram_256x64``,
+``sram_128x64``, ``clk_gate``, ``sync_2ff`` and ``rst_sync``.
+
+
+Number formats
+==============
+
+===================================== ======================== ======================================
+Quantity                              Format                   Notes
+===================================== ======================== ======================================
+sample r, I and Q                     s16, 15 fraction bits    from the beamformer
+weight g, I and Q                     s16, 13 fraction bits    magnitude below 4
+inverse-diagonal term d_k             u16, 12 fraction bits    one per layer in the set header
+noise variance sigma2                 u16, 16 fraction bits    register ``NOISE_VAR``
+accumulator                           s36, 28 fraction bits    exact sum of eight complex products
+symbol y                              s16, 12 fraction bits    range [-8, 8)
+table entry per layer                 {scale[7:0], corr[7:0]}  16 bits, corr in the low byte
+LLR                                   s8, 2 fraction bits      [-127, +127], positive means bit 0
+===================================== ======================== ======================================
+
+The integer algorithms below are normative. The reference model in ``model/`` implements them bit
+for bit, and every expected LLR in ``tests/cases/`` comes from it. The shift ``>>>`` is
+arithmetic, ``>>`` is on non-negative values, and ``floor`` and ``min`` act on integers.
+
+
+Combiner
+--------
+
+The combiner forms y_k as the sum over the eight beams of g_kb r_b, without conjugation. The
+estimator sends weights already conjugated where the MMSE filter needs it.
+
+::
+
+    accI = sum over b of (gI * rI - gQ * rQ)
+    accQ = sum over b of (gI * rQ + gQ * rI)
+    y    = sat16((acc + 2^15) >>> 16)          per I and Q, round half up
+
+Each product has 28 fraction bits and at most 2^30 in magnitude, so the eight-beam sum of two
+products fits in 36 bits and is exact. A unit-energy 256QAM point peaks at 15 / sqrt(170) = 1.15
+per dimension, so the symbol range of [-8, 8) leaves a wide margin for noise and channel gain.
+
+
+SINR unit
+---------
+
+The MSE of layer k is e = sigma2 * d_k. The MMSE estimate is biased by the factor 1 - e, so the
+generator multiplies it by c = 1 / (1 - e), and the unbiased post-equalization SINR is
+(1 - e) / e. Note that the post-SNR expression of the reference document (section 3.3) gives
+1 / e, which is one more than the SINR used here. The table stores the LLR scale 4 * A * SINR as
+a small float and the bias correction as c - 1. A is the distance from zero to the nearest
+constellation level in one dimension, 1 / sqrt(norm) with norm = 2, 10, 42 and 170 for QPSK,
+16QAM, 64QAM and 256QAM.
+
+The unit computes one layer per cycle, with ``mod`` being the slot's modulation (0 to 3)::
+
+    p = sigma2 * d                              u32, 28 fraction bits
+    if p >= 2^28:                               MSE of 1 or more
+        scale = 0x00, corr = 0xFF
+    elif (p >> 12) == 0:                        MSE of 0
+        scale = 0xFF, corr = 0x00
+    else:
+        e16  = p >> 12                          1 to 65535, MSE with 16 fraction bits
+        n    = 65536 - e16                      1 to 65535
+        q    = floor(n * 2^8 / e16)             SINR with 8 fraction bits, below 2^24
+        qs   = (q * KA[mod]) >> 16              4 * A * SINR with 8 fraction bits
+        corr = min(255, floor(e16 * 2^8 / n))   c - 1 with 8 fraction bits
+        if qs == 0:
+            scale = 0x00
+        else:
+            L = position of the leading one of qs
+            k = L - 8
+            if k < -4:    scale = 0x00
+            elif k > 11:  scale = 0xFF
+            else:
+                m = ((qs << 4) >> L) & 15       four bits below the leading one, truncated
+                scale = ((k + 4) << 4) | m
+
+    KA = [185364, 82897, 40451, 20106]          round(4 / sqrt(norm) * 2^16)
+
+A scale code s of zero means zero. Any other code has the value (16 + s[3:0]) / 16 *
+2^(s[7:4] - 4), which spans 1/16 to 3968. A noise variance of zero therefore gives the largest
+scale and no correction, and a layer with an MSE of one or more gives zero LLRs.
+
+As an example, take 16QAM with sigma2 = 0x0800 (1/32) and d = 0x1000 (1.0).
+
+======================== =========== ==============================================
+Step                     Value       Meaning
+======================== =========== ==============================================
+p                        0x0080_0000 e = 1/32
+e16, n                   2048, 63488
+q                        7936        SINR = 31.0 (14.9 dB)
+qs                       10038       4 * A * SINR = 39.2
+L, k, m                  13, 5, 3
+scale                    0x93        (19/16) * 2^5 = 38.0
+corr                     8           c - 1 = 0.031 against 1/31 = 0.032
+======================== =========== ==============================================
+
+
+LLR generator
+-------------
+
+The generator works per layer and per dimension. I gives the even bits b0, b2, b4 and b6, and Q
+gives the odd bits b1, b3, b5 and b7. With m = 1, 2, 3 or 4 bits per dimension, the PAM levels
+are the odd integers k of magnitude below 2^m, and the constellation point of level k is k * A.
+
+::
+
+    yc  = y + ((y * corr + 128) >>> 8)          s17, 12 fraction bits, no saturation
+    A12 = [2896, 1295, 632, 314][mod]           round(2^12 / sqrt(norm))
+
+    for each bit i of the dimension:
+        k0 = level with bit i = 0 nearest to yc, by |yc - k * A12|
+        k1 = level with bit i = 1 nearest to yc
+        D  = 2 * yc * (k0 - k1) + A12 * (k1^2 - k0^2)
+        if scale == 0:
+            LLR = 0
+        else:
+            E   = scale >> 4
+            M   = 16 + (scale & 15)
+            sh  = 20 - E
+            LLR = sat127((M * D + 2^(sh - 1)) >>> sh)   round half up, clamp to [-127, 127]
+
+D is exact and equals (d1^2 - d0^2) / A12, where d0 and d1 are the distances from yc to the
+two levels. Ties in the search for the nearest level do not change D. The max-log LLR of a
+dimension is SINR * (d1^2 - d0^2) in constellation units. In output units of 0.25 this is
+4 * A * SINR * D * 2^-12, which is why the table keeps 4 * A * SINR and why sh is 20 - E.
+
+The levels follow the Gray map of 3GPP TS 38.211 section 5.1 in each dimension. The sign bit
+(b0 for I) selects the sign, and the other bits select the magnitude.
+
+========= ===================================================== ============================
+Order     Level                                                 Magnitude for the bits after
+                                                                the sign bit
+========= ===================================================== ============================
+QPSK      (1-2b0)                                               1
+16QAM     (1-2b0)(2-(1-2b2))                                    0: 1, 1: 3
+64QAM     (1-2b0)(4-(1-2b2)(2-(1-2b4)))                         00: 3, 01: 1, 10: 5, 11: 7
+256QAM    (1-2b0)(8-(1-2b2)(4-(1-2b4)(2-(1-2b6))))              000: 5, 001: 7, 010: 3,
+                                                                011: 1, 100: 11, 101: 9,
+                                                                110: 13, 111: 15
+========= ===================================================== ============================
+
+Continuing the example, an I value of y = 1800 (0.439) gives yc = 1800 + 56 = 1856. For b0 the
+nearest levels are k0 = 1 and k1 = -1, so D = 7424 and LLR = (19 * 7424 + 1024) >>> 11 = 69.
+For b2 they are k0 = 1 and k1 = 3, so D = 2936 and LLR = 27. The floating-point values are 71.2
+and 28.0, and the difference is mostly the truncated scale mantissa.
+
+Each RE gives layer 0's bits b0 to b(Qm - 1), then layers 1, 2 and 3, with Qm = 2, 4, 6 or 8.
+That is 4 * Qm bytes, so 8, 16, 24 or 32. An RE that must give zero LLRs gives the same number of
+zero bytes.
+
+
+Throughput
+==========
+
+One RE takes 32 / ``LANES`` cycles in the combiner.
+
+============================================================ ===============
+Quantity                                                     Value
+============================================================ ===============
+carrier load, 3276 subcarriers x 14 symbols x 2000 slots/s   91.7 M RE/s
+LANES = 4, 8 cycles per RE at 1.125 GHz                      140.6 M RE/s
+margin at LANES = 4                                          53%
+LANES = 2, 16 cycles per RE                                  70.3 M RE/s
+============================================================ ===============
+
+At two lanes one slice cannot carry a carrier, and the chip gives the carrier two slices. To keep
+one RE every eight cycles, the ingress takes up to four beats per eight cycles and the double
+buffer covers the RE being combined. The loader needs only 9 or 10 cycles per set, so a slot's
+weights take well under 1% of its time. At 256QAM the generator writes two FIFO beats per RE, and
+the egress reads two.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+     - Accesses at LANES = 4
+   * - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - weights, ``u_wmem[layer][slot]``
+     - active buffer read in 2 of 8 cycles, the other written in about 2 of 9
+   * - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - SINR table per buffer, address = group, 16 bits per layer
+     - write port in 4 of 9 cycles
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - LLR FIFO, low and high 64 bits of each beat
+     - 4 of 8 cycles at 256QAM
+
+Word w of group g of layer j is stored at address 2g + w of ``u_wmem[j][buffer]``. The table is
+written one layer a cycle through the write mask, 16 bits a layer. The FIFO macros take one
+access a cycle together, and a write takes the cycle when a read is also due.
+
+The kit's timing views of these macros are typical-only (clock to output 218 ps, setup and hold
+50 ps), so we add a 10% derate and treat every macro figure as an estimate. The kit has no usable
+model of ``fakeregfile_128x64``, so ``macros/`` holds our own behavioural models of all three.
+They return unknown read data when the macro is not enabled and after a write, so the design never
+relies on held read data.
+
+When a loader write meets a lane read on the same macro, the read goes first and the write waits
+one cycle in the macro's own write register. The word-major beat order puts writes to one macro
+four beats apart, so that register is always free again in time.
+
+
+Slots, groups and settings
+==========================
+
+Slot n uses buffer n mod 2, and both streams carry the two-bit slot number. The loader keeps, per
+buffer, a group-valid bitmap, a group-bad bitmap, a closed flag, the buffer's slot number and a
+shadow of the settings. The buffer's state changes at three events.
+
+* A slot opens when a set arrives whose slot number differs from the previous set's. Its header
+  waits in the holding register until the buffer is released. The loader then copies the
+  committed settings into the shadow (if a commit is pending, or for the first slot after a core
+  reset or MBIST run) and otherwise carries the previous slot's settings over. It marks the
+  previous slot's buffer closed. A group of a closed buffer that is neither valid nor bad counts
+  as bad, so the ingress never waits for a set that cannot come.
+* A group becomes valid when its nine beats are written and the SINR unit has written its four
+  table entries.
+* The buffer is released when the LLR generator has finished the slot's last RE. Its valid, bad
+  and closed bits are cleared then, and also at reset.
+
+After a core reset or an MBIST run the loader and the ingress resynchronize on a slot's first set,
+which carries a flag in its header. The exact rules, and every framing error with its outcome,
+are in the interface document.
+
+The settings (noise variance, group size and modulation, one set for all four layers) are written
+into staging registers and copied into the committed set by ``COMMIT``. A slot takes the
+committed set only when it opens, so a slot never runs with half of a change. The four error
+counters live in the ``clk`` domain, so that no one-cycle event is lost, and the control domain
+reads them directly.
+
+
+Clocks, resets and modes
+========================
+
+=========== ================================== ====================== ==========
+Clock       Source                             func, mbist, capture   shift
+=========== ================================== ====================== ==========
+``clk``     port ``clk``                       0.889 ns               10.0 ns
+``ctl_clk`` ICG ``u_ctl_clk_gate`` on ``clk``  1.778 ns               10.0 ns
+``tck``     port ``tck``, asynchronous         20.0 ns                20.0 ns
+=========== ================================== ====================== ==========
+
+The AXI4-Lite clock is the chip's divided clock. Instead of a second clock pin, the block takes
+the divided clock's phase on ``ctl_phase`` and gates ``clk`` with an ICG. The flop that registers
+``ctl_phase`` feeds the ICG's enable, and ``scan_en`` its test enable. ``ctl_clk`` is then a
+generated clock of ``clk`` on the same tree, so paths between the two are timed over one core
+period without extra skew. The block registers ``ctl_phase`` one core edge after the divided
+clock rises, the ICG latches it while ``clk`` is low, and ``ctl_clk`` rises on the same core edges
+as the divided clock. The flop that registers ``ctl_phase`` has no reset, so ``ctl_clk`` runs
+through every reset. The integration notes define ``ctl_phase`` exactly and show the waveform.
+
+Each domain has its own reset pin, ``rst_n`` for the core and ``ctl_rst_n`` for control. A
+``rst_sync`` passes each pin through two plain flops on the domain's own running clock, so both
+assertion and release are synchronous and the flops can join the scan chains. All core and
+control flops reset synchronously from the synchronized reset, because no ASAP7 scan flop has an
+asynchronous reset. In ``test_mode`` the synchronizer is bypassed and the pin drives the reset, so
+that scan capture controls it. The TAP is the exception. Its flops stay out of scan and reset
+asynchronously on ``trst_n``, which IEEE 1149.1 requires with ``tck`` stopped. Every ``tck``
+crossing uses ``sync_2ff`` or a bus qualified by one.
+
+===========  =========== ============== ====================================================
+Mode         ``scan_en`` ``test_mode``  Notes
+===========  =========== ============== ====================================================
+func         0           0              normal operation
+mbist        0           0              MBIST engaged at speed
+shift        1           1              100 MHz, every ICG open
+capture      0           1              at speed, resets from the pins
+===========  =========== ============== ====================================================
+
+Full scan covers every flop except the TAP's, in 16 chains stitched in the layout flow. Clock
+gates are ICG cells with the test enable on ``scan_en``, placed wherever a register group holds
+for many cycles (lane word registers, the RE double buffer, settings shadows and the LLR packing).
+
+MBIST runs March C- with an all-zeros and an all-ones background over all 12 macros in parallel,
+the table macros only over their own 128 addresses. It starts from AXI4-Lite or the TAP with one
+owner at a time. While it runs the stream ports are not ready, and afterwards the datapath is in
+its post-reset state. Control registers, the committed set and the error counters are kept.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 2:1 rectangle with the long side east-west. We size it from the cell area at 52%
+of the area left free by the macros, their halos and the keep-out.
+
+========================================= ===============
+Item                                      Area (um2)
+========================================= ===============
+standard cells, first estimate            6,000
+free area for them at 52%                 11,540
+8 x ``fakeram_256x128`` (16.72 x 84.0)    11,236
+2 x ``fakeram_256x64`` (16.72 x 42.0)     1,404
+2 x ``fakeregfile_128x64`` (8.36 x 33.6)  562
+2 um halos around every macro             4,220
+keep-out, 30 x 30 um                      900
+total                                     29,862
+========================================= ===============
+
+A 2:1 rectangle of that area is 244.4 x 122.2 um, and the first estimate is 244 x 122 um. Trial
+synthesis gives the real cell area and replaces this estimate, and the outline is fixed at RTL
+freeze. The arrangement below holds for the first estimate, and the floorplan script derives it
+again from the real outline.
+
+Arrangement
+-----------
+
+The eight weight macros stand in one row along the north. Each lane's two macros face each other
+across a channel, the west one mirrored (MY) so that its pins face east, and the whole lane sits
+in that channel. A channel is 18 um wide between the macros, which leaves 14 um of rows between
+the 2 um halos. The macros of neighbouring lanes stand back to back, so the lane pitch is
+2 x 16.72 + 18 = 51.44 um and the row is 205.76 um long. That ends 8 um short of the keep-out.
+
+The lanes' multiplier arrays draw the most current, so we want the channels under the bump
+columns. With the bump array centred on the block, the columns are at x = 22, 72, 122 and 172 um,
+and the channel centres at 25.7, 77.2, 128.6 and 180.0 um. Each centre lies 3.7 to 8.0 um east
+of its column, so the column's 16 um pad covers at least half of the 18 um channel.
+
+The south band carries the sample broadcast bus from the west ingress to the foot of each
+channel, the SINR unit and LLR generator toward the east, and the control, MBIST and TAP logic by
+the south pins. The SINR tables are 33.6 um tall, which leaves no room for rows above them in the
+34 um under the weight row. They therefore stand against the south edge at the band's east end,
+right under lane 3's macros, with their pins facing west. The LLR FIFO macros stand in one
+column east of the weight row, below the keep-out and mirrored so that their pins face the east
+strip, where the FIFO control and the egress registers sit by the east pins. No row narrower than
+14 um is left beside a macro, and narrower gaps are blocked for placement.
+
+All coordinates are in um from the south-west corner of the first-estimate outline.
+
+================ ==================== ============== ================================ ===========
+Region           x                    y              Contents                         Rows (um2)
+================ ==================== ============== ================================ ===========
+keep-out         214 to 244           92 to 122      no cells, no M1 to M7            0
+north strip      0 to 214             120 to 122     weight input and header          428
+                                                     registers
+weight row       0 to 205.76          34 to 118      eight weight macros, R0 and MY   0
+lane channel k   51.44k + 18.72 to    34 to 118      lane k                           1,176 each
+                 51.44k + 32.72
+south band       0 to 205.76          0 to 32        ingress, sample bus, SINR unit,  5,590
+                                                     LLR generator, control, MBIST,
+                                                     TAP
+SINR tables      162.68 and 189.04,   0 to 33.6      buffer 0 and buffer 1, R0        0
+                 8.36 wide
+LLR FIFO         207.76 to 224.48     0 to 42,       low and high macro, MY           0
+                                      44 to 86
+east strip       226.48 to 244        0 to 92        FIFO control, LLR packing,       1,612
+                                                     egress
+================ ==================== ============== ================================ ===========
+
+The rows add up to 12,334 um2, so 6,000 um2 of cells fill them to 49% on average. Each region
+gets its share of the cell area from trial synthesis, and the placement-stage density report
+checks it. If a region passes about 65%, the floorplan is redrawn. At 65% the south band holds
+3,630 um2, a channel 760 um2 and the east strip 1,050 um2.
+
+The 30 x 30 um keep-out at the north-east corner has a placement blockage and a routing blockage
+on M1 to M7. It holds the chip's process and thermal monitor and its analog routes, and M8 and M9
+cross it. Macros are placed in R0 or MY only, with their pins on horizontal M4, on the
+manufacturing grid. Signals route on M1 to M7, and M8 and M9 carry power only.
+
+Pins go to the edge facing their neighbour. The sample port takes the west edge below the weight
+row, the weight port the north edge west of the keep-out, and the LLR port the east edge below
+the keep-out. AXI4-Lite, ``ctl_phase``, the TAP, scan, the clock and the resets take the south
+edge away from the table and FIFO macros.
+
+
+Power grid and IR drop
+======================
+
+The limit is a static drop of 3% per rail at 1.25 times the power-virus power. Static drop is
+linear in current, so the limit we sign off at the power-virus power itself is 3% / 1.25 = 2.4%,
+which is 16.8 mV at 0.7 V.
+
+===================================== ==================
+Quantity                              First estimate
+===================================== ==================
+logic                                 30 mW
+SRAM (8 x 6 + 2 x 4 + 2 x 3 mW)       62 mW
+total                                 92 mW
+power density on 244 x 122 um         3.1 W/mm2
+supply current at 0.7 V               131 mA
+bumps on the block, VDD and VSS       8 and 7
+current per VDD and per VSS bump      16.4 and 18.8 mA
+allowed drop per rail                 16.8 mV
+bump-to-cell resistance per bump      1.0 ohm (VDD), 0.9 ohm (VSS)
+===================================== ==================
+
+The last line is the budget the grid has to meet. Each bump's share of the grid, from the pad down
+to the cells it feeds, must look like at most that resistance at the bump's own current.
+
+About 3 W/mm2 is more than a plain grid under a 50 um bump array keeps below 2%, so we build the
+grid from the bumps down. Bumps sit on a 50 um checkerboard of VDD and VSS, and the chip places
+the block so that the array is centred on it (x = 22 + 50i, y = 11 + 50j for the first estimate).
+Each bump feeds the M9 straps under its 16 um pad. M8 and M9 carry power only and are covered with
+alternating VDD and VSS straps. Below them, M7, M6 and M5 straps carry the current down, with M5
+crossing every macro's M4 supply stripes, and M1 and M2 rails feed the cells. The drop is
+estimated on the trial floorplan with the first power figures, and the grid is sized then. Grid
+changes come before the final route, and timing is signed off on the netlist routed after the last
+grid change.
+
+No function accesses every SRAM in every cycle. The power virus therefore drives every macro port
+at its functional maximum, and the IR analysis charges the SRAM at the full estimates whatever the
+activity.
+
+
+Timing budget
+=============
+
+The core clock is timed at SS (0.63 V, 100 C) with 5% OCV, 27 ps setup uncertainty and 8 ps hold
+uncertainty, and hold is checked at FF too. Every port is driven by ``BUFx2_ASAP7_75t_L`` and
+loaded with 5 fF, and minimum external delays are zero. The table gives what is left for the
+block's own logic and wire at each port after the external share and the setup uncertainty.
+
+================================= =========== ================== =====================
+Port                              Clock       External share     Left inside
+================================= =========== ================== =====================
+``smp_*`` in, ``smp_tready`` out  clk         40%, 356 ps        506 ps
+``wgt_*`` in, ``wgt_tready`` out  clk         55%, 489 ps        373 ps
+``llr_*`` out, ``llr_tready`` in  clk         45%, 400 ps        462 ps
+``ctl_phase``                     clk         50%, 444 ps        417 ps
+``axil_*``                        ctl_clk     50%, 889 ps        862 ps
+``tms``, ``tdi``                  tck         50%, 10 ns         9.97 ns
+``tdo`` (falling edge)            tck         25%, 5 ns          4.97 ns
+``scan_in``, ``scan_out``         shift clk   50%, 5 ns          4.97 ns
+================================= =========== ================== =====================
+
+Every output port comes straight from a flop or a constant. ``wgt_tready`` shows why. Computing it
+from ``wgt_tdata`` in the same cycle would need 489 + 489 + 27 = 1,005 ps, more than a core period,
+so it is registered, and the loader takes a header into its holding register before it decides.
+
+============================================= ==============================================
+Stage                                         Budget
+============================================= ==============================================
+address or write register to weight macro     889 ps less 55 ps setup (50 ps and 10% derate)
+weight macro to lane word register            889 ps less 240 ps clock to output
+clk to ctl_clk and back                       one core period on one tree
+tck to clk and ctl_clk, and back              two-flop synchronizer, data path within 889 ps
+reset pins to their synchronizers             within 889 ps
+SINR unit, header to fourth table write       see below
+============================================= ==============================================
+
+The SINR deadline is the tightest latency in the block. A group's table entries must be written
+at most 18 cycles after the group's last weight beat, because the estimator sends a slot's last
+groups just ahead of their data. The header of a set arrives at least eight cycles before beat 8,
+and the loader starts the SINR unit within two cycles of taking the header. The unit may therefore
+take up to 8 + 18 - 2 = 24 cycles (``SINR_LATENCY``) from its start to the fourth table write.
+The unit writes layer k 18 + k cycles after its start, so it finishes at 21, three cycles inside
+the budget. Its two dividers are the deepest arithmetic in the block and are pipelined radix 4 so
+that each stage fits one core period. A SystemVerilog assertion in the RTL checks the deadline in
+every simulation.
+
+
+Verification plan
+=================
+
+The specification and the reference model come first, and the self-checking testbench is written
+from this document by someone other than the RTL's author. It compares the LLR stream with the
+model's vectors byte for byte and checks the port rules of the interface document on every cycle.
+It has twelve runs, which together take less than 40 s.
+
+================ ========================================================= ========================
+Run              Stimulus                                                  Checks beyond the LLRs
+================ ========================================================= ========================
+``power_virus``  at most 20,000 cycles, all lanes busy, full-scale random  prints ``re_cycles``,
+                 samples and weights, 256QAM, the loader writing the other ``lanes``,
+                 buffer at full rate                                       ``re_throughput_mps``
+                                                                           and the access rate of
+                                                                           each macro, gives the
+                                                                           activity for power
+``modulations``  every modulation, MSE of 0 and above 1, zero and          table codes at their
+                 saturated scale, saturated LLRs                           limits
+``group_limits`` group sizes 1 to 16 PRBs, 273 PRBs in 2-PRB groups,       zero LLRs and
+                 noise variance 0                                          ``ERR_RE_OVERSIZE`` for
+                                                                           groups 128 to 136
+``late_groups``  a slot's last groups at full loader rate while the slot   no stall, SINR
+                 is combined, loader writes meeting lane reads              deadline assertion
+``core_reset``   ``rst_n`` in mid-slot on an even and an odd slot and in   ready low in reset,
+                 mid-set, a beat offered in the first cycle after reset    resynchronization, no
+                                                                           old weights used
+``ctl_reset``    ``ctl_rst_n`` in mid-slot and mid-transaction, settings   reset values, pending
+                 written in two writes across a slot start, an access in   cleared, slots keep
+                 the first cycle after reset                               their settings
+``tap``          ``trst_n`` with ``tck`` stopped, Shift-IR within the      IDCODE, BYPASS, unknown
+                 first five ``tck`` edges after release                    codes, MBIST status
+``fifo_full``    ``llr_tready`` low until the FIFO fills, the next slot    held header has no side
+                 but one arriving with a new modulation                    effect
+``framing``      short, long and unterminated sets, short REs, flags       LLR count per slot,
+                 inside an RE, early ``smp_tlast``                         zero bytes, counters
+``mbist_axil``   MBIST from AXI4-Lite in mid-traffic, a TAP start during   ports not ready, owner,
+                 the run                                                   pass, traffic resumes
+``mbist_tap``    MBIST from the TAP in mid-traffic, an AXI4-Lite start     as above, run survives
+                 and a TAP reset during the run                            the TAP reset
+``events_phase`` error events on both phases of ``ctl_clk``, a clear       exact counts, old value
+                 meeting an event, a read and a write to one register in   on the read, ``ctl_clk``
+                 one cycle                                                 aligned with the divided
+                                                                           clock
+================ ========================================================= ========================
+
+``power_virus`` is the sustained workload. Its limit is ``re_cycles`` x ``lanes`` of at most 32.32
+(one RE in 32 / ``LANES`` cycles with 1% allowance). Beyond the bench, sign-off runs the testbench
+on the netlists with coverage and mutants, and our own scripts cover the scan shift through every
+chain, a four-state simulation in which no control output is unknown after reset, the SINR
+latency, the floorplan rules and the drop at 1.25 times the power-virus power. MBIST and the TAP
+are shown working in simulation on the final netlist.
+
+
+Error budget
+============
+
+The fixed-point chain is measured against floating-point MMSE detection by ``make model-check``
+(``model/check_float.py``). For each modulation it draws random 8 x 4 channels with independent
+complex Gaussian entries at four SNR points, computes the MMSE weights and the d terms in floating
+point, and sends random QAM symbols with noise through them. The same inputs are then quantized
+into the block's formats and run through the integer model. The floating-point reference uses the
+exact SINR and bias factor and the max-log LLRs in the same output units.
+
+For every layer we compare the SINR that the scale code stands for, the bias factor
+(1 + corr / 256) * (1 - e), and the LLRs of every bit where the floating-point LLR is within the
+output range, together with the hard decisions. Layers with a saturated scale or correction, or
+an MSE of one or more, are left out, and so are REs with a clipped sample, because clipping is the
+front end's error. The script fails when an error leaves its bound.
+
+The steps of the formats give the following contributions, independent of the channel.
+
+======================== ============================ =============================================
+Source                   Step                         Effect
+======================== ============================ =============================================
+symbol y                 2^-12, rounded               at most 2^-13 per dimension, about 80 dB
+                                                      below a unit-energy symbol
+A12                      integer, rounded             at most 0.16% of the level spacing (256QAM)
+KA                       2^-16 of 4A, rounded         below 10^-5 of the scale
+bias correction corr     2^-8, truncated              c low by less than 2^-8, capped at
+                                                      c = 1 + 255/256 when e reaches 0.5
+                                                      (SINR of 0 dB and below)
+scale mantissa           four bits, truncated         scale low by less than 1/16, that is
+                                                      0.28 dB, never high
+scale range              1/16 to 3968                 zero LLRs below SINR of -16.6, -13.1, -9.9
+                                                      and -6.9 dB, scale saturated above 31.6,
+                                                      35.1, 38.2 and 41.3 dB (QPSK to 256QAM)
+LLR                      0.25, rounded half up        at most 0.125, clamped at 31.75
+======================== ============================ =============================================
