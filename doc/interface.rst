@@ -504,8 +504,8 @@ operations on each of 256 addresses, for each of two backgrounds). While it is b
 ``llr_tdata`` when it started is lost. The other side reads busy and the owner, and its start is
 ignored. At the end, busy falls, done and pass are set, and the datapath is in the same state as
 after a core reset, so the streams resynchronize as described above. Control registers, the
-committed set and the error counters keep their values, and the pending flag may be cleared (the
-first slot after the run takes the committed set in any case). ``ACTIVE`` returns to 0.
+committed set, ``ACTIVE`` and the error counters keep their values, and the pending flag may be
+cleared (the first slot after the run takes the committed set in any case).
 
 
 Resets
