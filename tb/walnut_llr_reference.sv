@@ -460,11 +460,19 @@ package walnut_llr_reference;
       if (pick == 0) return 16'h0000;
       if (pick == 1) return 16'hFFFF;
       if (pick == 2) return 16'($urandom_range(1, 15));
+      if (pick < 12) return any_width();
       return 16'($urandom_range(64, 8191));
     endfunction
 
     static function logic [15:0] random_noise();
       return 16'($urandom_range(1024, 8191));
+    endfunction
+
+    // Full range with every width equally likely, so that the SINR dividers see short and long operands
+    static function logic [15:0] any_width();
+      logic [15:0] value;
+      value = 16'($urandom);
+      return value >> $urandom_range(0, 15);
     endfunction
 
     static function logic [127:0] random_wide();

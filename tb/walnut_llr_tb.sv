@@ -577,6 +577,12 @@ module walnut_llr_tb;
     model.new_samples.delete();
   endfunction
 
+  function automatic void drop_weights();
+    wgt_queue.delete();
+    wgt_pending = 1'b0;
+    wgt_tvalid = 1'b0;
+  endfunction
+
   function automatic void hold_weights_late();
     late_weights = {late_weights, model.new_weights};
     model.new_weights.delete();
@@ -760,13 +766,14 @@ module walnut_llr_tb;
     end while (!status[0]);
   endtask
 
-  task automatic wait_mbist_done(output logic [31:0] status, output longint last_busy_edge);
+  task automatic wait_mbist_done(output logic [31:0] status, output longint last_busy_edge, output longint idle_edge);
     longint accept_edge;
     int polls;
     polls = 0;
     last_busy_edge = 0;
     forever begin
       axil_read_timed(REG_MBIST_STATUS, 4, status, accept_edge);
+      idle_edge = accept_edge;
       if (!status[0]) break;
       last_busy_edge = accept_edge;
       polls++;
@@ -1098,10 +1105,10 @@ module walnut_llr_tb;
     smp_gap_percent = 5;
     next_slot = 0;
 
-    // Own random slots of every modulation first
+    // Own random slots of every modulation first, with noise variances of any width
     for (int modulation = 0; modulation < 4; modulation++) begin
       wait_weights_sent();
-      commit_settings(model.random_noise(), 4'($urandom_range(0, 2)), 2'(modulation));
+      commit_settings(model.any_width(), 4'($urandom_range(0, 2)), 2'(modulation));
       void'(send_slot(next_slot, 2, 24, 12, 13));
       next_slot = (next_slot + 1) % 4;
     end
@@ -1119,7 +1126,9 @@ module walnut_llr_tb;
   // group_limits
   task automatic test_group_limits();
     int oversize_before;
-    watchdog_cycles = 48000;
+    longint first_beat;
+    wide_beat held_beat;
+    watchdog_cycles = 80000;
     clear_counters(4'hF);
 
     // 16 PRB groups across the boundary at subcarrier 192, then a short symbol
@@ -1135,16 +1144,51 @@ module walnut_llr_tb;
     commit_settings(model.random_noise(), 4'd4, 2'd2);
     void'(send_slot(1, 1, 130, 12, 13));
 
-    // 1 PRB groups reaching group 128 on the last four REs of the symbol
+    // 1 PRB groups in buffer 0 reaching group 128 on the last four REs of the symbol, two sets malformed
     wait_weights_sent();
     commit_settings(model.random_noise(), 4'd0, 2'd0);
-    model.stage_sets(2, 0, 128, 1'b1, 12);
+    model.stage_sets(2, 0, 30, 1'b1, 12);
+    model.stage_set(2, 30, 1'b0, 12, SET_EARLY, 6);
+    model.stage_sets(2, 31, 79, 1'b0, 12);
+    model.stage_set(2, 110, 1'b0, 12, SET_OVERLONG, 2);
+    model.stage_sets(2, 111, 17, 1'b0, 12);
     release_weights();
     oversize_before = model.errors[ERR_RE_OVERSIZE];
     for (int r = 0; r < 1540; r++) model.stage_re(2, r == 0, r == 0, 4, 1'b0, 13);
     for (int r = 0; r < 14; r++) model.stage_re(2, r == 0, 1'b0, 4, r == 13, 13);
     release_samples();
     if (model.errors[ERR_RE_OVERSIZE] - oversize_before != 4) fail("bench: oversize slot does not reach group 128");
+
+    // Slot 3 opens buffer 1 while slot 2 has yet to combine its REs of group 67. Its first set is
+    // group 67, and the last beat of that set is held back until the set's SINR entry is written.
+    wait_weights_sent();
+    commit_settings(model.random_noise(), 4'd0, 2'd2);
+    model.stage_set(3, 67, 1'b1, 12, SET_NORMAL, 0);
+    held_beat = model.new_weights.pop_back();
+    release_weights();
+    wait_weights_sent();
+    wait_cycles(40);
+    wgt_queue.push_back(held_beat);
+
+    // Every other group of slot 3 but group 100, with a header alone on group 20 and an overlong set
+    model.stage_sets(3, 0, 20, 1'b0, 12);
+    model.stage_set(3, 20, 1'b0, 12, SET_EARLY, 0);
+    model.stage_sets(3, 21, 46, 1'b0, 12);
+    model.stage_sets(3, 68, 32, 1'b0, 12);
+    model.stage_set(3, 101, 1'b0, 12, SET_OVERLONG, 4);
+    model.stage_sets(3, 102, 26, 1'b0, 12);
+    release_weights();
+    first_beat = smp_released;
+    for (int r = 0; r < 1536; r++) model.stage_re(3, r == 0, r == 0, 4, r == 1535, 13);
+    release_samples();
+
+    // The first RE of group 100 waits until slot 0's first set closes slot 3. The ingress takes
+    // the beats of two more REs and one beat into its holding register before it stops.
+    wait_sample_stall(100);
+    if (smp_accepted < first_beat + 1200 * 4 || smp_accepted > first_beat + 1202 * 4 + 1)
+      fail($sformatf("slot 3 held at sample beat %0d, expected the first RE of its missing group 100 at beat %0d",
+                     smp_accepted - first_beat, 1200 * 4));
+    void'(send_slot(0, 1, 20, 12, 13));
     wait_drained();
     check_counters("after the group limit slots");
     finish_run();
@@ -1233,6 +1277,7 @@ module walnut_llr_tb;
     longint accept_edge;
     int weights_before;
     int samples_before;
+    longint first_weight;
     noise = model.random_noise();
     llr_ready_mode = READY_RANDOM;
     llr_ready_percent = 85;
@@ -1306,6 +1351,22 @@ module walnut_llr_tb;
     wait_drained();
     check_active("ACTIVE after the first slot following a reset");
     check_settings_kept(noise, 4'd1, 2'd1, "after the second core reset");
+
+    // Reset while the sets of slot 2 stream in, so that weight writes are in flight, and the rest
+    // of those sets dropped at the source
+    first_weight = wgt_accepted + wgt_queue.size();
+    model.stage_sets(2, 0, 12, 1'b1, 12);
+    release_weights();
+    while (wgt_accepted < first_weight + 4 * 9 + 6) next_cycle();
+    core_reset_pulse(4, exit_edge);
+    drop_weights();
+    wait_cycles(8);
+    llr_protocol_exempt = 1'b0;
+    void'(send_slot(3, 2, 30, 12, 13));
+    void'(send_slot(0, 1, 30, 12, 13));
+    wait_drained();
+    check_active("ACTIVE after a core reset in the middle of a set");
+    check_counters("counters after a core reset in the middle of a set");
     finish_run();
   endtask
 
@@ -1342,6 +1403,57 @@ module walnut_llr_tb;
     if (!coincided) $display("NOTE the DUT never accepted a read and a write in one cycle");
     axil_expect(address, mask, current, "after the same-cycle accesses");
     axil_write(address, old_value);
+  endtask
+
+  // Capture mode, in which each reset pin acts on its domain at the next edge without the synchronizer
+  task automatic test_mode_resets();
+    longint release_edge;
+    longint accept_edge;
+    logic [31:0] data;
+    logic [15:0] noise;
+    noise = model.random_noise();
+    test_mode = 1'b1;
+    wait_cycles(4);
+    axil_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in test mode");
+    check_counters("counters in test mode");
+    commit_settings(noise, 4'd3, 2'd1);
+    axil_expect(REG_COMMIT, 32'hFFFF_FFFF, 32'h1, "COMMIT pending in test mode");
+
+    // Control reset from the pin
+    align_ctl();
+    ctl_rst_n = 1'b0;
+    ctl_quiet_from = cycle + 3;
+    ctl_quiet_to = NEVER;
+    repeat (4) next_ctl_cycle();
+    ctl_rst_n = 1'b1;
+    release_edge = cycle;
+    ctl_quiet_to = release_edge + 2;
+    model.ctl_reset();
+    axil_read_timed(REG_NOISE_VAR, 0, data, accept_edge);
+    if (data != 32'h0) fail($sformatf("NOISE_VAR reads %h after a control reset in test mode", data));
+    if (accept_edge != release_edge + 4)
+      fail($sformatf("read offered as the control reset pin rose in test mode taken at edge %0d, expected %0d",
+                     accept_edge, release_edge + 4));
+    axil_expect(REG_GROUP_SIZE, 32'hFFFF_FFFF, 32'h0, "GROUP_SIZE after a control reset in test mode");
+    axil_expect(REG_COMMIT, 32'hFFFF_FFFF, 32'h0, "COMMIT after a control reset in test mode");
+
+    // Core reset from the pin, with the streams idle
+    if (!edge_wgt_tready) fail("wgt_tready low with the core idle in test mode");
+    llr_protocol_exempt = 1'b1;
+    rst_n = 1'b0;
+    core_quiet_from = cycle + 2;
+    core_quiet_to = NEVER;
+    wait_cycles(4);
+    expect_flush();
+    model.core_reset();
+    rst_n = 1'b1;
+    core_quiet_to = cycle + 1;
+    wait_cycles(4);
+    llr_protocol_exempt = 1'b0;
+    check_counters("counters after a core reset in test mode");
+    check_active("ACTIVE after a core reset in test mode");
+    test_mode = 1'b0;
+    wait_cycles(4);
   endtask
 
   task automatic test_ctl_reset();
@@ -1427,6 +1539,7 @@ module walnut_llr_tb;
     // Slot 3 keeps slot 2's settings
     first_beat = send_slot(3, 2, 40, 12, 13);
     wait_drained();
+    test_mode_resets();
 
     // A core reset now takes the committed set, which the control reset returned to zero
     core_reset_pulse(6, exit_edge);
@@ -1595,8 +1708,10 @@ module walnut_llr_tb;
     logic [31:0] status;
     logic [16:0] tap_status;
     longint first_beat;
+    longint start_edge;
     longint busy_edge;
     longint last_busy_edge;
+    longint idle_edge;
     int saved_errors[4];
     watchdog_cycles = 25000;
     noise = model.random_noise();
@@ -1624,8 +1739,12 @@ module walnut_llr_tb;
     activity_log_start = cycle + 1;
     activity_log.delete();
     llr_protocol_exempt = 1'b1;
-    if (from_tap) tap_mbist_start();
-    else axil_write(REG_MBIST_CTRL, 32'h1);
+    if (from_tap) begin
+      tap_mbist_start();
+      start_edge = cycle;
+    end else begin
+      axil_write_timed(REG_MBIST_CTRL, 32'h1, 0, 0, start_edge);
+    end
     wait_mbist_busy(status, busy_edge);
     if (status[3:2] != (from_tap ? 2'd2 : 2'd1)) fail($sformatf("MBIST owner %0d", status[3:2]));
     expect_flush();
@@ -1654,11 +1773,17 @@ module walnut_llr_tb;
       axil_write(REG_MBIST_CTRL, 32'h1);
     end
 
-    wait_mbist_done(status, last_busy_edge);
+    wait_mbist_done(status, last_busy_edge, idle_edge);
     if (last_busy_edge == 0) last_busy_edge = busy_edge;
     activity_logging = 1'b0;
-    $display("MBIST status %h, busy seen from core edge %0d to %0d", status, busy_edge, last_busy_edge);
+    $display("MBIST status %h, busy seen from core edge %0d to %0d, idle at %0d", status, busy_edge, last_busy_edge,
+             idle_edge);
     if (status !== 32'h0000_0012) fail($sformatf("MBIST status %h after the run, expected done and pass", status));
+
+    // Both backgrounds run, ten operations per address each, so a run lasts about 5120 core cycles
+    if (last_busy_edge - busy_edge < 4900 || idle_edge - start_edge > 5400)
+      fail($sformatf("MBIST busy seen for %0d core cycles and idle %0d cycles after the start, expected about 5120",
+                     last_busy_edge - busy_edge, idle_edge - start_edge));
     check_activity_log(busy_edge, last_busy_edge);
     if (from_tap) begin
       tap_mbist_status(tap_status);
