@@ -1,9 +1,9 @@
 // The SINR unit turns the four inverse-diagonal terms of a weight set into the four table entries
-// {scale, corr} of the group. A start loads the set, and its layers then enter a 17-stage pipeline
+// {scale, corr} of the group. A start loads the set, and its layers then enter an 18-stage pipeline
 // one a cycle: the MSE product, a radix-4 divider for the SINR (1 - e) / e and one for the bias
 // correction e / (1 - e), the product with 4A and a leading-one search for the scale code.
-// Layer k is written to the table 18 + k cycles after start, so done follows start by exactly
-// 21 cycles, and a new start may come every fourth cycle.
+// Layer k is written to the table 19 + k cycles after start, so done follows start by exactly
+// 22 cycles, and a new start may come every fourth cycle.
 module sinr_unit (
   input  logic        clk,
   input  logic        rst,
@@ -26,7 +26,7 @@ module sinr_unit (
   output logic        done_buffer
 );
 
-  localparam int LAST_STAGE = 16;
+  localparam int LAST_STAGE = 17;
 
   typedef struct packed {
     logic [6:0] group;
@@ -80,6 +80,8 @@ module sinr_unit (
   logic [19:0] gain_next;
   logic [19:0] gain;
   logic [26:0] gain_part [4];
+  logic [32:0] scale_low;
+  logic [32:0] scale_high;
   logic [39:0] scale_sum;
   logic [19:0] scale_value;
   logic        scale_over;
@@ -263,16 +265,21 @@ module sinr_unit (
     end
   end
 
-  // stage 16: scale value with 8 fraction bits, saturating at 2^20
-  assign scale_sum = {13'd0, gain_part[0]} + {8'd0, gain_part[1], 5'd0}
-                     + {3'd0, gain_part[2], 10'd0} + {gain_part[3][24:0], 15'd0};
+  // stage 16: pairs of partial products
+  always_ff @(posedge clk) begin
+    scale_low <= {6'd0, gain_part[0]} + {1'b0, gain_part[1], 5'd0};
+    scale_high <= {6'd0, gain_part[2]} + {1'b0, gain_part[3], 5'd0};
+  end
+
+  // stage 17: scale value with 8 fraction bits, saturating at 2^20
+  assign scale_sum = {7'd0, scale_low} + {scale_high[29:0], 10'd0};
 
   always_ff @(posedge clk) begin
     scale_value <= scale_sum[35:16];
     scale_over <= |scale_sum[39:36];
   end
 
-  // stage 17: leading one, exponent and four truncated mantissa bits
+  // stage 18: leading one, exponent and four truncated mantissa bits
   assign shifted_8 = scale_value[19:12] == 8'd0 ? scale_value << 8 : scale_value;
   assign shifted_4 = shifted_8[19:16] == 4'd0 ? shifted_8 << 4 : shifted_8;
   assign shifted_2 = shifted_4[19:18] == 2'd0 ? shifted_4 << 2 : shifted_4;

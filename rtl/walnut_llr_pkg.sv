@@ -6,13 +6,13 @@ package walnut_llr_pkg;
   parameter int GROUPS = 128;
 
   // cycles from in_last of cmac_lane to its out_valid
-  localparam int CMAC_LATENCY = 6;
+  localparam int CMAC_LATENCY = 7;
 
   // cycles from in_valid of llr_calc to its out_valid
   localparam int LLR_LATENCY = 8;
 
   // most cycles from start of sinr_unit to done
-  localparam int SINR_LATENCY = 21;
+  localparam int SINR_LATENCY = 22;
 
   // cycles of one RE in the combiner
   localparam int RE_CYCLES = 32 / LANES;
