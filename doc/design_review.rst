@@ -6,7 +6,7 @@ The plan was reviewed twice against the requirements, by reviewers who had no pa
 row is a fault shown on a concrete case, with the fix now in the design and the bench run or flow
 step that covers it. R1 to R11 come from the first review of the plan, and S1 to S6 from the
 second, which read the plan after the first fixes. The result column is filled in as the runs
-are made.
+are made. Bench results are from the RTL with assertions on.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ are made.
        always taken. A set with a new number opens a new slot and waits for the release. Sets
        arrive in slot order.
      - ``late_groups``
-     - not yet run
+     - pass, bench run ``late_groups``
    * - R2
      - A core reset during slot 6 left the loader writing slot 6's late sets into buffer 0 while
        the ingress took slot 7 as buffer 0. The first RE waited forever or used the wrong slot's
@@ -36,7 +36,7 @@ are made.
      - The samples carry the slot number on every RE, and after a core reset the ingress discards
        REs up to a start of slot. S3 completes the fix.
      - ``core_reset``
-     - not yet run
+     - pass, bench run ``core_reset``
    * - R3
      - ``wgt_tready`` from ``wgt_tdata`` needs 489 + 489 + 27 ps, more than 889 ps, so a header is
        always taken. Taking it copied the next slot's settings into a busy buffer and started the
@@ -45,7 +45,7 @@ are made.
      - The header goes to a holding register with no side effect. The settings copy, the bitmap
        clear and the SINR start wait for the release, and ``wgt_tready`` is registered.
      - ``fifo_full``
-     - not yet run
+     - pass, bench run ``fifo_full``
    * - R4
      - A set with ``wgt_tlast`` on beat 7 was dropped, so its group never became valid and the
        ingress stalled for good. A missing ``wgt_tlast`` swallowed the next set, and a dropped RE
@@ -54,7 +54,7 @@ are made.
      - A set ends at ``wgt_tlast`` or its ninth beat and its group is bad. Bad groups, malformed
        REs and group indices of 128 or more give zero LLRs and are counted, so slot lengths hold.
      - ``framing``
-     - not yet run
+     - pass, bench run ``framing``
    * - R5
      - MBIST started with 128 groups valid and 40 beats in the FIFO. The ports kept running, the
        march overwrote the macros, and the egress then sent the march background as LLRs. Both
@@ -63,7 +63,7 @@ are made.
      - The stream ports are held not ready during a run, and the datapath ends in its post-reset
        state. One side owns a run, and the other reads busy.
      - ``mbist_axil``, ``mbist_tap``
-     - not yet run
+     - pass, bench runs ``mbist_axil`` and ``mbist_tap``
    * - R6
      - In mission mode ``tck`` is stopped and ``trst_n`` is low, so a reset clocked by ``tck``
        never happened and a random MBIST start could leave the TAP. A synchronizer on ``trst_n``
@@ -72,7 +72,7 @@ are made.
      - The TAP flops, which are outside scan, reset asynchronously on ``trst_n`` without a
        synchronizer.
      - ``tap``
-     - not yet run
+     - pass, bench run ``tap``
    * - R7
      - Noise variance and modulation written in two writes with a slot start between them ran the
        slot with mixed settings. A control reset gave a noise variance of 0 and a division by
@@ -83,7 +83,7 @@ are made.
        more, saturates instead of dividing. Group indices of 128 and more give zero LLRs and are
        counted.
      - ``ctl_reset``, ``group_limits``
-     - not yet run
+     - pass, bench runs ``ctl_reset`` and ``group_limits``
    * - R8
      - At 92 mW on 244 x 122 um (3.1 W/mm2) with bumps at (25 + 50i, 25 + 50j), only two bump
        rows fell on the block, and its top 47 um was fed along one 2 um M9 strap. That leg alone
@@ -93,16 +93,16 @@ are made.
        straps under its pad, M8 and M9 are covered with alternating straps, and the drop is
        estimated on the trial floorplan before the outline is fixed.
      - drop estimate at placement on the trial floorplan, then the sign-off drop
-     - not yet run
+     - see runs
    * - R9
      - With the lanes below the macro row, the 26 um south band had to hold about 4,800 of the
        6,000 um2 of cells, 93% before scan and routing growth, while the channels stood at 25%.
      - high
-     - Each lane sits whole in its channel. Every region has an area budget from trial synthesis
-       that placement checks, no row narrower than 14 um is left beside a macro, and the
-       floorplan is redrawn when a region passes about 65%.
+     - Each layer's read path and lane logic sit in the channel between its macros. Every region
+       has an area budget from trial synthesis that placement checks, no row narrower than 14 um
+       is left beside a macro, and the floorplan is redrawn when a region passes about 65%.
      - region density report at placement
-     - not yet run
+     - see runs
    * - R10
      - ``clk`` and ``ctl_clk`` came in on separate pins with separate trees, about 200 ps apart, so
        every crossing bit needed hold delay and the skew at the pins was unbudgeted. A one-cycle
@@ -111,24 +111,23 @@ are made.
      - The block takes the divided clock's phase on ``ctl_phase`` and gates ``clk`` with an ICG,
        so ``ctl_clk`` is on the same tree. The error counters live in the ``clk`` domain.
      - ``events_phase``
-     - not yet run
+     - pass, bench run ``events_phase``
    * - R11
      - The requirements' power virus accesses every SRAM in every cycle, which no function does.
-       The active weight macros are read in 2 of 8 cycles, the other buffer's written in about 2
-       of 9, the FIFO used in 4 of 8 and the SINR table written in 4 of 9.
+       The active weight macros, for instance, are read in only 2 of every 8 cycles at four lanes.
      - medium
      - None in the design, because accesses that serve no function are not added. The virus
-       drives every macro port at its functional maximum, the IR analysis charges the SRAM at the
-       full estimates, and the README states the difference.
+       reports the access rate of each macro, the IR analysis charges the SRAM at the full
+       estimates, and the README states the difference.
      - ``power_virus`` with the access rate of each macro
-     - not yet run
+     - pass, bench run ``power_virus``
    * - S1
      - A released weight buffer kept its valid bits. When the estimator was late, a new slot's
        first RE found its group valid and was combined with the old slot's weights.
      - high
      - Valid, bad and closed bits are cleared at the release and at reset.
      - ``core_reset``
-     - not yet run
+     - pass, bench run ``core_reset``
    * - S2
      - With layer-major beats, two consecutive beats went to one weight macro. Its single write
        register could still hold the first beat after it met a lane read, so the second write had
@@ -136,7 +135,7 @@ are made.
      - high
      - Beats 1 to 8 are word-major, so writes to one macro are four beats apart.
      - ``late_groups``
-     - not yet run
+     - pass, bench run ``late_groups``
    * - S3
      - After a core reset or an MBIST run in mid-traffic, the weight and sample streams fell out
        of step, and the ingress waited forever for a group whose set had been lost.
@@ -144,7 +143,7 @@ are made.
      - The header carries a two-bit slot number and a first-set flag, and ``smp_tuser`` the slot
        number. Loader and ingress resynchronize on a slot's first set.
      - ``core_reset``
-     - not yet run
+     - pass, bench run ``core_reset``
    * - S4
      - The tail of an overlong set was taken as the header of a new set, which could deadlock
        both streams.
@@ -152,7 +151,7 @@ are made.
      - The loader discards beats up to and including the next ``wgt_tlast``. Missing groups of a
        closed slot are bad.
      - ``framing``
-     - not yet run
+     - pass, bench run ``framing``
    * - S5
      - The meaning of ``ctl_phase`` was open, and one reading put ``ctl_clk`` one core cycle off
        the chip's divided clock.
@@ -160,11 +159,11 @@ are made.
      - ``ctl_phase`` is high in the core cycle after each rising edge of the divided clock. The
        testbench checks that ``ctl_clk`` rises with the divided clock.
      - ``events_phase``
-     - not yet run
+     - pass, bench run ``events_phase``
    * - S6
      - Reset pins asserted asynchronously drove the synchronous reset logic inside the setup
        window of the domain that kept running.
      - medium
      - Assertion and release both pass plain two-flop synchronizers on the running clock.
      - ``ctl_reset``, and the reset synchronizers in sign-off's crossing check
-     - not yet run
+     - bench run ``ctl_reset`` passes, crossing check not run (final netlist)

@@ -2,9 +2,9 @@
 Walnut-LLR integration
 ======================
 
-Walnut-LLR is placed once per carrier, eight times on the chip, as a hard macro with its own
-power grid up to M9. This note lists what the chip has to do for it. Port timing and behaviour
-are in ``interface.rst``, and the block's own budgets in ``spec.rst``.
+Walnut-LLR is placed twice per carrier, sixteen times for the chip's eight carriers, as a hard
+macro with its own power grid up to M9. This note lists what the chip has to do for it. Port
+timing and behaviour are in ``interface.rst``, and the block's own budgets in ``spec.rst``.
 
 
 Placement and bumps
@@ -169,15 +169,19 @@ What the chip must provide
 * The JEDEC manufacturer code for the IDCODE. The block's IDCODE is 0x1A71_0001, whose
   manufacturer field (bits 11 to 1) is zero. The chip must supply its own code before the netlist
   is built.
-* Two slices for one carrier if the block is built with fewer than four lanes. At two lanes a
-  slice carries 70.3 M RE/s, below the 91.7 M of a 100 MHz, 30 kHz carrier. The chip then splits
-  each carrier's REs between two slices, each with its own weight sets, settings and LLR stream.
+* Two slices for every carrier. The block is built with two lanes, and a slice then carries
+  70.3 M RE/s, below the 91.7 M of a 100 MHz, 30 kHz carrier. The chip splits each carrier's REs
+  between its two slices, each with its own weight sets, settings and LLR stream. Together they
+  carry 140.6 M RE/s.
 * Its own share of the IR drop. The block's limit is 2.4% per rail at the power-virus power
   (3% at 1.25 times that power), measured from ideal supplies at its bumps. The drop of the chip's
   supply network up to the bumps adds to it, so the chip must hold that drop within its own share
   of the chip-level limit.
 * Slot order on the streams. The estimator sends a slot's weight sets together and before their
-  groups' data, and each slot has at least 12 REs, as the interface document states.
+  groups' data, as the interface document states.
+* The noise variance and the d terms scaled by a common power of two, with ``NOISE_VAR`` in
+  (0x1000, 0x2000], as the interface document states. The estimator and the software that
+  writes ``NOISE_VAR`` must agree on the factor.
 
 
 Power

@@ -205,8 +205,8 @@ symbol and goes up by one with every RE, including malformed ones. The RE's grou
 floor(subcarrier / (12 * G)), where G = ``GROUP_SIZE`` + 1 is the slot's group size in PRBs.
 
 Between a slot's ``smp_tlast`` and the next start of slot, beats are discarded without LLRs and
-without a count. A slot must contain at least 12 REs. The block relies on this to release a
-slot's buffer before the samples of the slot after next can reach it.
+without a count. A slot may be as short as one RE, because each RE waits until its own slot owns
+the weight buffer (see below).
 
 
 Weight stream
@@ -228,6 +228,13 @@ other bits            0, ignored
 Beats 1 to 8 are word-major. Beat 1 + j (j = 0 to 3) is word 0 (beams 0 to 3) of layer j, and
 beat 5 + j is word 1 (beams 4 to 7) of layer j. In word w, beam 4w + i has its I weight at
 ``[32i+15:32i]`` and its Q weight at ``[32i+31:32i+16]``. ``wgt_tlast`` is set on beat 8.
+
+The block uses the noise variance and the d terms only through their product, which is the MSE.
+The estimator must therefore scale both. ``NOISE_VAR`` holds the noise power multiplied by a
+power of two so that it lies in (0x1000, 0x2000], and each d term is sent as
+d = round(MSE x 2^28 / ``NOISE_VAR``), which fits its u16 format. An MSE of one or more can be
+signalled only with ``NOISE_VAR`` above 0x1000. Without this scaling the SINR can be off by
+several dB.
 
 The estimator sends each slot's sets together and in slot order, sets the first-set flag on the
 first set of every slot, and sends each group at most once per slot. A group's set must come
@@ -254,27 +261,42 @@ Once ``llr_tvalid`` is high, it stays high with ``llr_tdata`` and ``llr_tlast`` 
 the handshake. The only exceptions are a core reset and the start of an MBIST run, which drop
 ``llr_tvalid`` without a handshake and lose the beat.
 
+The LLR FIFO holds 256 beats, of which at most eight may close a slot. An RE enters the combiner
+only when the FIFO has three free beats, the most that one RE can add. An RE that ends a slot
+also waits while eight slot ends are in the FIFO, which slows only slots of a few REs while
+``llr_tready`` is low.
+
 
 Slots and buffers
 =================
 
 Slot n uses buffer n mod 2. A set whose slot number equals the previous set's belongs to the
-current slot and is always taken, also while that slot's REs are being combined. A set with a
+current slot and is taken, also while that slot's REs are being combined. A set with a
 different slot number opens a new slot. Its header is taken, and ``wgt_tready`` then stays low
 until the buffer of the new slot is released.
 
-When a slot opens, it takes the committed settings if a commit is pending (which clears the
-pending flag and updates ``ACTIVE``), and also when it is the first slot after a core reset or an
-MBIST run. Otherwise it keeps the settings of the slot before it. Opening a slot closes the
-previous one. From then on, a group of the closed slot that never arrived complete counts as bad.
+When a slot opens, it takes the committed settings if a commit is pending, which clears the
+pending flag, and also when it is the first slot after a core reset or an MBIST run. ``ACTIVE``
+records every such take. Otherwise the slot keeps the settings of the slot before it. The first
+set of the new slot also closes the previous slot, once every set that started before it has
+ended and has its SINR entry. From then on, a group of the closed slot that never arrived
+complete counts as bad.
 
 A buffer is released when the LLR generator has finished the slot's last RE, that is the RE with
-``smp_tlast``. The buffer then holds no group at all.
+``smp_tlast``. The buffer then holds no group at all. A set of the current slot that arrives after
+its buffer was released is discarded.
 
-An RE waits with ``smp_tready`` low until its group is valid, bad or closed. A group is valid once
-all nine beats of its set are in and its SINR entry is written, which happens at most 18 cycles
-after the set's last beat. An RE of a bad group, an RE whose group index is 128 or more, and a
-malformed RE each give 4 * Qm zero bytes, so a slot always gives 4 * Qm bytes per RE.
+A later set for a group of the current slot replaces the earlier one. Its header clears the
+group's valid and bad bits first, so REs of the group that have not yet been checked wait for the
+new set.
+
+An RE first waits until its own slot number owns its weight buffer, that is until the loader has
+opened that slot, so even a short slot never sees the valid bits of the slot before it. It then
+waits until its group is valid, bad or closed. A group is valid once all nine beats of its set
+are in and its SINR entry is written, which happens at most 18 cycles after the set's last beat.
+While an RE waits, ``smp_tready`` falls as soon as the ingress buffer is full. An RE of a bad
+group, an RE whose group index is 128 or more, and a malformed RE each give 4 * Qm zero bytes, so
+a slot always gives 4 * Qm bytes per RE.
 
 After a core reset or an MBIST run, both streams resynchronize on a slot's first set.
 
@@ -284,9 +306,10 @@ After a core reset or an MBIST run, both streams resynchronize on a slot's first
   loader has taken a first set. If the slot's number is S it proceeds, and otherwise it discards
   the slot and tries again at the next start of slot.
 
-Discarded sets and beats give no LLRs and no counts. Outside this resynchronization the first-set
-flag has no effect. The weight stream must not lag the sample
-stream by a whole slot, or the ingress waits for the loader without end.
+Discarded sets and beats give no LLRs, and only a malformed set among them is counted (in
+``ERR_WGT_SET``). Outside this resynchronization the first-set flag has no effect. The weight
+stream must not lag the sample stream by a whole slot, or the ingress waits for the loader
+without end.
 
 
 Framing errors
@@ -359,8 +382,9 @@ Requests that meet
      - The read goes first, and the write follows in the next cycle from the macro's write
        register. Nothing is lost and no port stalls for it.
    * - second set for a group that is already valid in the slot
-     - The group's weights and SINR entry are rewritten in place. REs of that group combined during
-       the rewrite get LLRs from either set or a mix, and their number is unchanged.
+     - The second set replaces the first, and REs of the group checked after its header wait for
+       it. An RE that was already passed on and is combined during the rewrite gets LLRs from
+       either set or a mix, and the number of bytes is unchanged.
    * - LLR generator write and egress read on the LLR FIFO in one cycle
      - The write goes first and the read follows a cycle later. ``llr_tvalid`` may then show a
        one-cycle gap, and no beat is lost or reordered.
@@ -393,13 +417,13 @@ registers read 0, and unused bits read 0.
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x0000_8004
-     - [3:0] ``LANES``, [15:8] groups per buffer (0x80)
+     - 0x0000_8002
+     - [3:0] ``LANES`` (2), [15:8] groups per buffer (0x80)
    * - 0x010
      - ``NOISE_VAR``
      - RW
      - 0
-     - [15:0] noise variance sigma2, staging
+     - [15:0] noise variance sigma2, scaled as in the weight stream, staging
    * - 0x014
      - ``GROUP_SIZE``
      - RW

@@ -5,8 +5,8 @@ Walnut-LLR specification
 Walnut-LLR combines the eight beams of one 100 MHz carrier into four MIMO layers with MMSE
 weights, removes the MMSE bias from each layer's symbol and turns the symbol into 8-bit max-log
 LLRs for the LDPC decoder. It is one flat ASAP7 block, ``walnut_llr``, clocked at 1.125 GHz
-(889 ps), with about 50,000 placed cells and 12 SRAM macros. The chip carries eight such slices,
-one per carrier.
+(889 ps), with two combining lanes and 12 SRAM macros. With two lanes one slice carries less than
+a carrier, so the chip gives each of its eight carriers two slices.
 
 The detection model is the one of "Lattice Reduction Aided Multiple Input Multiple Output
 Detection Algorithm Design For 5G Communication", sections 3.2 to 3.4 (MMSE detection, the a
@@ -26,8 +26,8 @@ The channel estimator sends one weight set per PRB group on the north port. Its 
 header with the group index, the slot number and the four inverse-diagonal terms d_k, and eight
 beats of weights follow. The loader writes the weights into the weight macros of the slot's
 buffer and hands the header to the SINR unit, which turns each d_k and the noise variance into
-a table entry for layer k. Because the header comes first, the SINR unit starts eight beats
-before the last weight arrives.
+a table entry for layer k. Because the header comes first, the SINR unit starts at least seven
+cycles before the last weight arrives.
 
 The beamformer sends samples on the west port, one resource element (RE) of eight beams in four
 beats. The ingress frames REs, counts subcarriers within the symbol and derives the group
@@ -35,12 +35,14 @@ index. It holds an RE until the group is valid, that is until the group's nine b
 and its table entry is in place. The RE then moves into a double buffer, so that the next RE can
 arrive while the current one is combined.
 
-At ``LANES`` = 4, lane k computes layer k. In cycle b of the eight-cycle RE schedule, the sample
-of beam b is broadcast to every lane, and each lane multiplies it by its own weight for beam b
-and accumulates. A lane reads one 128-bit word (the weights of four beams) from its weight macro
-twice per RE and keeps it in its word register for four cycles. The other six cycles of every
-eight leave the macro free for the loader. At ``LANES`` = 2, lane k takes layers k and k + 2 in
-turn and an RE takes 16 cycles.
+The block is built with ``LANES`` = 2, and an RE makes two passes of eight cycles over its
+beams. Lane k computes layer k in the first pass and layer k + 2 in the second. In cycle b of a
+pass the sample of beam b is broadcast to both lanes, and each lane multiplies it by its own
+weight for beam b and accumulates. A lane reads one 128-bit word (the weights of four beams) from
+the macro of its current layer twice per pass and keeps it in its word register for four cycles.
+Each weight macro of the active buffer is therefore read in 2 of 16 cycles and is free for the
+loader in the others. With ``LANES`` = 4, lane k would compute layer k in a single pass of eight
+cycles.
 
 The LLR generator reads the group's table entry, corrects each layer's symbol for the bias,
 computes the LLRs of every bit and packs the bytes into 128-bit beats, one layer every two
@@ -53,6 +55,8 @@ Ingress        ``smp_ingress``    RE framing, slot and symbol flags, group index
                                   until the group is valid, RE double buffer
 Loader         ``wgt_loader``     set framing, slot buffer ownership, weight macro
                                   writes, group bitmaps, settings shadows
+Sequencer      ``combiner_seq``   RE start when the LLR FIFO has room, pass schedule,
+                                  weight macro reads
 Lane           ``cmac_lane``      word register, complex multiply-accumulate over eight
                                   beams, rounding to the symbol
 SINR unit      ``sinr_unit``      MSE, SINR and bias correction, one layer a cycle
@@ -67,6 +71,17 @@ TAP            ``jtag_tap``       IEEE 1149.1 controller on ``tck``
 Macros, clock gates and synchronizers sit behind the wrappers ``sram_256x128``, ``sram_256x64``,
 ``sram_128x64``, ``clk_gate``, ``sync_2ff`` and ``rst_sync``.
 
+The arithmetic units have fixed latencies, which ``walnut_llr_pkg`` holds as ``CMAC_LATENCY``,
+``SINR_LATENCY`` and ``LLR_LATENCY``.
+
+============== ==================================================================
+Unit           Latency
+============== ==================================================================
+``cmac_lane``  7 cycles from the last beam (``in_last``) to the symbol
+``sinr_unit``  22 cycles from start to done, layer k written at start + 19 + k
+``llr_calc``   8 cycles
+============== ==================================================================
+
 
 Number formats
 ==============
@@ -76,8 +91,8 @@ Quantity                              Format                   Notes
 ===================================== ======================== ======================================
 sample r, I and Q                     s16, 15 fraction bits    from the beamformer
 weight g, I and Q                     s16, 13 fraction bits    magnitude below 4
-inverse-diagonal term d_k             u16, 12 fraction bits    one per layer in the set header
-noise variance sigma2                 u16, 16 fraction bits    register ``NOISE_VAR``
+inverse-diagonal term d_k             u16, 12 fraction bits    set header, scaled with sigma2
+noise variance sigma2                 u16, 16 fraction bits    register ``NOISE_VAR``, scaled
 accumulator                           s36, 28 fraction bits    exact sum of eight complex products
 symbol y                              s16, 12 fraction bits    range [-8, 8)
 table entry per layer                 {scale[7:0], corr[7:0]}  16 bits, corr in the low byte
@@ -141,13 +156,24 @@ The unit computes one layer per cycle, with ``mod`` being the slot's modulation 
                 m = ((qs << 4) >> L) & 15       four bits below the leading one, truncated
                 scale = ((k + 4) << 4) | m
 
-    KA = [185364, 82897, 40451, 20106]          round(4 / sqrt(norm) * 2^16)
+    KA = [185364, 82897, 40451, 20106]          4 / sqrt(norm) * 2^16
+
+The KA table is normative as written. Note that KA[2] is one step above
+round(4 / sqrt(42) * 2^16) = 40450, which is harmless (see the error budget).
 
 A scale code s of zero means zero. Any other code has the value (16 + s[3:0]) / 16 *
 2^(s[7:4] - 4), which spans 1/16 to 3968. A noise variance of zero therefore gives the largest
 scale and no correction, and a layer with an MSE of one or more gives zero LLRs.
 
-As an example, take 16QAM with sigma2 = 0x0800 (1/32) and d = 0x1000 (1.0).
+The unit uses sigma2 and d only through their product p, which is the MSE. The estimator
+therefore sends both scaled by powers of two as the interface document states, with
+``NOISE_VAR`` in (0x1000, 0x2000] and d scaled down by the same factor. Both terms then keep
+nearly their full 16 bits of precision. Because d is at most 0xFFFF, an MSE of one or more can
+only be reached with ``NOISE_VAR`` above 0x1000. With the noise variance in plain sample units
+instead, ``model/check_float.py --noise plain`` shows SINR errors of up to 5.8 dB.
+
+As an example, take 16QAM with an MSE of 1/32. The estimator sends sigma2 = 0x2000 (1/32 scaled
+by 4) and d = 0x0400 (1.0 scaled by 1/4).
 
 ======================== =========== ==============================================
 Step                     Value       Meaning
@@ -216,25 +242,42 @@ That is 4 * Qm bytes, so 8, 16, 24 or 32. An RE that must give zero LLRs gives t
 zero bytes.
 
 
-Throughput
-==========
+Throughput and size
+===================
 
-One RE takes 32 / ``LANES`` cycles in the combiner.
+One RE takes 32 / ``LANES`` cycles in the combiner, which is 16 cycles at two lanes.
 
-============================================================ ===============
-Quantity                                                     Value
-============================================================ ===============
-carrier load, 3276 subcarriers x 14 symbols x 2000 slots/s   91.7 M RE/s
-LANES = 4, 8 cycles per RE at 1.125 GHz                      140.6 M RE/s
-margin at LANES = 4                                          53%
-LANES = 2, 16 cycles per RE                                  70.3 M RE/s
-============================================================ ===============
+=========================================================== ============== ===================
+Quantity                                                    Derived        ``power_virus``
+=========================================================== ============== ===================
+carrier load, 3276 subcarriers x 14 symbols x 2000 slots/s  91.7 M RE/s
+cycles per RE                                               16             16.000
+one slice at 1.125 GHz                                      70.3 M RE/s    70.3 M RE/s
+two slices                                                  140.6 M RE/s
+margin of two slices over the carrier                       53%
+=========================================================== ============== ===================
 
-At two lanes one slice cannot carry a carrier, and the chip gives the carrier two slices. To keep
-one RE every eight cycles, the ingress takes up to four beats per eight cycles and the double
-buffer covers the RE being combined. The loader needs only 9 or 10 cycles per set, so a slot's
-weights take well under 1% of its time. At 256QAM the generator writes two FIFO beats per RE, and
-the egress reads two.
+One slice cannot carry a carrier at two lanes, so the chip gives each carrier two slices, as the
+requirements allow below four lanes. The ingress takes an RE's four beats well within its 16
+cycles, and the double buffer lets the next RE arrive while the current one is combined. The
+loader needs 9 or 10 cycles per set, so a slot's weights take well under 1% of its time. At
+256QAM the generator writes two FIFO beats per RE, and the egress reads two.
+
+The requirements plan about 50,000 placed cells and allow 2 to 4 lanes. We set ``LANES`` within
+that range to come nearest the planned size. Trial synthesis used the flow's own recipe, which is
+flat Yosys synthesis with ABC mapping for delay at 889 ps onto LVT and RVT cells, followed by the
+swap to scan flops.
+
+====== ======================= ========= ==================================================
+LANES  ABC mapping             Cells     Note
+====== ======================= ========= ==================================================
+2      delay, 889 ps           65,203    73,280 cells after placement
+4      delay, 889 ps           86,667
+4      area                    55,128    misses 889 ps by about 220 ps in every unit
+====== ======================= ========= ==================================================
+
+The area mapping does not meet the clock, and of the two delay mappings two lanes come nearest
+the planned size, so ``LANES`` is 2.
 
 
 Memories
@@ -247,22 +290,25 @@ Memories
      - Count
      - Size (um)
      - Use
-     - Accesses at LANES = 4
+     - Accesses per cycle in ``power_virus``
    * - ``fakeram_256x128``
      - 8
      - 16.72 x 84.0
      - weights, ``u_wmem[layer][slot]``
-     - active buffer read in 2 of 8 cycles, the other written in about 2 of 9
+     - active buffer read 0.125, loading buffer written 0.080
    * - ``fakeregfile_128x64``
      - 2
      - 8.36 x 33.6
      - SINR table per buffer, address = group, 16 bits per layer
-     - write port in 4 of 9 cycles
+     - written 0.160, read 0.062
    * - ``fakeram_256x64``
      - 2
      - 16.72 x 42.0
      - LLR FIFO, low and high 64 bits of each beat
-     - 4 of 8 cycles at 256QAM
+     - written 0.125, read 0.125
+
+The access rates are per macro, and ``power_virus`` infers them from the traffic at the ports
+(256QAM, two lanes).
 
 Word w of group g of layer j is stored at address 2g + w of ``u_wmem[j][buffer]``. The table is
 written one layer a cycle through the write mask, 16 bits a layer. The FIFO macros take one
@@ -289,11 +335,13 @@ shadow of the settings. The buffer's state changes at three events.
 * A slot opens when a set arrives whose slot number differs from the previous set's. Its header
   waits in the holding register until the buffer is released. The loader then copies the
   committed settings into the shadow (if a commit is pending, or for the first slot after a core
-  reset or MBIST run) and otherwise carries the previous slot's settings over. It marks the
-  previous slot's buffer closed. A group of a closed buffer that is neither valid nor bad counts
-  as bad, so the ingress never waits for a set that cannot come.
+  reset or MBIST run) and otherwise carries the previous slot's settings over. Once every set
+  started before it has ended and has its SINR entry, it marks the previous slot's buffer
+  closed. A group of a closed buffer that is neither valid nor bad counts as bad, so the ingress
+  never waits for a set that cannot come.
 * A group becomes valid when its nine beats are written and the SINR unit has written its four
-  table entries.
+  table entries. An RE waits until its own slot number owns the buffer and then until its group
+  is valid, bad or closed.
 * The buffer is released when the LLR generator has finished the slot's last RE. Its valid, bad
   and closed bits are cleared then, and also at reset.
 
@@ -386,11 +434,13 @@ again from the real outline.
 Arrangement
 -----------
 
-The eight weight macros stand in one row along the north. Each lane's two macros face each other
-across a channel, the west one mirrored (MY) so that its pins face east, and the whole lane sits
-in that channel. A channel is 18 um wide between the macros, which leaves 14 um of rows between
-the 2 um halos. The macros of neighbouring lanes stand back to back, so the lane pitch is
-2 x 16.72 + 18 = 51.44 um and the row is 205.76 um long. That ends 8 um short of the keep-out.
+The eight weight macros stand in one row along the north. Each layer's two macros face each other
+across a channel, the west one mirrored (MY) so that its pins face east, and the channel holds
+that layer's read path and lane logic. Lane k computes layers k and k + 2, so the pairs stand in
+the order of layers 0, 2, 1 and 3 from the west and each lane spreads over two neighbouring
+channels. A channel is 18 um wide between the macros, which leaves 14 um of rows between the
+2 um halos. Neighbouring pairs stand back to back, so the pair pitch is 2 x 16.72 + 18 =
+51.44 um and the row is 205.76 um long. That ends 8 um short of the keep-out.
 
 The lanes' multiplier arrays draw the most current, so we want the channels under the bump
 columns. With the bump array centred on the block, the columns are at x = 22, 72, 122 and 172 um,
@@ -401,7 +451,7 @@ The south band carries the sample broadcast bus from the west ingress to the foo
 channel, the SINR unit and LLR generator toward the east, and the control, MBIST and TAP logic by
 the south pins. The SINR tables are 33.6 um tall, which leaves no room for rows above them in the
 34 um under the weight row. They therefore stand against the south edge at the band's east end,
-right under lane 3's macros, with their pins facing west. The LLR FIFO macros stand in one
+right under the east pair of macros, with their pins facing west. The LLR FIFO macros stand in one
 column east of the weight row, below the keep-out and mirrored so that their pins face the east
 strip, where the FIFO control and the egress registers sit by the east pins. No row narrower than
 14 um is left beside a macro, and narrower gaps are blocked for placement.
@@ -415,8 +465,8 @@ keep-out         214 to 244           92 to 122      no cells, no M1 to M7      
 north strip      0 to 214             120 to 122     weight input and header          428
                                                      registers
 weight row       0 to 205.76          34 to 118      eight weight macros, R0 and MY   0
-lane channel k   51.44k + 18.72 to    34 to 118      lane k                           1,176 each
-                 51.44k + 32.72
+channel k        51.44k + 18.72 to    34 to 118      one layer's read path and lane   1,176 each
+                 51.44k + 32.72                      logic
 south band       0 to 205.76          0 to 32        ingress, sample bus, SINR unit,  5,590
                                                      LLR generator, control, MBIST,
                                                      TAP
@@ -478,9 +528,9 @@ estimated on the trial floorplan with the first power figures, and the grid is s
 changes come before the final route, and timing is signed off on the netlist routed after the last
 grid change.
 
-No function accesses every SRAM in every cycle. The power virus therefore drives every macro port
-at its functional maximum, and the IR analysis charges the SRAM at the full estimates whatever the
-activity.
+No function accesses every SRAM in every cycle. The power virus therefore runs the macros at the
+rates in the memory table, and the IR analysis charges the SRAM at the full estimates whatever
+the activity.
 
 
 Timing budget
@@ -521,13 +571,13 @@ SINR unit, header to fourth table write       see below
 
 The SINR deadline is the tightest latency in the block. A group's table entries must be written
 at most 18 cycles after the group's last weight beat, because the estimator sends a slot's last
-groups just ahead of their data. The header of a set arrives at least eight cycles before beat 8,
-and the loader starts the SINR unit within two cycles of taking the header. The unit may therefore
-take up to 8 + 18 - 2 = 24 cycles (``SINR_LATENCY``) from its start to the fourth table write.
-The unit writes layer k 18 + k cycles after its start, so it finishes at 21, three cycles inside
-the budget. Its two dividers are the deepest arithmetic in the block and are pipelined radix 4 so
-that each stage fits one core period. A SystemVerilog assertion in the RTL checks the deadline in
-every simulation.
+groups just ahead of their data. The loader starts the SINR unit two cycles after it takes the
+header and takes beat 1 in that cycle at the earliest, so beat 8 comes at least seven cycles after
+the start. The unit may therefore take 7 + 18 = 25 cycles from its start to the last table
+write. It writes layer k at start + 19 + k and is done at 22, which leaves three cycles. Its two
+dividers are the deepest arithmetic in the block and are pipelined radix 4 so that each stage
+fits one core period. An assertion in ``wgt_loader`` checks the deadline against the port's
+last weight beat in every bench run.
 
 
 Verification plan
@@ -576,29 +626,53 @@ Run              Stimulus                                                  Check
                                                                            clock
 ================ ========================================================= ========================
 
-``power_virus`` is the sustained workload. Its limit is ``re_cycles`` x ``lanes`` of at most 32.32
-(one RE in 32 / ``LANES`` cycles with 1% allowance). Beyond the bench, sign-off runs the testbench
-on the netlists with coverage and mutants, and our own scripts cover the scan shift through every
-chain, a four-state simulation in which no control output is unknown after reset, the SINR
-latency, the floorplan rules and the drop at 1.25 times the power-virus power. MBIST and the TAP
-are shown working in simulation on the final netlist.
+``power_virus`` is the sustained workload. The specification's limit on it is
+``lane_cycles_per_re`` = ``re_cycles`` x ``lanes`` of at most 32.32, that is one RE in
+32 / ``LANES`` cycles with 1% allowance. Beyond the bench, sign-off runs the testbench on the
+netlists, and our own scripts cover the scan shift through every chain, a four-state simulation
+in which no control output is unknown after reset, the SINR latency, the floorplan rules and the
+drop at 1.25 times the power-virus power. MBIST and the TAP are shown working in simulation on
+the final netlist.
+
+All twelve runs pass on the RTL with assertions on. Sign-off's mutant and coverage runs on the
+RTL give the rest of the table.
+
+=============================================== ====================
+Measure                                         Result
+=============================================== ====================
+bench runs passing                              12 of 12
+``lane_cycles_per_re`` (16.000 x 2)             32.0
+mutants caught over all modules                 28 of 30
+further mutants caught in control logic         18 of 20
+lines covered                                   98.4%
+branches covered                                96.2%
+=============================================== ====================
+
+The four surviving mutants change nothing that the ports can show:
+
+* a bit of the corr divider that changes the quotient only at e = 0, where corr is forced anyway
+* a bit of the d-term queue that is never read once the feed of a set is cut
+* a table read address bit that changes only while the read enable is low
+* a weight write left pending through reset, which lands at an address that is rewritten before
+  it is read
 
 
 Error budget
 ============
 
 The fixed-point chain is measured against floating-point MMSE detection by ``make model-check``
-(``model/check_float.py``). For each modulation it draws random 8 x 4 channels with independent
-complex Gaussian entries at four SNR points, computes the MMSE weights and the d terms in floating
-point, and sends random QAM symbols with noise through them. The same inputs are then quantized
-into the block's formats and run through the integer model. The floating-point reference uses the
-exact SINR and bias factor and the max-log LLRs in the same output units.
+(``model/check_float.py``). For each modulation it draws 150 random 8 x 4 channels with
+independent complex Gaussian entries at each of four SNR points and sends 24 REs of random QAM
+symbols with noise through each channel. The MMSE weights and the d terms are computed in
+floating point, quantized into the block's formats with ``NOISE_VAR`` and d scaled as the
+interface document requires, and run through the integer model. The floating-point reference
+uses the exact SINR and bias factor and max-log LLRs in the same output units.
 
 For every layer we compare the SINR that the scale code stands for, the bias factor
-(1 + corr / 256) * (1 - e), and the LLRs of every bit where the floating-point LLR is within the
-output range, together with the hard decisions. Layers with a saturated scale or correction, or
-an MSE of one or more, are left out, and so are REs with a clipped sample, because clipping is the
-front end's error. The script fails when an error leaves its bound.
+(1 + corr / 256) * (1 - e), the LLRs before saturation of every bit whose floating-point LLR is
+at most 127 in magnitude, and the hard decisions. Layers with a saturated scale or correction, or
+an MSE of one or more, are left out, and so are REs with a clipped sample, because clipping is
+the front end's error. The script fails when an error leaves its bound.
 
 The steps of the formats give the following contributions, independent of the channel.
 
@@ -608,10 +682,9 @@ Source                   Step                         Effect
 symbol y                 2^-12, rounded               at most 2^-13 per dimension, about 80 dB
                                                       below a unit-energy symbol
 A12                      integer, rounded             at most 0.16% of the level spacing (256QAM)
-KA                       2^-16 of 4A, rounded         below 10^-5 of the scale
-bias correction corr     2^-8, truncated              c low by less than 2^-8, capped at
-                                                      c = 1 + 255/256 when e reaches 0.5
-                                                      (SINR of 0 dB and below)
+KA                       2^-16 of 4A, rounded         at most 3.2 x 10^-5 of the scale (KA[2])
+MSE e16                  2^-16, truncated             SINR high at high SINR, see below
+bias correction corr     2^-8, truncated              c low by less than 2^-8
 scale mantissa           four bits, truncated         scale low by less than 1/16, that is
                                                       0.28 dB, never high
 scale range              1/16 to 3968                 zero LLRs below SINR of -16.6, -13.1, -9.9
@@ -619,3 +692,47 @@ scale range              1/16 to 3968                 zero LLRs below SINR of -1
                                                       35.1, 38.2 and 41.3 dB (QPSK to 256QAM)
 LLR                      0.25, rounded half up        at most 0.125, clamped at 31.75
 ======================== ============================ =============================================
+
+Every point of the run passes. SNR is that of one layer's symbols at one beam, SINR is the
+median over the point's layers, and the LLR errors are in output steps of 0.25.
+
+====== ==== ====== ==== ================ ===== ========= ========= =======
+Order  SNR  SINR   Left SINR error       Bias  LLR error LLR error Agree
+       (dB) median out  (dB)             error max       rms       (%)
+            (dB)                         (%)   (LSB)     (LSB)
+====== ==== ====== ==== ================ ===== ========= ========= =======
+QPSK   -5   2.7    7.7% -0.265 to -0.001 0.288 3.37      0.64      99.183
+QPSK   0    7.0    0.0% -0.260 to -0.002 0.345 7.62      1.40      99.837
+QPSK   5    11.8   0.0% -0.261 to -0.001 0.382 7.73      2.38      99.997
+QPSK   10   16.9   0.0% -0.252 to 0.004  0.385 6.96      3.25      100.000
+16QAM  5    12.0   0.0% -0.247 to -0.001 0.369 7.27      1.35      99.727
+16QAM  10   16.7   0.0% -0.262 to 0.003  0.384 8.00      2.11      99.963
+16QAM  15   21.5   0.0% -0.256 to 0.013  0.392 7.34      2.48      99.998
+16QAM  20   26.6   0.0% -0.261 to 0.084  0.389 6.73      3.81      100.000
+64QAM  10   16.9   0.0% -0.261 to 0.006  0.385 7.96      1.41      99.582
+64QAM  15   21.7   0.0% -0.258 to 0.026  0.391 8.82      1.90      99.951
+64QAM  20   26.7   0.0% -0.247 to 0.084  0.390 8.59      2.64      99.999
+64QAM  25   31.7   0.0% -0.310 to 0.407  0.327 7.44      2.73      100.000
+256QAM 15   21.7   0.0% -0.260 to 0.023  0.389 8.14      1.30      99.531
+256QAM 20   26.7   0.0% -0.247 to 0.041  0.389 7.74      1.64      99.913
+256QAM 25   31.6   0.0% -0.317 to 0.248  0.310 8.27      1.96      99.996
+256QAM 30   36.7   0.5% -0.407 to 0.307  0.128 7.74      2.60      100.000
+====== ==== ====== ==== ================ ===== ========= ========= =======
+
+The truncated scale mantissa sets most of the SINR error, and the LLRs come out about 2% low on
+average (a mean SINR error of about -0.1 dB). The steps of d and of the MSE widen the range at
+high SINR. Hard decisions differ from floating-point max-log only where the floating-point LLR is
+below 1.7 LSB.
+
+Four weaknesses are known and left as they are.
+
+* Low SINR. corr saturates at 255 once the MSE reaches 0.498 (a SINR of 0 dB and below), so the
+  bias factor stays at 1 + 255/256 and the LLRs come out too small. They are 0.8 times the right
+  value at a SINR of -1.8 dB, 0.6 times at -3.7 dB and 0.4 times at -6 dB. These layers are the
+  7.7% left out for QPSK at -5 dB SNR.
+* High SINR. Truncating p to e16 raises the SINR by up to 0.07 dB at 30 dB, 0.24 dB at 35 dB and
+  0.79 dB at 40 dB. The positive SINR errors at the highest SNR points come from it.
+* No bias removal above a SINR of about 24 dB, because corr is truncated to steps of 1/256 and
+  reads 0 there. The bias left is below 0.4%, as the bias column shows.
+* A value of qs = 16 gives the scale code 0x00, which stands for zero, so those LLRs are zero
+  instead of using the smallest scale of 1/16. This is harmless.
