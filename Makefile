@@ -27,7 +27,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(OUT)/signoff/bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(OUT)/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/signoff/function
 
 include flow/flow.mk
 

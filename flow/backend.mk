@@ -1,0 +1,52 @@
+# Clock tree, routing and final stages on the placed database. Included after flow.mk.
+
+FLOW_SCRIPTS = $(abspath $(FLOW_DIR)/scripts)
+
+# Clock tree
+# Timing is repaired in the post-tree hook, after the SDC is read again with the built tree.
+# Its port delays then count from the registers' mean clock arrival.
+FLOW_CTS_SETTINGS = \
+  SKIP_CTS_REPAIR_TIMING=1 \
+  PRE_CTS_TCL=$(FLOW_SCRIPTS)/cts_pre.tcl \
+  POST_CTS_TCL=$(FLOW_SCRIPTS)/cts_post.tcl \
+  FLOW_SDC_FILE=$(abspath $(FLOW_DIR)/constraints/walnut_llr.sdc) \
+  CTS_ARGS="-sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L"
+
+# Global route
+FLOW_GRT_SETTINGS = \
+  POST_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/grt_post.tcl
+
+# Detailed route and fill
+FLOW_ROUTE_SETTINGS =
+
+# Final report and GDS
+# The SINR tables (fakeregfile) have no GDS, like the fakerams.
+FLOW_FINAL_SETTINGS = \
+  PRE_FINAL_REPORT_TCL=$(FLOW_SCRIPTS)/final_pre.tcl \
+  POST_FINAL_REPORT_TCL=$(FLOW_SCRIPTS)/final_post.tcl \
+  GDS_ALLOW_EMPTY="fake.*"
+
+# Stage inputs
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk \
+  $(FLOW_DIR)/constraints/walnut_llr.sdc $(FLOW_DIR)/scripts/cts_pre.tcl \
+  $(FLOW_DIR)/scripts/cts_post.tcl $(FLOW_DIR)/scripts/stage_summary.tcl
+FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/scripts/grt_post.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt
+FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/scripts/final_pre.tcl \
+  $(FLOW_DIR)/scripts/final_post.tcl
+
+FLOW_BACKEND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: cts grt route final
+
+cts: place
+	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_BACKEND) $(FLOW_CTS_SETTINGS) clean_cts do-cts,$(FLOW_DONT_USE) $(FLOW_CTS_SETTINGS))
+
+grt: cts
+	$(call flow_stage,grt,$(FLOW_GRT_INPUTS),$(FLOW_BACKEND) $(FLOW_GRT_SETTINGS) clean_route do-5_1_grt,$(FLOW_DONT_USE) $(FLOW_GRT_SETTINGS))
+
+route: grt
+	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_BACKEND) $(FLOW_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_DONT_USE) $(FLOW_ROUTE_SETTINGS))
+
+final: route
+	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),$(FLOW_BACKEND) $(FLOW_FINAL_SETTINGS) clean_finish do-finish do-gds,$(FLOW_DONT_USE) $(FLOW_FINAL_SETTINGS))

@@ -1,0 +1,62 @@
+FLOW_DIR   := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_BUILD ?= build/flow
+FLOW_CORES ?= 8
+FLOW_RTL   ?= rtl/walnut_llr_pkg.sv $(filter-out rtl/walnut_llr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/walnut_llr/base
+FLOW_STAMPS  = $(FLOW_BUILD)/stamps
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add to it.
+# DFFHQx4 has no scan twin, and without it Yosys maps every flop to DFFHQN.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# Synthesis maps to LVT and RVT only and leaves SLVT to timing repair, which keeps SLVT
+# under 28% of the cells (ABC took a third of them in SLVT).
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) \
+  WORK_HOME=$(abspath $(FLOW_BUILD)) \
+  VERILOG_FILES="$(abspath $(FLOW_RTL))" \
+  NUM_CORES=$(FLOW_CORES)
+
+# Stage inputs
+FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_DIR)/config.mk $(FLOW_DIR)/constraints/walnut_llr.sdc
+FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_DIR)/config.mk \
+  $(FLOW_DIR)/scripts/die_size.tcl $(FLOW_DIR)/scripts/scan_swap.tcl \
+  $(FLOW_DIR)/scripts/macros.tcl $(FLOW_DIR)/scripts/pdn.tcl
+FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(FLOW_DIR)/config.mk \
+  $(FLOW_DIR)/scripts/pins.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
+  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/scripts/place_report.tcl \
+  $(FLOW_DIR)/scripts/ir_estimate.tcl
+
+# A stage runs only when the hash of its inputs differs from its stamp. The hash covers the
+# file names and contents, the tool versions and the settings given in the fourth argument.
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( { echo '$(2)' '$(4)'; cat $(2); yosys -V; openroad -version; } 2>&1 \
+	  | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1) && \
+	  $(3) && \
+	  echo $$hash > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan place
+
+synth:
+	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),$(ORFS) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" clean_synth synth,$(FLOW_SYNTH_DONT_USE))
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(FLOW_FLOORPLAN_INPUTS),$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" clean_floorplan do-floorplan,$(FLOW_DONT_USE) $(FLOORPLAN_DIE_SIZE))
+
+place: floorplan
+	$(call flow_stage,place,$(FLOW_PLACE_INPUTS),$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" clean_place do-place && \
+	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/place_repair.tcl) RUN_LOG_NAME_STEM=3_6_place_repair && \
+	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/place_report.tcl) RUN_LOG_NAME_STEM=3_7_place_report,$(FLOW_DONT_USE))
+
+# Placed database and its floorplan check
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+FLOORPLAN_CHECK = CHECK_ODB=$(abspath $(PLACED_ODB)) openroad -no_init -exit scripts/check_floorplan.tcl

@@ -1,0 +1,132 @@
+source [file join [file dirname [info script]] stage_summary.tcl]
+set block [ord::get_db_block]
+
+# Leaf nets of the register tree
+# Walked from the clk port through the tree's buffers, without entering a clock gate. The
+# builder's dummy loads are buffers with no output net.
+set leaf_drivers {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set driver [$net getFirstOutput]
+  set has_registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      set has_registers 1
+    }
+  }
+  if {$has_registers && $driver ne "NULL"} {
+    lappend leaf_drivers [$driver getInst]
+  }
+}
+
+# Macro clock pins
+# Each pin joins the leaf net whose buffer is nearest, so that the macro is clocked with the
+# registers around it.
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance inf
+  foreach buffer $leaf_drivers {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $buffer
+      set nearest_distance $distance
+    }
+  }
+  set net [[$nearest findITerm Y] getNet]
+  $iterm connect $net
+  utl::report [format "Macro clock %s/%s on %s, %.1f um from its buffer" $inst_name $pin_name \
+    [$net getName] [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# Clock gate balance
+# The tree builder balances a gated branch only roughly. A gate whose registers arrive more than
+# 7 ps (half a BUFx12 stage) ahead of the free registers' mean at the slow corner gets a buffer
+# ahead of its clock pin, one a round.
+proc delay_clock_gate {gate} {
+  set block [ord::get_db_block]
+  set name clock_gate_delay_[incr ::clock_gate_delays]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set clock_pin [$gate findITerm CLK]
+  set source [$clock_pin getNet]
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set ::clock_gate_delays 0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+for {set round 0} {$round < 8} {incr round} {
+  set free {}
+  set gated [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    set gate [clock_gate $pin]
+    if {$gate eq "NULL"} {
+      lappend free $time
+    } else {
+      dict lappend gated $gate $time
+    }
+  }
+  set target [mean $free]
+  set early 0
+  dict for {gate times} $gated {
+    set lead [expr {$target - [mean $times]}]
+    if {$lead > 7.0} {
+      utl::report [format "Clock gate %s: registers %.1f ps early, one more buffer" [$gate getName] $lead]
+      delay_clock_gate $gate
+      incr early
+    }
+  }
+  if {$early == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+utl::report "Clock gate delay buffers: $::clock_gate_delays"
+
+# Constraints with the built tree
+# The SDC sets port delays from the registers' mean clock arrival once the tree is built, and
+# brings back ctl_clk.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+stage_summary 4_cts_tree
+
+# Timing repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+stage_summary 4_cts

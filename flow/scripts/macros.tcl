@@ -1,0 +1,141 @@
+# Macro placement, keep-out and blockages
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set die_right [expr {double([$die xMax]) / $dbu}]
+set die_top [expr {double([$die yMax]) / $dbu}]
+set halo $::env(FLOORPLAN_HALO)
+set channel $::env(FLOORPLAN_LANE_CHANNEL)
+set min_row $::env(FLOORPLAN_MIN_ROW_WIDTH)
+
+proc macros_of {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# Macro pins are on M4, so the bottom edges go on the M4 track pitch to put them on tracks
+proc track_above {y} {
+  set pitch [expr {double([[[[ord::get_db] getTech] findLayer M4] getPitch]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  return [expr {ceil($y / $pitch - 1e-6) * $pitch}]
+}
+
+proc track_below {y} {
+  set pitch [expr {double([[[[ord::get_db] getTech] findLayer M4] getPitch]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  return [expr {floor($y / $pitch + 1e-6) * $pitch}]
+}
+
+proc place_sram {name x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setPlacementStatus FIRM
+  utl::report [format "Macro %-40s %-3s at %8.3f %8.3f" $name $orientation $x $y]
+}
+
+# A hard placement blockage, with the rows under it removed so that no tap or rail lands there
+proc blockage {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] row_x row_y
+    set west_sites [expr {($x0 - $row_x) / $site_width}]
+    set east_x [expr {$row_x + int(ceil(double($x1 - $row_x) / $site_width)) * $site_width}]
+    set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $site_width
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+}
+
+# Keep-out
+# The northeast corner belongs to the chip's monitor and its analog routes: no cells, and no
+# wires from M1 to M7. M8 and M9 cross it.
+set keepout $::env(FLOORPLAN_KEEPOUT)
+set keepout_left [expr {$die_right - $keepout}]
+set keepout_bottom [expr {$die_top - $keepout}]
+blockage $keepout_left $keepout_bottom $die_right $die_top
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [expr {round($keepout_left * $dbu)}] [expr {round($keepout_bottom * $dbu)}] \
+    [expr {round($die_right * $dbu)}] [expr {round($die_top * $dbu)}]
+}
+
+# Weight macros
+# Each layer's slot 0 macro (west, mirrored so that its pins face east) and slot 1 macro (east)
+# face each other across a channel that holds the layer's read path and lane logic. The layer
+# pairs abut back to back from the west core edge. Sorted by name, the macros are layer-major.
+lassign [master_size fakeram_256x128] weight_width weight_height
+set weights [macros_of fakeram_256x128]
+set lane_pitch [expr {2 * $weight_width + $channel}]
+set weight_bottom [track_below [expr {$core_top - $::env(FLOORPLAN_NORTH_BAND) - $halo - $weight_height}]]
+foreach layer $::env(FLOORPLAN_LAYER_ORDER) position {0 1 2 3} {
+  set x [expr {$core_left + $position * $lane_pitch}]
+  place_sram [lindex $weights [expr {2 * $layer}]] $x $weight_bottom MY
+  place_sram [lindex $weights [expr {2 * $layer + 1}]] [expr {$x + $weight_width + $channel}] $weight_bottom R0
+}
+set lanes_right [expr {$core_left + 4 * $lane_pitch}]
+set weight_top [expr {$weight_bottom + $weight_height}]
+
+# LLR FIFO
+# Both halves stand back to back with lane 3, pins east, the upper one under the keep-out. Its
+# halo ends below the lowest row that the keep-out cuts, so that no short rows remain between.
+lassign [master_size fakeram_256x64] fifo_width fifo_height
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set keepout_row [expr {$core_bottom + floor(($keepout_bottom - $core_bottom) / $row_height + 1e-6) * $row_height}]
+set fifo_top [expr {[track_below [expr {$keepout_row - $halo - $fifo_height}]] + $fifo_height}]
+foreach name [macros_of fakeram_256x64] index {1 2} {
+  place_sram $name $lanes_right [expr {$fifo_top - $index * $fifo_height}] MY
+}
+set fifo_right [expr {$lanes_right + $fifo_width}]
+
+# SINR tables
+# Stacked in the southeast corner, flush with the core edges, pins west toward the LLR
+# generator. The llr_ pins use the east edge above them.
+lassign [master_size fakeregfile_128x64] table_width table_height
+set table_left [expr {$core_right - $table_width}]
+foreach name [macros_of fakeregfile_128x64] index {0 1} {
+  place_sram $name $table_left [expr {[track_above $core_bottom] + $index * $table_height}] R0
+}
+set east_rows [expr {$table_left - $fifo_right - 2 * $halo}]
+if {$east_rows < $min_row} {
+  utl::warn FLW 902 [format "Rows between the LLR FIFO and the SINR tables are %.2f um wide" $east_rows]
+}
+
+# Notch beside lane 3
+# Rows between lane 3 and the keep-out, above the FIFO, would be too short for taps and
+# useful logic, so they are blocked.
+set notch [expr {$keepout_left - $lanes_right - $halo}]
+if {$notch > 0 && $notch < $min_row} {
+  blockage $lanes_right $fifo_top $keepout_left [expr {$weight_top + $halo}]
+}

@@ -1,0 +1,18 @@
+# Setup repair on the placed design
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_5_place_dp.odb 3_place.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+report_worst_slack -max
+
+# The stock flow first repairs setup after the clock tree. We repair here so that the placed
+# database already holds the gate sizes and Vt that timing needs, mostly VT swaps.
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+write_db $::env(RESULTS_DIR)/3_place.odb

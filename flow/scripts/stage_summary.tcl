@@ -1,0 +1,115 @@
+# Clock arrival and slack at each corner after a back-end stage
+
+source /opt/signoff/sdc.tcl
+
+proc stage_summary {stage} {
+  set report [open $::env(REPORTS_DIR)/${stage}_summary.txt w]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Cells
+  set cell_count 0
+  set cell_area 0.0
+  set buffer_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cell_count
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[string match BUF* [$master getName]]} {
+      incr buffer_count
+    }
+  }
+  summary_line $report [format "%s: cells %d, area %.1f um2, buffers %d" $stage $cell_count $cell_area $buffer_count]
+
+  # Clock arrival by group
+  # Registers behind a clock gate are listed apart from those on the free tree, and the macros
+  # apart from both.
+  set groups [dict create]
+  set latencies [::clock_arrival::latencies]
+  dict for {clock pins} $latencies {
+    dict for {pin corners} $pins {
+      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        set group "$clock macros"
+      } elseif {$clock eq "clk" && [clock_gate $pin] ne "NULL"} {
+        set group "clk gated"
+      } else {
+        set group "$clock registers"
+      }
+      dict for {corner time} $corners {
+        dict lappend groups $group $corner [sta::time_sta_ui $time]
+      }
+    }
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set by_corner [dict create]
+    foreach {corner time} [dict get $groups $group] {
+      dict lappend by_corner $corner $time
+    }
+    dict for {corner times} $by_corner {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      summary_line $report [format "%-16s %-5s pins %5d  arrival min %6.1f mean %6.1f max %6.1f ps" $group \
+        $corner [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+    }
+  }
+
+  # Each macro clock pin
+  dict for {clock pins} $latencies {
+    dict for {pin corners} $pins {
+      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        puts $report [format "  %-50s %s" [get_full_name $pin] \
+          [join [lmap {corner time} $corners {format "%s %.1f" $corner [sta::time_sta_ui $time]}] ", "]]
+      }
+    }
+  }
+
+  # Slack
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set line [format "%-5s" $corner]
+    foreach {side name} {max setup min hold} {
+      append line [format "  %s WNS %7.1f TNS %9.1f ps" $name \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+    summary_line $report $line
+  }
+  set slew_count [sta::max_slew_violation_count]
+  set cap_count [sta::max_capacitance_violation_count]
+  summary_line $report "Slew violations $slew_count, capacitance violations $cap_count"
+  close $report
+
+  report_clock_skew -setup > $::env(REPORTS_DIR)/${stage}_skew.txt
+  report_clock_skew -hold >> $::env(REPORTS_DIR)/${stage}_skew.txt
+  report_checks -path_delay max -group_path_count 20 -format end > $::env(REPORTS_DIR)/${stage}_setup.txt
+  report_checks -path_delay min -group_path_count 20 -format end > $::env(REPORTS_DIR)/${stage}_hold.txt
+  report_checks -path_delay max -format full_clock_expanded > $::env(REPORTS_DIR)/${stage}_worst.txt
+}
+
+proc summary_line {channel text} {
+  puts $text
+  puts $channel $text
+}
+
+# The clock gate between a register clock pin and the clock's source, or NULL
+proc clock_gate {pin} {
+  set net [[lindex [sta::sta_to_db_pin $pin] 0] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}

@@ -1,0 +1,96 @@
+# Walnut-LLR
+
+Walnut-LLR is one slice of an uplink MMSE beamspace combiner. It takes the eight beams of a
+carrier's resource elements, combines them into four MIMO layers with per-PRB-group MMSE weights,
+computes each layer's post-equalization SINR and bias correction from the inverse-diagonal terms,
+removes the MMSE bias and writes 8-bit max-log LLRs for QPSK to 256QAM to the LDPC decoder. It is
+hardened flat in ASAP7 at 1.125 GHz (889 ps) with 12 SRAM macros. The block is not signed off yet:
+this repository holds the RTL, testbench, reference model, constraints and the flow through
+placement, and the open items below.
+
+![Placed floorplan](doc/figures/placed.png)
+
+The picture is the placed design of run `r07-place` (272.6 x 136.1 um, cells dark blue, macro
+outlines light, the northeast keep-out red). The eight weight macros stand in four facing pairs
+along the north edge with a lane channel between the two macros of each pair. The LLR FIFO macros
+stand east of the row, the SINR tables against the east edge, and the south band holds the
+ingress, SINR unit, LLR generator and control.
+
+## Targets and results
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Clock | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | placed WNS -3.1 ps, TNS -8.4 ps (ideal clocks) | r07-place |
+| Cycles per RE times lanes | at most 32.32 | 16.000 x 2 = 32.0 | bench `power_virus`, signoff bench |
+| RE throughput of one slice | 91.7 M RE/s per carrier | 70.3 M RE/s, so a carrier takes two slices | bench `power_virus` |
+| Placed cells | about 50,000 (ceiling 100,000) | 73,282 at LANES = 2 (65,203 synthesized) | r07-place |
+| Bench runs | all pass | 12 of 12 | signoff bench |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
+| Coverage | 90% lines and branches | 98.4% lines, 96.2% branches | signoff coverage |
+| Static drop | 3% per rail at 1.25 x power-virus power | estimate at placement: VDD 2.52%, VSS 2.98% at 1.25 x estimated power | r07-place |
+| SLVT share | at most 28% of cells | 0.1% (96 cells) | r07-place |
+| Region density | at most about 65% | at most 57.1% (south band) | r07-place |
+| Utilization | 52% of the free area at the start | cells 9,735 um2, 49.5% of the free rows | r07-place |
+| Sign-off in four modes, GDS, LVS, DRC | SIGNOFF PASS | not run yet | open |
+
+Figures at placement use ideal clocks and estimated wires. The SRAM timing views are typical
+only, so every figure that involves a macro pin is an estimate.
+
+## Using the repository
+
+The test command is `make test`. It runs the float check of the reference model, regenerates
+the testbench vectors and compares them, runs the sign-off tool's lock, design, bench, coverage
+and mutant checks, takes the design through synthesis, floorplan and placement, runs the sign-off
+tool's early constraint check on the placed database and holds the placed design to the
+floorplan and scan targets.
+
+| Target | What it does |
+|---|---|
+| `make model-check` | fixed-point model against floating-point MMSE detection |
+| `make cases` / `make cases-check` | writes or compares `tests/cases/` |
+| `make bench` | sign-off lock, design and bench checks |
+| `make function` | the same plus coverage and mutants |
+| `make synth`, `make floorplan`, `make place` | flow stages, each saving its database under `build/flow` |
+| `make early` | sign-off early check on the placed database |
+| `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, layers, scan |
+
+`build/` is kept out of git. A stage is redone when the content of its inputs changes.
+
+Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off),
+OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its built-in slang
+front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, package first |
+| `macros/` | behavioural models of the three ASAP7 fake SRAM macros |
+| `tb/` | self-checking testbench and its bit-exact model of the block |
+| `model/` | Python reference model, float check and vector generator |
+| `tests/cases/` | vectors written by `model/gen_cases.py` |
+| `flow/` | constraints, ORFS configuration and the flow's Tcl scripts |
+| `signoff/` | sign-off configuration, the specification's limits, open items |
+| `scripts/` | the project's own checks and the layout picture |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table and run records |
+
+## Status
+
+Closed: the specification and reference model, the RTL at full size with every design-review
+fix, the testbench (12 runs), the constraints for the four modes, and the flow through placement
+on the designed floorplan with placed setup slack within 5% of the period.
+
+Open (each is listed in `signoff/pending`):
+
+- Clock tree, routing, GDS and the whole sign-off run in the four modes have not been run.
+- The static drop at placement is an estimate with estimated power, and it is close to the limit.
+- The four-state simulation, scan shift simulation and the SINR latency script are not written
+  yet. The SINR deadline is held by an assertion in the RTL in every bench run.
+- The bias correction saturates at an MSE of 0.498, so LLRs below 0 dB SINR are too small
+  (see the error budget in `doc/spec.rst`).
+- The RTL is not frozen.
+
+The power virus does not access every SRAM in every cycle as the requirements ask, because no
+function does. It drives every macro port at its functional maximum and SRAM power is charged at
+the full estimates (6, 4 and 3 mW) whatever the activity.
