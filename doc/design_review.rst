@@ -93,7 +93,8 @@ are made. Bench results are from the RTL with assertions on.
        straps under its pad, M8 and M9 are covered with alternating straps, and the drop is
        estimated on the trial floorplan before the outline is fixed.
      - drop estimate at placement on the trial floorplan, then the sign-off drop
-     - see runs
+     - estimate passes narrowly (run ``r07-place``: VDD 2.52%, VSS 2.98% at 1.25 times the
+       estimated power, limit 3%), sign-off drop not run yet
    * - R9
      - With the lanes below the macro row, the 26 um south band had to hold about 4,800 of the
        6,000 um2 of cells, 93% before scan and routing growth, while the channels stood at 25%.
@@ -102,7 +103,7 @@ are made. Bench results are from the RTL with assertions on.
        has an area budget from trial synthesis that placement checks, no row narrower than 14 um
        is left beside a macro, and the floorplan is redrawn when a region passes about 65%.
      - region density report at placement
-     - see runs
+     - pass (run ``r07-place``: south band 57.1%, east 50.6%, channels 28.3% to 53.2%)
    * - R10
      - ``clk`` and ``ctl_clk`` came in on separate pins with separate trees, about 200 ps apart, so
        every crossing bit needed hold delay and the skew at the pins was unbudgeted. A one-cycle

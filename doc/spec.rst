@@ -494,6 +494,29 @@ the keep-out. AXI4-Lite, ``ctl_phase``, the TAP, scan, the clock and the resets 
 edge away from the table and FIFO macros.
 
 
+Trial floorplan
+---------------
+
+The floorplan script derives the outline from the cell area after the scan swap. With the RTL at
+two lanes this gave 272.592 x 136.080 um, and placement (run ``r07-place``) gave these figures:
+
+================ ================ =============== ============
+Region           Cells (um2)      Rows (um2)      Density
+================ ================ =============== ============
+channel 0        336.1            1,188.4         28.3%
+channel 1        604.6            1,188.4         50.9%
+channel 2        632.8            1,188.4         53.2%
+channel 3        414.8            1,188.4         34.9%
+north strip      235.1            1,225.8         19.2%
+south band       4,915.1          8,611.0         57.1%
+east region      2,191.7          4,331.2         50.6%
+================ ================ =============== ============
+
+No region passes 65%, so the arrangement stands. The placed design has 73,282 cells in
+9,596 um2, which is 49.5% of the free rows. The channel centres lie 4.5 to 9.4 um west of the bump
+columns at x = 36.3 + 50i. The outline is fixed at RTL freeze.
+
+
 Power grid and IR drop
 ======================
 
