@@ -93,7 +93,7 @@ are made. Bench results are from the RTL with assertions on.
        straps under its pad, M8 and M9 are covered with alternating straps, and the drop is
        estimated on the trial floorplan before the outline is fixed.
      - drop estimate at placement on the trial floorplan, then the sign-off drop
-     - estimate passes narrowly (run ``r07-place``: VDD 2.52%, VSS 2.98% at 1.25 times the
+     - estimate passes narrowly (run ``r07-place``: VDD 2.53%, VSS 2.99% at 1.25 times the
        estimated power, limit 3%), sign-off drop not run yet
    * - R9
      - With the lanes below the macro row, the 26 um south band had to hold about 4,800 of the

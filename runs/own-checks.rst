@@ -21,3 +21,10 @@ FIFO macro turned to R180 exits with 1::
 
    FAIL macros               12 macros u_llr_buffer/u_sram_high/u_macro R180, ...
    check_floorplan: 1 failed
+
+The same script on a copy with the ground pin of one FIFO macro disconnected fails the supplies
+item. Its first run on the real placed database failed it too, which found the repair buffers
+without supply connections (``place.rst``)::
+
+   FAIL supplies             10469 supply pins off VDD and VSS u_llr_gen/u_llr_calc/place11981/VDD ...
+   check_floorplan: 1 failed

@@ -25,16 +25,20 @@ channels and the placer pulls it toward the south band.
 
 The drop estimate from ``3_place_ir.txt``, with the bumps as sources::
 
-   Static drop VDD 17.7 mV, 2.52% of 0.70 V, worst at u_sinr_table\[1\].u_sram/u_macro/VDD (267.3320, 51.6480)
-   Static drop VSS 20.9 mV, 2.98% of 0.70 V, worst at u_sinr_table\[0\].u_sram/u_macro/VSS (267.3320, 17.6640)
+   Static drop VDD 17.7 mV, 2.53% of 0.70 V, worst at u_sinr_table\[1\].u_sram/u_macro/VDD (267.3320, 51.6480)
+   Static drop VSS 20.9 mV, 2.99% of 0.70 V, worst at u_sinr_table\[0\].u_sram/u_macro/VSS (267.3320, 17.6640)
 
 Both rails are under the 3% limit at 1.25 times the estimated power, the VSS rail by only
-0.02%. The worst points are the SINR table macros against the east edge, about 31 um east of
+0.01%. The worst points are the SINR table macros against the east edge, about 31 um east of
 the last bump column. The figure rests on estimated power and typical-only SRAM views, so it is
 an estimate. It leaves no margin, so the grid under the east edge is the first thing to
 strengthen before routing.
 
-``scripts/check_floorplan.tcl`` passed every item (utilization 49.5% of the free rows, no row
+The first version of this run left the 3 buffers and the 10,465 other cells that placement
+repair had added without supply connections: a supply item added to
+``scripts/check_floorplan.tcl`` found 10,468 supply pins off VDD and VSS. The repair stage now
+applies the global connection rules again before it writes the database, and the figures above
+are from the rerun of the place stage. ``scripts/check_floorplan.tcl`` then passed every item (every supply pin on VDD or VSS, utilization 49.5% of the free rows, no row
 under 14 um, keep-out empty, no signal shape above M7, 482 pins on their sides, macros in R0 or
 MY, 8,326 scan flops on 16 chains, SLVT 0.1%). The sign-off tool's early check on the placed
 database passed lock, placement taps, sdc, constrained and exceptions.

@@ -185,6 +185,23 @@ foreach bterm [$block getBTerms] {
 }
 result keepout [expr {![llength $found]}] "[llength $found] objects [lrange $found 0 4]"
 
+# Supplies: every supply pin of every instance on VDD or VSS
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supplies [expr {![llength $unconnected]}] "[llength $unconnected] supply pins off VDD and VSS [lrange $unconnected 0 4]"
+
 # Routing layers: signal wires and pins on M7 or below, supplies alone on M8 and M9
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set high {}

@@ -5,7 +5,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/asap7/walnut_llr/base/1_synth.v"
+synth = "build/flow/results/asap7/walnut_llr/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/walnut_llr/base/6_final.odb"
 gds = "build/flow/results/asap7/walnut_llr/base/6_final.gds"
 

@@ -15,4 +15,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+
+# Buffers added by repair have no supply connection until the global rules are applied again
+global_connect
 write_db $::env(RESULTS_DIR)/3_place.odb

@@ -27,7 +27,7 @@ ingress, SINR unit, LLR generator and control.
 | Bench runs | all pass | 12 of 12 | signoff bench |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | 98.4% lines, 96.2% branches | signoff coverage |
-| Static drop | 3% per rail at 1.25 x power-virus power | estimate at placement: VDD 2.52%, VSS 2.98% at 1.25 x estimated power | r07-place |
+| Static drop | 3% per rail at 1.25 x power-virus power | estimate at placement: VDD 2.53%, VSS 2.99% at 1.25 x estimated power | r07-place |
 | SLVT share | at most 28% of cells | 0.1% (96 cells) | r07-place |
 | Region density | at most about 65% | at most 57.1% (south band) | r07-place |
 | Utilization | 52% of the free area at the start | cells 9,735 um2, 49.5% of the free rows | r07-place |
