@@ -16,7 +16,7 @@ r03-place-flat      4dc94ad     placement       -230.0     -34.37    n/r    n/r 
 r04-place-hier      5024373     placement       -89.2      -6.71     n/r    n/r       n/r    72,984   9,402      2.87% / 3.14%    [2]
 r05-place-hier      82531f4     placement       -74.7      -1.55     n/r    n/r       n/r    73,280   9,596      2.52% / 2.98%    [2]
 r06-place-repair    82531f4     placement       -3.1       -0.008    n/r    n/r       n/r    73,280   9,596      n/r              [2]
-r07-place           see [3]     placement       -3.1       -0.008    n/r    n/r       n/r    73,282   9,596      2.53% / 2.99%    [3]
+r07-place           6436011     placement       -3.1       -0.008    n/r    n/r       n/r    73,282   9,596      2.53% / 2.99%    [3]
 ==================  ==========  ==============  =========  ========  =====  ========  =====  =======  =========  ===============  ========
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``.
