@@ -30,6 +30,7 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/signoff/function
 
 include flow/flow.mk
+include scripts/netlist_checks.mk
 
 # constraints and taps on the placed database
 early: place

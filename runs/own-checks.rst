@@ -28,3 +28,29 @@ without supply connections (``place.rst``)::
 
    FAIL supplies             10469 supply pins off VDD and VSS u_llr_gen/u_llr_calc/place11981/VDD ...
    check_floorplan: 1 failed
+
+Netlist checks
+--------------
+
+``make netlist-checks`` writes a netlist from the placed database of ``r07-place``, traces the 16
+scan chains from the netlist, shifts 650 random bits through every chain in Icarus with
+``scan_en`` and ``test_mode`` high, and runs a four-state reset simulation. On that netlist both
+pass: 8,326 scan flops on 16 chains of 519 to 522 flops, every chain's output bits correct
+(``SCAN SHIFT PASS``), and no control output unknown after reset (``FOUR STATE PASS``). They took
+127 s together.
+
+On scratch copies of that netlist with one connection cut, each failed:
+
+=====================================================  =============================================
+Cut                                                    Result
+=====================================================  =============================================
+SI of a flop on chain 5 left open                      ``BROKEN chain 5 ... SCAN TRACE FAIL``
+the same, simulated with the good chain table          ``chain 5 ... 130 of 130 bits wrong``
+SE of a flop on chain 11 left open                     ``chain 11: 62 of 131 bits wrong``
+RESETN of the TAP's ``tdo`` flop left open             ``tdo is x in cycle 16 (in reset)``
+``rst_n`` input buffer unconnected                     ``smp_tready ... are X, FOUR STATE FAIL``
+=====================================================  =============================================
+
+The four-state run showed that the five AXI4-Lite ready and valid outputs each come from a gate
+of a flop and the control reset. In test mode that reset is the ``ctl_rst_n`` pin, so these
+outputs have a path through logic from ``test_mode`` and ``ctl_rst_n``. It is listed as open.
