@@ -30,6 +30,7 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/signoff/function
 
 include flow/flow.mk
+include flow/backend.mk
 include scripts/netlist_checks.mk
 
 # constraints and taps on the placed database
@@ -43,6 +44,13 @@ check-floorplan: place
 ci: model-check cases-check function place early check-floorplan
 
 test: ci
+
+# every stage to GDS, the whole sign-off run and the netlist checks; hours, so outside CI
+signoff: final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) netlist-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT)/*

@@ -4,7 +4,8 @@ FLOW_SCRIPTS = $(abspath $(FLOW_DIR)/scripts)
 
 # Clock tree
 # Timing is repaired in the post-tree hook, after the SDC is read again with the built tree.
-# Its port delays then count from the registers' mean clock arrival.
+# Its port delays then count from the registers' mean clock arrival. The ctl_clk hold checks
+# are repaired after it, one corner a session.
 FLOW_CTS_SETTINGS = \
   SKIP_CTS_REPAIR_TIMING=1 \
   PRE_CTS_TCL=$(FLOW_SCRIPTS)/cts_pre.tcl \
@@ -14,6 +15,7 @@ FLOW_CTS_SETTINGS = \
 
 # Global route
 FLOW_GRT_SETTINGS = \
+  PRE_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/grt_pre.tcl \
   POST_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/grt_post.tcl
 
 # Detailed route and fill
@@ -27,20 +29,32 @@ FLOW_FINAL_SETTINGS = \
   GDS_ALLOW_EMPTY="fake.*"
 
 # Stage inputs
-FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk \
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/config.mk \
   $(FLOW_DIR)/constraints/walnut_llr.sdc $(FLOW_DIR)/scripts/cts_pre.tcl \
-  $(FLOW_DIR)/scripts/cts_post.tcl $(FLOW_DIR)/scripts/stage_summary.tcl
-FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/scripts/grt_post.tcl
+  $(FLOW_DIR)/scripts/cts_post.tcl $(FLOW_DIR)/scripts/stage_summary.tcl \
+  $(FLOW_DIR)/scripts/cts_hold.tcl $(FLOW_DIR)/scripts/corner_report.tcl
+FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/scripts/grt_pre.tcl $(FLOW_DIR)/scripts/grt_post.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt
 FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/scripts/final_pre.tcl \
   $(FLOW_DIR)/scripts/final_post.tcl
 
 FLOW_BACKEND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
+# Slack and clock arrival with one corner loaded at a time, after the tree and at the end
+define flow_corner_reports
+$(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/corner_report.tcl CORNER_REPORT_STAGE=$(1) \
+    CORNERS=slow RUN_LOG_NAME_STEM=$(1)_slow && \
+  $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/corner_report.tcl CORNER_REPORT_STAGE=$(1) \
+    CORNERS=fast RUN_LOG_NAME_STEM=$(1)_fast
+endef
+
 .PHONY: cts grt route final
 
 cts: place
-	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_BACKEND) $(FLOW_CTS_SETTINGS) clean_cts do-cts,$(FLOW_DONT_USE) $(FLOW_CTS_SETTINGS))
+	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_BACKEND) $(FLOW_CTS_SETTINGS) clean_cts do-cts && \
+	  $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/cts_hold.tcl CORNERS=slow RUN_LOG_NAME_STEM=4_2_cts_hold_slow && \
+	  $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/cts_hold.tcl CORNERS=fast RUN_LOG_NAME_STEM=4_3_cts_hold_fast && \
+	  $(call flow_corner_reports,4_cts),$(FLOW_DONT_USE) $(FLOW_CTS_SETTINGS))
 
 grt: cts
 	$(call flow_stage,grt,$(FLOW_GRT_INPUTS),$(FLOW_BACKEND) $(FLOW_GRT_SETTINGS) clean_route do-5_1_grt,$(FLOW_DONT_USE) $(FLOW_GRT_SETTINGS))
@@ -49,4 +63,5 @@ route: grt
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_BACKEND) $(FLOW_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_DONT_USE) $(FLOW_ROUTE_SETTINGS))
 
 final: route
-	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),$(FLOW_BACKEND) $(FLOW_FINAL_SETTINGS) clean_finish do-finish do-gds,$(FLOW_DONT_USE) $(FLOW_FINAL_SETTINGS))
+	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),$(FLOW_BACKEND) $(FLOW_FINAL_SETTINGS) clean_finish do-finish do-gds && \
+	  $(call flow_corner_reports,6_final),$(FLOW_DONT_USE) $(FLOW_FINAL_SETTINGS))

@@ -34,7 +34,7 @@ while {[llength $nets]} {
 # Each pin joins the leaf net whose buffer is nearest, so that the macro is clocked with the
 # registers around it.
 foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name net_name
+  lassign $entry inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set nearest ""
@@ -124,7 +124,14 @@ estimate_parasitics -placement
 stage_summary 4_cts_tree
 
 # Timing repair
-repair_timing_helper
+# Hold is repaired without the ctl_clk checks, whose multi-corner latency is some 60 ps off at
+# both corners. They are judged from one-corner sessions afterwards.
+repair_timing_helper -setup
+set_false_path -hold -from [get_clocks ctl_clk]
+set_false_path -hold -to [get_clocks ctl_clk]
+repair_timing_helper -hold
+unset_path_exceptions -hold -from [get_clocks ctl_clk]
+unset_path_exceptions -hold -to [get_clocks ctl_clk]
 detailed_placement
 check_placement -verbose
 

@@ -21,7 +21,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[[$iterm getMTerm] getName] in {clk wclk rclk} && $net ne "NULL"} {
-      lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+      lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
       $iterm disconnect
     }
   }

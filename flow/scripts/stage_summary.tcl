@@ -1,4 +1,6 @@
 # Clock arrival and slack at each corner after a back-end stage
+# With both corners loaded, ctl_clk's latency mixes them (its fast-corner arrival takes the slow
+# tree up to the gate), so ctl_clk is judged from the one-corner reports.
 
 source /opt/signoff/sdc.tcl
 
@@ -68,6 +70,9 @@ proc stage_summary {stage} {
   # Slack
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
+    if {$scene eq "NULL"} {
+      continue
+    }
     set line [format "%-5s" $corner]
     foreach {side name} {max setup min hold} {
       append line [format "  %s WNS %7.1f TNS %9.1f ps" $name \

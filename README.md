@@ -31,7 +31,7 @@ ingress, SINR unit, LLR generator and control.
 | SLVT share | at most 28% of cells | 0.1% (96 cells) | r07-place, 6436011 |
 | Region density | at most about 65% | at most 57.1% (south band) | r07-place, 6436011 |
 | Utilization | 52% of the free area at the start | cells 9,735 um2, 49.5% of the free rows | r07-place, 6436011 |
-| Sign-off in four modes, GDS, LVS, DRC | SIGNOFF PASS | not run yet | open |
+| Sign-off in four modes, GDS, LVS, DRC | SIGNOFF PASS | not run yet, the design is not signed off | open |
 
 Figures at placement use ideal clocks and estimated wires. The SRAM timing views are typical
 only, so every figure that involves a macro pin is an estimate.
@@ -52,7 +52,10 @@ floorplan and scan targets.
 | `make function` | the same plus coverage and mutants |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving its database under `build/flow` |
 | `make early` | sign-off early check on the placed database |
-| `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, layers, scan |
+| `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, layers, supplies, scan |
+| `make cts`, `make grt`, `make route`, `make final` | back-end stages (outside CI) |
+| `make netlist-checks` | scan shift and four-state simulations of the latest netlist |
+| `make signoff` | every stage to GDS, the whole sign-off run and the netlist checks (hours) |
 
 `build/` is kept out of git. A stage is redone when the content of its inputs changes.
 
@@ -79,14 +82,23 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make.
 
 Closed: the specification and reference model, the RTL at full size with every design-review
 fix, the testbench (12 runs), the constraints for the four modes, and the flow through placement
-on the designed floorplan with placed setup slack within 5% of the period.
+on the designed floorplan with placed setup slack within 5% of the period. CI (`.ci/run`, which
+calls `make test`) takes about 25 minutes on 15 cores.
 
 Open (each is listed in `signoff/pending`):
 
-- Clock tree, routing, GDS and the whole sign-off run in the four modes have not been run.
-- The static drop at placement is an estimate with estimated power, and it is close to the limit.
-- The four-state simulation, scan shift simulation and the SINR latency script are not written
-  yet. The SINR deadline is held by an assertion in the RTL in every bench run.
+- The clock tree and global route run (`flow/backend.mk`, runs `r08-cts` and `r09-grt`): no
+  overflow, but setup is at -49.7 ps on the clock-gating check of the loader's beat gate, which
+  `wgt_tvalid` enables late in the cycle, and hold in the two-corner session is not trustworthy
+  for `ctl_clk`. Detailed route, GDS and the whole sign-off run in the four modes have not been
+  completed.
+- The static drop at placement is an estimate with estimated power, and VSS is at 2.99% against
+  3%.
+- The scan shift and four-state simulations pass on the placed netlist only. No script measures
+  the SINR latency on a netlist yet. The SINR deadline is held by an assertion in the RTL in every
+  bench run.
+- The five AXI4-Lite ready and valid outputs come from a gate of a flop and the control reset, so
+  in test mode they have a path through logic from `ctl_rst_n`.
 - The bias correction saturates at an MSE of 0.498, so LLRs below 0 dB SINR are too small
   (see the error budget in `doc/spec.rst`).
 - The RTL is not frozen.
