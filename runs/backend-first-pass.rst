@@ -49,6 +49,8 @@ scan inputs fed by ``u_ctl_regs`` flops, where the two-corner ``ctl_clk`` latenc
 so these numbers need the one-corner reports. ``check_antennas`` found nothing, as the ASAP7
 technology LEF has no antenna rules.
 
-Detailed route started on this database and had 7,199 violations at 60% of its first iteration
-when this record was written. Nothing was streamed to GDS and the sign-off tool was not run on a
+Detailed route started on this database (``r10-route``, 4 threads). Its first iteration took
+about 45 minutes including 7 minutes of pin access and ended with ``DRT-0199 Number of
+violations = 20770``, with 21 GB of memory in use. The later iterations were still running when
+this record was written, so the run has no final DRC count. Nothing was streamed to GDS and the sign-off tool was not run on a
 routed database.
