@@ -247,44 +247,59 @@ module smp_ingress (
   // holding register
   logic hold_clock;
 
+  // Each gate opens on flops alone (smp_tready and the fill state), and the exact write, which
+  // depends on smp_tvalid and smp_tuser, selects the new value behind it, so that no input port
+  // reaches a clock gate's enable (the gating checks from the ports missed setup by 12 to 21 ps
+  // after global route). Every write lies inside its gate's opening; the assertions hold that.
   clk_gate u_hold_gate (
     .clk         (clk),
-    .enable      (to_hold),
+    .enable      (smp_tready),
     .test_enable (scan_en),
     .gclk        (hold_clock)
   );
 
   always_ff @(posedge hold_clock) begin
-    hold_data <= smp_tdata;
-    hold_user <= smp_tuser;
-    hold_last <= smp_tlast;
+    if (to_hold) begin
+      hold_data <= smp_tdata;
+      hold_user <= smp_tuser;
+      hold_last <= smp_tlast;
+    end
   end
+
+  assert property (@(posedge clk) disable iff (rst) !(to_hold && !smp_tready));
 
   // RE buffer, one gated register per beat
   for (genvar x = 0; x < 2; x++) begin : g_entry
     for (genvar k = 0; k < 4; k++) begin : g_beat
       logic        beat_clock;
+      logic        beat_open;
       logic [63:0] beat_in;
       logic [63:0] beat_value;
 
       if (k == 0) begin : g_first
         assign beat_write[x][k] = allocate && next_entry == x;
+        assign beat_open = (smp_tready || hold_valid) && next_entry == x;
         assign beat_in = allocate_data;
       end else begin : g_rest
         assign beat_write[x][k] = continue_beat && fill_entry == x && fill_count == k;
+        assign beat_open = smp_tready && fill_active && fill_entry == x && fill_count == k;
         assign beat_in = smp_tdata;
       end
 
       clk_gate u_beat_gate (
         .clk         (clk),
-        .enable      (beat_write[x][k]),
+        .enable      (beat_open),
         .test_enable (scan_en),
         .gclk        (beat_clock)
       );
 
       always_ff @(posedge beat_clock) begin
-        beat_value <= beat_in;
+        if (beat_write[x][k]) begin
+          beat_value <= beat_in;
+        end
       end
+
+      assert property (@(posedge clk) disable iff (rst) !(beat_write[x][k] && !beat_open));
 
       assign entry_data[x][64*k +: 64] = beat_value;
     end

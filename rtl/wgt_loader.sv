@@ -139,15 +139,21 @@ module wgt_loader
   // port register
   assign accept = wgt_tvalid && wgt_tready;
 
+  // The gate opens on wgt_tready, a flop, and wgt_tvalid selects the new beat behind it, so that
+  // no input port reaches a clock gate's enable: the gating check from wgt_tvalid missed setup by
+  // 49.7 ps after global route, since the gate is clocked ahead of the registers that the port
+  // budget counts from.
   clk_gate u_beat_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (wgt_tready),
     .test_enable (scan_en),
     .gclk        (beat_clock)
   );
 
   always_ff @(posedge beat_clock) begin
-    beat_data <= wgt_tdata;
+    if (wgt_tvalid) begin
+      beat_data <= wgt_tdata;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -28,20 +28,30 @@ proc stage_summary {stage} {
 
   # Clock arrival by group
   # Registers behind a clock gate are listed apart from those on the free tree, and the macros
-  # apart from both.
+  # apart from both. Registers on port paths are also listed as a group of their own: their
+  # spread is the skew that the port budgets see, and their mean is the insertion delay that
+  # the budgets count from. The spread of a group (max - min) is its skew.
   set groups [dict create]
   set latencies [::clock_arrival::latencies]
+  set on_ports [port_registers]
   dict for {clock pins} $latencies {
     dict for {pin corners} $pins {
-      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-        set group "$clock macros"
+      set inst [$pin instance]
+      set names {}
+      if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+        lappend names "$clock macros"
       } elseif {$clock eq "clk" && [clock_gate $pin] ne "NULL"} {
-        set group "clk gated"
+        lappend names "clk gated"
       } else {
-        set group "$clock registers"
+        lappend names "$clock registers"
       }
-      dict for {corner time} $corners {
-        dict lappend groups $group $corner [sta::time_sta_ui $time]
+      if {[dict exists $on_ports [get_full_name $inst]]} {
+        lappend names "$clock port regs"
+      }
+      foreach group $names {
+        dict for {corner time} $corners {
+          dict lappend groups $group $corner [sta::time_sta_ui $time]
+        }
       }
     }
   }
@@ -96,6 +106,25 @@ proc stage_summary {stage} {
 proc summary_line {channel text} {
   puts $text
   puts $channel $text
+}
+
+# Registers and macros on port paths: those that a data input reaches and those that reach an
+# output, as a dict of instance names. Clocks, resets and the test controls are left out.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(rst_n|ctl_rst_n|trst_n|scan_en|test_mode)$} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set found [dict create]
+  foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] \
+                 [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {![$pin is_top_level_port]} {
+      dict set found [get_full_name [$pin instance]] 1
+    }
+  }
+  return $found
 }
 
 # The clock gate between a register clock pin and the clock's source, or NULL
