@@ -3,6 +3,11 @@ FLOW_BUILD ?= build/flow
 FLOW_CORES ?= 8
 FLOW_RTL   ?= rtl/walnut_llr_pkg.sv $(filter-out rtl/walnut_llr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# Outline frozen at RTL freeze: the die that 52% of the free area gives from the cell area
+# measured after the scan swap of the frozen RTL (9,881.9 um2), 2:1 and snapped to the rows.
+# Clearing it (make FLOORPLAN_DIE_SIZE=) sizes the die from the cell area again.
+export FLOORPLAN_DIE_SIZE ?= 273.186 136.350
+
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/walnut_llr/base
 FLOW_STAMPS  = $(FLOW_BUILD)/stamps
 

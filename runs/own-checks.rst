@@ -54,3 +54,16 @@ RESETN of the TAP's ``tdo`` flop left open             ``tdo is x in cycle 16 (i
 The four-state run showed that the five AXI4-Lite ready and valid outputs each come from a gate
 of a flop and the control reset. In test mode that reset is the ``ctl_rst_n`` pin, so these
 outputs have a path through logic from ``test_mode`` and ``ctl_rst_n``. It is listed as open.
+
+Clock-gate opening assertions
+-----------------------------
+
+``rtl/smp_ingress.sv`` asserts that each beat and holding register is written only while its
+clock gate is open. On a scratch copy of the RTL whose first-beat gate opened on ``smp_tready``
+alone (the ``hold_valid`` term removed), built with the bench's own Verilator command, the runs
+``power_virus``, ``late_groups`` and ``modulations`` each stopped with::
+
+   [115000] %Error: smp_ingress.sv:302: Assertion failed in walnut_llr_tb.dut.u_smp_ingress.g_entry[0].g_beat[0]: 'assert' failed.
+
+(``power_virus``; the other two failed at 104,000 ps on the same line). The committed RTL passes
+all twelve runs.

@@ -4,9 +4,14 @@ include = "signoff/walnut_llr.limits.toml"
 design = "design.json"
 patience = 3
 
+# The database stage that layout checks read; 'signoff run ... -D stage=3_place --only crossings,structure
+# --out build/signoff/placed' lets the netlist checks draft their lists before routing ends.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/walnut_llr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/walnut_llr/base/6_final.odb"
+odb = "build/flow/results/asap7/walnut_llr/base/$stage.odb"
 gds = "build/flow/results/asap7/walnut_llr/base/6_final.gds"
 
 # Modes
@@ -45,3 +50,63 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# Clock-domain crossings and asynchronous inputs
+# The TAP runs on tck, the rest on clk (ctl_clk is clk through an ICG and belongs to it).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.start_request"]
+reason = "MBIST start from the TAP: a level held for a whole tck period (20 ns, over 22 clk cycles), two flops on clk, edge taken after the second"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.status_ack"]
+reason = "status handshake acknowledge, a toggle from tck, two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.status_request"]
+reason = "status handshake request, a toggle from clk, two flops on tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_jtag_tap.status_hold"]
+reason = "MBIST status held on clk from one request toggle to its acknowledge; tck loads it only when the synchronized request differs from its acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted and released through two plain flops on the running clock (clk for rst_n, ctl_clk for ctl_rst_n)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so that the tester drives the resets from the pins in scan modes"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP's asynchronous reset (IEEE 1149.1): TMS is held high while TRST* is released, so the TAP stays in Test-Logic-Reset whatever the release time against tck"
+
+# Ports that the register map leaves constant or unread (the interface's register section)
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_rdata[29]", "axil_rdata[31]"]
+reason = "no register has a field in bits 29 or 31, and ID (0x574C_0100) is 0 there"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32-bit words and address bits [1:0] are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "every writable field lies in bits [15:0], so the upper data bytes and their strobes are not read"

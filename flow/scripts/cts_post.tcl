@@ -60,8 +60,10 @@ foreach entry $::macro_clock_pins {
 proc delay_clock_gate {gate} {
   set block [ord::get_db_block]
   set name clock_gate_delay_[incr ::clock_gate_delays]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  set net [odb::dbNet_create $block $name]
+  # The buffer and its net take different names: a netlist that declares a wire and a cell of one
+  # name can't be read by Yosys (the sign-off netlist checks stopped on it).
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] ${name}_buf]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   set clock_pin [$gate findITerm CLK]
   set source [$clock_pin getNet]

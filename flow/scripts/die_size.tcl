@@ -73,8 +73,9 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {floor(($die_width - 2 * $space) / $site_width) * $site_width}]
-set core_height [expr {floor(($die_height - 2 * $space) / $row_height) * $row_height}]
+# (a micro-unit of slack keeps a size that is already on the grid from losing a site to rounding)
+set core_width [expr {floor(($die_width - 2 * $space) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $space) / $row_height + 1e-6) * $row_height}]
 set die_width [expr {$core_width + 2 * $space}]
 set die_height [expr {$core_height + 2 * $space}]
 set free_area [expr {$die_width * $die_height - $macro_area - $halo_area - $keepout_area}]

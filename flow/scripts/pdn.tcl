@@ -10,8 +10,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.2
+# M6 and M7 at half the M5 pitch: on the placed design of the frozen RTL, with the bumps as
+# sources and 1.25 times the estimated power, the drop estimate was VDD 2.75% and VSS 3.00-3.06%
+# with both at 5.4 um, VSS 2.54% with M6 at 2.7 um and 2.67% with M7 at 2.7 um. M6 and M7 carry
+# 17% and 1% of the signal demand at global route, so the straps cost little routing.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 2.7 -offset 1.2
 # M8 and M9 are covered with alternating straps
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 0.8 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 0.8 -extend_to_boundary

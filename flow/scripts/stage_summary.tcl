@@ -118,11 +118,9 @@ proc port_registers {} {
     }
   }
   set found [dict create]
-  foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] \
-                 [all_fanin -to [all_outputs] -startpoints_only -flat]] {
-    if {![$pin is_top_level_port]} {
-      dict set found [get_full_name [$pin instance]] 1
-    }
+  foreach inst [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                  [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+    dict set found [get_full_name $inst] 1
   }
   return $found
 }
