@@ -679,6 +679,22 @@ The four surviving mutants change nothing that the ports can show:
 * a weight write left pending through reset, which lands at an address that is rewritten before
   it is read
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``6194f39``. The last change before the freeze came from the first
+global route, where the clock-gating check from ``wgt_tvalid`` to the loader's beat gate missed
+setup by 49.7 ps and the checks from the sample port to the ingress gates by 12 to 21 ps: those
+gates now open on flops alone and the port's valid selects the new beat behind the gate (with
+an assertion that every write lies inside its gate's opening). After the freeze an RTL change
+needs a reason from a report, a review finding or a failing test, named in its commit. Coverage
+of 90% of lines and branches is checked in CI (``make test`` runs sign-off's coverage check on
+every landing), together with the bench and the mutants.
+
+The outline is fixed at the freeze from the measured cell area: 9,881.9 um2 of standard cells
+after the scan swap, at 52% of the free area and 2:1, gives a die of 273.186 x 136.350 um
+(``FLOORPLAN_DIE_SIZE`` in ``flow/flow.mk``).
+
 
 Error budget
 ============

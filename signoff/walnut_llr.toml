@@ -1,6 +1,6 @@
 # Walnut-LLR slice: sign-off configuration of the flat block
 
-include = "signoff/walnut_llr.limits.toml"
+include = ["signoff/walnut_llr.limits.toml", "signoff/bump_sources.toml"]
 design = "design.json"
 patience = 3
 

@@ -128,7 +128,8 @@ stage_summary 4_cts_tree
 # Timing repair
 # Hold is repaired without the ctl_clk checks, whose multi-corner latency is some 60 ps off at
 # both corners. They are judged from one-corner sessions afterwards.
-repair_timing_helper -setup
+# Setup margin for the loss to global route (see place_repair.tcl)
+repair_timing_helper -setup -setup_margin 15
 set_false_path -hold -from [get_clocks ctl_clk]
 set_false_path -hold -to [get_clocks ctl_clk]
 repair_timing_helper -hold

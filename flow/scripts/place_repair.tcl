@@ -7,8 +7,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 
 # The stock flow first repairs setup after the clock tree. We repair here so that the placed
-# database already holds the gate sizes and Vt that timing needs, mostly VT swaps.
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+# database already holds the gate sizes and Vt that timing needs, mostly VT swaps. The 20 ps of
+# margin is what the datapath lost from the tree to global route (-1.1 ps after the tree, -22 ps
+# after the repair at global route, on the lane products and the LLR metrics).
+repair_timing -setup -setup_margin 20 -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
