@@ -15,21 +15,22 @@ assumes that the bump array is centred on the block, with a bump column on the b
 centre line and a bump row on its horizontal centre line. For an outline of W x H um the columns
 are at x = W / 2 + 50i and the rows at y = H / 2 + 50j, measured from the block's south-west
 corner, for every i and j that fall on the block. The first-estimate outline of 244 x 122 um gave
-columns at x = 22 + 50i and rows at y = 11 + 50j. The trial outline of 272.592 x 136.080 um gives:
+columns at x = 22 + 50i and rows at y = 11 + 50j. The outline frozen at RTL freeze, 273.186 x 136.350 um,
+gives:
 
 ========= ===================================
 Index     Position (um)
 ========= ===================================
-column i  x = 36.296 + 50i, i = 0 to 4
-row j     y = 18.040 + 50j, j = 0 to 2
+column i  x = 36.593 + 50i, i = 0 to 4
+row j     y = 18.175 + 50j, j = 0 to 2
 ========= ===================================
 
 Bump (i, j) is VDD when i + j is even and VSS when it is odd, so the four corner bumps are VDD and
 the block has 8 VDD and 7 VSS bumps. If the chip's checkerboard falls the other way over the
 block, the strap polarity in the grid script must be swapped before the grid is built. The
-block's M9 straps run under every pad (16 um square). The bump at (236.3, 118.0) stands over the
-keep-out, where only M8 and M9 are present. The outline is fixed at RTL freeze, and these
-positions move with it.
+block's M9 straps run under every pad (16 um square). The bump at (236.6, 118.2) stands over the
+keep-out, where only M8 and M9 are present. These positions follow the frozen outline;
+``signoff/bump_sources.toml`` gives the sign-off drop analysis the same bumps.
 
 The 30 x 30 um keep-out at the block's north-east corner is reserved for the chip's process and
 thermal monitor and its analog routes. The block puts no cells and no M1 to M7 routing there, and

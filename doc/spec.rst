@@ -551,6 +551,12 @@ estimated on the trial floorplan with the first power figures, and the grid is s
 changes come before the final route, and timing is signed off on the netlist routed after the last
 grid change.
 
+The grid as built: M1 and M2 rails on every row; M5 straps 0.12 um wide at a 5.4 um pitch, which
+cross every macro's M4 supply stripes; M6 straps 0.288 um wide and M7 straps 0.544 um wide, both
+at a 2.7 um pitch; M8 and M9 covered with alternating 1.6 um straps at a 5.2 um pitch (1.0 um
+apart, the technology's spacing beside wide metal). M6 and M7 went from 5.4 to 2.7 um when the
+drop estimate on the placed design of the frozen RTL showed VSS at 3.06% (``runs/full-pass.rst``).
+
 No function accesses every SRAM in every cycle. The power virus therefore runs the macros at the
 rates in the memory table, and the IR analysis charges the SRAM at the full estimates whatever
 the activity.
