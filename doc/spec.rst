@@ -398,6 +398,30 @@ Full scan covers every flop except the TAP's, in 16 chains stitched in the layou
 gates are ICG cells with the test enable on ``scan_en``, placed wherever a register group holds
 for many cycles (lane word registers, the RE double buffer, settings shadows and the LLR packing).
 
+Clock tree
+----------
+
+The tree is built by ``flow/backend.mk`` with OpenROAD's tree builder and the project's hooks
+around it (``flow/scripts/cts_pre.tcl`` and ``cts_post.tcl``):
+
+* Root and buffers. The tree starts at the ``clk`` pin with a ``BUFx12_ASAP7_75t_L`` root buffer
+  and uses that buffer alone, with sink clustering. The builder and the repair after it estimate
+  clock wires on M5 (19 ohm/um against the platform's 51).
+* Macros. The 14 clock pins of the 12 macros are taken off the clock before the tree, so that the
+  builder gives them no tree of their own, and each joins afterwards the leaf net of the register
+  tree whose buffer is nearest. The macros are then clocked with the registers around them.
+* ``ctl_clk``. The generated clock is removed before the tree, so that the ``ctl_clk`` gate is one
+  more ``clk`` branch and gets no delay chain; the SDC creates it again after the tree.
+* Clock gates. A gate whose registers arrive more than 7 ps before the free registers' mean at the
+  slow corner gets a ``BUFx12`` ahead of its clock pin, one a round.
+* Scan. Every scan flop is on a rising edge of this one tree (``ctl_clk`` and the gated branches
+  are ``clk`` through ICGs that ``scan_en`` opens), so no chain changes edge or tree and no lockup
+  latch is needed; shift paths are held by hold repair.
+
+The project's stage summary (``flow/scripts/stage_summary.tcl``, run with one corner loaded after
+the tree and on the final database) gives the insertion delay (mean arrival) and skew (spread) of
+the registers, the gated registers, the registers on port paths and the macros.
+
 MBIST runs March C- with an all-zeros and an all-ones background over all 12 macros in parallel,
 the table macros only over their own 128 addresses. It starts from AXI4-Lite or the TAP with one
 owner at a time. While it runs the stream ports are not ready, and afterwards the datapath is in

@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=800)
+parser.add_argument("--routing", action="store_true", help="also draw signal wires on M2 to M7")
 args = parser.parse_args()
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -31,7 +32,7 @@ options.lefdef_config.produce_pins = False
 options.lefdef_config.produce_lef_pins = False
 options.lefdef_config.produce_obstructions = True
 options.lefdef_config.produce_blockages = True
-options.lefdef_config.produce_routing = False
+options.lefdef_config.produce_routing = args.routing
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -43,6 +44,10 @@ view.zoom_fit()
 
 # cell outlines, macro bodies and the keep-out
 styles = {"OUTLINE": (0x6080a0, 0xc8d4e4), "M4.OBS": (0x404040, 0x808080), "PLACEMENT_BLK": (0xc03030, 0xf0b0b0)}
+if args.routing:
+    # signal wires, lower layers lighter
+    styles.update({"M2": (0xb0c8b0, 0xb0c8b0), "M3": (0x90b890, 0x90b890), "M4": (0xd0b070, 0xd0b070),
+                   "M5": (0xc09050, 0xc09050), "M6": (0x9070b0, 0x9070b0), "M7": (0x7050a0, 0x7050a0)})
 for layer in view.each_layer():
     style = styles.get(layer.source_name)
     layer.visible = style is not None

@@ -18,20 +18,13 @@ ingress, SINR unit, LLR generator and control.
 
 ## Targets and results
 
+Timing is flat: the block is one level, with no hardened partition inside it, and sign-off times
+the whole layout in each of the four modes (`func`, `mbist`, `shift`, `capture`) at the slow
+(SS, max RC) and fast (FF, min RC) corners.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | placed WNS -3.1 ps, TNS -8.4 ps (ideal clocks) | r07-place, 6436011 |
-| Cycles per RE times lanes | at most 32.32 | 16.000 x 2 = 32.0 | bench `power_virus`, 93e242f |
-| RE throughput of one slice | 91.7 M RE/s per carrier | 70.3 M RE/s, so a carrier takes two slices | bench `power_virus`, 93e242f |
-| Placed cells | about 50,000 (ceiling 100,000) | 73,282 at LANES = 2 (65,203 synthesized) | r07-place, 6436011 |
-| Bench runs | all pass | 12 of 12 | signoff bench, 93e242f |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants, 93e242f |
-| Coverage | 90% lines and branches | 98.4% lines, 96.2% branches | signoff coverage, 93e242f |
-| Static drop | 3% per rail at 1.25 x power-virus power | estimate at placement: VDD 2.53%, VSS 2.99% at 1.25 x estimated power | r07-place, 6436011 |
-| SLVT share | at most 28% of cells | 0.1% (96 cells) | r07-place, 6436011 |
-| Region density | at most about 65% | at most 57.1% (south band) | r07-place, 6436011 |
-| Utilization | 52% of the free area at the start | cells 9,735 um2, 49.5% of the free rows | r07-place, 6436011 |
-| Sign-off in four modes, GDS, LVS, DRC | SIGNOFF PASS | not run yet, the design is not signed off | open |
+@@TABLE@@
 
 Figures at placement use ideal clocks and estimated wires. The SRAM timing views are typical
 only, so every figure that involves a macro pin is an estimate.
