@@ -5,8 +5,10 @@ Design review
 The plan was reviewed twice against the requirements, by reviewers who had no part in it. Each
 row is a fault shown on a concrete case, with the fix now in the design and the bench run or flow
 step that covers it. R1 to R11 come from the first review of the plan, and S1 to S6 from the
-second, which read the plan after the first fixes. The result column is filled in as the runs
-are made. Bench results are from the RTL with assertions on.
+second, which read the plan after the first fixes. The result column gives the runs' results.
+Bench results are from the RTL with assertions on;
+sign-off's gatesim check runs every bench run again on the synthesized and on the final netlist,
+from three random starts and from all ones (all 24 items pass in run ``r19-signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -92,9 +94,12 @@ are made. Bench results are from the RTL with assertions on.
      - The bump array is centred on the block, which the chip must provide. Each bump feeds the
        straps under its pad, M8 and M9 are covered with alternating straps, and the drop is
        estimated on the trial floorplan before the outline is fixed.
-     - drop estimate at placement on the trial floorplan, then the sign-off drop
-     - estimate passes narrowly (run ``r07-place``: VDD 2.53%, VSS 2.99% at 1.25 times the
-       estimated power, limit 3%), sign-off drop not run yet
+     - drop estimate at placement, grid variants on the placed design, then sign-off's drop on
+       the final layout at the power-virus power and ``scripts/ir_per_rail.py``
+     - fails: placement estimate VDD 2.63%, VSS 2.49% at 1.25 times the estimated power (run
+       ``r14-place``, after M6 and M7 went to 2.7 um); sign-off drop at the power-virus power
+       VDD 2.57%, VSS 3.33% against 2.4% (run ``r19-signoff``), at the SINR table macros on the
+       east edge, listed in ``signoff/pending``
    * - R9
      - With the lanes below the macro row, the 26 um south band had to hold about 4,800 of the
        6,000 um2 of cells, 93% before scan and routing growth, while the channels stood at 25%.
@@ -102,8 +107,11 @@ are made. Bench results are from the RTL with assertions on.
      - Each layer's read path and lane logic sit in the channel between its macros. Every region
        has an area budget from trial synthesis that placement checks, no row narrower than 14 um
        is left beside a macro, and the floorplan is redrawn when a region passes about 65%.
-     - region density report at placement
-     - pass (run ``r07-place``: south band 57.1%, east 50.6%, channels 28.3% to 53.2%)
+     - region density report at placement, and ``scripts/check_floorplan.tcl`` on the final
+       database
+     - pass at placement (run ``r14-place``: south band 56.2%, east 51.7%, channels 30.1% to
+       54.0%); on the final database (run ``r18-final``) channel 1 is at 66.7%, over 65%, after
+       the tree and hold buffers, listed in ``signoff/pending``
    * - R10
      - ``clk`` and ``ctl_clk`` came in on separate pins with separate trees, about 200 ps apart, so
        every crossing bit needed hold delay and the skew at the pins was unbudgeted. A one-cycle
@@ -167,4 +175,5 @@ are made. Bench results are from the RTL with assertions on.
      - medium
      - Assertion and release both pass plain two-flop synchronizers on the running clock.
      - ``ctl_reset``, and the reset synchronizers in sign-off's crossing check
-     - bench run ``ctl_reset`` passes, crossing check not run (final netlist)
+     - pass: bench run ``ctl_reset``; sign-off's crossing check finds both reset synchronizers
+       with their structure in func and mbist (run ``r19-signoff``)

@@ -22,8 +22,24 @@ r07-place         6436011  placement     -3.1      -0.008    n/r        n/r     
 r08-cts           6436011  clock tree    -46.3     -0.135    +10.0      n/r       n/r     82,563  10,490      n/r             [4]
 r09-grt           6436011  global route  -49.7     -0.147    -129.6     0         n/r     83,136  10,541      n/r             [4]
 r10-route         6436011  detail route  n/r       n/r       n/r        0         20,770  83,136  10,541      n/r             [4]
+r11-place         6194f39  placement     -2.1      -0.014    n/r        n/r       n/r     74,759  9,716       2.76% / 3.06%   [5]
+r12-cts           6194f39  clock tree    -1.1      -0.001    +10.0      n/r       n/r     83,619  10,586      n/r             [5]
+r13-grt           6194f39  global route  -0.7      -0.001    n/r        0         n/r     84,020  10,622      n/r             [5]
+r14-place         f26dee0  placement     +1.0      0         n/r        n/r       n/r     74,742  9,716       2.63% / 2.49%   [5]
+r15-cts           f26dee0  clock tree    +5.6      0         +10.0      n/r       n/r     83,482  10,582      n/r             [5]
+r16-grt           f26dee0  global route  -2.0      -0.003    n/r        0         n/r     83,855  10,613      n/r             [5]
+r17-route         f26dee0  detail route  n/r       n/r       n/r        0         1       83,855  10,613      n/r             [5]
+r18-final         f26dee0  final         -15.5     -0.086    +2.1       0         1       83,855  10,620      n/r             [5]
+r19-signoff       f26dee0  sign-off      -15.5     n/r       +2.1       n/r       1       83,855  10,620      3.21% / 4.17%   [5]
 ================  =======  ============  ========  ========  =========  ========  ======  ======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
-[4] ``backend-first-pass.rst`` (with ``flow/backend.mk`` as in the commit that adds that record).
+[4] ``backend-first-pass.rst`` (with ``flow/backend.mk`` as in the commit that adds that record),
+[5] ``full-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
+the final grid. From ``r11`` on, hold is the worse of the two corners, each timed with one corner
+loaded. For ``r18-final`` and ``r19-signoff`` the WNS is the func mode's at SS; ``r19-signoff``
+also has -4.34 ns of output setup in the shift mode (``ctl_rst_n`` to the AXI4-Lite ready and
+valid outputs), and its drop is the sign-off drop at the power-virus power scaled to 1.25 times
+(``scripts/ir_per_rail.py``), where the placement rows give the estimate at 1.25 times the
+estimated power. The DRC column counts the router's markers.
 The project's own checks were each seen to fail on a bad input (``own-checks.rst``).

@@ -67,3 +67,26 @@ alone (the ``hold_valid`` term removed), built with the bench's own Verilator co
 
 (``power_virus``; the other two failed at 104,000 ps on the same line). The committed RTL passes
 all twelve runs.
+
+Drop per rail
+-------------
+
+``scripts/ir_per_rail.py`` reads the node voltages of a whole sign-off run. On the first whole run
+of ``r19-signoff`` it failed both rails on the real result (exit 1)::
+
+   FAIL VDD: 18.0 mV at the workload (2.57%), 22.5 mV = 3.21% at 1.25 x, worst at (267.9, 51.6) um u_sinr_table\[1\].u_sram/u_macro over 186158 nodes
+   FAIL VSS: 23.3 mV at the workload (3.33%), 29.2 mV = 4.17% at 1.25 x, worst at (267.9, 17.7) um u_sinr_table\[0\].u_sram/u_macro over 186158 nodes
+
+On a scratch copy with the VSS file missing it exited with 2 (``missing .../VSS.voltage.csv``),
+and with a VSS file that has no voltage column with 2 (``no column voltage ...``).
+
+Floorplan rules on the final database
+-------------------------------------
+
+Run on the final database of ``r18-final``, ``scripts/check_floorplan.tcl`` first stopped on the
+routed wires (the wire's bounding box cannot be read from Tcl); the keep-out item now walks the
+wires shape by shape. It then counted fill cells as cells (every region at 100%); fill and decap
+cells are now free rows. It fails one real item on that database::
+
+   FAIL density_channel1     66.7% of 1188 um2
+   check_floorplan: 1 failed

@@ -168,9 +168,25 @@ foreach net [$block getNets] {
       }
     }
   }
+  # Routed wires shape by shape (the wire's bounding box is not readable from Tcl)
   set wire [$net getWire]
-  if {$wire ne "NULL" && [overlaps [$wire getBBox] $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]} {
-    lappend found "[$net getName] wire"
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin $wire
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        if {[overlaps [$shape cget -shape] $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend found "[$net getName] wire"
+    }
   }
 }
 foreach bterm [$block getBTerms] {
@@ -307,7 +323,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match *_ASAP7_75t_* $name] && ![string match TAPCELL* $name]} {
+  if {[string match *_ASAP7_75t_* $name] && ![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     incr cells
     incr slvt [string match *_ASAP7_75t_SL $name]
   }

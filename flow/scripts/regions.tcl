@@ -70,7 +70,9 @@ proc region_density {box} {
 
   set cell_area 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    # fill and decap cells, which the final database has, are free rows, not cells
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]
+        || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
       continue
     }
     set ibox [$inst getBBox]

@@ -1,0 +1,28 @@
+name,figure,value
+walnut_llr,bench_cycles,16266
+walnut_llr,bench_lanes,2
+walnut_llr,bench_llr_fifo_read_rate_inferred,0.125
+walnut_llr,bench_llr_fifo_write_rate_inferred,0.125
+walnut_llr,bench_re_cycles,16
+walnut_llr,bench_re_throughput_mps,70.3
+walnut_llr,bench_set_load_cycles,9.99
+walnut_llr,bench_sinr_table_read_rate_inferred,0.062
+walnut_llr,bench_sinr_table_write_rate_inferred,0.16
+walnut_llr,bench_steady_end_ns,8610.9
+walnut_llr,bench_steady_start_ns,5766.1
+walnut_llr,bench_wmem_active_read_rate_inferred,0.125
+walnut_llr,bench_wmem_loading_write_rate_inferred,0.08
+walnut_llr,cell_area_um2,10619.6
+walnut_llr,core_area_um2,36369
+walnut_llr,die_area_um2,37248.9
+walnut_llr,excepted_endpoints,5864
+walnut_llr,exceptions,12
+walnut_llr,hold_slack_ns,0.002115
+walnut_llr,lane_cycles_per_re,32
+walnut_llr,max_delays_ns,0.889
+walnut_llr,period_ns,0.889
+walnut_llr,power_mw,141.477
+walnut_llr,setup_slack_ns,-4.34273
+walnut_llr,synth_cells,75834
+walnut_llr,timed_endpoints,74140
+walnut_llr,wire_length_um,440501
