@@ -143,8 +143,12 @@ Whole sign-off run (``r19-signoff``)
 only because ``signoff/pending`` still held the rows written before routing for checks that now
 pass (placement, macros, grid, antenna, power, DRC, LVS, corners, parasitics, record); it
 said ``fail pending/*: nothing fails under the pending row ...: remove the row`` for each. The
-rows were rewritten from its results and the run repeated on the same layout; its verdict is
-given in the README and in the closing figures below.
+rows were rewritten from its results and the run repeated on the same layout (28 min), which
+is ``r19-signoff``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN walnut_llr (not signed off): 24 passed; open: routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The tool's own lines for what fails (first run, the same in the second):
 

@@ -44,7 +44,7 @@ the whole layout in each of the four modes (`func`, `mbist`, `shift`, `capture`)
 | Routing, DRC, LVS, antenna | clean | 1 router marker (M4 spacing at a FIFO macro pin); DRC and LVS pass (the deck's judged rules, macros as black boxes); ASAP7 has no antenna rules | r17-route, r19-signoff, f26dee0 |
 | Power | power-virus workload on the final netlist | 141.5 mW (SRAM at their Liberty power plus the estimates of 6, 4 and 3 mW) | r19-signoff, f26dee0 |
 | Static drop | 3% per rail at 1.25 x power-virus power (2.4% at 1 x) | VDD 2.57%, VSS 3.33% at 1 x; 3.21% and 4.17% at 1.25 x, at the SINR table macros | r19-signoff, `scripts/ir_per_rail.py`, f26dee0 |
-| Sign-off | SIGNOFF PASS | @@VERDICT@@ | r19-signoff, f26dee0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, 5 open (routing, ir, slack, clocks, electrical), none failing outside `signoff/pending`; not signed off | r19-signoff, f26dee0 |
 
 Figures at placement use ideal clocks and estimated wires. The SRAM timing views are typical
 only, so every figure that involves a macro pin is an estimate.
