@@ -141,11 +141,13 @@ module ctl_regs #(
     end
   end
 
-  // The flops take the reset one edge after ctl_rst rises, so the handshake signals are also
-  // gated with ctl_rst. This keeps every ready low from the edge at which the domain enters reset.
-  assign axil_awready = awready_reg && !ctl_rst;
-  assign axil_wready = wready_reg && !ctl_rst;
-  assign axil_bvalid = bvalid_reg && !ctl_rst;
+  // The ready and valid outputs come straight from flops, which take the reset one edge after
+  // ctl_rst rises (edge 3 after the pin falls, as the interface document gives). Gating them with
+  // ctl_rst would put a path from the ctl_rst_n pin to these outputs in test mode, where the pin
+  // drives the reset directly.
+  assign axil_awready = awready_reg;
+  assign axil_wready = wready_reg;
+  assign axil_bvalid = bvalid_reg;
   assign axil_bresp = 2'b00;
 
   // staging settings
@@ -250,8 +252,8 @@ module ctl_regs #(
     end
   end
 
-  assign axil_arready = arready_reg && !ctl_rst;
-  assign axil_rvalid = rvalid_reg && !ctl_rst;
+  assign axil_arready = arready_reg;
+  assign axil_rvalid = rvalid_reg;
   assign axil_rresp = 2'b00;
 
 endmodule
