@@ -28,10 +28,11 @@ set activity [expr {0.05 + 0.15 * ($logic_power - $low) / ($high - $low)}]
 line $report [format "Logic %.1f mW at activity %.3f" [expr {1000 * [logic_power $scene $activity]}] $activity]
 
 # SRAM power
-# Their typical views draw a fixed clock power. Where that is below the estimate, the type's
-# share of the drop is scaled up from a run with only that type clocked and the logic idle.
-# Drop is linear in current, so the runs add node by node. The idle logic's clock and leakage
-# power is counted again in each such run, which errs high.
+# Sign-off charges each macro its view's power plus the estimate ([power.macro_mw] of the
+# limits), so the estimate does the same at 1.25 times: each type's share of the drop is scaled
+# from a run with only that type clocked and the logic idle. Drop is linear in current, so the
+# runs add node by node. The idle logic's clock and leakage power is counted again in each such
+# run, which errs high.
 set clock_pins {}
 set sram_scale [dict create]
 foreach inst [$block getInsts] {
@@ -46,10 +47,10 @@ foreach inst [$block getInsts] {
   }
   if {![dict exists $sram_scale $master]} {
     set typical [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
-    dict set sram_scale $master [expr {$scale * [dict get $sram_power $master] / $typical}]
+    dict set sram_scale $master [expr {$scale * ($typical + [dict get $sram_power $master]) / $typical}]
   }
 }
-line $report "SRAM estimate over typical view: [dict map {master ratio} $sram_scale {format %.2f $ratio}]"
+line $report "SRAM power over typical view: [dict map {master ratio} $sram_scale {format %.2f $ratio}]"
 
 # The timer gives no power for the changed netlist until timing and activities are redone
 proc clock_srams {clock_pins masters activity} {
@@ -66,9 +67,18 @@ proc clock_srams {clock_pins masters activity} {
   return [lindex [sta::design_power [sta::parse_scene_or_default {}]] 3]
 }
 
-# M8 and M9 have no resistance in the platform; this is the sign-off value
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
+# Sheet and cut resistances (ohm) of the sign-off drop analysis, as its script sets them on the
+# technology layers: the platform gives M8 and M9 none, and sign-off takes 0.401 ohm a square for
+# them, not the 0.01 that an earlier estimate used (which read 2.49% where sign-off read 3.33%).
+# The platform's values are put back after the analysis.
+set signoff_ohms {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463
+  V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401 V9 6.3}
+set platform_ohms [dict create]
+dict for {layer ohms} $signoff_ohms {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  dict set platform_ohms $layer [$tech_layer getResistance]
+  $tech_layer setResistance $ohms
+}
 set supply 0.7
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
@@ -163,4 +173,7 @@ foreach net {VDD VSS} {
     [expr {1000 * $drop}] [expr {100 * $drop / $supply}] $supply $node $x $y]
 }
 set_power_activity -global -activity $activity
+dict for {layer ohms} $platform_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 close $report

@@ -120,16 +120,20 @@ foreach name [macros_of fakeram_256x64] index {1 2} {
 set fifo_right [expr {$lanes_right + $fifo_width}]
 
 # SINR tables
-# Stacked in the southeast corner, flush with the core edges, pins west toward the LLR
-# generator. The llr_ pins use the east edge above them.
+# Stacked on the south core edge, pins west toward the LLR generator, with the narrowest rows
+# allowed (plus half a micron for the site grid) between them and the LLR FIFO. Each table draws
+# about 9 mW in 280 um2 at sign-off (its view's power plus the 3 mW estimate); in the southeast
+# corner they stood 31 um east of the last bump column and set the drop (r19-signoff: VSS 3.33%
+# against 2.4%). Here they stand 7 to 15 um east of that column, where the drop analysis of the
+# r18-final layout with the tables moved gave VSS 2.58%. The llr_ pins use the east edge above them.
 lassign [master_size fakeregfile_128x64] table_width table_height
-set table_left [expr {$core_right - $table_width}]
+set table_left [expr {round(($fifo_right + 2 * $halo + $min_row + 0.5) * $dbu) / double($dbu)}]
 foreach name [macros_of fakeregfile_128x64] index {0 1} {
   place_sram $name $table_left [expr {[track_above $core_bottom] + $index * $table_height}] R0
 }
-set east_rows [expr {$table_left - $fifo_right - 2 * $halo}]
+set east_rows [expr {$core_right - $table_left - $table_width - $halo}]
 if {$east_rows < $min_row} {
-  utl::warn FLW 902 [format "Rows between the LLR FIFO and the SINR tables are %.2f um wide" $east_rows]
+  utl::warn FLW 902 [format "Rows between the SINR tables and the east core edge are %.2f um wide" $east_rows]
 }
 
 # Notch beside lane 3
