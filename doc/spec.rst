@@ -717,7 +717,16 @@ global route, where the clock-gating check from ``wgt_tvalid`` to the loader's b
 setup by 49.7 ps and the checks from the sample port to the ingress gates by 12 to 21 ps: those
 gates now open on flops alone and the port's valid selects the new beat behind the gate (with
 an assertion that every write lies inside its gate's opening). After the freeze an RTL change
-needs a reason from a report, a review finding or a failing test, named in its commit. Coverage
+needs a reason from a report, a review finding or a failing test, named in its commit.
+
+One change came after the freeze, at commit ``6c04c79``. The whole sign-off run ``r19-signoff``
+found output setup misses of -4.34 ns in the shift mode and -0.23 ns in the capture mode from
+``ctl_rst_n`` to ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready`` and
+``axil_rvalid``. Those outputs were their flops gated with the control reset, and in test mode the
+reset comes straight from its pin, so the pin had a combinational path to them. They now come
+straight from their flops, which clear at the edge after the domain enters reset: edge 3 after
+the pin falls, as the interface document's reset table already gave. Bench, coverage and mutants
+pass on the changed RTL. Coverage
 of 90% of lines and branches is checked in CI (``make test`` runs sign-off's coverage check on
 every landing), together with the bench and the mutants.
 
