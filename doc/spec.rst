@@ -540,6 +540,19 @@ No region passes 65%, so the arrangement stands. The placed design has 73,282 ce
 9,596 um2, which is 49.5% of the free rows. The channel centres lie 4.5 to 9.4 um west of the bump
 columns at x = 36.3 + 50i. The outline is fixed at RTL freeze.
 
+SINR tables as built
+--------------------
+
+The floorplan script first stacked the two SINR tables in the south-east corner, flush with the
+south and east core edges (x = 263.9 um on the frozen outline). At sign-off each table draws about
+9 mW (its view's power plus the 3 mW estimate) on an 8.36 x 33.6 um outline, and there they stood
+31 um east of the last bump column: the whole sign-off run ``r19-signoff`` read a drop of VSS
+3.33% and VDD 2.57% there, against 2.4%. The tables now stand on the south core edge with 14.5 um
+of rows between them and the LLR FIFO's halo (x = 242.86 um, pins still west), 7 to 15 um east of
+the bump column at x = 236.6 um, and the rows east of them (19.3 um) hold the egress side of the
+LLR generator. Placement of this arrangement (run ``r21-place``) passed every region target
+(20.5% to 57.2%).
+
 
 Power grid and IR drop
 ======================
@@ -576,10 +589,15 @@ changes come before the final route, and timing is signed off on the netlist rou
 grid change.
 
 The grid as built: M1 and M2 rails on every row; M5 straps 0.12 um wide at a 5.4 um pitch, which
-cross every macro's M4 supply stripes; M6 straps 0.288 um wide and M7 straps 0.544 um wide, both
-at a 2.7 um pitch; M8 and M9 covered with alternating 1.6 um straps at a 5.2 um pitch (1.0 um
-apart, the technology's spacing beside wide metal). M6 and M7 went from 5.4 to 2.7 um when the
-drop estimate on the placed design of the frozen RTL showed VSS at 3.06% (``runs/full-pass.rst``).
+cross every macro's M4 supply stripes, and at 1.35 um over the two SINR tables (a macro grid of
+their own); M6 straps 0.288 um wide and M7 straps 0.544 um wide (the widest in M7's width table),
+both at a 2.7 um pitch; M8 and M9 covered with alternating 2.0 um straps at a 6.0 um pitch (1.0 um
+apart, the technology's spacing beside wide metal; 2.0 um is M8's widest). M6 and M7 went from
+5.4 to 2.7 um when the drop estimate on the placed design of the frozen RTL showed VSS at 3.06%
+(``runs/full-pass.rst``). M8 and M9 went from 1.6 um at 5.2 um to 2.0 um at 6.0 um, and the
+tables got their M5 straps and moved west, after the whole sign-off run read VSS 3.33% at the
+tables (``runs/second-pass.rst``): sign-off takes 0.401 ohm a square on M8 and M9, so those two
+layers carry most of the lateral drop.
 
 No function accesses every SRAM in every cycle. The power virus therefore runs the macros at the
 rates in the memory table, and the IR analysis charges the SRAM at the full estimates whatever

@@ -14,9 +14,14 @@ FLOW_CTS_SETTINGS = \
   CTS_ARGS="-sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L"
 
 # Global route
+# The repair after global route keeps 15 ps of setup margin and 20% of slew and capacitance
+# margin: in the first pass setup fell 13.5 ps from global route to extraction (-2.0 to -15.5
+# ps), and a fanout-87 net of the loader passed the slew limit once routed (0.375 ns against
+# 0.32). GRT_CLOCK_SLEW: see grt_pre.tcl.
 FLOW_GRT_SETTINGS = \
   PRE_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/grt_pre.tcl \
-  POST_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/grt_post.tcl
+  POST_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/grt_post.tcl \
+  SETUP_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=20 GRT_CLOCK_SLEW=62
 
 # Detailed route and fill
 FLOW_ROUTE_SETTINGS =
@@ -35,7 +40,8 @@ FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/config.mk \
   $(FLOW_DIR)/scripts/cts_hold.tcl $(FLOW_DIR)/scripts/corner_report.tcl
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/scripts/grt_pre.tcl $(FLOW_DIR)/scripts/grt_post.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt
-FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/scripts/final_pre.tcl \
+FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/scripts/eco.tcl
+FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_DIR)/scripts/final_pre.tcl \
   $(FLOW_DIR)/scripts/final_post.tcl
 
 FLOW_BACKEND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
@@ -48,7 +54,20 @@ $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/corner_report.tcl CORNER_REPORT_S
     CORNERS=fast RUN_LOG_NAME_STEM=$(1)_fast
 endef
 
-.PHONY: cts grt route final
+# ECO rounds on the routed database (flow/scripts/eco.tcl), one corner a session: slew, clock-pin
+# slew and setup at the slow corner, then hold at the fast one. They start from the router's
+# database (5_3_fillcell.odb) and end in 5_route.odb, which the final stage reads.
+# ECO_CLOCK_SLEW: clock-pin slew at the slow corner (ps) above which a leaf driver is upsized.
+ECO_CLOCK_SLEW = 70
+define flow_eco
+$(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl CORNERS=slow ECO_CORNER=slow \
+    ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_slow.odb ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+    RUN_LOG_NAME_STEM=5_4_eco_slow && \
+  $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl CORNERS=fast ECO_CORNER=fast \
+    ECO_IN=5_4_eco_slow.odb ECO_OUT=5_route.odb RUN_LOG_NAME_STEM=5_5_eco_fast
+endef
+
+.PHONY: cts grt route eco final
 
 cts: place
 	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_BACKEND) $(FLOW_CTS_SETTINGS) clean_cts do-cts && \
@@ -62,6 +81,9 @@ grt: cts
 route: grt
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_BACKEND) $(FLOW_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_DONT_USE) $(FLOW_ROUTE_SETTINGS))
 
-final: route
+eco: route
+	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(call flow_eco),$(FLOW_DONT_USE) $(ECO_CLOCK_SLEW))
+
+final: eco
 	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),$(FLOW_BACKEND) $(FLOW_FINAL_SETTINGS) clean_finish do-finish do-gds && \
 	  $(call flow_corner_reports,6_final),$(FLOW_DONT_USE) $(FLOW_FINAL_SETTINGS))

@@ -1,0 +1,86 @@
+Second pass: drop at the SINR tables, test-mode outputs, ECO on the routed database
+===================================================================================
+
+These runs follow the whole sign-off run ``r19-signoff`` (SIGNOFF OPEN). Each stage ran with the
+commit named in ``README.rst`` of this folder and the thread counts pinned in ``flow/flow.mk``
+(8), detailed route and the ECO as stated below.
+
+Test-mode AXI4-Lite outputs (RTL change after the freeze)
+---------------------------------------------------------
+
+``r19-signoff`` read output setup of -4.34 ns (shift, SS) and -0.23 ns (capture, SS) from
+``ctl_rst_n`` to ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready`` and
+``axil_rvalid``. Each output was its flop AND the inverted control reset; in test mode the reset
+is the pin itself, so the pin reached the outputs through one gate. The outputs now come straight
+from their flops (commit ``6c04c79``), which clear at edge 3 after the pin falls, as the interface
+document's reset table gives. ``make function`` passed on the changed RTL: lock, design, bench
+(16 of 16 items), coverage and mutants.
+
+Drop at the SINR tables (``r20-ir-trials``)
+-------------------------------------------
+
+Sign-off's drop analysis of ``r19-signoff`` read VDD 2.57% and VSS 3.33% (limit 2.4% at the
+power-virus power), worst at the two SINR tables in the south-east corner. Its log shows what the
+placement estimate had missed: it takes 0.401 ohm a square on M8 and M9 (the estimate took 0.01),
+and it charges each macro its view's power plus the estimate of the limits, so a table draws
+9.18 mW (6.18 + 3) on 8.36 x 33.6 um, a weight macro 9.17 mW and a FIFO macro 7.17 mW.
+
+The analysis script that sign-off wrote for ``r19-signoff`` was run again in a scratch folder on
+the ``r18-final`` database, with the same instance powers, layer resistances and feed points,
+after a change to the database: a layer's resistance lowered (what-if), the tables moved, or the
+grid ripped up and built again by pdngen from a variant of ``flow/scripts/pdn.tcl``. Nothing of
+these sessions is in the repository, and they cannot be rebuilt from it; they chose the changes,
+and the sign-off run at the end judges them. Each session took about 2 minutes on one thread.
+
+What-if, VSS only (the layer's resistance and its vias cut to a tenth or less):
+
+===========================================  ========
+Change                                       VSS
+===========================================  ========
+none                                         3.33%
+M8, M9 and V8                                1.06%
+M5, M6, V4 and V5                            1.67%
+M7, V6 and V7                                2.19%
+M1 to M4 and V1 to V3                        2.63%
+the tables' power removed                    1.71%
+===========================================  ========
+
+Variants (the M7 width of 1.0 um is not in M7's width table, so it served only as a measure):
+
+====================================================================  ========  ========
+Variant                                                               VDD       VSS
+====================================================================  ========  ========
+grid as built (ripped up and built again)                             2.57%     3.33%
+M5 at 2.7 um                                                          2.34%     3.04%
+M7 1.0 um wide                                                        2.20%     2.89%
+M5 at 2.7 um, M7 1.0 um wide                                          1.99%     2.61%
+tables moved to x = 242.36 um                                         2.03%     2.58%
+tables moved, M7 1.0 um wide                                          1.77%     2.22%
+tables moved, M7 1.0 um, M8 and M9 2.0 um at 6.0 um                   1.71%     2.00%
+tables moved, M5 at 2.7 um, M7 1.0 um                                 1.61%     1.94%
+tables moved to x = 242.86 um, M8 and M9 2.0 um at 6.0 um             1.93%     2.30%
+the same, M5 at 2.7 um everywhere                                     1.75%     1.93%
+the same, M5 at 1.35 um over the tables only (chosen)                 1.84%     1.94%
+the same, M5 at 1.35 um over the tables and the LLR FIFO              1.85%     1.93%
+====================================================================  ========  ========
+
+The chosen change keeps the core's M5 straps (and their M2 to M5 via stacks, which block M3 and
+M4) as they were and touches only layers that carry no signal (M8, M9) or only the tables' own
+outline. Feeding each strap over the pad's full 16 um instead of a 1.6 um square read lower still
+(VSS 2.10% with the tables moved, 1.64% with the M7 and M8/M9 change), but the feed points stay as
+sign-off's squares.
+
+The placement estimate (``flow/scripts/ir_estimate.tcl``) now sets sign-off's layer resistances
+and charges each macro its view's power plus the estimate, both at 1.25 times.
+
+Placement (``r21-place``)
+-------------------------
+
+``make place`` on commit ``06e5f67`` (new RTL, tables moved, new grid): 74,032 cells in 9,653 um2
+(49.8% of the free rows), setup WNS +16.7 ps at SS before the tree (the repair's 20 ps margin),
+regions 20.5% (north) to 57.2% (south), SLVT 1.5%; ``make check-floorplan`` passes every item.
+The drop estimate at 1.25 times the estimated power: VDD 3.10% at the loader's write gate in the
+north strip (177.8, 121.8 um) and VSS 2.48%. The estimate spreads 37.5 mW of logic at one activity
+over every net, so the loader's 1,000-odd beat registers in the north strip draw more than they do
+under the power virus; on ``r18-final`` the sign-off powers gave about 1% at that spot. The
+sign-off run judges the drop; the estimate's VDD figure stays listed until then.
