@@ -21,10 +21,11 @@ proc note {report text} {
   flush $report
 }
 
-# Margins: what timing lost from the repair's estimate of a changed net to its extraction after
-# routing, plus the clock-pin slew limit's margin (see below)
-set setup_margin 8
-set hold_margin 4
+# Margins
+# Small, so that a round on a clean database changes nothing and skips the detailed route, which
+# redoes the router's first pass over the whole block (about 50 minutes on four threads).
+set setup_margin 3
+set hold_margin 2
 set slew_margin 10
 
 # Parasitics
