@@ -18,9 +18,9 @@ NETLIST_CELLS = $(NETLIST_CHECKS_DIR)/cells
 NETLIST_SOURCES = $(NETLIST) macros/fakeram_256x128.v macros/fakeram_256x64.v macros/fakeregfile_128x64.v \
   $(NETLIST_CELLS)/*.v
 
-.PHONY: netlist-checks gate-netlist scan-shift four-state
+.PHONY: netlist-checks gate-netlist scan-shift four-state sinr-latency
 
-netlist-checks: scan-shift four-state
+netlist-checks: scan-shift four-state sinr-latency
 
 # netlist without taps and fill
 gate-netlist:
@@ -61,3 +61,8 @@ four-state: gate-netlist $(NETLIST_CELLS)/.done
 	iverilog -o $(NETLIST_CHECKS_DIR)/four_state.vvp -s four_state_sim_tb \
 	  scripts/four_state_sim_tb.v $(NETLIST_SOURCES)
 	vvp -n -l $(NETLIST_CHECKS_DIR)/four_state.log $(NETLIST_CHECKS_DIR)/four_state.vvp
+
+sinr-latency: gate-netlist $(NETLIST_CELLS)/.done
+	iverilog -o $(NETLIST_CHECKS_DIR)/sinr_latency.vvp -s sinr_latency_tb \
+	  scripts/sinr_latency_tb.v $(NETLIST_SOURCES)
+	vvp -n -l $(NETLIST_CHECKS_DIR)/sinr_latency.log $(NETLIST_CHECKS_DIR)/sinr_latency.vvp

@@ -26,7 +26,7 @@ proc note {report text} {
 # redoes the router's first pass over the whole block (about 50 minutes on four threads).
 set setup_margin 3
 set hold_margin 2
-set slew_margin 10
+set slew_margin 5
 
 # Parasitics
 # New and changed nets take the placement estimate (with the clock on M5, as in the tree step)
