@@ -90,3 +90,29 @@ cells are now free rows. It fails one real item on that database::
 
    FAIL density_channel1     66.7% of 1188 um2
    check_floorplan: 1 failed
+
+SINR latency on the netlist
+---------------------------
+
+``make sinr-latency`` (``scripts/sinr_latency_tb.v``, part of ``make netlist-checks``) sends
+eight weight sets at full rate over two slots into a gate netlist, in Icarus with zero delay, and
+counts the clk cycles from each set's last weight beat to the last of its four table writes, seen
+at the SINR table macros' pins. On the final netlist of ``r18-final`` (written by the netlist
+checks) every set took 15 cycles, and 12 for one set held three cycles before its last beat::
+
+   FIGURE sinr_latency_cycles 15
+   SINR LATENCY PASS: 8 sets, worst 15 cycles against 18, 32 table writes
+
+The same testbench on the RTL (Icarus, assertions off) gave the same cycles. It failed twice on a
+bad input. With ``+deadline=14`` it marked seven sets late and exited with 1::
+
+   SINR LATENCY FAIL: 7 of 8 sets late or incomplete against 14 cycles
+
+and on a copy of the netlist with both tables' write enables tied low::
+
+   no SINR table write seen
+   SINR LATENCY FAIL: 8 of 8 sets late or incomplete against 18 cycles
+
+The stimulus has no sample traffic, so no buffer is released and no lane read meets a loader
+write during the run; the SINR path does not depend on them in the RTL. The check counts cycles
+only; the path delays are left to static timing.
