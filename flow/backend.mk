@@ -17,11 +17,12 @@ FLOW_CTS_SETTINGS = \
 # The repair after global route keeps 15 ps of setup margin and 20% of slew and capacitance
 # margin: in the first pass setup fell 13.5 ps from global route to extraction (-2.0 to -15.5
 # ps), and a fanout-87 net of the loader passed the slew limit once routed (0.375 ns against
-# 0.32). GRT_CLOCK_SLEW: see grt_pre.tcl.
+# 0.32). GRT_CLOCK_SLEW: see grt_clock.tcl.
 FLOW_GRT_SETTINGS = \
   PRE_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/grt_pre.tcl \
   POST_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/grt_post.tcl \
-  SETUP_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=20 GRT_CLOCK_SLEW=62
+  SETUP_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=20
+GRT_CLOCK_SLEW = 62
 
 # Detailed route and fill
 FLOW_ROUTE_SETTINGS =
@@ -38,7 +39,8 @@ FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/config.mk \
   $(FLOW_DIR)/constraints/walnut_llr.sdc $(FLOW_DIR)/scripts/cts_pre.tcl \
   $(FLOW_DIR)/scripts/cts_post.tcl $(FLOW_DIR)/scripts/stage_summary.tcl \
   $(FLOW_DIR)/scripts/cts_hold.tcl $(FLOW_DIR)/scripts/corner_report.tcl
-FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/scripts/grt_pre.tcl $(FLOW_DIR)/scripts/grt_post.tcl
+FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/scripts/grt_clock.tcl $(FLOW_DIR)/scripts/grt_pre.tcl \
+  $(FLOW_DIR)/scripts/grt_post.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/scripts/eco.tcl
 FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_DIR)/scripts/final_pre.tcl \
@@ -76,7 +78,9 @@ cts: place
 	  $(call flow_corner_reports,4_cts),$(FLOW_DONT_USE) $(FLOW_CTS_SETTINGS))
 
 grt: cts
-	$(call flow_stage,grt,$(FLOW_GRT_INPUTS),$(FLOW_BACKEND) $(FLOW_GRT_SETTINGS) clean_route do-5_1_grt,$(FLOW_DONT_USE) $(FLOW_GRT_SETTINGS))
+	$(call flow_stage,grt,$(FLOW_GRT_INPUTS),$(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/grt_clock.tcl CORNERS=slow \
+	    GRT_CLOCK_SLEW=$(GRT_CLOCK_SLEW) RUN_LOG_NAME_STEM=5_0_grt_clock && \
+	  $(FLOW_BACKEND) $(FLOW_GRT_SETTINGS) clean_route do-5_1_grt,$(FLOW_DONT_USE) $(FLOW_GRT_SETTINGS) $(GRT_CLOCK_SLEW))
 
 route: grt
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_BACKEND) $(FLOW_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_DONT_USE) $(FLOW_ROUTE_SETTINGS))
