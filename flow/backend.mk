@@ -43,7 +43,7 @@ FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/scripts/grt_clock.tcl $(FLOW_DI
   $(FLOW_DIR)/scripts/grt_post.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/scripts/eco.tcl
-FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_DIR)/scripts/final_pre.tcl \
+FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/scripts/final_pre.tcl \
   $(FLOW_DIR)/scripts/final_post.tcl
 
 FLOW_BACKEND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
@@ -58,7 +58,9 @@ endef
 
 # ECO rounds on the routed database (flow/scripts/eco.tcl), one corner a session: slew, clock-pin
 # slew and setup at the slow corner, then hold at the fast one. They start from the router's
-# database (5_3_fillcell.odb) and end in 5_route.odb, which the final stage reads.
+# database (5_3_fillcell.odb) and end in 5_route.odb. The stage is not in the chain to 'final':
+# its detailed route on the routed block of r24-route stood at 857,437 violations after a third
+# of its first pass and was stopped (runs/second-pass.rst).
 # ECO_CLOCK_SLEW: clock-pin slew at the slow corner (ps) above which a leaf driver is upsized.
 ECO_CLOCK_SLEW = 70
 define flow_eco
@@ -88,6 +90,6 @@ route: grt
 eco: route
 	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(call flow_eco),$(FLOW_DONT_USE) $(ECO_CLOCK_SLEW))
 
-final: eco
+final: route
 	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),$(FLOW_BACKEND) $(FLOW_FINAL_SETTINGS) clean_finish do-finish do-gds && \
 	  $(call flow_corner_reports,6_final),$(FLOW_DONT_USE) $(FLOW_FINAL_SETTINGS))

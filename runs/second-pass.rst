@@ -84,3 +84,38 @@ north strip (177.8, 121.8 um) and VSS 2.48%. The estimate spreads 37.5 mW of log
 over every net, so the loader's 1,000-odd beat registers in the north strip draw more than they do
 under the power virus; on ``r18-final`` the sign-off powers gave about 1% at that spot. The
 sign-off run judges the drop; the estimate's VDD figure stays listed until then.
+
+Tree, global route and detailed route (``r22-cts`` to ``r24-route``)
+--------------------------------------------------------------------
+
+``make cts`` ran on the placed database of ``r21-place``; ``make grt`` and ``make route
+FLOW_CORES=12`` on commit ``7ec5ff1``, which adds the repair margins after global route and the
+leaf-driver step before it.
+
+============  ==========================================================================
+Run           Result
+============  ==========================================================================
+r22-cts       83,500 cells, 10,568 um2. One corner at a time: slow setup -9.5 ps (one
+              endpoint, ``g_lane[1].u_cmac_lane/nibble_product[1][38]``), hold +10.8 ps
+              slow and +9.6 ps fast. Mean arrival at the slow corner: registers 415.5 ps
+              (390.5 to 449.5), registers on port paths 422.9 ps, ``ctl_clk`` registers
+              418.6 ps, macros 453.2 ps (414.6 to 531.5). The three weight macros of
+              channels 0 and 1 hang on ``clknet_leaf_80_clk_regs``, 12.8, 46.2 and 64.4 um
+              from its buffer.
+r23-grt       leaf drivers: four leaves upsized, ``clknet_leaf_80_clk_regs`` in three steps
+              to BUFx24 (107.9 ps at its clock pins at the slow corner on placement
+              parasitics, 78.4 ps before the last step). No overflow (M2 38.6%, M3 35.0%,
+              M4 17.7%, M5 8.5%, M6 18.9%, M7 1.1%). Repair to the 15 ps margin: setup
+              +15.1 ps in the repair's own view (1,114 cells resized, 168 buffers), hold
+              +10.0 ps; 83,987 cells, 10,613 um2; 22 min 49 s.
+r24-route     22,698 violations after the first pass, then 2,466, 1,553, 27, 6, 3, 3 and 1.
+              452,197 um of wire, 803,268 vias; 1 h 45 min on 12 threads, 32 GB at the peak.
+============  ==========================================================================
+
+The one marker left is the first pass's: M4 spacing between the wire of ``bist_fifo_rdata[64]``
+and ``u_llr_buffer/u_sram_low/u_macro`` at (224.34, 62.06) um. The two LLR FIFO macros abut, and
+the upper macro's lowest pin (``rd_out[0]``, 48 to 72 nm above its bottom edge) lies 48 nm above
+the lower macro's M4 obstruction, which covers the whole outline. Any wire that reaches the pin
+runs that close to the obstruction, so no route can clear it. The fix is a gap of a few tracks
+between the two FIFO macros in ``flow/scripts/macros.tcl``, which moves a macro and so needs a
+new layout from the floorplan on.

@@ -6,18 +6,19 @@ computes each layer's post-equalization SINR and bias correction from the invers
 removes the MMSE bias and writes 8-bit max-log LLRs for QPSK to 256QAM to the LDPC decoder. It is
 hardened flat in ASAP7 at 1.125 GHz (889 ps) with 12 SRAM macros. This repository holds the RTL,
 testbench, reference model, constraints, the flow from RTL to GDS, the sign-off configuration and
-the run records. The first full pass reached GDS and a whole sign-off run in the four modes; the
-verdict is SIGNOFF OPEN, so the block is not signed off yet (see Status).
+the run records. The second pass took the design to GDS again after an RTL fix to the test-mode
+AXI4-Lite outputs, a new grid and SINR table placement for the drop, wider repair margins and a
+scripted ECO stage; the whole sign-off run gives {{VERDICT}} (see Status).
 
 ![Routed layout](doc/figures/routed.png)
 
-The picture is the final layout of run `r18-final` (273.186 x 136.350 um), drawn from its GDS by
+The picture is the final layout of run `{{FINAL_RUN}}` (273.186 x 136.350 um), drawn from its GDS by
 `scripts/gds_picture.py` with the metal of M2 to M5 (M6 to M9 carry the power straps and are left
 out). The eight weight macros (white, no GDS) stand in four facing pairs along the north with a
 lane channel between the two macros of each pair; the LLR FIFO macros stand east of the row, the
-SINR tables against the east edge, and the south band holds the ingress, SINR unit, LLR generator
-and control. The northeast keep-out is empty. `doc/figures/placed.png` is the placed design of
-run `r07-place` (commit 6436011).
+two SINR tables on the south edge 14.5 um east of the FIFO, and the south band holds the ingress,
+SINR unit, LLR generator and control. The northeast keep-out is empty. `doc/figures/placed.png`
+is the placed design of run `r21-place` (commit 06e5f67), drawn by `scripts/layout_picture.py`.
 
 ## Targets and results
 
@@ -66,13 +67,13 @@ floorplan and scan targets.
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving its database under `build/flow` |
 | `make early` | sign-off early check on the placed database |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, layers, supplies, scan |
-| `make cts`, `make grt`, `make route`, `make final` | back-end stages (outside CI) |
-| `make netlist-checks` | scan shift and four-state simulations of the latest netlist |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages (outside CI); `eco` repairs the routed database one corner a session (`flow/scripts/eco.tcl`) |
+| `make netlist-checks` | scan shift, four-state and SINR latency (`make sinr-latency`) simulations of the latest netlist |
 | `make signoff` | every stage to GDS, the whole sign-off run, the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database and the netlist checks of the final netlist; outside CI (about 4 hours on 15 cores: synthesis to placement 50 min, tree and global route 35 min, detailed route 1 h 52 min with `FLOW_CORES=12`, final 12 min, sign-off 27 min) |
 | `make bump-sources-check` | fails when `signoff/bump_sources.toml` differs from the place stage's feed points |
 
-CI (`.ci/run`, which calls `make test`) took 54 minutes in a clean clone with an empty HOME, with
-the flow's runs beside it on the same 15 cores.
+CI (`.ci/run`, which calls `make test`) took 51 minutes in a clean clone with an empty HOME, with
+the flow's tree and global route beside it on the same 15 cores.
 
 `build/` is kept out of git. A stage is redone when the content of its inputs changes.
 
