@@ -8,7 +8,7 @@ step that covers it. R1 to R11 come from the first review of the plan, and S1 to
 second, which read the plan after the first fixes. The result column gives the runs' results.
 Bench results are from the RTL with assertions on;
 sign-off's gatesim check runs every bench run again on the synthesized and on the final netlist,
-from three random starts and from all ones (all 24 items pass in run ``r19-signoff``).
+from three random starts and from all ones (all 24 items pass in run ``r28-signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -96,10 +96,12 @@ from three random starts and from all ones (all 24 items pass in run ``r19-signo
        estimated on the trial floorplan before the outline is fixed.
      - drop estimate at placement, grid variants on the placed design, then sign-off's drop on
        the final layout at the power-virus power and ``scripts/ir_per_rail.py``
-     - fails: placement estimate VDD 2.63%, VSS 2.49% at 1.25 times the estimated power (run
-       ``r14-place``, after M6 and M7 went to 2.7 um); sign-off drop at the power-virus power
-       VDD 2.57%, VSS 3.33% against 2.4% (run ``r19-signoff``), at the SINR table macros on the
-       east edge, listed in ``signoff/pending``
+     - pass: sign-off drop at the power-virus power VDD 1.64%, VSS 1.83% against 2.4%, and
+       2.05% and 2.29% at 1.25 times by ``scripts/ir_per_rail.py`` (run ``r28-signoff``), after the SINR
+       tables moved next to the bump column and M8, M9 and the tables' M5 were strengthened
+       (``runs/second-pass.rst``). The first layout failed at the tables (VSS 3.33%, run
+       ``r19-signoff``). The placement estimate of ``r21-place`` reads VDD 3.10% at 1.25 times on
+       the loader's north strip, where it spreads the logic power at one activity
    * - R9
      - With the lanes below the macro row, the 26 um south band had to hold about 4,800 of the
        6,000 um2 of cells, 93% before scan and routing growth, while the channels stood at 25%.
@@ -109,9 +111,9 @@ from three random starts and from all ones (all 24 items pass in run ``r19-signo
        is left beside a macro, and the floorplan is redrawn when a region passes about 65%.
      - region density report at placement, and ``scripts/check_floorplan.tcl`` on the final
        database
-     - pass at placement (run ``r14-place``: south band 56.2%, east 51.7%, channels 30.1% to
-       54.0%); on the final database (run ``r18-final``) channel 1 is at 66.7%, over 65%, after
-       the tree and hold buffers, listed in ``signoff/pending``
+     - pass at placement (run ``r21-place``: south band 57.2%, east 51.0%, channels 29.0% to
+       53.2%) and on the final database (run ``r26-final``: south band 60.3%, east 55.6%,
+       channels 40.8% to 63.7%)
    * - R10
      - ``clk`` and ``ctl_clk`` came in on separate pins with separate trees, about 200 ps apart, so
        every crossing bit needed hold delay and the skew at the pins was unbudgeted. A one-cycle
@@ -176,4 +178,4 @@ from three random starts and from all ones (all 24 items pass in run ``r19-signo
      - Assertion and release both pass plain two-flop synchronizers on the running clock.
      - ``ctl_reset``, and the reset synchronizers in sign-off's crossing check
      - pass: bench run ``ctl_reset``; sign-off's crossing check finds both reset synchronizers
-       with their structure in func and mbist (run ``r19-signoff``)
+       with their structure in func and mbist (run ``r28-signoff``)

@@ -31,15 +31,28 @@ r16-grt           f26dee0  global route  -2.0      -0.003    n/r        0       
 r17-route         f26dee0  detail route  n/r       n/r       n/r        0         1       83,855  10,613      n/r             [5]
 r18-final         f26dee0  final         -15.5     -0.086    +2.1       0         1       83,855  10,620      n/r             [5]
 r19-signoff       f26dee0  sign-off      -15.5     n/r       +2.1       n/r       1       83,855  10,620      3.21% / 4.17%   [5]
+r20-ir-trials     c4b8009  drop trials   n/r       n/r       n/r        n/r       n/r     83,855  10,620      2.30% / 2.43%   [6]
+r21-place         06e5f67  placement     +16.7     0         n/r        n/r       n/r     74,032  9,653       3.10% / 2.48%   [6]
+r22-cts           06e5f67  clock tree    -9.5      -0.009    +9.6       n/r       n/r     83,500  10,568      n/r             [6]
+r23-grt           7ec5ff1  global route  +15.1     0         +10.0      0         n/r     83,987  10,613      n/r             [6]
+r24-route         7ec5ff1  detail route  n/r       n/r       n/r        0         1       83,987  10,613      n/r             [6]
+r25-eco           0b99d05  ECO, stopped  -3.8      -0.004    n/r        n/r       n/r     83,987  10,613      n/r             [6]
+r26-final         ef2c627  final         -3.8      -0.004    -6.5       0         1       83,987  10,613      n/r             [6]
+r27-signoff       ef2c627  sign-off      -3.8      n/r       -4.7       n/r       1       83,987  10,613      2.05% / 2.29%   [6]
+r28-signoff       8a19194  sign-off      -3.8      n/r       -4.7       n/r       1       83,987  10,613      2.05% / 2.29%   [6]
 ================  =======  ============  ========  ========  =========  ========  ======  ======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
 [4] ``backend-first-pass.rst`` (with ``flow/backend.mk`` as in the commit that adds that record),
-[5] ``full-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
+[5] ``full-pass.rst``, [6] ``second-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
 the final grid. From ``r11`` on, hold is the worse of the two corners, each timed with one corner
 loaded. For ``r18-final`` and ``r19-signoff`` the WNS is the func mode's at SS; ``r19-signoff``
 also has -4.34 ns of output setup in the shift mode (``ctl_rst_n`` to the AXI4-Lite ready and
 valid outputs), and its drop is the sign-off drop at the power-virus power scaled to 1.25 times
 (``scripts/ir_per_rail.py``), where the placement rows give the estimate at 1.25 times the
 estimated power. The DRC column counts the router's markers.
+``r20-ir-trials`` gives sign-off's own drop analysis of the ``r18-final`` database with the
+chosen grid and table placement, at the power-virus power times 1.25. ``r23-grt`` gives the
+repair's own figures after global route, and ``r25-eco`` the slow-corner figures that the ECO
+round read on the routed database before it was stopped.
 The project's own checks were each seen to fail on a bad input (``own-checks.rst``).

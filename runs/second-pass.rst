@@ -119,3 +119,87 @@ the lower macro's M4 obstruction, which covers the whole outline. Any wire that 
 runs that close to the obstruction, so no route can clear it. The fix is a gap of a few tracks
 between the two FIFO macros in ``flow/scripts/macros.tcl``, which moves a macro and so needs a
 new layout from the floorplan on.
+
+ECO on the routed database (``r25-eco``, stopped)
+-------------------------------------------------
+
+``flow/scripts/eco.tcl`` was first tried on the routed database of ``r18-final`` (four threads).
+Its slow-corner session read the same figures as sign-off had (setup -15.5 ps, TNS -86.3 ps, 44
+slew violations), inserted 6 buffers on the six nets with slew misses, upsized four leaf clock
+drivers and resized 8 cells for setup, and then its detailed route ran at about 10% of the first
+pass in 5 minutes; it was stopped to free memory for ``r24-route``.
+
+On ``r24-route`` (12 threads) the session read::
+
+   before (slow): setup WNS -3.8 ps, TNS -3.8 ps; hold WNS 1.3 ps
+   before (slow): slew violations 0, capacitance 0
+   clock leaf clknet_leaf_80_clk_regs: 103.6 ps, driver BUFx24_ASAP7_75t_L left as is
+
+It inserted one buffer (a net within the 5% slew margin) and resized two cells, destroyed the
+wires of 60 nets and started the detailed route. After a third of the router's first pass it
+reported 857,437 violations with 35 GB in use, where the full route of ``r24-route`` had 4,131
+at the same point, so it was stopped. The cause was not found. The stage stays as ``make eco``,
+outside the chain to ``make final``, and the final database is the router's.
+
+Final stage and sign-off (``r26-final`` to ``r28-signoff``)
+------------------------------------------------------------
+
+``make final FLOW_CORES=12`` on the router's database (commit ``ef2c627``) took 10 minutes. Its
+one-corner reports::
+
+   slow   setup WNS    -3.8 TNS      -3.8 ps  hold WNS     1.3 TNS       0.0 ps
+   fast   setup WNS   139.8 TNS       0.0 ps  hold WNS    -6.5 TNS     -36.9 ps
+
+Mean clock arrival at the slow corner: registers 378.6 ps (358.0 to 417.1), registers on port
+paths 401.3 ps, macros 413.7 ps (383.3 to 477.0). From global route to extraction the
+registers' mean arrival fell by 52 ps at the slow corner, and the weight port's hold paths lost
+up to 16.5 ps at the fast corner.
+
+The whole sign-off run ``r27-signoff`` (``make signoff``, 33 minutes) gave SIGNOFF FAIL only
+because two rows of the old ``signoff/pending`` (electrical, ir) had nothing left to fail and
+the run record held the first layout's figures. Its own lines::
+
+   OPEN  slack        77 of 84 items passed
+         fail setup/func/SS: -0.00377 ns (at least 0), u_smp_ingress/lookup_group[3]$_SDFFE_PP0P_/QN to u_wgt_loader/row_good[5]$_SDFF_PP0_/D; 1 of 18276 endpoints miss
+         fail hold/func/FF: -0.004711 ns (at least 0), wgt_tdata[49] to u_wgt_loader/beat_data[49]$_DFFE_PP_/D; 7 of 18269 endpoints miss, by 0.0203 ns in all
+   OPEN  clocks       40 of 44 items passed
+         fail slew/func/TT: 90.627 ps (at most 60), u_wgt_loader/write_address[4]$_SDFFE_PP0P_/CLK; 10 of 8404 pins over
+   OPEN  routing      4 of 5 items passed
+         fail rules/Metal_Spacing/M4: 1 ... bist_fifo_rdata[64] and inst:u_llr_buffer/u_sram_low/u_macro at 224.348 62.088 um
+
+The drop, the electrical limits, the shift mode's output paths and every other check passed. The
+project's own checks on the same layout::
+
+   PASS VDD: 11.5 mV at the workload (1.64%), 14.4 mV = 2.05% at 1.25 x, worst at (188.4, 102.9) um clkbuf_6_60__f_clk_regs
+   PASS VSS: 12.8 mV at the workload (1.83%), 16.0 mV = 2.29% at 1.25 x, worst at (247.0, 17.7) um u_sinr_table\[0\].u_sram/u_macro
+   check_floorplan: all passed   (regions 22.6% to 63.7%, 54.8% of the free rows, SLVT 4.2%)
+   SCAN SHIFT PASS: 16 chains, 652 shifts
+   FOUR STATE PASS: control outputs known from cycle 16 of reset to 64 cycles after release
+   SINR LATENCY PASS: 8 sets, worst 15 cycles against 18, 32 table writes
+
+================================  ====================  ====================
+Figure                            ``r19-signoff``       ``r27-signoff``
+================================  ====================  ====================
+drop VDD / VSS (1 x)              2.57% / 3.33%         1.64% / 1.83%
+setup at SS (func)                -15.5 ps, 7 endpoints -3.77 ps, 1 endpoint
+output setup in shift (SS)        -4.34 ns              +165 ps (passes)
+hold at FF                        +2.1 ps               -4.71 ps, 7 endpoints
+slew over 0.32 ns                 44 to 65 pins         none
+clock-pin slew at TT              67.0 ps at 8 pins     90.6 ps at 10 pins
+router markers                    1                     1
+cells after routing               83,855                83,987
+wire length                       440,501 um            452,197 um
+================================  ====================  ====================
+
+``signoff/pending`` was then rewritten from this run, and ``r28-signoff`` is the same whole run
+with ``--record``, which wrote ``signoff.csv``.
+
+``r28-signoff`` (commit ``8a19194``, 25 minutes)::
+
+   SIGNOFF OPEN walnut_llr (not signed off): 25 passed; open: routing, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures are those of ``r27-signoff``. The DRC deck ran on 79 of the 392 windows; 247,410
+markers lie in 17 rules that the tool does not judge (165,265 of them ``V7.M8.AUX.2`` and 56,308
+``V6.M7.AUX.2`` at the grid's vias). Nothing was left unchecked by the run apart from what its
+notes say: the macros are black boxes in DRC and LVS, and the shift mode is not searched for
+crossings.
