@@ -414,6 +414,11 @@ around it (``flow/scripts/cts_pre.tcl`` and ``cts_post.tcl``):
   more ``clk`` branch and gets no delay chain; the SDC creates it again after the tree.
 * Clock gates. A gate whose registers arrive more than 7 ps before the free registers' mean at the
   slow corner gets a ``BUFx12`` ahead of its clock pin, one a round.
+* Leaf drivers. Before global route, a leaf whose register clock pins pass 62 ps at the slow
+  corner on placement parasitics gets a stronger driver, up to ``BUFx24`` in three steps
+  (``flow/scripts/grt_clock.tcl``). Where the wire, not the driver, sets the slew this does not
+  suffice: in ``r26-final`` the leaf that also clocks three weight macros, up to 64 um away, reads
+  90.6 ps at TT against 60 ps. Such macro pins need a buffer of their own.
 * Scan. Every scan flop is on a rising edge of this one tree (``ctl_clk`` and the gated branches
   are ``clk`` through ICGs that ``scan_en`` opens), so no chain changes edge or tree and no lockup
   latch is needed; shift paths are held by hold repair.

@@ -69,7 +69,7 @@ floorplan and scan targets.
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving its database under `build/flow` |
 | `make early` | sign-off early check on the placed database |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, layers, supplies, scan |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages (outside CI); `eco` repairs the routed database one corner a session (`flow/scripts/eco.tcl`) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages (outside CI); `eco` repairs the routed database one corner a session (`flow/scripts/eco.tcl`); its detailed route does not converge yet, so `final` reads the router's database |
 | `make netlist-checks` | scan shift, four-state and SINR latency (`make sinr-latency`) simulations of the latest netlist |
 | `make signoff` | every stage to GDS, the whole sign-off run, the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database and the netlist checks of the final netlist; outside CI (about 4 hours on 15 cores: synthesis to placement 43 min, tree 19 min, global route 23 min, detailed route 1 h 45 min with `FLOW_CORES=12`, final 10 min, sign-off 33 min, own checks about 15 min) |
 | `make bump-sources-check` | fails when `signoff/bump_sources.toml` differs from the place stage's feed points |
