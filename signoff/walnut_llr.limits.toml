@@ -125,3 +125,9 @@ max = 32.32
 
 [[goal]]
 figure = "bench_re_throughput_mps"
+
+# Outline fixed at RTL freeze: 273.186 x 136.350 um (2:1, 52% of the free area at the start)
+[[goal]]
+figure = "die_area_um2"
+min = 37248.0
+max = 37249.5
