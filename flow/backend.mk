@@ -17,11 +17,14 @@ FLOW_CTS_SETTINGS = \
 # The repair after global route keeps 15 ps of setup margin and 20% of slew and capacitance
 # margin: in the first pass setup fell 13.5 ps from global route to extraction (-2.0 to -15.5
 # ps), and a fanout-87 net of the loader passed the slew limit once routed (0.375 ns against
-# 0.32). GRT_CLOCK_SLEW: see grt_clock.tcl.
+# 0.32). Hold keeps 15 ps: on the second layout the 50 worst hold endpoints at FF read 9.5 to
+# 16.9 ps (mean 13.0) better at global route than extracted (runs/clock-estimate.rst), and the
+# 10 ps kept there left 7 endpoints at -4.7 ps in r28-signoff; what remains after routing is
+# the ECO's (eco.tcl). GRT_CLOCK_SLEW: see grt_clock.tcl.
 FLOW_GRT_SETTINGS = \
   PRE_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/grt_pre.tcl \
   POST_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/grt_post.tcl \
-  SETUP_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=20
+  SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=20
 GRT_CLOCK_SLEW = 62
 
 # Detailed route and fill
@@ -35,7 +38,7 @@ FLOW_FINAL_SETTINGS = \
   GDS_ALLOW_EMPTY="fake.*"
 
 # Stage inputs
-FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/config.mk \
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/config.mk $(FLOW_DIR)/scripts/clock_rc.tcl \
   $(FLOW_DIR)/constraints/walnut_llr.sdc $(FLOW_DIR)/scripts/cts_pre.tcl \
   $(FLOW_DIR)/scripts/cts_post.tcl $(FLOW_DIR)/scripts/stage_summary.tcl \
   $(FLOW_DIR)/scripts/cts_hold.tcl $(FLOW_DIR)/scripts/corner_report.tcl

@@ -9,7 +9,8 @@ set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
   read_spef $spef
 } else {
-  set_wire_rc -clock -layer M5
+  source [file join [file dirname [info script]] clock_rc.tcl]
+  clock_wire_rc
   estimate_parasitics -placement
 }
 

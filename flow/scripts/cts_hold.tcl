@@ -5,7 +5,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] clock_rc.tcl]
+clock_wire_rc
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -31,8 +31,14 @@ while {[llength $nets]} {
 }
 
 # Macro clock pins
-# Each pin joins the leaf net whose buffer is nearest, so that the macro is clocked with the
-# registers around it.
+# Each pin gets a clock buffer of its own beside it, driven from the net that feeds the nearest
+# leaf buffer, so that the macro stands one level down like the registers around it and no
+# register leaf carries a long branch to a macro. Joined straight to the nearest leaf net, the
+# three weight macros on clknet_leaf_80_clk_regs hung 12.8 to 64.4 um from its BUFx24 and set
+# the clock-pin slew of its ten registers (r28-signoff: 90.6 ps at TT against 60), and the
+# macros arrived 35 ps after the registers' mean at SS (r26-final).
+set macro_clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_clock_buffers 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -47,12 +53,30 @@ foreach entry $::macro_clock_pins {
       set nearest_distance $distance
     }
   }
-  set net [[$nearest findITerm Y] getNet]
+  set parent [[$nearest findITerm A] getNet]
+  set name macro_clock_[incr macro_clock_buffers]
+  set buffer [odb::dbInst_create $block $macro_clock_master ${name}_buf]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
   $iterm connect $net
-  utl::report [format "Macro clock %s/%s on %s, %.1f um from its buffer" $inst_name $pin_name \
-    [$net getName] [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
+  # Beside the pin, outside the macro's halo; detailed placement legalizes it into the rows
+  set macro_box [[$block findInst $inst_name] getBBox]
+  set offset [expr {round(($::env(FLOORPLAN_HALO) + 0.5) * [$block getDbUnitsPerMicron])}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - $offset - [$macro_clock_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $offset}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  lassign [$nearest getLocation] leaf_x leaf_y
+  utl::report [format "Macro clock %s/%s: own buffer %s on %s (the input of %s, %.1f um from the pin)" \
+    $inst_name $pin_name [$buffer getName] [$parent getName] [$nearest getName] \
+    [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
 }
-
+detailed_placement
 # Clock gate balance
 # The tree builder balances a gated branch only roughly. A gate whose registers arrive more than
 # 7 ps (half a BUFx12 stage) ahead of the free registers' mean at the slow corner gets a buffer

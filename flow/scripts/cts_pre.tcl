@@ -1,7 +1,8 @@
 # Clock wires
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 at 19 ohm/um, so the
-# tree builder and the repair that follows take M5.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um. The tree builder and the repair that follows
+# take the clock wire RC fitted to extraction (clock_rc.tcl).
+source [file join [file dirname [info script]] clock_rc.tcl]
+clock_wire_rc
 
 # Scan enable tree
 # scan_en reaches all 8,348 scan flops straight from its port. Placement's repair leaves it alone,

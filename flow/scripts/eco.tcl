@@ -4,8 +4,17 @@
 # and setup (repair_timing). ECO_CORNER=fast: hold (repair_timing -hold). Each round reads the
 # routed database ECO_IN, times it on its own extracted parasitics, makes its edits with the
 # unchanged cells locked, destroys the wires of every net whose pins changed or moved, routes
-# those again (global route incremental, then detailed route) and writes ECO_OUT. A round
-# with nothing to mend writes its input unchanged.
+# those again and writes ECO_OUT. A round with nothing to mend writes its input unchanged.
+#
+# Routing of the changed nets
+# The detailed router routes every net that has guides, and the routed database keeps the
+# guides of all nets. In r25-eco it therefore routed the whole block again on top of the
+# existing wires (track assignment of 571,000 wires) and stood at 857,437 violations a third
+# into its first pass. A global route in a new session also finds no routes to start an
+# incremental one from, so the changed nets got no new guides. Here the session runs a global
+# route of its own (for guides of the changed nets), then clears the guides of every net it did
+# not change, so that the detailed router routes the changed nets only, around the wires that
+# stay.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_route.sdc
@@ -29,9 +38,10 @@ set hold_margin 2
 set slew_margin 5
 
 # Parasitics
-# New and changed nets take the placement estimate (with the clock on M5, as in the tree step)
+# New and changed nets take the placement estimate (with the fitted clock wire RC, as in the tree step)
 # until they are routed and extracted again.
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] clock_rc.tcl]
+clock_wire_rc
 estimate_parasitics -placement
 set spef $::env(OBJECTS_DIR)/5_4_eco_${corner}_in.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -101,7 +111,6 @@ proc snapshot {} {
 
 remove_fillers
 set before [snapshot]
-global_route -start_incremental
 
 if {$corner eq "slow"} {
   # Slew, capacitance and fanout against Liberty's limits
@@ -200,11 +209,27 @@ foreach name [dict keys $nets] {
 }
 note $report "instances: [dict get $counts new] new, [dict get $counts resized] resized, [dict get $counts moved] moved, [dict get $counts rewired] with other nets, $removed removed; wires destroyed on $destroyed nets"
 
-global_route -end_incremental
 global_connect
 if {[llength $touched] || $removed} {
+  # Guides for the changed nets: a global route of the whole block, as in the global-route stage
+  global_route -congestion_iterations 30 -verbose
+  set cleared 0
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[dict exists $nets [$net getName]]} {
+      incr guided
+    } else {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  note $report "guides kept on $guided changed nets, cleared on $cleared"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${corner}_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+  note $report "detailed route: [detailed_route_num_drvs] violations"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

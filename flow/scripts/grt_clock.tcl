@@ -2,7 +2,7 @@
 # Sign-off allows 60 ps at the typical corner. In r19-signoff 8 clock pins read 67 ps there, on
 # leaf nets whose BUFx12 drives a long wire; at the slow corner the worst read 87.5 ps after
 # extraction (1.31 times the typical figure). Each leaf net whose worst clock pin passes
-# GRT_CLOCK_SLEW ps at the slow corner, with placement parasitics and the clock on M5, gets a
+# GRT_CLOCK_SLEW ps at the slow corner, with placement parasitics and the fitted clock wire RC, gets a
 # stronger driver, and the tree's database is written again for global route to read. The
 # estimator's placement state would stop the repair after global route (EST-0104), so this runs
 # in a session of its own.
@@ -12,7 +12,8 @@ load_design 4_cts.odb 4_cts.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] clock_rc.tcl]
+clock_wire_rc
 estimate_parasitics -placement
 set clock_steps {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_upsized 0

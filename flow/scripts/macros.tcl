@@ -42,6 +42,62 @@ proc track_below {y} {
   return [expr {floor($y / $pitch + 1e-6) * $pitch}]
 }
 
+# Gap between stacked macros
+# The macros' signal pins are M4 stubs on one side edge, and each LEF obstructs M4 over its whole
+# outline. An obstruction that wide takes the wide-metal spacing of M4's spacing table (0.072 um
+# in the technology LEF), while the lowest pin of every macro here (rd_out[0], rdata_out[0])
+# starts 0.048 um above the bottom edge: abutted, the upper macro's pin and any wire or via on it
+# stand 0.048 um from the lower macro's obstruction (r24-route, marker at the LLR FIFO pair). The
+# gap between two stacked macros is the wide spacing less the pin's distance from the shared
+# edge (the upper macro's lowest pin or the lower macro's highest pin, whichever is nearer),
+# rounded up to whole M4 tracks, so that the upper macro stays on the track grid.
+proc m4_wide_spacing {} {
+  # The largest spacing in M4's SPACINGTABLE of the technology LEF
+  set file [open $::env(TECH_LEF)]
+  set text [read $file]
+  close $file
+  if {![regexp {LAYER M4\s.*?SPACINGTABLE(.*?);} $text -> table]} {
+    utl::error FLW 903 "No M4 spacing table in $::env(TECH_LEF)"
+  }
+  set spacing 0.0
+  foreach {- width value} [regexp -all -inline {WIDTH\s+([0-9.]+)\s+([0-9.]+)} $table] {
+    set spacing [expr {max($spacing, $value)}]
+  }
+  return $spacing
+}
+
+# Distance (um) of a master's signal pins from its bottom and its top edge
+proc pin_edge_distances {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set height [$master getHeight]
+  set bottom inf
+  set top inf
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set bottom [expr {min($bottom, [$box yMin])}]
+        set top [expr {min($top, $height - [$box yMax])}]
+      }
+    }
+  }
+  return [list [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
+}
+
+proc stack_gap {lower_master upper_master} {
+  set pitch [expr {double([[[[ord::get_db] getTech] findLayer M4] getPitch]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set spacing [m4_wide_spacing]
+  set nearest [expr {min([lindex [pin_edge_distances $upper_master] 0], [lindex [pin_edge_distances $lower_master] 1])}]
+  set tracks [expr {max(0, int(ceil(($spacing - $nearest) / $pitch - 1e-6)))}]
+  set gap [expr {$tracks * $pitch}]
+  utl::report [format "Stack gap %s under %s: M4 wide spacing %.3f um, nearest pin %.3f um from the shared edge, %d M4 tracks (%.3f um)" \
+    $lower_master $upper_master $spacing $nearest $tracks $gap]
+  return $gap
+}
+
 proc place_sram {name x y orientation} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   set inst [[ord::get_db_block] findInst $name]
@@ -114,8 +170,9 @@ lassign [master_size fakeram_256x64] fifo_width fifo_height
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 set keepout_row [expr {$core_bottom + floor(($keepout_bottom - $core_bottom) / $row_height + 1e-6) * $row_height}]
 set fifo_top [expr {[track_below [expr {$keepout_row - $halo - $fifo_height}]] + $fifo_height}]
+set fifo_gap [stack_gap fakeram_256x64 fakeram_256x64]
 foreach name [macros_of fakeram_256x64] index {1 2} {
-  place_sram $name $lanes_right [expr {$fifo_top - $index * $fifo_height}] MY
+  place_sram $name $lanes_right [expr {$fifo_top - $index * $fifo_height - ($index - 1) * $fifo_gap}] MY
 }
 set fifo_right [expr {$lanes_right + $fifo_width}]
 
@@ -128,8 +185,9 @@ set fifo_right [expr {$lanes_right + $fifo_width}]
 # r18-final layout with the tables moved gave VSS 2.58%. The llr_ pins use the east edge above them.
 lassign [master_size fakeregfile_128x64] table_width table_height
 set table_left [expr {round(($fifo_right + 2 * $halo + $min_row + 0.5) * $dbu) / double($dbu)}]
+set table_gap [stack_gap fakeregfile_128x64 fakeregfile_128x64]
 foreach name [macros_of fakeregfile_128x64] index {0 1} {
-  place_sram $name $table_left [expr {[track_above $core_bottom] + $index * $table_height}] R0
+  place_sram $name $table_left [expr {[track_above $core_bottom] + $index * ($table_height + $table_gap)}] R0
 }
 set east_rows [expr {$core_right - $table_left - $table_width - $halo}]
 if {$east_rows < $min_row} {
