@@ -41,8 +41,21 @@ early: place
 check-floorplan: place
 	$(FLOORPLAN_CHECK)
 
-# what CI runs on every landing
-ci: model-check cases-check function place early check-floorplan
+# what CI runs on every landing: the function checks beside synthesis, floorplan and global
+# placement in a folder of CI's own, then the early check and the floorplan rules on the globally
+# placed database
+CI_FLOW_BUILD = $(OUT)/ci-flow
+CI_GPLACED_ODB = $(CI_FLOW_BUILD)/results/asap7/walnut_llr/base/3_3_place_gp.odb
+ci: model-check cases-check
+	$(MAKE) -j2 --no-print-directory function ci-placed-checks
+
+.PHONY: ci-gplace ci-placed-checks
+ci-gplace:
+	$(MAKE) --no-print-directory gplace FLOW_BUILD=$(CI_FLOW_BUILD)
+
+ci-placed-checks: ci-gplace
+	$(SIGNOFF) run $(CONFIG) --early $(CI_GPLACED_ODB) --out $(OUT)/signoff/early
+	CHECK_ODB=$(abspath $(CI_GPLACED_ODB)) openroad -no_init -exit scripts/check_floorplan.tcl
 
 test: ci
 
@@ -63,6 +76,16 @@ signoff: final bump-sources-check
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) netlist-checks NETLIST_ODB=$(FINAL_ODB) || status=1; \
 	exit $$status
+
+# pictures and tables of the final layout and the last whole sign-off run, for the documents;
+# the Python with KLayout's module draws them
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SIGNOFF_OUT = $(OUT)/signoff/walnut_llr
+.PHONY: figures
+figures:
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(FLOW_RESULTS)/6_final.def doc/figures/units.png
+	$(KLAYOUT_PYTHON) scripts/drop_map.py $(SIGNOFF_OUT)/ir doc/figures
+	$(KLAYOUT_PYTHON) scripts/chain_table.py $(SIGNOFF_OUT)/layout/final.v doc/scan_chains.rst
 
 clean:
 	rm -rf $(OUT)/*

@@ -158,6 +158,25 @@ interconnect in front of it must be reset together with ``ctl_rst_n``, because a
 drops a transaction in progress. ``trst_n`` should be released with ``tms`` high or ``tck``
 stopped, so that its release does not meet a ``tck`` edge.
 
+Resets in test
+--------------
+
+With ``test_mode`` at 1 (the ``shift`` and ``capture`` modes) the reset synchronizers are
+bypassed: ``rst_n`` and ``ctl_rst_n`` then reach the synchronous reset logic in front of 1,262
+flops and one clock gate directly, besides the synchronizers' first flops and the TAP's
+asynchronous clears (1,341 timing endpoints in each test mode, 80 in ``func`` and ``mbist``, read
+on the final database of r26-final with ``flow/scripts/exception_endpoints.tcl``). The block's
+timing constraints bound every path from the reset pins to one core period (889 ps) and give
+them no hold check, which holds only with this tester protocol:
+
+* During scan shift and capture, ``rst_n``, ``ctl_rst_n`` and ``trst_n`` stay at their inactive
+  level (high) for the whole pattern.
+* A reset in test (for example to start a pattern from a known state) is applied with ``clk``
+  and ``tck`` stopped: stop the clocks, drive the reset low, release it, and restart ``clk`` no
+  sooner than 889 ps after the release.
+* No reset pin changes within a clock's hold window of a ``clk`` or ``tck`` edge; with the clocks
+  stopped this holds by construction.
+
 A core reset and the start of an MBIST run drop ``llr_tvalid`` without a handshake, and the FIFO
 is empty afterwards. The chip must let the LDPC decoder know, so that it drops its partial slot.
 The next LLR beat after the reset or the run is the first beat of a slot.

@@ -46,7 +46,7 @@ FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/scripts/grt_clock.tcl $(FLOW_DI
   $(FLOW_DIR)/scripts/grt_post.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/scripts/eco.tcl
-FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/scripts/final_pre.tcl \
+FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_DIR)/scripts/final_pre.tcl \
   $(FLOW_DIR)/scripts/final_post.tcl
 
 FLOW_BACKEND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
@@ -59,19 +59,17 @@ $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/corner_report.tcl CORNER_REPORT_S
     CORNERS=fast RUN_LOG_NAME_STEM=$(1)_fast
 endef
 
-# ECO rounds on the routed database (flow/scripts/eco.tcl), one corner a session: slew, clock-pin
-# slew and setup at the slow corner, then hold at the fast one. They start from the router's
-# database (5_3_fillcell.odb) and end in 5_route.odb. The stage is not in the chain to 'final':
-# its detailed route on the routed block of r24-route stood at 857,437 violations after a third
-# of its first pass and was stopped (runs/second-pass.rst).
-# ECO_CLOCK_SLEW: clock-pin slew at the slow corner (ps) above which a leaf driver is upsized.
-ECO_CLOCK_SLEW = 70
+# ECO rounds on the routed database by threshold swaps (flow/scripts/eco.tcl), one corner a
+# session: setup at the slow corner, hold at the fast one, then a slow-corner check that takes back
+# hold swaps that cost setup. They start from the router's database (5_3_fillcell.odb) and end
+# in 5_route.odb, which the final stage reads.
 define flow_eco
 $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl CORNERS=slow ECO_CORNER=slow \
-    ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_slow.odb ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-    RUN_LOG_NAME_STEM=5_4_eco_slow && \
+    ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_slow.odb RUN_LOG_NAME_STEM=5_4_eco_slow && \
   $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl CORNERS=fast ECO_CORNER=fast \
-    ECO_IN=5_4_eco_slow.odb ECO_OUT=5_route.odb RUN_LOG_NAME_STEM=5_5_eco_fast
+    ECO_IN=5_4_eco_slow.odb ECO_OUT=5_4_eco_fast.odb RUN_LOG_NAME_STEM=5_4_eco_fast && \
+  $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl CORNERS=slow ECO_CORNER=check \
+    ECO_IN=5_4_eco_fast.odb ECO_OUT=5_route.odb RUN_LOG_NAME_STEM=5_4_eco_check
 endef
 
 .PHONY: cts grt route eco final
@@ -91,8 +89,19 @@ route: grt
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_BACKEND) $(FLOW_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_DONT_USE) $(FLOW_ROUTE_SETTINGS))
 
 eco: route
-	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(call flow_eco),$(FLOW_DONT_USE) $(ECO_CLOCK_SLEW))
+	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(call flow_eco),$(FLOW_DONT_USE))
 
-final: route
+final: eco
 	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),$(FLOW_BACKEND) $(FLOW_FINAL_SETTINGS) clean_finish do-finish do-gds && \
 	  $(call flow_corner_reports,6_final),$(FLOW_DONT_USE) $(FLOW_FINAL_SETTINGS))
+
+# Estimate against extraction on the stage databases (flow/scripts/estimate_check.tcl), one stage
+# and one corner a session, and the table of scripts/estimate_table.py. Not part of the chain.
+ESTIMATE_TABLE = $(FLOW_BUILD)/reports/asap7/walnut_llr/base/estimate_table.txt
+.PHONY: estimate-check
+estimate-check: final
+	for stage in 4_cts 5_1_grt 6_final; do for corner in slow fast; do \
+	  $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/estimate_check.tcl CHECK_STAGE=$$stage \
+	    CORNERS=$$corner RUN_LOG_NAME_STEM=estimate_$${stage}_$$corner || exit 1; done; done
+	python3 scripts/estimate_table.py $(FLOW_BUILD)/reports/asap7/walnut_llr/base > $(ESTIMATE_TABLE)
+	cat $(ESTIMATE_TABLE)

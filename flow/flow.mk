@@ -62,6 +62,18 @@ place: floorplan
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/place_repair.tcl) RUN_LOG_NAME_STEM=3_6_place_repair && \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/place_report.tcl) RUN_LOG_NAME_STEM=3_7_place_report,$(FLOW_DONT_USE))
 
+# Global placement alone, for CI
+# CI's checks (the sign-off tool's early check of constraints and taps, and the floorplan and
+# scan rules) need the floorplan, the scan chains and cells in their regions, not the placement
+# repair, the drop estimate or a timing-driven spread: global placement here runs without the
+# timing-driven and routability-driven modes (8 min 46 s of the place stage's global placement
+# was timing-driven). CI builds in a folder of its own, so that it never cleans the flow's own
+# placement.
+FLOW_GPLACE_SETTINGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+.PHONY: gplace
+gplace: floorplan
+	$(call flow_stage,gplace,$(FLOW_PLACE_INPUTS),$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_GPLACE_SETTINGS) clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_DONT_USE) $(FLOW_GPLACE_SETTINGS))
+
 # Placed database and its floorplan check
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOORPLAN_CHECK = CHECK_ODB=$(abspath $(PLACED_ODB)) openroad -no_init -exit scripts/check_floorplan.tcl

@@ -1,20 +1,15 @@
-# ECO on the routed database, one corner a session, as sign-off times them
+# ECO on the routed database by threshold swaps, one corner a session, as sign-off times them
 #
-# ECO_CORNER=slow: slew and fanout (repair_design), clock-pin slew (leaf clock buffers upsized)
-# and setup (repair_timing). ECO_CORNER=fast: hold (repair_timing -hold). Each round reads the
-# routed database ECO_IN, times it on its own extracted parasitics, makes its edits with the
-# unchanged cells locked, destroys the wires of every net whose pins changed or moved, routes
-# those again and writes ECO_OUT. A round with nothing to mend writes its input unchanged.
+# The kit's LVT, RVT and SLVT cells share one layout and differ only in their implant layers, so
+# a swap between them keeps every pin, wire and fill cell in place and needs no routing.
+# ECO_CORNER=slow: setup, by swaps to a faster threshold. ECO_CORNER=fast: hold, by swaps to RVT on
+# the failing paths, where setup slack at FF leaves room. ECO_CORNER=check (slow corner): every
+# hold swap that leaves setup under the margin goes back. Each round times the routed database
+# ECO_IN on its own extracted parasitics and writes ECO_OUT.
 #
-# Routing of the changed nets
-# The detailed router routes every net that has guides, and the routed database keeps the
-# guides of all nets. In r25-eco it therefore routed the whole block again on top of the
-# existing wires (track assignment of 571,000 wires) and stood at 857,437 violations a third
-# into its first pass. A global route in a new session also finds no routes to start an
-# incremental one from, so the changed nets got no new guides. Here the session runs a global
-# route of its own (for guides of the changed nets), then clears the guides of every net it did
-# not change, so that the detailed router routes the changed nets only, around the wires that
-# stay.
+# A detailed route in this session, for ECOs that add cells, does not work on this block: in
+# r25-eco and r29-eco the router stood at some 857,000 violations a third into its first pass,
+# with every net's guides kept and with only the changed nets' (runs/third-pass.rst).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_route.sdc
@@ -31,215 +26,122 @@ proc note {report text} {
 }
 
 # Margins
-# Small, so that a round on a clean database changes nothing and skips the detailed route, which
-# redoes the router's first pass over the whole block (about 50 minutes on four threads).
 set setup_margin 3
 set hold_margin 2
-set slew_margin 5
+# Setup slack at FF through a cell that a hold swap may slow: 450 ps at FF leaves more than 50 ps
+# at SS on an 889 ps path, with SS delays up to 1.8 times FF's.
+set hold_swap_floor 450
 
-# Parasitics
-# New and changed nets take the placement estimate (with the fitted clock wire RC, as in the tree step)
-# until they are routed and extracted again.
-source [file join [file dirname [info script]] clock_rc.tcl]
-clock_wire_rc
-estimate_parasitics -placement
-set spef $::env(OBJECTS_DIR)/5_4_eco_${corner}_in.spef
+# Extracted parasitics
+set spef $::env(OBJECTS_DIR)/5_4_eco_${corner}.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_spef $spef
 
 proc timing_lines {report label} {
-  note $report [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps" $label \
+  note $report [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  # (the fanout count crashes this OpenROAD's timer on the routed database, so it is left out)
-  note $report "$label: slew violations [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
 
-# Leaf clock nets: nets driven by a clock buffer with register clock pins on them
-proc leaf_clock_nets {} {
-  set leaves {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]]} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend sinks $iterm
-      }
-    }
-    if {[llength $sinks]} {
-      lappend leaves [list $net [$driver getInst] $sinks]
-    }
+# Threshold variants of a master
+proc threshold_variant {master flavor} {
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$flavor" variant]} {
+    return ""
   }
-  return $leaves
+  if {$variant eq $master || [[ord::get_db] findMaster $variant] eq "NULL"} {
+    return ""
+  }
+  return $variant
 }
 
-proc worst_sink_slew {sinks} {
-  set worst 0.0
-  foreach iterm $sinks {
-    set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
+proc sequential {master} {
+  return [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master]
 }
 
 timing_lines $report "before ($corner)"
+set swap_file $::env(RESULTS_DIR)/5_4_eco_hold_swaps.txt
 
-# Snapshot: master, location and nets of every instance
-proc snapshot {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets [$net getName]
+switch $corner {
+  slow {
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap \
+      -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+  }
+
+  fast {
+    # Hold swaps, path by path, up to four rounds
+    set swaps {}
+    for {set round 1} {$round <= 4} {incr round} {
+      set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
+        -group_path_count 5000 -endpoint_path_count 1]
+      set changed 0
+      foreach end $ends {
+        # The path's pins run from the endpoint back through the data path to the launching
+        # register or input port, then on through the clock tree: only the data part counts
+        foreach pin [lrange [[$end path] pins] 1 end] {
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          if {$inst eq "NULL"} {
+            break
+          }
+          set master [[$inst getMaster] getName]
+          if {[[$inst getMaster] isBlock] || [sequential $master]} {
+            break
+          }
+          set slower [threshold_variant $master R]
+          if {$slower eq "" || [dict exists $swaps [$inst getName]]} {
+            continue
+          }
+          set setup_slack [get_property $pin slack_max]
+          if {[string is double -strict $setup_slack] && $setup_slack < $hold_swap_floor} {
+            continue
+          }
+          replace_cell [$pin instance] $slower
+          dict set swaps [$inst getName] [list $master $slower]
+          incr changed
+        }
+      }
+      note $report "hold round $round: [llength $ends] endpoints under $hold_margin ps, $changed cells swapped to RVT"
+      if {!$changed} {
+        break
       }
     }
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
-  }
-  return $state
-}
-
-remove_fillers
-set before [snapshot]
-
-if {$corner eq "slow"} {
-  # Slew, capacitance and fanout against Liberty's limits
-  repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
-
-  # Clock-pin slew
-  # Sign-off allows 60 ps at the typical corner. With only the slow corner loaded here, the leaf
-  # nets whose clock pins pass ECO_CLOCK_SLEW (ps at the slow corner) get a stronger driver, one
-  # step a round. On the r18-final layout the worst pin read 87.5 ps here and 67.0 ps at the
-  # typical corner in sign-off (1.31 times), so 60 ps there is 78 ps here; the flow gives 70.
-  set limit $::env(ECO_CLOCK_SLEW)
-  set steps {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  set upsized 0
-  foreach leaf [leaf_clock_nets] {
-    lassign $leaf net driver sinks
-    set slew [worst_sink_slew $sinks]
-    if {$slew <= $limit} {
-      continue
+    set file [open $swap_file w]
+    dict for {name masters} $swaps {
+      puts $file "$name $masters"
     }
-    set master [[$driver getMaster] getName]
-    set step [lsearch $steps $master]
-    if {$step < 0 || $step == [llength $steps] - 1} {
-      note $report [format "clock leaf %s: %.1f ps, driver %s left as is" [$net getName] $slew $master]
-      continue
-    }
-    set bigger [lindex $steps [expr {$step + 1}]]
-    replace_cell [sta::find_instance [$driver getName]] $bigger
-    incr upsized
-    note $report [format "clock leaf %s: %.1f ps at %d pins, %s -> %s" [$net getName] $slew \
-      [llength $sinks] $master $bigger]
+    close $file
   }
-  note $report "clock leaf drivers upsized: $upsized"
 
-  # Setup
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
-} else {
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  check {
+    # Hold swaps that cost setup go back
+    set reverted 0
+    set kept 0
+    set file [open $swap_file]
+    foreach line [split [read $file] "\n"] {
+      if {[llength $line] != 3} {
+        continue
+      }
+      lassign $line name master slower
+      set pins [get_pins -of_objects [get_cells $name]]
+      set worst inf
+      foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst < $setup_margin} {
+        replace_cell [get_cells $name] $master
+        incr reverted
+      } else {
+        incr kept
+      }
+    }
+    close $file
+    note $report "hold swaps: $kept kept, $reverted reverted for setup"
+  }
 }
 
-# Placement: only new and resized cells move
-set after [snapshot]
-set touched {}
-dict for {name state} $after {
-  set inst [$block findInst $name]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex $state 0]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend touched $name
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# Nets whose pins changed or moved: those of new, resized, moved or removed instances
-set after [snapshot]
-set nets [dict create]
-set counts [dict create new 0 resized 0 moved 0 rewired 0]
-dict for {name state} $after {
-  if {![dict exists $before $name]} {
-    dict incr counts new
-  } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
-    dict incr counts resized
-  } elseif {[lindex [dict get $before $name] 1] ne [lindex $state 1]} {
-    dict incr counts moved
-  } elseif {[dict get $before $name] ne $state} {
-    dict incr counts rewired
-  }
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    foreach net [lindex $state 2] { dict set nets $net 1 }
-    if {[dict exists $before $name]} {
-      foreach net [lindex [dict get $before $name] 2] { dict set nets $net 1 }
-    }
-  }
-}
-set removed 0
-dict for {name state} $before {
-  if {![dict exists $after $name]} {
-    incr removed
-    foreach net [lindex $state 2] { dict set nets $net 1 }
-  }
-}
-set destroyed 0
-foreach name [dict keys $nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-note $report "instances: [dict get $counts new] new, [dict get $counts resized] resized, [dict get $counts moved] moved, [dict get $counts rewired] with other nets, $removed removed; wires destroyed on $destroyed nets"
-
-global_connect
-if {[llength $touched] || $removed} {
-  # Guides for the changed nets: a global route of the whole block, as in the global-route stage
-  global_route -congestion_iterations 30 -verbose
-  set cleared 0
-  set guided 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[dict exists $nets [$net getName]]} {
-      incr guided
-    } else {
-      $net clearGuides
-      incr cleared
-    }
-  }
-  note $report "guides kept on $guided changed nets, cleared on $cleared"
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${corner}_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-  note $report "detailed route: [detailed_route_num_drvs] violations"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# The routed result, extracted again
-set spef $::env(OBJECTS_DIR)/5_4_eco_${corner}_out.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
 timing_lines $report "after ($corner)"
 close $report
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)

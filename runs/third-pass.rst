@@ -1,0 +1,92 @@
+Third pass: estimates, ECO, macro gaps and the macros' own clock buffers
+=======================================================================
+
+The second layout (``r21-place`` to ``r28-signoff``) ended SIGNOFF OPEN on routing, slack and
+clocks. This record covers what we measured on it first and the third layout that followed.
+
+r29-estimate: the estimates before routing against extraction
+-------------------------------------------------------------
+
+Inputs: the databases of ``r22-cts`` (tree), ``r23-grt`` (global route) and ``r26-final`` with
+its extracted parasitics, copied aside before the third layout overwrote them, timed with
+``flow/scripts/estimate_check.tcl`` one stage and one corner a session and compared by
+``scripts/estimate_table.py`` (the ``make estimate-check`` target does both on the current
+build). The trial values of the fit came from the same script with ``CHECK_CLOCK_RC`` and
+``CHECK_LAYER_SCALE``.
+
+From global route to extraction the registers' mean clock arrival fell by 52.1 ps at SS and
+31.2 ps at FF. Per net, the global-route estimate gave the 1,087 clock nets 1.29 times their
+extracted wire capacitance, and a sample of 4,198 signal nets 1.20 times. The tree step (placement
+estimate with M5's values for the clock) read 37 ps (SS) and 21 ps (FF) late.
+
+The tree step now takes M5's resistance and 0.775 times its capacitance for clock wires
+(``flow/scripts/clock_rc.tcl``), which is the clock nets' measured ratio. Mean arrival of each
+group (ps), the tree's estimate with the fitted value and the global route's with the platform's
+values, against extraction:
+
+======================= ====== ====== ======= ========= ========
+Group, SS               tree   grt    final   tree-ext  grt-ext
+======================= ====== ====== ======= ========= ========
+``clk`` registers       381.5  430.7  378.6   +2.9      +52.1
+``clk`` gated           391.0  439.5  399.2   -8.2      +40.3
+``clk`` port registers  391.2  441.7  401.3   -10.1     +40.4
+``clk`` macros          415.1  461.8  413.7   +1.4      +48.1
+``ctl_clk`` registers   380.7  422.7  382.5   -1.8      +40.2
+``tck`` registers       122.2  135.6  123.0   -0.8      +12.6
+======================= ====== ====== ======= ========= ========
+
+======================= ====== ====== ======= ========= ========
+Group, FF               tree   grt    final   tree-ext  grt-ext
+======================= ====== ====== ======= ========= ========
+``clk`` registers       233.7  266.1  234.9   -1.2      +31.2
+``clk`` gated           235.1  267.1  243.5   -8.4      +23.6
+``clk`` port registers  236.7  270.8  247.0   -10.3     +23.8
+``clk`` macros          262.5  293.0  264.6   -2.1      +28.4
+``ctl_clk`` registers   236.9  262.9  239.5   -2.6      +23.4
+``tck`` registers       67.7   75.2   69.0    -1.3      +6.2
+======================= ====== ====== ======= ========= ========
+
+With the platform's M5 values the tree step had read 415.5 ps (SS) and 256.0 ps (FF) at the
+registers. The gated and the port registers still read 8 to 10 ps early in the tree's estimate.
+
+At global route the estimate uses one value per layer for every net, so the clock can't be
+fitted alone. Trials with the layers' capacitance at 0.83 times on M2 and M3 and 0.65 times on
+M4 to M7 brought the clock groups within 3 ps at the registers (381.5 ps SS, 237.1 ps FF), but the
+worst setup endpoint then read +23.3 ps against -3.8 ps extracted (+3.6 ps with the platform's
+values), and the 50 worst setup endpoints up to 119 ps optimistic, since long signal wires share
+M4 to M7 with the tree. Global route therefore keeps the platform's values, and its error on the
+clock stays open: 40 to 52 ps late at SS, and 12 ps between the groups.
+
+Endpoint slack, estimate minus extraction, on the worst endpoints by extracted slack
+(positive: the estimate was optimistic):
+
+============================= ====================== ======================
+Check                         tree (worst 50)        global route (worst 50)
+============================= ====================== ======================
+setup at SS                   mean +7.4, max +86.5   mean -4.2, max +48.6
+hold at FF                    mean +14.4, max +22.9  mean +13.0, max +16.9
+============================= ====================== ======================
+
+The hold figures set the margin after global route: the 50 worst hold endpoints at FF read 9.5
+to 16.9 ps better at global route than extracted, and the 10 ps kept in the second pass left 7
+endpoints at -4.7 ps, so the third pass keeps 15 ps. What is left after routing is mended by the
+ECO on extracted parasitics.
+
+Not run: the per-layer resistance was not fitted (the clock's mean arrival at both corners
+fixes only one resistance and one capacitance value), and the fit was made on one layout.
+
+r25-eco, read again: why the ECO's detailed route exploded
+---------------------------------------------------------
+
+In ``r25-eco`` the router reported ``Start track assignment``, ``Done with 340974 vertical
+wires`` (the same count as the route stage) and ``Completing 30% with 857437 violations``. The
+routed database keeps every net's guides, and the router routes each net that has guides, so
+it routed the whole block again over the wires that were there. A global route started with
+``-start_incremental`` in a new session also had nothing to start from: after it, a new net
+had no guides at all (probe on the ``r26-final`` database).
+
+The ECO now runs a global route of its own in the session (56 s on this block), keeps the guides
+of the nets that it changed and clears every other net's, so that the detailed router routes
+the changed nets alone and keeps the rest. A first probe with the guides of one net kept showed
+track assignment of 3 wires, and 2 GB of memory against 35 GB. The router still visits the
+whole die once (its first pass with the changed nets) and runs pin access again.

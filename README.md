@@ -144,6 +144,11 @@ function does. It drives every macro port at its functional maximum and SRAM pow
 the full estimates (6, 4 and 3 mW) on top of the macros' Liberty power, whatever the activity.
 
 The DRC deck of the sign-off tool ran on 79 of the die's 392 windows, and 247,410 markers lie in
-17 rules that the tool does not judge because stock blocks break them too (mostly via enclosure
-rules `V7.M8.AUX.2` and `V6.M7.AUX.2` at the power grid's vias); they are listed here and not
-waived by the project.
+17 rules that the tool does not judge because stock blocks break them too (run `r28-signoff`).
+They are not waived by the project, and their causes are these:
+
+| Rules | Markers | Where and why |
+|---|---|---|
+| `V7.M8.AUX.2`, `V6.M7.AUX.2`, `V5.M6.AUX.2`, `V4.M5.AUX.2`, `V2.M3.AUX.2` | 165,265, 56,308, 3,069, 9,898, 4,728 | every cut of the power grid's via arrays: the markers stand on the M5 strap columns and the M6, M7 and M8 strap rows. The rules ask a via to be exactly as wide as the wire that it lands on, which only a minimum-width wire can be. The grid's straps (M5 0.12, M6 0.288, M7 0.544, M8 and M9 2.0 um) are wider than any cut, and straps of a cut's width would raise the drop far beyond the limit, since M8 and M9 carry most of the lateral current |
+| `M1.S.2`, `M1.S.6`, `M1.S.4-5`, `LIG.S.4-5`, `LIG.LISD.S.7`, `V0.S.1`, `V1.S.4`, `GATE.ACTIVE.S.4` | 3,275, 135, 5, 2,947, 164, 53, 605, 42 | inside the kit's standard cells (at fixed heights within the rows, away from the M1 rails) and at the router's V1 vias on the cells' M1 pins |
+| `M4.S.5`, `M5.S.5`, `M4.S.3`, `M4.S.4` | 866, 38, 8, 4 | signal wires: the detailed router does not hold the deck's rules on the parallel run and tip-to-tip spacing of wires on adjacent M4 and M5 tracks |
