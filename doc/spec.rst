@@ -406,19 +406,23 @@ around it (``flow/scripts/cts_pre.tcl`` and ``cts_post.tcl``):
 
 * Root and buffers. The tree starts at the ``clk`` pin with a ``BUFx12_ASAP7_75t_L`` root buffer
   and uses that buffer alone, with sink clustering. The builder and the repair after it estimate
-  clock wires on M5 (19 ohm/um against the platform's 51).
+  clock wires with M5's resistance (19 ohm/um against the platform's 51) and 0.775 times M5's
+  capacitance, the ratio of extracted to estimated clock wire capacitance that we measured on the
+  second layout (``flow/scripts/clock_rc.tcl``). With it the estimate after the tree reads the
+  registers' mean arrival within 3 ps of extraction at both corners.
 * Macros. The 14 clock pins of the 12 macros are taken off the clock before the tree, so that the
-  builder gives them no tree of their own, and each joins afterwards the leaf net of the register
-  tree whose buffer is nearest. The macros are then clocked with the registers around them.
+  builder gives them no tree of their own. Afterwards each gets a ``BUFx12`` of its own beside the
+  pin, fed from the net that feeds the nearest leaf buffer, so that a macro stands at the leaf
+  level like the registers around it and no register leaf carries a long branch to a macro (in
+  the second layout one leaf with three weight macros up to 64 um away broke the clock-pin slew
+  limit).
 * ``ctl_clk``. The generated clock is removed before the tree, so that the ``ctl_clk`` gate is one
   more ``clk`` branch and gets no delay chain; the SDC creates it again after the tree.
 * Clock gates. A gate whose registers arrive more than 7 ps before the free registers' mean at the
   slow corner gets a ``BUFx12`` ahead of its clock pin, one a round.
 * Leaf drivers. Before global route, a leaf whose register clock pins pass 62 ps at the slow
   corner on placement parasitics gets a stronger driver, up to ``BUFx24`` in three steps
-  (``flow/scripts/grt_clock.tcl``). Where the wire, not the driver, sets the slew this does not
-  suffice: in ``r26-final`` the leaf that also clocks three weight macros, up to 64 um away, reads
-  90.6 ps at TT against 60 ps. Such macro pins need a buffer of their own.
+  (``flow/scripts/grt_clock.tcl``).
 * Scan. Every scan flop is on a rising edge of this one tree (``ctl_clk`` and the gated branches
   are ``clk`` through ICGs that ``scan_en`` opens), so no chain changes edge or tree and no lockup
   latch is needed; shift paths are held by hold repair.

@@ -75,18 +75,28 @@ ECO on extracted parasitics.
 Not run: the per-layer resistance was not fitted (the clock's mean arrival at both corners
 fixes only one resistance and one capacitance value), and the fit was made on one layout.
 
-r25-eco, read again: why the ECO's detailed route exploded
----------------------------------------------------------
+r25-eco and r29-eco: the ECO's detailed route
+---------------------------------------------
 
 In ``r25-eco`` the router reported ``Start track assignment``, ``Done with 340974 vertical
 wires`` (the same count as the route stage) and ``Completing 30% with 857437 violations``. The
 routed database keeps every net's guides, and the router routes each net that has guides, so
-it routed the whole block again over the wires that were there. A global route started with
-``-start_incremental`` in a new session also had nothing to start from: after it, a new net
-had no guides at all (probe on the ``r26-final`` database).
+it routed the whole block again. A global route started with ``-start_incremental`` in a new
+session also had nothing to start from: after it, a new net had no guides at all (probe on the
+``r26-final`` database).
 
-The ECO now runs a global route of its own in the session (56 s on this block), keeps the guides
-of the nets that it changed and clears every other net's, so that the detailed router routes
-the changed nets alone and keeps the rest. A first probe with the guides of one net kept showed
-track assignment of 3 wires, and 2 GB of memory against 35 GB. The router still visits the
-whole die once (its first pass with the changed nets) and runs pin access again.
+``r29-eco`` tried the fix on the ``r26-final`` database at FF: 64 hold buffers, a global route of
+the session's own for guides (56 s), and the guides of every other net cleared. The router then
+assigned tracks to 1,067 wires of 199 nets only (against 571,000), and still stood at ``857343
+violations`` at 30% of its first pass, at 34 GB, when it was stopped. Since the count hardly
+changed with the number of nets routed, the markers come from the wires that were already there,
+as the router reads them back from the routed database in one band of the die; we did not find
+which rule or wires, because the pass was stopped before it wrote its report. An ECO that adds
+cells therefore stays out of the flow.
+
+The ECO stage now swaps threshold flavors only. The kit's LVT, RVT and SLVT cells share one
+layout and differ only in their implant layers (their LEF views are equal apart from the names
+and the implant layers), so a swap keeps every pin, wire and fill cell and needs no routing.
+Three sessions, one corner each: setup at SS by ``repair_timing`` with swaps alone, hold at FF by
+swapping the cells of each failing path to RVT where setup at FF leaves 450 ps, and a check at SS
+that takes back every hold swap whose cell is left with less than 3 ps of setup slack.

@@ -28,9 +28,9 @@ proc note {report text} {
 # Margins
 set setup_margin 3
 set hold_margin 2
-# Setup slack at FF through a cell that a hold swap may slow: 450 ps at FF leaves more than 50 ps
-# at SS on an 889 ps path, with SS delays up to 1.8 times FF's.
-set hold_swap_floor 450
+# Setup slack at FF through a cell that a hold swap may slow. The check round at SS takes back
+# what costs setup, so this only keeps clearly critical cells out.
+set hold_swap_floor 100
 
 # Extracted parasitics
 set spef $::env(OBJECTS_DIR)/5_4_eco_${corner}.spef
@@ -62,6 +62,11 @@ proc sequential {master} {
 timing_lines $report "before ($corner)"
 set swap_file $::env(RESULTS_DIR)/5_4_eco_hold_swaps.txt
 
+# The global router watches cell swaps once a routed database is loaded and crashed in a swap
+# (signal 11 in GlobalRouter::addDirtyNet) until its incremental mode is started. Nothing is
+# routed again here.
+global_route -start_incremental
+
 switch $corner {
   slow {
     repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap \
@@ -72,33 +77,60 @@ switch $corner {
     # Hold swaps, path by path, up to four rounds
     set swaps {}
     for {set round 1} {$round <= 4} {incr round} {
-      set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
-        -group_path_count 5000 -endpoint_path_count 1]
-      set changed 0
+      # Endpoint pins first: any later timing query invalidates the path ends found
+      set ends {}
+      foreach end [find_timing_paths -path_delay min -slack_max $hold_margin \
+          -group_path_count 5000 -endpoint_path_count 1] {
+        lappend ends [$end pin]
+      }
+      # Candidates before any swap
+      set candidates [dict create]
       foreach end $ends {
-        # The path's pins run from the endpoint back through the data path to the launching
-        # register or input port, then on through the clock tree: only the data part counts
-        foreach pin [lrange [[$end path] pins] 1 end] {
-          set inst [sta::sta_to_db_inst [$pin instance]]
-          if {$inst eq "NULL"} {
+        # Back from the endpoint along the inputs with the least hold slack, to the launching
+        # register, macro or input port
+        if {[catch {sta::sta_to_db_pin $end} iterm]} {
+          continue
+        }
+        while {$iterm ne "NULL" && $iterm ne ""} {
+          set net [$iterm getNet]
+          if {$net eq "NULL"} {
             break
           }
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL"} {
+            break
+          }
+          set inst [$driver getInst]
           set master [[$inst getMaster] getName]
           if {[[$inst getMaster] isBlock] || [sequential $master]} {
             break
           }
           set slower [threshold_variant $master R]
-          if {$slower eq "" || [dict exists $swaps [$inst getName]]} {
-            continue
+          set setup_slack [get_property [sta::find_pin [$driver getName]] slack_max]
+          if {$slower ne "" && ![dict exists $swaps [$inst getName]]
+              && (![string is double -strict $setup_slack] || $setup_slack >= $hold_swap_floor)} {
+            dict set candidates [$inst getName] [list $master $slower]
           }
-          set setup_slack [get_property $pin slack_max]
-          if {[string is double -strict $setup_slack] && $setup_slack < $hold_swap_floor} {
-            continue
+          set next "NULL"
+          set least inf
+          foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+              continue
+            }
+            set slack [get_property [sta::find_pin [$input getName]] slack_min]
+            if {[string is double -strict $slack] && $slack < $least} {
+              set least $slack
+              set next $input
+            }
           }
-          replace_cell [$pin instance] $slower
-          dict set swaps [$inst getName] [list $master $slower]
-          incr changed
+          set iterm $next
         }
+      }
+      set changed 0
+      dict for {name masters} $candidates {
+        replace_cell [sta::find_instance $name] [lindex $masters 1]
+        dict set swaps $name $masters
+        incr changed
       }
       note $report "hold round $round: [llength $ends] endpoints under $hold_margin ps, $changed cells swapped to RVT"
       if {!$changed} {
@@ -122,7 +154,7 @@ switch $corner {
         continue
       }
       lassign $line name master slower
-      set pins [get_pins -of_objects [get_cells $name]]
+      set pins [get_pins -of_objects [sta::find_instance $name]]
       set worst inf
       foreach pin $pins {
         set slack [get_property $pin slack_max]
@@ -131,7 +163,7 @@ switch $corner {
         }
       }
       if {$worst < $setup_margin} {
-        replace_cell [get_cells $name] $master
+        replace_cell [sta::find_instance $name] $master
         incr reverted
       } else {
         incr kept

@@ -12,7 +12,7 @@ if {[llength $::env(CORNERS)] != 1} {
 set corner [dict get {slow SS fast FF} $::env(CORNERS)]
 set views $::env(VIEWS_DIR)
 file mkdir $views
-set origin "run $::env(VIEW_RUN), OpenROAD [ord::openroad_version]"
+set origin "$::env(VIEW_RUN), OpenROAD [ord::openroad_version]"
 
 proc prepend_line {path line} {
   file rename -force $path $path.body
@@ -73,6 +73,8 @@ switch $::env(VIEW_KIND) {
     # write_timing_model includes the source latency in the model
     set_clock_latency -source 0 [all_clocks]
 
+    # The model writer ignores set_timing_derate: the view holds the corner's nominal delays,
+    # without the 5% OCV that sign-off applies inside the block.
     set liberty $views/walnut_llr_$corner.lib
     write_timing_model -library_name walnut_llr_$corner -cell_name walnut_llr $liberty
     prepend_line $liberty "/* walnut_llr $corner timing model, $origin, write_timing_model in mode func */"

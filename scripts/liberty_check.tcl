@@ -1,0 +1,253 @@
+# Liberty view against the final database at one corner, mode func
+
+set port_groups {
+  smp       {smp_*}
+  wgt       {wgt_*}
+  llr       {llr_*}
+  axil      {axil_*}
+  ctl_phase {ctl_phase}
+  tap       {tms tdi tdo}
+  scan      {scan_*}
+}
+
+proc worst_slack {paths worst} {
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Worst setup and hold slack of the paths from a group's inputs and to its outputs
+proc group_slacks {patterns} {
+  set inputs [get_ports -quiet $patterns -filter "direction == input"]
+  set outputs [get_ports -quiet $patterns -filter "direction == output"]
+  set slacks {}
+  foreach delay {max min} {
+    set worst none
+    if {[llength $inputs]} {
+      set worst [worst_slack [find_timing_paths -from $inputs -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1] $worst]
+    }
+    if {[llength $outputs]} {
+      set worst [worst_slack [find_timing_paths -to $outputs -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1] $worst]
+    }
+    lappend slacks $worst
+  }
+  return $slacks
+}
+
+proc write_slacks {path port_groups} {
+  set out [open $path w]
+  foreach {group patterns} $port_groups {
+    puts $out [list $group {*}[group_slacks $patterns]]
+  }
+  close $out
+}
+
+proc read_slacks {path} {
+  set slacks [dict create]
+  set in [open $path r]
+  foreach line [split [string trim [read $in]] \n] {
+    if {[llength $line] != 3} {
+      error "$path: unreadable line '$line'"
+    }
+    dict set slacks [lindex $line 0] [lrange $line 1 2]
+  }
+  close $in
+  return $slacks
+}
+
+set folder $::env(LIBERTY_CHECK_DIR)
+
+# View session
+# The block session runs this script again (LIBERTY_CHECK_ROLE=view) on a netlist that holds the
+# view as its one cell.
+if {[info exists ::env(LIBERTY_CHECK_ROLE)] && $::env(LIBERTY_CHECK_ROLE) eq "view"} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(VIEWS_DIR)/walnut_llr.lef
+  read_liberty $::env(LIBERTY_VIEW)
+  read_verilog $folder/wrapper.v
+  link_design walnut_llr_view
+  set case $::env(LIBERTY_CHECK_CASE)
+  read_sdc $folder/view_$case.sdc
+  write_slacks $folder/view_$case.txt $port_groups
+  exit
+}
+
+# Block session
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+if {[llength $::env(CORNERS)] != 1} {
+  error "The check needs exactly one corner, not '$::env(CORNERS)'"
+}
+set corner [dict get {slow SS fast FF} $::env(CORNERS)]
+file mkdir $folder
+
+# The view is written without port drivers, so the block is timed without them too
+rename set_driving_cell flow_set_driving_cell
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(FLOW_SDC_FILE)
+rename set_driving_cell {}
+rename flow_set_driving_cell set_driving_cell
+
+read_spef $::env(VIEWS_DIR)/walnut_llr_$corner.spef
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $folder/block.sdc
+set in [open $folder/block.sdc r]
+set block_sdc [regsub -all {\\\n\s*} [read $in] " "]
+close $in
+
+# Constraints of the view
+# The port delays count from reference pins inside the block. The view has no such pins, so
+# each delay is moved by its pin's clock arrival, late for -max and early for -min, to count
+# from the clock port. The timer credits a delay on a generated clock with the spread of that
+# clock's source latency, which the view cannot see: that credit is added to its delays.
+# ctl_clk rises at the view's clk port, and the budgets' clock tells the two apart.
+proc write_view_sdc {path block_sdc derates} {
+  set view_sdc {}
+  foreach line [split $block_sdc \n] {
+    switch -regexp -matchvar match -- $line {
+      {^create_clock } {
+        lappend view_sdc $line
+      }
+      {^create_generated_clock -name ctl_clk (.*) \[get_pins [^]]*\]$} {
+        lappend view_sdc "create_generated_clock -name ctl_clk -add -master_clock clk [lindex $match 1] \[get_ports {clk}\]"
+      }
+      {^set_clock_uncertainty |^set_load } {
+        lappend view_sdc $line
+      }
+      {^set_timing_derate [^[]*$} {
+        if {$derates} {
+          lappend view_sdc $line
+        }
+      }
+      {^(set_input_delay|set_output_delay) ([-0-9.]+) -clock \[get_clocks \{(\w+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports \{[^\}]+\}\])$} {
+        lassign $match -> command value clock delay pin ports
+        set arrival [get_property [get_pins $pin] arrival_${delay}_rise]
+        set credit 0.0
+        if {[get_property [get_clocks $clock] is_generated]} {
+          set source [get_property [get_clocks $clock] sources]
+          set credit [expr {[get_property $source arrival_max_rise] - [get_property $source arrival_min_rise]}]
+        }
+        set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+        set lenience [expr {$delay eq "max" ? -$credit : $credit}]
+        set value [expr {$value + $sign * $arrival + $lenience}]
+        lappend view_sdc "$command $value -clock \[get_clocks {$clock}\] -$delay -add_delay $ports"
+      }
+      {^(#|$|current_design |set_propagated_clock |set_case_analysis )} {
+      }
+      {^(set_false_path|set_max_delay) .*\[get_ports } {
+        # Exceptions on the reset ports
+      }
+      {^(set_false_path|set_max_delay) .*\[get_clocks } {
+        # Crossings between clk and tck inside the block
+      }
+      {^set_timing_derate .*\[get_lib_cells } {
+        # Macro derates inside the block
+      }
+      default {
+        error "block.sdc: line not understood: $line"
+      }
+    }
+  }
+  lappend view_sdc "set_propagated_clock \[all_clocks\]"
+  lappend view_sdc "set_false_path -from \[get_clocks clk\] -to \[get_clocks ctl_clk\]"
+  lappend view_sdc "set_false_path -from \[get_clocks ctl_clk\] -to \[get_clocks clk\]"
+  set out [open $path w]
+  puts $out [join $view_sdc \n]
+  close $out
+}
+
+write_view_sdc $folder/view_derated.sdc $block_sdc 1
+write_slacks $folder/block_derated.txt $port_groups
+unset_timing_derate
+write_view_sdc $folder/view_nominal.sdc $block_sdc 0
+write_slacks $folder/block_nominal.txt $port_groups
+
+# Wrapper netlist
+set directions [dict create]
+set indices [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> name index]} {
+    dict lappend indices $name $index
+  }
+  dict set directions $name [string tolower [$bterm getIoType]]
+}
+set declarations {}
+set connections {}
+dict for {name direction} $directions {
+  set range ""
+  if {[dict exists $indices $name]} {
+    set bits [lsort -integer [dict get $indices $name]]
+    set range "\[[lindex $bits end]:[lindex $bits 0]\] "
+  }
+  lappend declarations "  $direction $range$name;"
+  lappend connections ".$name\($name\)"
+}
+set out [open $folder/wrapper.v w]
+puts $out "module walnut_llr_view ([join [dict keys $directions] {, }]);"
+puts $out [join $declarations \n]
+puts $out "  walnut_llr u_block ([join $connections {, }]);"
+puts $out "endmodule"
+close $out
+
+# View sessions
+set ::env(LIBERTY_CHECK_ROLE) view
+foreach case {derated nominal} {
+  set ::env(LIBERTY_CHECK_CASE) $case
+  exec openroad -no_init -no_splash -threads 1 -exit [info script] > $folder/view_$case.log 2>@1
+}
+
+# Comparison
+# The judged figures are those with the derates. The view holds nominal delays, so the
+# comparison without derates shows what else differs.
+set limit 3.0
+set failures 0
+set lines [list "Liberty check at $corner: [file tail $::env(LIBERTY_VIEW)] against 6_final.odb, mode func, limit $limit ps"]
+foreach case {derated nominal} title {"With the SDC's derates" "Without derates (not judged)"} {
+  set block [read_slacks $folder/block_$case.txt]
+  set view [read_slacks $folder/view_$case.txt]
+  lappend lines "" $title \
+    [format "%-10s %10s %10s %10s %10s %10s %10s" group setup view difference hold view difference]
+  foreach {group patterns} $port_groups {
+    set row [format "%-10s" $group]
+    set verdict ""
+    foreach block_slack [dict get $block $group] view_slack [dict get $view $group] {
+      if {$block_slack eq "none" || $view_slack eq "none"} {
+        append row [format " %10s %10s %10s" $block_slack $view_slack ""]
+        if {$block_slack ne $view_slack} {
+          set verdict " differs"
+        }
+        continue
+      }
+      set difference [expr {$view_slack - $block_slack}]
+      append row [format " %10.2f %10.2f %10.2f" $block_slack $view_slack $difference]
+      if {abs($difference) > $limit} {
+        set verdict " differs"
+      }
+    }
+    if {$verdict ne "" && $case eq "derated"} {
+      incr failures
+    }
+    lappend lines $row$verdict
+  }
+}
+lappend lines "" [expr {$failures ? "FAIL: $failures of [expr {[llength $port_groups] / 2}] groups differ by more than $limit ps" : "PASS"}]
+set out [open $folder/liberty_check.txt w]
+puts $out [join $lines \n]
+close $out
+puts [join $lines \n]
+if {$failures} {
+  exit 1
+}

@@ -55,10 +55,12 @@ only, so every figure that involves a macro pin is an estimate.
 ## Using the repository
 
 The test command is `make test`. It runs the float check of the reference model, regenerates
-the testbench vectors and compares them, runs the sign-off tool's lock, design, bench, coverage
-and mutant checks, takes the design through synthesis, floorplan and placement, runs the sign-off
-tool's early constraint check on the placed database and holds the placed design to the
-floorplan and scan targets.
+the testbench vectors and compares them, and then, side by side, the sign-off tool's lock,
+design, bench, coverage and mutant checks, and synthesis, floorplan and global placement in a
+folder of CI's own (`build/ci-flow`). On the globally placed database it runs the sign-off tool's
+early check of constraints and taps and holds the design to the floorplan and scan rules
+(`scripts/check_floorplan.tcl`). CI's global placement runs without the timing-driven and
+routability-driven modes, since none of these checks depends on them.
 
 | Target | What it does |
 |---|---|
@@ -67,9 +69,12 @@ floorplan and scan targets.
 | `make bench` | sign-off lock, design and bench checks |
 | `make function` | the same plus coverage and mutants |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving its database under `build/flow` |
+| `make gplace` | floorplan and global placement alone, as CI runs them |
 | `make early` | sign-off early check on the placed database |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, layers, supplies, scan |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages (outside CI); `eco` repairs the routed database one corner a session (`flow/scripts/eco.tcl`); its detailed route does not converge yet, so `final` reads the router's database |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages (outside CI); `eco` mends setup and hold on the routed database by threshold swaps, one corner a session (`flow/scripts/eco.tcl`), and `final` reads its database |
+| `make estimate-check` | the estimates after the tree and after global route against extraction, by clock group and endpoint (`scripts/estimate_table.py`) |
+| `make figures` | the unit picture, the drop maps per rail and the scan chain table from the final layout and the last sign-off run |
 | `make netlist-checks` | scan shift, four-state and SINR latency (`make sinr-latency`) simulations of the latest netlist |
 | `make signoff` | every stage to GDS, the whole sign-off run, the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database and the netlist checks of the final netlist; outside CI (about 4 hours on 15 cores: synthesis to placement 43 min, tree 19 min, global route 23 min, detailed route 1 h 45 min with `FLOW_CORES=12`, final 10 min, sign-off 33 min, own checks about 15 min) |
 | `make bump-sources-check` | fails when `signoff/bump_sources.toml` differs from the place stage's feed points |
