@@ -32,6 +32,7 @@ function:
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
 include scripts/netlist_checks.mk
 
 # constraints and taps on the placed database
@@ -65,7 +66,8 @@ bump-sources-check: place
 	cmp $(FLOW_BUILD)/reports/asap7/walnut_llr/base/3_place_bump_sources.toml signoff/bump_sources.toml
 
 # every stage to GDS, the whole sign-off run, the drop per rail, the floorplan rules on the
-# final database and the netlist checks; hours, so outside CI
+# final database, the netlist checks, the hand-off views and the check of the Liberty views;
+# hours, so outside CI
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 signoff: final bump-sources-check
 	status=0; \
@@ -75,6 +77,7 @@ signoff: final bump-sources-check
 	  | tee $(OUT)/signoff/check_floorplan_final.txt; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) netlist-checks NETLIST_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) liberty-check || status=1; \
 	exit $$status
 
 # pictures and tables of the final layout and the last whole sign-off run, for the documents;

@@ -2,8 +2,8 @@
 # backend.mk.
 
 VIEWS_DIR ?= build/views
-# Named in the first line of each view
-VIEW_RUN ?= commit $(shell git rev-parse --short HEAD)
+# Named in the first line of each view (the release gives the run's name)
+VIEW_RUN ?= unnamed run
 
 FLOW_VIEW = $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl \
   VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_RUN="$(VIEW_RUN)" \

@@ -206,16 +206,20 @@ close $out
 set ::env(LIBERTY_CHECK_ROLE) view
 foreach case {derated nominal} {
   set ::env(LIBERTY_CHECK_CASE) $case
-  exec openroad -no_init -no_splash -threads 1 -exit [info script] > $folder/view_$case.log 2>@1
+  set log $folder/view_$case.log
+  if {[catch {exec openroad -no_init -no_splash -threads 1 -exit [info script] > $log 2>@1}]} {
+    error "The view session failed, see $log"
+  }
 }
 
 # Comparison
-# The judged figures are those with the derates. The view holds nominal delays, so the
-# comparison without derates shows what else differs.
+# The judged figures are those without derates. write_timing_model leaves set_timing_derate out,
+# so the view holds nominal delays and the top applies its own OCV to the block's arcs as to any
+# cell; the derated figures show how much OCV the block's own timing adds.
 set limit 3.0
 set failures 0
 set lines [list "Liberty check at $corner: [file tail $::env(LIBERTY_VIEW)] against 6_final.odb, mode func, limit $limit ps"]
-foreach case {derated nominal} title {"With the SDC's derates" "Without derates (not judged)"} {
+foreach case {nominal derated} title {"Without derates" "With the SDC's derates (not judged)"} {
   set block [read_slacks $folder/block_$case.txt]
   set view [read_slacks $folder/view_$case.txt]
   lappend lines "" $title \
@@ -237,7 +241,7 @@ foreach case {derated nominal} title {"With the SDC's derates" "Without derates 
         set verdict " differs"
       }
     }
-    if {$verdict ne "" && $case eq "derated"} {
+    if {$verdict ne "" && $case eq "nominal"} {
       incr failures
     }
     lappend lines $row$verdict
