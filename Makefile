@@ -51,8 +51,9 @@ ci: model-check cases-check
 	$(MAKE) -j2 --no-print-directory function ci-placed-checks
 
 .PHONY: ci-gplace ci-placed-checks
+# The flow's stage steps must run one after the other: -j1 keeps ci's -j2 from reaching them
 ci-gplace:
-	$(MAKE) --no-print-directory gplace FLOW_BUILD=$(CI_FLOW_BUILD)
+	$(MAKE) -j1 --no-print-directory gplace FLOW_BUILD=$(CI_FLOW_BUILD)
 
 ci-placed-checks: ci-gplace
 	$(SIGNOFF) run $(CONFIG) --early $(CI_GPLACED_ODB) --out $(OUT)/signoff/early

@@ -224,3 +224,31 @@ total                   12                 62
 The logic figure is an estimate until the power-virus run gives the activity on the routed
 netlist. The macros' timing and power views are typical-only, so every figure that rests on them
 is an estimate.
+
+
+Timing views
+============
+
+``make views`` writes the hand-off views from the final database into ``build/views``: the GDS,
+a LEF abstract, a Liberty model for SS and one for FF, the netlist with and without supply pins,
+one SPEF per corner and the SDC of each mode. Each Liberty model is written in a session with only
+its corner loaded, because with both loaded the fast model took the slow clock-to-output (542.7 ps
+against 324.7 ps on ``llr_tvalid`` in a trial on the ``r26-final`` database). The views were tried
+on that database only; the release builds them from the signed-off layout.
+
+The models are nominal. ``write_timing_model`` leaves the SDC's ``set_timing_derate`` out, so the
+chip applies its own OCV to the block's arcs as to any cell. The models are also written without
+the SDC's ``set_driving_cell`` and ``set_load``, which would add a driver's delay to every input
+arc and 5 fF to every output table. ``make liberty-check`` times each model with the block's port
+budgets and compares each port group's worst setup and hold slack with the block's own timing at
+that corner. On ``r26-final`` they agreed within 0.46 ps at SS and 2.30 ps at FF.
+
+The AXI4-Lite arcs of the models are related to ``clk``, because ``ctl_clk`` is generated on the
+ICG inside the block and a model has no internal clock. The chip must time the AXI4-Lite ports
+as ``clk`` paths with a multicycle of 2 for setup and 1 for hold, or define ``ctl_clk`` at the
+block's pin.
+
+The LEF abstract obstructs the whole outline on M1 to M9, with the VDD and VSS pins on the M8 and
+M9 straps under the bumps. The signal pins lie on M4 on the west (``smp_``) and east (``llr_``)
+edges and on M5 on the north (``wgt_``) and south edges. The two SPEF files hold the same values,
+since the kit has one set of extraction rules.
