@@ -43,21 +43,23 @@ check-floorplan: place
 	$(FLOORPLAN_CHECK)
 
 # what CI runs on every landing: the function checks beside synthesis, floorplan and global
-# placement in a folder of CI's own, then the early check and the floorplan rules on the globally
-# placed database
+# placement in a folder of CI's own, then the early check and the floorplan rules on the
+# globally placed and legalized database, side by side
 CI_FLOW_BUILD = $(OUT)/ci-flow
-CI_GPLACED_ODB = $(CI_FLOW_BUILD)/results/asap7/walnut_llr/base/3_3_place_gp.odb
+CI_PLACED_ODB = $(CI_FLOW_BUILD)/results/asap7/walnut_llr/base/3_ci_placed.odb
 ci: model-check cases-check
-	$(MAKE) -j2 --no-print-directory function ci-placed-checks
+	$(MAKE) -j3 --no-print-directory function ci-early ci-check-floorplan
 
-.PHONY: ci-gplace ci-placed-checks
-# The flow's stage steps must run one after the other: -j1 keeps ci's -j2 from reaching them
+.PHONY: ci-gplace ci-early ci-check-floorplan
+# The flow's stage steps must run one after the other: -j1 keeps ci's -j3 from reaching them
 ci-gplace:
 	$(MAKE) -j1 --no-print-directory gplace FLOW_BUILD=$(CI_FLOW_BUILD)
 
-ci-placed-checks: ci-gplace
-	$(SIGNOFF) run $(CONFIG) --early $(CI_GPLACED_ODB) --out $(OUT)/signoff/early
-	CHECK_ODB=$(abspath $(CI_GPLACED_ODB)) openroad -no_init -exit scripts/check_floorplan.tcl
+ci-early: ci-gplace
+	$(SIGNOFF) run $(CONFIG) --early $(CI_PLACED_ODB) --out $(OUT)/signoff/early
+
+ci-check-floorplan: ci-gplace
+	CHECK_ODB=$(abspath $(CI_PLACED_ODB)) openroad -no_init -exit scripts/check_floorplan.tcl
 
 test: ci
 

@@ -69,10 +69,12 @@ place: floorplan
 # timing-driven and routability-driven modes (8 min 46 s of the place stage's global placement
 # was timing-driven). CI builds in a folder of its own, so that it never cleans the flow's own
 # placement.
+# The cells are then legalized and the supplies connected, without the placement repair.
 FLOW_GPLACE_SETTINGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 .PHONY: gplace
 gplace: floorplan
-	$(call flow_stage,gplace,$(FLOW_PLACE_INPUTS),$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_GPLACE_SETTINGS) clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(FLOW_DONT_USE) $(FLOW_GPLACE_SETTINGS))
+	$(call flow_stage,gplace,$(FLOW_PLACE_INPUTS) $(FLOW_DIR)/scripts/ci_legalize.tcl,$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_GPLACE_SETTINGS) clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/ci_legalize.tcl) RUN_LOG_NAME_STEM=3_ci_legalize,$(FLOW_DONT_USE) $(FLOW_GPLACE_SETTINGS))
 
 # Placed database and its floorplan check
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb

@@ -116,3 +116,32 @@ and on a copy of the netlist with both tables' write enables tied low::
 The stimulus has no sample traffic, so no buffer is released and no lane read meets a loader
 write during the run; the SINR path does not depend on them in the RTL. The check counts cycles
 only; the path delays are left to static timing.
+
+Liberty views against the block
+-------------------------------
+
+``make liberty-check`` (``scripts/liberty_check.tcl``) times each corner's Liberty view with the
+block's port budgets and compares each port group's worst setup and hold slack with the block's
+own timing on the final database at that corner, one corner a session, with a limit of 3 ps. It
+judges the figures without derates, because ``write_timing_model`` leaves the SDC's derates out
+of the view. On views written from the ``r26-final`` database both corners passed (largest
+difference 0.46 ps at SS, 2.30 ps on the scan group's setup at FF)::
+
+   Liberty check at SS: walnut_llr_SS.lib against 6_final.odb, mode func, limit 3.0 ps
+   PASS
+   Liberty check at FF: walnut_llr_FF.lib against 6_final.odb, mode func, limit 3.0 ps
+   PASS
+
+It failed on a bad view, an FF view written with both corners loaded, which took the slow
+clock-to-output::
+
+   llr            310.40      88.46    -221.94      26.12      30.74       4.62 differs
+   FAIL: 7 of 7 groups differ by more than 3.0 ps
+
+Estimate table
+--------------
+
+``scripts/estimate_table.py`` stops with an error when a session's summary, endpoint or clock
+net report is missing or holds nothing it can read. Run on a report folder without the FF
+sessions it printed ``estimate_table: missing .../estimate_4_cts_fast_summary.txt`` and exited
+with 1.
