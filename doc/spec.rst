@@ -431,6 +431,28 @@ The project's stage summary (``flow/scripts/stage_summary.tcl``, run with one co
 the tree and on the final database) gives the insertion delay (mean arrival) and skew (spread) of
 the registers, the gated registers, the registers on port paths and the macros.
 
+What sets the insertion delay can be read on any register's clock path. On the capture side of
+the worst setup path of ``r28-signoff`` (``u_wgt_loader/row_good[5]``) the clock took 345 ps at SS
+in 12 stages:
+
+================================================ ====== ===========
+Stage                                            Cells  Delay (ps)
+================================================ ====== ===========
+``clk`` pin to the buffers of its port net        2      77
+delay buffer ahead of the register tree's root   1      32
+root and tree levels 0 to 3, 5 and 6             7      202
+leaf buffer to the register pin                  1      34
+================================================ ====== ===========
+
+The two port-net buffers (``BUFx6f`` and ``BUFx12f``) were put on the long wire from the ``clk``
+pin to the tree's root by the placement repair. The builder adds the delay buffer to bring the
+register tree level with the gated branches, whose ICGs and their own subtrees are deeper. The
+register tree has seven levels of ``BUFx12`` for 6,296 registers, about 30 ps each. The common part
+of the launch and capture paths (here the port net to level 2) is removed by the timer's
+reconvergence pessimism removal, so only the levels below it pay the 5% OCV. The insertion would
+fall with the root next to the ``clk`` pin, shallower gated branches and fewer, stronger levels;
+none of these has been tried yet.
+
 MBIST runs March C- with an all-zeros and an all-ones background over all 12 macros in parallel,
 the table macros only over their own 128 addresses. It starts from AXI4-Lite or the TAP with one
 owner at a time. While it runs the stream ports are not ready, and afterwards the datapath is in

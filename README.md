@@ -79,8 +79,11 @@ routability-driven modes, since none of these checks depends on them.
 | `make signoff` | every stage to GDS, the whole sign-off run, the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database and the netlist checks of the final netlist; outside CI (about 4 hours on 15 cores: synthesis to placement 43 min, tree 19 min, global route 23 min, detailed route 1 h 45 min with `FLOW_CORES=12`, final 10 min, sign-off 33 min, own checks about 15 min) |
 | `make bump-sources-check` | fails when `signoff/bump_sources.toml` differs from the place stage's feed points |
 
-CI (`.ci/run`, which calls `make test`) took 51 minutes in a clean clone with an empty HOME, with
-the flow's tree and global route beside it on the same 15 cores.
+CI (`.ci/run`, which calls `make test`) took 20 min 20 s in a clean clone with an empty HOME at
+commit 9422da1, with the flow's detailed route running beside it on 12 of the 15 cores:
+synthesis 8 min 24 s with the function checks beside it, floorplan 2 min, global placement and
+legalization 5 min, then the early check (3 min) beside the floorplan rules. It was not measured
+alone this time.
 
 `build/` is kept out of git. A stage is redone when the content of its inputs changes.
 
