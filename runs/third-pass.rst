@@ -75,7 +75,7 @@ ECO on extracted parasitics.
 Not run: the per-layer resistance was not fitted (the clock's mean arrival at both corners
 fixes only one resistance and one capacitance value), and the fit was made on one layout.
 
-r25-eco and r29-eco: the ECO's detailed route
+r25-eco and r30-eco-trials: the ECO's detailed route
 ---------------------------------------------
 
 In ``r25-eco`` the router reported ``Start track assignment``, ``Done with 340974 vertical
@@ -85,7 +85,7 @@ it routed the whole block again. A global route started with ``-start_incrementa
 session also had nothing to start from: after it, a new net had no guides at all (probe on the
 ``r26-final`` database).
 
-``r29-eco`` tried the fix on the ``r26-final`` database at FF: 64 hold buffers, a global route of
+``r30-eco-trials`` tried the fix on the ``r26-final`` database at FF: 64 hold buffers, a global route of
 the session's own for guides (56 s), and the guides of every other net cleared. The router then
 assigned tracks to 1,067 wires of 199 nets only (against 571,000), and still stood at ``857343
 violations`` at 30% of its first pass, at 34 GB, when it was stopped. Since the count hardly
@@ -100,3 +100,89 @@ and the implant layers), so a swap keeps every pin, wire and fill cell and needs
 Three sessions, one corner each: setup at SS by ``repair_timing`` with swaps alone, hold at FF by
 swapping the cells of each failing path to RVT where setup at FF leaves 450 ps, and a check at SS
 that takes back every hold swap whose cell is left with less than 3 ps of setup slack.
+
+On the same database (``r30-eco-trials``, commit 67b868f) the three rounds took setup at SS from
+-3.8 ps to +13.2 ps with two swaps, and hold at FF from -6.5 ps to -3.7 ps with 64 cells swapped
+to RVT, all kept by the check at SS. The worst hold paths (the weight port into the loader) had
+no further cell to slow: their input buffers and gates were RVT already.
+
+r31-place to r36-final: the third layout
+----------------------------------------
+
+Inputs: commit 4e7b5ca for synthesis to detailed route (synthesis was up to date from the
+second layout), eco.tcl of 67b868f for the ECO and 9422da1 for the final stage. Changes against
+the second layout:
+
+* A gap of one M4 track (0.048 um) between the two LLR FIFO macros and between the two SINR
+  tables, derived in ``flow/scripts/macros.tcl`` from M4's wide-metal spacing (0.072 um) and the
+  macros' lowest pins (0.048 um above the bottom edge)::
+
+     Stack gap fakeram_256x64 under fakeram_256x64: M4 wide spacing 0.072 um, nearest pin 0.048 um from the shared edge, 1 M4 tracks (0.048 um)
+
+  The rows and regions then still passed the 14 um and 65% rules at placement.
+* A ``BUFx12`` of its own beside each of the 14 macro clock pins, fed from the input net of the
+  nearest leaf buffer (``flow/scripts/cts_post.tcl``). The far weight macro of layer 0 still hangs
+  61.3 um from its nearest leaf buffer, now on a level-6 net.
+* The fitted clock wire RC in the tree step, 15 ps of hold margin after global route, and the
+  threshold-swap ECO before the final stage.
+
+============================ ============ ============ ============
+Figure                       r26-final    r36-final    target
+============================ ============ ============ ============
+router markers               1            0            0
+setup at SS (ps)             -3.8         +6.9         >= 0
+hold at FF (ps)              -6.5         -25.4        >= 0
+hold at SS (ps)              +1.3         -9.8         >= 0
+registers' mean arrival SS   378.6        405.1
+port registers' mean SS      401.3        416.0
+macros' mean arrival SS      413.7        428.2
+gated registers' mean SS     399.2        417.7
+cells after routing          83,987       83,988
+densest region (final)       63.7%        67.2%        65%
+============================ ============ ============ ============
+
+Timing figures are the final stage's one-corner sessions on its own extraction; sign-off's are
+in ``r37-signoff`` below.
+
+Placement (``r31-place``): setup +16.7 ps on the estimate, 73,959 cells, drop estimate at 1.25
+times VDD 2.93% and VSS 2.60%. Tree (``r32-cts``): the estimate read the registers' mean arrival at
+405.6 ps (SS) and 247.3 ps (FF); extraction gave 405.1 and 250.7, so the fitted estimate held
+within 0.5 and 3.4 ps on this tree. The tree itself came out 27 ps slower at SS than the second
+one (378.6 ps). Global route (``r33-grt``): no overflow; the repair with 15 ps of setup and hold
+margin inserted 247 buffers for setup and 2,018 hold buffers and took 51 min. Detailed route
+(``r34-route``): 1 h 46 min on 12 threads, 34 GB, 23,056 violations after the first pass and 0
+after the last, 453,856 um of wire.
+
+ECO (``r35-eco``)::
+
+   before (slow): setup WNS -13.8 ps, TNS -66.1 ps; hold WNS 9.5 ps, TNS 0.0 ps
+   [INFO RSZ-0051] Resized 15 instances: 0 up, 0 up match, 0 down, 15 VT
+   after (slow): setup WNS 4.2 ps, TNS 0.0 ps; hold WNS 9.5 ps, TNS 0.0 ps
+   before (fast): setup WNS 161.9 ps, TNS 0.0 ps; hold WNS -28.3 ps, TNS -39.0 ps
+   hold round 1: 3 endpoints under 2 ps, 1 cells swapped to RVT
+   after (fast): setup WNS 161.9 ps, TNS 0.0 ps; hold WNS -25.4 ps, TNS -33.2 ps
+   hold swaps: 1 kept, 0 reverted for setup
+
+Setup closed by 15 threshold swaps. Hold did not: the worst path runs from
+``u_wgt_loader/beat_data[66]`` through one RVT inverter to ``u_wgt_loader/wmem_wdata[194]``, and the
+capture clock arrives 303.4 ps against the launch's 228.4 ps at FF. The capture side passes two
+``clock_gate_delay`` buffers, which the tree step adds when a gate's registers read more than 7 ps
+early on the estimate, and a leaf buffer of ``g_write[1]``'s write clock whose wire takes 42.3 ps.
+On extracted parasitics that branch is late instead of early. A hold buffer on such a path is
+the usual fix, and it needs the ECO's detailed route that does not work on this block. At SS the
+same kind of path misses by 9.8 ps.
+
+Clock-pin slew: the macros' own buffers removed the slow leaf of the second layout. One gated
+leaf, ``g_write[3]``'s write clock, now reads 91.7 ps at SS at ``u_wgt_loader/wmem_wdata[511]/CLK``.
+The leaf-driver step saw 79.1 ps there before global route and upsized its driver three times
+to ``BUFx24``, which brought it only to 75.1 ps, since the wire to the leaf's far registers sets
+the slew.
+
+Floorplan rules on the final database: channel 1 (layer 2) reads 67.2% against 65%
+(``scripts/check_floorplan.tcl``); every other region passes.
+
+What we would change next: judge the clock-gate balance on the fitted estimate with a dead band
+that allows for the branch errors measured in ``r29-estimate`` (gated registers 8 ps early on the
+estimate), or drop the balance buffers where a gate's registers only take data from other gated
+registers; split a leaf whose registers spread; find the router's fault on routed databases so
+that an ECO can add hold buffers; and give channel 1 room for the hold buffers.

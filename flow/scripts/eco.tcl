@@ -175,5 +175,47 @@ switch $corner {
 }
 
 timing_lines $report "after ($corner)"
+
+# Output: the swaps on a fresh copy of the input
+# In this session the global router takes each swapped cell's nets for rerouting, and 48 nets of
+# r35-eco lost their wires (open in sign-off's LVS). A database read apart from the tools has no
+# such watcher, so the swaps are made again there and that copy is written.
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $::env(RESULTS_DIR)/$::env(ECO_IN)
+set fresh_block [[$fresh getChip] getBlock]
+proc unrouted_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+set unrouted_before [unrouted_nets $fresh_block]
+set swapped 0
+foreach inst [$block getInsts] {
+  set copy [$fresh_block findInst [$inst getName]]
+  if {$copy eq "NULL"} {
+    utl::error FLW 920 "[$inst getName] is not in $::env(ECO_IN)"
+  }
+  set master [[$inst getMaster] getName]
+  if {[[$copy getMaster] getName] ne $master} {
+    $copy swapMaster [$fresh findMaster $master]
+    incr swapped
+  }
+}
+
+# Wires kept: every net routed in the input is routed in the output
+set lost {}
+foreach name [unrouted_nets $fresh_block] {
+  if {$name ni $unrouted_before} {
+    lappend lost $name
+  }
+}
+note $report "swaps written: $swapped; routed nets without wires: [llength $lost] [lrange $lost 0 4]"
 close $report
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+if {[llength $lost]} {
+  utl::error FLW 921 "[llength $lost] nets lost their wires"
+}
+odb::write_db $fresh $::env(RESULTS_DIR)/$::env(ECO_OUT)
