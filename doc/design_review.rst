@@ -96,10 +96,10 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        estimated on the trial floorplan before the outline is fixed.
      - drop estimate at placement, grid variants on the placed design, then sign-off's drop on
        the final layout at the power-virus power and ``scripts/ir_per_rail.py``
-     - pass: sign-off drop at the power-virus power VDD 1.64%, VSS 1.83% against 2.4%, and
-       2.05% and 2.29% at 1.25 times by ``scripts/ir_per_rail.py`` (run ``r28-signoff``), after the SINR
-       tables moved next to the bump column and M8, M9 and the tables' M5 were strengthened
-       (``runs/second-pass.rst``). The first layout failed at the tables (VSS 3.33%, run
+     - pass: at 1.25 times the power-virus power VDD 2.04% and VSS 2.29% against 3% on the third
+       layout (run ``r37-signoff``, ``scripts/drop_map.py``), and 2.05% and 2.29% on the second
+       (``r28-signoff``), after the SINR tables moved next to the bump column and M8, M9 and the
+       tables' M5 were strengthened (``runs/second-pass.rst``). The first layout failed at the tables (VSS 3.33%, run
        ``r19-signoff``). The placement estimate of ``r21-place`` reads VDD 3.10% at 1.25 times on
        the loader's north strip, where it spreads the logic power at one activity
    * - R9
@@ -111,9 +111,11 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        is left beside a macro, and the floorplan is redrawn when a region passes about 65%.
      - region density report at placement, and ``scripts/check_floorplan.tcl`` on the final
        database
-     - pass at placement (run ``r21-place``: south band 57.2%, east 51.0%, channels 29.0% to
-       53.2%) and on the final database (run ``r26-final``: south band 60.3%, east 55.6%,
-       channels 40.8% to 63.7%)
+     - pass at placement (run ``r31-place``: south band 55.9%, east 51.1%, channels 32.7% to
+       54.9%); fails on the final database of ``r36-final`` in channel 1 (67.2%, south band
+       59.3%, east 56.0%, other channels 41.8% to 59.7%), after 2,018 hold buffers of the repair
+       after global route. ``r26-final`` passed (channels up to 63.7%). Listed in
+       ``signoff/pending``
    * - R10
      - ``clk`` and ``ctl_clk`` came in on separate pins with separate trees, about 200 ps apart, so
        every crossing bit needed hold delay and the skew at the pins was unbudgeted. A one-cycle

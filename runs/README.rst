@@ -40,11 +40,20 @@ r25-eco           0b99d05  ECO, stopped  -3.8      -0.004    n/r        n/r     
 r26-final         ef2c627  final         -3.8      -0.004    -6.5       0         1       83,987  10,613      n/r             [6]
 r27-signoff       ef2c627  sign-off      -3.8      n/r       -4.7       n/r       1       83,987  10,613      2.05% / 2.29%   [6]
 r28-signoff       8a19194  sign-off      -3.8      n/r       -4.7       n/r       1       83,987  10,613      2.05% / 2.29%   [6]
+r29-estimate      b46cef3  estimates     n/r       n/r       n/r        n/r       n/r     83,987  10,613      n/r             [7]
+r30-eco-trials    67b868f  ECO trials    +13.2     0         -3.7       n/r       n/r     83,987  10,613      n/r             [7]
+r31-place         4e7b5ca  placement     +16.7     0         n/r        n/r       n/r     73,959  9,646       2.93% / 2.60%   [7]
+r32-cts           4e7b5ca  clock tree    +11.4     0         +10.0      n/r       n/r     81,658  10,427      n/r             [7]
+r33-grt           4e7b5ca  global route  +0.8      0         n/r        0         n/r     83,988  10,611      n/r             [7]
+r34-route         4e7b5ca  detail route  n/r       n/r       n/r        0         0       83,988  10,611      n/r             [7]
+r35-eco           536163c  ECO           +4.2      0         -0.02      n/r       n/r     83,988  10,611      n/r             [7]
+r36-final         536163c  final         +4.2      0         -0.02      0         0       83,988  10,611      n/r             [7]
+r37-signoff       b9c601e  sign-off      +4.2      n/r       -0.02      n/r       0       84,138  10,617      2.04% / 2.29%   [7]
 ================  =======  ============  ========  ========  =========  ========  ======  ======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
 [4] ``backend-first-pass.rst`` (with ``flow/backend.mk`` as in the commit that adds that record),
-[5] ``full-pass.rst``, [6] ``second-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
+[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
 the final grid. From ``r11`` on, hold is the worse of the two corners, each timed with one corner
 loaded. For ``r18-final`` and ``r19-signoff`` the WNS is the func mode's at SS; ``r19-signoff``
 also has -4.34 ns of output setup in the shift mode (``ctl_rst_n`` to the AXI4-Lite ready and

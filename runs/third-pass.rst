@@ -110,7 +110,7 @@ r31-place to r36-final: the third layout
 ----------------------------------------
 
 Inputs: commit 4e7b5ca for synthesis to detailed route (synthesis was up to date from the
-second layout), eco.tcl of 67b868f for the ECO and 9422da1 for the final stage. Changes against
+second layout), and 536163c for the ECO and the final stage. Changes against
 the second layout:
 
 * A gap of one M4 track (0.048 um) between the two LLR FIFO macros and between the two SINR
@@ -130,13 +130,13 @@ the second layout:
 Figure                       r26-final    r36-final    target
 ============================ ============ ============ ============
 router markers               1            0            0
-setup at SS (ps)             -3.8         +6.9         >= 0
-hold at FF (ps)              -6.5         -25.4        >= 0
-hold at SS (ps)              +1.3         -9.8         >= 0
+setup at SS (ps)             -3.8         +4.2         >= 0
+hold at FF (ps)              -6.5         -0.02        >= 0
+hold at SS (ps)              +1.3         +9.5         >= 0
 registers' mean arrival SS   378.6        405.1
-port registers' mean SS      401.3        416.0
+port registers' mean SS      401.3        416.1
 macros' mean arrival SS      413.7        428.2
-gated registers' mean SS     399.2        417.7
+gated registers' mean SS     399.2        417.8
 cells after routing          83,987       83,988
 densest region (final)       63.7%        67.2%        65%
 ============================ ============ ============ ============
@@ -153,24 +153,29 @@ margin inserted 247 buffers for setup and 2,018 hold buffers and took 51 min. De
 (``r34-route``): 1 h 46 min on 12 threads, 34 GB, 23,056 violations after the first pass and 0
 after the last, 453,856 um of wire.
 
-ECO (``r35-eco``)::
+ECO (``r35-eco``). The first run wrote the session's own database, and sign-off's LVS then found
+48 nets open and 46 wires of the database missing from the GDS; its timing had read hold at FF
+-25.4 ps on those nets. The global router watches cell swaps once it is started, and it had taken
+the swapped cells' nets for rerouting and dropped their wires. The ECO now makes its swaps again
+on a copy of the input read apart from the tools, writes that copy, and fails when a routed net
+has lost its wires. Run again::
 
    before (slow): setup WNS -13.8 ps, TNS -66.1 ps; hold WNS 9.5 ps, TNS 0.0 ps
    [INFO RSZ-0051] Resized 15 instances: 0 up, 0 up match, 0 down, 15 VT
    after (slow): setup WNS 4.2 ps, TNS 0.0 ps; hold WNS 9.5 ps, TNS 0.0 ps
-   before (fast): setup WNS 161.9 ps, TNS 0.0 ps; hold WNS -28.3 ps, TNS -39.0 ps
-   hold round 1: 3 endpoints under 2 ps, 1 cells swapped to RVT
-   after (fast): setup WNS 161.9 ps, TNS 0.0 ps; hold WNS -25.4 ps, TNS -33.2 ps
-   hold swaps: 1 kept, 0 reverted for setup
+   swaps written: 15; routed nets without wires: 0
+   before (fast): setup WNS 99.4 ps, TNS 0.0 ps; hold WNS -0.0 ps, TNS -0.0 ps
+   hold round 1: 1 endpoints under 2 ps, 0 cells swapped to RVT
 
-Setup closed by 15 threshold swaps. Hold did not: the worst path runs from
-``u_wgt_loader/beat_data[66]`` through one RVT inverter to ``u_wgt_loader/wmem_wdata[194]``, and the
-capture clock arrives 303.4 ps against the launch's 228.4 ps at FF. The capture side passes two
-``clock_gate_delay`` buffers, which the tree step adds when a gate's registers read more than 7 ps
-early on the estimate, and a leaf buffer of ``g_write[1]``'s write clock whose wire takes 42.3 ps.
-On extracted parasitics that branch is late instead of early. A hold buffer on such a path is
-the usual fix, and it needs the ECO's detailed route that does not work on this block. At SS the
-same kind of path misses by 9.8 ps.
+Setup closed by 15 threshold swaps. Hold at FF is -0.02 ps on the scan path into
+``u_ctl_regs/err_clear[2]/SI`` (``ctl_clk``), with no cell left to slow on it; a hold buffer needs
+the ECO's detailed route, which does not work on this block. In ``r30-eco-trials`` the slow round
+had dropped the wires of its two swapped cells' nets in the same way, so that run's FF figures
+rest on a database with a few unrouted nets.
+
+Slew: 31 pins at SS and 71 at FF pass 0.32 ns on the final database, worst 0.327 and 0.366 ns at
+``u_llr_gen/u_llr_calc/_25075_/A2`` in the LLR generator east of the FIFO. The second layout had
+none. We did not find the cause in this session.
 
 Clock-pin slew: the macros' own buffers removed the slow leaf of the second layout. One gated
 leaf, ``g_write[3]``'s write clock, now reads 91.7 ps at SS at ``u_wgt_loader/wmem_wdata[511]/CLK``.
@@ -181,8 +186,48 @@ the slew.
 Floorplan rules on the final database: channel 1 (layer 2) reads 67.2% against 65%
 (``scripts/check_floorplan.tcl``); every other region passes.
 
-What we would change next: judge the clock-gate balance on the fitted estimate with a dead band
-that allows for the branch errors measured in ``r29-estimate`` (gated registers 8 ps early on the
-estimate), or drop the balance buffers where a gate's registers only take data from other gated
-registers; split a leaf whose registers spread; find the router's fault on routed databases so
-that an ECO can add hold buffers; and give channel 1 room for the hold buffers.
+What we would change next: a slew move in the ECO that keeps the wires (threshold swaps of the
+drivers of the slow nets), a split of a clock leaf whose registers spread, the router's fault on
+routed databases so that an ECO can add buffers, room in channel 1 for the hold buffers, and the
+AXI4-Lite outputs held low from the reset pin after power-up (see ``r37-signoff``).
+
+r37-signoff: the whole sign-off run of the third layout
+------------------------------------------------------
+
+The run read the database, GDS and netlists of ``r36-final`` with the pending list of commit
+b9c601e and wrote ``runs/signoff.csv`` (``--record``)::
+
+   SIGNOFF OPEN walnut_llr (not signed off): 24 passed; open: gatesim, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============================ ============= =============
+Check                        r28-signoff   r37-signoff
+============================ ============= =============
+routing                      1 marker      pass
+setup, worst (SS)            -3.77 ps      +4.22 ps
+hold, worst (FF)             -4.71 ps      -0.023 ps
+clock-pin slew (TT)          90.6 ps       89.0 ps
+port skew (SS)               42.0 ps       35.0 ps
+slew over 0.32 ns            0             71 pins (FF)
+gatesim                      24 of 24      12 of 24
+drop at 1.25 x, VDD / VSS    2.05 / 2.29%  2.04 / 2.29%
+power-virus power            141.6 mW      141.2 mW
+DRC, LVS                     pass          pass
+============================ ============= =============
+
+The first run of this layout (before the ECO was redone) failed LVS and parasitics on the 48
+nets that the ECO had left without wires, and DRC on the ends of those wires (26,233 markers of
+``V1.M2.EN.2`` among others); it also failed gatesim in the same way as this one.
+
+Gatesim fails every bench run on the final netlist from the third random start::
+
+   BENCH FAIL axil_bvalid without an accepted write (core cycle 6, test tap)
+
+The synthesized netlist passes from every start. Since 6c04c79 the AXI4-Lite ready and valid
+outputs come straight from flops with synchronous resets, so after power-up they show their
+start values until the control reset has passed its synchronizer; the netlist decides which start
+value a seed gives. The bench is right to fail it, and the fix is in the RTL.
+
+Own checks on the same layout: the drop per rail (``scripts/ir_per_rail.py``) passes with VDD
+2.04% and VSS 2.29% at 1.25 times; scan shift through 16 chains, the four-state simulation and
+the SINR latency (15 cycles) pass on the final netlist; the floorplan rules fail on channel 1
+(67.2%). The views and the Liberty check were not run on this layout.

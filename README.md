@@ -6,20 +6,24 @@ computes each layer's post-equalization SINR and bias correction from the invers
 removes the MMSE bias and writes 8-bit max-log LLRs for QPSK to 256QAM to the LDPC decoder. It is
 hardened flat in ASAP7 at 1.125 GHz (889 ps) with 12 SRAM macros. This repository holds the RTL,
 testbench, reference model, constraints, the flow from RTL to GDS, the sign-off configuration and
-the run records. The second pass took the design to GDS again after an RTL fix to the test-mode
-AXI4-Lite outputs, a new grid and SINR table placement for the drop and wider repair margins. The
-whole sign-off run gives SIGNOFF OPEN (25 checks pass, and routing, slack and clocks are open), so
-the block is not signed off yet (see Status).
+the run records. The third pass took the design to GDS again with gaps between stacked macros,
+a clock buffer of its own for each macro clock pin, a clock estimate fitted to extraction and an
+ECO by threshold swaps. The whole sign-off run `r37-signoff` gives SIGNOFF OPEN: 24 checks pass,
+and gatesim (AXI4-Lite outputs after power-up on the final netlist), slack (hold at FF by
+0.02 ps on one scan path), clocks (one gated leaf's clock-pin slew) and electrical (slew at
+31 to 71 pins) are open. The block is not signed off (see Status).
 
-![Routed layout](doc/figures/routed.png)
+![Cells by unit](doc/figures/units.png)
 
-The picture is the final layout of run `r26-final` (273.186 x 136.350 um), drawn from its GDS by
-`scripts/gds_picture.py` with the metal of M2 to M5 (M6 to M9 carry the power straps and are left
-out). The eight weight macros (white, no GDS) stand in four facing pairs along the north with a
-lane channel between the two macros of each pair; the LLR FIFO macros stand east of the row, the
-two SINR tables on the south edge 14.5 um east of the FIFO, and the south band holds the ingress,
-SINR unit, LLR generator and control. The northeast keep-out is empty. `doc/figures/placed.png`
-is the placed design of run `r21-place` (commit 06e5f67), drawn by `scripts/layout_picture.py`.
+The picture is the final layout of run `r36-final` (commit 536163c, 273.186 x 136.350 um), drawn
+by `scripts/unit_picture.py` from its DEF: standard cells coloured by the unit they belong to
+(repair buffers with the unit that they serve), over the 12 macros and the northeast keep-out.
+Samples enter on the west edge into the ingress (south-west), weights on the north edge into the
+loader and the weight macros, whose lanes sit in the south band below their layer pairs; the SINR
+unit and the LLR generator fill the south band and the east, and LLRs leave through the FIFO
+macros and the egress on the east edge. The drop maps of `r37-signoff` are in
+`doc/figures/drop_VDD.png` and `drop_VSS.png` (`scripts/drop_map.py`), and the metal drawing of
+the second layout (`r26-final`) in `doc/figures/routed.png`.
 
 ## Targets and results
 
@@ -29,25 +33,26 @@ the whole layout in each of the four modes (`func`, `mbist`, `shift`, `capture`)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup | 889 ps at SS, 5% OCV, 27 ps setup uncertainty, all modes | -3.77 ps at SS in func, mbist and capture on one endpoint (ingress lookup to the loader's `row_good`); shift passes (+165 ps at SS) | r28-signoff, ef2c627 |
-| Clock, hold | no negative slack, 8 ps uncertainty | -4.71 ps at FF in every mode on 7 endpoints (weight-port bits into the loader's beat registers, loader writes to one weight macro); +1.3 ps at SS, +0.3 ps at TT | r28-signoff, ef2c627 |
-| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 5% or 30 ps of the mean | 90.6 ps at 10 of 8,404 pins, all on the leaf that also clocks three weight macros; port registers pass (42.0 ps at SS against 44.5); mean arrival 383.4 ps (SS) and 236.9 ps (FF) at the registers | r28-signoff, r26-final, ef2c627 |
-| Cycles per RE times lanes | at most 32.32 | 16.000 x 2 = 32.0 | r28-signoff (bench), ef2c627 |
-| RE throughput of one slice | 91.7 M RE/s per carrier | 70.3 M RE/s, so a carrier takes two slices | r28-signoff (bench), ef2c627 |
-| Cells | about 50,000 placed (ceiling 100,000) | 75,462 synthesized, 74,032 placed, 83,987 after tree and routing (10,613 um2) at LANES = 2 | r21-place, r28-signoff, ef2c627 |
-| Outline | 52% of the free area, 2:1, fixed at RTL freeze | 273.186 x 136.350 um (frozen) | r14-place, 0a7fdad |
-| Utilization | at most about 65% in any region | 49.8% of the free rows at placement (regions 20.5% to 57.2%); on the final database 54.8%, regions 22.6% to 63.7% | r21-place, r26-final, ef2c627 |
-| SLVT share | at most 28% of cells | 1.5% placed, 4.2% final (3,504 of 84,137 cells) | r21-place, r26-final, ef2c627 |
-| Bench runs | all pass, on RTL and on both netlists | 12 of 12 on the RTL; every run on the synthesized and the final netlist from three random starts and all ones | r28-signoff, ef2c627 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | r28-signoff, ef2c627 |
-| Coverage (in CI since the freeze) | 90% lines and branches | 98.4% lines, 96.2% branches | r28-signoff, ef2c627 |
-| Equivalence, RTL match, structure, crossings | pass | pass | r28-signoff, ef2c627 |
-| Scan | 16 chains, every flop but the TAP's | 8,326 scan flops on 16 chains; the shift simulation passes through all chains and the four-state simulation passes on the final netlist | r26-final, ef2c627 |
-| SINR latency | at most 18 cycles after a group's last weight beat | 15 cycles on the final netlist (`make sinr-latency`) | r26-final, ef2c627 |
-| Routing, DRC, LVS, antenna | clean | 1 router marker (M4 spacing at the abutted LLR FIFO macros); DRC and LVS pass (the deck's judged rules, macros as black boxes); ASAP7 has no antenna rules | r24-route, r28-signoff, ef2c627 |
-| Power | power-virus workload on the final netlist | 141.6 mW, of which 106.1 mW in the macros (their Liberty power plus the estimates of 6, 4 and 3 mW) | r28-signoff, ef2c627 |
-| Static drop | 3% per rail at 1.25 x power-virus power (2.4% at 1 x) | VDD 1.64%, VSS 1.83% at 1 x; 2.05% and 2.29% at 1.25 x (`scripts/ir_per_rail.py`) | r28-signoff, ef2c627 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, 3 open (routing, slack, clocks), none failing outside `signoff/pending`; not signed off | r28-signoff, ef2c627 |
+| Clock, setup | 889 ps at SS, 5% OCV, 27 ps setup uncertainty, all modes | +4.2 ps at SS in func, mbist and capture, +136 ps in shift; passes at TT and FF | r37-signoff, 536163c |
+| Clock, hold | no negative slack, 8 ps uncertainty | -0.023 ps at FF in every mode on 1 endpoint (the scan path from `u_wgt_loader/wmem_wdata[384]` into `u_ctl_regs/err_clear[2]/SI`); +9.5 ps at SS, +6.2 ps at TT | r37-signoff, 536163c |
+| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 5% or 30 ps of the mean | 89.0 ps at 2 of 8,404 pins, on one gated leaf of the loader's write clock; port skew passes (35.0 ps); mean arrival at the registers 405.1 ps (SS) and 250.7 ps (FF) | r37-signoff, r36-final, 536163c |
+| Cycles per RE times lanes | at most 32.32 | 16.000 x 2 = 32.0 | r37-signoff (bench), 536163c |
+| RE throughput of one slice | 91.7 M RE/s per carrier | 70.3 M RE/s, so a carrier takes two slices | r37-signoff (bench), 536163c |
+| Cells | about 50,000 placed (ceiling 100,000) | 75,462 synthesized, 73,959 placed, 84,138 on the final database without fill (10,617 um2) at LANES = 2 | r31-place, r37-signoff, 536163c |
+| Outline | 52% of the free area, 2:1, fixed at RTL freeze | 273.186 x 136.350 um (frozen; the goal `die_area_um2` passes) | r37-signoff, 536163c |
+| Utilization | at most about 65% in any region | regions 18.2% to 55.9% at placement; on the final database 54.7% of the free rows, regions 20.3% to 67.2% (channel 1 fails) | r31-place, r36-final, 536163c |
+| SLVT share | at most 28% of cells | 1.5% placed, 4.0% final (3,405 of 84,138 cells) | r31-place, r36-final, 536163c |
+| Bench runs | all pass, on RTL and on both netlists | 12 of 12 on the RTL and on the synthesized netlist from every start; on the final netlist every run fails from the third random start (AXI4-Lite outputs after power-up) | r37-signoff, 536163c |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | r37-signoff, 536163c |
+| Coverage (in CI since the freeze) | 90% lines and branches | 98.4% lines, 96.2% branches | r37-signoff, 536163c |
+| Equivalence, RTL match, structure, crossings | pass | pass | r37-signoff, 536163c |
+| Scan | 16 chains, every flop but the TAP's | 8,326 scan flops on 16 chains (517 to 524 a chain, `doc/scan_chains.rst`); the shift and four-state simulations pass on the final netlist | r36-final, 536163c |
+| SINR latency | at most 18 cycles after a group's last weight beat | 15 cycles on the final netlist (`make sinr-latency`) | r36-final, 536163c |
+| Routing, DRC, LVS, antenna | clean | 0 router markers; DRC and LVS pass (the deck's judged rules, macros as black boxes); ASAP7 has no antenna rules | r34-route, r37-signoff, 536163c |
+| Electrical | slew at most 0.32 ns | 31 pins over at SS, 57 at TT, 71 at FF, worst 0.366 ns at FF in the LLR generator | r37-signoff, 536163c |
+| Power | power-virus workload on the final netlist | 141.2 mW, of which 106.1 mW in the macros (their Liberty power plus the estimates of 6, 4 and 3 mW) | r37-signoff, 536163c |
+| Static drop | 3% per rail at 1.25 x power-virus power (2.4% at 1 x) | VDD 1.63%, VSS 1.83% at 1 x; 2.04% and 2.29% at 1.25 x (`scripts/ir_per_rail.py`) | r37-signoff, 536163c |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, 4 open (gatesim, slack, clocks, electrical), none failing outside `signoff/pending`; not signed off | r37-signoff, 536163c |
 
 Figures at placement use ideal clocks and estimated wires. The SRAM timing views are typical
 only, so every figure that involves a macro pin is an estimate.
@@ -114,36 +119,44 @@ five AXI4-Lite ready and valid outputs come straight from their flops. Later RTL
 reason from a report, a review finding or a failing test. Coverage (90% of lines and branches),
 the bench and the mutants run in CI on every landing.
 
-The second pass closed the drop, the electrical limits and the test-mode output paths. The SINR
-tables moved west next to the LLR FIFO, M8 and M9 carry 2.0 um straps at 6.0 um and M5 stands at
-1.35 um over the tables (`runs/second-pass.rst`): the drop fell from VDD 2.57% and VSS 3.33% to
-1.64% and 1.83% at the power-virus power. The repair after global route keeps 15 ps of setup and
-20% of slew margin, so setup fell from -15.5 ps on 7 endpoints to -3.77 ps on one and the slew
-limit holds. In the whole sign-off run `r28-signoff` these pass: lock, design, bench, coverage,
-mutants, gatesim (every bench run on the synthesized and the final netlist), size, equivalence,
-RTL match, structure, crossings, placement, macros, grid, electrical, power, drop, DRC, LVS,
-corners, parasitics, SDC, constraints, exceptions and goals. The project's own scripts pass on
-the final database and netlist: the drop per rail, the floorplan rules (every region under 65%),
-scan shift through all 16 chains, the four-state simulation and the SINR latency (15 cycles,
-`make sinr-latency`).
+The third pass (`runs/third-pass.rst`) closed the router marker at the LLR FIFO macros (a one-
+track gap derived from the macro LEFs), setup (+4.2 ps at SS after 15 threshold swaps in the ECO)
+and the clock-pin slew of the second layout's macro leaf (each macro clock pin has a buffer of
+its own). The tree step's clock estimate now reads the registers' mean arrival within 3.4 ps of
+extraction at both corners (`r29-estimate`, `make estimate-check`). In `r37-signoff` these pass:
+lock, design, bench, coverage, mutants, size, equivalence, RTL match, structure, crossings,
+placement, macros, grid, routing, parasitics, power, drop, DRC, LVS, corners, SDC, constraints,
+exceptions and goals. The project's own scripts pass on the final netlist and database: the
+drop per rail, scan shift through all 16 chains, the four-state simulation and the SINR latency
+(15 cycles). `make signoff` was not run in one go: the stages ran one by one from committed files
+(synthesis up to date from the second pass, placement to detailed route at 4e7b5ca, ECO and final
+at 536163c), then the whole sign-off run with `--record` and the own checks at b9c601e.
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
-- Routing: one M4 spacing marker at the pin `rd_out[0]` of the upper LLR FIFO macro, which lies
-  48 nm above the abutted lower macro's obstruction. No route can clear it; the two macros need a
-  gap of a few tracks, which means a new layout from the floorplan on.
-- Setup: -3.77 ps at SS on one endpoint in func, mbist and capture.
-- Hold: -4.71 ps at FF on 7 endpoints (weight-port bits into the loader, the loader's writes to
-  one weight macro). Hold was repaired with 10 ps of margin at global route, and routing took the
-  rest.
-- Clock-pin slew: 90.6 ps at TT against 60 ps at the 10 register pins of one leaf that also
-  clocks three weight macros, up to 64 um from its buffer. Those macro pins need a buffer of their
-  own after the tree (`flow/scripts/cts_post.tcl`), which means a new layout from the tree on.
-- The ECO stage (`make eco`, `flow/scripts/eco.tcl`) that would mend setup and hold on the routed
-  database does not work yet: its detailed route on the routed block reported 857,437 violations a
-  third into its first pass and was stopped (run `r25-eco`). It is kept out of `make final`.
-- The drop estimate at placement reads VDD 3.10% at 1.25 times on the loader's north strip, where
-  sign-off reads well under the limit: the estimate spreads the logic power at one activity.
+- Gatesim: every bench run on the final netlist fails from the third random start with
+  `axil_bvalid` high before the control reset has passed its synchronizer. The AXI4-Lite ready
+  and valid outputs come straight from flops with synchronous resets since 6c04c79, so after
+  power-up they show their random start values for about 6 core cycles. They need to be held low
+  from the reset pin in every mode, which is an RTL change and a new layout.
+- Hold: -0.023 ps at FF on one scan path that has no cell between its flops
+  (`u_wgt_loader/wmem_wdata[384]` to `u_ctl_regs/err_clear[2]/SI`). A threshold swap of the launching
+  flop to RVT would clear it; the ECO's hold round swaps only the cells between flops.
+- Clock-pin slew: 89.0 ps at TT against 60 ps at 2 pins of one gated leaf of the loader's write
+  clock. Its driver was upsized to `BUFx24` before global route, and the wire to the leaf's far
+  registers still sets the slew; such a leaf needs a split.
+- Slew: 31 pins at SS, 57 at TT and 71 at FF over 0.32 ns, in the LLR generator east of the FIFO
+  (worst 0.366 ns at FF). The second layout had none; the cause is not found yet.
+- Floorplan rules on the final database: channel 1 reads 67.2% against 65%, after 2,018 hold
+  buffers of the repair after global route.
+- The ECO cannot add cells: a detailed route of the changed nets on the routed block stands at some
+  857,000 violations a third into its first pass (`r25-eco`, `r30-eco-trials`). It mends setup and
+  hold by threshold swaps only.
+- The global-route estimate reads the clock 40 to 52 ps late at SS and 23 to 31 ps at FF
+  (`r29-estimate`); a fit of the layer values that corrects it made setup estimates on long signal
+  wires optimistic, so it is not used.
+- The insertion delay grew from 378.6 ps (second layout) to 405.1 ps at SS; what sets it is in the
+  specification's clock tree section, and nothing has been tried to lower it yet.
 - The bias correction saturates at an MSE of 0.498, so LLRs below 0 dB SINR are too small
   (see the error budget in `doc/spec.rst`).
 
