@@ -98,7 +98,10 @@ minimum delay is zero, so the chip must close hold across the boundary with its 
 
 In functional and MBIST operation ``scan_en`` and ``test_mode`` must be 0. The 16 scan chains are
 stitched in the block's layout, and the chip connects ``scan_in`` and ``scan_out`` to its test
-controller.
+controller. The chains of the final netlist of ``r36-final``, traced by ``scripts/chain_table.py``
+(``make figures``):
+
+.. include:: scan_chains.rst
 
 
 Clocks

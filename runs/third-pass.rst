@@ -215,8 +215,9 @@ DRC, LVS                     pass          pass
 ============================ ============= =============
 
 The first run of this layout (before the ECO was redone) failed LVS and parasitics on the 48
-nets that the ECO had left without wires, and DRC on the ends of those wires (26,233 markers of
-``V1.M2.EN.2`` among others); it also failed gatesim in the same way as this one.
+nets that the ECO had left without wires, and DRC (26,233 markers of ``V1.M2.EN.2`` among
+others), which the run on the redone ECO no longer has; it also failed gatesim in the same way
+as this one.
 
 Gatesim fails every bench run on the final netlist from the third random start::
 

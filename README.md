@@ -46,7 +46,7 @@ the whole layout in each of the four modes (`func`, `mbist`, `shift`, `capture`)
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | r37-signoff, 536163c |
 | Coverage (in CI since the freeze) | 90% lines and branches | 98.4% lines, 96.2% branches | r37-signoff, 536163c |
 | Equivalence, RTL match, structure, crossings | pass | pass | r37-signoff, 536163c |
-| Scan | 16 chains, every flop but the TAP's | 8,326 scan flops on 16 chains (517 to 524 a chain, `doc/scan_chains.rst`); the shift and four-state simulations pass on the final netlist | r36-final, 536163c |
+| Scan | 16 chains, every flop but the TAP's | 8,326 scan flops on 16 chains (508 to 532 a chain, `doc/scan_chains.rst`); the shift and four-state simulations pass on the final netlist | r36-final, 536163c |
 | SINR latency | at most 18 cycles after a group's last weight beat | 15 cycles on the final netlist (`make sinr-latency`) | r36-final, 536163c |
 | Routing, DRC, LVS, antenna | clean | 0 router markers; DRC and LVS pass (the deck's judged rules, macros as black boxes); ASAP7 has no antenna rules | r34-route, r37-signoff, 536163c |
 | Electrical | slew at most 0.32 ns | 31 pins over at SS, 57 at TT, 71 at FF, worst 0.366 ns at FF in the LLR generator | r37-signoff, 536163c |
