@@ -135,11 +135,18 @@ set_output_delay {*}$clk_reference -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets
 set reset_ports [get_ports {rst_n ctl_rst_n trst_n}]
-# rst_n and ctl_rst_n are asynchronous and enter through the two-flop reset synchronizers (in
-# test mode straight to the flops). trst_n clears the TAP flops asynchronously, also with tck
-# stopped. We bound each to one core period.
+# In func and mbist, rst_n and ctl_rst_n reach only the first flops of their two-flop reset
+# synchronizers and the synchronizers' test-mode bypass gates, and trst_n the TAP flops'
+# asynchronous clears and sets (80 endpoints a mode on the r26-final database). In shift and capture (test_mode 1) the synchronizers are bypassed,
+# and rst_n and ctl_rst_n also reach the synchronous reset logic in front of 1,262 flops and a
+# clock gate (1,341 endpoints a mode). We bound each path to one core period, which is also the
+# least time the tester leaves between a reset pin's change and the next clk edge.
 set_max_delay 889.0 -ignore_clock_latency -from $reset_ports
-# No clock launches the reset pins, so they have no hold check
+# No clock launches the reset pins. In func and mbist they are asynchronous to every clock and
+# enter through synchronizers or clear the TAP flops. In shift and capture the tester holds
+# them at their inactive level through every shift and capture cycle, and changes them only in
+# a reset sequence with clk and tck stopped (integration notes, resets in test), so no clock
+# edge samples them while they change: they have no hold check in any mode.
 set_false_path -hold -from $reset_ports
 
 # tck crossings

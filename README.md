@@ -81,7 +81,7 @@ routability-driven modes, since none of these checks depends on them.
 | `make estimate-check` | the estimates after the tree and after global route against extraction, by clock group and endpoint (`scripts/estimate_table.py`) |
 | `make figures` | the unit picture, the drop maps per rail and the scan chain table from the final layout and the last sign-off run |
 | `make netlist-checks` | scan shift, four-state and SINR latency (`make sinr-latency`) simulations of the latest netlist |
-| `make signoff` | every stage to GDS, the whole sign-off run, the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database and the netlist checks of the final netlist; outside CI (about 4 hours on 15 cores: synthesis to placement 43 min, tree 19 min, global route 23 min, detailed route 1 h 45 min with `FLOW_CORES=12`, final 10 min, sign-off 33 min, own checks about 15 min) |
+| `make signoff` | every stage to GDS, the whole sign-off run, the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database, the netlist checks of the final netlist, the hand-off views and the Liberty check; outside CI. On 15 cores in the third pass: synthesis 6 min, floorplan and placement 27 min, tree 24 min, global route 52 min (its repair at 15 ps of hold margin), detailed route 1 h 46 min with `FLOW_CORES=12`, ECO 10 min, final 13 min, sign-off run 24 min, netlist checks 12 min, with other work sharing the cores |
 | `make bump-sources-check` | fails when `signoff/bump_sources.toml` differs from the place stage's feed points |
 
 CI (`.ci/run`, which calls `make test`) took 20 min 20 s in a clean clone with an empty HOME at
