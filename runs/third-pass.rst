@@ -232,3 +232,15 @@ Own checks on the same layout: the drop per rail (``scripts/ir_per_rail.py``) pa
 2.04% and VSS 2.29% at 1.25 times; scan shift through 16 chains, the four-state simulation and
 the SINR latency (15 cycles) pass on the final netlist; the floorplan rules fail on channel 1
 (67.2%). The views and the Liberty check were not run on this layout.
+
+CI
+--
+
+CI now runs the function checks beside synthesis and takes the flow only through global
+placement, in a folder of its own, with the timing-driven and routability-driven modes off, then
+legalizes the cells and connects their supplies (``flow/scripts/ci_legalize.tcl``) for the early
+check and the floorplan rules. On raw global placement those rules failed (6 cells in the
+keep-out, 894 supply pins of the new port buffers unconnected); a first try also let CI's ``-j2``
+reach ORFS, which started io placement before global placement had written its database. In a
+clean clone with an empty HOME at commit 5f135db, with nothing else running, ``.ci/run`` took
+895 s (14 min 55 s); it took 51 min in the second pass with a flow run beside it.

@@ -84,11 +84,9 @@ routability-driven modes, since none of these checks depends on them.
 | `make signoff` | every stage to GDS, the whole sign-off run, the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database, the netlist checks of the final netlist, the hand-off views and the Liberty check; outside CI. On 15 cores in the third pass: synthesis 6 min, floorplan and placement 27 min, tree 24 min, global route 52 min (its repair at 15 ps of hold margin), detailed route 1 h 46 min with `FLOW_CORES=12`, ECO 10 min, final 13 min, sign-off run 24 min, netlist checks 12 min, with other work sharing the cores |
 | `make bump-sources-check` | fails when `signoff/bump_sources.toml` differs from the place stage's feed points |
 
-CI (`.ci/run`, which calls `make test`) took 20 min 20 s in a clean clone with an empty HOME at
-commit 9422da1, with the flow's detailed route running beside it on 12 of the 15 cores:
-synthesis 8 min 24 s with the function checks beside it, floorplan 2 min, global placement and
-legalization 5 min, then the early check (3 min) beside the floorplan rules. It was not measured
-alone this time.
+CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
+at commit 5f135db (synthesis with the function checks beside it, floorplan, global placement and
+legalization, then the early check beside the floorplan rules).
 
 `build/` is kept out of git. A stage is redone when the content of its inputs changes.
 
