@@ -191,6 +191,37 @@ drivers of the slow nets), a split of a clock leaf whose registers spread, the r
 routed databases so that an ECO can add buffers, room in channel 1 for the hold buffers, and the
 AXI4-Lite outputs held low from the reset pin after power-up (see ``r37-signoff``).
 
+Estimate against extraction on the third layout
+-----------------------------------------------
+
+The sessions of ``make estimate-check`` on the databases of ``r32-cts``, ``r33-grt`` and
+``r36-final`` (started by hand, since the SDC's comments had changed after the layout and the
+target would have rebuilt every stage), table by ``scripts/estimate_table.py``::
+
+   SLOW group                    4_cts   5_1_grt   6_final   tree-ext   grt-ext
+        clk gated                409.4     463.0     417.8       -8.4     +45.2
+        clk macros               427.8     482.5     428.2       -0.4     +54.3
+        clk port regs            406.2     459.1     416.1       -9.9     +43.0
+        clk registers            405.6     458.7     405.1       +0.5     +53.6
+        ctl_clk registers        402.2     458.6     414.6      -12.4     +44.0
+   FAST group
+        clk gated                246.0     281.0     254.2       -8.2     +26.8
+        clk macros               264.2     300.8     268.2       -4.0     +32.6
+        clk port regs            245.5     281.1     255.3       -9.8     +25.8
+        clk registers            247.3     282.1     250.7       -3.4     +31.4
+        ctl_clk registers        238.4     274.8     248.0       -9.6     +26.8
+   Clock nets' wire capacitance, estimate over extraction (slow corner)
+     tree (placement estimate)     1030 nets    3214.7 fF against   3348.5 fF: 0.960
+     global route (estimate)       1030 nets    4265.6 fF against   3348.5 fF: 1.274
+   FAST hold  global route (estimate)      worst  50: mean   +7.4 median   +8.6 min   -2.7 max  +15.4
+
+The fitted tree estimate holds on a second layout for the registers and the macros (within 4 ps),
+while the gated registers, the port registers and ``ctl_clk`` read 8 to 12 ps early, as on the
+second layout. The global-route estimate is still 43 to 54 ps late at SS. Its hold figures on the
+50 worst endpoints moved from 13.0 ps optimistic (mean, second layout) to 7.4 ps, so the 15 ps
+margin after global route covered them; the one hold miss left (-0.023 ps) is a scan path with no
+cell between its flops.
+
 r37-signoff: the whole sign-off run of the third layout
 ------------------------------------------------------
 
