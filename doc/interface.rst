@@ -573,9 +573,14 @@ Edge Pin falls                                           Pin rises
 4    no transfer completes                               first edge at which a transfer can complete
 ==== =================================================== =================================================
 
-A transfer that completes at edges 1 to 3 after the pin falls is lost with the rest of the
-domain's state. From edge 4 after the pin falls up to edge 3 after it rises, no transfer completes
-on the domain's ports. A master that raises valid in the first cycle after the domain leaves reset
+A stream transfer that completes at edges 1 to 3 after ``rst_n`` falls is lost with the rest of the
+core's state. The AXI4-Lite handshake outputs (``axil_awready``, ``axil_wready``, ``axil_bvalid``,
+``axil_arready`` and ``axil_rvalid``) do not wait for the synchronizer. Each is gated with the
+``ctl_rst_n`` pin, so it is low as soon as the pin is low, also from power-up before any clock
+edge, and no AXI4-Lite transfer completes from the pin's fall up to edge 3 after it rises. A request
+that the master offers in the two edges before the domain enters reset may still reach the
+registers, and the reset then clears it. From edge 4 after the pin falls up to edge 3 after it
+rises, no transfer completes on the domain's ports. A master that raises valid in the first cycle after the domain leaves reset
 (between edges 2 and 3) sees ready low, holds its beat, and the beat is taken at edge 4. For the
 AXI4-Lite port these are ``ctl_clk`` edges, and a read in that first cycle returns the reset
 values. For the stream ports the resynchronization above applies, so a start-of-slot beat or a

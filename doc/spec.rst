@@ -775,7 +775,17 @@ found output setup misses of -4.34 ns in the shift mode and -0.23 ns in the capt
 reset comes straight from its pin, so the pin had a combinational path to them. They now come
 straight from their flops, which clear at the edge after the domain enters reset: edge 3 after
 the pin falls, as the interface document's reset table already gave. Bench, coverage and mutants
-pass on the changed RTL. Coverage
+pass on the changed RTL.
+
+A second change followed from the whole sign-off run ``r37-signoff``. Its bench runs on the final
+netlist start the flops from random values, and every run from the third seed failed with
+``axil_bvalid`` high at core cycle 6: after power-up the five outputs showed their flops' start
+values until ``ctl_rst_n`` had passed its synchronizer. Each output is now its flop ANDed with the
+``ctl_rst_n`` pin, in every mode, and the handshakes inside the block use the flops, so that the
+pin reaches no flop through these gates. The path from the pin to the five outputs is bounded by
+one ``ctl_clk`` period in the constraints, which leaves it the budget of a flop-launched output
+(0.89 ns in func, 5 ns in shift). The bench now checks the five outputs from the first core edge
+of each run. Coverage
 of 90% of lines and branches is checked in CI (``make test`` runs sign-off's coverage check on
 every landing), together with the bench and the mutants.
 

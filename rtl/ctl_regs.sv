@@ -9,6 +9,7 @@ module ctl_regs #(
 ) (
   input  logic        ctl_clk,
   input  logic        ctl_rst,
+  input  logic        ctl_rst_n,
 
   input  logic [11:0] axil_awaddr,
   input  logic        axil_awvalid,
@@ -101,8 +102,8 @@ module ctl_regs #(
   logic        take_changed;
 
   // write channels
-  assign address_handshake = axil_awvalid && axil_awready;
-  assign data_handshake = axil_wvalid && axil_wready;
+  assign address_handshake = axil_awvalid && awready_reg;
+  assign data_handshake = axil_wvalid && wready_reg;
   assign write_fire = write_address_held && write_data_held;
 
   assign address_held_next = !write_fire && (write_address_held || address_handshake);
@@ -141,13 +142,12 @@ module ctl_regs #(
     end
   end
 
-  // The ready and valid outputs come straight from flops, which take the reset one edge after
-  // ctl_rst rises (edge 3 after the pin falls, as the interface document gives). Gating them with
-  // ctl_rst would put a path from the ctl_rst_n pin to these outputs in test mode, where the pin
-  // drives the reset directly.
-  assign axil_awready = awready_reg;
-  assign axil_wready = wready_reg;
-  assign axil_bvalid = bvalid_reg;
+  // The reset pin holds the ready and valid outputs low from its fall, also at power-up, until the
+  // synchronized reset has cleared their flops. The handshakes use the flops, so that the pin
+  // reaches no flop here.
+  assign axil_awready = awready_reg && ctl_rst_n;
+  assign axil_wready = wready_reg && ctl_rst_n;
+  assign axil_bvalid = bvalid_reg && ctl_rst_n;
   assign axil_bresp = 2'b00;
 
   // staging settings
@@ -235,7 +235,7 @@ module ctl_regs #(
     endcase
   end
 
-  assign read_handshake = axil_arvalid && axil_arready;
+  assign read_handshake = axil_arvalid && arready_reg;
   assign rvalid_next = read_handshake || (rvalid_reg && !axil_rready);
 
   always_ff @(posedge ctl_clk) begin
@@ -252,8 +252,8 @@ module ctl_regs #(
     end
   end
 
-  assign axil_arready = arready_reg;
-  assign axil_rvalid = rvalid_reg;
+  assign axil_arready = arready_reg && ctl_rst_n;
+  assign axil_rvalid = rvalid_reg && ctl_rst_n;
   assign axil_rresp = 2'b00;
 
 endmodule

@@ -210,6 +210,7 @@ module walnut_llr
   ) u_ctl_regs (
     .ctl_clk            (ctl_clk),
     .ctl_rst            (ctl_rst),
+    .ctl_rst_n          (ctl_rst_n),
     .axil_awaddr        (axil_awaddr),
     .axil_awvalid       (axil_awvalid),
     .axil_awready       (axil_awready),

@@ -136,11 +136,13 @@ set_output_delay {*}$clk_reference -min 0.0 [get_ports {scan_out[*]}]
 # Resets
 set reset_ports [get_ports {rst_n ctl_rst_n trst_n}]
 # In func and mbist, rst_n and ctl_rst_n reach only the first flops of their two-flop reset
-# synchronizers and the synchronizers' test-mode bypass gates, and trst_n the TAP flops'
-# asynchronous clears and sets (80 endpoints a mode on the r26-final database). In shift and capture (test_mode 1) the synchronizers are bypassed,
-# and rst_n and ctl_rst_n also reach the synchronous reset logic in front of 1,262 flops and a
-# clock gate (1,341 endpoints a mode). We bound each path to one core period, which is also the
-# least time the tester leaves between a reset pin's change and the next clk edge.
+# synchronizers and the synchronizers' test-mode bypass gates, ctl_rst_n also the five AXI4-Lite
+# handshake outputs (below), and trst_n the TAP flops' asynchronous clears and sets (80 flop
+# endpoints a mode on the r26-final database). In shift and capture (test_mode 1) the
+# synchronizers are bypassed, and rst_n and ctl_rst_n also reach the synchronous reset logic in
+# front of 1,262 flops and a clock gate (1,341 endpoints a mode). We bound each path to one core
+# period, which is also the least time the tester leaves between a reset pin's change and the
+# next clk edge.
 set_max_delay 889.0 -ignore_clock_latency -from $reset_ports
 # No clock launches the reset pins. In func and mbist they are asynchronous to every clock and
 # enter through synchronizers or clear the TAP flops. In shift and capture the tester holds
@@ -148,6 +150,12 @@ set_max_delay 889.0 -ignore_clock_latency -from $reset_ports
 # a reset sequence with clk and tck stopped (integration notes, resets in test), so no clock
 # edge samples them while they change: they have no hold check in any mode.
 set_false_path -hold -from $reset_ports
+# ctl_rst_n also holds the five AXI4-Lite handshake outputs low through an AND gate each, from
+# its fall until the synchronized reset has cleared their flops. The master samples them at
+# ctl_clk edges, so we bound the pin's path to them by one ctl_clk period, which leaves them the
+# same budget as an output launched by a flop.
+set handshake_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid}]
+set_max_delay $ctl_period -ignore_clock_latency -from [get_ports ctl_rst_n] -to $handshake_outputs
 
 # tck crossings
 set core_clocks [get_clocks {clk ctl_clk}]
