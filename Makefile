@@ -70,9 +70,10 @@ bump-sources-check: place
 
 # every stage to GDS, the whole sign-off run, the drop per rail, the floorplan rules on the
 # final database, the netlist checks, the hand-off views and the check of the Liberty views;
-# hours, so outside CI
+# hours, so outside CI. The views are built first, since the sign-off run compares the committed
+# ones with them.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-signoff: final bump-sources-check
+signoff: final bump-sources-check views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) || status=1; \
 	$(PYTHON) scripts/ir_per_rail.py $(OUT)/signoff/walnut_llr --out $(OUT)/signoff/ir_per_rail.txt || status=1; \

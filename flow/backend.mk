@@ -49,7 +49,21 @@ FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/scripts/eco.tcl
 FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_DIR)/scripts/final_pre.tcl \
   $(FLOW_DIR)/scripts/final_post.tcl
 
-FLOW_BACKEND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+# From the tree on, hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the
+# platform bars with every other xp cell. On the third layout the tree and global-route repairs put
+# 1,557 BUFx2 hold buffers into channel 1 alone, in front of the weight macros' inputs, and took it
+# from 54.9% to 67.2%. At FF, HB4xp67 gives 33.8 ps in 0.378 um of row against 12.8 ps in 0.27 um
+# for BUFx2 (Liberty, smallest load), about twice the delay per area. Repairing the FF hold of the
+# third layout's tree database again from scratch took 3,598 HB4xp67 (367 um2) in place of 7,341
+# BUFx2 (535 um2).
+FLOW_XP_CELLS := $(shell sed -n 's/^MACRO \([A-Za-z0-9]*xp[0-9]*\)_ASAP7_75t_R$$/\1/p' \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef)
+ifeq ($(filter HB4xp67,$(FLOW_XP_CELLS)),)
+$(error backend.mk: no xp cells read from the ASAP7 R library LEF)
+endif
+FLOW_BACKEND_DONT_USE = $(filter-out *xp*_ASAP7*,$(FLOW_DONT_USE)) \
+  $(addsuffix _ASAP7*,$(filter-out HB%,$(FLOW_XP_CELLS)))
+FLOW_BACKEND = $(ORFS) DONT_USE_CELLS="$(FLOW_BACKEND_DONT_USE)"
 
 # Slack and clock arrival with one corner loaded at a time, after the tree and at the end
 define flow_corner_reports
@@ -78,22 +92,22 @@ cts: place
 	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_BACKEND) $(FLOW_CTS_SETTINGS) clean_cts do-cts && \
 	  $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/cts_hold.tcl CORNERS=slow RUN_LOG_NAME_STEM=4_2_cts_hold_slow && \
 	  $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/cts_hold.tcl CORNERS=fast RUN_LOG_NAME_STEM=4_3_cts_hold_fast && \
-	  $(call flow_corner_reports,4_cts),$(FLOW_DONT_USE) $(FLOW_CTS_SETTINGS))
+	  $(call flow_corner_reports,4_cts),$(FLOW_BACKEND_DONT_USE) $(FLOW_CTS_SETTINGS))
 
 grt: cts
 	$(call flow_stage,grt,$(FLOW_GRT_INPUTS),$(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/grt_clock.tcl CORNERS=slow \
 	    GRT_CLOCK_SLEW=$(GRT_CLOCK_SLEW) RUN_LOG_NAME_STEM=5_0_grt_clock && \
-	  $(FLOW_BACKEND) $(FLOW_GRT_SETTINGS) clean_route do-5_1_grt,$(FLOW_DONT_USE) $(FLOW_GRT_SETTINGS) $(GRT_CLOCK_SLEW))
+	  $(FLOW_BACKEND) $(FLOW_GRT_SETTINGS) clean_route do-5_1_grt,$(FLOW_BACKEND_DONT_USE) $(FLOW_GRT_SETTINGS) $(GRT_CLOCK_SLEW))
 
 route: grt
-	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_BACKEND) $(FLOW_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_DONT_USE) $(FLOW_ROUTE_SETTINGS))
+	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_BACKEND) $(FLOW_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_BACKEND_DONT_USE) $(FLOW_ROUTE_SETTINGS))
 
 eco: route
-	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(call flow_eco),$(FLOW_DONT_USE))
+	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(call flow_eco),$(FLOW_BACKEND_DONT_USE))
 
 final: eco
 	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),$(FLOW_BACKEND) $(FLOW_FINAL_SETTINGS) clean_finish do-finish do-gds && \
-	  $(call flow_corner_reports,6_final),$(FLOW_DONT_USE) $(FLOW_FINAL_SETTINGS))
+	  $(call flow_corner_reports,6_final),$(FLOW_BACKEND_DONT_USE) $(FLOW_FINAL_SETTINGS))
 
 # Estimate against extraction on the stage databases (flow/scripts/estimate_check.tcl), one stage
 # and one corner a session, and the table of scripts/estimate_table.py. Not part of the chain.

@@ -30,7 +30,7 @@ views: final
 	  $(call flow_view,liberty,slow) && $(call flow_view,liberty,fast) && \
 	  $(call flow_view,lef,slow) && $(call flow_view,netlist,slow) && \
 	  $(call flow_sdc_view,func) && $(call flow_sdc_view,mbist) && \
-	  $(call flow_sdc_view,shift) && $(call flow_sdc_view,capture),$(FLOW_DONT_USE) $(abspath $(VIEWS_DIR)) $(VIEW_RUN))
+	  $(call flow_sdc_view,shift) && $(call flow_sdc_view,capture),$(FLOW_BACKEND_DONT_USE) $(abspath $(VIEWS_DIR)) $(VIEW_RUN))
 
 # Each corner's Liberty view against the block at that corner (scripts/liberty_check.tcl).
 # Both corners run, and the target fails when either does.
