@@ -573,14 +573,23 @@ Edge Pin falls                                           Pin rises
 4    no transfer completes                               first edge at which a transfer can complete
 ==== =================================================== =================================================
 
-A stream transfer that completes at edges 1 to 3 after ``rst_n`` falls is lost with the rest of the
-core's state. The AXI4-Lite handshake outputs (``axil_awready``, ``axil_wready``, ``axil_bvalid``,
+A stream transfer that completes at edges 1 to 3 after ``rst_n`` falls is lost with the rest of
+the core's state. From edge 4 after the pin falls up to edge 3 after it rises, no transfer
+completes on the domain's ports.
+
+The AXI4-Lite handshake outputs (``axil_awready``, ``axil_wready``, ``axil_bvalid``,
 ``axil_arready`` and ``axil_rvalid``) do not wait for the synchronizer. Each is gated with the
-``ctl_rst_n`` pin, so it is low as soon as the pin is low, also from power-up before any clock
-edge, and no AXI4-Lite transfer completes from the pin's fall up to edge 3 after it rises. A request
-that the master offers in the two edges before the domain enters reset may still reach the
-registers, and the reset then clears it. From edge 4 after the pin falls up to edge 3 after it
-rises, no transfer completes on the domain's ports. A master that raises valid in the first cycle after the domain leaves reset
+``ctl_rst_n`` pin, so it is low whenever the pin is low, also from power-up before any clock edge,
+and no AXI4-Lite transfer completes from the pin's fall up to edge 3 after it rises. The
+handshakes inside the block use the flops behind the gates, because the pin must not reach a flop
+unsynchronized. A write that the master still offers at edges 1 and 2 after the pin falls can
+therefore act on the registers although the port never showed ready. The reset then clears the
+control registers, but a write to ``MBIST_CTRL`` or ``ERR_CLEAR`` has already started MBIST or
+cleared counters in the core domain, and a master that keeps offering the write after the release
+has it taken a second time. The chip's AXI4-Lite master must therefore be reset with
+``ctl_rst_n``, which holds its valid outputs low as the protocol requires during reset.
+
+A master that raises valid in the first cycle after the domain leaves reset
 (between edges 2 and 3) sees ready low, holds its beat, and the beat is taken at edge 4. For the
 AXI4-Lite port these are ``ctl_clk`` edges, and a read in that first cycle returns the reset
 values. For the stream ports the resynchronization above applies, so a start-of-slot beat or a

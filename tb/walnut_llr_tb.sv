@@ -260,6 +260,15 @@ module walnut_llr_tb;
 
     if (cycle > watchdog_cycles)
       fail($sformatf("watchdog: the run did not end within %0d core cycles", watchdog_cycles));
+
+    // No AXI4-Lite ready or valid while the control domain is in reset, also before checks_on and
+    // with unknown start values
+    if (cycle >= ctl_quiet_from && cycle <= ctl_quiet_to)
+      if (edge_axil_awready !== 1'b0 || edge_axil_wready !== 1'b0 || edge_axil_bvalid !== 1'b0 ||
+          edge_axil_arready !== 1'b0 || edge_axil_rvalid !== 1'b0)
+        fail($sformatf("AXI4-Lite awready %b wready %b bvalid %b arready %b rvalid %b with the control domain in reset",
+                       edge_axil_awready, edge_axil_wready, edge_axil_bvalid, edge_axil_arready, edge_axil_rvalid));
+
     if (!checks_on) return;
 
     // Stream handshakes
@@ -295,11 +304,6 @@ module walnut_llr_tb;
       if (edge_smp_tready || edge_wgt_tready || edge_llr_tvalid)
         fail("a stream port offered a transfer while the core was in reset");
     if (activity_logging) activity_log.push_back(edge_smp_tready || edge_wgt_tready || edge_llr_tvalid);
-
-    // No AXI4-Lite ready while the control domain is in reset
-    if (cycle >= ctl_quiet_from && cycle <= ctl_quiet_to)
-      if (edge_axil_awready || edge_axil_wready || edge_axil_arready || edge_axil_bvalid || edge_axil_rvalid)
-        fail("an AXI4-Lite ready or valid was high while the control domain was in reset");
 
     // AXI4-Lite outputs change only after a divided clock edge
     axil_outputs = {edge_axil_awready, edge_axil_wready, edge_axil_bresp, edge_axil_bvalid, edge_axil_arready,
@@ -485,7 +489,7 @@ module walnut_llr_tb;
         if (step > 400) fail($sformatf("no write response from %h", write_address));
       end while (!edge_axil_bvalid);
       if (edge_axil_bresp != 2'b00) fail($sformatf("write response %0d from %h", edge_axil_bresp, write_address));
-      axil_write_waiting = 1'b0;
+      axil_write_waiting = !axil_bready;
       axil_write_request = 1'b0;
     end
   end
@@ -516,7 +520,7 @@ module walnut_llr_tb;
       end while (!edge_axil_rvalid);
       if (edge_axil_rresp != 2'b00) fail($sformatf("read response %0d from %h", edge_axil_rresp, read_address));
       read_data = edge_axil_rdata;
-      axil_read_waiting = 1'b0;
+      axil_read_waiting = !axil_rready;
       axil_read_request = 1'b0;
     end
   end
@@ -647,7 +651,7 @@ module walnut_llr_tb;
   task automatic ctl_reset_pulse(input int low_ctl_cycles, output longint exit_edge);
     align_ctl();
     ctl_rst_n = 1'b0;
-    ctl_quiet_from = cycle + 8;
+    ctl_quiet_from = cycle + 1;
     ctl_quiet_to = NEVER;
     repeat (low_ctl_cycles < 4 ? 4 : low_ctl_cycles) next_ctl_cycle();
     ctl_rst_n = 1'b1;
@@ -961,14 +965,15 @@ module walnut_llr_tb;
     axil_bready = 1'b1;
     axil_rready = 1'b1;
 
+    // ctl_rst_n is low from time 0, so the AXI4-Lite outputs are held low from the first edge
+    ctl_quiet_from = 1;
+
     // trst_n falls after time 0, because an asynchronous reset that is low from the start has no edge to act on
     next_cycle();
     trst_n = 1'b0;
     wait_cycles(3);
     core_quiet_from = 8;
     core_quiet_to = NEVER;
-    ctl_quiet_from = 12;
-    ctl_quiet_to = NEVER;
     checks_on = 1'b1;
     wait_cycles(20);
     align_ctl();
@@ -1422,7 +1427,7 @@ module walnut_llr_tb;
     // Control reset from the pin
     align_ctl();
     ctl_rst_n = 1'b0;
-    ctl_quiet_from = cycle + 3;
+    ctl_quiet_from = cycle + 1;
     ctl_quiet_to = NEVER;
     repeat (4) next_ctl_cycle();
     ctl_rst_n = 1'b1;
@@ -1539,6 +1544,23 @@ module walnut_llr_tb;
     // Slot 3 keeps slot 2's settings
     first_beat = send_slot(3, 2, 40, 12, 13);
     wait_drained();
+
+    // Control reset with a write response and read data left on the port
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+    fork
+      axil_write(REG_NOISE_VAR, {16'h0, noise_second});
+      axil_read(REG_ID, data);
+    join
+    if (!edge_axil_bvalid || !edge_axil_rvalid)
+      fail("bench: no write response or read data held before a control reset");
+    ctl_reset_pulse(4, exit_edge);
+    axil_write_waiting = 1'b0;
+    axil_read_waiting = 1'b0;
+    axil_bready = 1'b1;
+    axil_rready = 1'b1;
+    wait_cycles(8);
+    axil_expect(REG_NOISE_VAR, 32'hFFFF_FFFF, 32'h0, "NOISE_VAR after a control reset with responses held");
     test_mode_resets();
 
     // A core reset now takes the committed set, which the control reset returned to zero
