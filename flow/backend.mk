@@ -14,17 +14,22 @@ FLOW_CTS_SETTINGS = \
   CTS_ARGS="-sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L"
 
 # Global route
-# The repair after global route keeps 15 ps of setup margin and 20% of slew and capacitance
+# The repair after global route keeps 15 ps of setup margin and 20% of capacitance
 # margin: in the first pass setup fell 13.5 ps from global route to extraction (-2.0 to -15.5
 # ps), and a fanout-87 net of the loader passed the slew limit once routed (0.375 ns against
 # 0.32). Hold keeps 15 ps: on the second layout the 50 worst hold endpoints at FF read 9.5 to
 # 16.9 ps (mean 13.0) better at global route than extracted (runs/clock-estimate.rst), and the
 # 10 ps kept there left 7 endpoints at -4.7 ps in r28-signoff; what remains after routing is
 # the ECO's (eco.tcl). GRT_CLOCK_SLEW: see grt_clock.tcl.
+# Slew keeps 45% of margin. On the third layout every slew miss lay on two nets that placement
+# had buffered with fanouts of 118 and 72. The worst (in the LLR generator) read 219 ps at FF and
+# 202 ps at SS at global route and 366 and 327 ps extracted, up to 1.67 times as much, against
+# the Liberty limit of 320 ps. Most of its load is M2 and M3 wire and input pins. 320 / 1.67
+# leaves 191 ps for the estimate, so the repair holds it under 176.
 FLOW_GRT_SETTINGS = \
   PRE_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/grt_pre.tcl \
   POST_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/grt_post.tcl \
-  SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=20
+  SETUP_SLACK_MARGIN=15 HOLD_SLACK_MARGIN=15 SLEW_MARGIN=45 CAP_MARGIN=20
 GRT_CLOCK_SLEW = 62
 
 # Detailed route and fill
@@ -74,8 +79,9 @@ $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/corner_report.tcl CORNER_REPORT_S
 endef
 
 # ECO rounds on the routed database by threshold swaps (flow/scripts/eco.tcl), one corner a
-# session: setup at the slow corner, hold at the fast one, then a slow-corner check that takes back
-# hold swaps that cost setup. They start from the router's database (5_3_fillcell.odb) and end
+# session: setup and then slew at the slow corner, slew and then hold at the fast one (the
+# launching flop too where no gate lies between the flops), then a slow-corner check that takes
+# back hold and load swaps that cost setup. They start from the router's database (5_3_fillcell.odb) and end
 # in 5_route.odb, which the final stage reads.
 define flow_eco
 $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl CORNERS=slow ECO_CORNER=slow \
