@@ -72,10 +72,11 @@ bump-sources-check: place
 # final database, the netlist checks, the hand-off views and the check of the Liberty views;
 # hours, so outside CI. The views are built first, since the sign-off run compares the committed
 # ones with them.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run, and --release judges the release bars.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 signoff: final bump-sources-check views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(PYTHON) scripts/ir_per_rail.py $(OUT)/signoff/walnut_llr --out $(OUT)/signoff/ir_per_rail.txt || status=1; \
 	CHECK_ODB=$(abspath $(FINAL_ODB)) openroad -no_init -exit scripts/check_floorplan.tcl \
 	  | tee $(OUT)/signoff/check_floorplan_final.txt; \

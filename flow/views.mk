@@ -2,8 +2,9 @@
 # backend.mk.
 
 VIEWS_DIR ?= build/views
-# Named in the first line of each view (the release gives the run's name)
-VIEW_RUN ?= unnamed run
+# The layout's final run, named in the first line of each view. The committed views came from it,
+# and sign-off compares them with views built again.
+VIEW_RUN ?= r43-final
 
 FLOW_VIEW = $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl \
   VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_RUN="$(VIEW_RUN)" \
