@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 
 # Leaf nets of the register tree
 # Walked from the clk port through the tree's buffers, without entering a clock gate. The
-# builder's dummy loads are buffers with no output net.
+# builder's dummy loads (clkload inverters) have no output net.
 set leaf_drivers {}
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets]} {
@@ -29,6 +29,162 @@ while {[llength $nets]} {
     lappend leaf_drivers [$driver getInst]
   }
 }
+
+# Spread clock leaves
+# Behind a clock gate the tree builder can leave a leaf buffer at its H-tree tap, 45 to 100 um
+# from some of its registers (r37-signoff: 89 ps of clock-pin slew at TT, against 60). In
+# r36-final's extraction every leaf whose farthest clock pin lay within 30 um of its driver read
+# at most 27 ps at TT, and those reaching 45 um or more read 25 to 89 ps, as the route fell. The
+# tree's estimate doesn't rank them (30 ps for a leaf that extracted at 61), so we split by
+# distance. Pins beyond 30 um are taken in groups within 15 um of the farthest one left, and each
+# group gets a buffer of the driver's type at its centre, fed from the driver's input, so that
+# its registers keep their depth. A driver with no pin near it moves to its first group instead,
+# with the builder's dummy loads. Clock gates stay on their driver for the gate balance below.
+# The register tree's leaves get no such buffer (see below).
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_centred {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set leaf_reach [expr {30 * $dbu}]
+set leaf_buffers 0
+set leaf_moves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]] || $buffer in $leaf_drivers} {
+    continue
+  }
+  lassign [centre $buffer] driver_x driver_y
+  set near 0
+  set far {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        lappend dummies $inst
+      }
+      continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      incr near
+      continue
+    }
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $leaf_reach} {
+      lappend far [list $iterm $x $y $distance]
+    } else {
+      incr near
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+
+  set far [lsort -real -decreasing -index 3 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] - seed_x seed_y
+    set group {}
+    set rest {}
+    foreach pin $far {
+      lassign $pin iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_reach / 2} {
+        lappend group $pin
+      } else {
+        lappend rest $pin
+      }
+    }
+    set far $rest
+    set group_x [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / double([llength $group]))}]
+    set group_y [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / double([llength $group]))}]
+
+    if {$near == 0} {
+      place_centred $buffer $group_x $group_y
+      foreach dummy $dummies {
+        place_centred $dummy $group_x $group_y
+      }
+      set near [llength $group]
+      incr leaf_moves
+      utl::report [format "Clock leaf %s: driver moved %.1f um to its %d clock pins" [$net getName] \
+        [expr {double(abs($group_x - $driver_x) + abs($group_y - $driver_y)) / $dbu}] \
+        [llength $group]]
+      continue
+    }
+
+    set name clock_leaf_[incr leaf_buffers]
+    set second [odb::dbInst_create $block [$buffer getMaster] ${name}_buf]
+    set second_net [odb::dbNet_create $block ${name}_net]
+    $second_net setSigType CLOCK
+    [$second findITerm A] connect [[$buffer findITerm A] getNet]
+    [$second findITerm Y] connect $second_net
+    foreach pin $group {
+      set iterm [lindex $pin 0]
+      $iterm disconnect
+      $iterm connect $second_net
+    }
+    place_centred $second $group_x $group_y
+    utl::report [format "Clock leaf %s: %d of its clock pins, %.1f um from the driver, on %s" [$net getName] \
+      [llength $group] [expr {double([lindex $group 0 3]) / $dbu}] [$second getName]]
+  }
+}
+utl::report "Clock leaves: $leaf_moves drivers moved, $leaf_buffers buffers added"
+
+# Register tree outliers
+# A register more than 30 um from its register-tree leaf buffer moves to the nearest other leaf
+# buffer of that tree within 30 um. A buffer of its own would hang on a parent that drives ten
+# leaf buffers and some macro buffers. On r36's placement one such branch delayed all of them at
+# global route (14 ps on a leaf of port registers, 27 ps on the register itself), while each of
+# the three outliers had another leaf buffer within 4 to 15 um.
+set register_moves 0
+foreach buffer $leaf_drivers {
+  lassign [centre $buffer] driver_x driver_y
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"
+        || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [centre $inst] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} {
+      continue
+    }
+    set nearest ""
+    set nearest_distance $leaf_reach
+    foreach other $leaf_drivers {
+      lassign [centre $other] other_x other_y
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr register_moves
+    utl::report [format "Register %s: from %s to %s, %.1f um away" [$inst getName] [$buffer getName] \
+      [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+  }
+}
+utl::report "Register tree outliers moved: $register_moves"
 
 # Macro clock pins
 # Each pin gets a clock buffer of its own beside it, driven from the net that feeds the nearest
