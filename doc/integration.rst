@@ -159,8 +159,9 @@ Both synchronized resets take effect at the second rising edge of the domain's c
 changes, and the ready outputs follow one edge later. The exception is the five AXI4-Lite
 handshake outputs (``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready``,
 ``axil_rvalid``), which are gated with the ``ctl_rst_n`` pin itself. They are low whenever the pin
-is low, from power-up on, and the path from the pin to them is timed to one ``ctl_clk`` period
-less their output budget. The chip's AXI4-Lite master and the
+is low, from power-up on. The path from the pin to them has no timing check in the block's
+constraints, and the chip should give it none either: it acts only while the master is held in
+reset with the same pin. The chip's AXI4-Lite master and the
 interconnect in front of it must be reset together with ``ctl_rst_n``, because a control reset
 drops a transaction in progress. ``trst_n`` should be released with ``tms`` high or ``tck``
 stopped, so that its release does not meet a ``tck`` edge.

@@ -782,10 +782,12 @@ netlist start the flops from random values, and every run from the third seed fa
 ``axil_bvalid`` high at core cycle 6: after power-up the five outputs showed their flops' start
 values until ``ctl_rst_n`` had passed its synchronizer. Each output is now its flop ANDed with the
 ``ctl_rst_n`` pin, in every mode, and the handshakes inside the block use the flops, so that the
-pin reaches no flop through these gates. The path from the pin to the five outputs is bounded by
-one ``ctl_clk`` period in the constraints, which leaves it the budget of a flop-launched output
-(0.89 ns in func, 5 ns in shift). The bench now checks the five outputs from the first core edge
-of each run. Coverage
+pin reaches no flop through these gates. The constraints give the path from the pin to the five
+outputs no timing check. The pin's fall is asynchronous and the chip's AXI4-Lite master is reset
+with it, and at its release the flops behind the gates are still held at 0, which the bench checks
+at every release. A bound of one core period, as the other reset paths have, would leave these
+outputs nothing once their output budget is taken, and the specification's limit allows no longer
+bound. The bench now checks the five outputs from the first core edge of each run. Coverage
 of 90% of lines and branches is checked in CI (``make test`` runs sign-off's coverage check on
 every landing), together with the bench and the mutants.
 

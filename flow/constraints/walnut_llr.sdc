@@ -151,11 +151,15 @@ set_max_delay 889.0 -ignore_clock_latency -from $reset_ports
 # edge samples them while they change: they have no hold check in any mode.
 set_false_path -hold -from $reset_ports
 # ctl_rst_n also holds the five AXI4-Lite handshake outputs low through an AND gate each, from
-# its fall until the synchronized reset has cleared their flops. The master samples them at
-# ctl_clk edges, so we bound the pin's path to them by one ctl_clk period, which leaves them the
-# same budget as an output launched by a flop.
+# its fall until the synchronized reset has cleared their flops. The fall is asynchronous to every
+# clock, and the chip's AXI4-Lite master is reset by the same pin. In func and mbist the flops are
+# still held at 0 by the synchronized reset at the release, so the outputs do not change (the
+# testbench checks them low up to edge 3 after every release). In shift and capture the tester
+# changes the pin only with the clocks stopped. These paths have no timing check: the bound of
+# one core period that the other reset paths get would leave them nothing after the output
+# budget.
 set handshake_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_arready axil_rvalid}]
-set_max_delay $ctl_period -ignore_clock_latency -from [get_ports ctl_rst_n] -to $handshake_outputs
+set_false_path -from [get_ports ctl_rst_n] -to $handshake_outputs
 
 # tck crossings
 set core_clocks [get_clocks {clk ctl_clk}]
