@@ -15,6 +15,19 @@ odb = "build/flow/results/asap7/walnut_llr/base/$stage.odb"
 gds = "build/flow/results/asap7/walnut_llr/base/6_final.gds"
 
 # Modes
+# Hand-off views of the final layout, built by make views and committed under views/
+[[rebuilt]]
+committed = "views/walnut_llr.lef"
+built = "build/views/walnut_llr.lef"
+
+[[rebuilt]]
+committed = "views/walnut_llr_SS.lib"
+built = "build/views/walnut_llr_SS.lib"
+
+[[rebuilt]]
+committed = "views/walnut_llr_FF.lib"
+built = "build/views/walnut_llr_FF.lib"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/walnut_llr.sdc"]
