@@ -98,7 +98,7 @@ minimum delay is zero, so the chip must close hold across the boundary with its 
 
 In functional and MBIST operation ``scan_en`` and ``test_mode`` must be 0. The 16 scan chains are
 stitched in the block's layout, and the chip connects ``scan_in`` and ``scan_out`` to its test
-controller. The chains of the final netlist of ``r36-final``, traced by ``scripts/chain_table.py``
+controller. The chains of the final netlist of ``r46-final``, traced by ``scripts/chain_table.py``
 (``make figures``):
 
 .. include:: scan_chains.rst
@@ -234,6 +234,30 @@ netlist. The macros' timing and power views are typical-only, so every figure th
 is an estimate.
 
 
+Static drop
+===========
+
+The sign-off run ``r47-signoff`` analyses the static drop of the final layout ``r46-final`` per
+rail, fed from ideal supplies at the bump feed points of ``signoff/bump_sources.toml`` (the M9
+straps under each 16 um pad of the 50 um checkerboard above). The current is that of the
+power-virus workload (the bench's ``power_virus`` run on the final netlist, mode ``func``, TT),
+141.0 mW in all, of which 106.1 mW lie in the macros at their Liberty power plus the 6, 4 and
+3 mW estimates. ``scripts/ir_per_rail.py`` scales the drop to 1.25 times that power.
+
+====== ============ ============ ============== ================================== =====================
+Rail   1 x power    1.25 x       Limit (1.25 x) Worst at (um)                      Picture
+====== ============ ============ ============== ================================== =====================
+VDD    1.58%        1.97%        3%             (247.0, 51.7), SINR table 1 macro  ``figures/drop_VDD.png``
+VSS    1.83%        2.28%        3%             (247.0, 17.7), SINR table 0 macro  ``figures/drop_VSS.png``
+====== ============ ============ ============== ================================== =====================
+
+Both worst points lie on the SINR tables at the east edge, between bump rows. The drop of the
+chip's supply network up to the bumps adds to the block's own. If the chip holds the same 3% per
+rail at 1.25 times the power-virus power from its supply to the cells, the block takes 1.97% on
+VDD and 2.28% on VSS, which leaves 1.03% and 0.72% (7.2 mV and 5.0 mV) for the chip's network and
+package up to the bumps.
+
+
 Timing views
 ============
 
@@ -241,15 +265,18 @@ Timing views
 a LEF abstract, a Liberty model for SS and one for FF, the netlist with and without supply pins,
 one SPEF per corner and the SDC of each mode. Each Liberty model is written in a session with only
 its corner loaded, because with both loaded the fast model took the slow clock-to-output (542.7 ps
-against 324.7 ps on ``llr_tvalid`` in a trial on the ``r26-final`` database). The views were tried
-on that database only; the release builds them from the signed-off layout.
+against 324.7 ps on ``llr_tvalid`` in a trial on the ``r26-final`` database). The LEF abstract
+and the two Liberty models of ``r46-final`` are committed under ``views/``, each naming that run
+in its first line, and sign-off compares them with the views built again.
 
 The models are nominal. ``write_timing_model`` leaves the SDC's ``set_timing_derate`` out, so the
 chip applies its own OCV to the block's arcs as to any cell. The models are also written without
 the SDC's ``set_driving_cell`` and ``set_load``, which would add a driver's delay to every input
 arc and 5 fF to every output table. ``make liberty-check`` times each model with the block's port
 budgets and compares each port group's worst setup and hold slack with the block's own timing at
-that corner. On ``r26-final`` they agreed within 0.46 ps at SS and 2.30 ps at FF.
+that corner. On ``r46-final`` they agree within 0.74 ps at SS and 0.64 ps at FF (the TAP's setup
+is the largest difference at both), without derates. With the SDC's 5% derates on the block's
+side they differ by up to 36 ps, which is the OCV that the chip adds.
 
 The AXI4-Lite arcs of the models are related to ``clk``, because ``ctl_clk`` is generated on the
 ICG inside the block and a model has no internal clock. The chip must time the AXI4-Lite ports

@@ -49,11 +49,22 @@ r34-route         4e7b5ca  detail route  n/r       n/r       n/r        0       
 r35-eco           536163c  ECO           +4.2      0         -0.02      n/r       n/r     83,988  10,611      n/r             [7]
 r36-final         536163c  final         +4.2      0         -0.02      0         0       83,988  10,611      n/r             [7]
 r37-signoff       b9c601e  sign-off      +4.2      n/r       -0.02      n/r       0       84,138  10,617      2.04% / 2.29%   [7]
+r38-hold-trial    422e090  hold trial    n/r       n/r       +15.0      n/r       n/r     n/r     n/r         n/r             [8]
+r39-eco-trial     aa23088  ECO trial     +4.2      n/r       +2.4       n/r       0       83,988  10,611      n/r             [8]
+r40-tree-trial    69adbb4  tree trial    +11.4     0         n/r        n/r       n/r     81,486  n/r         n/r             [8]
+r41-place         8ae2807  placement     +16.1     0         n/r        n/r       n/r     74,599  9,691       3.38% / 3.29%   [8]
+r42-cts           2065b96  clock tree    +15.0     0         +10.0      n/r       n/r     78,921  10,282      n/r             [8]
+r43-grt           aa23088  global route  +5.2      0         n/r        0         n/r     81,229  10,529      n/r             [8]
+r44-route         ebdb5d2  detail route  n/r       n/r       n/r        0         0       81,229  10,529      n/r             [8]
+r45-eco           ebdb5d2  ECO           +4.1      0         +7.8       n/r       n/r     81,229  10,529      n/r             [8]
+r46-final         ebdb5d2  final         +4.1      0         +7.8       0         0       81,229  10,529      n/r             [8]
+r47-signoff       d2db0c1  sign-off      +9.0      n/r       +6.6       n/r       0       81,379  10,536      1.97% / 2.28%   [8]
+r48-signoff       e7334de  sign-off      +9.0      n/r       +6.6       n/r       0       81,379  10,536      1.97% / 2.28%   [8]
 ================  =======  ============  ========  ========  =========  ========  ======  ======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
 [4] ``backend-first-pass.rst`` (with ``flow/backend.mk`` as in the commit that adds that record),
-[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
+[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``, [8] ``fourth-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
 the final grid. From ``r11`` on, hold is the worse of the two corners, each timed with one corner
 loaded. For ``r18-final`` and ``r19-signoff`` the WNS is the func mode's at SS; ``r19-signoff``
 also has -4.34 ns of output setup in the shift mode (``ctl_rst_n`` to the AXI4-Lite ready and
@@ -65,3 +76,6 @@ chosen grid and table placement, at the power-virus power times 1.25. ``r23-grt`
 repair's own figures after global route, and ``r25-eco`` the slow-corner figures that the ECO
 round read on the routed database before it was stopped.
 The project's own checks were each seen to fail on a bad input (``own-checks.rst``).
+``r38-hold-trial`` repaired FF hold from scratch on ``r32-cts``'s database, and ``r39-eco-trial``
+and ``r40-tree-trial`` ran on the third layout's router database and placement. In ``r41-place``
+the drop estimate is higher than in ``r31-place`` with the same grid (see the run record).

@@ -109,3 +109,123 @@ port registers against the mean, SS             +22.4 / -15.6   +21.1 / -16.9
 =============================================== =============== ===============
 
 The step came after the fourth layout's tree had been built, so it is not in that layout.
+
+r41-place to r46-final: the fourth layout
+-----------------------------------------
+
+Inputs: the RTL and constraints of ``8ae2807`` for synthesis to placement, ``2065b96`` for the
+tree (with the delay cells of ``422e090``), ``aa23088`` for global route (45% slew margin, the new
+ECO) and ``ebdb5d2`` for detailed route, ECO and final. Stages ran one by one from a clean
+worktree of those commits into one build folder (``FLOW_CORES`` 8, 12 for detailed route).
+
+============================ ============ ============ ============
+Figure                       r36-final    r46-final    target
+============================ ============ ============ ============
+router markers               0            0            0
+setup at SS (ps)             +4.2         +4.1         >= 0
+hold at FF (ps)              -0.02        +7.8         >= 0
+hold at SS (ps)              +9.5         +24.7        >= 0
+slew over 320 ps (SS / FF)   31 / 71      0 / 0        0
+hold buffers (tree, grt)     7,547        2,176
+registers' mean arrival SS   405.1        356.1
+port registers' mean SS      416.1        357.1
+macros' mean arrival SS      428.2        378.9
+cells after routing          83,988       81,229
+densest region (final)       67.2%        61.7%        65%
+============================ ============ ============ ============
+
+Timing figures are the final stage's one-corner sessions on its own extraction; sign-off's are
+in ``r47-signoff`` below.
+
+Placement (``r41-place``, 47 min 50 s with synthesis, other work sharing the cores): setup
++16.1 ps on the estimate, 74,599 cells, channel 1 at 53.5%. The placement's drop estimate at
+1.25 times read VDD 3.38% and VSS 3.29% (2.93% and 2.60% on ``r31-place``) with a logic activity
+of 0.036 against 0.032; we did not look further, since sign-off's drop uses the power of the
+final netlist.
+
+Tree (``r42-cts``, 10 min 16 s): 2,137 hold buffers in the tree step and 35 in the ``ctl_clk``
+sessions, nearly all ``HB4xp67``, against 5,387 and 142 ``BUFx2`` on the third layout. Channel 1
+reads 60.1% (64.6% before). The registers' mean arrival read 354.2 ps at SS, 51 ps below the
+third tree. The tree was built with the same script and settings, so the difference lies in the
+builder's clusters on this placement; we have not traced it further.
+
+Global route (``r43-grt``, 48 min 22 s): no overflow. The repair at 45% slew margin buffered 383
+nets (762 buffers) and resized 173 cells. Its setup repair began at -64.8 ps (the loader's
+``beat_index``, then the lanes' products) against -44.4 ps on the third layout, and reached
++14.97 ps after 1,506 resizes and 244 buffers. We did not measure how much of the start the
+slew buffers cost. Hold at 15 ps of margin stayed at +9.3 ps on the weight port
+(``u_wgt_loader/beat_data[68]``) with 4 buffers (``RSZ-0064``).
+
+Detailed route (``r44-route``, 1 h 30 min on 12 threads, 32 GB): 23,304 violations after the
+first pass and 0 after the last, 447,837 um of wire.
+
+ECO (``r45-eco``, 7 min)::
+
+   before (slow): setup WNS -8.6 ps, TNS -13.4 ps; hold WNS 24.7 ps, TNS 0.0 ps; 0 slew violations
+   after (slow): setup WNS 4.1 ps, TNS 0.0 ps; hold WNS 24.7 ps, TNS 0.0 ps; 0 slew violations
+   swaps written: 16; SLVT 3.8% of cells; routed nets without wires: 0
+   before (fast): setup WNS 110.5 ps, TNS 0.0 ps; hold WNS 7.8 ps, TNS 0.0 ps; 0 slew violations
+   hold round 1: 0 endpoints under 2 ps, 0 cells swapped to RVT
+
+Final (``r46-final``, 11 min).
+
+The floorplan rules pass on the final database, with channel 1 at 61.7% (67.2% on the third
+layout) and the whole core at 54.3%.
+
+r47-signoff and r48-signoff
+---------------------------
+
+The sign-off steps of ``make signoff`` ran one by one at ``d2db0c1`` (``run_signoff`` order:
+views, the whole sign-off run with ``--record``, the drop per rail, the floorplan rules on the
+final database, the netlist checks, the Liberty check). ``make signoff`` itself would have built
+every stage again, since the constraints changed after the layout (``49191b4``). The run
+``r47-signoff``::
+
+   OPEN  clocks       40 of 44 items passed, 1320 s
+           fail slew/func/TT: 72.843 ps (at most 60), u_wgt_loader/wmem_wdata[235]$_DFF_P_/CLK; 7 of 8404 pins over
+   SIGNOFF FAIL walnut_llr (not signed off): 23 passed; failed: gatesim, slack, electrical; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Gatesim, slack and electrical failed only on their pending rows, under which nothing failed any
+more. ``lock`` was not applicable because the worktree the run started from had no lock folder
+beside it. With the pending rows removed (``e7334de``), ``r48-signoff`` ran the whole check again
+from a worktree beside the lock folder.
+
+============================== ============ ============ ============
+Figure                         r37-signoff  r47-signoff  target
+============================== ============ ============ ============
+setup at SS (ps)               +4.2         +9.0         >= 0
+hold at FF (ps)                -0.02        +6.6         >= 0
+hold at TT (ps)                +6.2         +14.0        >= 0
+hold at SS (ps)                +9.5         +24.7        >= 0
+slew pins over 320 ps          31 to 71     0            0
+clock-pin slew at TT (ps)      89.0 (2)     72.8 (7)     60
+port skew (ps)                 35.0         13.6         44.5
+clock arrival at SS (ps)       405.1        356.9
+gatesim runs passing           12 of 24     24 of 24     24
+drop at 1.25 x, VDD (%)        2.04         1.97         3
+drop at 1.25 x, VSS (%)        2.29         2.28         3
+power (mW)                     141.2        141.0
+cells on the final database    84,138       81,379
+wire (um)                      451,068      447,837
+============================== ============ ============ ============
+
+The seven clock pins over the limit are the registers of one gated leaf of the loader's
+``g_write[1]`` write clock. Its ``BUFx12`` stands at (123.2, 122.6) um and all seven registers sit
+41 to 47 um west of it, the case that the tree step of ``69adbb4`` moves the driver for. The
+worst setup path is the weight port (``wgt_tvalid`` to ``u_wgt_loader/beat_data[23]``), and the
+worst FF hold path the same port into ``beat_data[68]``.
+
+Own checks on ``r46-final``: the drop per rail passes (VDD 1.97%, VSS 2.28% at 1.25 times), the
+floorplan rules pass, the scan shift passes through all 16 chains (520 or 521 flops each, 649
+shifts), the four-state simulation passes (control outputs known from cycle 16 of reset) and the
+SINR latency is 15 cycles against 18. The Liberty check (``make liberty-check``) agrees with the
+block's own timing within 0.74 ps at SS and 0.64 ps at FF for every port group, without derates::
+
+   Liberty check at SS: walnut_llr_SS.lib against 6_final.odb, mode func, limit 3.0 ps
+   wgt             39.59      39.86       0.27      46.45      46.45       0.00
+   tap           4841.57    4842.31       0.74      23.03      23.03       0.00
+
+The committed views are the LEF abstract (90,174 bytes) and the Liberty models for SS (363,939
+bytes) and FF (363,218 bytes), and ``signoff run --only rebuilt`` passes on them (3 of 3).
+
+Not done in this pass: ``make signoff`` in one go from a clean checkout, and the release run.

@@ -6,22 +6,21 @@ computes each layer's post-equalization SINR and bias correction from the invers
 removes the MMSE bias and writes 8-bit max-log LLRs for QPSK to 256QAM to the LDPC decoder. It is
 hardened flat in ASAP7 at 1.125 GHz (889 ps) with 12 SRAM macros. This repository holds the RTL,
 testbench, reference model, constraints, the flow from RTL to GDS, the sign-off configuration and
-the run records. The third pass took the design to GDS again with gaps between stacked macros,
-a clock buffer of its own for each macro clock pin, a clock estimate fitted to extraction and an
-ECO by threshold swaps. The whole sign-off run `r37-signoff` gives SIGNOFF OPEN: 24 checks pass,
-and gatesim (AXI4-Lite outputs after power-up on the final netlist), slack (hold at FF by
-0.02 ps on one scan path), clocks (one gated leaf's clock-pin slew) and electrical (slew at
-31 to 71 pins) are open. The block is not signed off (see Status).
+the run records. The fourth pass took the design to GDS again with the AXI4-Lite handshake
+outputs held low from the reset pin, delay cells for hold repair, a slew margin derived from
+extraction and an ECO that also swaps flops. The whole sign-off run `r48-signoff` gives SIGNOFF
+OPEN: every check passes but clocks, where 7 clock pins of one gated leaf read up to 72.8 ps at
+TT against 60. The block is not signed off (see Status).
 
 ![Cells by unit](doc/figures/units.png)
 
-The picture is the final layout of run `r36-final` (commit 536163c, 273.186 x 136.350 um), drawn
-by `scripts/unit_picture.py` from its DEF: standard cells coloured by the unit they belong to
+The picture is the final layout of run `r46-final` (273.186 x 136.350 um), drawn by
+`scripts/unit_picture.py` from its DEF: standard cells coloured by the unit they belong to
 (repair buffers with the unit that they serve), over the 12 macros and the northeast keep-out.
 Samples enter on the west edge into the ingress (south-west), weights on the north edge into the
 loader and the weight macros, whose lanes sit in the south band below their layer pairs; the SINR
 unit and the LLR generator fill the south band and the east, and LLRs leave through the FIFO
-macros and the egress on the east edge. The drop maps of `r37-signoff` are in
+macros and the egress on the east edge. The drop maps of `r47-signoff` are in
 `doc/figures/drop_VDD.png` and `drop_VSS.png` (`scripts/drop_map.py`), and the metal drawing of
 the second layout (`r26-final`) in `doc/figures/routed.png`.
 
@@ -33,26 +32,27 @@ the whole layout in each of the four modes (`func`, `mbist`, `shift`, `capture`)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup | 889 ps at SS, 5% OCV, 27 ps setup uncertainty, all modes | +4.2 ps at SS in func, mbist and capture, +136 ps in shift; passes at TT and FF | r37-signoff, 536163c |
-| Clock, hold | no negative slack, 8 ps uncertainty | -0.023 ps at FF in every mode on 1 endpoint (the scan path from `u_wgt_loader/wmem_wdata[384]` into `u_ctl_regs/err_clear[2]/SI`); +9.5 ps at SS, +6.2 ps at TT | r37-signoff, 536163c |
-| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 5% or 30 ps of the mean | 89.0 ps at 2 of 8,404 pins, on one gated leaf of the loader's write clock; port skew passes (35.0 ps); mean arrival at the registers 405.1 ps (SS) and 250.7 ps (FF) | r37-signoff, r36-final, 536163c |
-| Cycles per RE times lanes | at most 32.32 | 16.000 x 2 = 32.0 | r37-signoff (bench), 536163c |
-| RE throughput of one slice | 91.7 M RE/s per carrier | 70.3 M RE/s, so a carrier takes two slices | r37-signoff (bench), 536163c |
-| Cells | about 50,000 placed (ceiling 100,000) | 75,462 synthesized, 73,959 placed, 84,138 on the final database without fill (10,617 um2) at LANES = 2 | r31-place, r37-signoff, 536163c |
-| Outline | 52% of the free area, 2:1, fixed at RTL freeze | 273.186 x 136.350 um (frozen; the goal `die_area_um2` passes) | r37-signoff, 536163c |
-| Utilization | at most about 65% in any region | regions 18.2% to 55.9% at placement; on the final database 54.7% of the free rows, regions 20.3% to 67.2% (channel 1 fails) | r31-place, r36-final, 536163c |
-| SLVT share | at most 28% of cells | 1.5% placed, 4.0% final (3,405 of 84,138 cells) | r31-place, r36-final, 536163c |
-| Bench runs | all pass, on RTL and on both netlists | 12 of 12 on the RTL and on the synthesized netlist from every start; on the final netlist every run fails from the third random start (AXI4-Lite outputs after power-up) | r37-signoff, 536163c |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | r37-signoff, 536163c |
-| Coverage (in CI since the freeze) | 90% lines and branches | 98.4% lines, 96.2% branches | r37-signoff, 536163c |
-| Equivalence, RTL match, structure, crossings | pass | pass | r37-signoff, 536163c |
-| Scan | 16 chains, every flop but the TAP's | 8,326 scan flops on 16 chains (508 to 532 a chain, `doc/scan_chains.rst`); the shift and four-state simulations pass on the final netlist | r36-final, 536163c |
-| SINR latency | at most 18 cycles after a group's last weight beat | 15 cycles on the final netlist (`make sinr-latency`) | r36-final, 536163c |
-| Routing, DRC, LVS, antenna | clean | 0 router markers; DRC and LVS pass (the deck's judged rules, macros as black boxes); ASAP7 has no antenna rules | r34-route, r37-signoff, 536163c |
-| Electrical | slew at most 0.32 ns | 31 pins over at SS, 57 at TT, 71 at FF, worst 0.366 ns at FF in the LLR generator | r37-signoff, 536163c |
-| Power | power-virus workload on the final netlist | 141.2 mW, of which 106.1 mW in the macros (their Liberty power plus the estimates of 6, 4 and 3 mW) | r37-signoff, 536163c |
-| Static drop | 3% per rail at 1.25 x power-virus power (2.4% at 1 x) | VDD 1.63%, VSS 1.83% at 1 x; 2.04% and 2.29% at 1.25 x (`scripts/ir_per_rail.py`) | r37-signoff, 536163c |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, 4 open (gatesim, slack, clocks, electrical), none failing outside `signoff/pending`; not signed off | r37-signoff, 536163c |
+| Clock, setup | 889 ps at SS, 5% OCV, 27 ps setup uncertainty, all modes | +9.0 ps at SS in func, mbist and capture (the weight port into the loader), +180 ps in shift; passes at TT and FF | r47-signoff, d2db0c1 (layout ebdb5d2) |
+| Clock, hold | no negative slack, 8 ps uncertainty | +6.6 ps at FF, +14.0 ps at TT, +24.7 ps at SS in every mode | r47-signoff, d2db0c1 |
+| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 5% or 30 ps of the mean | 72.8 ps at 7 of 8,404 pins, all on one gated leaf of the loader's write clock; port skew passes (13.6 ps); mean arrival at the registers 356.9 ps (SS) and 222.1 ps (FF) | r47-signoff, r46-final |
+| Cycles per RE times lanes | at most 32.32 | 16.000 x 2 = 32.0 | r47-signoff (bench) |
+| RE throughput of one slice | 91.7 M RE/s per carrier | 70.3 M RE/s, so a carrier takes two slices | r47-signoff (bench) |
+| Cells | about 50,000 placed (ceiling 100,000) | 75,610 synthesized, 74,599 placed, 81,379 on the final database without fill (10,536 um2) at LANES = 2 | r41-place, r47-signoff |
+| Outline | 52% of the free area, 2:1, fixed at RTL freeze | 273.186 x 136.350 um (frozen; the goal `die_area_um2` passes) | r47-signoff |
+| Utilization | at most about 65% in any region | regions 19.8% to 56.8% at placement; on the final database 54.3% of the free rows, regions 23.0% to 61.7% | r41-place, r46-final |
+| SLVT share | at most 28% of cells | 1.7% placed, 3.8% final (3,080 of 81,379 cells) | r41-place, r46-final |
+| Bench runs | all pass, on RTL and on both netlists | 12 of 12 on the RTL, and on the synthesized and the final netlist from every start (seeds 1 to 3 and all ones) | r47-signoff |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | r47-signoff |
+| Coverage (in CI since the freeze) | 90% lines and branches | 98.4% lines, 96.2% branches | r47-signoff |
+| Equivalence, RTL match, structure, crossings | pass | pass | r47-signoff |
+| Scan | 16 chains, every flop but the TAP's | 8,326 scan flops on 16 chains (520 or 521 a chain, `doc/scan_chains.rst`); the shift and four-state simulations pass on the final netlist | r46-final |
+| SINR latency | at most 18 cycles after a group's last weight beat | 15 cycles on the final netlist (`make sinr-latency`) | r46-final |
+| Routing, DRC, LVS, antenna | clean | 0 router markers; DRC and LVS pass (the deck's judged rules, macros as black boxes); ASAP7 has no antenna rules | r44-route, r47-signoff |
+| Electrical | slew at most 0.32 ns | no pin over; worst 0.300 ns at SS | r47-signoff |
+| Power | power-virus workload on the final netlist | 141.0 mW, of which 106.1 mW in the macros (their Liberty power plus the estimates of 6, 4 and 3 mW) | r47-signoff |
+| Static drop | 3% per rail at 1.25 x power-virus power (2.4% at 1 x) | VDD 1.58%, VSS 1.83% at 1 x; 1.97% and 2.28% at 1.25 x (`scripts/ir_per_rail.py`) | r47-signoff |
+| Hand-off views | GDS, LEF abstract, Liberty, drop per rail | LEF and Liberty SS and FF of r46-final under `views/`, compared by sign-off (`[[rebuilt]]`); drop per rail in the integration notes | r46-final, r47-signoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passes but clocks (in `signoff/pending`); not signed off | r48-signoff, e7334de |
 
 Figures at placement use ideal clocks and estimated wires. The SRAM timing views are typical
 only, so every figure that involves a macro pin is an estimate.
@@ -77,16 +77,17 @@ routability-driven modes, since none of these checks depends on them.
 | `make gplace` | floorplan and global placement alone, as CI runs them |
 | `make early` | sign-off early check on the placed database |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, layers, supplies, scan |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages (outside CI); `eco` mends setup and hold on the routed database by threshold swaps, one corner a session (`flow/scripts/eco.tcl`), and `final` reads its database |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages (outside CI); `eco` mends setup, slew and hold on the routed database by threshold swaps, one corner a session, the launching flop included where no gate lies between two flops (`flow/scripts/eco.tcl`), and `final` reads its database |
 | `make estimate-check` | the estimates after the tree and after global route against extraction, by clock group and endpoint (`scripts/estimate_table.py`) |
 | `make figures` | the unit picture, the drop maps per rail and the scan chain table from the final layout and the last sign-off run |
 | `make netlist-checks` | scan shift, four-state and SINR latency (`make sinr-latency`) simulations of the latest netlist |
-| `make signoff` | every stage to GDS, the whole sign-off run, the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database, the netlist checks of the final netlist, the hand-off views and the Liberty check; outside CI. On 15 cores in the third pass: synthesis 6 min, floorplan and placement 27 min, tree 24 min, global route 52 min (its repair at 15 ps of hold margin), detailed route 1 h 46 min with `FLOW_CORES=12`, ECO 10 min, final 13 min, sign-off run 24 min, netlist checks 12 min, with other work sharing the cores |
+| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` judges the release bars), the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database, the netlist checks of the final netlist and the Liberty check; outside CI. On 15 cores in the fourth pass: synthesis, floorplan and placement 48 min, tree 10 min, global route 48 min, detailed route 1 h 30 min with `FLOW_CORES=12` (32 GB), ECO 7 min, final 11 min, views 9 min 30 s, sign-off run 22 min, netlist checks 3 min, with other work sharing the cores |
 | `make bump-sources-check` | fails when `signoff/bump_sources.toml` differs from the place stage's feed points |
 
 CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
 at commit 5f135db (synthesis with the function checks beside it, floorplan, global placement and
-legalization, then the early check beside the floorplan rules).
+legalization, then the early check beside the floorplan rules). At 49191b4 it passed in 24 min
+16 s pinned to 3 cores, beside a detailed route on 12 threads.
 
 `build/` is kept out of git. A stage is redone when the content of its inputs changes.
 
@@ -112,49 +113,50 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make.
 ## Status
 
 RTL freeze: the RTL was frozen at commit 6194f39 (see the specification's RTL freeze section).
-One change came after it, at 6c04c79, with the sign-off report `r19-signoff` as its reason: the
-five AXI4-Lite ready and valid outputs come straight from their flops. Later RTL changes need a
-reason from a report, a review finding or a failing test. Coverage (90% of lines and branches),
-the bench and the mutants run in CI on every landing.
+Two changes came after it. At 6c04c79 (reason: `r19-signoff`) the five AXI4-Lite ready and valid
+outputs came straight from their flops, and at 8ae2807 (reason: the gatesim failures of
+`r37-signoff`) each of them is its flop ANDed with the `ctl_rst_n` pin, so that they are low
+from power-up. Later RTL changes need a reason from a report, a review finding or a failing
+test. Coverage (90% of lines and branches), the bench and the mutants run in CI on every
+landing.
 
-The third pass (`runs/third-pass.rst`) closed the router marker at the LLR FIFO macros (a one-
-track gap derived from the macro LEFs), setup (+4.2 ps at SS after 15 threshold swaps in the ECO)
-and the clock-pin slew of the second layout's macro leaf (each macro clock pin has a buffer of
-its own). The tree step's clock estimate now reads the registers' mean arrival within 3.4 ps of
-extraction at both corners (`r29-estimate`, `make estimate-check`). In `r37-signoff` these pass:
-lock, design, bench, coverage, mutants, size, equivalence, RTL match, structure, crossings,
-placement, macros, grid, routing, parasitics, power, drop, DRC, LVS, corners, SDC, constraints,
-exceptions and goals. The project's own scripts pass on the final netlist and database: the
-drop per rail, scan shift through all 16 chains, the four-state simulation and the SINR latency
-(15 cycles). `make signoff` was not run in one go: the stages ran one by one from committed files
-(synthesis up to date from the second pass, placement to detailed route at 4e7b5ca, ECO and final
-at 536163c), then the whole sign-off run with `--record` and the own checks at b9c601e.
+The fourth pass (`runs/fourth-pass.rst`) closed gatesim (the handshake outputs are low from
+power-up, 24 of 24 bench runs pass on both netlists), hold (+6.6 ps at FF, after the ECO may swap
+the launching flop and the tree's hold repair uses delay cells), slew (no pin over 0.32 ns, after
+a slew margin of 45% in the repair after global route, derived from the estimate's error on the
+two failing nets) and the floorplan rules on the final database (channel 1 at 61.7%, with 2,176
+hold buffers in place of 7,547). In `r47-signoff` every check passes but clocks, and `r48-signoff`
+ran the whole check again with the stale pending rows removed. The project's own scripts pass on
+the final netlist and database: the drop per rail, the floorplan rules, scan shift through all 16
+chains, the four-state simulation, the SINR latency (15 cycles) and the Liberty check.
+`make signoff` was not run in one go: the stages ran one by one from clean worktrees of their
+commits (8ae2807 to ebdb5d2) into one build folder, and the sign-off steps at d2db0c1, because
+the constraints changed after the layout (a false path that replaced a bound over the
+specification's limit) and make would have built every stage again.
 
 Open (each is listed in `signoff/pending` with its figure and cause):
 
-- Gatesim: every bench run on the final netlist fails from the third random start with
-  `axil_bvalid` high before the control reset has passed its synchronizer. The AXI4-Lite ready
-  and valid outputs come straight from flops with synchronous resets since 6c04c79, so after
-  power-up they show their random start values for about 6 core cycles. They need to be held low
-  from the reset pin in every mode, which is an RTL change and a new layout.
-- Hold: -0.023 ps at FF on one scan path that has no cell between its flops
-  (`u_wgt_loader/wmem_wdata[384]` to `u_ctl_regs/err_clear[2]/SI`). A threshold swap of the launching
-  flop to RVT would clear it; the ECO's hold round swaps only the cells between flops.
-- Clock-pin slew: 89.0 ps at TT against 60 ps at 2 pins of one gated leaf of the loader's write
-  clock. Its driver was upsized to `BUFx24` before global route, and the wire to the leaf's far
-  registers still sets the slew; such a leaf needs a split.
-- Slew: 31 pins at SS, 57 at TT and 71 at FF over 0.32 ns, in the LLR generator east of the FIFO
-  (worst 0.366 ns at FF). The second layout had none; the cause is not found yet.
-- Floorplan rules on the final database: channel 1 reads 67.2% against 65%, after 2,018 hold
-  buffers of the repair after global route.
+- Clock-pin slew: 72.8 ps at TT against 60 ps at 7 pins, the registers of one gated leaf of the
+  loader's `g_write[1]` write clock whose driver stands 41 to 47 um from all of them. The tree
+  step now moves such drivers onto their registers and gives far pins a buffer of their own
+  (69adbb4, `r40-tree-trial`), but this layout's tree was built before that change.
+- Release 1.0: it needs one `make signoff` from a clean checkout at the release commit with the
+  tree step above, then `signoff run --release`; not started.
 - The ECO cannot add cells: a detailed route of the changed nets on the routed block stands at some
-  857,000 violations a third into its first pass (`r25-eco`, `r30-eco-trials`). It mends setup and
-  hold by threshold swaps only.
+  857,000 violations a third into its first pass (`r25-eco`, `r30-eco-trials`). It mends setup,
+  slew and hold by threshold swaps only.
+- Weakness found in the fourth pass: a write that the AXI4-Lite master still holds while
+  `ctl_rst_n` falls acts on the registers at edges 1 and 2 although the port never shows ready,
+  so writes to `MBIST_CTRL` or `ERR_CLEAR` reach the core domain and a master that is not reset
+  with the pin has its write taken twice. The interface document requires the master to be reset
+  with the pin.
 - The global-route estimate reads the clock 40 to 52 ps late at SS and 23 to 31 ps at FF
   (`r29-estimate`); a fit of the layer values that corrects it made setup estimates on long signal
   wires optimistic, so it is not used.
-- The insertion delay grew from 378.6 ps (second layout) to 405.1 ps at SS; what sets it is in the
-  specification's clock tree section, and nothing has been tried to lower it yet.
+- The insertion delay fell from 405.1 ps (third layout) to 356.9 ps at SS with the same tree
+  settings; we have not traced why.
+- The placement's drop estimate read VDD 3.38% and VSS 3.29% at 1.25 times in `r41-place`, above
+  the sign-off figures and above the third placement's estimate, which we have not explained.
 - The bias correction saturates at an MSE of 0.498, so LLRs below 0 dB SINR are too small
   (see the error budget in `doc/spec.rst`).
 
