@@ -146,8 +146,10 @@ final netlist.
 Tree (``r42-cts``, 10 min 16 s): 2,137 hold buffers in the tree step and 35 in the ``ctl_clk``
 sessions, nearly all ``HB4xp67``, against 5,387 and 142 ``BUFx2`` on the third layout. Channel 1
 reads 60.1% (64.6% before). The registers' mean arrival read 354.2 ps at SS, 51 ps below the
-third tree. The tree was built with the same script and settings, so the difference lies in the
-builder's clusters on this placement; we have not traced it further.
+third tree. The tree was built with the same script and settings. On the final databases the fourth tree
+has 10 buffer levels from the clk pin to 7,283 registers and 9 to 1,021, while the third had 12
+to 7,892 and 11 to 262 (972 against 993 ``BUFx12``). Two levels of ``BUFx12`` make the difference;
+why the builder chose fewer levels on this placement we have not traced.
 
 Global route (``r43-grt``, 48 min 22 s): no overflow. The repair at 45% slew margin buffered 383
 nets (762 buffers) and resized 173 cells. Its setup repair began at -64.8 ps (the loader's

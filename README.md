@@ -154,7 +154,9 @@ Open (each is listed in `signoff/pending` with its figure and cause):
   (`r29-estimate`); a fit of the layer values that corrects it made setup estimates on long signal
   wires optimistic, so it is not used.
 - The insertion delay fell from 405.1 ps (third layout) to 356.9 ps at SS with the same tree
-  settings; we have not traced why.
+  settings, because the builder put 10 buffer levels between the clk pin and most registers
+  (7,283 registers) where the third tree had 12 (7,892). Why it chose fewer levels on this
+  placement we have not traced, so a new layout may get the deeper tree again.
 - The placement's drop estimate read VDD 3.38% and VSS 3.29% at 1.25 times in `r41-place`, above
   the sign-off figures and above the third placement's estimate, which we have not explained.
 - The bias correction saturates at an MSE of 0.498, so LLRs below 0 dB SINR are too small
