@@ -190,7 +190,12 @@ every stage again, since the constraints changed after the layout (``49191b4``).
 Gatesim, slack and electrical failed only on their pending rows, under which nothing failed any
 more. ``lock`` was not applicable because the worktree the run started from had no lock folder
 beside it. With the pending rows removed (``e7334de``), ``r48-signoff`` ran the whole check again
-from a worktree beside the lock folder.
+from a worktree beside the lock folder::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  clocks       40 of 44 items passed, 1334 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF OPEN walnut_llr (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ============================== ============ ============ ============
 Figure                         r37-signoff  r47-signoff  target

@@ -52,7 +52,7 @@ the whole layout in each of the four modes (`func`, `mbist`, `shift`, `capture`)
 | Power | power-virus workload on the final netlist | 141.0 mW, of which 106.1 mW in the macros (their Liberty power plus the estimates of 6, 4 and 3 mW) | r47-signoff |
 | Static drop | 3% per rail at 1.25 x power-virus power (2.4% at 1 x) | VDD 1.58%, VSS 1.83% at 1 x; 1.97% and 2.28% at 1.25 x (`scripts/ir_per_rail.py`) | r47-signoff |
 | Hand-off views | GDS, LEF abstract, Liberty, drop per rail | LEF and Liberty SS and FF of r46-final under `views/`, compared by sign-off (`[[rebuilt]]`); drop per rail in the integration notes | r46-final, r47-signoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passes but clocks (in `signoff/pending`); not signed off | r48-signoff, e7334de |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, clocks open (in `signoff/pending`); not signed off | r48-signoff, e7334de |
 
 Figures at placement use ideal clocks and estimated wires. The SRAM timing views are typical
 only, so every figure that involves a macro pin is an estimate.
@@ -87,7 +87,8 @@ routability-driven modes, since none of these checks depends on them.
 CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
 at commit 5f135db (synthesis with the function checks beside it, floorplan, global placement and
 legalization, then the early check beside the floorplan rules). At 49191b4 it passed in 24 min
-16 s pinned to 3 cores, beside a detailed route on 12 threads.
+16 s pinned to 3 cores, beside a detailed route on 12 threads, and at 827ee87 in 21 min 11 s
+beside a whole sign-off run.
 
 `build/` is kept out of git. A stage is redone when the content of its inputs changes.
 
