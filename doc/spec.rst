@@ -451,7 +451,10 @@ register tree has seven levels of ``BUFx12`` for 6,296 registers, about 30 ps ea
 of the launch and capture paths (here the port net to level 2) is removed by the timer's
 reconvergence pessimism removal, so only the levels below it pay the 5% OCV. The insertion would
 fall with the root next to the ``clk`` pin, shallower gated branches and fewer, stronger levels;
-none of these has been tried yet.
+none of these has been tried yet. The builder does not always choose the same depth: with the
+same settings the fourth layout's tree has 10 buffer levels from the pin to 7,283 registers,
+where the third had 12 to 7,892, and its registers' mean arrival is 356.9 ps at SS against
+405.1 ps (``r47-signoff``, ``r37-signoff``).
 
 MBIST runs March C- with an all-zeros and an all-ones background over all 12 macros in parallel,
 the table macros only over their own 128 addresses. It starts from AXI4-Lite or the TAP with one
