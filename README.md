@@ -110,6 +110,7 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make.
 | `scripts/` | the project's own checks and the layout picture |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
+| `views/` | hand-off LEF abstract and Liberty models (SS, FF) of the final layout, written by `make views` (`flow/scripts/views.tcl`) |
 
 ## Status
 
