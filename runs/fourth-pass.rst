@@ -236,3 +236,16 @@ The committed views are the LEF abstract (90,174 bytes) and the Liberty models f
 bytes) and FF (363,218 bytes), and ``signoff run --only rebuilt`` passes on them (3 of 3).
 
 Not done in this pass: ``make signoff`` in one go from a clean checkout, and the release run.
+
+r49-eco-clock-trial: moving the leaf driver on the routed database
+------------------------------------------------------------------
+
+On a copy of ``r45-eco``'s database (``5_route.odb``) a scratch session moved the driver of the
+failing leaf onto its seven registers and routed again: fillers removed, an incremental global
+route started, every other cell locked around ``detailed_placement``, the wires of the driver's
+two nets destroyed, then ``detailed_route`` with the route stage's options on 8 threads. The
+driver moved from (123.2, 122.6) to (84.1, 119.3) um. The router again assigned tracks to every
+wire of the block (335,991 vertical), but its first pass stood at 139 violations at 80%, where
+``r25-eco`` and ``r30-eco-trials`` stood at some 857,000 at 30%. The run had not finished when
+this record was written, so neither its routing result nor its clock slew is known, and the
+script is not in the flow.
