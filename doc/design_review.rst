@@ -111,11 +111,11 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        is left beside a macro, and the floorplan is redrawn when a region passes about 65%.
      - region density report at placement, and ``scripts/check_floorplan.tcl`` on the final
        database
-     - pass at placement (run ``r31-place``: south band 55.9%, east 51.1%, channels 32.7% to
-       54.9%); fails on the final database of ``r36-final`` in channel 1 (67.2%, south band
-       59.3%, east 56.0%, other channels 41.8% to 59.7%), after 2,018 hold buffers of the repair
-       after global route. ``r26-final`` passed (channels up to 63.7%). Listed in
-       ``signoff/pending``
+     - pass at placement (run ``r50-place``: south band 56.8%, east 51.3%, channels 29.2% to
+       54.4%) and on the final database of ``r50-final`` (channel 1 61.4%, south band 60.4%, east
+       55.7%, other channels 33.5% to 60.4%). The third layout (``r36-final``) had failed in
+       channel 1 at 67.2% after 2,018 hold buffers of the repair after global route, which the
+       delay cells of the fourth pass replaced
    * - R10
      - ``clk`` and ``ctl_clk`` came in on separate pins with separate trees, about 200 ps apart, so
        every crossing bit needed hold delay and the skew at the pins was unbudgeted. A one-cycle

@@ -98,7 +98,7 @@ minimum delay is zero, so the chip must close hold across the boundary with its 
 
 In functional and MBIST operation ``scan_en`` and ``test_mode`` must be 0. The 16 scan chains are
 stitched in the block's layout, and the chip connects ``scan_in`` and ``scan_out`` to its test
-controller. The chains of the final netlist of ``r46-final``, traced by ``scripts/chain_table.py``
+controller. The chains of the final netlist of ``r50-final``, traced by ``scripts/chain_table.py``
 (``make figures``):
 
 .. include:: scan_chains.rst
@@ -237,7 +237,7 @@ is an estimate.
 Static drop
 ===========
 
-The sign-off run ``r47-signoff`` analyses the static drop of the final layout ``r46-final`` per
+The release run ``r51-release`` analyses the static drop of the final layout ``r50-final`` per
 rail, fed from ideal supplies at the bump feed points of ``signoff/bump_sources.toml`` (the M9
 straps under each 16 um pad of the 50 um checkerboard above). The current is that of the
 power-virus workload (the bench's ``power_virus`` run on the final netlist, mode ``func``, TT),
@@ -266,17 +266,36 @@ a LEF abstract, a Liberty model for SS and one for FF, the netlist with and with
 one SPEF per corner and the SDC of each mode. Each Liberty model is written in a session with only
 its corner loaded, because with both loaded the fast model took the slow clock-to-output (542.7 ps
 against 324.7 ps on ``llr_tvalid`` in a trial on the ``r26-final`` database). The LEF abstract
-and the two Liberty models of ``r46-final`` are committed under ``views/``, each naming that run
-in its first line, and sign-off compares them with the views built again.
+and the two Liberty models of ``r50-final`` are committed under ``views/``, each naming that run
+in its first line, and sign-off compares them with the views built again (``rebuilt`` passes in
+``r51-release``).
 
 The models are nominal. ``write_timing_model`` leaves the SDC's ``set_timing_derate`` out, so the
 chip applies its own OCV to the block's arcs as to any cell. The models are also written without
 the SDC's ``set_driving_cell`` and ``set_load``, which would add a driver's delay to every input
 arc and 5 fF to every output table. ``make liberty-check`` times each model with the block's port
 budgets and compares each port group's worst setup and hold slack with the block's own timing at
-that corner. On ``r46-final`` they agree within 0.74 ps at SS and 0.64 ps at FF (the TAP's setup
-is the largest difference at both), without derates. With the SDC's 5% derates on the block's
+that corner. On ``r46-final`` they agreed within 0.74 ps at SS and 0.64 ps at FF (the TAP's setup
+was the largest difference at both), without derates. With the SDC's 5% derates on the block's
 side they differ by up to 36 ps, which is the OCV that the chip adds.
+
+On ``r50-final``, the layout of these views, setup still agrees within 0.74 ps in every group,
+but the models are optimistic on hold at the scan and LLR ports, and the check fails:
+
+========== ======= ============ ============ ============
+Ports      Corner  Block (ps)   Model (ps)   Difference
+========== ======= ============ ============ ============
+``scan_*`` SS      70.84        85.04        14.20
+``scan_*`` FF      20.01        27.87        7.87
+``llr_*``  FF      45.90        56.44        10.55
+========== ======= ============ ============ ============
+
+Each row is an output hold. The model writer fills every output arc from the late clock-to-output,
+and the block's early clock-to-output is 14 to 22 ps lower at SS and 7 to 12 ps at FF, because
+STA takes the low end of the kit's pin capacitance ranges on early paths. Every output of the
+models is affected, including the LLR outputs at SS, where an input hides them in the check. Until
+an early companion model is added, the chip must not take the models' hold figures at the block's
+outputs and should time hold there from the netlist and SPEF of ``make views``.
 
 The AXI4-Lite arcs of the models are related to ``clk``, because ``ctl_clk`` is generated on the
 ICG inside the block and a model has no internal clock. The chip must time the AXI4-Lite ports

@@ -60,11 +60,19 @@ r45-eco           ebdb5d2  ECO           +4.1      0         +7.8       n/r     
 r46-final         ebdb5d2  final         +4.1      0         +7.8       0         0       81,229  10,529      n/r             [8]
 r47-signoff       d2db0c1  sign-off      +9.0      n/r       +6.6       n/r       0       81,379  10,536      1.97% / 2.28%   [8]
 r48-signoff       e7334de  sign-off      +9.0      n/r       +6.6       n/r       0       81,379  10,536      1.97% / 2.28%   [8]
+r50-place         114f61d  placement     +16.1     0         n/r        n/r       n/r     74,599  9,691       3.38% / 3.29%   [9]
+r50-cts           114f61d  clock tree    +15.0     0         +10.0      n/r       n/r     78,931  10,284      n/r             [9]
+r50-grt           114f61d  global route  -45.3     -0.055    n/r        0         n/r     81,161  10,523      n/r             [9]
+r50-route         114f61d  detail route  n/r       n/r       n/r        0         0       81,161  10,523      n/r             [9]
+r50-eco           114f61d  ECO           +4.5      0         +2.7       n/r       n/r     81,161  10,523      n/r             [9]
+r50-final         114f61d  final         +4.5      0         +2.7       0         0       81,161  10,523      n/r             [9]
+r50-signoff       114f61d  sign-off      +4.5      n/r       +3.9       n/r       0       81,311  10,530      1.97% / 2.28%   [9]
+r51-release       25e95c9  sign-off      +4.5      n/r       +3.9       n/r       0       81,311  10,530      1.97% / 2.28%   [9]
 ================  =======  ============  ========  ========  =========  ========  ======  ======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
 [4] ``backend-first-pass.rst`` (with ``flow/backend.mk`` as in the commit that adds that record),
-[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``, [8] ``fourth-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
+[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``, [8] ``fourth-pass.rst``, [9] ``fifth-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
 the final grid. From ``r11`` on, hold is the worse of the two corners, each timed with one corner
 loaded. For ``r18-final`` and ``r19-signoff`` the WNS is the func mode's at SS; ``r19-signoff``
 also has -4.34 ns of output setup in the shift mode (``ctl_rst_n`` to the AXI4-Lite ready and
@@ -79,3 +87,7 @@ The project's own checks were each seen to fail on a bad input (``own-checks.rst
 ``r38-hold-trial`` repaired FF hold from scratch on ``r32-cts``'s database, and ``r39-eco-trial``
 and ``r40-tree-trial`` ran on the third layout's router database and placement. In ``r41-place``
 the drop estimate is higher than in ``r31-place`` with the same grid (see the run record).
+Fifth pass: ``r50-place`` to ``r50-signoff`` are one ``make signoff`` from a fresh clone with an
+empty build folder, and ``r51-release`` the release run at the next commit, where every stage
+was up to date. The ``r50-grt`` setup figure is the stage's report after the repair, the
+legalization and the incremental global route, while the repair itself ended at +15.0 ps.

@@ -6,21 +6,21 @@ computes each layer's post-equalization SINR and bias correction from the invers
 removes the MMSE bias and writes 8-bit max-log LLRs for QPSK to 256QAM to the LDPC decoder. It is
 hardened flat in ASAP7 at 1.125 GHz (889 ps) with 12 SRAM macros. This repository holds the RTL,
 testbench, reference model, constraints, the flow from RTL to GDS, the sign-off configuration and
-the run records. The fourth pass took the design to GDS again with the AXI4-Lite handshake
-outputs held low from the reset pin, delay cells for hold repair, a slew margin derived from
-extraction and an ECO that also swaps flops. The whole sign-off run `r48-signoff` gives SIGNOFF
-OPEN: every check passes but clocks, where 7 clock pins of one gated leaf read up to 72.8 ps at
-TT against 60. The block is not signed off (see Status).
+the run records. The fifth pass built every stage from RTL to GDS in one `make signoff` from
+a clean checkout (`r50`), with the clock tree step that moves far leaf drivers onto their
+registers. At the release commit the whole sign-off run `r51-release` gives SIGNOFF PASS (30 checks pass, four have nothing to judge).
+The project's own Liberty check still fails on output hold at the `scan_*` and `llr_*` ports
+(see Status), so the release is not yet complete and not tagged.
 
 ![Cells by unit](doc/figures/units.png)
 
-The picture is the final layout of run `r46-final` (273.186 x 136.350 um), drawn by
+The picture is the final layout of run `r50-final` (273.186 x 136.350 um), drawn by
 `scripts/unit_picture.py` from its DEF: standard cells coloured by the unit they belong to
 (repair buffers with the unit that they serve), over the 12 macros and the northeast keep-out.
 Samples enter on the west edge into the ingress (south-west), weights on the north edge into the
 loader and the weight macros, whose lanes sit in the south band below their layer pairs; the SINR
 unit and the LLR generator fill the south band and the east, and LLRs leave through the FIFO
-macros and the egress on the east edge. The drop maps of `r47-signoff` are in
+macros and the egress on the east edge. The drop maps of `r51-release` are in
 `doc/figures/drop_VDD.png` and `drop_VSS.png` (`scripts/drop_map.py`), and the metal drawing of
 the second layout (`r26-final`) in `doc/figures/routed.png`.
 
@@ -32,27 +32,27 @@ the whole layout in each of the four modes (`func`, `mbist`, `shift`, `capture`)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup | 889 ps at SS, 5% OCV, 27 ps setup uncertainty, all modes | +9.0 ps at SS in func, mbist and capture (the weight port into the loader), +180 ps in shift; passes at TT and FF | r47-signoff, d2db0c1 (layout ebdb5d2) |
-| Clock, hold | no negative slack, 8 ps uncertainty | +6.6 ps at FF, +14.0 ps at TT, +24.7 ps at SS in every mode | r47-signoff, d2db0c1 |
-| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 5% or 30 ps of the mean | 72.8 ps at 7 of 8,404 pins, all on one gated leaf of the loader's write clock; port skew passes (13.6 ps); mean arrival at the registers 356.9 ps (SS) and 222.1 ps (FF) | r47-signoff, r46-final |
-| Cycles per RE times lanes | at most 32.32 | 16.000 x 2 = 32.0 | r47-signoff (bench) |
-| RE throughput of one slice | 91.7 M RE/s per carrier | 70.3 M RE/s, so a carrier takes two slices | r47-signoff (bench) |
-| Cells | about 50,000 placed (ceiling 100,000) | 75,610 synthesized, 74,599 placed, 81,379 on the final database without fill (10,536 um2) at LANES = 2 | r41-place, r47-signoff |
-| Outline | 52% of the free area, 2:1, fixed at RTL freeze | 273.186 x 136.350 um (frozen; the goal `die_area_um2` passes) | r47-signoff |
-| Utilization | at most about 65% in any region | regions 19.8% to 56.8% at placement; on the final database 54.3% of the free rows, regions 23.0% to 61.7% | r41-place, r46-final |
-| SLVT share | at most 28% of cells | 1.7% placed, 3.8% final (3,080 of 81,379 cells) | r41-place, r46-final |
-| Bench runs | all pass, on RTL and on both netlists | 12 of 12 on the RTL, and on the synthesized and the final netlist from every start (seeds 1 to 3 and all ones) | r47-signoff |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | r47-signoff |
-| Coverage (in CI since the freeze) | 90% lines and branches | 98.4% lines, 96.2% branches | r47-signoff |
-| Equivalence, RTL match, structure, crossings | pass | pass | r47-signoff |
-| Scan | 16 chains, every flop but the TAP's | 8,326 scan flops on 16 chains (520 or 521 a chain, `doc/scan_chains.rst`); the shift and four-state simulations pass on the final netlist | r46-final |
-| SINR latency | at most 18 cycles after a group's last weight beat | 15 cycles on the final netlist (`make sinr-latency`) | r46-final |
-| Routing, DRC, LVS, antenna | clean | 0 router markers; DRC and LVS pass (the deck's judged rules, macros as black boxes); ASAP7 has no antenna rules | r44-route, r47-signoff |
-| Electrical | slew at most 0.32 ns | no pin over; worst 0.300 ns at SS | r47-signoff |
-| Power | power-virus workload on the final netlist | 141.0 mW, of which 106.1 mW in the macros (their Liberty power plus the estimates of 6, 4 and 3 mW) | r47-signoff |
-| Static drop | 3% per rail at 1.25 x power-virus power (2.4% at 1 x) | VDD 1.58%, VSS 1.83% at 1 x; 1.97% and 2.28% at 1.25 x (`scripts/ir_per_rail.py`) | r47-signoff |
-| Hand-off views | GDS, LEF abstract, Liberty, drop per rail | LEF and Liberty SS and FF of r46-final under `views/`, compared by sign-off (`[[rebuilt]]`); drop per rail in the integration notes | r46-final, r47-signoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, clocks open (in `signoff/pending`); not signed off | r48-signoff, e7334de |
+| Clock, setup | 889 ps at SS, 5% OCV, 27 ps setup uncertainty, all modes | +4.5 ps at SS in func, mbist and capture (the weight port into the loader), +178 ps in shift; passes at TT and FF | r51-release, 25e95c9 (layout 114f61d) |
+| Clock, hold | no negative slack, 8 ps uncertainty | +3.9 ps at FF, +14.6 ps at TT, +24.1 ps at SS in every mode | r51-release, 25e95c9 |
+| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 5% or 30 ps of the mean | worst clock-pin slew 22.7 ps; port skew 18.4 ps; mean arrival at the registers 357.1 ps (SS) and 222.4 ps (FF) | r51-release, r50-final |
+| Cycles per RE times lanes | at most 32.32 | 16.000 x 2 = 32.0 | r51-release (bench) |
+| RE throughput of one slice | 91.7 M RE/s per carrier | 70.3 M RE/s, so a carrier takes two slices | r51-release (bench) |
+| Cells | about 50,000 placed (ceiling 100,000) | 75,610 synthesized, 74,599 placed, 81,311 on the final database without fill (10,530 um2) at LANES = 2 | r50-place, r51-release |
+| Outline | 52% of the free area, 2:1, fixed at RTL freeze | 273.186 x 136.350 um (frozen; the goal `die_area_um2` passes) | r51-release |
+| Utilization | at most about 65% in any region | regions 19.8% to 56.8% at placement; on the final database 54.3% of the free rows, regions 22.9% to 61.4% | r50-place, r50-final |
+| SLVT share | at most 28% of cells | 1.7% placed, 3.7% final (2,973 of 81,311 cells) | r50-place, r50-final |
+| Bench runs | all pass, on RTL and on both netlists | 12 of 12 on the RTL, and on the synthesized and the final netlist from every start (seeds 1 to 3 and all ones) | r51-release |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | r51-release |
+| Coverage (in CI since the freeze) | 90% lines and branches | 98.4% lines, 96.2% branches | r51-release |
+| Equivalence, RTL match, structure, crossings | pass | pass | r51-release |
+| Scan | 16 chains, every flop but the TAP's | 8,326 scan flops on 16 chains (520 or 521 a chain, `doc/scan_chains.rst`); the shift and four-state simulations pass on the final netlist | r50-final |
+| SINR latency | at most 18 cycles after a group's last weight beat | 15 cycles on the final netlist (`make sinr-latency`) | r50-final |
+| Routing, DRC, LVS, antenna | clean | 0 router markers; DRC and LVS pass (the deck's judged rules, macros as black boxes); ASAP7 has no antenna rules | r50-route, r51-release |
+| Electrical | slew at most 0.32 ns | no pin over | r51-release |
+| Power | power-virus workload on the final netlist | 141.0 mW, of which 106.1 mW in the macros (their Liberty power plus the estimates of 6, 4 and 3 mW) | r51-release |
+| Static drop | 3% per rail at 1.25 x power-virus power (2.4% at 1 x) | VDD 1.58%, VSS 1.83% at 1 x; 1.97% and 2.28% at 1.25 x (`scripts/ir_per_rail.py`) | r51-release |
+| Hand-off views | GDS, LEF abstract, Liberty, drop per rail | LEF and Liberty SS and FF of r50-final under `views/`, compared by sign-off (`[[rebuilt]]`, passes); drop per rail in the integration notes. The Liberty check fails on hold at the `scan_*` ports (14.2 ps at SS, 7.9 ps at FF) and the `llr_*` ports (10.6 ps at FF) | r50-final, r51-release |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (30 passed; frozen, antenna, levels and faults not applicable). `make signoff` still exits with an error on the project's own Liberty check, so the hand-off is not complete |  r51-release, 25e95c9 |
 
 Figures at placement use ideal clocks and estimated wires. The SRAM timing views are typical
 only, so every figure that involves a macro pin is an estimate.
@@ -81,14 +81,15 @@ routability-driven modes, since none of these checks depends on them.
 | `make estimate-check` | the estimates after the tree and after global route against extraction, by clock group and endpoint (`scripts/estimate_table.py`) |
 | `make figures` | the unit picture, the drop maps per rail and the scan chain table from the final layout and the last sign-off run |
 | `make netlist-checks` | scan shift, four-state and SINR latency (`make sinr-latency`) simulations of the latest netlist |
-| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` judges the release bars), the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database, the netlist checks of the final netlist and the Liberty check; outside CI. On 15 cores in the fourth pass: synthesis, floorplan and placement 48 min, tree 10 min, global route 48 min, detailed route 1 h 30 min with `FLOW_CORES=12` (32 GB), ECO 7 min, final 11 min, views 9 min 30 s, sign-off run 22 min, netlist checks 3 min, with other work sharing the cores |
+| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` judges the release bars), the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database, the netlist checks of the final netlist and the Liberty check; outside CI. On 15 cores with `FLOW_CORES=12` in the fifth pass (`r50`): synthesis 7 min, floorplan 3 min, placement 44 min, tree 13 min, global route 50 min, detailed route 1 h 36 min (32.6 GB), fill and ECO 10 min, final 15 min, views 15 min, sign-off run 26 min, own checks 15 min, 4 h 54 min in all |
 | `make bump-sources-check` | fails when `signoff/bump_sources.toml` differs from the place stage's feed points |
 
 CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
 at commit 5f135db (synthesis with the function checks beside it, floorplan, global placement and
 legalization, then the early check beside the floorplan rules). At 49191b4 it passed in 24 min
 16 s pinned to 3 cores, beside a detailed route on 12 threads, and at 827ee87 in 21 min 11 s
-beside a whole sign-off run.
+beside a whole sign-off run. At 114f61d it passed in 28 min 10 s pinned to 3 cores beside the
+synthesis and placement of `r50`.
 
 `build/` is kept out of git. A stage is redone when the content of its inputs changes.
 
@@ -112,6 +113,24 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make.
 | `runs/` | run table and run records |
 | `views/` | hand-off LEF abstract and Liberty models (SS, FF) of the final layout, written by `make views` (`flow/scripts/views.tcl`) |
 
+## Release
+
+Release 1.0 is held, and the tag `v1.0` is not set. At the release commit 25e95c9 the sign-off
+command gives SIGNOFF PASS with `--release` (run `r51-release`, on the layout built by `r50` from
+114f61d), but the project's own Liberty check in the same `make signoff` fails on output hold.
+
+| Item | Verdict | Run, commit |
+|---|---|---|
+| Sign-off command, `--release` | SIGNOFF PASS: 30 passed; frozen, antenna, levels and faults not applicable | r51-release, 25e95c9 |
+| Sign-off command, first run of the layout | SIGNOFF FAIL on `rebuilt` (views of the fourth layout) and a stale pending row under `clocks`; every other check passed | r50-signoff, 114f61d |
+| Drop per rail, floorplan rules on the final database, scan shift, four-state, SINR latency | pass | r50 (own checks), 114f61d |
+| Liberty check of the hand-off models | fails: output hold 14.2 ps optimistic at SS (`scan_*`), 7.9 and 10.6 ps at FF (`scan_*`, `llr_*`) | r50 (own checks), 114f61d |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF per corner, SDC per mode built by `make views`; LEF and Liberty committed under `views/` | r50-final |
+
+The unit picture is drawn from `r50-final` and the drop maps from `r51-release`, both at 25e95c9's
+layout. The run records are `runs/fifth-pass.rst` and `runs/signoff.csv` (written by
+`r50-signoff`, matched by `r51-release`).
+
 ## Status
 
 RTL freeze: the RTL was frozen at commit 6194f39 (see the specification's RTL freeze section).
@@ -122,28 +141,34 @@ from power-up. Later RTL changes need a reason from a report, a review finding o
 test. Coverage (90% of lines and branches), the bench and the mutants run in CI on every
 landing.
 
-The fourth pass (`runs/fourth-pass.rst`) closed gatesim (the handshake outputs are low from
-power-up, 24 of 24 bench runs pass on both netlists), hold (+6.6 ps at FF, after the ECO may swap
-the launching flop and the tree's hold repair uses delay cells), slew (no pin over 0.32 ns, after
-a slew margin of 45% in the repair after global route, derived from the estimate's error on the
-two failing nets) and the floorplan rules on the final database (channel 1 at 61.7%, with 2,176
-hold buffers in place of 7,547). In `r47-signoff` every check passes but clocks, and `r48-signoff`
-ran the whole check again with the stale pending rows removed. The project's own scripts pass on
-the final netlist and database: the drop per rail, the floorplan rules, scan shift through all 16
-chains, the four-state simulation, the SINR latency (15 cycles) and the Liberty check.
-`make signoff` was not run in one go: the stages ran one by one from clean worktrees of their
-commits (8ae2807 to ebdb5d2) into one build folder, and the sign-off steps at d2db0c1, because
-the constraints changed after the layout (a false path that replaced a bound over the
-specification's limit) and make would have built every stage again.
+The fifth pass (`runs/fifth-pass.rst`) ran `make signoff FLOW_CORES=12 SIGNOFF_FLAGS=--record`
+in a fresh clone of 114f61d with an empty `build/` (run `r50`, 4 h 54 min on 15 cores). It built
+every stage from synthesis to GDS, the ECO and the views in that one command. The tree step of
+69adbb4 moved 11 leaf drivers of the loader's gated clocks onto their registers, and the worst
+clock-pin slew fell from 72.8 ps to 22.7 ps at TT. Its sign-off run `r50-signoff` passed every
+check but two that the starting commit made fail. The committed views were still the fourth
+layout's (`rebuilt`), and the pending row for clock-pin slew had nothing under it (`clocks`). The
+views of `r50-final` and the record of `r50-signoff` were committed at 25e95c9 with an empty
+`signoff/pending`, and a fresh clone of that commit at the same path, linked to the same build
+folder, ran `make signoff SIGNOFF_FLAGS=--release` (`r51-release`). No stage input differs
+between the two commits, so every stage was up to date and only the sign-off steps ran. Its
+verdict is `SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults` (`--release`, about 30 min).
 
-Open (each is listed in `signoff/pending` with its figure and cause):
+The project's own scripts in `make signoff` pass on the final netlist and database (the drop per
+rail, the floorplan rules, scan shift through all 16 chains, the four-state simulation and the
+SINR latency of 15 cycles) except the Liberty check, so `make signoff` exits with an error.
 
-- Clock-pin slew: 72.8 ps at TT against 60 ps at 7 pins, the registers of one gated leaf of the
-  loader's `g_write[1]` write clock whose driver stands 41 to 47 um from all of them. The tree
-  step now moves such drivers onto their registers and gives far pins a buffer of their own
-  (69adbb4, `r40-tree-trial`), but this layout's tree was built before that change.
-- Release 1.0: it needs one `make signoff` from a clean checkout at the release commit with the
-  tree step above, then `signoff run --release`; not started.
+Open (the Liberty check is listed in `signoff/pending` with its figure and cause):
+
+- Liberty check: the SS and FF models of `r50-final` agree with the block's own timing within
+  0.74 ps on setup in every port group, but they are optimistic on hold at the `scan_*` ports
+  (70.84 ps in the block against 85.04 ps from the model at SS, 20.01 against 27.87 at FF) and at
+  the `llr_*` ports at FF (45.90 against 56.44). Each is an output hold. The model writer fills
+  each output arc from the late clock-to-output, while the block's early one is 14 to 22 ps lower
+  at SS and 7 to 12 ps at FF, since STA takes the low end of the kit's pin capacitance ranges on
+  early paths. An early companion model per corner, read with `read_liberty -min`, is the fix
+  (one port tried, not built). Release 1.0 is not tagged, and a chip team must not use the
+  models' hold figures at the block's outputs.
 - The ECO cannot add cells: a detailed route of the changed nets on the routed block stands at some
   857,000 violations a third into its first pass (`r25-eco`, `r30-eco-trials`). It mends setup,
   slew and hold by threshold swaps only.
@@ -155,11 +180,11 @@ Open (each is listed in `signoff/pending` with its figure and cause):
 - The global-route estimate reads the clock 40 to 52 ps late at SS and 23 to 31 ps at FF
   (`r29-estimate`); a fit of the layer values that corrects it made setup estimates on long signal
   wires optimistic, so it is not used.
-- The insertion delay fell from 405.1 ps (third layout) to 356.9 ps at SS with the same tree
-  settings, because the builder put 10 buffer levels between the clk pin and most registers
+- The insertion delay fell from 405.1 ps (third layout) to 356.9 ps at SS (fourth) and 357.1 ps
+  (fifth) with the same tree settings, because the builder put 10 buffer levels between the clk pin and most registers
   (7,283 registers) where the third tree had 12 (7,892). Why it chose fewer levels on this
   placement we have not traced, so a new layout may get the deeper tree again.
-- The placement's drop estimate read VDD 3.38% and VSS 3.29% at 1.25 times in `r41-place`, above
+- The placement's drop estimate read VDD 3.38% and VSS 3.29% at 1.25 times in `r41-place` and again in `r50-place`, above
   the sign-off figures and above the third placement's estimate, which we have not explained.
 - The bias correction saturates at an MSE of 0.498, so LLRs below 0 dB SINR are too small
   (see the error budget in `doc/spec.rst`).
@@ -168,8 +193,10 @@ The power virus does not access every SRAM in every cycle as the requirements as
 function does. It drives every macro port at its functional maximum and SRAM power is charged at
 the full estimates (6, 4 and 3 mW) on top of the macros' Liberty power, whatever the activity.
 
-The DRC deck of the sign-off tool ran on 79 of the die's 392 windows, and 247,410 markers lie in
-17 rules that the tool does not judge because stock blocks break them too (run `r28-signoff`).
+The DRC deck of the sign-off tool ran on 79 of the die's 392 windows. In `r51-release` 248,569
+markers lie in 19 rules that the tool does not judge because stock blocks break them too. The
+table below gives the breakdown of `r28-signoff` (247,410 markers in 17 rules), which has not
+been redone for the fifth layout.
 They are not waived by the project, and their causes are these:
 
 | Rules | Markers | Where and why |
