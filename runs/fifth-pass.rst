@@ -181,6 +181,11 @@ DRC deck left 248,569 markers in 19 rules that it does not judge (247,410 in 17 
 ``r28-signoff``); their breakdown was not redone. The drop maps in ``doc/figures`` are drawn from
 this run.
 
+The own checks of the same command gave the same results as in ``r50``. The drop per rail, the
+floorplan rules, scan shift (16 chains, 649 shifts), the four-state simulation and the SINR
+latency (15 cycles) pass, and the Liberty check fails with the same figures. The whole command
+took 43 min 12 s and exited with status 2.
+
 The sign-off command gives SIGNOFF PASS at the release commit. The project's own Liberty check
 in the same ``make signoff`` fails as in ``r50``, so the command exits with an error, release 1.0
 is not tagged and the hand-off views are not complete. Not done in this pass: the early companion

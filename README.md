@@ -123,8 +123,8 @@ command gives SIGNOFF PASS with `--release` (run `r51-release`, on the layout bu
 |---|---|---|
 | Sign-off command, `--release` | SIGNOFF PASS: 30 passed; frozen, antenna, levels and faults not applicable | r51-release, 25e95c9 |
 | Sign-off command, first run of the layout | SIGNOFF FAIL on `rebuilt` (views of the fourth layout) and a stale pending row under `clocks`; every other check passed | r50-signoff, 114f61d |
-| Drop per rail, floorplan rules on the final database, scan shift, four-state, SINR latency | pass | r50 (own checks), 114f61d |
-| Liberty check of the hand-off models | fails: output hold 14.2 ps optimistic at SS (`scan_*`), 7.9 and 10.6 ps at FF (`scan_*`, `llr_*`) | r50 (own checks), 114f61d |
+| Drop per rail, floorplan rules on the final database, scan shift, four-state, SINR latency | pass | r50, 114f61d, and r51-release, 25e95c9 |
+| Liberty check of the hand-off models | fails: output hold 14.2 ps optimistic at SS (`scan_*`), 7.9 and 10.6 ps at FF (`scan_*`, `llr_*`) | r50, 114f61d, and r51-release, 25e95c9 |
 | Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF per corner, SDC per mode built by `make views`; LEF and Liberty committed under `views/` | r50-final |
 
 The unit picture is drawn from `r50-final` and the drop maps from `r51-release`, both at 25e95c9's
