@@ -4,7 +4,7 @@
 VIEWS_DIR ?= build/views
 # The layout's final run, named in the first line of each view. The committed views came from it,
 # and sign-off compares them with views built again.
-VIEW_RUN ?= r50-final
+VIEW_RUN ?= r52-final
 
 FLOW_VIEW = $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl \
   VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_RUN="$(VIEW_RUN)" \
@@ -33,13 +33,17 @@ views: final
 	  $(call flow_sdc_view,func) && $(call flow_sdc_view,mbist) && \
 	  $(call flow_sdc_view,shift) && $(call flow_sdc_view,capture),$(FLOW_BACKEND_DONT_USE) $(abspath $(VIEWS_DIR)) $(VIEW_RUN))
 
-# Each corner's Liberty view against the block at that corner (scripts/liberty_check.tcl).
-# Both corners run, and the target fails when either does.
+# Each corner's pair of Liberty views (late and early) against the block at that corner
+# (scripts/liberty_check.tcl). Both corners run, and the target fails when either does.
+# LIBERTY_EARLY_DIR can point the check at another early view, such as a copy of the late one,
+# to see it fail.
+LIBERTY_EARLY_DIR ?= $(VIEWS_DIR)
 LIBERTY_CHECK_DIR = $(FLOW_BUILD)/reports/asap7/walnut_llr/base/liberty_check
 
 define liberty_check
 $(FLOW_BACKEND) run RUN_SCRIPT=$(abspath scripts/liberty_check.tcl) CORNERS=$(1) \
     VIEWS_DIR=$(abspath $(VIEWS_DIR)) LIBERTY_VIEW=$(abspath $(VIEWS_DIR))/walnut_llr_$(2).lib \
+    LIBERTY_EARLY_VIEW=$(abspath $(LIBERTY_EARLY_DIR))/walnut_llr_$(2)_early.lib \
     LIBERTY_CHECK_DIR=$(abspath $(LIBERTY_CHECK_DIR))_$(2) \
     FLOW_SDC_FILE=$(abspath $(FLOW_DIR)/constraints/walnut_llr.sdc) RUN_LOG_NAME_STEM=liberty_check_$(2)
 endef

@@ -20,30 +20,33 @@ proc worst_slack {paths worst} {
   return $worst
 }
 
-# Worst setup and hold slack of the paths from a group's inputs and to its outputs
-proc group_slacks {patterns} {
-  set inputs [get_ports -quiet $patterns -filter "direction == input"]
-  set outputs [get_ports -quiet $patterns -filter "direction == output"]
+# Worst setup and hold slack of the paths from a group's inputs or to its outputs. Inputs and
+# outputs are judged apart, so that one direction's slack cannot hide the other's.
+proc group_slacks {ports direction} {
   set slacks {}
   foreach delay {max min} {
-    set worst none
-    if {[llength $inputs]} {
-      set worst [worst_slack [find_timing_paths -from $inputs -path_delay $delay \
-        -group_path_count 1 -endpoint_path_count 1] $worst]
+    if {$direction eq "input"} {
+      set paths [find_timing_paths -from $ports -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -to $ports -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1]
     }
-    if {[llength $outputs]} {
-      set worst [worst_slack [find_timing_paths -to $outputs -path_delay $delay \
-        -group_path_count 1 -endpoint_path_count 1] $worst]
-    }
-    lappend slacks $worst
+    lappend slacks [worst_slack $paths none]
   }
   return $slacks
 }
 
+# One line a group and direction: the key (group_in or group_out), setup and hold slack
 proc write_slacks {path port_groups} {
   set out [open $path w]
   foreach {group patterns} $port_groups {
-    puts $out [list $group {*}[group_slacks $patterns]]
+    foreach direction {input output} suffix {in out} {
+      set ports [get_ports -quiet $patterns -filter "direction == $direction"]
+      if {[llength $ports]} {
+        puts $out [list ${group}_$suffix {*}[group_slacks $ports $direction]]
+      }
+    }
   }
   close $out
 }
@@ -69,7 +72,9 @@ set folder $::env(LIBERTY_CHECK_DIR)
 if {[info exists ::env(LIBERTY_CHECK_ROLE)] && $::env(LIBERTY_CHECK_ROLE) eq "view"} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(VIEWS_DIR)/walnut_llr.lef
-  read_liberty $::env(LIBERTY_VIEW)
+  # The pair of models: late delays for setup, the early companion for hold
+  read_liberty -max $::env(LIBERTY_VIEW)
+  read_liberty -min $::env(LIBERTY_EARLY_VIEW)
   read_verilog $folder/wrapper.v
   link_design walnut_llr_view
   set case $::env(LIBERTY_CHECK_CASE)
@@ -218,16 +223,19 @@ foreach case {derated nominal} {
 # cell; the derated figures show how much OCV the block's own timing adds.
 set limit 3.0
 set failures 0
-set lines [list "Liberty check at $corner: [file tail $::env(LIBERTY_VIEW)] against 6_final.odb, mode func, limit $limit ps"]
+set lines [list "Liberty check at $corner: [file tail $::env(LIBERTY_VIEW)] (-max) and [file tail $::env(LIBERTY_EARLY_VIEW)] (-min) against 6_final.odb, mode func, limit $limit ps"]
 foreach case {nominal derated} title {"Without derates" "With the SDC's derates (not judged)"} {
   set block [read_slacks $folder/block_$case.txt]
   set view [read_slacks $folder/view_$case.txt]
   lappend lines "" $title \
-    [format "%-10s %10s %10s %10s %10s %10s %10s" group setup view difference hold view difference]
-  foreach {group patterns} $port_groups {
-    set row [format "%-10s" $group]
+    [format "%-12s %10s %10s %10s %10s %10s %10s" group setup view difference hold view difference]
+  if {[lsort [dict keys $block]] ne [lsort [dict keys $view]]} {
+    error "The block and view sessions found different port groups: [dict keys $block] against [dict keys $view]"
+  }
+  dict for {group block_slacks} $block {
+    set row [format "%-12s" $group]
     set verdict ""
-    foreach block_slack [dict get $block $group] view_slack [dict get $view $group] {
+    foreach block_slack $block_slacks view_slack [dict get $view $group] {
       if {$block_slack eq "none" || $view_slack eq "none"} {
         append row [format " %10s %10s %10s" $block_slack $view_slack ""]
         if {$block_slack ne $view_slack} {
@@ -247,7 +255,7 @@ foreach case {nominal derated} title {"Without derates" "With the SDC's derates 
     lappend lines $row$verdict
   }
 }
-lappend lines "" [expr {$failures ? "FAIL: $failures of [expr {[llength $port_groups] / 2}] groups differ by more than $limit ps" : "PASS"}]
+lappend lines "" [expr {$failures ? "FAIL: $failures of [dict size $block] port groups differ by more than $limit ps" : "PASS"}]
 set out [open $folder/liberty_check.txt w]
 puts $out [join $lines \n]
 close $out

@@ -28,6 +28,14 @@ built = "build/views/walnut_llr_SS.lib"
 committed = "views/walnut_llr_FF.lib"
 built = "build/views/walnut_llr_FF.lib"
 
+[[rebuilt]]
+committed = "views/walnut_llr_SS_early.lib"
+built = "build/views/walnut_llr_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/walnut_llr_FF_early.lib"
+built = "build/views/walnut_llr_FF_early.lib"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/walnut_llr.sdc"]
