@@ -112,8 +112,13 @@ close $in
 # Constraints of the view
 # The port delays count from reference pins inside the block. The view has no such pins, so
 # each delay is moved by its pin's clock arrival, late for -max and early for -min, to count
-# from the clock port. The timer credits a delay on a generated clock with the spread of that
-# clock's source latency, which the view cannot see: that credit is added to its delays.
+# from the clock port. On an input delay of a generated clock, the timer credits the launch with
+# the spread of that clock's source latency, which the view cannot see: that credit is added to
+# the input delays. On an output delay it gives no such credit (the block's required time on
+# ctl_clk is the reference pin's late arrival less the reconvergence credit for hold, and its
+# early arrival plus that credit for setup, which are the early and late arrivals that the
+# conversion takes), so output delays take none; with the credit, the AXI4-Lite outputs read
+# 6.8 ps optimistic at SS in a trial.
 # ctl_clk rises at the view's clk port, and the budgets' clock tells the two apart.
 proc write_view_sdc {path block_sdc derates} {
   set view_sdc {}
@@ -137,7 +142,7 @@ proc write_view_sdc {path block_sdc derates} {
         lassign $match -> command value clock delay pin ports
         set arrival [get_property [get_pins $pin] arrival_${delay}_rise]
         set credit 0.0
-        if {[get_property [get_clocks $clock] is_generated]} {
+        if {$command eq "set_input_delay" && [get_property [get_clocks $clock] is_generated]} {
           set source [get_property [get_clocks $clock] sources]
           set credit [expr {[get_property $source arrival_max_rise] - [get_property $source arrival_min_rise]}]
         }
