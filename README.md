@@ -8,9 +8,11 @@ hardened flat in ASAP7 at 1.125 GHz (889 ps) with 12 SRAM macros. This repositor
 testbench, reference model, constraints, the flow from RTL to GDS, the sign-off configuration and
 the run records. The fifth pass built every stage from RTL to GDS in one `make signoff` from
 a clean checkout (`r50`), with the clock tree step that moves far leaf drivers onto their
-registers. At the release commit the whole sign-off run `r51-release` gives SIGNOFF PASS (30 checks pass, four have nothing to judge).
-The project's own Liberty check still fails on output hold at the `scan_*` and `llr_*` ports
-(see Status), so the release is not yet complete and not tagged.
+registers, and `r52` built the same layout again from a clean checkout on another machine. The
+hand-off views now include an early companion Liberty model per corner, and the project's own
+Liberty check passes on the pair (`r52`). This commit is the candidate for release 1.0; its
+release run is one `make signoff` from a clean checkout with an empty build folder, recorded in
+`runs/sixth-pass.rst`.
 
 ![Cells by unit](doc/figures/units.png)
 
@@ -51,7 +53,7 @@ the whole layout in each of the four modes (`func`, `mbist`, `shift`, `capture`)
 | Electrical | slew at most 0.32 ns | no pin over | r51-release |
 | Power | power-virus workload on the final netlist | 141.0 mW, of which 106.1 mW in the macros (their Liberty power plus the estimates of 6, 4 and 3 mW) | r51-release |
 | Static drop | 3% per rail at 1.25 x power-virus power (2.4% at 1 x) | VDD 1.58%, VSS 1.83% at 1 x; 1.97% and 2.28% at 1.25 x (`scripts/ir_per_rail.py`) | r51-release |
-| Hand-off views | GDS, LEF abstract, Liberty, drop per rail | LEF and Liberty SS and FF of r50-final under `views/`, compared by sign-off (`[[rebuilt]]`, passes); drop per rail in the integration notes. The Liberty check fails on hold at the `scan_*` ports (14.2 ps at SS, 7.9 ps at FF) and the `llr_*` ports (10.6 ps at FF) | r50-final, r51-release |
+| Hand-off views | GDS, LEF abstract, Liberty, drop per rail | LEF and Liberty SS and FF of r52-final under `views/`, each with an early companion model for hold (`*_early.lib`), compared by sign-off (`[[rebuilt]]`); drop per rail in the integration notes. The Liberty check passes on the pairs: largest difference 1.93 ps on setup and 2.04 ps on hold, both at the `smp_*` outputs at FF | r52-final |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (30 passed; frozen, antenna, levels and faults not applicable). `make signoff` still exits with an error on the project's own Liberty check, so the hand-off is not complete |  r51-release, 25e95c9 |
 
 Figures at placement use ideal clocks and estimated wires. The SRAM timing views are typical
@@ -111,25 +113,15 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make.
 | `scripts/` | the project's own checks and the layout picture |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
-| `views/` | hand-off LEF abstract and Liberty models (SS, FF) of the final layout, written by `make views` (`flow/scripts/views.tcl`) |
+| `views/` | hand-off LEF abstract and Liberty models (SS, FF, each with an early companion for hold) of the final layout, written by `make views` (`flow/scripts/views.tcl`) |
 
 ## Release
 
-Release 1.0 is held, and the tag `v1.0` is not set. At the release commit 25e95c9 the sign-off
-command gives SIGNOFF PASS with `--release` (run `r51-release`, on the layout built by `r50` from
-114f61d), but the project's own Liberty check in the same `make signoff` fails on output hold.
-
-| Item | Verdict | Run, commit |
-|---|---|---|
-| Sign-off command, `--release` | SIGNOFF PASS: 30 passed; frozen, antenna, levels and faults not applicable | r51-release, 25e95c9 |
-| Sign-off command, first run of the layout | SIGNOFF FAIL on `rebuilt` (views of the fourth layout) and a stale pending row under `clocks`; every other check passed | r50-signoff, 114f61d |
-| Drop per rail, floorplan rules on the final database, scan shift, four-state, SINR latency | pass | r50, 114f61d, and r51-release, 25e95c9 |
-| Liberty check of the hand-off models | fails: output hold 14.2 ps optimistic at SS (`scan_*`), 7.9 and 10.6 ps at FF (`scan_*`, `llr_*`) | r50, 114f61d, and r51-release, 25e95c9 |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF per corner, SDC per mode built by `make views`; LEF and Liberty committed under `views/` | r50-final |
-
-The unit picture is drawn from `r50-final` and the drop maps from `r51-release`, both at 25e95c9's
-layout. The run records are `runs/fifth-pass.rst` and `runs/signoff.csv` (written by
-`r50-signoff`, matched by `r51-release`).
+This commit is the candidate for release 1.0. It holds the views of `r52-final` (the same layout
+as `r50-final`: the LEF and the late Liberty models equal those of `r50-final` apart from their
+first line), the two early companion models and an empty `signoff/pending`. The release run is
+one `make signoff` from a fresh clone of this commit with an empty build folder; its verdicts
+are in `runs/sixth-pass.rst`.
 
 ## Status
 
@@ -156,19 +148,16 @@ verdict is `SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna,
 
 The project's own scripts in `make signoff` pass on the final netlist and database (the drop per
 rail, the floorplan rules, scan shift through all 16 chains, the four-state simulation and the
-SINR latency of 15 cycles) except the Liberty check, so `make signoff` exits with an error.
+SINR latency of 15 cycles) except the Liberty check, so `make signoff` exited with an error in
+`r50` and `r51-release`.
 
-Open (the Liberty check is listed in `signoff/pending` with its figure and cause):
+In `r50` and `r51-release` the late models alone were optimistic on output hold, by up to 24.9
+ps at SS and 12.1 ps at FF as the check now reads them, because the model writer fills each
+output arc from the late clock-to-output. The early companion models correct it, and on
+`r52-final` the check, which now judges inputs and outputs apart, passes at both corners.
 
-- Liberty check: the SS and FF models of `r50-final` agree with the block's own timing within
-  0.74 ps on setup in every port group, but they are optimistic on hold at the `scan_*` ports
-  (70.84 ps in the block against 85.04 ps from the model at SS, 20.01 against 27.87 at FF) and at
-  the `llr_*` ports at FF (45.90 against 56.44). Each is an output hold. The model writer fills
-  each output arc from the late clock-to-output, while the block's early one is 14 to 22 ps lower
-  at SS and 7 to 12 ps at FF, since STA takes the low end of the kit's pin capacitance ranges on
-  early paths. An early companion model per corner, read with `read_liberty -min`, is the fix
-  (one port tried, not built). Release 1.0 is not tagged, and a chip team must not use the
-  models' hold figures at the block's outputs.
+Open:
+
 - The ECO cannot add cells: a detailed route of the changed nets on the routed block stands at some
   857,000 violations a third into its first pass (`r25-eco`, `r30-eco-trials`). It mends setup,
   slew and hold by threshold swaps only.
