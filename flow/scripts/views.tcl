@@ -178,7 +178,6 @@ switch $::env(VIEW_KIND) {
     set shifts [early_shifts]
     set liberty $views/walnut_llr_$corner.lib
     write_timing_model -library_name walnut_llr_$corner -cell_name walnut_llr $liberty
-    prepend_line $liberty "/* walnut_llr $corner timing model, $origin, write_timing_model in mode func; late delays, for read_liberty -max */"
 
     # The model writer fills each output arc from the late arrival only. The early arrival is
     # 7 to 22 ps lower, since early paths take the low end of the cells' pin capacitance
@@ -188,6 +187,7 @@ switch $::env(VIEW_KIND) {
     set early $views/walnut_llr_${corner}_early.lib
     write_early_model $liberty $early walnut_llr_${corner}_early $shifts
     prepend_line $early "/* walnut_llr $corner early timing model, $origin, write_timing_model in mode func with each output arc moved to the early arrival; for read_liberty -min beside walnut_llr_$corner.lib */"
+    prepend_line $liberty "/* walnut_llr $corner timing model, $origin, write_timing_model in mode func; late delays, for read_liberty -max */"
   }
 
   lef {
