@@ -179,10 +179,10 @@ switch $::env(VIEW_KIND) {
     set liberty $views/walnut_llr_$corner.lib
     write_timing_model -library_name walnut_llr_$corner -cell_name walnut_llr $liberty
 
-    # The model writer fills each output arc from the late arrival only. The early arrival is
-    # 7 to 22 ps lower, since early paths take the low end of the cells' pin capacitance
-    # ranges over some ten tree stages, so hold at the chip would read the block's outputs too
-    # late. The early companion holds the same model with each output arc's delay tables moved
+    # The model writer fills each output arc from the late arrival only. On r52-final the early
+    # arrival is 9 to 35 ps lower at SS and 4 to 18 ps at FF, since early paths take the low end
+    # of the cells' pin capacitance ranges over the clock tree's stages, so hold at the chip
+    # would read the block's outputs too late. The early companion holds the same model with each output arc's delay tables moved
     # by the early minus the late arrival, per arc and output edge, measured here.
     set early $views/walnut_llr_${corner}_early.lib
     write_early_model $liberty $early walnut_llr_${corner}_early $shifts
