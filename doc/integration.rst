@@ -98,7 +98,7 @@ minimum delay is zero, so the chip must close hold across the boundary with its 
 
 In functional and MBIST operation ``scan_en`` and ``test_mode`` must be 0. The 16 scan chains are
 stitched in the block's layout, and the chip connects ``scan_in`` and ``scan_out`` to its test
-controller. The chains of the final netlist of ``r50-final``, traced by ``scripts/chain_table.py``
+controller. The chains of the final netlist of ``r50-final`` (the same in ``r53-final``), traced by ``scripts/chain_table.py``
 (``make figures``):
 
 .. include:: scan_chains.rst
@@ -237,7 +237,7 @@ is an estimate.
 Static drop
 ===========
 
-The release run ``r51-release`` analyses the static drop of the final layout ``r50-final`` per
+The release run ``r53-release`` (the same figures as ``r51-release``) analyses the static drop of the final layout ``r53-final`` per
 rail, fed from ideal supplies at the bump feed points of ``signoff/bump_sources.toml`` (the M9
 straps under each 16 um pad of the 50 um checkerboard above). The current is that of the
 power-virus workload (the bench's ``power_virus`` run on the final netlist, mode ``func``, TT),
@@ -262,40 +262,48 @@ Timing views
 ============
 
 ``make views`` writes the hand-off views from the final database into ``build/views``: the GDS,
-a LEF abstract, a Liberty model for SS and one for FF, the netlist with and without supply pins,
-one SPEF per corner and the SDC of each mode. Each Liberty model is written in a session with only
-its corner loaded, because with both loaded the fast model took the slow clock-to-output (542.7 ps
-against 324.7 ps on ``llr_tvalid`` in a trial on the ``r26-final`` database). The LEF abstract
-and the two Liberty models of ``r50-final`` are committed under ``views/``, each naming that run
-in its first line, and sign-off compares them with the views built again (``rebuilt`` passes in
-``r51-release``).
+a LEF abstract, a pair of Liberty models for SS and a pair for FF, the netlist with and without
+supply pins, one SPEF per corner and the SDC of each mode. Each corner's models are written in a
+session with only that corner loaded, because with both loaded the fast model took the slow
+clock-to-output (542.7 ps against 324.7 ps on ``llr_tvalid`` in a trial on the ``r26-final``
+database). The LEF abstract and the four Liberty models of ``r52-final`` are committed under
+``views/``, each naming that run in its first line, and sign-off compares them with the views
+built again (``rebuilt``).
+
+Each corner has two Liberty models, to be read as a pair:
+
+=============================== ===================================================== ==================
+File                            Holds                                                 Read with
+=============================== ===================================================== ==================
+``walnut_llr_SS.lib``           the late delays: setup at the chip                    ``read_liberty -max``
+``walnut_llr_SS_early.lib``     the early clock-to-output: hold at the chip           ``read_liberty -min``
+``walnut_llr_FF.lib``           as above, at FF                                       ``read_liberty -max``
+``walnut_llr_FF_early.lib``     as above, at FF                                       ``read_liberty -min``
+=============================== ===================================================== ==================
+
+``write_timing_model`` fills each output arc from the late clock-to-output alone. Early paths
+take the low end of the kit's pin capacitance ranges, so the block's early clock-to-output is
+lower, on ``r52-final`` by 9 to 35 ps at SS and 4 to 18 ps at FF, and hold at the chip would read
+the block's outputs too late with the late model alone. The early companion holds the same model
+with the ``cell_rise`` and ``cell_fall`` tables of every clocked output arc moved by the measured
+early minus late arrival at that output and edge; its input constraints, transitions and clock
+tree arcs are those of the late model. The five combinational arcs from ``ctl_rst_n`` to the
+AXI4-Lite handshake outputs are not moved, since the block's constraints make them false paths
+and the session finds no path to measure them by; the chip should treat them as false paths too
+(see Resets above). A chip that reads one model for both checks must take the late
+model for setup only.
 
 The models are nominal. ``write_timing_model`` leaves the SDC's ``set_timing_derate`` out, so the
 chip applies its own OCV to the block's arcs as to any cell. The models are also written without
-the SDC's ``set_driving_cell`` and ``set_load``, which would add a driver's delay to every input
-arc and 5 fF to every output table. ``make liberty-check`` times each model with the block's port
-budgets and compares each port group's worst setup and hold slack with the block's own timing at
-that corner. On ``r46-final`` they agreed within 0.74 ps at SS and 0.64 ps at FF (the TAP's setup
-was the largest difference at both), without derates. With the SDC's 5% derates on the block's
-side they differ by up to 36 ps, which is the OCV that the chip adds.
-
-On ``r50-final``, the layout of these views, setup still agrees within 0.74 ps in every group,
-but the models are optimistic on hold at the scan and LLR ports, and the check fails:
-
-========== ======= ============ ============ ============
-Ports      Corner  Block (ps)   Model (ps)   Difference
-========== ======= ============ ============ ============
-``scan_*`` SS      70.84        85.04        14.20
-``scan_*`` FF      20.01        27.87        7.87
-``llr_*``  FF      45.90        56.44        10.55
-========== ======= ============ ============ ============
-
-Each row is an output hold. The model writer fills every output arc from the late clock-to-output,
-and the block's early clock-to-output is 14 to 22 ps lower at SS and 7 to 12 ps at FF, because
-STA takes the low end of the kit's pin capacitance ranges on early paths. Every output of the
-models is affected, including the LLR outputs at SS, where an input hides them in the check. Until
-an early companion model is added, the chip must not take the models' hold figures at the block's
-outputs and should time hold there from the netlist and SPEF of ``make views``.
+the SDC's ``set_driving_cell``, ``set_load`` and port delays, which would add a driver's delay to
+every input arc and 5 fF to every output table. ``make liberty-check`` times each corner's pair
+with the block's port budgets and compares each port group's worst setup and hold slack, inputs
+and outputs apart, with the block's own timing at that corner. On ``r52-final`` every group agrees
+within 2.04 ps (the ``smp_*`` outputs at FF, where the late model's setup is 1.9 ps optimistic
+and the early model's hold 2.0 ps pessimistic); every input group agrees within 0.01 ps. With the
+SDC's 5% derates on the block's side they differ by up to about 36 ps, which is the OCV that the
+chip adds. The late models alone read up to 24.9 ps optimistic on output hold at SS and 12.1 ps
+at FF, which is why the models of ``r50-final`` are not to be used.
 
 The AXI4-Lite arcs of the models are related to ``clk``, because ``ctl_clk`` is generated on the
 ICG inside the block and a model has no internal clock. The chip must time the AXI4-Lite ports

@@ -68,11 +68,24 @@ r50-eco           114f61d  ECO           +4.5      0         +2.7       n/r     
 r50-final         114f61d  final         +4.5      0         +2.7       0         0       81,161  10,523      n/r             [9]
 r50-signoff       114f61d  sign-off      +4.5      n/r       +3.9       n/r       0       81,311  10,530      1.97% / 2.28%   [9]
 r51-release       25e95c9  sign-off      +4.5      n/r       +3.9       n/r       0       81,311  10,530      1.97% / 2.28%   [9]
+r52-place         7a18f6e  placement     +16.1     0         n/r        n/r       n/r     74,599  9,691       3.38% / 3.29%   [10]
+r52-cts           7a18f6e  clock tree    +15.0     0         +10.0      n/r       n/r     78,931  10,284      n/r             [10]
+r52-grt           7a18f6e  global route  -45.3     -0.055    n/r        0         n/r     81,161  10,523      n/r             [10]
+r52-route         7a18f6e  detail route  n/r       n/r       n/r        0         0       81,161  10,523      n/r             [10]
+r52-eco           7a18f6e  ECO           +4.5      0         +2.7       n/r       n/r     81,161  10,523      n/r             [10]
+r52-final         7a18f6e  final         +4.5      0         +2.7       0         0       81,161  10,523      n/r             [10]
+r53-place         3b1b95c  placement     +16.1     0         n/r        n/r       n/r     74,599  9,691       3.38% / 3.29%   [10]
+r53-cts           3b1b95c  clock tree    +15.0     0         +10.0      n/r       n/r     78,931  10,284      n/r             [10]
+r53-grt           3b1b95c  global route  -45.3     -0.055    n/r        0         n/r     81,161  10,523      n/r             [10]
+r53-route         3b1b95c  detail route  n/r       n/r       n/r        0         0       81,161  10,523      n/r             [10]
+r53-eco           3b1b95c  ECO           +4.5      0         +2.7       n/r       n/r     81,161  10,523      n/r             [10]
+r53-final         3b1b95c  final         +4.5      0         +2.7       0         0       81,161  10,523      n/r             [10]
+r53-release       3b1b95c  sign-off      +4.5      n/r       +3.9       n/r       0       81,311  10,530      1.97% / 2.28%   [10]
 ================  =======  ============  ========  ========  =========  ========  ======  ======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
 [4] ``backend-first-pass.rst`` (with ``flow/backend.mk`` as in the commit that adds that record),
-[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``, [8] ``fourth-pass.rst``, [9] ``fifth-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
+[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``, [8] ``fourth-pass.rst``, [9] ``fifth-pass.rst``, [10] ``sixth-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
 the final grid. From ``r11`` on, hold is the worse of the two corners, each timed with one corner
 loaded. For ``r18-final`` and ``r19-signoff`` the WNS is the func mode's at SS; ``r19-signoff``
 also has -4.34 ns of output setup in the shift mode (``ctl_rst_n`` to the AXI4-Lite ready and
@@ -91,3 +104,7 @@ Fifth pass: ``r50-place`` to ``r50-signoff`` are one ``make signoff`` from a fre
 empty build folder, and ``r51-release`` the release run at the next commit, where every stage
 was up to date. The ``r50-grt`` setup figure is the stage's report after the repair, the
 legalization and the incremental global route, while the repair itself ended at +15.0 ps.
+Sixth pass: ``r52`` built the layout again with ``make final`` from a fresh clone of ``7a18f6e``
+with an empty build folder on another machine, and every figure equals ``r50``'s. ``r53-place``
+to ``r53-release`` are one ``make signoff`` with ``--release`` from a fresh clone of the release
+commit ``3b1b95c`` (tag ``v1.0``) with an empty build folder.

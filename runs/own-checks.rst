@@ -138,6 +138,17 @@ clock-to-output::
    llr            310.40      88.46    -221.94      26.12      30.74       4.62 differs
    FAIL: 7 of 7 groups differ by more than 3.0 ps
 
+Since the sixth pass the check reads each corner's pair of models, the late one with
+``read_liberty -max`` and the early companion with ``read_liberty -min``, and judges each port
+group's inputs and outputs apart (13 rows). On ``r52-final`` both corners pass (largest
+difference 2.04 ps, ``runs/sixth-pass.rst``). It failed on a bad pair, in which the early model
+was a copy of the late one under the early model's library name (``make liberty-check
+LIBERTY_EARLY_DIR=...``)::
+
+   smp_out          291.37     293.28       1.91     176.42     201.28      24.86 differs
+   FAIL: 6 of 13 port groups differ by more than 3.0 ps          (SS)
+   FAIL: 6 of 13 port groups differ by more than 3.0 ps          (FF)
+
 Estimate table
 --------------
 

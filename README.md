@@ -6,23 +6,21 @@ computes each layer's post-equalization SINR and bias correction from the invers
 removes the MMSE bias and writes 8-bit max-log LLRs for QPSK to 256QAM to the LDPC decoder. It is
 hardened flat in ASAP7 at 1.125 GHz (889 ps) with 12 SRAM macros. This repository holds the RTL,
 testbench, reference model, constraints, the flow from RTL to GDS, the sign-off configuration and
-the run records. The fifth pass built every stage from RTL to GDS in one `make signoff` from
-a clean checkout (`r50`), with the clock tree step that moves far leaf drivers onto their
-registers, and `r52` built the same layout again from a clean checkout on another machine. The
-hand-off views now include an early companion Liberty model per corner, and the project's own
-Liberty check passes on the pair (`r52`). This commit is the candidate for release 1.0; its
-release run is one `make signoff` from a clean checkout with an empty build folder, recorded in
-`runs/sixth-pass.rst`.
+the run records. Release 1.0 is commit 3b1b95c (tag `v1.0`):
+one `make signoff` from a fresh clone of it, with an empty build folder, built every stage from
+RTL to GDS and the hand-off views, and gave `SIGNOFF PASS walnut_llr: 30 passed; not applicable:
+frozen, antenna, levels, faults` with `--release` (run `r53`), with every project check in the
+command passing, among them the check of the Liberty models against the block.
 
 ![Cells by unit](doc/figures/units.png)
 
-The picture is the final layout of run `r50-final` (273.186 x 136.350 um), drawn by
+The picture is the final layout of run `r50-final` (273.186 x 136.350 um; `r53-final` redraws it byte for byte), drawn by
 `scripts/unit_picture.py` from its DEF: standard cells coloured by the unit they belong to
 (repair buffers with the unit that they serve), over the 12 macros and the northeast keep-out.
 Samples enter on the west edge into the ingress (south-west), weights on the north edge into the
 loader and the weight macros, whose lanes sit in the south band below their layer pairs; the SINR
 unit and the LLR generator fill the south band and the east, and LLRs leave through the FIFO
-macros and the egress on the east edge. The drop maps of `r51-release` are in
+macros and the egress on the east edge. The drop maps of `r51-release` (redrawn byte for byte from `r53-release`) are in
 `doc/figures/drop_VDD.png` and `drop_VSS.png` (`scripts/drop_map.py`), and the metal drawing of
 the second layout (`r26-final`) in `doc/figures/routed.png`.
 
@@ -34,27 +32,27 @@ the whole layout in each of the four modes (`func`, `mbist`, `shift`, `capture`)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup | 889 ps at SS, 5% OCV, 27 ps setup uncertainty, all modes | +4.5 ps at SS in func, mbist and capture (the weight port into the loader), +178 ps in shift; passes at TT and FF | r51-release, 25e95c9 (layout 114f61d) |
-| Clock, hold | no negative slack, 8 ps uncertainty | +3.9 ps at FF, +14.6 ps at TT, +24.1 ps at SS in every mode | r51-release, 25e95c9 |
-| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 5% or 30 ps of the mean | worst clock-pin slew 22.7 ps; port skew 18.4 ps; mean arrival at the registers 357.1 ps (SS) and 222.4 ps (FF) | r51-release, r50-final |
-| Cycles per RE times lanes | at most 32.32 | 16.000 x 2 = 32.0 | r51-release (bench) |
-| RE throughput of one slice | 91.7 M RE/s per carrier | 70.3 M RE/s, so a carrier takes two slices | r51-release (bench) |
-| Cells | about 50,000 placed (ceiling 100,000) | 75,610 synthesized, 74,599 placed, 81,311 on the final database without fill (10,530 um2) at LANES = 2 | r50-place, r51-release |
-| Outline | 52% of the free area, 2:1, fixed at RTL freeze | 273.186 x 136.350 um (frozen; the goal `die_area_um2` passes) | r51-release |
-| Utilization | at most about 65% in any region | regions 19.8% to 56.8% at placement; on the final database 54.3% of the free rows, regions 22.9% to 61.4% | r50-place, r50-final |
-| SLVT share | at most 28% of cells | 1.7% placed, 3.7% final (2,973 of 81,311 cells) | r50-place, r50-final |
-| Bench runs | all pass, on RTL and on both netlists | 12 of 12 on the RTL, and on the synthesized and the final netlist from every start (seeds 1 to 3 and all ones) | r51-release |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | r51-release |
-| Coverage (in CI since the freeze) | 90% lines and branches | 98.4% lines, 96.2% branches | r51-release |
-| Equivalence, RTL match, structure, crossings | pass | pass | r51-release |
-| Scan | 16 chains, every flop but the TAP's | 8,326 scan flops on 16 chains (520 or 521 a chain, `doc/scan_chains.rst`); the shift and four-state simulations pass on the final netlist | r50-final |
-| SINR latency | at most 18 cycles after a group's last weight beat | 15 cycles on the final netlist (`make sinr-latency`) | r50-final |
-| Routing, DRC, LVS, antenna | clean | 0 router markers; DRC and LVS pass (the deck's judged rules, macros as black boxes); ASAP7 has no antenna rules | r50-route, r51-release |
-| Electrical | slew at most 0.32 ns | no pin over | r51-release |
-| Power | power-virus workload on the final netlist | 141.0 mW, of which 106.1 mW in the macros (their Liberty power plus the estimates of 6, 4 and 3 mW) | r51-release |
-| Static drop | 3% per rail at 1.25 x power-virus power (2.4% at 1 x) | VDD 1.58%, VSS 1.83% at 1 x; 1.97% and 2.28% at 1.25 x (`scripts/ir_per_rail.py`) | r51-release |
-| Hand-off views | GDS, LEF abstract, Liberty, drop per rail | LEF and Liberty SS and FF of r52-final under `views/`, each with an early companion model for hold (`*_early.lib`), compared by sign-off (`[[rebuilt]]`); drop per rail in the integration notes. The Liberty check passes on the pairs: largest difference 1.93 ps on setup and 2.04 ps on hold, both at the `smp_*` outputs at FF | r52-final |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (30 passed; frozen, antenna, levels and faults not applicable). `make signoff` still exits with an error on the project's own Liberty check, so the hand-off is not complete |  r51-release, 25e95c9 |
+| Clock, setup | 889 ps at SS, 5% OCV, 27 ps setup uncertainty, all modes | +4.5 ps at SS in func, mbist and capture (the weight port into the loader), +178 ps in shift; passes at TT and FF | r53-release, 3b1b95c |
+| Clock, hold | no negative slack, 8 ps uncertainty | +3.9 ps at FF, +14.6 ps at TT, +24.1 ps at SS in every mode | r53-release, 3b1b95c |
+| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 5% or 30 ps of the mean | worst clock-pin slew 22.7 ps; port skew 18.4 ps; mean arrival at the registers 357.1 ps (SS) and 222.4 ps (FF) | r53-release, r53-final |
+| Cycles per RE times lanes | at most 32.32 | 16.000 x 2 = 32.0 | r53-release (bench) |
+| RE throughput of one slice | 91.7 M RE/s per carrier | 70.3 M RE/s, so a carrier takes two slices | r53-release (bench) |
+| Cells | about 50,000 placed (ceiling 100,000) | 75,610 synthesized, 74,599 placed, 81,311 on the final database without fill (10,530 um2) at LANES = 2 | r53-place, r53-release |
+| Outline | 52% of the free area, 2:1, fixed at RTL freeze | 273.186 x 136.350 um (frozen; the goal `die_area_um2` passes) | r53-release |
+| Utilization | at most about 65% in any region | regions 19.8% to 56.8% at placement; on the final database 54.3% of the free rows, regions 22.9% to 61.4% | r53-place, r53-final |
+| SLVT share | at most 28% of cells | 1.7% placed, 3.7% final (2,973 of 81,311 cells) | r53-place, r53-final |
+| Bench runs | all pass, on RTL and on both netlists | 12 of 12 on the RTL, and on the synthesized and the final netlist from every start (seeds 1 to 3 and all ones) | r53-release |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | r53-release |
+| Coverage (in CI since the freeze) | 90% lines and branches | 98.4% lines, 96.2% branches | r53-release |
+| Equivalence, RTL match, structure, crossings | pass | pass | r53-release |
+| Scan | 16 chains, every flop but the TAP's | 8,326 scan flops on 16 chains (520 or 521 a chain, `doc/scan_chains.rst`); the shift and four-state simulations pass on the final netlist | r53-final |
+| SINR latency | at most 18 cycles after a group's last weight beat | 15 cycles on the final netlist (`make sinr-latency`) | r53-final |
+| Routing, DRC, LVS, antenna | clean | 0 router markers; DRC and LVS pass (the deck's judged rules, macros as black boxes); ASAP7 has no antenna rules | r53-route, r53-release |
+| Electrical | slew at most 0.32 ns | no pin over | r53-release |
+| Power | power-virus workload on the final netlist | 141.0 mW, of which 106.1 mW in the macros (their Liberty power plus the estimates of 6, 4 and 3 mW) | r53-release |
+| Static drop | 3% per rail at 1.25 x power-virus power (2.4% at 1 x) | VDD 1.58%, VSS 1.83% at 1 x; 1.97% and 2.28% at 1.25 x (`scripts/ir_per_rail.py`) | r53-release |
+| Hand-off views | GDS, LEF abstract, Liberty, drop per rail | LEF and Liberty SS and FF of r52-final under `views/`, each with an early companion model for hold (`*_early.lib`), equal to those that r53 built again (`rebuilt` passes); drop per rail in the integration notes. The Liberty check passes on the pairs: largest difference 1.93 ps on setup and 2.04 ps on hold, both at the `smp_*` outputs at FF | r52-final, r53-release |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (30 passed; frozen, antenna, levels and faults not applicable), and every project check in `make signoff` passes | r53-release, 3b1b95c |
 
 Figures at placement use ideal clocks and estimated wires. The SRAM timing views are typical
 only, so every figure that involves a macro pin is an estimate.
@@ -83,7 +81,7 @@ routability-driven modes, since none of these checks depends on them.
 | `make estimate-check` | the estimates after the tree and after global route against extraction, by clock group and endpoint (`scripts/estimate_table.py`) |
 | `make figures` | the unit picture, the drop maps per rail and the scan chain table from the final layout and the last sign-off run |
 | `make netlist-checks` | scan shift, four-state and SINR latency (`make sinr-latency`) simulations of the latest netlist |
-| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` judges the release bars), the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database, the netlist checks of the final netlist and the Liberty check; outside CI. On 15 cores with `FLOW_CORES=12` in the fifth pass (`r50`): synthesis 7 min, floorplan 3 min, placement 44 min, tree 13 min, global route 50 min, detailed route 1 h 36 min (32.6 GB), fill and ECO 10 min, final 15 min, views 15 min, sign-off run 26 min, own checks 15 min, 4 h 54 min in all |
+| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` judges the release bars), the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database, the netlist checks of the final netlist and the Liberty check; outside CI. On 15 cores with `FLOW_CORES=12` in the release run (`r53`): synthesis 3 min, floorplan 1 min, placement 20 min, tree 6 min, global route 28 min, detailed route 44 min (32.1 GB), fill and ECO 4 min, final 6 min, views 5 min, sign-off run 9 min, own checks 4 min, 2 h 10 min in all (the fifth pass took 4 h 54 min on another machine of the same kind) |
 | `make bump-sources-check` | fails when `signoff/bump_sources.toml` differs from the place stage's feed points |
 
 CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
@@ -91,7 +89,8 @@ at commit 5f135db (synthesis with the function checks beside it, floorplan, glob
 legalization, then the early check beside the floorplan rules). At 49191b4 it passed in 24 min
 16 s pinned to 3 cores, beside a detailed route on 12 threads, and at 827ee87 in 21 min 11 s
 beside a whole sign-off run. At 114f61d it passed in 28 min 10 s pinned to 3 cores beside the
-synthesis and placement of `r50`.
+synthesis and placement of `r50`, and at 3b1b95c in 13 min 32 s pinned to 3 cores beside the
+synthesis and placement of `r53`.
 
 `build/` is kept out of git. A stage is redone when the content of its inputs changes.
 
@@ -117,11 +116,28 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make.
 
 ## Release
 
-This commit is the candidate for release 1.0. It holds the views of `r52-final` (the same layout
-as `r50-final`: the LEF and the late Liberty models equal those of `r50-final` apart from their
-first line), the two early companion models and an empty `signoff/pending`. The release run is
-one `make signoff` from a fresh clone of this commit with an empty build folder; its verdicts
-are in `runs/sixth-pass.rst`.
+Release 1.0 is commit 3b1b95c, tagged `v1.0`. A fresh clone of it with an empty build folder ran
+`make signoff FLOW_CORES=12 SIGNOFF_FLAGS=--release` (run `r53`, 2 h 10 min, exit status 0). The
+commits after the tag add the run's record and the documents; they change no stage input, view
+or sign-off configuration.
+
+| Item | Verdict | Run, commit |
+|---|---|---|
+| Sign-off command, `--release` | `SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults` | r53-release, 3b1b95c |
+| Drop per rail at 1.25 x (`scripts/ir_per_rail.py`) | pass: VDD 1.97%, VSS 2.28% against 3% | r53-release, 3b1b95c |
+| Floorplan rules on the final database | pass: regions up to 61.4%, 54.3% of the free rows, SLVT 3.7% | r53-final, 3b1b95c |
+| Scan shift, four-state, SINR latency on the final netlist | pass: 16 chains, 649 shifts; control outputs known from cycle 16 of reset; 15 cycles against 18 | r53-final, 3b1b95c |
+| Liberty check of the hand-off models (pairs, inputs and outputs apart) | pass: largest difference 1.93 ps on setup and 2.04 ps on hold (limit 3 ps) | r53-final, 3b1b95c |
+| Hand-off views | GDS, LEF, Liberty SS and FF with their early companions, netlists, SPEF per corner, SDC per mode built by `make views`; the LEF and the four Liberty models committed under `views/` equal those built again | r52-final, r53 |
+| `signoff/pending` | empty | 3b1b95c |
+
+Closed in the sixth pass: the Liberty models' output hold. Still open, none of which the
+specification's limits or the release bars judge: the items under Status below.
+
+The run records are `runs/sixth-pass.rst` (r52, the early companion models, r53) and
+`runs/signoff.csv` (written by `r50-signoff`; the `record` check of `r53-release` finds every
+figure equal). The unit picture, the drop maps and the scan chain table were redrawn from `r53`
+byte for byte as committed.
 
 ## Status
 
@@ -146,15 +162,14 @@ folder, ran `make signoff SIGNOFF_FLAGS=--release` (`r51-release`). No stage inp
 between the two commits, so every stage was up to date and only the sign-off steps ran. Its
 verdict is `SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults` (`--release`, about 30 min).
 
-The project's own scripts in `make signoff` pass on the final netlist and database (the drop per
-rail, the floorplan rules, scan shift through all 16 chains, the four-state simulation and the
-SINR latency of 15 cycles) except the Liberty check, so `make signoff` exited with an error in
-`r50` and `r51-release`.
-
-In `r50` and `r51-release` the late models alone were optimistic on output hold, by up to 24.9
-ps at SS and 12.1 ps at FF as the check now reads them, because the model writer fills each
-output arc from the late clock-to-output. The early companion models correct it, and on
-`r52-final` the check, which now judges inputs and outputs apart, passes at both corners.
+In `r50` and `r51-release` the project's own Liberty check failed, so `make signoff` exited with
+an error: the late models alone were optimistic on output hold, by up to 24.9 ps at SS and 12.1
+ps at FF as the check now reads them, because the model writer fills each output arc from the
+late clock-to-output. The sixth pass (`runs/sixth-pass.rst`) adds an early companion model per
+corner and checks each pair with inputs and outputs judged apart. `r52` built the layout again
+from a clean checkout of 7a18f6e on another machine, with every stage report, the LEF and the
+late models equal to those of `r50`. `r53`, the release run above, built it a third time from a
+clean checkout of 3b1b95c, and every sign-off figure equals that of `r50-signoff`.
 
 Open:
 
