@@ -135,22 +135,22 @@ Every stage ran in that one command, from synthesis to GDS, the ECO and the view
 sign-off run and the project's own checks. CI ran beside it for its first 14 minutes (pinned to
 3 cores). Stage times (from the stage stamps and the log):
 
-============================ ==============
-Stage                        Time
-============================ ==============
-synthesis                    3 min 12 s
-floorplan                    1 min 27 s
-placement (with repair)      19 min 53 s
-tree (``r53-cts``)           6 min 29 s
-global route (``r53-grt``)   28 min 5 s
-detailed route               43 min 48 s (12 threads, 32.1 GB)
-fill, ECO (``r53-eco``)      3 min 31 s
-final (``r53-final``)        5 min 35 s
-views                        4 min 51 s
-sign-off run (``r53-release``) about 9 min (its last check ended at 535 s)
-own checks                   about 4 min
-whole command                2 h 9 min 34 s, exit status 0
-============================ ==============
+================================ ==============
+Stage                            Time
+================================ ==============
+synthesis                        3 min 12 s
+floorplan                        1 min 27 s
+placement (with repair)          19 min 53 s
+tree (``r53-cts``)               6 min 29 s
+global route (``r53-grt``)       28 min 5 s
+detailed route                   43 min 48 s (12 threads, 32.1 GB)
+fill, ECO (``r53-eco``)          3 min 31 s
+final (``r53-final``)            5 min 35 s
+views                            4 min 51 s
+sign-off run (``r53-release``)   about 9 min (its last check ended at 535 s)
+own checks                       about 4 min
+whole command                    2 h 9 min 34 s, exit status 0
+================================ ==============
 
 Every stage report equals that of ``r52`` and ``r50`` (setup +4.5 ps at SS and hold +2.7 ps at FF
 in the final one-corner sessions, 81,161 cells in the final report, 0 router markers after seven
