@@ -81,6 +81,7 @@ r53-route         3b1b95c  detail route  n/r       n/r       n/r        0       
 r53-eco           3b1b95c  ECO           +4.5      0         +2.7       n/r       n/r     81,161  10,523      n/r             [10]
 r53-final         3b1b95c  final         +4.5      0         +2.7       0         0       81,161  10,523      n/r             [10]
 r53-release       3b1b95c  sign-off      +4.5      n/r       +3.9       n/r       0       81,311  10,530      1.97% / 2.28%   [10]
+r54-record        3b1b95c  sign-off      +4.5      n/r       +3.9       n/r       0       81,311  10,530      1.97% / 2.28%   [10]
 ================  =======  ============  ========  ========  =========  ========  ======  ======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -107,4 +108,5 @@ legalization and the incremental global route, while the repair itself ended at 
 Sixth pass: ``r52`` built the layout again with ``make final`` from a fresh clone of ``7a18f6e``
 with an empty build folder on another machine, and every figure equals ``r50``'s. ``r53-place``
 to ``r53-release`` are one ``make signoff`` with ``--release`` from a fresh clone of the release
-commit ``3b1b95c`` (tag ``v1.0``) with an empty build folder.
+commit ``3b1b95c`` (tag ``v1.0``) with an empty build folder, and ``r54-record`` the sign-off
+command with ``--record`` on that layout, which wrote ``runs/signoff.csv`` as committed.

@@ -190,6 +190,19 @@ Own checks of the same command on ``r53-final``, each passing:
 ``make figures`` on this run redrew ``doc/figures/units.png``, the two drop maps and
 ``doc/scan_chains.rst`` byte for byte as committed.
 
+r54-record
+----------
+
+The sign-off command refuses ``--record`` beside ``--release`` (CI and releases compare the
+figures with the record, which is written in a run of its own). In the ``r53`` clone, on the
+``r53`` layout::
+
+   signoff run signoff/walnut_llr.toml --record --out <folder of its own> -j 12
+   SIGNOFF PASS walnut_llr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+(636 s). The ``runs/signoff.csv`` that it wrote is byte for byte the committed one, so the record
+stands for ``r53`` as for ``r50``.
+
 Release 1.0
 -----------
 

@@ -136,7 +136,9 @@ specification's limits or the release bars judge: the items under Status below.
 
 The run records are `runs/sixth-pass.rst` (r52, the early companion models, r53) and
 `runs/signoff.csv` (written by `r50-signoff`; the `record` check of `r53-release` finds every
-figure equal). The unit picture, the drop maps and the scan chain table were redrawn from `r53`
+figure equal, and `r54-record`, the sign-off command with `--record` on the `r53` layout, wrote it
+again byte for byte: `SIGNOFF PASS walnut_llr: 29 passed; not applicable: frozen, antenna,
+levels, faults, record`). The unit picture, the drop maps and the scan chain table were redrawn from `r53`
 byte for byte as committed.
 
 ## Status
