@@ -34,6 +34,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 include scripts/netlist_checks.mk
+include eco/eco.mk
 
 # constraints and taps on the placed database
 early: place

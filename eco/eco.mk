@@ -1,0 +1,143 @@
+# Release 1.1: the functional ECO on the release 1.0 layout. Included after views.mk.
+#
+# The patch in eco/ changes a copy of the RTL, bench and constraints. The copy is synthesized as
+# the flow synthesizes the RTL, and the modules whose gates differ are brought into the 1.0
+# final database, placed and routed with every other cell and wire kept.
+
+ECO_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+ECO_PATCH = $(ECO_DIR)/release-1.1.patch
+ECO_BUILD = $(OUT)/eco
+ECO_SOURCE = $(ECO_BUILD)/source
+ECO_SYNTH_BUILD = $(ECO_BUILD)/synth
+ECO_FLOW_BUILD = $(ECO_BUILD)/flow
+ECO_RESULTS = $(ECO_FLOW_BUILD)/results/asap7/walnut_llr/base
+ECO_REPORTS = $(ECO_FLOW_BUILD)/reports/asap7/walnut_llr/base
+ECO_STAMPS = $(ECO_FLOW_BUILD)/stamps
+ECO_VIEWS_DIR = $(ECO_BUILD)/views
+ECO_SDC = $(ECO_SOURCE)/flow/constraints/walnut_llr.sdc
+ECO_CONFIG = signoff/walnut_llr_eco.toml
+ECO_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_eco
+ECO_VIEW_RUN ?= r55-eco-final
+
+# The ECO's stages use the flow's stage steps with their own folders
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) \
+  WORK_HOME=$(abspath $(ECO_FLOW_BUILD)) \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_BACKEND_DONT_USE)"
+
+define eco_stage
+	@mkdir -p $(ECO_STAMPS)
+	@hash=$$( { echo '$(2)' '$(4)'; cat $(2); yosys -V; openroad -version; } 2>&1 \
+	  | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(ECO_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "eco $(1): up to date"; \
+	else \
+	  rm -f $(ECO_STAMPS)/$(1) && \
+	  $(3) && \
+	  echo $$hash > $(ECO_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: eco-source eco-synth eco-edit eco-route eco-final eco-views eco-liberty-check \
+  eco-netlist-checks eco-signoff release-1.1
+
+# Patched copy of the sources
+ECO_COPIED = rtl tb flow/constraints
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+
+ECO_RTL = $(ECO_SOURCE)/rtl/walnut_llr_pkg.sv \
+  $(filter-out $(ECO_SOURCE)/rtl/walnut_llr_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
+
+# Synthesis of the patched RTL with the flow's settings, in a folder of its own
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_SYNTH_BUILD) FLOW_RTL="$(ECO_RTL)"
+
+# Changed modules, their gates brought in and placed, and the incremental global route
+# The stitcher's chain lengths of the 1.0 placement, which the ECO writes again with its new flops
+FLOW_STITCH_LOG = $(FLOW_BUILD)/logs/asap7/walnut_llr/base/3_1_place_gp_skip_io.log
+ECO_EDIT_INPUTS = $(FLOW_STAMPS)/final $(ECO_SYNTH_BUILD)/stamps/synth $(ECO_DIR)/netlist_diff.py \
+  $(ECO_DIR)/functional_eco.tcl
+eco-edit: final eco-synth
+	$(call eco_stage,edit,$(ECO_EDIT_INPUTS),mkdir -p $(ECO_RESULTS) && \
+	  cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_0_start.odb && \
+	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_0_start.sdc && \
+	  python3 $(ECO_DIR)/netlist_diff.py $(FLOW_RESULTS)/1_2_yosys.v \
+	    $(ECO_SYNTH_BUILD)/results/asap7/walnut_llr/base/1_2_yosys.v --out $(ECO_RESULTS)/eco_diff.tcl && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/functional_eco.tcl) \
+	    ECO_DIFF=$(abspath $(ECO_RESULTS)/eco_diff.tcl) ECO_STITCH_LOG=$(abspath $(FLOW_STITCH_LOG)) \
+	    RUN_LOG_NAME_STEM=5_eco_1_edit,$(FLOW_BACKEND_DONT_USE))
+
+# Detailed route on the routed block, and fill
+eco-route: eco-edit
+	$(call eco_stage,route,$(ECO_STAMPS)/edit $(ECO_DIR)/eco_route.tcl,$(ECO_ORFS) run \
+	  RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route.tcl) RUN_LOG_NAME_STEM=5_eco_2_route && \
+	  cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc,$(FLOW_BACKEND_DONT_USE))
+
+# Final report, GDS and the one-corner reports, as in the flow's final stage
+eco-final: eco-route
+	$(call eco_stage,final,$(ECO_STAMPS)/route $(FLOW_FINAL_INPUTS),$(ECO_ORFS) $(FLOW_FINAL_SETTINGS) \
+	  clean_finish do-finish do-gds && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/corner_report.tcl CORNER_REPORT_STAGE=6_final \
+	    CORNERS=slow RUN_LOG_NAME_STEM=6_final_slow && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/corner_report.tcl CORNER_REPORT_STAGE=6_final \
+	    CORNERS=fast RUN_LOG_NAME_STEM=6_final_fast,$(FLOW_BACKEND_DONT_USE) $(FLOW_FINAL_SETTINGS))
+
+# Hand-off views of the ECO layout, in a folder of their own
+ECO_VIEW = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl \
+  VIEWS_DIR=$(abspath $(ECO_VIEWS_DIR)) VIEW_RUN="$(ECO_VIEW_RUN)" FLOW_SDC_FILE=$(abspath $(ECO_SDC))
+define eco_view
+$(ECO_VIEW) VIEW_KIND=$(1) CORNERS=$(2) RUN_LOG_NAME_STEM=views_$(1)_$(2)
+endef
+define eco_sdc_view
+$(ECO_VIEW) VIEW_KIND=sdc CORNERS=slow SIGNOFF_MODE=$(1) RUN_LOG_NAME_STEM=views_sdc_$(1)
+endef
+
+eco-views: eco-final
+	$(call eco_stage,views,$(ECO_STAMPS)/final $(FLOW_DIR)/scripts/views.tcl $(ECO_SDC),mkdir -p $(ECO_VIEWS_DIR) && \
+	  cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS_DIR)/walnut_llr.gds && \
+	  $(call eco_view,spef,slow) && $(call eco_view,spef,fast) && \
+	  $(call eco_view,liberty,slow) && $(call eco_view,liberty,fast) && \
+	  $(call eco_view,lef,slow) && $(call eco_view,netlist,slow) && \
+	  $(call eco_sdc_view,func) && $(call eco_sdc_view,mbist) && \
+	  $(call eco_sdc_view,shift) && $(call eco_sdc_view,capture),$(abspath $(ECO_VIEWS_DIR)) $(ECO_VIEW_RUN))
+
+define eco_liberty_check
+$(ECO_ORFS) run RUN_SCRIPT=$(abspath scripts/liberty_check.tcl) CORNERS=$(1) \
+    VIEWS_DIR=$(abspath $(ECO_VIEWS_DIR)) LIBERTY_VIEW=$(abspath $(ECO_VIEWS_DIR))/walnut_llr_$(2).lib \
+    LIBERTY_EARLY_VIEW=$(abspath $(ECO_VIEWS_DIR))/walnut_llr_$(2)_early.lib \
+    LIBERTY_CHECK_DIR=$(abspath $(ECO_REPORTS))/liberty_check_$(2) \
+    FLOW_SDC_FILE=$(abspath $(ECO_SDC)) RUN_LOG_NAME_STEM=liberty_check_$(2)
+endef
+
+eco-liberty-check: eco-views
+	status=0; \
+	$(call eco_liberty_check,slow,SS) || status=1; \
+	$(call eco_liberty_check,fast,FF) || status=1; \
+	exit $$status
+
+eco-netlist-checks: eco-final
+	$(MAKE) --no-print-directory netlist-checks NETLIST_ODB=$(ECO_RESULTS)/6_final.odb \
+	  NETLIST_CHECKS_DIR=$(ECO_BUILD)/netlist_checks \
+	  NETLIST_STITCH_LOG=$(ECO_FLOW_BUILD)/logs/asap7/walnut_llr/base/5_eco_1_edit.log
+
+# The ECO's sign-off run and the project's own checks on the ECO layout
+eco-signoff: eco-views eco-source
+	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(PYTHON) scripts/ir_per_rail.py $(ECO_SIGNOFF_OUT) --out $(OUT)/signoff/ir_per_rail_eco.txt || status=1; \
+	CHECK_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) openroad -no_init -exit scripts/check_floorplan.tcl \
+	  | tee $(OUT)/signoff/check_floorplan_eco.txt; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) --no-print-directory eco-netlist-checks || status=1; \
+	$(MAKE) --no-print-directory eco-liberty-check || status=1; \
+	exit $$status
+
+# Release 1.1 from a clean checkout: the 1.0 layout and every check of make signoff on it, then
+# the ECO and its sign-off run with the project's own checks on the ECO layout
+release-1.1:
+	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory eco-signoff
