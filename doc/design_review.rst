@@ -5,7 +5,8 @@ Design review
 The plan was reviewed twice against the requirements, by reviewers who had no part in it. Each
 row is a fault shown on a concrete case, with the fix now in the design and the bench run or flow
 step that covers it. R1 to R11 come from the first review of the plan, and S1 to S6 from the
-second, which read the plan after the first fixes. The result column gives the runs' results.
+second, which read the plan after the first fixes. C1 came back from chip integration after
+release 1.0 and is fixed in release 1.1. The result column gives the runs' results.
 Bench results are from the RTL with assertions on;
 sign-off's gatesim check runs every bench run again on the synthesized and on the final netlist,
 from three random starts and from all ones (all 24 items pass in run ``r28-signoff``).
@@ -177,7 +178,23 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
      - Reset pins asserted asynchronously drove the synchronous reset logic inside the setup
        window of the domain that kept running.
      - medium
-     - Assertion and release both pass plain two-flop synchronizers on the running clock.
+     - Assertion and release both pass plain two-flop synchronizers on the running clock. From
+       release 1.1 on, the control reset is asserted from a flop of its own that samples the pin
+       (C1), and its release still passes the synchronizer.
      - ``ctl_reset``, and the reset synchronizers in sign-off's crossing check
      - pass: bench run ``ctl_reset``; sign-off's crossing check finds both reset synchronizers
        with their structure in func and mbist (run ``r28-signoff``)
+   * - C1
+     - An AXI4-Lite master that is not reset with ``ctl_rst_n`` keeps offering a write across the
+       fall. Inside the block the handshake used the ready flop, which cleared only once the
+       synchronized reset arrived, so a write taken at edge 1 acted at edge 2: ``MBIST_CTRL``
+       started a run, ``ERR_CLEAR`` cleared the counters, a ``COMMIT`` reached a slot opening in
+       those cycles, and the write was taken again after the release.
+     - high
+     - Release 1.1 asserts the control reset from a flop that samples the pin at edge 1, so
+       every control flop is reset at edge 2 and only writes that the port took before the fall
+       act. A reset gated by the pin itself was rejected: a fall inside the spread of the reset
+       paths could reset part of the committed set at one edge and the rest at the next.
+     - ``ctl_reset`` (twelve held-request cases), sign-off of the release 1.1 ECO
+     - fails on the 1.0 RTL in seven of the twelve cases, every edge-1 case among them; passes
+       on the patched RTL (bench run ``ctl_reset``)

@@ -150,21 +150,40 @@ Pin            Domain     Minimum low time                    Notes
 ============== ========== =================================== =======================================
 ``rst_n``      core       4 ``clk`` cycles (3.6 ns)           assertion and release synchronized on
                                                               ``clk``
-``ctl_rst_n``  control    4 ``ctl_clk`` cycles (7.1 ns)       assertion and release synchronized on
-                                                              ``ctl_clk``
+``ctl_rst_n``  control    4 ``ctl_clk`` cycles (7.1 ns)       asserted from one sample flop, released
+                                                              through a synchronizer, on ``ctl_clk``
 ``trst_n``     TAP        one ``tck`` period (20 ns)          asynchronous, also with ``tck`` stopped
 ============== ========== =================================== =======================================
 
-Both synchronized resets take effect at the second rising edge of the domain's clock after the pin
-changes, and the ready outputs follow one edge later. The exception is the five AXI4-Lite
-handshake outputs (``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready``,
-``axil_rvalid``), which are gated with the ``ctl_rst_n`` pin itself. They are low whenever the pin
-is low, from power-up on. The path from the pin to them has no timing check in the block's
-constraints, and the chip should give it none either: it acts only while the master is held in
-reset with the same pin. The chip's AXI4-Lite master and the
-interconnect in front of it must be reset together with ``ctl_rst_n``, because a control reset
-drops a transaction in progress. ``trst_n`` should be released with ``tms`` high or ``tck``
-stopped, so that its release does not meet a ``tck`` edge.
+The core reset takes effect at the second rising edge of ``clk`` after the pin falls. From
+release 1.1 on, the control reset takes effect at the second rising edge of ``ctl_clk`` after
+the fall: a flop samples the pin at the first edge and asserts the reset from there, one edge
+ahead of the synchronizer (release 1.0: the third edge). Both resets end at the second edge after
+the pin rises, and the ready outputs follow one edge later. The five AXI4-Lite handshake outputs
+(``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready``, ``axil_rvalid``) are
+also gated with the ``ctl_rst_n`` pin itself, so they are low whenever the pin is low, from
+power-up on. The path from the pin to them has no timing check in the block's constraints, and
+the chip should give it none either, since the pin's fall is asynchronous and at its rise the
+flops behind the gates are still held at 0.
+
+The chip's AXI4-Lite master need not be reset with ``ctl_rst_n`` from release 1.1 on. A write
+whose address and data the master had both handed over before the fall acts exactly once, and
+nothing that it offers after the fall acts, however long it keeps offering. What the reset drops
+is left to the chip:
+
+* A write response or read data that the master had not taken before the fall is lost, and so is
+  a read whose address was taken. The interface document's reset section gives each case.
+* A write whose address or data alone was taken before the fall is lost as a whole. The master
+  (or the interconnect port that serves this slice) must not hand over the missing half after
+  the release, since the block would pair it with the other half of the next write. It must end
+  the transaction for its requester, for example with an error response, and offer the next one
+  whole.
+* Release 1.0 let a write that the master still offered at ``ctl_clk`` edges 1 and 2 after the
+  fall act and be taken again after the release, and so required the chip to reset its master
+  and the interconnect in front of the block together with ``ctl_rst_n``.
+
+``trst_n`` should be released with ``tms`` high or ``tck`` stopped, so that its release does not
+meet a ``tck`` edge.
 
 Resets in test
 --------------

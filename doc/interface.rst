@@ -561,33 +561,60 @@ Each domain can be reset alone while the others keep running.
      - TAP state machine (Test-Logic-Reset) and its registers, instruction IDCODE. ``tdo`` is 0.
      - Everything else, including a running MBIST, also one the TAP started.
 
-``rst_n`` and ``ctl_rst_n`` act through two-flop synchronizers on their own clocks. Counting the
-rising edges of the domain's clock after the pin changes, a domain behaves as follows.
+``rst_n`` acts through a two-flop synchronizer on ``clk``. ``ctl_rst_n`` is sampled by a flop on
+``ctl_clk``, which asserts the control reset, and is released through a two-flop synchronizer.
+Counting the rising edges of the domain's clock after the pin changes, a domain behaves as
+follows.
 
-==== =================================================== =================================================
-Edge Pin falls                                           Pin rises
-==== =================================================== =================================================
-1    first synchronizer flop takes the pin               first synchronizer flop takes the pin
-2    the domain enters reset                             the domain leaves reset
-3    every flop at its reset value, ready outputs low    ready outputs rise
-4    no transfer completes                               first edge at which a transfer can complete
-==== =================================================== =================================================
+==== ========================================= ========================================= ===========================
+Edge ``rst_n`` falls                           ``ctl_rst_n`` falls                       Either pin rises
+==== ========================================= ========================================= ===========================
+1    first synchronizer flop takes the pin     the sample flop takes the pin             first synchronizer flop
+                                                                                         takes the pin
+2    the domain enters reset                   every control flop at its reset value     the domain leaves reset
+3    every flop at its reset value, ready      no transfer completes                     ready outputs rise
+     outputs low
+4    no transfer completes                     no transfer completes                     first edge at which a
+                                                                                         transfer can complete
+==== ========================================= ========================================= ===========================
 
 A stream transfer that completes at edges 1 to 3 after ``rst_n`` falls is lost with the rest of
 the core's state. From edge 4 after the pin falls up to edge 3 after it rises, no transfer
-completes on the domain's ports.
+completes on the core's ports. Release 1.0 asserted the control reset through the synchronizer
+too, so there every control flop reached its reset value at edge 3.
 
-The AXI4-Lite handshake outputs (``axil_awready``, ``axil_wready``, ``axil_bvalid``,
-``axil_arready`` and ``axil_rvalid``) do not wait for the synchronizer. Each is gated with the
+The five AXI4-Lite handshake outputs (``axil_awready``, ``axil_wready``, ``axil_bvalid``,
+``axil_arready`` and ``axil_rvalid``) do not wait for any edge. Each is gated with the
 ``ctl_rst_n`` pin, so it is low whenever the pin is low, also from power-up before any clock edge,
-and no AXI4-Lite transfer completes from the pin's fall up to edge 3 after it rises. The
-handshakes inside the block use the flops behind the gates, because the pin must not reach a flop
-unsynchronized. A write that the master still offers at edges 1 and 2 after the pin falls can
-therefore act on the registers although the port never showed ready. The reset then clears the
-control registers, but a write to ``MBIST_CTRL`` or ``ERR_CLEAR`` has already started MBIST or
-cleared counters in the core domain, and a master that keeps offering the write after the release
-has it taken a second time. The chip's AXI4-Lite master must therefore be reset with
-``ctl_rst_n``, which holds its valid outputs low as the protocol requires during reset.
+and no AXI4-Lite transfer completes on the port from the pin's fall up to edge 3 after it rises.
+Inside the block the handshakes use the flops behind the gates, and every flop that a write can
+act on is reset at edge 2, so a handshake that the block takes at edge 1 behind a low ready
+output acts on nothing. A write acts at the ``ctl_clk`` edge after both its address and its data
+have been taken, which is edge 1 at the latest for a write that the port took before the fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Transaction at the fall of ``ctl_rst_n``
+     - Outcome
+   * - write whose address and data were both taken on the port
+     - Acts exactly once. Its response is lost unless the master took it before the fall.
+   * - write or read still offered, its handshake not complete
+     - Nothing acts. If the master keeps offering it, it is taken once at edge 4 after the pin
+       rises, and answered.
+   * - write whose address or data alone was taken
+     - Lost as a whole, and the half that was taken acts on nothing.
+   * - read whose address was taken, data not yet taken
+     - The data is lost. A read has no side effect.
+
+So no write offered after the fall acts on any register, starts MBIST, clears a counter or hands
+a commit to a slot, whether or not the master is reset with the pin. The integration notes give
+what the chip must do about the transactions that the reset drops. A fall inside the sample
+flop's setup window at edge 1 is taken one edge later, as a fall just after edge 1 would be.
+Release 1.0 let a write that the master still offered at edges 1 and 2 after the fall act, and a
+master that kept offering it had it taken a second time after the release, so the chip had to
+reset its master with the pin.
 
 A master that raises valid in the first cycle after the domain leaves reset
 (between edges 2 and 3) sees ready low, holds its beat, and the beat is taken at edge 4. For the

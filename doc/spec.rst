@@ -377,9 +377,11 @@ as the divided clock. The flop that registers ``ctl_phase`` has no reset, so ``c
 through every reset. The integration notes define ``ctl_phase`` exactly and show the waveform.
 
 Each domain has its own reset pin, ``rst_n`` for the core and ``ctl_rst_n`` for control. A
-``rst_sync`` passes each pin through two plain flops on the domain's own running clock, so both
-assertion and release are synchronous and the flops can join the scan chains. All core and
-control flops reset synchronously from the synchronized reset, because no ASAP7 scan flop has an
+``rst_sync`` passes each pin through two plain flops on the domain's own running clock, so the
+release is synchronous and the flops can join the scan chains. The core reset is also asserted
+through the synchronizer, and from release 1.1 on the control reset is asserted one edge earlier
+by a flop that samples the pin (see the release 1.1 section below). All core and control flops
+reset synchronously from the synchronized reset, because no ASAP7 scan flop has an
 asynchronous reset. In ``test_mode`` the synchronizer is bypassed and the pin drives the reset, so
 that scan capture controls it. The TAP is the exception. Its flops stay out of scan and reset
 asynchronously on ``trst_n``, which IEEE 1149.1 requires with ``tck`` stopped. Every ``tck``
@@ -739,6 +741,15 @@ in which no control output is unknown after reset, the SINR latency, the floorpl
 drop at 1.25 times the power-virus power. MBIST and the TAP are shown working in simulation on
 the final netlist.
 
+The release 1.1 patch adds twelve cases to ``ctl_reset`` in which the AXI4-Lite master is not
+reset with ``ctl_rst_n``. A write to ``MBIST_CTRL``, ``ERR_CLEAR`` or ``COMMIT`` and a read are
+offered together and held across the fall, which comes 1.1 core periods before edge 1, 2 or 3 of
+the write's acceptance (edge 1 takes address and data, edge 2 does the write), and 0.3 periods
+before edge 1, while a slot streams and a held weight header lets a slot open in the cycles after
+the fall. The bench counts every handshake on the port and checks that nothing offered after the
+fall acts, that a write taken before it acts once, and that each request still offered is taken
+once after the release and answered once. Seven of the twelve cases fail on the 1.0 RTL.
+
 All twelve runs pass on the RTL with assertions on. Sign-off's mutant and coverage runs on the
 RTL give the rest of the table.
 
@@ -797,6 +808,65 @@ every landing), together with the bench and the mutants.
 The outline is fixed at the freeze from the measured cell area: 9,881.9 um2 of standard cells
 after the scan swap, at 52% of the free area and 2:1, gives a die of 273.186 x 136.350 um
 (``FLOORPLAN_DIE_SIZE`` in ``flow/flow.mk``).
+
+Release 1.1: the control reset from the pin's fall
+-------------------------------------------------
+
+In release 1.0 a write that the AXI4-Lite master still offered at ``ctl_clk`` edges 1 and 2
+after ``ctl_rst_n`` fell could act, because the handshakes inside ``ctl_regs`` use the ready
+flops and those clear only once the synchronized reset arrives. A write to ``MBIST_CTRL`` then
+started a run, a write to ``ERR_CLEAR`` cleared counters, a ``COMMIT`` could hand its set to a
+slot that opened in those cycles, and the same write was taken a second time after the release.
+Release 1.0 asked the chip to reset its master with the pin, which a chip with sixteen slices on
+one interconnect cannot do.
+
+In release 1.1 the control reset is asserted one edge after the fall. The control instance of
+``rst_sync`` has ``ASSERT_AT_FIRST_EDGE`` set, which adds a flop that samples the pin at every
+``ctl_clk`` edge beside the two-flop synchronizer, and its output is
+
+``rst = test_mode ? !rst_n : (!rst_n_synced || !rst_n_sampled)``
+
+The sample flop takes a fall at edge 1, and at edge 2 every control flop is reset (the
+AXI4-Lite channels, staging and committed settings, the pending flag and the command pulses in
+``ctl_regs``, and the take toggle in ``wgt_loader``). A write that the block takes at edge 1
+behind a low ready output would act at edge 2, where the reset wins. A write whose address and
+data the port took before the fall acts at edge 1 at the latest, before the reset. The release is
+unchanged: while the pin is low the synchronizer's output is low as well, because the pin stays
+low for at least four ``ctl_clk`` cycles, so the sample's rise does not change the reset, which
+ends at edge 2 after the rise.
+
+We chose a sample flop over gating the handshakes or the reset logic with the pin itself. With
+the pin in the reset logic, a fall inside the spread of the reset paths before an edge would
+reset some control flops at that edge and the rest at the next, and a slot opening in between
+could take a committed set that was partly reset. One flop decides the edge for the whole domain,
+and no flop has an asynchronous reset, so the sample flop and every other flop stay in the scan
+chains.
+
+The pin reaches the sample flop, the synchronizer's first flop and the five output gates, as
+listed under the crossings of the release 1.1 sign-off configuration. The sample flop is a
+synchronizer of one stage: only the reset logic reads it, a whole ``ctl_clk`` period (1,778 ps)
+after the edge that took the pin, so it has that period less the reset path to settle. A sample
+still unsettled at edge 2 could leave some control flops reset at edge 2 and others at edge 3,
+which we take as negligible with most of a period to settle once per reset. The two
+edges are timed as follows.
+
+* Assertion: the pin's path to the sample flop falls under the bound of one core period (889 ps)
+  that the constraints give every path from a reset pin. From the sample flop through the reset
+  gate to each control flop is an ordinary path on ``ctl_clk``, timed for setup and hold in every
+  mode. The take toggle in ``wgt_loader`` runs on ``clk`` and takes the reset at the core edge
+  between edges 1 and 2, so its path is timed over one core period, and that period less the
+  path is the sample's time to settle there. It resets one core cycle ahead of the pending flag,
+  which is harmless because the flag is cleared at edge 2 in any case.
+* Release: the reset ends when the synchronizer's second flop takes the pin, again an ordinary
+  path on ``ctl_clk``. These two paths play the part of recovery and removal, which no flop here
+  has.
+
+The change is one flop and one gate. The released synthesis has an inverter, a NAND and an OA21
+for the control reset, and the patched synthesis keeps the inverter and the NAND, has an OA31 in
+place of the OA21, and adds the sample flop. It is applied to the 1.0 layout as a
+functional ECO (``make release-1.1``), and the 1.0 RTL and flow stay as they were, so that
+``make signoff`` still builds and signs off 1.0. The patch (``eco/release-1.1.patch``) holds the
+RTL change, the bench scenarios that find the 1.0 behaviour, and the constraint comments.
 
 
 Error budget
