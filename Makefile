@@ -43,13 +43,13 @@ early: place
 check-floorplan: place
 	$(FLOORPLAN_CHECK)
 
-# what CI runs on every landing: the function checks beside synthesis, floorplan and global
-# placement in a folder of CI's own, then the early check and the floorplan rules on the
-# globally placed and legalized database, side by side
+# what CI runs on every landing: the function checks of release 1.0 and of the release 1.1 patch
+# beside synthesis, floorplan and global placement in a folder of CI's own, then the early check
+# and the floorplan rules on the globally placed and legalized database, side by side
 CI_FLOW_BUILD = $(OUT)/ci-flow
 CI_PLACED_ODB = $(CI_FLOW_BUILD)/results/asap7/walnut_llr/base/3_ci_placed.odb
 ci: model-check cases-check
-	$(MAKE) -j3 --no-print-directory function ci-early ci-check-floorplan
+	$(MAKE) -j4 --no-print-directory function eco-function ci-early ci-check-floorplan
 
 .PHONY: ci-gplace ci-early ci-check-floorplan
 # The flow's stage steps must run one after the other: -j1 keeps ci's -j3 from reaching them

@@ -52,6 +52,11 @@ eco-source:
 ECO_RTL = $(ECO_SOURCE)/rtl/walnut_llr_pkg.sv \
   $(filter-out $(ECO_SOURCE)/rtl/walnut_llr_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
 
+# Sign-off groups of the patched copy that need only sources, as CI runs them
+.PHONY: eco-function
+eco-function: eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/signoff/eco-function
+
 # Synthesis of the patched RTL with the flow's settings, in a folder of its own
 eco-synth: eco-source
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_SYNTH_BUILD) FLOW_RTL="$(ECO_RTL)"
@@ -71,11 +76,22 @@ eco-edit: final eco-synth
 	    ECO_DIFF=$(abspath $(ECO_RESULTS)/eco_diff.tcl) ECO_STITCH_LOG=$(abspath $(FLOW_STITCH_LOG)) \
 	    RUN_LOG_NAME_STEM=5_eco_1_edit,$(FLOW_BACKEND_DONT_USE))
 
-# Detailed route on the routed block, and fill
+# Detailed route of every net from its guides, fill, and the flow's threshold-swap rounds
+# (flow/scripts/eco.tcl), one corner a session, since the new routes move the slack a little
+define eco_swaps
+$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl CORNERS=slow ECO_CORNER=slow \
+    ECO_IN=5_eco_2_route.odb ECO_OUT=5_eco_3_slow.odb RUN_LOG_NAME_STEM=5_eco_3_slow && \
+  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl CORNERS=fast ECO_CORNER=fast \
+    ECO_IN=5_eco_3_slow.odb ECO_OUT=5_eco_3_fast.odb RUN_LOG_NAME_STEM=5_eco_3_fast && \
+  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl CORNERS=slow ECO_CORNER=check \
+    ECO_IN=5_eco_3_fast.odb ECO_OUT=5_route.odb RUN_LOG_NAME_STEM=5_eco_3_check
+endef
+
 eco-route: eco-edit
-	$(call eco_stage,route,$(ECO_STAMPS)/edit $(ECO_DIR)/eco_route.tcl,$(ECO_ORFS) run \
+	$(call eco_stage,route,$(ECO_STAMPS)/edit $(ECO_DIR)/eco_route.tcl $(FLOW_DIR)/scripts/eco.tcl,$(ECO_ORFS) run \
 	  RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route.tcl) RUN_LOG_NAME_STEM=5_eco_2_route && \
-	  cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc,$(FLOW_BACKEND_DONT_USE))
+	  cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+	  $(call eco_swaps),$(FLOW_BACKEND_DONT_USE))
 
 # Final report, GDS and the one-corner reports, as in the flow's final stage
 eco-final: eco-route

@@ -1,4 +1,12 @@
-# Functional ECO: detailed route of the changed nets on the routed block, then fill
+# Functional ECO: every signal net routed again from its guides, then fill
+#
+# The router does not converge when it routes the changed nets alone on the routed block. It reads
+# the 1.0 routes back with about 980 markers of its own check at the boundaries of its GCell
+# regions, which its last pass on the 1.0 layout did not have, and mends them together with the
+# changed nets: 208 violations after the first pass, 180 in the third, and then it stopped with
+# DRT-1231 on a pin of an untouched net. So every signal net's wires go, the nets keep their
+# guides (the 1.0 global route's, and the incremental route's for the changed nets), and the
+# router routes the block again as the route stage did, before fill.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_1_edit.odb 5_eco_0_start.sdc
@@ -20,13 +28,29 @@ proc unrouted_nets {block} {
   }
   return $nets
 }
-set to_route [unrouted_nets $block]
-note $report "nets without wires before the route: [llength $to_route] ([join [lrange $to_route 0 9] { }])"
+
+# Wires out, guides kept
+remove_fillers
+set cleared 0
+set without_guides {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend without_guides [$net getName]
+  }
+}
+note $report "signal nets cleared: $cleared; nets without guides: [llength $without_guides] ([join [lrange $without_guides 0 9] { }])"
+if {[llength $without_guides]} {
+  utl::error FLW 942 "[llength $without_guides] nets have no guides"
+}
 
 # The route stage's options
-# The router reads the block's routes back with about 980 markers of its own check, at the
-# boundaries of its GCell regions, which its last pass on the 1.0 layout did not have. It mends
-# them with the changed nets, so its passes sweep the whole die.
 set_propagated_clock [all_clocks]
 detailed_route \
   -output_drc $::env(REPORTS_DIR)/5_eco_2_route_drc.rpt \
@@ -40,9 +64,9 @@ if {[llength $left]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_2_antennas.log
 
-# Fill into the gaps that the removed gate left
+# Fill, as the flow's fill step
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 close $report
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_eco_2_route.odb
