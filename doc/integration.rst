@@ -289,6 +289,15 @@ database). The LEF abstract and the four Liberty models of ``r52-final`` are com
 ``views/``, each naming that run in its first line, and sign-off compares them with the views
 built again (``rebuilt``).
 
+Release 1.1 has views of its own. ``make eco-views`` writes them from the ECO's final database
+into ``build/eco/views``, in the same sessions and formats, and its LEF abstract and four Liberty
+models are committed under ``eco/views/``. A chip team that takes release 1.1 swaps every view
+of the block for the 1.1 one: the GDS, the LEF (which is equal to 1.0's, since the ECO keeps the
+outline, pins and blockages), the Liberty pairs, the netlists, the SPEF files and the SDC. The
+1.1 netlist has one flop more, ``u_ctl_rst_sync/rst_n_sampled$_DFF_P_``, in scan chain 10 (522
+flops), so the chip's scan patterns must be generated from the 1.1 netlist. The ports, their
+budgets and the clocks are the same.
+
 Each corner has two Liberty models, to be read as a pair:
 
 =============================== ===================================================== ==================

@@ -157,3 +157,8 @@ eco-signoff: eco-views eco-source
 release-1.1:
 	$(MAKE) --no-print-directory signoff
 	$(MAKE) --no-print-directory eco-signoff
+
+# The scan chain table of the ECO netlist, from the ECO's last sign-off run
+.PHONY: eco-figures
+eco-figures:
+	$(PYTHON) scripts/chain_table.py $(ECO_SIGNOFF_OUT)/layout/final.v doc/scan_chains_1.1.rst

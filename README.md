@@ -6,11 +6,13 @@ computes each layer's post-equalization SINR and bias correction from the invers
 removes the MMSE bias and writes 8-bit max-log LLRs for QPSK to 256QAM to the LDPC decoder. It is
 hardened flat in ASAP7 at 1.125 GHz (889 ps) with 12 SRAM macros. This repository holds the RTL,
 testbench, reference model, constraints, the flow from RTL to GDS, the sign-off configuration and
-the run records. Release 1.0 is commit 3b1b95c (tag `v1.0`):
-one `make signoff` from a fresh clone of it, with an empty build folder, built every stage from
-RTL to GDS and the hand-off views, and gave `SIGNOFF PASS walnut_llr: 30 passed; not applicable:
-frozen, antenna, levels, faults` with `--release` (run `r53`), with every project check in the
-command passing, among them the check of the Liberty models against the block.
+the run records. Release 1.0 is commit 3b1b95c: one `make signoff` from a fresh clone of it,
+with an empty build folder, built every stage from RTL to GDS and the hand-off views, and gave
+`SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults` with
+`--release` (run `r53`), with every project check in the command passing, among them the check
+of the Liberty models against the block. Release 1.1 changes the control reset so that no
+AXI4-Lite write offered after `ctl_rst_n` falls can act, as a functional ECO on the 1.0 layout
+(`make release-1.1`, see Releases below).
 
 ![Cells by unit](doc/figures/units.png)
 
@@ -83,6 +85,12 @@ routability-driven modes, since none of these checks depends on them.
 | `make netlist-checks` | scan shift, four-state and SINR latency (`make sinr-latency`) simulations of the latest netlist |
 | `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` judges the release bars), the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database, the netlist checks of the final netlist and the Liberty check; outside CI. On 15 cores with `FLOW_CORES=12` in the release run (`r53`): synthesis 3 min, floorplan 1 min, placement 20 min, tree 6 min, global route 28 min, detailed route 44 min (32.1 GB), fill and ECO 4 min, final 6 min, views 5 min, sign-off run 9 min, own checks 4 min, 2 h 10 min in all (the fifth pass took 4 h 54 min on another machine of the same kind) |
 | `make bump-sources-check` | fails when `signoff/bump_sources.toml` differs from the place stage's feed points |
+| `make release-1.1` | release 1.1 from a clean checkout: `make signoff` on the 1.0 layout, then `make eco-signoff`; outside CI |
+| `make eco-source`, `make eco-synth` | a copy of `rtl/`, `tb/` and `flow/constraints/` with `eco/release-1.1.patch` applied, under `build/eco/source`, and its synthesis with the flow's settings under `build/eco/synth` |
+| `make eco-edit`, `make eco-route`, `make eco-final`, `make eco-views` | the functional ECO on the 1.0 final database under `build/eco/flow`: the changed module's gates and the new flop brought in with every start cell kept (`eco/netlist_diff.py`, `eco/functional_eco.tcl`), every net routed again from its guides and the threshold-swap rounds (`eco/eco_route.tcl`), the final report and GDS, and the hand-off views under `build/eco/views` |
+| `make eco-signoff` | the sign-off run of `signoff/walnut_llr_eco.toml` (`SIGNOFF_FLAGS` as for `make signoff`) and the project's own checks on the ECO layout: drop per rail, floorplan rules, scan shift, four-state, SINR latency and the Liberty check of the ECO's views |
+| `make eco-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the patched copy; in CI |
+| `make eco-figures` | the scan chain table of the ECO netlist (`doc/scan_chains_1.1.rst`) |
 
 CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
 at commit 5f135db (synthesis with the function checks beside it, floorplan, global placement and
@@ -113,6 +121,7 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 | `views/` | hand-off LEF abstract and Liberty models (SS, FF, each with an early companion for hold) of the final layout, written by `make views` (`flow/scripts/views.tcl`) |
+| `eco/` | release 1.1: the patch, the ECO scripts and make targets, the patched copy's design description, and the hand-off LEF and Liberty models of the ECO layout under `eco/views/` |
 
 ## Release
 
