@@ -142,4 +142,50 @@ destroyed and the block routed again from its guides (the 1.0 global route's, an
 route's for the nine nets), before fill, as the route stage did, followed by the flow's
 threshold-swap rounds. ``eco/eco_route.tcl`` says why in its first lines.
 
+r55: release 1.1 from a clean checkout
+--------------------------------------
+
+Command, in a fresh clone of ``3cda1c0`` with an empty ``build/`` (a link to a folder under
+``/var/cache``), started at 00:59:45 UTC::
+
+   make release-1.1 FLOW_CORES=12 SIGNOFF_FLAGS=--release
+
+At 01:52, while the run was in its global route, its checkout was brought to ``6a32e02``, which
+replaces the incremental ECO route by the fallback above, adds the threshold-swap rounds to the
+ECO's route stage, and runs the patch's function checks in CI. No input of a 1.0 stage differs
+between the two commits, and the ECO's stages had not started, so they ran from ``6a32e02``. The
+release is therefore one ``make release-1.1`` from a clean checkout with an empty build folder,
+but not from one commit: that is a departure from the plan, taken because the trial had shown
+the committed route would not finish.
+
+The 1.0 part, ``make signoff``, stage by stage (from the stage stamps):
+
+============================ ==============
+Stage                        Time
+============================ ==============
+synthesis                    3 min 14 s
+floorplan                    1 min 10 s
+placement (with repair)      20 min 38 s
+tree                         6 min 58 s
+global route                 23 min 14 s
+detailed route               38 min 44 s (12 threads)
+fill, ECO                    4 min 4 s
+final                        7 min 22 s
+views                        6 min 23 s
+============================ ==============
+
+Every stage report equals that of ``r53`` byte for byte, and so do the final DEF and netlist,
+the LEF abstract and the four Liberty models. Its sign-off run and checks::
+
+   SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS VDD: 11.0 mV at the workload (1.58%), 13.8 mV = 1.97% at 1.25 x
+   PASS VSS: 12.8 mV at the workload (1.83%), 16.0 mV = 2.28% at 1.25 x
+   check_floorplan: all passed
+   SCAN SHIFT PASS: 16 chains, 649 shifts
+   FOUR STATE PASS: control outputs known from cycle 16 of reset to 64 cycles after release
+   SINR LATENCY PASS: 8 sets, worst 15 cycles against 18, 32 table writes
+
+and the Liberty check passed at SS and FF, so ``make signoff`` exited with status 0 and the ECO
+part began at about 03:09.
+
 RESULTS TO COME

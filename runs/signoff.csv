@@ -26,3 +26,30 @@ walnut_llr,setup_slack_ns,0.004516
 walnut_llr,synth_cells,75610
 walnut_llr,timed_endpoints,74140
 walnut_llr,wire_length_um,446956
+walnut_llr_eco,bench_cycles,16266
+walnut_llr_eco,bench_lanes,2
+walnut_llr_eco,bench_llr_fifo_read_rate_inferred,0.125
+walnut_llr_eco,bench_llr_fifo_write_rate_inferred,0.125
+walnut_llr_eco,bench_re_cycles,16
+walnut_llr_eco,bench_re_throughput_mps,70.3
+walnut_llr_eco,bench_set_load_cycles,9.99
+walnut_llr_eco,bench_sinr_table_read_rate_inferred,0.062
+walnut_llr_eco,bench_sinr_table_write_rate_inferred,0.16
+walnut_llr_eco,bench_steady_end_ns,8610.9
+walnut_llr_eco,bench_steady_start_ns,5766.1
+walnut_llr_eco,bench_wmem_active_read_rate_inferred,0.125
+walnut_llr_eco,bench_wmem_loading_write_rate_inferred,0.08
+walnut_llr_eco,cell_area_um2,10530.4
+walnut_llr_eco,core_area_um2,36369
+walnut_llr_eco,die_area_um2,37248.9
+walnut_llr_eco,excepted_endpoints,5912
+walnut_llr_eco,exceptions,13
+walnut_llr_eco,hold_slack_ns,0.002789
+walnut_llr_eco,lane_cycles_per_re,32
+walnut_llr_eco,max_delays_ns,0.889
+walnut_llr_eco,period_ns,0.889
+walnut_llr_eco,power_mw,141.045
+walnut_llr_eco,setup_slack_ns,0.003339
+walnut_llr_eco,synth_cells,75611
+walnut_llr_eco,timed_endpoints,74148
+walnut_llr_eco,wire_length_um,447093

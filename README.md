@@ -123,12 +123,20 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make.
 | `views/` | hand-off LEF abstract and Liberty models (SS, FF, each with an early companion for hold) of the final layout, written by `make views` (`flow/scripts/views.tcl`) |
 | `eco/` | release 1.1: the patch, the ECO scripts and make targets, the patched copy's design description, and the hand-off LEF and Liberty models of the ECO layout under `eco/views/` |
 
-## Release
+## Releases
 
-Release 1.0 is commit 3b1b95c, tagged `v1.0`. A fresh clone of it with an empty build folder ran
-`make signoff FLOW_CORES=12 SIGNOFF_FLAGS=--release` (run `r53`, 2 h 10 min, exit status 0). The
-commits after the tag add the run's record and the documents; they change no stage input, view
-or sign-off configuration.
+| Release | Commit | What it is | Verdict | Run |
+|---|---|---|---|---|
+| 1.0 | 3b1b95c | the design as frozen, every stage from RTL to GDS and the hand-off views (`make signoff`) | `SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`, and every project check passing | r53-release |
+| 1.1 | RELEASE11 | 1.0 with the control reset asserted one `ctl_clk` edge after `ctl_rst_n` falls, as a functional ECO on the 1.0 layout (`make release-1.1`) | VERDICT11 | RUN11 |
+
+### Release 1.0
+
+A fresh clone of 3b1b95c with an empty build folder ran `make signoff FLOW_CORES=12
+SIGNOFF_FLAGS=--release` (run `r53`, 2 h 10 min, exit status 0). The commits after it add the
+run's record and the documents; they change no stage input, view or sign-off configuration of
+1.0. The commit was tagged `v1.0` where it was made, but a clone does not carry the tag, so the
+release is named by its commit.
 
 | Item | Verdict | Run, commit |
 |---|---|---|
@@ -138,17 +146,17 @@ or sign-off configuration.
 | Scan shift, four-state, SINR latency on the final netlist | pass: 16 chains, 649 shifts; control outputs known from cycle 16 of reset; 15 cycles against 18 | r53-final, 3b1b95c |
 | Liberty check of the hand-off models (pairs, inputs and outputs apart) | pass: largest difference 1.93 ps on setup and 2.04 ps on hold (limit 3 ps) | r53-final, 3b1b95c |
 | Hand-off views | GDS, LEF, Liberty SS and FF with their early companions, netlists, SPEF per corner, SDC per mode built by `make views`; the LEF and the four Liberty models committed under `views/` equal those built again | r52-final, r53 |
-| `signoff/pending` | empty | 3b1b95c |
-
-Closed in the sixth pass: the Liberty models' output hold. Still open, none of which the
-specification's limits or the release bars judge: the items under Status below.
 
 The run records are `runs/sixth-pass.rst` (r52, the early companion models, r53) and
 `runs/signoff.csv` (written by `r50-signoff`; the `record` check of `r53-release` finds every
 figure equal, and `r54-record`, the sign-off command with `--record` on the `r53` layout, wrote it
 again byte for byte: `SIGNOFF PASS walnut_llr: 29 passed; not applicable: frozen, antenna,
-levels, faults, record`). The unit picture, the drop maps and the scan chain table were redrawn from `r53`
-byte for byte as committed.
+levels, faults, record`). The unit picture, the drop maps and the scan chain table were redrawn
+from `r53` byte for byte as committed.
+
+### Release 1.1
+
+RELEASE11TEXT
 
 ## Status
 
@@ -184,14 +192,12 @@ clean checkout of 3b1b95c, and every sign-off figure equals that of `r50-signoff
 
 Open:
 
-- The ECO cannot add cells: a detailed route of the changed nets on the routed block stands at some
-  857,000 violations a third into its first pass (`r25-eco`, `r30-eco-trials`). It mends setup,
-  slew and hold by threshold swaps only.
-- Weakness found in the fourth pass: a write that the AXI4-Lite master still holds while
-  `ctl_rst_n` falls acts on the registers at edges 1 and 2 although the port never shows ready,
-  so writes to `MBIST_CTRL` or `ERR_CLEAR` reach the core domain and a master that is not reset
-  with the pin has its write taken twice. The interface document requires the master to be reset
-  with the pin.
+- Routing the changed nets alone on the routed block does not converge: the router reads the
+  1.0 routes back with about 980 markers of its own check at its GCell boundaries, which its last
+  pass did not have, and mends them together with the changed nets (`r55-eco-trial`, and before it
+  `r25-eco`, `r30-eco-trials` and `r49-eco-clock-trial`). The 1.1 ECO therefore routes every net
+  again from its guides and repeats the threshold-swap rounds. The flow's own ECO stage still
+  mends setup, slew and hold by threshold swaps only.
 - The global-route estimate reads the clock 40 to 52 ps late at SS and 23 to 31 ps at FF
   (`r29-estimate`); a fit of the layer values that corrects it made setup estimates on long signal
   wires optimistic, so it is not used.
@@ -208,14 +214,15 @@ The power virus does not access every SRAM in every cycle as the requirements as
 function does. It drives every macro port at its functional maximum and SRAM power is charged at
 the full estimates (6, 4 and 3 mW) on top of the macros' Liberty power, whatever the activity.
 
-The DRC deck of the sign-off tool ran on 79 of the die's 392 windows. In `r51-release` 248,569
-markers lie in 19 rules that the tool does not judge because stock blocks break them too. The
-table below gives the breakdown of `r28-signoff` (247,410 markers in 17 rules), which has not
-been redone for the fifth layout.
-They are not waived by the project, and their causes are these:
+The DRC deck of the sign-off tool ran on 79 of the die's 392 windows. In the 1.0 release run
+(`r53-release`) 248,569 markers lie in 19 rules that the tool does not judge because stock blocks
+break them too. The table counts them by rule from the run's `drc/violations.txt`, and the
+markers of the rules that `r28-signoff` did not have were located on the final database. They
+are not waived by the project, and their causes are these:
 
 | Rules | Markers | Where and why |
 |---|---|---|
-| `V7.M8.AUX.2`, `V6.M7.AUX.2`, `V5.M6.AUX.2`, `V4.M5.AUX.2`, `V2.M3.AUX.2` | 165,265, 56,308, 3,069, 9,898, 4,728 | every cut of the power grid's via arrays: the markers stand on the M5 strap columns and the M6, M7 and M8 strap rows. The rules ask a via to be exactly as wide as the wire that it lands on, which only a minimum-width wire can be. The grid's straps (M5 0.12, M6 0.288, M7 0.544, M8 and M9 2.0 um) are wider than any cut, and straps of a cut's width would raise the drop far beyond the limit, since M8 and M9 carry most of the lateral current |
-| `M1.S.2`, `M1.S.6`, `M1.S.4-5`, `LIG.S.4-5`, `LIG.LISD.S.7`, `V0.S.1`, `V1.S.4`, `GATE.ACTIVE.S.4` | 3,275, 135, 5, 2,947, 164, 53, 605, 42 | inside the kit's standard cells (at fixed heights within the rows, away from the M1 rails) and at the router's V1 vias on the cells' M1 pins |
-| `M4.S.5`, `M5.S.5`, `M4.S.3`, `M4.S.4` | 866, 38, 8, 4 | signal wires: the detailed router does not hold the deck's rules on the parallel run and tip-to-tip spacing of wires on adjacent M4 and M5 tracks |
+| `V7.M8.AUX.2`, `V6.M7.AUX.2`, `V4.M5.AUX.2`, `V2.M3.AUX.2`, `V5.M6.AUX.2` | 165,629, 56,914, 9,729, 4,649, 3,441 | every cut of the power grid's via arrays: the markers stand on the M5 strap columns and the M6, M7 and M8 strap rows. The rules ask a via to be exactly as wide as the wire that it lands on, which only a minimum-width wire can be. The grid's straps (M5 0.12, M6 0.288, M7 0.544, M8 and M9 2.0 um) are wider than any cut, and straps of a cut's width would raise the drop far beyond the limit, since M8 and M9 carry most of the lateral current |
+| `M1.S.2`, `LIG.S.4-5`, `V1.S.4`, `LIG.LISD.S.7`, `M1.S.6`, `V0.S.1`, `GATE.ACTIVE.S.4`, `M1.S.4-5` | 3,235, 2,898, 640, 160, 134, 77, 41, 1 | inside the kit's standard cells (at fixed heights within the rows, away from the M1 rails) and at the router's V1 vias on the cells' M1 pins |
+| `GATE.S.1`, `LIG.SDT.S.8` | 33, 24 | also inside the kit's cells: `GATE.S.1` in `FILLERxp5` fill cells (20), in `SDFHx1` scan flops (10) and where a `FILLERxp5` abuts another cell (3); `LIG.SDT.S.8` in the TAP's `DFFASRHQNx1` flops (24). These two rules had no markers in `r28-signoff` |
+| `M4.S.5`, `M5.S.5`, `M4.S.3`, `M4.S.4` | 906, 40, 11, 7 | signal wires: the detailed router does not hold the deck's rules on the parallel run and tip-to-tip spacing of wires on adjacent M4 and M5 tracks |
