@@ -82,11 +82,23 @@ r53-eco           3b1b95c  ECO           +4.5      0         +2.7       n/r     
 r53-final         3b1b95c  final         +4.5      0         +2.7       0         0       81,161  10,523      n/r             [10]
 r53-release       3b1b95c  sign-off      +4.5      n/r       +3.9       n/r       0       81,311  10,530      1.97% / 2.28%   [10]
 r54-record        3b1b95c  sign-off      +4.5      n/r       +3.9       n/r       0       81,311  10,530      1.97% / 2.28%   [10]
+r55-eco-trial     3cda1c0  ECO, stopped  n/r       n/r       n/r        n/r       208     81,162  10,524      n/r             [11]
+r55-place         3cda1c0  placement     +16.1     0         n/r        n/r       n/r     74,599  9,691       3.38% / 3.29%   [11]
+r55-cts           3cda1c0  clock tree    +15.0     0         +10.0      n/r       n/r     78,931  10,284      n/r             [11]
+r55-grt           3cda1c0  global route  -45.3     -0.055    n/r        0         n/r     81,161  10,523      n/r             [11]
+r55-route         3cda1c0  detail route  n/r       n/r       n/r        0         0       81,161  10,523      n/r             [11]
+r55-eco           3cda1c0  ECO           +4.5      0         +2.7       n/r       n/r     81,161  10,523      n/r             [11]
+r55-final         3cda1c0  final         +4.5      0         +2.7       0         0       81,161  10,523      n/r             [11]
+r55-signoff       3cda1c0  sign-off      +4.5      n/r       +3.9       n/r       0       81,311  10,530      1.97% / 2.28%   [11]
+r55-eco-route     6a32e02  ECO route     +3.3      0         +2.1       n/r       0       81,162  10,524      n/r             [11]
+r55-eco-final     6a32e02  ECO final     +3.3      0         +2.1       0         0       81,162  10,524      n/r             [11]
+r56-record        6a32e02  ECO sign-off  +3.3      n/r       +2.8       n/r       0       81,312  10,530      1.97% / 2.28%   [11]
+r57-eco-signoff   bd31234  ECO sign-off  +3.3      n/r       +2.8       n/r       0       81,312  10,530      1.97% / 2.28%   [11]
 ================  =======  ============  ========  ========  =========  ========  ======  ======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
 [4] ``backend-first-pass.rst`` (with ``flow/backend.mk`` as in the commit that adds that record),
-[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``, [8] ``fourth-pass.rst``, [9] ``fifth-pass.rst``, [10] ``sixth-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
+[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``, [8] ``fourth-pass.rst``, [9] ``fifth-pass.rst``, [10] ``sixth-pass.rst``, [11] ``seventh-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
 the final grid. From ``r11`` on, hold is the worse of the two corners, each timed with one corner
 loaded. For ``r18-final`` and ``r19-signoff`` the WNS is the func mode's at SS; ``r19-signoff``
 also has -4.34 ns of output setup in the shift mode (``ctl_rst_n`` to the AXI4-Lite ready and
@@ -110,3 +122,12 @@ with an empty build folder on another machine, and every figure equals ``r50``'s
 to ``r53-release`` are one ``make signoff`` with ``--release`` from a fresh clone of the release
 commit ``3b1b95c`` (tag ``v1.0``) with an empty build folder, and ``r54-record`` the sign-off
 command with ``--record`` on that layout, which wrote ``runs/signoff.csv`` as committed.
+Seventh pass (release 1.1): ``r55-eco-trial`` is the incremental ECO route on a copy of the
+``r53`` final database, stopped by the router with DRT-1231 in its third pass (its DRC figure is
+the router's count after the first pass). ``r55`` is one ``make release-1.1`` from a fresh clone
+with an empty build folder, whose checkout moved from ``3cda1c0`` to ``6a32e02`` during its
+global route; its 1.0 rows equal ``r53``'s. The ECO rows give the ECO's own figures at SS and FF
+after its route (the threshold-swap rounds found nothing to swap), ``r56-record`` the sign-off
+command with ``--record`` on that layout, and ``r57-eco-signoff`` ``make eco-signoff`` in a
+fresh clone of ``bd31234`` with every stage up to date.
+

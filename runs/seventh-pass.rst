@@ -188,4 +188,117 @@ the LEF abstract and the four Liberty models. Its sign-off run and checks::
 and the Liberty check passed at SS and FF, so ``make signoff`` exited with status 0 and the ECO
 part began at about 03:09.
 
-RESULTS TO COME
+The ECO part, ``make eco-signoff`` (patched copy and its synthesis to 03:11:29, edit to 03:12:17,
+route with the threshold-swap rounds to 03:51:48, final to 03:59:22, views to 04:05:13):
+
+* The edit gave the same report as the trial, line for line: the OA31 at (177.606, 12.960), the
+  sample flop at (175.176, 12.150) in chain 10, nine nets to route.
+* The route of every net from its guides (``5_eco_2_route.log``, 12 threads, 32 min 26 s, 32.5 GB
+  at its peak) converged in five passes, as the 1.0 route did in seven::
+
+     [INFO DRT-0199]   Number of violations = 23124.
+     [INFO DRT-0199]   Number of violations = 2318.
+     [INFO DRT-0199]   Number of violations = 1409.
+     [INFO DRT-0199]   Number of violations = 28.
+     [INFO DRT-0199]   Number of violations = 0.
+
+  Its first pass already differs from the 1.0 route's (23,183), so the routes differ far beyond
+  the ECO's cells.
+* The threshold-swap rounds found nothing to do (``5_4_eco_*.txt``)::
+
+     before (slow): setup WNS 3.3 ps, TNS 0.0 ps; hold WNS 25.5 ps, TNS 0.0 ps; 0 slew violations
+     before (fast): setup WNS 138.4 ps, TNS 0.0 ps; hold WNS 2.1 ps, TNS 0.0 ps; 0 slew violations
+     swaps written: 0; SLVT 3.7% of cells; routed nets without wires: 0
+
+* The ECO's sign-off run in ``make eco-signoff`` stopped with ``error run: rebuilt.committed:
+  there is no file eco/views/walnut_llr.lef``, since the ECO's views are committed only after a
+  run has built them. ``make`` then exited with status 2 after 3 h 16 min. The project's checks
+  that followed ran on the ECO layout::
+
+     check_floorplan: all passed (8327 of 8327 scan flops on 16 chains)
+     SCAN SHIFT PASS: 16 chains, 650 shifts
+     FOUR STATE PASS: control outputs known from cycle 16 of reset to 64 cycles after release
+     SINR LATENCY PASS: 8 sets, worst 15 cycles against 18, 32 table writes
+
+  and the Liberty check of the ECO's views passed at SS and FF. The drop per rail could not run
+  without the sign-off report (``ir_per_rail: missing build/signoff/walnut_llr_eco/report.json``).
+
+r56-record and r57-eco-signoff
+------------------------------
+
+With the views of ``r55-eco-final`` copied into a clone of ``6a32e02`` linked to the same build
+folder, ``signoff run signoff/walnut_llr_eco.toml --record`` (``r56-record``, 12 min 34 s)
+gave::
+
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail nets_rerouted: 35738 (at most 9)
+   SIGNOFF FAIL walnut_llr_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, levels, faults, record
+
+and wrote the ECO's 27 figures to ``runs/signoff.csv`` (the rows of ``walnut_llr`` unchanged).
+Everything but the goal passes: equivalence of the ECO netlist with the patched RTL's synthesis,
+the bench on both netlists, structure, crossings (the sample flop listed by its reason), frozen
+(ports, pins, pin order, outline, placement and clock tree, with the removed OA21 and the new
+flop under ``except``), routing with 0 violations, DRC, LVS, drop, timing and the rebuilt views.
+The ECO's figures from ``frozen``:
+
+============== =====
+Figure         ECO
+============== =====
+cells_added    2
+cells_removed  1
+cells_resized  0
+cells_moved    0
+nets_rerouted  35,738
+============== =====
+
+Slack by mode before (``r55``'s 1.0 sign-off run) and after (``r56-record``), in ps:
+
+============ ============= ============= ============= =============
+Mode         setup SS 1.0  setup SS 1.1  hold FF 1.0   hold FF 1.1
+============ ============= ============= ============= =============
+func         +4.5          +3.3          +3.9          +2.8
+mbist        +4.5          +3.3          +3.9          +2.8
+shift        +178.2        +175.6        +3.9          +2.8
+capture      +4.5          +3.3          +3.9          +2.8
+============ ============= ============= ============= =============
+
+Setup at FF went from +146.7 to +134.2 ps and hold at SS from +24.1 to +25.5 ps. The worst
+setup path is still the ingress lookup into the loader's ``row_good`` (``setup/func/SS 0.003339
+ns ... u_smp_ingress/lookup_buffer$_SDFFE_PP0P_/QN to u_wgt_loader/row_good[7]$_SDFF_PP0_/D``),
+and the worst hold path the weight port into the loader (``hold/func/FF 0.002789 ns ...
+wgt_tvalid to u_wgt_loader/beat_data[68]$_DFFE_PP_/D``).
+
+The goal on rerouted nets stays open with its figure in ``signoff/pending``. Two attempts were
+made (the incremental route, which did not converge, and the route of every net from its
+guides); a third, routing the nine nets with every other net held as fixed wiring as ``signoff
+help closing`` describes for DEF, was not made for lack of time. Release 1.1 is therefore not
+signed off. ``r57-eco-signoff`` is ``make eco-signoff`` in a fresh clone of ``bd31234`` (the
+views, the recorded figures and the pending row) at the path of ``r55``, linked to its build
+folder, where every stage was up to date:
+
+::
+
+   SIGNOFF OPEN walnut_llr_eco (not signed off): 30 passed; open: goals; not applicable: antenna, levels, faults
+   PASS VDD: 11.0 mV at the workload (1.58%), 13.8 mV = 1.97% at 1.25 x
+   PASS VSS: 12.8 mV at the workload (1.83%), 16.0 mV = 2.28% at 1.25 x
+   check_floorplan: all passed
+   SCAN SHIFT PASS: 16 chains, 650 shifts
+
+The committed views equal those built (``rebuilt``) and every figure equals the recorded one
+(``record``). The four-state and SINR latency simulations of the ECO netlist passed again, and
+the Liberty check of the ECO's views passed with its largest differences at the ``smp_*``
+outputs: 1.91 ps on setup and 1.30 ps on hold at SS, 1.93 and 2.04 ps at FF (limit 3 ps). The
+command exited with status 0 after 14 min 56 s. ``make eco-figures`` then wrote
+``doc/scan_chains_1.1.rst`` from that run's netlist: 8,327 scan flops, 520 to 522 a chain.
+
+What was not done or not checked
+--------------------------------
+
+* The third attempt at the goal on rerouted nets, above.
+* ``r55`` ran from two commits, as said above, so release 1.1 has no single-commit run from a
+  clean checkout.
+* The DRC markers of the unjudged rules were broken down on the 1.0 release layout (``r53``, in
+  the README); those of the ECO layout were not broken down.
+* No mutant of the draw falls on the new lines of ``rst_sync``.
+* The sample flop is a one-stage synchronizer, which the crossing check takes on its reason
+  alone.

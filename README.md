@@ -128,7 +128,7 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make.
 | Release | Commit | What it is | Verdict | Run |
 |---|---|---|---|---|
 | 1.0 | 3b1b95c | the design as frozen, every stage from RTL to GDS and the hand-off views (`make signoff`) | `SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`, and every project check passing | r53-release |
-| 1.1 | RELEASE11 | 1.0 with the control reset asserted one `ctl_clk` edge after `ctl_rst_n` falls, as a functional ECO on the 1.0 layout (`make release-1.1`) | VERDICT11 | RUN11 |
+| 1.1 | bd31234 | 1.0 with the control reset asserted one `ctl_clk` edge after `ctl_rst_n` falls, as a functional ECO on the 1.0 layout (`make release-1.1`) | not signed off: `SIGNOFF OPEN`, every check passing but the ECO's own goal on rerouted nets (35,738 against 9), which stands in `signoff/pending` | r55, r57-eco-signoff |
 
 ### Release 1.0
 
@@ -156,7 +156,35 @@ from `r53` byte for byte as committed.
 
 ### Release 1.1
 
-RELEASE11TEXT
+Release 1.1 is commit bd31234, which adds to the ECO of `make release-1.1` only its views, its
+recorded figures and the pending row. It is not signed off: the ECO's own goal of at most 9
+rerouted nets, set from the patch's synthesis before the first route, is missed, because the
+ECO routes every net again from its guides (`runs/seventh-pass.rst`). Every other check of the
+ECO's sign-off configuration and every project check on the ECO layout passes.
+
+A fresh clone of 3cda1c0 with an empty build folder ran `make release-1.1 FLOW_CORES=12
+SIGNOFF_FLAGS=--release` (run `r55`, 3 h 16 min). During its global route its checkout was
+brought to 6a32e02, which replaces the ECO's route before the ECO had started; no input of a 1.0
+stage differs between the two. The run rebuilt the 1.0 layout byte for byte as `r53`, passed
+every check of `make signoff` on it, applied the ECO, and built the ECO's views. Its ECO sign-off
+run stopped at the missing committed views (`SIGNOFF ERROR`, as it must before they exist).
+`signoff run signoff/walnut_llr_eco.toml --record` on the `r55` layout wrote the ECO's figures,
+and a fresh clone of bd31234 at the same path, linked to the same build folder, ran `make
+eco-signoff` (`r57-eco-signoff`), where every stage was up to date.
+
+| Item | Verdict | Run |
+|---|---|---|
+| 1.0 part of `make release-1.1` | `SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`, and every project check passing; the layout, views and reports equal `r53`'s | r55 |
+| ECO sign-off command, `--record` | `SIGNOFF FAIL walnut_llr_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, levels, faults, record`; the failing item is `nets_rerouted: 35738 (at most 9)` | r56-record |
+| ECO sign-off command with the pending row | `SIGNOFF OPEN walnut_llr_eco (not signed off): 30 passed; open: goals; not applicable: antenna, levels, faults` (`rebuilt` and `record` pass) | r57-eco-signoff |
+| ECO figures (`frozen`) | cells added 2, removed 1, resized 0, moved 0; nets rerouted 35,738; equivalence of the ECO netlist with the patched RTL's synthesis passes | r56-record |
+| Setup and hold, every mode | setup at SS +3.3 ps in func, mbist and capture (1.0: +4.5), +175.6 ps in shift (+178.2); hold at FF +2.8 ps (+3.9), at SS +25.5 ps (+24.1) | r56-record |
+| Drop per rail at 1.25 x | pass: VDD 1.97%, VSS 2.28% against 3% (1.58% and 1.83% at 1 x) | r57-eco-signoff |
+| Floorplan rules on the ECO database | pass: regions up to 61.4%, 54.3% of the free rows, 8,327 scan flops on 16 chains | r55 |
+| Scan shift, four-state, SINR latency on the ECO netlist | pass: 16 chains (chain 10 has 522 flops, `doc/scan_chains_1.1.rst`), 650 shifts; control outputs known from cycle 16 of reset; 15 cycles against 18 | r55 |
+| Liberty check of the ECO's views | pass: largest difference 1.93 ps on setup and 2.04 ps on hold, at the `smp_*` outputs at FF (limit 3 ps) | r55, r57-eco-signoff |
+| Hand-off views | built by `make eco-views`; the LEF and the four Liberty models of `r55-eco-final` committed under `eco/views/`; the LEF equals 1.0's but for its first line | r55 |
+| Bench, coverage, mutants on the patched RTL | 12 of 12 runs; 98.4% lines, 96.2% branches; 28 of 30 and 18 of 20 mutants (the survivors of 1.0) | r56-record, `make eco-function` |
 
 ## Status
 
@@ -192,6 +220,14 @@ clean checkout of 3b1b95c, and every sign-off figure equals that of `r50-signoff
 
 Open:
 
+- Release 1.1 is not signed off. The ECO's own goal of at most 9 rerouted nets is missed
+  (35,738), because the ECO routes every net again from its guides; the item stands in
+  `signoff/pending`. The third attempt, routing the changed nets with every other net held as
+  fixed wiring, was not made. Its release run `r55` also ran from two commits, since the ECO's
+  route was replaced while the 1.0 part ran.
+- The flop that samples `ctl_rst_n` for the control reset's assertion is a synchronizer of one
+  stage, which the crossing check accepts only by its written reason (the specification gives
+  the settling time).
 - Routing the changed nets alone on the routed block does not converge: the router reads the
   1.0 routes back with about 980 markers of its own check at its GCell boundaries, which its last
   pass did not have, and mends them together with the changed nets (`r55-eco-trial`, and before it
