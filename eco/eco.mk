@@ -17,7 +17,7 @@ ECO_VIEWS_DIR = $(ECO_BUILD)/views
 ECO_SDC = $(ECO_SOURCE)/flow/constraints/walnut_llr.sdc
 ECO_CONFIG = signoff/walnut_llr_eco.toml
 ECO_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_eco
-ECO_VIEW_RUN ?= r55-eco-final
+ECO_VIEW_RUN ?= r58-eco-final
 
 # The ECO's stages use the flow's stage steps with their own folders
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -76,8 +76,31 @@ eco-edit: final eco-synth
 	    ECO_DIFF=$(abspath $(ECO_RESULTS)/eco_diff.tcl) ECO_STITCH_LOG=$(abspath $(FLOW_STITCH_LOG)) \
 	    RUN_LOG_NAME_STEM=5_eco_1_edit,$(FLOW_BACKEND_DONT_USE))
 
-# Detailed route of every net from its guides, fill, and the flow's threshold-swap rounds
-# (flow/scripts/eco.tcl), one corner a session, since the new routes move the slack a little
+# Detailed route of the changed nets with every other net held (eco_route_prep.tcl,
+# eco_route_scratch.tcl, eco_route.tcl), fill, and the flow's threshold-swap rounds
+# (flow/scripts/eco.tcl), one corner a session, since the new routes move the slack a little.
+# ECO_ROUTE=all routes every net again from its guides instead (eco_route_all.tcl), the fallback
+# that r55 took.
+ECO_ROUTE ?= held
+ECO_WIRES = $(abspath $(ECO_DIR)/eco_wires.tcl)
+ifeq ($(ECO_ROUTE),all)
+ECO_ROUTE_SCRIPTS = $(ECO_DIR)/eco_route_all.tcl
+define eco_route_steps
+$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route_all.tcl) RUN_LOG_NAME_STEM=5_eco_2_route
+endef
+else ifeq ($(ECO_ROUTE),held)
+ECO_ROUTE_SCRIPTS = $(ECO_DIR)/eco_route_prep.tcl $(ECO_DIR)/eco_route_scratch.tcl \
+  $(ECO_DIR)/eco_route.tcl $(ECO_DIR)/eco_wires.tcl
+define eco_route_steps
+$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route_prep.tcl) RUN_LOG_NAME_STEM=5_eco_2_prep && \
+  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route_scratch.tcl) ECO_WIRES=$(ECO_WIRES) \
+    RUN_LOG_NAME_STEM=5_eco_2_scratch && \
+  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route.tcl) ECO_WIRES=$(ECO_WIRES) \
+    RUN_LOG_NAME_STEM=5_eco_2_route
+endef
+else
+$(error ECO_ROUTE is held or all)
+endif
 define eco_swaps
 $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl CORNERS=slow ECO_CORNER=slow \
     ECO_IN=5_eco_2_route.odb ECO_OUT=5_eco_3_slow.odb RUN_LOG_NAME_STEM=5_eco_3_slow && \
@@ -88,10 +111,9 @@ $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl CORNERS=slow ECO_CORNER=slow 
 endef
 
 eco-route: eco-edit
-	$(call eco_stage,route,$(ECO_STAMPS)/edit $(ECO_DIR)/eco_route.tcl $(FLOW_DIR)/scripts/eco.tcl,$(ECO_ORFS) run \
-	  RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route.tcl) RUN_LOG_NAME_STEM=5_eco_2_route && \
+	$(call eco_stage,route,$(ECO_STAMPS)/edit $(ECO_ROUTE_SCRIPTS) $(FLOW_DIR)/scripts/eco.tcl,$(eco_route_steps) && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
-	  $(call eco_swaps),$(FLOW_BACKEND_DONT_USE))
+	  $(call eco_swaps),$(FLOW_BACKEND_DONT_USE) $(ECO_ROUTE))
 
 # Final report, GDS and the one-corner reports, as in the flow's final stage
 eco-final: eco-route

@@ -1,15 +1,13 @@
-# Functional ECO: every signal net routed again from its guides, then fill
+# Functional ECO, route step 3 of 3: the changed nets' wires copied in, then fill
 #
-# The router does not converge when it routes the changed nets alone on the routed block. It reads
-# the 1.0 routes back with about 980 markers of its own check at the boundaries of its GCell
-# regions, which its last pass on the 1.0 layout did not have, and mends them together with the
-# changed nets: 208 violations after the first pass, 180 in the third, and then it stopped with
-# DRT-1231 on a pin of an untouched net. So every signal net's wires go, the nets keep their
-# guides (the 1.0 global route's, and the incremental route's for the changed nets), and the
-# router routes the block again as the route stage did, before fill.
+# The scratch session (eco_route_scratch.tcl) routed the changed nets with every other net held.
+# Their wires are written here into the edited database step by step, read back and compared
+# with the scratch route's, so that a wire that did not copy stops the run. No other net's wire
+# is touched.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_1_edit.odb 5_eco_0_start.sdc
+source $::env(ECO_WIRES)
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/5_eco_2_route.txt w]
@@ -19,52 +17,41 @@ proc note {report text} {
   flush $report
 }
 
-proc unrouted_nets {block} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend nets [$net getName]
-    }
+set f [open $::env(RESULTS_DIR)/5_eco_2_nets.txt]
+set to_route [split [string trim [read $f]] \n]
+close $f
+source $::env(RESULTS_DIR)/5_eco_2_wires.tcl
+
+foreach name $to_route {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 967 "net to route $name is not in the database"
   }
-  return $nets
+  if {![info exists ::eco_wires($name)]} {
+    utl::error FLW 968 "the scratch route gave no wire for $name"
+  }
+  set wire [eco_wire_encode $net $::eco_wires($name)]
+  set copied [eco_wire_steps $wire]
+  if {$copied ne $::eco_wires($name)} {
+    utl::error FLW 969 "$name: the copied wire differs from the scratch route's"
+  }
+  note $report "$name: wire copied, [llength $copied] steps, equal to the scratch route's"
 }
 
-# Wires out, guides kept
-remove_fillers
-set cleared 0
-set without_guides {}
+set left {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-    lappend without_guides [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" \
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend left [$net getName]
   }
 }
-note $report "signal nets cleared: $cleared; nets without guides: [llength $without_guides] ([join [lrange $without_guides 0 9] { }])"
-if {[llength $without_guides]} {
-  utl::error FLW 942 "[llength $without_guides] nets have no guides"
-}
-
-# The route stage's options
-set_propagated_clock [all_clocks]
-detailed_route \
-  -output_drc $::env(REPORTS_DIR)/5_eco_2_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/5_eco_2_maze.log \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-
-set left [unrouted_nets $block]
-note $report "nets without wires after the route: [llength $left] ([join [lrange $left 0 9] { }])"
+note $report "nets without wires after the copy: [llength $left] ([join [lrange $left 0 9] { }])"
 if {[llength $left]} {
   utl::error FLW 940 "[llength $left] nets are not routed"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_2_antennas.log
 
-# Fill, as the flow's fill step
+# Fill the gaps that the edit left, as the flow's fill step
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
