@@ -17,7 +17,7 @@ ECO_VIEWS_DIR = $(ECO_BUILD)/views
 ECO_SDC = $(ECO_SOURCE)/flow/constraints/walnut_llr.sdc
 ECO_CONFIG = signoff/walnut_llr_eco.toml
 ECO_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_eco
-ECO_VIEW_RUN ?= r58-eco-final
+ECO_VIEW_RUN ?= r59-eco-final
 
 # The ECO's stages use the flow's stage steps with their own folders
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -65,7 +65,7 @@ eco-synth: eco-source
 # The stitcher's chain lengths of the 1.0 placement, which the ECO writes again with its new flops
 FLOW_STITCH_LOG = $(FLOW_BUILD)/logs/asap7/walnut_llr/base/3_1_place_gp_skip_io.log
 ECO_EDIT_INPUTS = $(FLOW_STAMPS)/final $(ECO_SYNTH_BUILD)/stamps/synth $(ECO_DIR)/netlist_diff.py \
-  $(ECO_DIR)/functional_eco.tcl
+  $(ECO_DIR)/functional_eco.tcl $(ECO_DIR)/eco_wires.tcl
 eco-edit: final eco-synth
 	$(call eco_stage,edit,$(ECO_EDIT_INPUTS),mkdir -p $(ECO_RESULTS) && \
 	  cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_0_start.odb && \
@@ -73,7 +73,7 @@ eco-edit: final eco-synth
 	  python3 $(ECO_DIR)/netlist_diff.py $(FLOW_RESULTS)/1_2_yosys.v \
 	    $(ECO_SYNTH_BUILD)/results/asap7/walnut_llr/base/1_2_yosys.v --out $(ECO_RESULTS)/eco_diff.tcl && \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/functional_eco.tcl) \
-	    ECO_DIFF=$(abspath $(ECO_RESULTS)/eco_diff.tcl) ECO_STITCH_LOG=$(abspath $(FLOW_STITCH_LOG)) \
+	    ECO_DIFF=$(abspath $(ECO_RESULTS)/eco_diff.tcl) ECO_WIRES=$(ECO_WIRES) ECO_STITCH_LOG=$(abspath $(FLOW_STITCH_LOG)) \
 	    RUN_LOG_NAME_STEM=5_eco_1_edit,$(FLOW_BACKEND_DONT_USE))
 
 # Detailed route of the changed nets with every other net held (eco_route_prep.tcl,
@@ -90,13 +90,32 @@ $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route_all.tcl) RUN_LOG_NAME_
 endef
 else ifeq ($(ECO_ROUTE),held)
 ECO_ROUTE_SCRIPTS = $(ECO_DIR)/eco_route_prep.tcl $(ECO_DIR)/eco_route_scratch.tcl \
-  $(ECO_DIR)/eco_route.tcl $(ECO_DIR)/eco_wires.tcl
+  $(ECO_DIR)/eco_route.tcl $(ECO_DIR)/eco_route_check.tcl $(ECO_DIR)/eco_wires.tcl
+# Rounds of the scratch route, the copy and the route check: a round whose check finds new
+# markers gives the next scratch route blockages at them (eco_route_check.tcl)
+ECO_ROUTE_ROUNDS ?= 4
+ECO_CHECK = $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route_check.tcl) \
+  ECO_CHECK_BEFORE=$(abspath $(ECO_RESULTS))/5_eco_2_markers_before.txt
 define eco_route_steps
-$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route_prep.tcl) RUN_LOG_NAME_STEM=5_eco_2_prep && \
-  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route_scratch.tcl) ECO_WIRES=$(ECO_WIRES) \
-    RUN_LOG_NAME_STEM=5_eco_2_scratch && \
-  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route.tcl) ECO_WIRES=$(ECO_WIRES) \
-    RUN_LOG_NAME_STEM=5_eco_2_route
+( set -e; \
+  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route_prep.tcl) RUN_LOG_NAME_STEM=5_eco_2_prep; \
+  rm -f $(ECO_RESULTS)/5_eco_2_blockages.txt $(ECO_RESULTS)/5_eco_2_route.odb; \
+  $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route_check.tcl) \
+    ECO_CHECK_ODB=$(abspath $(ECO_RESULTS))/5_eco_0_start.odb \
+    ECO_CHECK_OUT=$(abspath $(ECO_RESULTS))/5_eco_2_markers_before.txt RUN_LOG_NAME_STEM=5_eco_2_check_before; \
+  round=0; new=1; \
+  while [ $$new -gt 0 ] && [ $$round -lt $(ECO_ROUTE_ROUNDS) ]; do \
+    round=$$((round + 1)); \
+    $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route_scratch.tcl) ECO_WIRES=$(ECO_WIRES) \
+      RUN_LOG_NAME_STEM=5_eco_2_scratch_$$round; \
+    $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco_route.tcl) ECO_WIRES=$(ECO_WIRES) \
+      RUN_LOG_NAME_STEM=5_eco_2_route_$$round; \
+    $(ECO_CHECK) ECO_CHECK_ODB=$(abspath $(ECO_RESULTS))/5_eco_2_route.odb \
+      ECO_CHECK_OUT=$(abspath $(ECO_RESULTS))/5_eco_2_markers_after_$$round.txt RUN_LOG_NAME_STEM=5_eco_2_check_$$round; \
+    new=$$(wc -l < $(ECO_RESULTS)/5_eco_2_new_markers.txt); \
+    echo "eco route round $$round: $$new new router-check markers"; \
+  done; \
+  if [ $$new -gt 0 ]; then echo "eco route: new markers after $$round rounds"; rm -f $(ECO_RESULTS)/5_eco_2_route.odb; exit 1; fi )
 endef
 else
 $(error ECO_ROUTE is held or all)
@@ -113,7 +132,7 @@ endef
 eco-route: eco-edit
 	$(call eco_stage,route,$(ECO_STAMPS)/edit $(ECO_ROUTE_SCRIPTS) $(FLOW_DIR)/scripts/eco.tcl,$(eco_route_steps) && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
-	  $(call eco_swaps),$(FLOW_BACKEND_DONT_USE) $(ECO_ROUTE))
+	  $(call eco_swaps),$(FLOW_BACKEND_DONT_USE) $(ECO_ROUTE) $(ECO_ROUTE_ROUNDS))
 
 # Final report, GDS and the one-corner reports, as in the flow's final stage
 eco-final: eco-route

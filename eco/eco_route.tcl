@@ -3,7 +3,7 @@
 # The scratch session (eco_route_scratch.tcl) routed the changed nets with every other net held.
 # Their wires are written here into the edited database step by step, read back and compared
 # with the scratch route's, so that a wire that did not copy stops the run. No other net's wire
-# is touched.
+# is touched. The route check that follows (eco_route_check.tcl) reads this database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_1_edit.odb 5_eco_0_start.sdc

@@ -54,3 +54,25 @@ if {[llength $written] != [llength $to_route]} {
 }
 
 write_def $::env(RESULTS_DIR)/5_eco_2_prep.def
+
+# The regions that the route check (eco_route_check.tcl) reads before and after the route: each
+# changed net's guides with 1 um around them, within the die
+set die [$block getDieArea]
+set f [open $::env(RESULTS_DIR)/5_eco_2_check_boxes.txt w]
+foreach name $to_route {
+  set net [$block findNet $name]
+  set x0 inf
+  set y0 inf
+  set x1 -inf
+  set y1 -inf
+  foreach guide [$net getGuides] {
+    set b [$guide getBox]
+    set x0 [expr {min($x0, [$b xMin])}]
+    set y0 [expr {min($y0, [$b yMin])}]
+    set x1 [expr {max($x1, [$b xMax])}]
+    set y1 [expr {max($y1, [$b yMax])}]
+  }
+  puts $f [list $name [expr {max([$die xMin], int($x0) - 1000)}] [expr {max([$die yMin], int($y0) - 1000)}] \
+    [expr {min([$die xMax], int($x1) + 1000)}] [expr {min([$die yMax], int($y1) + 1000)}]]
+}
+close $f

@@ -56,11 +56,37 @@ foreach name $to_route {
   }
 }
 
+# The route stage's options. ECO_DROUTE_END_ITER (64 unless set) can stop the router early, to
+# see the marker check below fail.
+set end_iter 64
+if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
+  set end_iter $::env(ECO_DROUTE_END_ITER)
+}
+# Blockages where the route check (eco_route_check.tcl) found a new marker after an earlier
+# round, so that the router keeps the changed net away from the held wire there
+set blockages $::env(RESULTS_DIR)/5_eco_2_blockages.txt
+if {[file exists $blockages]} {
+  set tech [ord::get_db_tech]
+  set f [open $blockages]
+  foreach line [split [string trim [read $f]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line layer_name x0 y0 x1 y1
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 971 "blockage on unknown layer $layer_name"
+    }
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    puts "routing blockage on $layer_name at $x0 $y0 $x1 $y1"
+  }
+  close $f
+}
 read_guides $::env(RESULTS_DIR)/5_eco_2_nets.guide
 detailed_route \
   -output_drc $::env(REPORTS_DIR)/5_eco_2_scratch_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/5_eco_2_scratch_maze.log \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $end_iter -verbose 1
 
 # The router's last count, from its report file: any marker left stops the ECO
 set f [open $::env(REPORTS_DIR)/5_eco_2_scratch_drc.rpt]

@@ -3,13 +3,17 @@
 # eco/netlist_diff.py lists the modules whose gates differ between the released synthesis and the
 # patched one. Their old gates are removed and the new ones created, and each of the module's nets
 # is found in the database through the old gates' pins, since gate and net names do not match.
-# Every start cell stays where it is: the new cells take the old driver's place, and only fill
-# cells under them make room.
+# Every start cell stays where it is: each new cell goes into the nearest room where only fill
+# cells lie and no wire that the ECO keeps comes within a layer's spacing of the cell's pins or
+# obstructions (the sample flop has M2 pins across its width; placed without this test in the
+# first trial of the held route, its scan-enable pin shorted to a kept M2 wire), and only the
+# fill cells under it are removed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_0_start.odb 5_eco_0_start.sdc
 set_thread_count $::env(NUM_CORES)
 source $::env(FASTROUTE_TCL)
+source $::env(ECO_WIRES)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/5_eco_1_edit.txt w]
@@ -78,10 +82,140 @@ proc same_cell {old new} {
   return [expr {[lsort $old_inputs] eq [lsort $new_inputs] && [dict get $old_pins Y] eq [dict get $new_pins Y]}]
 }
 
-# Nearest room in the rows for a cell of a given width, next to a point
-# Only fill cells may lie in the room. Returns the lower left corner and the row's orientation.
-proc find_room {block width x y} {
+# Signal wires near a point, on the layers that the kit's cells draw on, as boxes per layer.
+# The nets whose wires the ECO destroys (touched) are left out. A new cell goes where none of
+# these boxes comes within the layer's spacing of its own shapes, since the ECO's route keeps
+# every other net's wire as it is.
+set cell_layers {M1 V1 M2}
+proc wire_boxes_near {block x y window skip_nets} {
+  set tech [[$block getDataBase] getTech]
+  set boxes [dict create]
+  foreach name $::cell_layers {
+    dict set boxes $name {}
+  }
+  set x0 [expr {$x - $window}]
+  set x1 [expr {$x + $window}]
+  set y0 [expr {$y - $window}]
+  set y1 [expr {$y + $window}]
+  set dec [odb::new_dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getName] in $skip_nets} {
+      continue
+    }
+    $dec begin $wire
+    set open 0
+    set layer ""
+    while {1} {
+      set op $::eco_wire_op([$dec next])
+      if {$op eq "end"} {
+        break
+      }
+      set found {}
+      switch $op {
+        path {
+          set layer [[$dec getLayer] getName]
+          set open 0
+        }
+        point - point_ext {
+          set point [$dec getPoint]
+          if {$open && $layer in $::cell_layers} {
+            set b [[$wire getShape [$dec getJunctionId]] getBox]
+            lappend found [list $layer [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+          }
+          set open 1
+        }
+        tech_via - via {
+          lassign [[$wire getShape [$dec getJunctionId]] getViaXY] vx vy
+          set via [expr {$op eq "via" ? [$dec getVia] : [$dec getTechVia]}]
+          foreach b [$via getBoxes] {
+            set name [[$b getTechLayer] getName]
+            if {$name in $::cell_layers} {
+              lappend found [list $name [expr {$vx + [$b xMin]}] [expr {$vy + [$b yMin]}] \
+                [expr {$vx + [$b xMax]}] [expr {$vy + [$b yMax]}]]
+            }
+          }
+          set layer ""
+        }
+        rect {
+          if {$layer in $::cell_layers} {
+            set j [$dec getJunctionId]
+            lassign $point px py
+            lappend found [list $layer [expr {$px + [$wire getData $j]}] \
+              [expr {$py + [$wire getData [expr {$j + 1}]]}] [expr {$px + [$wire getData [expr {$j + 2}]]}] \
+              [expr {$py + [$wire getData [expr {$j + 3}]]}]]
+          }
+        }
+      }
+      foreach box $found {
+        lassign $box name bx0 by0 bx1 by1
+        if {$bx1 >= $x0 && $bx0 <= $x1 && $by1 >= $y0 && $by0 <= $y1} {
+          dict lappend boxes $name [lrange $box 1 end]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# A master's signal pin and obstruction shapes on the cells' layers, placed at x y in a row of
+# orientation R0 or MX
+proc cell_boxes {master x y orient} {
+  set height [$master getHeight]
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach b [$mpin getGeometry] {
+        lappend shapes $b
+      }
+    }
+  }
+  foreach b [$master getObstructions] {
+    lappend shapes $b
+  }
+  set boxes {}
+  foreach b $shapes {
+    set layer [$b getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni $::cell_layers} {
+      continue
+    }
+    if {$orient eq "R0"} {
+      lappend boxes [list [$layer getName] [expr {$x + [$b xMin]}] [expr {$y + [$b yMin]}] \
+        [expr {$x + [$b xMax]}] [expr {$y + [$b yMax]}] [$layer getSpacing]]
+    } elseif {$orient eq "MX"} {
+      lappend boxes [list [$layer getName] [expr {$x + [$b xMin]}] [expr {$y + $height - [$b yMax]}] \
+        [expr {$x + [$b xMax]}] [expr {$y + $height - [$b yMin]}] [$layer getSpacing]]
+    } else {
+      utl::error FLW 944 "row orientation $orient is not handled"
+    }
+  }
+  return $boxes
+}
+
+# Whether a wire box comes within the layer's spacing of one of the cell's boxes
+proc wires_clear {cell_boxes wire_boxes} {
+  foreach box $cell_boxes {
+    lassign $box layer x0 y0 x1 y1 spacing
+    foreach wire [dict get $wire_boxes $layer] {
+      lassign $wire wx0 wy0 wx1 wy1
+      if {$wx0 < $x1 + $spacing && $wx1 > $x0 - $spacing && $wy0 < $y1 + $spacing && $wy1 > $y0 - $spacing} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Nearest room in the rows for a cell, next to a point
+# Only fill cells may lie in the room, and no kept wire may come near the cell's shapes
+# (wires_clear). Returns the lower left corner and the row's orientation.
+proc find_room {block master x y} {
+  set width [$master getWidth]
   set window 20000
+  set wires [wire_boxes_near $block $x $y [expr {$window + 2000}] $::touched_nets]
   set blocked {}
   foreach inst [$block getInsts] {
     if {[is_fill $inst]} {
@@ -93,8 +227,8 @@ proc find_room {block width x y} {
     }
     lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  set best {}
-  set best_cost inf
+  # every site position in every gap of the rows near the point, nearest first
+  set candidates {}
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     set row_y [$row_box yMin]
@@ -113,27 +247,25 @@ proc find_room {block width x y} {
     set left [$row_box xMin]
     foreach interval [lsort -integer -index 0 $intervals] {
       lassign $interval x0 x1
-      if {$x0 - $left >= $width} {
-        set want [expr {min(max($x - $width / 2, $left), $x0 - $width)}]
-        set snapped [expr {[$row_box xMin] + int(ceil(double($want - [$row_box xMin]) / $site)) * $site}]
-        if {$snapped + $width > $x0} {
-          set snapped [expr {[$row_box xMin] + int(floor(double($x0 - $width - [$row_box xMin]) / $site)) * $site}]
-        }
-        if {$snapped >= $left} {
-          set cost [expr {abs($snapped + $width / 2 - $x) + abs($row_y - $y)}]
-          if {$cost < $best_cost} {
-            set best_cost $cost
-            set best [list $snapped $row_y [$row getOrient]]
-          }
+      set first [expr {[$row_box xMin] + int(ceil(double($left - [$row_box xMin]) / $site)) * $site}]
+      for {set cx $first} {$cx + $width <= $x0} {incr cx $site} {
+        if {abs($cx + $width / 2 - $x) <= $window} {
+          lappend candidates [list [expr {abs($cx + $width / 2 - $x) + abs($row_y - $y)}] $cx $row_y [$row getOrient]]
         }
       }
       set left [expr {max($left, $x1)}]
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 935 "no room for a cell of width [microns $width] um near ([microns $x], [microns $y])"
+  set tried 0
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate cost cx cy orient
+    incr tried
+    if {[wires_clear [cell_boxes $master $cx $cy $orient] $wires]} {
+      puts "room for [$master getName]: [llength $candidates] free positions, the nearest clear of kept wires is number $tried"
+      return [list $cx $cy $orient]
+    }
   }
-  return $best
+  utl::error FLW 935 "no room clear of kept wires for [$master getName] near ([microns $x], [microns $y]) among [llength $candidates] free positions"
 }
 
 proc is_fill {inst} {
@@ -147,8 +279,7 @@ proc is_fill {inst} {
 }
 
 proc place_new {block report inst x y} {
-  set width [[$inst getMaster] getWidth]
-  lassign [find_room $block $width $x $y] room_x room_y orient
+  lassign [find_room $block [$inst getMaster] $x $y] room_x room_y orient
   $inst setOrient $orient
   $inst setLocation $room_x $room_y
   $inst setPlacementStatus PLACED
