@@ -44,12 +44,12 @@ walnut_llr_eco,core_area_um2,36369
 walnut_llr_eco,die_area_um2,37248.9
 walnut_llr_eco,excepted_endpoints,5912
 walnut_llr_eco,exceptions,13
-walnut_llr_eco,hold_slack_ns,0.002789
+walnut_llr_eco,hold_slack_ns,0.00394
 walnut_llr_eco,lane_cycles_per_re,32
 walnut_llr_eco,max_delays_ns,0.889
 walnut_llr_eco,period_ns,0.889
 walnut_llr_eco,power_mw,141.045
-walnut_llr_eco,setup_slack_ns,0.003339
+walnut_llr_eco,setup_slack_ns,0.004516
 walnut_llr_eco,synth_cells,75611
 walnut_llr_eco,timed_endpoints,74148
-walnut_llr_eco,wire_length_um,447093
+walnut_llr_eco,wire_length_um,446983
