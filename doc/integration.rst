@@ -296,7 +296,15 @@ of the block for the 1.1 one: the GDS, the LEF (which is equal to 1.0's, since t
 outline, pins and blockages), the Liberty pairs, the netlists, the SPEF files and the SDC. The
 1.1 netlist has one flop more, ``u_ctl_rst_sync/rst_n_sampled$_DFF_P_``, in scan chain 10 (522
 flops), so the chip's scan patterns must be generated from the 1.1 netlist. The ports, their
-budgets and the clocks are the same.
+budgets and the clocks are the same. The 1.1 GDS differs from 1.0's only around the change: the
+OA31 in place of the OA21, the sample flop 4.6 um from the synchronizer, the fill beside them and
+the wires of the eight nets that the ECO routed again and of its one new net; every other cell
+and wire is 1.0's. The 1.1 Liberty models differ from 1.0's (``views/``) where the change is: the
+arcs from ``ctl_rst_n`` to the five AXI4-Lite ready and valid outputs are up to 6.3 ps slower at
+SS and 2.8 ps at FF, since the pin's net now also feeds the sample flop; the constraint on
+``ctl_rst_n`` itself moves by up to 4.7 ps (the sample flop is a new endpoint of the pin);
+``test_mode`` has 0.47 fF more input capacitance (its net was routed again to the OA31); the
+cell area is 0.48 um2 larger; and every other value is within 0.19 ps and 0.1 fF of 1.0's (at SS).
 
 Each corner has two Liberty models, to be read as a pair:
 

@@ -199,7 +199,10 @@ release-1.1:
 	$(MAKE) --no-print-directory signoff
 	$(MAKE) --no-print-directory eco-signoff
 
-# The scan chain table of the ECO netlist, from the ECO's last sign-off run
+# The scan chain table of the ECO netlist, from the ECO's last sign-off run, and the picture of
+# the ECO's region from the 1.0 and the ECO's final DEF
 .PHONY: eco-figures
 eco-figures:
 	$(PYTHON) scripts/chain_table.py $(ECO_SIGNOFF_OUT)/layout/final.v doc/scan_chains_1.1.rst
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	  doc/figures/eco_1.1.png

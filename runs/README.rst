@@ -94,11 +94,16 @@ r55-eco-route     6a32e02  ECO route     +3.3      0         +2.1       n/r     
 r55-eco-final     6a32e02  ECO final     +3.3      0         +2.1       0         0       81,162  10,524      n/r             [11]
 r56-record        6a32e02  ECO sign-off  +3.3      n/r       +2.8       n/r       0       81,312  10,530      1.97% / 2.28%   [11]
 r57-eco-signoff   bd31234  ECO sign-off  +3.3      n/r       +2.8       n/r       0       81,312  10,530      1.97% / 2.28%   [11]
-================  =======  ============  ========  ========  =========  ========  ======  ======  ==========  ==============  ======
+r58-held-trial    f675713  ECO sign-off  +4.5      n/r       +3.9       n/r       3       81,312  10,530      1.97% / 2.28%   [12]
+r59-eco-route     61aad48  ECO route     +4.5      0         +2.7       n/r       0       81,162  10,524      n/r             [12]
+r59-eco-final     61aad48  ECO final     +4.5      0         +2.7       0         0       81,162  10,524      n/r             [12]
+r59-record        61aad48  ECO sign-off  +4.5      n/r       +3.9       n/r       0       81,312  10,530      1.97% / 2.28%   [12]
+r61-eco-signoff   6948624  ECO sign-off  +4.5      n/r       +3.9       n/r       0       81,312  10,530      1.97% / 2.28%   [12]
+R60_ROWS================  =======  ============  ========  ========  =========  ========  ======  ======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
 [4] ``backend-first-pass.rst`` (with ``flow/backend.mk`` as in the commit that adds that record),
-[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``, [8] ``fourth-pass.rst``, [9] ``fifth-pass.rst``, [10] ``sixth-pass.rst``, [11] ``seventh-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
+[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``, [8] ``fourth-pass.rst``, [9] ``fifth-pass.rst``, [10] ``sixth-pass.rst``, [11] ``seventh-pass.rst``, [12] ``eighth-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
 the final grid. From ``r11`` on, hold is the worse of the two corners, each timed with one corner
 loaded. For ``r18-final`` and ``r19-signoff`` the WNS is the func mode's at SS; ``r19-signoff``
 also has -4.34 ns of output setup in the shift mode (``ctl_rst_n`` to the AXI4-Lite ready and
@@ -130,4 +135,11 @@ global route; its 1.0 rows equal ``r53``'s. The ECO rows give the ECO's own figu
 after its route (the threshold-swap rounds found nothing to swap), ``r56-record`` the sign-off
 command with ``--record`` on that layout, and ``r57-eco-signoff`` ``make eco-signoff`` in a
 fresh clone of ``bd31234`` with every stage up to date.
-
+Eighth pass (release 1.1 with the changed nets routed alone): ``r58-held-trial`` is ``make
+eco-signoff`` with the held route in the clone of ``r55``; its DRC figure is the sign-off routing
+check's three markers (two shorts at the new flop and one corner spacing). ``r59`` is the same
+with the placement test and the route check, in the same clone (its ECO route row gives the
+ECO's own figures at SS and FF after the threshold-swap rounds, and its DRC figure the route
+check's new markers after the second round), ``r59-record`` its sign-off run with ``--record``,
+and ``r61-eco-signoff`` ``make eco-signoff`` with ``--release`` at the release commit, where every
+stage was up to date. R60_NOTE
