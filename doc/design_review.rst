@@ -198,4 +198,5 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
      - ``ctl_reset`` (twelve held-request cases), sign-off of the release 1.1 ECO
      - fails on the 1.0 RTL in seven of the twelve cases, every edge-1 case among them; passes
        on the patched RTL and on the ECO's synthesized and final netlists (bench run
-       ``ctl_reset``; sign-off runs ``r56-record`` and ``r57-eco-signoff``)
+       ``ctl_reset``; sign-off runs ``r56-record`` and ``r57-eco-signoff`` on the ECO that routed
+       every net again, and ``r61-eco-signoff`` and ``r60`` on the release 1.1 ECO)
