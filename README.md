@@ -99,7 +99,8 @@ legalization, then the early check beside the floorplan rules). At 49191b4 it pa
 beside a whole sign-off run. At 114f61d it passed in 28 min 10 s pinned to 3 cores beside the
 synthesis and placement of `r50`, and at 3b1b95c in 13 min 32 s pinned to 3 cores beside the
 synthesis and placement of `r53`. At e42e108 it passed alone in 6 min 28 s in a clean clone with an empty HOME. With the release 1.1 patch's function checks beside the rest (`make eco-function`), it passed
-at 95bd7c4 alone in 7 min 21 s in a clean clone with an empty HOME.
+at 95bd7c4 alone in 7 min 21 s in a clean clone with an empty HOME, and at d3551c1 in 17 min 26 s
+pinned to 3 cores beside the placement and tree of `r60`.
 
 `build/` is kept out of git. A stage is redone when the content of its inputs changes.
 
