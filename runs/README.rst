@@ -99,7 +99,8 @@ r59-eco-route     61aad48  ECO route     +4.5      0         +2.7       n/r     
 r59-eco-final     61aad48  ECO final     +4.5      0         +2.7       0         0       81,162  10,524      n/r             [12]
 r59-record        61aad48  ECO sign-off  +4.5      n/r       +3.9       n/r       0       81,312  10,530      1.97% / 2.28%   [12]
 r61-eco-signoff   6948624  ECO sign-off  +4.5      n/r       +3.9       n/r       0       81,312  10,530      1.97% / 2.28%   [12]
-R60_ROWS================  =======  ============  ========  ========  =========  ========  ======  ======  ==========  ==============  ======
+r60               6948624  release 1.1   +4.5      n/r       +3.9       n/r       0       81,312  10,530      1.97% / 2.28%   [12]
+================  =======  ============  ========  ========  =========  ========  ======  ======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
 [4] ``backend-first-pass.rst`` (with ``flow/backend.mk`` as in the commit that adds that record),
@@ -142,4 +143,4 @@ with the placement test and the route check, in the same clone (its ECO route ro
 ECO's own figures at SS and FF after the threshold-swap rounds, and its DRC figure the route
 check's new markers after the second round), ``r59-record`` its sign-off run with ``--record``,
 and ``r61-eco-signoff`` ``make eco-signoff`` with ``--release`` at the release commit, where every
-stage was up to date. R60_NOTE
+stage was up to date. ``r60`` is ``make release-1.1 FLOW_CORES=12 SIGNOFF_FLAGS=--release`` in a fresh clone of ``6948624`` with an empty build folder (2 h 24 min 29 s, both configurations SIGNOFF PASS; lock not applicable there).

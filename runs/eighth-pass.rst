@@ -191,7 +191,31 @@ marker for marker (248,569 in the same 19 rules, the same coordinates). The deck
 y) holds the new flop and the wires near it, and no window holds the OA31 at (177.606, 12.960).
 The router check of the route stage and the sign-off tool's routing check cover the whole route.
 
-R60_PART
+Clean release run ``r60``
+-------------------------
+
+A fresh clone of ``6948624`` with an empty build folder ran ``make release-1.1 FLOW_CORES=12
+SIGNOFF_FLAGS=--release``: exit status 0 after 8,669 s (2 h 24 min 29 s; stages finished at
+synthesis 2 min 40 s, placement 20 min, tree 25 min, global route 42 min, detailed route 1 h 18
+min, 1.0 views 1 h 32 min, ECO route 2 h 0 min, ECO views 2 h 10 min). Its lines::
+
+   SIGNOFF PASS walnut_llr: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS walnut_llr_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   placed u_ctl_rst_sync/eco__4_ OA31x2_ASAP7_75t_L at (177.606, 12.960) R0
+   placed u_ctl_rst_sync/rst_n_sampled$_DFF_P_ SDFHx1_ASAP7_75t_L at (173.232, 16.740) R0
+   eco route round 1: 2 new router-check markers
+   eco route round 2: 0 new router-check markers
+   SCAN SHIFT PASS: 16 chains, 650 shifts
+   SINR LATENCY PASS: 8 sets, worst 15 cycles against 18, 32 table writes
+
+The lock check is not applicable in a clone that has no lock file beside it; ``signoff run
+--only lock`` of both configurations in the working checkout passed (2 of 2 and 1 of 1). The
+ECO's figures equal ``r61-eco-signoff``'s: cells added 2, removed 1, resized 0, moved 0, nets
+rerouted 8, setup at SS +4.5 ps (shift +178.1), hold at FF +3.9 ps, at SS +24.1 ps, setup at FF
++146.7 ps, drop VDD 1.97%, VSS 2.28% at 1.25 x, 248,569 markers of the unjudged rules (counted,
+not compared marker for marker in this run). Scratch-route violations per pass 19, 10, 0 in each
+round, as in ``r59``.
 
 What was not done or not checked
 --------------------------------

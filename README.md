@@ -159,7 +159,7 @@ from `r53` byte for byte as committed.
 ### Release 1.1
 
 Release 1.1 is commit 6948624. A fresh clone of it with an empty build folder ran `make
-release-1.1 FLOW_CORES=12 SIGNOFF_FLAGS=--release` (run `r60`, R60_TIME, exit status R60_EXIT):
+release-1.1 FLOW_CORES=12 SIGNOFF_FLAGS=--release` (run `r60`, 2 h 24 min 29 s on 15 cores, the 1.0 part about 1 h 48 min, exit status 0):
 it built the 1.0 layout, passed every check of `make signoff` on it, applied the ECO and passed
 the ECO's sign-off run and every project check on the ECO layout. The commits after it add the
 run's record and the documents; they change no stage input, view or sign-off configuration.
@@ -185,8 +185,8 @@ those and of the new net in blue, over the orange where they are the same. Every
 
 | Item | Verdict | Run |
 |---|---|---|
-| 1.0 part of `make release-1.1` | R60_10_CELL | r60 |
-| ECO sign-off command, `--release` | R60_ECO_CELL | r60 |
+| 1.0 part of `make release-1.1` | `SIGNOFF PASS walnut_llr: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (lock: the clone has no lock beside it; `signoff run --only lock` in the working checkout passes, 2 of 2) | r60 |
+| ECO sign-off command, `--release` | `SIGNOFF PASS walnut_llr_eco: 30 passed; not applicable: lock, antenna, levels, faults` (lock as above, 1 of 1); at the release commit with every stage up to date, `r61-eco-signoff`: `SIGNOFF PASS walnut_llr_eco: 31 passed; not applicable: antenna, levels, faults` | r60 |
 | ECO figures (`frozen`, goals) | cells added 2, removed 1, resized 0, moved 0; nets rerouted 8 (goal at most 9: the ninth net on the new pins is new); equivalence of the ECO netlist with the patched RTL's synthesis passes | r60, r61-eco-signoff |
 | Setup and hold, every mode | as 1.0: setup at SS +4.5 ps in func, mbist and capture, +178.1 ps in shift (1.0: +178.2); hold at FF +3.9 ps, at SS +24.1 ps | r60, r61-eco-signoff |
 | Drop per rail at 1.25 x | pass: VDD 1.97%, VSS 2.28% against 3% (1.58% and 1.83% at 1 x) | r60 |
