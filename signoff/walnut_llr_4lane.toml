@@ -1,6 +1,6 @@
 # Walnut-LLR four-lane slice: sign-off configuration of the derivative (release 1.1 with LANES = 4)
 
-include = ["signoff/walnut_llr_4lane.limits.toml"]
+include = ["signoff/walnut_llr_4lane.limits.toml", "signoff/bump_sources_4lane.toml"]
 design = "four_lane/design.json"
 patience = 3
 
