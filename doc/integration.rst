@@ -3,8 +3,10 @@ Walnut-LLR integration
 ======================
 
 Walnut-LLR is placed twice per carrier, sixteen times for the chip's eight carriers, as a hard
-macro with its own power grid up to M9. This note lists what the chip has to do for it. Port
-timing and behaviour are in ``interface.rst``, and the block's own budgets in ``spec.rst``.
+macro with its own power grid up to M9. Its four-lane derivative is placed once per carrier
+instead (see Two-lane and four-lane slices below). This note lists what the chip has to do for
+it. Port timing and behaviour are in ``interface.rst``, and the block's own budgets in
+``spec.rst``.
 
 
 Placement and bumps
@@ -220,7 +222,7 @@ What the chip must provide
 * Two slices for every carrier. The block is built with two lanes, and a slice then carries
   70.3 M RE/s, below the 91.7 M of a 100 MHz, 30 kHz carrier. The chip splits each carrier's REs
   between its two slices, each with its own weight sets, settings and LLR stream. Together they
-  carry 140.6 M RE/s.
+  carry 140.6 M RE/s. The four-lane derivative carries a carrier in one slice.
 * Its own share of the IR drop. The block's limit is 2.4% per rail at the power-virus power
   (3% at 1.25 times that power), measured from ideal supplies at its bumps. The drop of the chip's
   supply network up to the bumps adds to it, so the chip must hold that drop within its own share
@@ -350,3 +352,37 @@ The LEF abstract obstructs the whole outline on M1 to M9, with the VDD and VSS p
 M9 straps under the bumps. The signal pins lie on M4 on the west (``smp_``) and east (``llr_``)
 edges and on M5 on the north (``wgt_``) and south edges. The two SPEF files hold the same values,
 since the kit has one set of extraction rules.
+
+
+Two-lane and four-lane slices
+=============================
+
+The block comes in two builds under one cell name, ``walnut_llr``. The two-lane slice is releases
+1.0 and 1.1, and the rest of this note describes it. The four-lane derivative is release 1.1 with
+four lanes on a larger outline, as the specification's section Four-lane derivative describes. It
+carries a whole carrier, so the chip needs eight slices instead of sixteen.
+
+============================= ============================== ==============================
+Item                          Two-lane slice                 Four-lane derivative
+============================= ============================== ==============================
+releases                      1.0, 1.1                       none yet
+outline                       273.186 x 136.350 um           292.302 x 146.070 um
+RE rate of one slice          70.3 M RE/s                    140.6 M RE/s
+slices per carrier, per chip  2, 16                          1, 8
+``CONFIG`` value              0x0000_8002                    0x0000_8004
+bump columns                  x = 36.593 + 50i, i = 0 to 4   x = 46.151 + 50i, i = 0 to 4
+bump rows                     y = 18.175 + 50j, j = 0 to 2   y = 23.035 + 50j, j = 0 to 2
+power at the power virus      141.0 mW (``r53-release``)     about 161 mW, an estimate
+scan flops on 16 chains       8,326 (1.1: 8,327)             10,432 (``r62-floorplan``)
+============================= ============================== ==============================
+
+Both have the same ports, pin sides, clocks, resets and port budgets, and the same testbench runs
+on both. The chip instantiates one or the other, never both, because they share the module name
+and with it the name of every view. Software tells them apart by the ``LANES`` field of
+``CONFIG``, which reads 2 or 4. With the four-lane slice each carrier's REs, weight sets and LLRs
+go through one slice, and the chip splits nothing.
+
+The bump array is centred on whichever slice is placed, with bump (i, j) VDD when i + j is even
+on both. On the four-lane outline no bump stands over the keep-out. The derivative's views, its
+drop figures and its scan chains are not handed off until its release, and the figures elsewhere
+in this note are the two-lane slice's.

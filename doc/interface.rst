@@ -418,7 +418,8 @@ registers read 0, and unused bits read 0.
      - ``CONFIG``
      - RO
      - 0x0000_8002
-     - [3:0] ``LANES`` (2), [15:8] groups per buffer (0x80)
+     - [3:0] ``LANES`` (2, and 4 in the four-lane derivative, whose reset value is 0x0000_8004),
+       [15:8] groups per buffer (0x80)
    * - 0x010
      - ``NOISE_VAR``
      - RW

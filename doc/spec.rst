@@ -6,7 +6,8 @@ Walnut-LLR combines the eight beams of one 100 MHz carrier into four MIMO layers
 weights, removes the MMSE bias from each layer's symbol and turns the symbol into 8-bit max-log
 LLRs for the LDPC decoder. It is one flat ASAP7 block, ``walnut_llr``, clocked at 1.125 GHz
 (889 ps), with two combining lanes and 12 SRAM macros. With two lanes one slice carries less than
-a carrier, so the chip gives each of its eight carriers two slices.
+a carrier, so the chip gives each of its eight carriers two slices. A derivative with four lanes
+carries a whole carrier in one slice (see the section Four-lane derivative).
 
 The detection model is the one of "Lattice Reduction Aided Multiple Input Multiple Output
 Detection Algorithm Design For 5G Communication", sections 3.2 to 3.4 (MMSE detection, the a
@@ -867,6 +868,416 @@ place of the OA21, and adds the sample flop. It is applied to the 1.0 layout as 
 functional ECO (``make release-1.1``), and the 1.0 RTL and flow stay as they were, so that
 ``make signoff`` still builds and signs off 1.0. The patch (``eco/release-1.1.patch``) holds the
 RTL change, the bench scenarios that find the 1.0 behaviour, and the constraint comments.
+
+
+Four-lane derivative
+====================
+
+The four-lane derivative is release 1.1 with ``LANES`` = 4 in ``walnut_llr_pkg``, on an outline
+of its own. With four lanes one slice carries a whole carrier, so the chip needs eight slices
+instead of sixteen. Function, number formats, port rules, registers and the error budget are
+those of release 1.1. Only the ``LANES`` field of ``CONFIG`` differs, which reads 4, and the
+streams run at twice 1.0's rates.
+
+The derivative is built from a patched copy of the sources and the flow (``make
+four-lane-source``): the release 1.1 patch, then ``four_lane/lanes.patch`` for the lane count and
+``four_lane/floorplan.patch`` for the outline, the lane channels and the logic power of the drop
+estimate. Every file of releases 1.0 and 1.1 stays as it is. Sign-off takes the limits of release
+1.0 with a size ceiling of 200,000 cells and one more goal, at least 91.7 M RE/s in the power
+virus.
+
+Schedule and rates
+------------------
+
+Lane k computes layer k in a single pass of eight cycles. In cycle b of the pass the sample of beam
+b is broadcast to all four lanes, and each lane multiplies it by its own weight. The sequencer
+issues an RE when the ingress offers it, the previous RE has run for eight cycles and the LLR FIFO
+has room for three beats, so an RE takes 8 cycles where it took 16.
+
+=========================================== ============== ===================
+Quantity                                    Derived        ``power_virus``
+=========================================== ============== ===================
+carrier load                                91.7 M RE/s
+cycles per RE                               8              8.000
+one slice at 1.125 GHz                      140.6 M RE/s   140.6 M RE/s
+margin of one slice over the carrier        53%
+slices per chip, one per carrier            8
+=========================================== ============== ===================
+
+Lane k reads only the two weight macros of layer k, and only the one of the RE's buffer. It reads
+one 128-bit word at steps 1 and 5 of the RE, so each active weight macro is read in 2 of 8 cycles
+and is free for the loader in the other 6. All four active macros are read in the same cycle. A
+late group's write meets a lane read at most once and waits one cycle in the macro's write
+register, as on 1.0, because writes to one macro are four beats apart and reads four cycles
+apart. The ingress takes an RE's four beats in eight cycles, so the west port runs at half its
+beat rate. The loader is unchanged at 9 or 10 cycles per set.
+
+The LLR generator takes one layer every two cycles, as on 1.0. At four lanes that is exactly one RE
+in eight cycles, so it is busy in every layer slot at every modulation, where at two lanes it was
+idle half the time. Nothing in it stalls. It has no ready input, and the sequencer alone paces the
+REs, so it cannot fall behind. Note that an RE's symbols are read from the generator's symbol bank
+for the last time one cycle before the next RE's symbols overwrite it. A stage added in front of
+the generator must keep that order.
+
+Every RE gives 4 x Qm LLR bytes, packed across REs into 16-byte beats. Each beat is one write and
+one read of both FIFO macros.
+
+========= =========== ========== ==================== =====================
+Order     Bytes per   Beats per  FIFO writes and      FIFO macro accesses
+          RE          RE         ``llr_*`` beats per  per cycle
+                                 cycle
+========= =========== ========== ==================== =====================
+QPSK      8           0.5        0.0625               0.125
+16QAM     16          1          0.125                0.25
+64QAM     24          1.5        0.1875               0.375
+256QAM    32          2          0.25                 0.5
+========= =========== ========== ==================== =====================
+
+The east port is therefore busy at most a quarter of the cycles (256QAM), twice its rate at two
+lanes. With ``llr_tready`` low, the 256-beat FIFO fills in 1,024 cycles at 256QAM (128 REs), and
+the sequencer then holds the next RE.
+
+The access rates of the power virus follow from these. The bench infers them from the port
+traffic of its steady window, and its slot holds 128 sets and 200 REs (1,600 cycles at four
+lanes). The window of 9,600 cycles holds six slots of REs but about 6.5 slots of weight beats, so
+the two figures that follow the loader read above the whole-slot values.
+
+=============================== ========= ================= =================
+Access per macro and cycle      Derived   ``power_virus``   Two lanes (1.0)
+=============================== ========= ================= =================
+weight macro, active read       0.250     0.250             0.125
+weight macro, loading write     0.160     0.173             0.080
+SINR table, write               0.320     0.346             0.160
+SINR table, read                0.125     0.125             0.062
+LLR FIFO, write                 0.250     0.250             0.125
+LLR FIFO, read                  0.250     0.250             0.125
+=============================== ========= ================= =================
+
+The ``power_virus`` column comes from the bench's power-virus run on the four-lane RTL in the
+derivative's function check (``make four-lane-function``). There the bench's twelve runs, coverage
+and mutants pass. ``lane_cycles_per_re`` is 8.000 x 4 = 32.0 against 32.32, and the slice carries
+140.6 M RE/s against the goal of 91.7.
+
+Power
+-----
+
+At sign-off of release 1.0 the power virus drew 141.0 mW (``r53-release``), of which 106.1 mW lay
+in the macros at their Liberty power plus the 6, 4 and 3 mW estimates. That leaves 34.9 mW of
+logic. Nearly all of the macros' Liberty power is that of their clock pins, which does not depend
+on the access rate, so we keep 106.1 mW for them at four lanes.
+
+The lanes and the LLR generator do twice the work per cycle at four lanes. We have no breakdown of
+1.0's logic power by unit, so we split it by area, with the four-lane synthesis at half its lanes
+standing in for 1.0. The lanes (about 2,710 um2) and the LLR generator with ``llr_calc`` (2,196
+um2) then hold about 53% of the roughly 9,200 um2 of standard cells. That share of 34.9 mW is
+18.6 mW, and doubling it gives about 54 mW. The drop estimate takes 55 mW of logic, which leaves a
+little for the larger clock tree.
+
+===================================== ===================== =====================
+Quantity                              1.0, ``r53-release``  Four lanes, estimate
+===================================== ===================== =====================
+logic                                 34.9 mW               55 mW
+macros, Liberty power and estimates   106.1 mW              106.1 mW
+total at the power virus              141.0 mW              161 mW
+supply current at 0.7 V               201 mA                230 mA
+power density                         3.79 W/mm2            3.77 W/mm2
+===================================== ===================== =====================
+
+Every figure of the four-lane column is an estimate, and the sign-off power of ``r62`` will
+replace it.
+
+Synthesized size
+----------------
+
+Synthesis of the four-lane RTL with the flow's settings gave 96,668 cells including the 12 macros
+and 24,835.1 um2 (run ``r62-synth``, the same as the trial synthesis before it). The synthesis
+report counts each macro at its Liberty area, 12,933.8 um2 for all 12, so the standard cells take
+11,901.3 um2. The 1.0 design synthesized to 75,610 cells at two lanes (``r53-release``).
+
+======================================= ========= ========== ========== ================
+Unit                                    Cells     Area       Flip-flops After scan swap
+                                                  (um2)                 (um2)
+======================================= ========= ========== ========== ================
+``cmac_lane``, each of four             10,559 to 1,315 to   1,024      1,390 to 1,447
+                                        11,076    1,372
+``llr_calc``                            14,346    1,686      1,018      1,760
+``sinr_unit`` and its divider stages    14,310    1,873      2,091      2,025
+``wgt_loader``                          7,612     921        1,334      1,018
+``llr_gen`` without ``llr_calc``        3,897     510        852        572
+``smp_ingress``                         2,954     376        647        423
+``combiner_seq``                        2,561     263        113        272
+``mbist_ctrl``                          1,045     118        51         122
+``ctl_regs``                            774       91         116        99
+``llr_buffer``                          731       87         103        94
+``llr_egress``                          692       108        260        127
+``event_counters``                      446       54         68         59
+``jtag_tap``                            409       64         96         66
+macro wrappers (MBIST select)           3,268     321        0          321
+clock gates, synchronizers, top level   72        12         12         13
+standard cells                          96,656    11,901     10,857     12,687
+======================================= ========= ========== ========== ================
+
+``sinr_unit`` alone is 5,911 cells and 776 um2, and its 15 divider stages add the rest. Of the
+10,857 flip-flops, 78 run on ``tck`` and stay out of scan (76 of them the TAP's, with their
+asynchronous reset). The scan swap makes every other flop an ``SDFHx1``, 0.073 um2 larger than the
+``DFFHQNx1``, which gives the area after the swap. When the floorplan stage reads the netlist it
+drops 1,122 cells without loads, 347 of them flops, so ``r62-floorplan`` swaps 10,432 flops.
+
+Outline
+-------
+
+The outline follows the rule of the requirements, from the cell area after the scan swap at 52% of
+the free area, 2:1 and snapped to rows and sites. The figures are those of ``r62-floorplan``.
+
+========================================= ===============
+Item                                      Area (um2)
+========================================= ===============
+standard cells after the scan swap        12,687.1
+free area for them at 52%                 24,398.3
+12 macros (outlines)                      13,202.1
+2 um halos around every macro             4,220.5
+keep-out, 30 x 30 um                      900
+total                                     42,720.9
+========================================= ===============
+
+A 2:1 rectangle of that area is 292.30 x 146.15 um. Snapped to 5,373 sites and 533 rows inside a
+1.08 um core inset, the die is 292.302 x 146.070 um (42,697 um2), and the cells take 52.1% of the
+24,374.0 um2 that is free. The core runs from 1.08 to 291.222 um in x and from 1.08 to 144.99 um
+in y. This outline is fixed with the derivative's RTL freeze (``FLOORPLAN_DIE_SIZE`` in the
+patched ``flow/flow.mk``). The sign-off limits do not hold it as a goal yet.
+
+Arrangement
+-----------
+
+The arrangement is 1.0's with one channel per lane. The eight weight macros stand in one row along
+the north, with their bottom at y = 54.624 um (on the M4 track grid) and their top at 138.624 um.
+The 4.32 um of rows above them form the north strip, where the loader's input and header
+registers stay under the north pins. The layers stand in the order 0, 1, 2, 3 from the west. Pair
+k spans x = 1.08 + 57.44k to 58.52 + 57.44k, with a pitch of 2 x 16.72 + 24.0 = 57.44 um. Its west
+macro is mirrored (MY) so that its pins face east, its east macro is R0, and channel k lies between
+them, 24.0 um wide. The channel centres are at x = 29.80, 87.24, 144.68 and 202.12 um.
+
+The channel is 24.0 um wide, up from 1.0's 18.2 um, which is the most that this outline leaves.
+The four pairs take 229.76 um of the 290.142 um core. The remaining 60.38 um hold the LLR FIFO
+column (16.72 um), the SINR tables (8.36 um), three 2 um halos and two strips of rows, 14.5 um
+between the FIFO and the tables and 14.8 um east of the tables. Each channel has 20 um of rows
+between the 2 um halos, about 1,680 um2.
+
+A lane is 1,390 to 1,447 um2 after the scan swap and about 1,500 um2 once the timing repair has
+sized it. At 65% a channel holds 1,089 um2, so a lane does not fit in its channel. Each lane takes
+its channel and the foot of the south band below its pair, where the sample broadcast arrives. The
+south band holds the ingress at the west, the sample bus to the four channel feet, the sequencer,
+the SINR unit, the LLR generator toward the east, and the control, MBIST and TAP logic by the south
+pins. The LLR FIFO column stands east of pair 3, mirrored so that its pins face east, with the
+upper macro below the keep-out. The SINR tables stand on the south core edge east of it, R0 with
+their pins west, and the 14.8 um of rows east of them hold the egress by the east pins.
+
+All coordinates are in um from the die's south-west corner. Rows are those of ``r62-floorplan``,
+and the expected cells come from the unit areas after the scan swap.
+
+============= ================= =============== ============================= ========= ==========
+Region        x                 y               Contents                      Rows      Expected
+                                                                              (um2)     cells
+============= ================= =============== ============================= ========= ==========
+keep-out      262.302 to        116.07 to       no cells, no M1 to M7         0
+              292.302           146.07
+north strip   1.08 to 262.302   138.624 to      loader input and header       1,351.9   about 250,
+                                144.99          registers                               18%
+weight row    1.08 to 230.84    54.624 to       eight weight macros, pair k   0
+                                138.624         MY and R0
+channel k     17.80 + 57.44k    54.624 to       lane k (word register, beam   1,673.8   about
+              to 41.80 +        138.624         select, multipliers), its     to        1,040,
+              57.44k                            macros' MBIST select          1,678.3   62%
+south band    1.08 to 230.84    1.08 to         lane feet, ingress, sample    11,915.1  5,640 to
+                                54.624          bus, sequencer, SINR unit,              7,400,
+                                                LLR generator, loader,                  47% to
+                                                control, MBIST, TAP                     62%
+LLR FIFO      230.84 to 247.56  29.76 to 71.76, low and high macro, MY        0
+                                71.808 to
+                                113.808
+SINR tables   266.06 to 274.42  1.104 to        buffer 0 and buffer 1, R0     0
+                                34.704, 34.752
+                                to 68.352
+east region   230.84 to 291.222 1.08 to 116.07  FIFO control, LLR packing,    4,422.6   880 to
+                                                egress, part of ``llr_calc``            2,640,
+                                                                                        20% to
+                                                                                        60%
+pocket        230.84 to 262.302 116.07 to       loader logic, west of the     663.8     small
+                                138.624         keep-out above the FIFO
+============= ================= =============== ============================= ========= ==========
+
+The rows add up to 25,057.5 um2, so the 12,687.1 um2 of cells fill them to 50.6% on average. We
+expected the lanes to fill their channels to about the placer's target density (62%), with the
+rest of each lane, 400 to 470 um2, in its foot. Where ``llr_calc`` (1,760 um2) lands, east of
+x = 230.84 um or in the band, moves the east region and the band between the two ends of their
+ranges. The north strip is taken at 1.0's figure (235 um2 in ``r07-place``). The pocket lies in no
+region of the placement report, so only the core's utilization covers it.
+
+If a region passes 65% at placement, the floorplan is redrawn, and the floorplan check holds the
+final database to the same 65%. At 65% the south band holds 7,745 um2, the east region 2,875 um2
+and the north strip 879 um2.
+
+Placement
+---------
+
+Placement of the derivative (run ``r62-place``) gave 96,465 cells in 12,607.5 um2, SLVT 2.7% and
+a setup WNS of +14.7 ps at SS on the placement's estimate. The region report gives the densities
+below, and the pocket and the whole core were measured on the same database with the report's own
+region procedure (both count the tap cells).
+
+============= =========== =========== ========= ==============
+Region        Cells (um2) Rows (um2)  Density   Expected
+============= =========== =========== ========= ==============
+channel 0     605.9       1,678.3     36.1%     about 62%
+channel 1     967.5       1,673.8     57.8%     about 62%
+channel 2     934.7       1,673.8     55.8%     about 62%
+channel 3     683.2       1,678.3     40.7%     about 62%
+north strip   222.0       1,351.9     16.4%     18%
+south band    6,777.0     11,915.1    56.9%     47% to 62%
+east region   2,195.9     4,422.6     49.7%     20% to 60%
+pocket        382.4       663.8       57.6%     small
+core          12,768.4    25,057.5    51.0%     50.6%
+============= =========== =========== ========= ==============
+
+No region passes 65%, so the arrangement stands. The placer did not split the units as planned,
+though. Most of each lane sits in the band below its pair (72%, 62%, 84% and 66% of lanes 0 to 3,
+and another 31% of lane 1 below pair 0). A quarter of lanes 0 and 3 and 6% of lanes 1 and 2 sit in
+their channels, the word registers among them. Channel 1 holds the ingress, the SINR unit and the
+sequencer instead (320, 248 and 117 um2), and channel 2 the loader (547 um2), so the ingress sits
+near x = 95 um and not at the west end of the band. The LLR generator sits east of pair 3, with
+285 um2 of it and 85 um2 of the FIFO control in the pocket, which is why the pocket reads 57.6%.
+
+The densities grow after placement. On 1.0 the fullest channel went from 54.4% at placement
+(``r50-place``) to 61.4% on the final database (``r50-final``), after the tree's hold buffers and
+the repair, and the same growth would bring channel 1 to about 65%. The densities are therefore
+checked again after the tree (``r62-cts``).
+
+Pins
+----
+
+The pins keep 1.0's sides, with 1 um of clearance from the macros' halos and the keep-out.
+
+====== ========================== ===== =================================================
+Edge   Ports                      Pins  Range (um)
+====== ========================== ===== =================================================
+West   ``smp_*``                  71    y = 0 to 51.624, below the weight row
+North  ``wgt_*``                  131   x = 0 to 261.302, west of the keep-out
+East   ``llr_*``                  131   y = 71.352 to 115.07, between the upper SINR table
+                                        and the keep-out
+South  control, TAP, scan, clock  149   x = 0 to 292.302
+       and resets
+====== ========================== ===== =================================================
+
+Timing plan
+-----------
+
+Clocks, uncertainties, derates and port budgets are those of release 1.0. Three groups of paths
+change with four lanes, and we plan them from the start.
+
+The weight port stays the tightest path. Its input delay is 489 ps, which leaves 373 ps inside
+after the 27 ps uncertainty. On 1.0 it closed at +4.5 ps (``wgt_tvalid`` to
+``u_wgt_loader/beat_data[23]``, the block's worst setup path). ``wgt_tvalid`` selects the new
+beat in every beat register, so the span of those registers sets the path. The north pins may
+spread over 261 um of the edge against 242 um on 1.0, and the loader's first stage stays in the
+north strip right under them.
+
+The sample broadcast carries one sample a cycle to every lane. It has two register stages. The
+sequencer's beam select takes the sample from the ingress's RE double buffer (``u_smp_ingress``
+entry registers, at the west end of the band) into ``lane_sample_i`` and ``lane_sample_q`` in
+``u_combiner_seq``. From there the sample goes to the stage 1 registers ``sample_i`` and
+``sample_q`` of every ``g_lane[k].u_cmac_lane``. ``lane_beam``, ``lane_valid``, ``lane_first``
+and ``lane_last`` travel with it, and ``lane_beam`` also drives the four-way beam select of 32
+bits in front of ``weight_i`` and ``weight_q`` in every lane, so it is the heaviest of these nets.
+From the west end of the band to lane 3 is about 230 um. Each stage has 889 ps less 27 ps of
+uncertainty, and the 5% derate on the path leaves about 820 ps for clock to output, wire and
+setup. Where the placer puts the sequencer decides how the span splits between the two stages. In
+``r62-place`` the ingress and the sequencer sit near x = 95 to 110 um, which shortens the span to
+about 100 um on either side.
+
+Each lane's weight read stays inside its channel. The read request leaves the sequencer's
+``read_layer``, ``read_buffer`` and ``read_address`` registers in the band, passes the loader's
+choice between read and write, and must reach the macro 55 ps (50 ps and the 10% derate) before
+the edge, which leaves it 807 ps after the uncertainty. The word then comes out 240 ps after the
+macro's clock (218 ps and the 10% derate) and passes the slot select on ``word_buffer`` into the
+lane's ``weights`` register, loaded on ``word_load``. That leaves 889 - 27 - 240 = 622 ps, and
+about 590 ps after the 5% derate on the path, across less than 24 um of channel. At two lanes the
+same word also passed a pass select, which four lanes remove. In ``r62-place`` the 128 word
+registers of every lane sit in its channel (at y = 68 to 89 um on average), and most of the rest
+of the lane in the band below, so the path from the word register through the beam select is the
+one that runs down into the band.
+
+Clock plan
+----------
+
+The tree is 1.0's, described in the section Clock tree: one tree from the ``clk`` pin with a
+``BUFx12`` root and ``BUFx12`` buffers, ``ctl_clk`` made by the ICG as one more ``clk`` branch, the
+macros' clock pins hung on buffers of their own at the leaf level, and the same hooks and settings
+in ``flow/backend.mk`` and ``flow/scripts/cts_*.tcl``.
+
+====================================== ============== ==============
+Clock sinks                            1.0            Four lanes
+====================================== ============== ==============
+scan flops on ``clk`` and ``ctl_clk``  8,326          10,432
+flops on ``tck``                       78             78
+clock gates (ICG)                      22             22
+macro clock pins                       14             14
+====================================== ============== ==============
+
+There are a quarter more registers, spread over a die 7% larger in each direction. On 1.0 the
+registers' mean arrival was 357 ps at SS with 10 buffer levels from the pin to most registers.
+With the same settings the third layout's tree had 12 levels and 405 ps. Sink clustering fills
+each leaf to about the same size, so four lanes give about a quarter more leaves, which may need
+one more level above them. We therefore expect 360 to 410 ps. The port budgets are taken from the
+registers' mean arrival, so a deeper tree does not take from them. It costs the 5% derate on
+longer clock paths below the common point, more clock power and more spread at the port
+registers, which sign-off holds to 44.5 ps (1.0: 18.4 ps).
+
+Power grid and drop
+-------------------
+
+The grid starts as 1.0's, given in the section Power grid and IR drop, with no change of layer,
+width or pitch. The bump array is centred on the die, with columns at x = 46.15, 96.15, 146.15,
+196.15 and 246.15 um and rows at y = 23.0, 73.0 and 123.0 um. That is 15 bumps, 8 VDD and 7 VSS,
+as on 1.0's smaller die, and none stands over the keep-out.
+
+=================================== ================ ================
+Quantity                            1.0, 141.0 mW    Four lanes,
+                                                     161 mW estimate
+=================================== ================ ================
+current per VDD bump                25.2 mA          28.8 mA
+current per VSS bump                28.8 mA          32.9 mA
+the same at 1.25 times              31.5, 36.0 mA    36.0, 41.1 mA
+=================================== ================ ================
+
+Every bump carries 14% more current, while the power density stays at 1.0's. The channel centres
+lie 16.3 um west, 8.9 um west, 1.5 um west and 6.0 um east of their nearest column. The pads of
+the columns at 146.15 and 196.15 um cover most of channels 2 and 3, and that of the column at
+96.15 um half of channel 1, but the pad at 46.15 um reaches only the east edge of channel 0. In
+``r62-place`` most of each lane sits in the band, where the bump row at y = 23.0 um and the five
+columns reach it, so the channels' offsets matter less than the plan assumed.
+
+Scaled by power alone, 1.0's sign-off drop (VSS 1.83%, VDD 1.58% at the power-virus power, against
+the specification's 2.4%) becomes VSS 2.09% and VDD 1.81% (2.61% and 2.26% at 1.25 times, against
+3%). That scaling holds only where the layout is like 1.0's. 1.0's worst points lay on the SINR
+tables, which stood 6.3 to 14.6 um east of the last bump column. Here the tables stand 19.9 to
+28.3 um east of the column at 246.15 um. On the first layout they stood 31 um east of their column
+and read VSS 3.33% on a weaker grid, and without their power the same layout read 1.71%. So we
+expect the drop at the tables to exceed the scaled figure. If it sets the drop, the first change
+we would try is to move the tables west against the FIFO's halo (5.4 to 13.8 um east of the
+column), which leaves 29.3 um of rows east of them.
+
+The grid is sized from the current map of the placed design (``r62-place``), and the derivative's
+drop at sign-off decides whether straps change. A grid change comes before the final route, as on
+1.0, so that timing is signed off on the netlist routed after it.
+
+What has run
+------------
+
+For the derivative, the function check on its RTL (bench, coverage and mutants), synthesis
+(``r62-synth``), the floorplan (``r62-floorplan``) and placement (``r62-place``) have run, and the
+figures above that name them are measured. The tree, routing, the final database and the sign-off
+run of ``r62`` had not run when this section was written. The insertion delay, the power, the drop
+and the densities after placement above are therefore plans and estimates.
 
 
 Error budget
