@@ -6,7 +6,9 @@ The plan was reviewed twice against the requirements, by reviewers who had no pa
 row is a fault shown on a concrete case, with the fix now in the design and the bench run or flow
 step that covers it. R1 to R11 come from the first review of the plan, and S1 to S6 from the
 second, which read the plan after the first fixes. C1 came back from chip integration after
-release 1.0 and is fixed in release 1.1. The result column gives the runs' results.
+release 1.0 and is fixed in release 1.1. D1 to D6 come from the review of the four-lane
+derivative's plan (the specification's section Four-lane derivative), by a reviewer who had only
+the requirements and that plan. The result column gives the runs' results.
 Bench results are from the RTL with assertions on;
 sign-off's gatesim check runs every bench run again on the synthesized and on the final netlist,
 from three random starts and from all ones (all 24 items pass in run ``r28-signoff``).
@@ -200,3 +202,59 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        on the patched RTL and on the ECO's synthesized and final netlists (bench run
        ``ctl_reset``; sign-off runs ``r56-record`` and ``r57-eco-signoff`` on the ECO that routed
        every net again, and ``r61-eco-signoff`` and ``r60`` on the release 1.1 ECO)
+   * - D1
+     - The SINR tables stood 19.9 to 28.3 um east of the last bump column, 24.6 to 60.1 um from
+       their nearest bumps, the geometry of 1.0's first layout (31.5 to 59.3 um), whose drop
+       failed at the tables (VSS 3.33% at the power virus). Their share there, about 1.5 points,
+       on top of the scaled 2.09% gives about 3.6% against 2.4%.
+     - high
+     - The tables stand against the LLR FIFO's halo, 5.4 to 13.8 um east of the column, with
+       29.3 um of rows east of them (``four_lane/floorplan.patch``).
+     - sign-off drop of ``r64``, and of ``r62`` with the tables where they were
+     - see ``runs/four-lane-first-pass.rst``
+   * - D2
+     - The logic power doubled only the lanes and the LLR generator, though the loader, SINR unit,
+       ingress, sequencer, FIFO and egress also do twice the work per cycle: about 69 mW of logic
+       and 175 mW in all, not 55 and 161.
+     - medium
+     - The drop estimate takes 70 mW of logic. The sign-off power replaces every estimate.
+     - drop estimate of ``r64-place``, power of ``r64-signoff``
+     - see ``runs/four-lane-first-pass.rst``
+   * - D3
+     - Channel 1 holds the ingress, the SINR unit and the sequencer as well as its lane, and 1.0's
+       growth from placement to the final database (1.129 times) takes it from 57.8% to 65.2%.
+       The tree alone took it to 66.7% (``r62-cts``).
+     - medium
+     - Channels of 20, 28, 28 and 20 um from the west in place of four of 24 um, so that the two
+       inner channels, which draw the shared units, have 40% more rows.
+     - region densities of ``r64-place`` and ``r64-cts``, floorplan rules on the final database
+     - see ``runs/four-lane-first-pass.rst``
+   * - D4
+     - The north pins may spread over 261 um against 1.0's 242 um, and ``wgt_tvalid`` selects the
+       beat in every beat register, on the path that closed 1.0 at +4.5 ps.
+     - low
+     - None in the first pass: the pins keep 1.0's rule, and the path is timed in every mode and
+       corner at sign-off. If it fails there, the pins are confined over the loader.
+     - setup of the ``wgt_*`` paths in ``r64-signoff``
+     - see ``runs/four-lane-first-pass.rst``
+   * - D5
+     - Read as written, the rule that an RE is issued when the FIFO has room for three beats lets
+       three REs still in flight add six beats to a FIFO with three places left at 256QAM.
+     - low
+     - The plan's sentence was wrong, not the RTL. The sequencer holds a credit for every FIFO
+       entry and takes all of an RE's beats at its issue (``beat_credit`` in ``combiner_seq``),
+       so beats in flight are counted. The specification now says so. A bench case that starts
+       from 253 entries in use is not added, because the testbench is locked.
+     - ``fifo_full``
+     - pass at four lanes (``r62-function``)
+   * - D6
+     - The outline was sized from the area of every flop of the synthesized netlist, but the
+       floorplan stage drops 1,122 cells without loads, 347 of them flops, so the cells stand at
+       about 51.4% of the free area, not 52.1%. The plan also named 1.0's limits for the
+       derivative.
+     - low
+     - None for the outline: it follows 1.0's rule and method, and the rule sets where
+       utilization starts. The derivative's locked limits have no outline goal yet and set its
+       own size ceiling, and the specification now says so.
+     - the placement report of ``r64-place``
+     - see ``runs/four-lane-first-pass.rst``

@@ -12,7 +12,7 @@ FOUR_LANE_PATCHES = $(ECO_PATCH) $(FOUR_LANE_DIR)/lanes.patch $(FOUR_LANE_DIR)/f
 FOUR_LANE_COPIED = Makefile rtl tb flow scripts macros eco four_lane
 FOUR_LANE_CONFIG = signoff/walnut_llr_4lane.toml
 FOUR_LANE_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_4lane
-FOUR_LANE_VIEW_RUN ?= r62-final
+FOUR_LANE_VIEW_RUN ?= r64-final
 FOUR_LANE_CORES ?= $(FLOW_CORES)
 
 # The copy's make, with its build folders outside the copy, so that a new copy keeps them.
