@@ -226,7 +226,7 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        The tree alone took it to 66.7% (``r62-cts``).
      - medium
      - Channels of 20, 28, 28 and 20 um from the west in place of four of 24 um, so that the two
-       inner channels, which draw the shared units, have 40% more rows.
+       inner channels, which draw the shared units, have a fifth more rows (24 um against 20).
      - region densities of ``r64-place`` and ``r64-cts``, floorplan rules on the final database
      - see ``runs/four-lane-first-pass.rst``
    * - D4

@@ -881,10 +881,13 @@ streams run at twice 1.0's rates.
 
 The derivative is built from a patched copy of the sources and the flow (``make
 four-lane-source``): the release 1.1 patch, then ``four_lane/lanes.patch`` for the lane count and
-``four_lane/floorplan.patch`` for the outline, the lane channels and the logic power of the drop
-estimate. Every file of releases 1.0 and 1.1 stays as it is. Sign-off takes the limits of release
-1.0 with a size ceiling of 200,000 cells and one more goal, at least 91.7 M RE/s in the power
-virus.
+``four_lane/floorplan.patch`` for the outline, the lane channels, the place of the SINR tables and
+the logic power of the drop estimate. Every file of releases 1.0 and 1.1 stays as it is. The
+derivative has its own locked sign-off limits. Its clocks, modes, uncertainties, port budgets,
+drop limit, routing layers and macro power estimates are those of release 1.0, and its size
+ceiling is 200,000 cells. Its goals are ``lane_cycles_per_re`` at most 32.32 and
+``bench_re_throughput_mps`` at least 91.7 (M RE/s in the power virus). The limits hold no outline
+goal yet.
 
 Schedule and rates
 ------------------
@@ -892,7 +895,15 @@ Schedule and rates
 Lane k computes layer k in a single pass of eight cycles. In cycle b of the pass the sample of beam
 b is broadcast to all four lanes, and each lane multiplies it by its own weight. The sequencer
 issues an RE when the ingress offers it, the previous RE has run for eight cycles and the LLR FIFO
-has room for three beats, so an RE takes 8 cycles where it took 16.
+has room, so an RE takes 8 cycles where it took 16.
+
+The room in the FIFO is kept as credits. The sequencer holds one credit for every FIFO entry
+(``beat_credit``, 256 after reset) and issues only while at least three are free, the most that
+one RE can add. In the cycle after the issue it takes all of the RE's beats from the credits
+(``re_beats``, two at 256QAM), and every beat that the egress pops returns one. The beats of REs
+still in the lanes and the LLR generator are therefore counted, and the next issue, eight cycles
+later at the earliest, sees them. A slot's last RE also needs a free slot end, as the interface
+document gives in its section LLR stream.
 
 =========================================== ============== ===================
 Quantity                                    Derived        ``power_virus``
@@ -954,9 +965,9 @@ LLR FIFO, read                  0.250     0.250             0.125
 =============================== ========= ================= =================
 
 The ``power_virus`` column comes from the bench's power-virus run on the four-lane RTL in the
-derivative's function check (``make four-lane-function``). There the bench's twelve runs, coverage
-and mutants pass. ``lane_cycles_per_re`` is 8.000 x 4 = 32.0 against 32.32, and the slice carries
-140.6 M RE/s against the goal of 91.7.
+derivative's function check (``make four-lane-function``, run ``r62-function``). There the
+bench's twelve runs, coverage and mutants pass. ``lane_cycles_per_re`` is 8.000 x 4 = 32.0
+against 32.32, and the slice carries 140.6 M RE/s against the goal of 91.7.
 
 Power
 -----
@@ -966,24 +977,24 @@ in the macros at their Liberty power plus the 6, 4 and 3 mW estimates. That leav
 logic. Nearly all of the macros' Liberty power is that of their clock pins, which does not depend
 on the access rate, so we keep 106.1 mW for them at four lanes.
 
-The lanes and the LLR generator do twice the work per cycle at four lanes. We have no breakdown of
-1.0's logic power by unit, so we split it by area, with the four-lane synthesis at half its lanes
-standing in for 1.0. The lanes (about 2,710 um2) and the LLR generator with ``llr_calc`` (2,196
-um2) then hold about 53% of the roughly 9,200 um2 of standard cells. That share of 34.9 mW is
-18.6 mW, and doubling it gives about 54 mW. The drop estimate takes 55 mW of logic, which leaves a
-little for the larger clock tree.
+At four lanes every stream runs at twice 1.0's rate. The lanes and the LLR generator do twice the
+work per cycle, and so do the loader, the SINR unit, the ingress, the sequencer, the FIFO control
+and the egress. Only the control registers, MBIST, the TAP and the event counters keep 1.0's
+activity, and they hold under 3% of the cell area. We therefore take twice 1.0's logic power,
+70 mW, for the drop estimate. This errs high, because the clock tree grows with its sinks (a
+quarter more) and not with the work.
 
 ===================================== ===================== =====================
 Quantity                              1.0, ``r53-release``  Four lanes, estimate
 ===================================== ===================== =====================
-logic                                 34.9 mW               55 mW
+logic                                 34.9 mW               70 mW
 macros, Liberty power and estimates   106.1 mW              106.1 mW
-total at the power virus              141.0 mW              161 mW
-supply current at 0.7 V               201 mA                230 mA
-power density                         3.79 W/mm2            3.77 W/mm2
+total at the power virus              141.0 mW              176 mW
+supply current at 0.7 V               201 mA                252 mA
+power density                         3.79 W/mm2            4.12 W/mm2
 ===================================== ===================== =====================
 
-Every figure of the four-lane column is an estimate, and the sign-off power of ``r62`` will
+Every figure of the four-lane column is an estimate, and the sign-off power of ``r64`` will
 replace it.
 
 Synthesized size
@@ -1042,9 +1053,11 @@ total                                     42,720.9
 
 A 2:1 rectangle of that area is 292.30 x 146.15 um. Snapped to 5,373 sites and 533 rows inside a
 1.08 um core inset, the die is 292.302 x 146.070 um (42,697 um2), and the cells take 52.1% of the
-24,374.0 um2 that is free. The core runs from 1.08 to 291.222 um in x and from 1.08 to 144.99 um
-in y. This outline is fixed with the derivative's RTL freeze (``FLOORPLAN_DIE_SIZE`` in the
-patched ``flow/flow.mk``). The sign-off limits do not hold it as a goal yet.
+24,374.0 um2 that is free. The die is sized before the floorplan stage drops the cells without
+loads, so the cells of the placed netlist stand at about 51.4% of the free area. The rule and the
+method are those of 1.0. The core runs from 1.08 to 291.222 um in x and from 1.08 to 144.99 um in
+y. This outline is fixed with the derivative's RTL freeze (``FLOORPLAN_DIE_SIZE`` in the patched
+``flow/flow.mk``).
 
 Arrangement
 -----------
@@ -1052,105 +1065,118 @@ Arrangement
 The arrangement is 1.0's with one channel per lane. The eight weight macros stand in one row along
 the north, with their bottom at y = 54.624 um (on the M4 track grid) and their top at 138.624 um.
 The 4.32 um of rows above them form the north strip, where the loader's input and header
-registers stay under the north pins. The layers stand in the order 0, 1, 2, 3 from the west. Pair
-k spans x = 1.08 + 57.44k to 58.52 + 57.44k, with a pitch of 2 x 16.72 + 24.0 = 57.44 um. Its west
-macro is mirrored (MY) so that its pins face east, its east macro is R0, and channel k lies between
-them, 24.0 um wide. The channel centres are at x = 29.80, 87.24, 144.68 and 202.12 um.
+registers stay under the north pins. The layers stand in the order 0, 1, 2, 3 from the west, and
+the pairs stand back to back from the west core edge. The west macro of a pair is mirrored (MY) so
+that its pins face east, its east macro is R0, and the lane's channel lies between them.
 
-The channel is 24.0 um wide, up from 1.0's 18.2 um, which is the most that this outline leaves.
-The four pairs take 229.76 um of the 290.142 um core. The remaining 60.38 um hold the LLR FIFO
-column (16.72 um), the SINR tables (8.36 um), three 2 um halos and two strips of rows, 14.5 um
-between the FIFO and the tables and 14.8 um east of the tables. Each channel has 20 um of rows
-between the 2 um halos, about 1,680 um2.
+The channels are 20, 28, 28 and 20 um wide from the west (``FLOORPLAN_LANE_CHANNEL``, one width
+per position). Together they take the 96 um that this outline leaves. The four pairs take
+229.76 um of the 290.142 um core, and the remaining 60.38 um hold the LLR FIFO column (16.72 um),
+the SINR tables (8.36 um), three 2 um halos and 29.3 um of rows east of the tables. Between the
+2 um halos the outer channels have 16 um of rows and the inner ones 24 um. In ``r64-floorplan``
+the west macros stand at x = 1.08, 54.52, 115.96 and 177.40 um and the east ones at 37.80, 99.24,
+160.68 and 214.12 um, all at y = 54.624 um, so the channel centres are at x = 27.80, 85.24,
+146.68 and 204.12 um.
+
+The inner channels are wider because the placer draws the ingress, the SINR unit and the
+sequencer into channel 1 and the loader into channel 2 (see First layout). They have a fifth more
+rows than the 24 um channels of ``r62`` and half as many again as the outer ones.
 
 A lane is 1,390 to 1,447 um2 after the scan swap and about 1,500 um2 once the timing repair has
-sized it. At 65% a channel holds 1,089 um2, so a lane does not fit in its channel. Each lane takes
-its channel and the foot of the south band below its pair, where the sample broadcast arrives. The
-south band holds the ingress at the west, the sample bus to the four channel feet, the sequencer,
-the SINR unit, the LLR generator toward the east, and the control, MBIST and TAP logic by the south
-pins. The LLR FIFO column stands east of pair 3, mirrored so that its pins face east, with the
-upper macro below the keep-out. The SINR tables stand on the south core edge east of it, R0 with
-their pins west, and the 14.8 um of rows east of them hold the egress by the east pins.
+sized it. At 65% an outer channel holds 874 um2 and an inner one 1,310 um2, so a lane does not
+fit in its channel. Each lane takes its channel and the foot of the south band below its pair,
+where the sample broadcast arrives. The south band holds the ingress at the west, the sample bus
+to the four channel feet, the sequencer, the SINR unit, the LLR generator toward the east, and the
+control, MBIST and TAP logic by the south pins. The LLR FIFO column stands east of pair 3,
+mirrored so that its pins face east, with the upper macro below the keep-out.
 
-All coordinates are in um from the die's south-west corner. Rows are those of ``r62-floorplan``,
-and the expected cells come from the unit areas after the scan swap.
+The SINR tables stand on the south core edge with their halo against that of the FIFO, R0 with
+their pins west. At x = 251.56 to 259.92 um they lie 5.4 to 13.8 um east of the last bump column
+(x = 246.15 um), about where 1.0's tables stand against their column. No rows lie between the
+FIFO and the tables. The 29.3 um of rows east of them (x = 261.92 to 291.222 um) hold the egress
+by the east pins and the east end of the LLR generator.
 
-============= ================= =============== ============================= ========= ==========
-Region        x                 y               Contents                      Rows      Expected
-                                                                              (um2)     cells
-============= ================= =============== ============================= ========= ==========
+All coordinates are in um from the die's south-west corner. Rows are those of ``r62-floorplan``
+where the region has not changed. The channels' rows are approximate (the width between the halos
+times 84 um), and so are the east region's, whose 29.3 um strip replaces the two strips of 14.5
+and 14.8 um. ``r64-place`` measures them.
+
+============= ================= =============== ============================= ===========
+Region        x                 y               Contents                      Rows (um2)
+============= ================= =============== ============================= ===========
 keep-out      262.302 to        116.07 to       no cells, no M1 to M7         0
               292.302           146.07
-north strip   1.08 to 262.302   138.624 to      loader input and header       1,351.9   about 250,
-                                144.99          registers                               18%
+north strip   1.08 to 262.302   138.624 to      loader input and header       1,351.9
+                                144.99          registers
 weight row    1.08 to 230.84    54.624 to       eight weight macros, pair k   0
                                 138.624         MY and R0
-channel k     17.80 + 57.44k    54.624 to       lane k (word register, beam   1,673.8   about
-              to 41.80 +        138.624         select, multipliers), its     to        1,040,
-              57.44k                            macros' MBIST select          1,678.3   62%
-south band    1.08 to 230.84    1.08 to         lane feet, ingress, sample    11,915.1  5,640 to
-                                54.624          bus, sequencer, SINR unit,              7,400,
-                                                LLR generator, loader,                  47% to
-                                                control, MBIST, TAP                     62%
+channels 0    17.80 to 37.80,   54.624 to       lane k (word register, beam   about 1,344
+and 3         194.12 to 214.12  138.624         select, multipliers), its     each
+                                                macros' MBIST select
+channels 1    71.24 to 99.24,   54.624 to       the same, and shared units    about 2,016
+and 2         132.68 to 160.68  138.624                                       each
+south band    1.08 to 230.84    1.08 to         lane feet, ingress, sample    11,915.1
+                                54.624          bus, sequencer, SINR unit,
+                                                LLR generator, loader,
+                                                control, MBIST, TAP
 LLR FIFO      230.84 to 247.56  29.76 to 71.76, low and high macro, MY        0
                                 71.808 to
                                 113.808
-SINR tables   266.06 to 274.42  1.104 to        buffer 0 and buffer 1, R0     0
+SINR tables   251.56 to 259.92  1.104 to        buffer 0 and buffer 1, R0     0
                                 34.704, 34.752
                                 to 68.352
-east region   230.84 to 291.222 1.08 to 116.07  FIFO control, LLR packing,    4,422.6   880 to
-                                                egress, part of ``llr_calc``            2,640,
-                                                                                        20% to
-                                                                                        60%
-pocket        230.84 to 262.302 116.07 to       loader logic, west of the     663.8     small
+east region   230.84 to 291.222 1.08 to 116.07  FIFO control, LLR packing,    about 4,420
+                                                egress, part of ``llr_calc``
+pocket        230.84 to 262.302 116.07 to       loader logic, west of the     663.8
                                 138.624         keep-out above the FIFO
-============= ================= =============== ============================= ========= ==========
+============= ================= =============== ============================= ===========
 
-The rows add up to 25,057.5 um2, so the 12,687.1 um2 of cells fill them to 50.6% on average. We
-expected the lanes to fill their channels to about the placer's target density (62%), with the
-rest of each lane, 400 to 470 um2, in its foot. Where ``llr_calc`` (1,760 um2) lands, east of
-x = 230.84 um or in the band, moves the east region and the band between the two ends of their
-ranges. The north strip is taken at 1.0's figure (235 um2 in ``r07-place``). The pocket lies in no
-region of the placement report, so only the core's utilization covers it.
+The rows add up to about 25,070 um2, so the 12,687.1 um2 of cells fill them to 50.6% on average.
+As an estimate, if the placer puts the same cells in each channel as in ``r62-cts``, the channels
+would stand at about 51%, 55%, 50% and 55% after the tree, and the other regions as in ``r62``. The
+pocket lies in no region of the placement report, so only the core's utilization covers it.
 
 If a region passes 65% at placement, the floorplan is redrawn, and the floorplan check holds the
 final database to the same 65%. At 65% the south band holds 7,745 um2, the east region 2,875 um2
 and the north strip 879 um2.
 
-Placement
----------
+First layout
+------------
 
-Placement of the derivative (run ``r62-place``) gave 96,465 cells in 12,607.5 um2, SLVT 2.7% and
-a setup WNS of +14.7 ps at SS on the placement's estimate. The region report gives the densities
-below, and the pocket and the whole core were measured on the same database with the report's own
-region procedure (both count the tap cells).
+The first layout (run ``r62``) had four 24 um channels, channel k at x = 17.80 + 57.44k to
+41.80 + 57.44k um, and the tables 14.5 um of rows east of the FIFO's halo. Its placement
+(``r62-place``) gave 96,465 cells in 12,607.5 um2, SLVT 2.7% and a setup WNS of +14.7 ps at SS on
+the placement's estimate. The pocket, the core and the tree's database (``r62-cts``) were measured
+with the region report's own procedure, which counts the tap cells.
 
-============= =========== =========== ========= ==============
-Region        Cells (um2) Rows (um2)  Density   Expected
-============= =========== =========== ========= ==============
-channel 0     605.9       1,678.3     36.1%     about 62%
-channel 1     967.5       1,673.8     57.8%     about 62%
-channel 2     934.7       1,673.8     55.8%     about 62%
-channel 3     683.2       1,678.3     40.7%     about 62%
-north strip   222.0       1,351.9     16.4%     18%
-south band    6,777.0     11,915.1    56.9%     47% to 62%
-east region   2,195.9     4,422.6     49.7%     20% to 60%
-pocket        382.4       663.8       57.6%     small
-core          12,768.4    25,057.5    51.0%     50.6%
-============= =========== =========== ========= ==============
+============= =========== =========== ============= =============
+Region        Cells at    Rows (um2)  Density,      Density,
+              placement               ``r62-place`` ``r62-cts``
+              (um2)
+============= =========== =========== ============= =============
+channel 0     605.9       1,678.3     36.1%         40.5%
+channel 1     967.5       1,673.8     57.8%         66.7%
+channel 2     934.7       1,673.8     55.8%         60.8%
+channel 3     683.2       1,678.3     40.7%         43.8%
+north strip   222.0       1,351.9     16.4%         17.8%
+south band    6,777.0     11,915.1    56.9%         59.0%
+east region   2,195.9     4,422.6     49.7%         52.5%
+pocket        382.4       663.8       57.6%         60.1%
+core          12,768.4    25,057.5    51.0%         not measured
+============= =========== =========== ============= =============
 
-No region passes 65%, so the arrangement stands. The placer did not split the units as planned,
-though. Most of each lane sits in the band below its pair (72%, 62%, 84% and 66% of lanes 0 to 3,
-and another 31% of lane 1 below pair 0). A quarter of lanes 0 and 3 and 6% of lanes 1 and 2 sit in
-their channels, the word registers among them. Channel 1 holds the ingress, the SINR unit and the
-sequencer instead (320, 248 and 117 um2), and channel 2 the loader (547 um2), so the ingress sits
-near x = 95 um and not at the west end of the band. The LLR generator sits east of pair 3, with
-285 um2 of it and 85 um2 of the FIFO control in the pocket, which is why the pocket reads 57.6%.
+The placer did not split the units as planned. Most of each lane sat in the band below its pair
+(72%, 62%, 84% and 66% of lanes 0 to 3, and another 31% of lane 1 below pair 0). A quarter of
+lanes 0 and 3 and 6% of lanes 1 and 2 sat in their channels, the word registers among them.
+Channel 1 held the ingress, the SINR unit and the sequencer instead (320, 248 and 117 um2), and
+channel 2 the loader (547 um2), so the ingress sat near x = 95 um and not at the west end of the
+band. The LLR generator sat east of pair 3, with 285 um2 of it and 85 um2 of the FIFO control in
+the pocket, which is why the pocket read 57.6%.
 
-The densities grow after placement. On 1.0 the fullest channel went from 54.4% at placement
-(``r50-place``) to 61.4% on the final database (``r50-final``), after the tree's hold buffers and
-the repair, and the same growth would bring channel 1 to about 65%. The densities are therefore
-checked again after the tree (``r62-cts``).
+No region passed 65% at placement, but the densities grow after it. On 1.0 the fullest channel
+went from 54.4% at placement (``r50-place``) to 61.4% on the final database (``r50-final``), and
+the tree alone took channel 1 of ``r62`` from 57.8% to 66.7%. The final database would fail the
+floorplan check there, so the channels were redrawn as given in Arrangement.
 
 Pins
 ----
@@ -1191,7 +1217,7 @@ bits in front of ``weight_i`` and ``weight_q`` in every lane, so it is the heavi
 From the west end of the band to lane 3 is about 230 um. Each stage has 889 ps less 27 ps of
 uncertainty, and the 5% derate on the path leaves about 820 ps for clock to output, wire and
 setup. Where the placer puts the sequencer decides how the span splits between the two stages. In
-``r62-place`` the ingress and the sequencer sit near x = 95 to 110 um, which shortens the span to
+``r62-place`` the ingress and the sequencer sat near x = 95 to 110 um, which shortened the span to
 about 100 um on either side.
 
 Each lane's weight read stays inside its channel. The read request leaves the sequencer's
@@ -1200,9 +1226,9 @@ choice between read and write, and must reach the macro 55 ps (50 ps and the 10%
 the edge, which leaves it 807 ps after the uncertainty. The word then comes out 240 ps after the
 macro's clock (218 ps and the 10% derate) and passes the slot select on ``word_buffer`` into the
 lane's ``weights`` register, loaded on ``word_load``. That leaves 889 - 27 - 240 = 622 ps, and
-about 590 ps after the 5% derate on the path, across less than 24 um of channel. At two lanes the
+about 590 ps after the 5% derate on the path, across at most 28 um of channel. At two lanes the
 same word also passed a pass select, which four lanes remove. In ``r62-place`` the 128 word
-registers of every lane sit in its channel (at y = 68 to 89 um on average), and most of the rest
+registers of every lane sat in its channel (at y = 68 to 89 um on average), and most of the rest
 of the lane in the band below, so the path from the word register through the beam select is the
 one that runs down into the band.
 
@@ -1224,13 +1250,13 @@ macro clock pins                       14             14
 ====================================== ============== ==============
 
 There are a quarter more registers, spread over a die 7% larger in each direction. On 1.0 the
-registers' mean arrival was 357 ps at SS with 10 buffer levels from the pin to most registers.
-With the same settings the third layout's tree had 12 levels and 405 ps. Sink clustering fills
-each leaf to about the same size, so four lanes give about a quarter more leaves, which may need
-one more level above them. We therefore expect 360 to 410 ps. The port budgets are taken from the
-registers' mean arrival, so a deeper tree does not take from them. It costs the 5% derate on
-longer clock paths below the common point, more clock power and more spread at the port
-registers, which sign-off holds to 44.5 ps (1.0: 18.4 ps).
+registers' mean arrival was 357 ps at SS with 10 buffer levels from the pin to most registers. With
+the same settings the third layout's tree had 12 levels and 405 ps. Sink clustering fills each leaf
+to about the same size, so four lanes give about a quarter more leaves, which may need one more
+level above them. We therefore expect 360 to 410 ps. The port budgets are taken from the registers'
+mean arrival, so a deeper tree does not take from them. It costs the 5% derate on longer clock
+paths below the common point, more clock power and more spread at the port registers, which
+sign-off holds to 44.5 ps (1.0: 18.4 ps).
 
 Power grid and drop
 -------------------
@@ -1242,42 +1268,51 @@ as on 1.0's smaller die, and none stands over the keep-out.
 
 =================================== ================ ================
 Quantity                            1.0, 141.0 mW    Four lanes,
-                                                     161 mW estimate
+                                                     176 mW estimate
 =================================== ================ ================
-current per VDD bump                25.2 mA          28.8 mA
-current per VSS bump                28.8 mA          32.9 mA
-the same at 1.25 times              31.5, 36.0 mA    36.0, 41.1 mA
+current per VDD bump                25.2 mA          31.4 mA
+current per VSS bump                28.8 mA          35.9 mA
+the same at 1.25 times              31.5, 36.0 mA    39.3, 44.9 mA
 =================================== ================ ================
 
-Every bump carries 14% more current, while the power density stays at 1.0's. The channel centres
-lie 16.3 um west, 8.9 um west, 1.5 um west and 6.0 um east of their nearest column. The pads of
-the columns at 146.15 and 196.15 um cover most of channels 2 and 3, and that of the column at
-96.15 um half of channel 1, but the pad at 46.15 um reaches only the east edge of channel 0. In
-``r62-place`` most of each lane sits in the band, where the bump row at y = 23.0 um and the five
-columns reach it, so the channels' offsets matter less than the plan assumed.
+Every bump carries a quarter more current than on 1.0, and the power density is 9% higher. The
+channel centres lie 18.4 um west, 10.9 um west, 0.5 um east and 8.0 um east of their nearest
+column. The 16 um pads of the columns at 146.15 and 196.15 um cover 16 um of channel 2 and half
+of channel 3, that at 96.15 um 11 um of channel 1, and the pad at 46.15 um ends just east of
+channel 0. In ``r62-place`` most of each lane sat in the band, where the bump row at y = 23.0 um
+and the five columns reach it, so the channels' offsets matter less than the plan assumed.
 
 Scaled by power alone, 1.0's sign-off drop (VSS 1.83%, VDD 1.58% at the power-virus power, against
-the specification's 2.4%) becomes VSS 2.09% and VDD 1.81% (2.61% and 2.26% at 1.25 times, against
-3%). That scaling holds only where the layout is like 1.0's. 1.0's worst points lay on the SINR
-tables, which stood 6.3 to 14.6 um east of the last bump column. Here the tables stand 19.9 to
-28.3 um east of the column at 246.15 um. On the first layout they stood 31 um east of their column
-and read VSS 3.33% on a weaker grid, and without their power the same layout read 1.71%. So we
-expect the drop at the tables to exceed the scaled figure. If it sets the drop, the first change
-we would try is to move the tables west against the FIFO's halo (5.4 to 13.8 um east of the
-column), which leaves 29.3 um of rows east of them.
+the specification's 2.4%) becomes VSS 2.29% and VDD 1.97% at 176 mW (2.86% and 2.47% at 1.25 times,
+against 3%). That scaling holds only where the layout is like 1.0's. 1.0's worst points lay on the
+SINR tables, 6.3 to 14.6 um east of the last bump column, and the tables now stand 5.4 to 13.8 um
+east of theirs, so the scaling should hold there. In ``r62`` they stood 19.9 to 28.3 um east, 24.6
+to 60.1 um from their nearest bumps, which is the geometry of 1.0's first layout (31 um east of the
+column). That layout read VSS 3.33% at the tables on a weaker grid and 1.71% without their power.
+The tables' share there, about 1.5 points, on top of the scaled drop would have put ``r62`` well
+above 3.5% against 2.4%, so the tables were moved against the FIFO's halo.
 
-The grid is sized from the current map of the placed design (``r62-place``), and the derivative's
+The placement's drop estimate of ``r62-place`` read VDD 4.09% and VSS 3.95% at 1.25 times on
+55 mW of logic, with its worst points on loader logic in channels 3 and 1 and not at the tables.
+The estimate counts the idle logic's clock and leakage power again for each macro type, which
+errs high. On 1.0 it read VDD 3.38% and VSS 3.29% (``r53-place``) on the layout that signed off
+at 1.98% and 2.29% at 1.25 times, so it shows where the drop lies, and sign-off's analysis
+decides. From ``r64`` on the estimate takes 70 mW of logic.
+
+The grid is sized from the current map of the placed design (``r64-place``), and the derivative's
 drop at sign-off decides whether straps change. A grid change comes before the final route, as on
 1.0, so that timing is signed off on the netlist routed after it.
 
 What has run
 ------------
 
-For the derivative, the function check on its RTL (bench, coverage and mutants), synthesis
-(``r62-synth``), the floorplan (``r62-floorplan``) and placement (``r62-place``) have run, and the
-figures above that name them are measured. The tree, routing, the final database and the sign-off
-run of ``r62`` had not run when this section was written. The insertion delay, the power, the drop
-and the densities after placement above are therefore plans and estimates.
+For the derivative, the function check on its RTL (bench, coverage and mutants, ``r62-function``)
+has run. Run ``r62`` went from synthesis to the final database with the first floorplan, and its
+figures above are measured. They led to the present channels, the place of the tables and the
+logic power of the drop estimate. Run ``r64``, from a clean clone with those changes, is the
+derivative's first full pass, and its figures are given in the run record of the four-lane first
+pass. Until then the power, the drop, the rows marked approximate and the densities expected
+above are estimates.
 
 
 Error budget
