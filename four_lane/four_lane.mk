@@ -78,6 +78,15 @@ four-lane-check-floorplan: four-lane-ci-gplace
 # simulations of the final netlist, and the check of the Liberty views. The bump feed points of
 # the sign-off configuration must equal those that the place stage wrote.
 FOUR_LANE_FINAL_ODB = $(abspath $(FOUR_LANE_RESULTS))/6_final.odb
+
+# Settling time of the control reset's sample flop at SS, on the final database and its SPEF
+.PHONY: four-lane-reset-sample
+four-lane-reset-sample:
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FOUR_LANE_SOURCE))/flow/config.mk \
+	  WORK_HOME=$(FOUR_LANE_ABS)/reset_sample NUM_CORES=2 CORNERS=slow run \
+	  RUN_SCRIPT=$(abspath scripts/reset_sample_settling.tcl) RUN_LOG_NAME_STEM=reset_sample_settling \
+	  CHECK_ODB=$(FOUR_LANE_FINAL_ODB) CHECK_SPEF=$(abspath $(FOUR_LANE_RESULTS))/6_final.spef \
+	  CHECK_SDC=$(abspath $(FOUR_LANE_SOURCE))/flow/constraints/walnut_llr.sdc
 four-lane-signoff: four-lane-source
 	$(FOUR_LANE_FLOW) final views
 	cmp $(FOUR_LANE_REPORTS)/3_place_bump_sources.toml signoff/bump_sources_4lane.toml
@@ -89,4 +98,5 @@ four-lane-signoff: four-lane-source
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(FOUR_LANE_FLOW) netlist-checks NETLIST_ODB=$(FOUR_LANE_FINAL_ODB) || status=1; \
 	$(FOUR_LANE_FLOW) liberty-check || status=1; \
+	$(MAKE) --no-print-directory four-lane-reset-sample || status=1; \
 	exit $$status

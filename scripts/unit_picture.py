@@ -19,6 +19,8 @@ UNITS = [
     ("loader", "weight loader", 0x76b7b2, ("u_wgt_loader", "u_wmem")),
     ("lane0", "lane 0", 0xe15759, ("g_lane[0]",)),
     ("lane1", "lane 1", 0xf28e2b, ("g_lane[1]",)),
+    ("lane2", "lane 2", 0xd37295, ("g_lane[2]",)),
+    ("lane3", "lane 3", 0xfabfd2, ("g_lane[3]",)),
     ("sequencer", "combiner sequencer", 0xedc948, ("u_combiner_seq",)),
     ("sinr", "SINR unit", 0x59a14f, ("u_sinr",)),
     ("llr", "LLR generator", 0xb07aa1, ("u_llr_gen",)),
@@ -313,6 +315,9 @@ def main():
     left = design.die.right + 8.0
     row = design.die.top - 6.0
     for key, label, _, _ in LEGEND:
+        # the two-lane slice has no lanes 2 and 3
+        if not counts[key]:
+            continue
         layers[key].insert(db.DBox(left, row, left + 6.0, row + 4.0))
         text(legend, f"{label} ({counts[key]:,})", left + 8.0, row + 0.5, 3.0)
         row -= 8.0
