@@ -1294,10 +1294,17 @@ above 3.5% against 2.4%, so the tables were moved against the FIFO's halo.
 
 The placement's drop estimate of ``r62-place`` read VDD 4.09% and VSS 3.95% at 1.25 times on
 55 mW of logic, with its worst points on loader logic in channels 3 and 1 and not at the tables.
-The estimate counts the idle logic's clock and leakage power again for each macro type, which
-errs high. On 1.0 it read VDD 3.38% and VSS 3.29% (``r53-place``) on the layout that signed off
-at 1.98% and 2.29% at 1.25 times, so it shows where the drop lies, and sign-off's analysis
-decides. From ``r64`` on the estimate takes 70 mW of logic.
+The record of the drop estimate's trace shows why it reads high. Each of the estimate's three SRAM
+runs also carries the idle logic's clock and leakage power (9.65 mW at the slow corner on 1.0,
+12.1 mW at four lanes), and scaling those runs by their ratios less one counts that power 5.31
+more times. On 1.0's placement the recount makes 2.04 of the 3.38 points on VDD and 1.40 of the
+3.29 points on VSS, and it moves the worst points from the SINR tables to clock gates of the
+loader and the LLR generator. With the recount taken off and each feed point of the sign-off
+configuration fed as its own source, the estimate reads VDD 1.84% and VSS 2.23% on 1.0's
+placement, against 1.97% and 2.28% at sign-off at the same table nodes, and VSS 2.99% at table 0
+on ``r62-place``, which confirms the move of the tables. That correction is not in the place
+stage of ``r64``, whose estimate (70 mW of logic) still carries the recount, so we read its map
+for where the drop lies and not for how large it is.
 
 The grid is sized from the current map of the placed design (``r64-place``), and the derivative's
 drop at sign-off decides whether straps change. A grid change comes before the final route, as on
@@ -1307,9 +1314,9 @@ What has run
 ------------
 
 For the derivative, the function check on its RTL (bench, coverage and mutants, ``r62-function``)
-has run. Run ``r62`` went from synthesis to the final database with the first floorplan, and its
-figures above are measured. They led to the present channels, the place of the tables and the
-logic power of the drop estimate. Run ``r64``, from a clean clone with those changes, is the
+has run. Run ``r62`` went from synthesis to global route with the first floorplan, where the
+router's pin access crashed during the setup repair, and its figures above are measured. They led
+to the present channels, the place of the tables and the logic power of the drop estimate. Run ``r64``, from a clean clone with those changes, is the
 derivative's first full pass, and its figures are given in the run record of the four-lane first
 pass. Until then the power, the drop, the rows marked approximate and the densities expected
 above are estimates.

@@ -100,3 +100,11 @@ four-lane-signoff: four-lane-source
 	$(FOUR_LANE_FLOW) liberty-check || status=1; \
 	$(MAKE) --no-print-directory four-lane-reset-sample || status=1; \
 	exit $$status
+
+# Pictures and tables of the final layout and the last whole sign-off run, for the documents
+FOUR_LANE_FIGURES = doc/figures/four_lane
+four-lane-figures:
+	mkdir -p $(FOUR_LANE_FIGURES)
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(FOUR_LANE_RESULTS)/6_final.def $(FOUR_LANE_FIGURES)/units.png
+	$(KLAYOUT_PYTHON) scripts/drop_map.py $(FOUR_LANE_SIGNOFF_OUT)/ir $(FOUR_LANE_FIGURES)
+	$(KLAYOUT_PYTHON) scripts/chain_table.py $(FOUR_LANE_SIGNOFF_OUT)/layout/final.v doc/scan_chains_4lane.rst
