@@ -9,102 +9,115 @@ not a final count. Area is the
 standard-cell area without macros. The drop is the estimate at placement at 1.25 times the
 estimated power (30 mW of logic and the SRAM estimates), against the specification's 3%.
 
-================  =======  ============  ========  ========  =========  ========  ======  ======  ==========  ==============  ======
-Run               Commit   Stage         WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells   Area (um2)  Drop VDD / VSS  Record
-================  =======  ============  ========  ========  =========  ========  ======  ======  ==========  ==============  ======
-r01-trial-l4      4dc94ad  synthesis     n/r       n/r       n/r        n/r       n/r     86,667  10,444      n/r             [1]
-r02-trial-l2      4dc94ad  synthesis     n/r       n/r       n/r        n/r       n/r     65,203  7,823       n/r             [1]
-r03-place-flat    4dc94ad  placement     -230.0    -34.37    n/r        n/r       n/r     71,971  9,241       1.96% / 2.45%   [2]
-r04-place-hier    5024373  placement     -89.2     -6.71     n/r        n/r       n/r     72,984  9,402       2.87% / 3.14%   [2]
-r05-place-hier    82531f4  placement     -74.7     -1.55     n/r        n/r       n/r     73,280  9,596       2.52% / 2.98%   [2]
-r06-place-repair  82531f4  placement     -3.1      -0.008    n/r        n/r       n/r     73,280  9,596       n/r             [2]
-r07-place         6436011  placement     -3.1      -0.008    n/r        n/r       n/r     73,282  9,596       2.53% / 2.99%   [3]
-r08-cts           6436011  clock tree    -46.3     -0.135    +10.0      n/r       n/r     82,563  10,490      n/r             [4]
-r09-grt           6436011  global route  -49.7     -0.147    -129.6     0         n/r     83,136  10,541      n/r             [4]
-r10-route         6436011  detail route  n/r       n/r       n/r        0         20,770  83,136  10,541      n/r             [4]
-r11-place         6194f39  placement     -2.1      -0.014    n/r        n/r       n/r     74,759  9,716       2.76% / 3.06%   [5]
-r12-cts           6194f39  clock tree    -1.1      -0.001    +10.0      n/r       n/r     83,619  10,586      n/r             [5]
-r13-grt           6194f39  global route  -0.7      -0.001    n/r        0         n/r     84,020  10,622      n/r             [5]
-r14-place         f26dee0  placement     +1.0      0         n/r        n/r       n/r     74,742  9,716       2.63% / 2.49%   [5]
-r15-cts           f26dee0  clock tree    +5.6      0         +10.0      n/r       n/r     83,482  10,582      n/r             [5]
-r16-grt           f26dee0  global route  -2.0      -0.003    n/r        0         n/r     83,855  10,613      n/r             [5]
-r17-route         f26dee0  detail route  n/r       n/r       n/r        0         1       83,855  10,613      n/r             [5]
-r18-final         f26dee0  final         -15.5     -0.086    +2.1       0         1       83,855  10,620      n/r             [5]
-r19-signoff       f26dee0  sign-off      -15.5     n/r       +2.1       n/r       1       83,855  10,620      3.21% / 4.17%   [5]
-r20-ir-trials     c4b8009  drop trials   n/r       n/r       n/r        n/r       n/r     83,855  10,620      2.30% / 2.43%   [6]
-r21-place         06e5f67  placement     +16.7     0         n/r        n/r       n/r     74,032  9,653       3.10% / 2.48%   [6]
-r22-cts           06e5f67  clock tree    -9.5      -0.009    +9.6       n/r       n/r     83,500  10,568      n/r             [6]
-r23-grt           7ec5ff1  global route  +15.1     0         +10.0      0         n/r     83,987  10,613      n/r             [6]
-r24-route         7ec5ff1  detail route  n/r       n/r       n/r        0         1       83,987  10,613      n/r             [6]
-r25-eco           0b99d05  ECO, stopped  -3.8      -0.004    n/r        n/r       n/r     83,987  10,613      n/r             [6]
-r26-final         ef2c627  final         -3.8      -0.004    -6.5       0         1       83,987  10,613      n/r             [6]
-r27-signoff       ef2c627  sign-off      -3.8      n/r       -4.7       n/r       1       83,987  10,613      2.05% / 2.29%   [6]
-r28-signoff       8a19194  sign-off      -3.8      n/r       -4.7       n/r       1       83,987  10,613      2.05% / 2.29%   [6]
-r29-estimate      b46cef3  estimates     n/r       n/r       n/r        n/r       n/r     83,987  10,613      n/r             [7]
-r30-eco-trials    67b868f  ECO trials    +13.2     0         -3.7       n/r       n/r     83,987  10,613      n/r             [7]
-r31-place         4e7b5ca  placement     +16.7     0         n/r        n/r       n/r     73,959  9,646       2.93% / 2.60%   [7]
-r32-cts           4e7b5ca  clock tree    +11.4     0         +10.0      n/r       n/r     81,658  10,427      n/r             [7]
-r33-grt           4e7b5ca  global route  +0.8      0         n/r        0         n/r     83,988  10,611      n/r             [7]
-r34-route         4e7b5ca  detail route  n/r       n/r       n/r        0         0       83,988  10,611      n/r             [7]
-r35-eco           536163c  ECO           +4.2      0         -0.02      n/r       n/r     83,988  10,611      n/r             [7]
-r36-final         536163c  final         +4.2      0         -0.02      0         0       83,988  10,611      n/r             [7]
-r37-signoff       b9c601e  sign-off      +4.2      n/r       -0.02      n/r       0       84,138  10,617      2.04% / 2.29%   [7]
-r38-hold-trial    422e090  hold trial    n/r       n/r       +15.0      n/r       n/r     n/r     n/r         n/r             [8]
-r39-eco-trial     aa23088  ECO trial     +4.2      n/r       +2.4       n/r       0       83,988  10,611      n/r             [8]
-r40-tree-trial    69adbb4  tree trial    +11.4     0         n/r        n/r       n/r     81,486  n/r         n/r             [8]
-r41-place         8ae2807  placement     +16.1     0         n/r        n/r       n/r     74,599  9,691       3.38% / 3.29%   [8]
-r42-cts           2065b96  clock tree    +15.0     0         +10.0      n/r       n/r     78,921  10,282      n/r             [8]
-r43-grt           aa23088  global route  +5.2      0         n/r        0         n/r     81,229  10,529      n/r             [8]
-r44-route         ebdb5d2  detail route  n/r       n/r       n/r        0         0       81,229  10,529      n/r             [8]
-r45-eco           ebdb5d2  ECO           +4.1      0         +7.8       n/r       n/r     81,229  10,529      n/r             [8]
-r46-final         ebdb5d2  final         +4.1      0         +7.8       0         0       81,229  10,529      n/r             [8]
-r47-signoff       d2db0c1  sign-off      +9.0      n/r       +6.6       n/r       0       81,379  10,536      1.97% / 2.28%   [8]
-r48-signoff       e7334de  sign-off      +9.0      n/r       +6.6       n/r       0       81,379  10,536      1.97% / 2.28%   [8]
-r50-place         114f61d  placement     +16.1     0         n/r        n/r       n/r     74,599  9,691       3.38% / 3.29%   [9]
-r50-cts           114f61d  clock tree    +15.0     0         +10.0      n/r       n/r     78,931  10,284      n/r             [9]
-r50-grt           114f61d  global route  -45.3     -0.055    n/r        0         n/r     81,161  10,523      n/r             [9]
-r50-route         114f61d  detail route  n/r       n/r       n/r        0         0       81,161  10,523      n/r             [9]
-r50-eco           114f61d  ECO           +4.5      0         +2.7       n/r       n/r     81,161  10,523      n/r             [9]
-r50-final         114f61d  final         +4.5      0         +2.7       0         0       81,161  10,523      n/r             [9]
-r50-signoff       114f61d  sign-off      +4.5      n/r       +3.9       n/r       0       81,311  10,530      1.97% / 2.28%   [9]
-r51-release       25e95c9  sign-off      +4.5      n/r       +3.9       n/r       0       81,311  10,530      1.97% / 2.28%   [9]
-r52-place         7a18f6e  placement     +16.1     0         n/r        n/r       n/r     74,599  9,691       3.38% / 3.29%   [10]
-r52-cts           7a18f6e  clock tree    +15.0     0         +10.0      n/r       n/r     78,931  10,284      n/r             [10]
-r52-grt           7a18f6e  global route  -45.3     -0.055    n/r        0         n/r     81,161  10,523      n/r             [10]
-r52-route         7a18f6e  detail route  n/r       n/r       n/r        0         0       81,161  10,523      n/r             [10]
-r52-eco           7a18f6e  ECO           +4.5      0         +2.7       n/r       n/r     81,161  10,523      n/r             [10]
-r52-final         7a18f6e  final         +4.5      0         +2.7       0         0       81,161  10,523      n/r             [10]
-r53-place         3b1b95c  placement     +16.1     0         n/r        n/r       n/r     74,599  9,691       3.38% / 3.29%   [10]
-r53-cts           3b1b95c  clock tree    +15.0     0         +10.0      n/r       n/r     78,931  10,284      n/r             [10]
-r53-grt           3b1b95c  global route  -45.3     -0.055    n/r        0         n/r     81,161  10,523      n/r             [10]
-r53-route         3b1b95c  detail route  n/r       n/r       n/r        0         0       81,161  10,523      n/r             [10]
-r53-eco           3b1b95c  ECO           +4.5      0         +2.7       n/r       n/r     81,161  10,523      n/r             [10]
-r53-final         3b1b95c  final         +4.5      0         +2.7       0         0       81,161  10,523      n/r             [10]
-r53-release       3b1b95c  sign-off      +4.5      n/r       +3.9       n/r       0       81,311  10,530      1.97% / 2.28%   [10]
-r54-record        3b1b95c  sign-off      +4.5      n/r       +3.9       n/r       0       81,311  10,530      1.97% / 2.28%   [10]
-r55-eco-trial     3cda1c0  ECO, stopped  n/r       n/r       n/r        n/r       208     81,162  10,524      n/r             [11]
-r55-place         3cda1c0  placement     +16.1     0         n/r        n/r       n/r     74,599  9,691       3.38% / 3.29%   [11]
-r55-cts           3cda1c0  clock tree    +15.0     0         +10.0      n/r       n/r     78,931  10,284      n/r             [11]
-r55-grt           3cda1c0  global route  -45.3     -0.055    n/r        0         n/r     81,161  10,523      n/r             [11]
-r55-route         3cda1c0  detail route  n/r       n/r       n/r        0         0       81,161  10,523      n/r             [11]
-r55-eco           3cda1c0  ECO           +4.5      0         +2.7       n/r       n/r     81,161  10,523      n/r             [11]
-r55-final         3cda1c0  final         +4.5      0         +2.7       0         0       81,161  10,523      n/r             [11]
-r55-signoff       3cda1c0  sign-off      +4.5      n/r       +3.9       n/r       0       81,311  10,530      1.97% / 2.28%   [11]
-r55-eco-route     6a32e02  ECO route     +3.3      0         +2.1       n/r       0       81,162  10,524      n/r             [11]
-r55-eco-final     6a32e02  ECO final     +3.3      0         +2.1       0         0       81,162  10,524      n/r             [11]
-r56-record        6a32e02  ECO sign-off  +3.3      n/r       +2.8       n/r       0       81,312  10,530      1.97% / 2.28%   [11]
-r57-eco-signoff   bd31234  ECO sign-off  +3.3      n/r       +2.8       n/r       0       81,312  10,530      1.97% / 2.28%   [11]
-r58-held-trial    f675713  ECO sign-off  +4.5      n/r       +3.9       n/r       3       81,312  10,530      1.97% / 2.28%   [12]
-r59-eco-route     61aad48  ECO route     +4.5      0         +2.7       n/r       0       81,162  10,524      n/r             [12]
-r59-eco-final     61aad48  ECO final     +4.5      0         +2.7       0         0       81,162  10,524      n/r             [12]
-r59-record        61aad48  ECO sign-off  +4.5      n/r       +3.9       n/r       0       81,312  10,530      1.97% / 2.28%   [12]
-r61-eco-signoff   6948624  ECO sign-off  +4.5      n/r       +3.9       n/r       0       81,312  10,530      1.97% / 2.28%   [12]
-r60               6948624  release 1.1   +4.5      n/r       +3.9       n/r       0       81,312  10,530      1.97% / 2.28%   [12]
-================  =======  ============  ========  ========  =========  ========  ======  ======  ==========  ==============  ======
+================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
+Run               Commit   Stage         WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells    Area (um2)  Drop VDD / VSS  Record
+================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
+r01-trial-l4      4dc94ad  synthesis     n/r       n/r       n/r        n/r       n/r     86,667   10,444      n/r             [1]
+r02-trial-l2      4dc94ad  synthesis     n/r       n/r       n/r        n/r       n/r     65,203   7,823       n/r             [1]
+r03-place-flat    4dc94ad  placement     -230.0    -34.37    n/r        n/r       n/r     71,971   9,241       1.96% / 2.45%   [2]
+r04-place-hier    5024373  placement     -89.2     -6.71     n/r        n/r       n/r     72,984   9,402       2.87% / 3.14%   [2]
+r05-place-hier    82531f4  placement     -74.7     -1.55     n/r        n/r       n/r     73,280   9,596       2.52% / 2.98%   [2]
+r06-place-repair  82531f4  placement     -3.1      -0.008    n/r        n/r       n/r     73,280   9,596       n/r             [2]
+r07-place         6436011  placement     -3.1      -0.008    n/r        n/r       n/r     73,282   9,596       2.53% / 2.99%   [3]
+r08-cts           6436011  clock tree    -46.3     -0.135    +10.0      n/r       n/r     82,563   10,490      n/r             [4]
+r09-grt           6436011  global route  -49.7     -0.147    -129.6     0         n/r     83,136   10,541      n/r             [4]
+r10-route         6436011  detail route  n/r       n/r       n/r        0         20,770  83,136   10,541      n/r             [4]
+r11-place         6194f39  placement     -2.1      -0.014    n/r        n/r       n/r     74,759   9,716       2.76% / 3.06%   [5]
+r12-cts           6194f39  clock tree    -1.1      -0.001    +10.0      n/r       n/r     83,619   10,586      n/r             [5]
+r13-grt           6194f39  global route  -0.7      -0.001    n/r        0         n/r     84,020   10,622      n/r             [5]
+r14-place         f26dee0  placement     +1.0      0         n/r        n/r       n/r     74,742   9,716       2.63% / 2.49%   [5]
+r15-cts           f26dee0  clock tree    +5.6      0         +10.0      n/r       n/r     83,482   10,582      n/r             [5]
+r16-grt           f26dee0  global route  -2.0      -0.003    n/r        0         n/r     83,855   10,613      n/r             [5]
+r17-route         f26dee0  detail route  n/r       n/r       n/r        0         1       83,855   10,613      n/r             [5]
+r18-final         f26dee0  final         -15.5     -0.086    +2.1       0         1       83,855   10,620      n/r             [5]
+r19-signoff       f26dee0  sign-off      -15.5     n/r       +2.1       n/r       1       83,855   10,620      3.21% / 4.17%   [5]
+r20-ir-trials     c4b8009  drop trials   n/r       n/r       n/r        n/r       n/r     83,855   10,620      2.30% / 2.43%   [6]
+r21-place         06e5f67  placement     +16.7     0         n/r        n/r       n/r     74,032   9,653       3.10% / 2.48%   [6]
+r22-cts           06e5f67  clock tree    -9.5      -0.009    +9.6       n/r       n/r     83,500   10,568      n/r             [6]
+r23-grt           7ec5ff1  global route  +15.1     0         +10.0      0         n/r     83,987   10,613      n/r             [6]
+r24-route         7ec5ff1  detail route  n/r       n/r       n/r        0         1       83,987   10,613      n/r             [6]
+r25-eco           0b99d05  ECO, stopped  -3.8      -0.004    n/r        n/r       n/r     83,987   10,613      n/r             [6]
+r26-final         ef2c627  final         -3.8      -0.004    -6.5       0         1       83,987   10,613      n/r             [6]
+r27-signoff       ef2c627  sign-off      -3.8      n/r       -4.7       n/r       1       83,987   10,613      2.05% / 2.29%   [6]
+r28-signoff       8a19194  sign-off      -3.8      n/r       -4.7       n/r       1       83,987   10,613      2.05% / 2.29%   [6]
+r29-estimate      b46cef3  estimates     n/r       n/r       n/r        n/r       n/r     83,987   10,613      n/r             [7]
+r30-eco-trials    67b868f  ECO trials    +13.2     0         -3.7       n/r       n/r     83,987   10,613      n/r             [7]
+r31-place         4e7b5ca  placement     +16.7     0         n/r        n/r       n/r     73,959   9,646       2.93% / 2.60%   [7]
+r32-cts           4e7b5ca  clock tree    +11.4     0         +10.0      n/r       n/r     81,658   10,427      n/r             [7]
+r33-grt           4e7b5ca  global route  +0.8      0         n/r        0         n/r     83,988   10,611      n/r             [7]
+r34-route         4e7b5ca  detail route  n/r       n/r       n/r        0         0       83,988   10,611      n/r             [7]
+r35-eco           536163c  ECO           +4.2      0         -0.02      n/r       n/r     83,988   10,611      n/r             [7]
+r36-final         536163c  final         +4.2      0         -0.02      0         0       83,988   10,611      n/r             [7]
+r37-signoff       b9c601e  sign-off      +4.2      n/r       -0.02      n/r       0       84,138   10,617      2.04% / 2.29%   [7]
+r38-hold-trial    422e090  hold trial    n/r       n/r       +15.0      n/r       n/r     n/r      n/r         n/r             [8]
+r39-eco-trial     aa23088  ECO trial     +4.2      n/r       +2.4       n/r       0       83,988   10,611      n/r             [8]
+r40-tree-trial    69adbb4  tree trial    +11.4     0         n/r        n/r       n/r     81,486   n/r         n/r             [8]
+r41-place         8ae2807  placement     +16.1     0         n/r        n/r       n/r     74,599   9,691       3.38% / 3.29%   [8]
+r42-cts           2065b96  clock tree    +15.0     0         +10.0      n/r       n/r     78,921   10,282      n/r             [8]
+r43-grt           aa23088  global route  +5.2      0         n/r        0         n/r     81,229   10,529      n/r             [8]
+r44-route         ebdb5d2  detail route  n/r       n/r       n/r        0         0       81,229   10,529      n/r             [8]
+r45-eco           ebdb5d2  ECO           +4.1      0         +7.8       n/r       n/r     81,229   10,529      n/r             [8]
+r46-final         ebdb5d2  final         +4.1      0         +7.8       0         0       81,229   10,529      n/r             [8]
+r47-signoff       d2db0c1  sign-off      +9.0      n/r       +6.6       n/r       0       81,379   10,536      1.97% / 2.28%   [8]
+r48-signoff       e7334de  sign-off      +9.0      n/r       +6.6       n/r       0       81,379   10,536      1.97% / 2.28%   [8]
+r50-place         114f61d  placement     +16.1     0         n/r        n/r       n/r     74,599   9,691       3.38% / 3.29%   [9]
+r50-cts           114f61d  clock tree    +15.0     0         +10.0      n/r       n/r     78,931   10,284      n/r             [9]
+r50-grt           114f61d  global route  -45.3     -0.055    n/r        0         n/r     81,161   10,523      n/r             [9]
+r50-route         114f61d  detail route  n/r       n/r       n/r        0         0       81,161   10,523      n/r             [9]
+r50-eco           114f61d  ECO           +4.5      0         +2.7       n/r       n/r     81,161   10,523      n/r             [9]
+r50-final         114f61d  final         +4.5      0         +2.7       0         0       81,161   10,523      n/r             [9]
+r50-signoff       114f61d  sign-off      +4.5      n/r       +3.9       n/r       0       81,311   10,530      1.97% / 2.28%   [9]
+r51-release       25e95c9  sign-off      +4.5      n/r       +3.9       n/r       0       81,311   10,530      1.97% / 2.28%   [9]
+r52-place         7a18f6e  placement     +16.1     0         n/r        n/r       n/r     74,599   9,691       3.38% / 3.29%   [10]
+r52-cts           7a18f6e  clock tree    +15.0     0         +10.0      n/r       n/r     78,931   10,284      n/r             [10]
+r52-grt           7a18f6e  global route  -45.3     -0.055    n/r        0         n/r     81,161   10,523      n/r             [10]
+r52-route         7a18f6e  detail route  n/r       n/r       n/r        0         0       81,161   10,523      n/r             [10]
+r52-eco           7a18f6e  ECO           +4.5      0         +2.7       n/r       n/r     81,161   10,523      n/r             [10]
+r52-final         7a18f6e  final         +4.5      0         +2.7       0         0       81,161   10,523      n/r             [10]
+r53-place         3b1b95c  placement     +16.1     0         n/r        n/r       n/r     74,599   9,691       3.38% / 3.29%   [10]
+r53-cts           3b1b95c  clock tree    +15.0     0         +10.0      n/r       n/r     78,931   10,284      n/r             [10]
+r53-grt           3b1b95c  global route  -45.3     -0.055    n/r        0         n/r     81,161   10,523      n/r             [10]
+r53-route         3b1b95c  detail route  n/r       n/r       n/r        0         0       81,161   10,523      n/r             [10]
+r53-eco           3b1b95c  ECO           +4.5      0         +2.7       n/r       n/r     81,161   10,523      n/r             [10]
+r53-final         3b1b95c  final         +4.5      0         +2.7       0         0       81,161   10,523      n/r             [10]
+r53-release       3b1b95c  sign-off      +4.5      n/r       +3.9       n/r       0       81,311   10,530      1.97% / 2.28%   [10]
+r54-record        3b1b95c  sign-off      +4.5      n/r       +3.9       n/r       0       81,311   10,530      1.97% / 2.28%   [10]
+r55-eco-trial     3cda1c0  ECO, stopped  n/r       n/r       n/r        n/r       208     81,162   10,524      n/r             [11]
+r55-place         3cda1c0  placement     +16.1     0         n/r        n/r       n/r     74,599   9,691       3.38% / 3.29%   [11]
+r55-cts           3cda1c0  clock tree    +15.0     0         +10.0      n/r       n/r     78,931   10,284      n/r             [11]
+r55-grt           3cda1c0  global route  -45.3     -0.055    n/r        0         n/r     81,161   10,523      n/r             [11]
+r55-route         3cda1c0  detail route  n/r       n/r       n/r        0         0       81,161   10,523      n/r             [11]
+r55-eco           3cda1c0  ECO           +4.5      0         +2.7       n/r       n/r     81,161   10,523      n/r             [11]
+r55-final         3cda1c0  final         +4.5      0         +2.7       0         0       81,161   10,523      n/r             [11]
+r55-signoff       3cda1c0  sign-off      +4.5      n/r       +3.9       n/r       0       81,311   10,530      1.97% / 2.28%   [11]
+r55-eco-route     6a32e02  ECO route     +3.3      0         +2.1       n/r       0       81,162   10,524      n/r             [11]
+r55-eco-final     6a32e02  ECO final     +3.3      0         +2.1       0         0       81,162   10,524      n/r             [11]
+r56-record        6a32e02  ECO sign-off  +3.3      n/r       +2.8       n/r       0       81,312   10,530      1.97% / 2.28%   [11]
+r57-eco-signoff   bd31234  ECO sign-off  +3.3      n/r       +2.8       n/r       0       81,312   10,530      1.97% / 2.28%   [11]
+r58-held-trial    f675713  ECO sign-off  +4.5      n/r       +3.9       n/r       3       81,312   10,530      1.97% / 2.28%   [12]
+r59-eco-route     61aad48  ECO route     +4.5      0         +2.7       n/r       0       81,162   10,524      n/r             [12]
+r59-eco-final     61aad48  ECO final     +4.5      0         +2.7       0         0       81,162   10,524      n/r             [12]
+r59-record        61aad48  ECO sign-off  +4.5      n/r       +3.9       n/r       0       81,312   10,530      1.97% / 2.28%   [12]
+r61-eco-signoff   6948624  ECO sign-off  +4.5      n/r       +3.9       n/r       0       81,312   10,530      1.97% / 2.28%   [12]
+r60               6948624  release 1.1   +4.5      n/r       +3.9       n/r       0       81,312   10,530      1.97% / 2.28%   [12]
+r62-function      c747dac  function      n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [13]
+r62-synth         c747dac  synthesis     n/r       n/r       n/r        n/r       n/r     96,668   11,901      n/r             [13]
+r62-place         c747dac  placement     +14.7     0         n/r        n/r       n/r     96,465   12,608      4.09% / 3.95%   [13]
+r62-cts           c747dac  clock tree    -13.3     -0.013    +10.0      n/r       n/r     102,192  13,368      n/r             [13]
+r62-grt           c747dac  GRT, crashed  -19.4     n/r       n/r        n/r       n/r     n/r      n/r         n/r             [13]
+r63-place         c747dac  drop trace    +16.1     0         n/r        n/r       n/r     74,599   9,691       3.38% / 3.29%   [14]
+r63-fixed         c747dac  drop trace    n/r       n/r       n/r        n/r       n/r     74,599   9,691       1.84% / 2.23%   [14]
+r64-place         d9b0261  placement     +14.7     0         n/r        n/r       n/r     95,926   12,558      3.22% / 3.94%   [13]
+r64-cts           d9b0261  clock tree    +14.7     0         +10.0      n/r       n/r     101,615  13,320      n/r             [13]
+r64-grt           d9b0261  global route  +6.1      0         +11.3      0         n/r     n/r      n/r         n/r             [13]
+r64-route         d9b0261  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [13]
+r64-final         d9b0261  final         +9.1      0         +4.9       0         0       104,365  13,613      n/r             [13]
+r64-signoff       079bf60  sign-off      +7.5      n/r       +4.9       n/r       0       104,515  13,620      2.49% / 2.83%   [13]
+================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
 [4] ``backend-first-pass.rst`` (with ``flow/backend.mk`` as in the commit that adds that record),
-[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``, [8] ``fourth-pass.rst``, [9] ``fifth-pass.rst``, [10] ``sixth-pass.rst``, [11] ``seventh-pass.rst``, [12] ``eighth-pass.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
+[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``, [8] ``fourth-pass.rst``, [9] ``fifth-pass.rst``, [10] ``sixth-pass.rst``, [11] ``seventh-pass.rst``, [12] ``eighth-pass.rst``, [13] ``four-lane-first-pass.rst``, [14] ``drop-estimate.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
 the final grid. From ``r11`` on, hold is the worse of the two corners, each timed with one corner
 loaded. For ``r18-final`` and ``r19-signoff`` the WNS is the func mode's at SS; ``r19-signoff``
 also has -4.34 ns of output setup in the shift mode (``ctl_rst_n`` to the AXI4-Lite ready and
@@ -144,3 +157,12 @@ ECO's own figures at SS and FF after the threshold-swap rounds, and its DRC figu
 check's new markers after the second round), ``r59-record`` its sign-off run with ``--record``,
 and ``r61-eco-signoff`` ``make eco-signoff`` with ``--release`` at the release commit, where every
 stage was up to date. ``r60`` is ``make release-1.1 FLOW_CORES=12 SIGNOFF_FLAGS=--release`` in a fresh clone of ``6948624`` with an empty build folder (2 h 24 min 29 s, both configurations SIGNOFF PASS; lock not applicable there).
+Four-lane derivative: ``r62`` is ``make four-lane-final`` with the first floorplan in the working
+checkout. Its tree row is the stage's summary at SS, and its global-route row the setup repair's
+last figure before the router's pin access crashed (at 8 threads and again at 1). ``r63-place``
+is 1.0's placement built again for the drop trace, and ``r63-fixed`` the estimate with the idle
+clock power counted once and the sign-off feed points, on that placement (1.25 times).
+``r64`` is ``make four-lane-final`` and ``make four-lane-signoff`` in a fresh clone with an empty
+build folder. Its global-route row gives the repair's own figures, and its drop columns at
+placement the estimate (still with the recount) and at sign-off the sign-off drop at 1.25
+times. Cells and area of the derivative's synthesis row exclude the macros.
