@@ -811,7 +811,7 @@ after the scan swap, at 52% of the free area and 2:1, gives a die of 273.186 x 1
 (``FLOORPLAN_DIE_SIZE`` in ``flow/flow.mk``).
 
 Release 1.1: the control reset from the pin's fall
--------------------------------------------------
+--------------------------------------------------
 
 In release 1.0 a write that the AXI4-Lite master still offered at ``ctl_clk`` edges 1 and 2
 after ``ctl_rst_n`` fell could act, because the handshakes inside ``ctl_regs`` use the ready
