@@ -12,7 +12,9 @@ with an empty build folder, built every stage from RTL to GDS and the hand-off v
 `--release` (run `r53`), with every project check in the command passing, among them the check
 of the Liberty models against the block. Release 1.1 changes the control reset so that no
 AXI4-Lite write offered after `ctl_rst_n` falls can act, as a functional ECO on the 1.0 layout
-(`make release-1.1`, see Releases below).
+(`make release-1.1`, see Releases below). A four-lane derivative, one slice per carrier under
+the same cell name, has had its first full pass and is not signed off (see Four-lane derivative
+below).
 
 ![Cells by unit](doc/figures/units.png)
 
@@ -66,8 +68,10 @@ the testbench vectors and compares them, and then, side by side, the sign-off to
 design, bench, coverage and mutant checks, and synthesis, floorplan and global placement in a
 folder of CI's own (`build/ci-flow`). On the globally placed database it runs the sign-off tool's
 early check of constraints and taps and holds the design to the floorplan and scan rules
-(`scripts/check_floorplan.tcl`). CI's global placement runs without the timing-driven and
-routability-driven modes, since none of these checks depends on them.
+(`scripts/check_floorplan.tcl`). It does the same for the release 1.1 patch's function checks
+and for the four-lane derivative (function checks, synthesis, floorplan, global placement, early
+check and floorplan rules), and leaves nothing of 1.0's out. CI's global placement runs without
+the timing-driven and routability-driven modes, since none of these checks depends on them.
 
 | Target | What it does |
 |---|---|
@@ -92,7 +96,8 @@ routability-driven modes, since none of these checks depends on them.
 | `make eco-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the patched copy; in CI |
 | `make eco-figures` | the scan chain table of the ECO netlist (`doc/scan_chains_1.1.rst`) |
 
-CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
+With the derivative's checks, CI passed at 9b65aac in 11 min 15 s in a clean clone with an empty
+HOME, beside the global route of `r64`. Before the derivative, CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
 at commit 5f135db (synthesis with the function checks beside it, floorplan, global placement and
 legalization, then the early check beside the floorplan rules). At 49191b4 it passed in 24 min
 16 s pinned to 3 cores, beside a detailed route on 12 threads, and at 827ee87 in 21 min 11 s
@@ -106,7 +111,7 @@ pinned to 3 cores beside the placement and tree of `r60`.
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its built-in slang
-front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make.
+front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, patch and rsync.
 
 ## Layout of the repository
 
@@ -123,6 +128,7 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 | `views/` | hand-off LEF abstract and Liberty models (SS, FF, each with an early companion for hold) of the final layout, written by `make views` (`flow/scripts/views.tcl`) |
+| `four_lane/` | the four-lane derivative: its patches, make targets and design description, and the bench change that is not applied |
 | `eco/` | release 1.1: the patch, the ECO scripts and make targets, the patched copy's design description, and the hand-off LEF and Liberty models of the ECO layout under `eco/views/` |
 
 ## Releases
@@ -199,6 +205,66 @@ those and of the new net in blue, over the orange where they are the same. Every
 
 The seventh pass released 1.1 first at bd31234, with every net routed again and not signed off
 (`SIGNOFF OPEN`, the goal on rerouted nets missed); that commit is superseded by 6948624.
+
+## Four-lane derivative (first pass, not signed off)
+
+The derivative is release 1.1 with `LANES` = 4: lane k computes layer k in one pass of eight
+cycles, so one slice carries 140.6 M RE/s against a carrier's 91.7 M and the chip needs eight
+slices, not sixteen. It is built from a patched copy of the sources and the flow, so that no file
+of 1.0 or 1.1 changes: `make four-lane-source` copies them to `build/four_lane/source` and applies
+`eco/release-1.1.patch`, `four_lane/lanes.patch` (the lane count) and `four_lane/floorplan.patch`
+(the outline, channels of 20, 28, 28 and 20 um, the SINR tables against the LLR FIFO and the drop
+estimate's logic power), and the copy's own targets build it under `build/four_lane`. Its
+sign-off configuration is `signoff/walnut_llr_4lane.toml` with the locked
+`walnut_llr_4lane.limits.toml`. The plan is the specification's section Four-lane derivative,
+its review rows D1 to D6 in `doc/design_review.rst`, and the pass is recorded in
+`runs/four-lane-first-pass.rst`.
+
+![Four-lane slice, cells by unit](doc/figures/four_lane/units.png)
+
+The picture is the final layout of run `r64-final` (292.302 x 146.070 um), drawn by
+`scripts/unit_picture.py` as above. The lanes sit mostly in the band below their layer pairs,
+with their word registers in the channels, and the ingress, the SINR unit and the sequencer in
+channel 1. The drop maps of `r64-signoff` are `doc/figures/four_lane/drop_VDD.png` and
+`drop_VSS.png`.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Cycles per RE times lanes | at most 32.32 | 8.000 x 4 = 32.0 | r64-signoff (bench) |
+| RE throughput of one slice | at least 91.7 M RE/s | 140.6 M RE/s, one slice per carrier | r64-signoff (bench) |
+| Cells | about 100,000 (ceiling 200,000) | 96,668 synthesized, 95,926 placed, 104,515 on the final database without fill (13,620 um2) | r62-synth, r64-place, r64-signoff |
+| Outline | 52% of the free area, 2:1 | 292.302 x 146.070 um (42,697 um2), from 12,687.1 um2 of cells after the scan swap; not yet a goal of the limits | r64-place, d9b0261 |
+| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +7.5 ps at SS in func, mbist and capture (the sample port into the ingress), +148.2 ps in shift; +113.7 ps at TT, +165.9 ps at FF | r64-signoff, 079bf60 |
+| Clock, hold | no negative slack, 8 ps uncertainty | +4.9 ps at FF, +11.9 ps at SS, +12.3 ps at TT in every mode | r64-signoff |
+| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 44.45 ps of the mean | slew 41.7 ps; port skew 59.7 ps at SS, 3 of 916 `clk` port registers (the egress's `llr_tlast` and two more) over: **miss** | r64-signoff |
+| Static drop | 3% per rail at 1.25 x power-virus power | VDD 2.49%, VSS 2.83% at 1.25 x (1.99% and 2.26% at 1 x) at 162.8 mW | r64-signoff |
+| Routing, DRC, LVS | clean | 0 router violations; DRC (0 judged markers) and LVS pass | r64-signoff |
+| Utilization, regions | at most 65% in any region | regions up to 63.0% (channel 2), 55.0% of the free rows; SLVT 5.1% | r64-final |
+| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 12 of 12 runs, 24 of 24 on both netlists; 98.4% lines, 96.2% branches; 28 of 30, 17 of 20 | r64-signoff |
+| Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,432 flops on 16 chains, 782 shifts; known from cycle 16 of reset; 15 cycles | r64-final |
+| Liberty views | within 3 ps of the block | 2 of 13 port groups over: `smp_out` and `axil_out` hold up to 5.98 ps at FF: **miss** | r64-final |
+| Sign-off | SIGNOFF PASS | `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: clocks, record` in `r64-signoff`; `record` written by `r64-record` | r64-signoff |
+
+The misses stand in `signoff/pending`: the port skew, the Liberty check, and the mutant survivor
+that only a change of the locked testbench can catch (`four_lane/bench-survivors.patch`, not
+applied). The derivative's RTL is frozen at c747dac, the commit of `four_lane/lanes.patch`; no RTL
+change was needed for its timing. The derivative's views are built by `make four-lane-signoff`
+and are not committed before its release.
+
+| Target | What it does |
+|---|---|
+| `make four-lane-source` | the patched copy under `build/four_lane/source` |
+| `make four-lane-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the derivative; in CI |
+| `make four-lane-early`, `make four-lane-check-floorplan` | synthesis, floorplan and global placement in `build/four_lane/ci-flow`, then the early check and the floorplan rules; in CI |
+| `make four-lane-final` | every stage from synthesis to the final database and GDS under `build/four_lane/flow` (`FOUR_LANE_CORES` threads) |
+| `make four-lane-signoff` | `four-lane-final`, the views, the sign-off run and the own checks (drop per rail, floorplan rules, scan shift, four-state, SINR latency, Liberty check, the reset sample's settling time); about 2 h 40 min on 15 cores, the detailed route 48 min on 10 threads at 38.7 GB |
+| `make four-lane-reset-sample` | the settling time of the control reset's sample flop at SS on the final database (570.7 ps in `r64-final`) |
+| `make four-lane-figures` | the unit picture, the drop maps and `doc/scan_chains_4lane.rst` |
+
+The detailed route peaked at 38.7 GB on 10 threads, so we run it with 10 threads, which leaves
+about 9 GB for a CI run beside it (its largest process took 1.2 GB). In `r62`, with the first
+floorplan, the router's pin access crashed inside the global-route repair at 8 threads and again
+at 1 (`runs/four-lane-first-pass.rst`). That fault of the tool may come back on another placement.
 
 ## Status
 
