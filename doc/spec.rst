@@ -847,8 +847,17 @@ The pin reaches the sample flop, the synchronizer's first flop and the five outp
 listed under the crossings of the release 1.1 sign-off configuration. The sample flop is a
 synchronizer of one stage: only the reset logic reads it, a whole ``ctl_clk`` period (1,778 ps)
 after the edge that took the pin, so it has that period less the reset path to settle. A sample
-still unsettled at edge 2 could leave some control flops reset at edge 2 and others at edge 3,
-which we take as negligible with most of a period to settle once per reset. The two
+still unsettled at edge 2 could leave some control flops reset at edge 2 and others at edge 3.
+On the routed four-lane layout (``r64-final``, extracted, SS, mode func,
+``make four-lane-reset-sample``) the sample has 570.7 ps to settle before its tightest reader, the
+take toggle in ``wgt_loader`` on ``clk``, and 1,294.4 ps before the 115 control flops on
+``ctl_clk``. We estimate the MTBF as exp(t / tau) / (T0 x f_clock x f_data) with f_clock of
+562.5 MHz, T0 of 30 ps (the flop's setup and hold window in the SS Liberty, rounded up) and one
+``ctl_rst_n`` fall per millisecond. At t = 570.7 ps that is 3.6e23 s at a tau of 10 ps (about a
+fan-out-of-one inverter delay at SS), 2.0e15 s at 15 ps and 4.9e8 s (15 years) at 25 ps, and a
+thousand times longer at one fall per second. The PDK gives no tau or T0, so these are estimates.
+The risk stays below one failure in 1,000 years at one fall per millisecond as long as tau at SS
+is below 21 ps. On the release 1.1 layout it was not measured (``runs/reset-sample.rst``). The two
 edges are timed as follows.
 
 * Assertion: the pin's path to the sample flop falls under the bound of one core period (889 ps)
@@ -1318,8 +1327,11 @@ has run. Run ``r62`` went from synthesis to global route with the first floorpla
 router's pin access crashed during the setup repair, and its figures above are measured. They led
 to the present channels, the place of the tables and the logic power of the drop estimate. Run ``r64``, from a clean clone with those changes, is the
 derivative's first full pass, and its figures are given in the run record of the four-lane first
-pass. Until then the power, the drop, the rows marked approximate and the densities expected
-above are estimates.
+pass: 162.8 mW at the power virus (106.3 mW in the macros, so 56.5 mW of logic against the
+70 mW estimate), a drop of VDD 2.49% and VSS 2.83% at 1.25 times, regions up to 63.0% on the
+final database, and setup +7.5 ps and hold +4.9 ps in every mode. It is not signed off: the port
+skew of three egress registers (59.7 ps against 44.45 ps) and the Liberty check of its views miss.
+The rows marked approximate above are the plan's and stand as written.
 
 
 Error budget

@@ -150,3 +150,20 @@ What was not run
   ``tau`` near the inverter's 8 to 10 ps the risk is negligible by many orders of magnitude. At
   the generous reset rate it would no longer be negligible if ``tau`` at SS were above about
   22 ps.
+
+Routed four-lane layout
+-----------------------
+
+``make four-lane-reset-sample`` on ``r64-final`` (the derivative's first full pass, with its
+final SPEF, SS, mode func)::
+
+   Sample flop u_ctl_rst_sync/rst_n_sampled$_DFF_P_ in 6_final.odb, SS, mode func, propagated clocks, 6_final.spef
+   clock       endpoints slack (ps)
+   clk                 2      570.7
+   ctl_clk           115     1294.4
+   settling_ps 570.7
+
+The routed figure is 39.5 ps below the tree estimate of ``r62-cts`` above, on another floorplan.
+At 570.7 ps, T0 = 30 ps, 562.5 MHz and one fall per millisecond the MTBF is 3.6e23 s at a tau of
+10 ps, 2.0e15 s at 15 ps, 1.5e11 s at 20 ps and 4.9e8 s (15 years) at 25 ps, and stays above
+1,000 years for tau below 21 ps.
