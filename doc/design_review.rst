@@ -211,7 +211,9 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
      - The tables stand against the LLR FIFO's halo, 5.4 to 13.8 um east of the column, with
        29.3 um of rows east of them (``four_lane/floorplan.patch``).
      - sign-off drop of ``r64``, and of ``r62`` with the tables where they were
-     - see ``runs/four-lane-first-pass.rst``
+     - pass: ``r64-signoff`` reads VSS 2.26% at the power virus and 2.83% at 1.25 times, against
+       2.4% and 3%, its worst point the buffer of a FIFO macro's clock beside the tables. ``r62``
+       stopped before routing, and the corrected estimate put its table 0 at VSS 2.99%
    * - D2
      - The logic power doubled only the lanes and the LLR generator, though the loader, SINR unit,
        ingress, sequencer, FIFO and egress also do twice the work per cycle: about 69 mW of logic
@@ -219,7 +221,7 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
      - medium
      - The drop estimate takes 70 mW of logic. The sign-off power replaces every estimate.
      - drop estimate of ``r64-place``, power of ``r64-signoff``
-     - see ``runs/four-lane-first-pass.rst``
+     - ``r64-signoff`` measured 162.8 mW, 56.5 mW of it logic, below both estimates
    * - D3
      - Channel 1 holds the ingress, the SINR unit and the sequencer as well as its lane, and 1.0's
        growth from placement to the final database (1.129 times) takes it from 57.8% to 65.2%.
@@ -228,7 +230,8 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
      - Channels of 20, 28, 28 and 20 um from the west in place of four of 24 um, so that the two
        inner channels, which draw the shared units, have a fifth more rows (24 um against 20).
      - region densities of ``r64-place`` and ``r64-cts``, floorplan rules on the final database
-     - see ``runs/four-lane-first-pass.rst``
+     - pass: on ``r64-final`` channel 1 reads 61.1% and channel 2 63.0%, every region under 65%
+       (``r62-cts`` had channel 1 at 66.7%)
    * - D4
      - The north pins may spread over 261 um against 1.0's 242 um, and ``wgt_tvalid`` selects the
        beat in every beat register, on the path that closed 1.0 at +4.5 ps.
@@ -236,7 +239,8 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
      - None in the first pass: the pins keep 1.0's rule, and the path is timed in every mode and
        corner at sign-off. If it fails there, the pins are confined over the loader.
      - setup of the ``wgt_*`` paths in ``r64-signoff``
-     - see ``runs/four-lane-first-pass.rst``
+     - pass: the weight port's paths are not among the five worst ``clk`` paths at SS in
+       ``r64-signoff`` (the fifth is +17.8 ps); the worst is the sample port at +7.5 ps
    * - D5
      - Read as written, the rule that an RE is issued when the FIFO has room for three beats lets
        three REs still in flight add six beats to a FIFO with three places left at 256QAM.
@@ -257,4 +261,4 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        utilization starts. The derivative's locked limits have no outline goal yet and set its
        own size ceiling, and the specification now says so.
      - the placement report of ``r64-place``
-     - see ``runs/four-lane-first-pass.rst``
+     - ``r64-place``: 95,926 cells in 12,558.3 um2 before the tree; the outline stands
