@@ -131,9 +131,10 @@ sign-off run and own checks  20 min 40 s
 
 The flow's stages took 2 h 14 min of the 2 h 42 min between the start and the end of the own
 checks, the rest being the restart and the wait between the two commands. The detailed route
-peaked at 38.7 GB on 10 threads (1.0: 32.1 GB on 12 threads with 81,311 cells). CI's largest
-process took 1.2 GB, and its whole run is small beside that, so a route on 10 threads leaves about
-9 GB for a CI run beside it; we did not measure the two together.
+peaked at 38.7 GB on 10 threads (1.0: 32.1 GB on 12 threads with 81,311 cells). A CI run at
+``ecebd6f`` raised the machine's use from 9.0 to 16.8 GB at its peak, so beside CI a route on 10
+threads would take 46.5 of the 48 GB. We give the route 8 threads where CI may run beside it; its
+peak on 8 threads has not been measured.
 
 Region densities, measured as for ``r62``:
 
@@ -195,7 +196,11 @@ clock buffer of the loader's gated leaves (VDD, x = 196.5, y = 108.8 um) and the
 macro's clock pin beside the SINR tables (VSS, 248.6 and 27.5 um). The tables against the FIFO,
 5.4 to 13.8 um east of the bump column, keep VSS at 2.83% of 3% at 1.25 times. ``record`` failed
 because ``runs/signoff.csv`` had no row for the derivative. ``r64-record``, the sign-off command
-again with ``--record`` on the same layout, wrote the derivative's rows, which are committed.
+again with ``--record`` on the same layout, wrote the derivative's rows, which are committed, and
+ended ``SIGNOFF FAIL ... failed: clocks`` because it started before the pending rows were
+committed. ``r64-clocks`` (``--only lock,clocks,record`` after they were) reads the clock check as
+open under its row. Its record item failed only because a run limited to those checks gives no
+figure to compare.
 
 The clock check fails on port skew alone: the egress registers ``llr_tlast`` and two others by the
 east pins arrive 59.7 ps after the mean of the 916 ``clk`` port registers at SS. The registers'
@@ -243,7 +248,8 @@ CI
 --
 
 ``.ci/run`` in a fresh clone of ``9b65aac`` with an empty HOME passed in 11 min 15 s, beside the
-global route of ``r64`` (672% of a core on average, its largest process 1.2 GB). It runs the
+global route of ``r64`` (672% of a core on average, its largest process 1.2 GB), and in a fresh
+clone of ``ecebd6f`` in 10 min 0 s, beside ``r64-clocks``. It runs the
 function checks of 1.0, of the 1.1 patch and of the derivative, and the synthesis, floorplan,
 global placement, early check and floorplan rules of 1.0 and of the derivative.
 
@@ -256,3 +262,6 @@ What was not run
 * The derivative's views are built by ``make four-lane-signoff`` and not committed, because they
   are handed off only at its release.
 * ``r62`` did not reach detailed route, so there is no sign-off drop of the first table placement.
+* The settling time of the control reset's sample flop on the release 1.1 layout, since no 1.1
+  database was built on this machine (``reset-sample.rst``).
+* The detailed route and a CI run side by side, and the route's peak on 8 threads.

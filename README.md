@@ -97,7 +97,8 @@ the timing-driven and routability-driven modes, since none of these checks depen
 | `make eco-figures` | the scan chain table of the ECO netlist (`doc/scan_chains_1.1.rst`) |
 
 With the derivative's checks, CI passed at 9b65aac in 11 min 15 s in a clean clone with an empty
-HOME, beside the global route of `r64`. Before the derivative, CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
+HOME, beside the global route of `r64`, and at ecebd6f in 10 min 0 s beside a sign-off run of the
+derivative's clocks. Before the derivative, CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
 at commit 5f135db (synthesis with the function checks beside it, floorplan, global placement and
 legalization, then the early check beside the floorplan rules). At 49191b4 it passed in 24 min
 16 s pinned to 3 cores, beside a detailed route on 12 threads, and at 827ee87 in 21 min 11 s
@@ -243,7 +244,7 @@ channel 1. The drop maps of `r64-signoff` are `doc/figures/four_lane/drop_VDD.pn
 | Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 12 of 12 runs, 24 of 24 on both netlists; 98.4% lines, 96.2% branches; 28 of 30, 17 of 20 | r64-signoff |
 | Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,432 flops on 16 chains, 782 shifts; known from cycle 16 of reset; 15 cycles | r64-final |
 | Liberty views | within 3 ps of the block | 2 of 13 port groups over: `smp_out` and `axil_out` hold up to 5.98 ps at FF: **miss** | r64-final |
-| Sign-off | SIGNOFF PASS | `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: clocks, record` in `r64-signoff`; `record` written by `r64-record` | r64-signoff |
+| Sign-off | SIGNOFF PASS | `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: clocks, record` in `r64-signoff`; `record` written by `r64-record`; with the pending rows committed, clocks reads open (`r64-clocks`, `--only lock,clocks`), so a whole run would read OPEN, which was not run again | r64-signoff |
 
 The misses stand in `signoff/pending`: the port skew, the Liberty check, and the mutant survivor
 that only a change of the locked testbench can catch (`four_lane/bench-survivors.patch`, not
@@ -261,8 +262,10 @@ and are not committed before its release.
 | `make four-lane-reset-sample` | the settling time of the control reset's sample flop at SS on the final database (570.7 ps in `r64-final`) |
 | `make four-lane-figures` | the unit picture, the drop maps and `doc/scan_chains_4lane.rst` |
 
-The detailed route peaked at 38.7 GB on 10 threads, so we run it with 10 threads, which leaves
-about 9 GB for a CI run beside it (its largest process took 1.2 GB). In `r62`, with the first
+The detailed route peaked at 38.7 GB on 10 threads. A CI run added about 7.8 GB to the
+machine's use at its peak (at ecebd6f), so a route on 10 threads beside CI would take 46.5 of the
+48 GB. We therefore give the route 8 threads where CI may run beside it and 10 where it runs
+alone; the peak on 8 threads has not been measured. In `r62`, with the first
 floorplan, the router's pin access crashed inside the global-route repair at 8 threads and again
 at 1 (`runs/four-lane-first-pass.rst`). That fault of the tool may come back on another placement.
 
