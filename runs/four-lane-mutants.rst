@@ -118,5 +118,19 @@ Not run
 * A formal proof of survivors 26, 103 and 105. Their verdicts rest on the RTL as read above,
   since the tool's own proof did not decide them.
 
-Until the bench takes the patch, the derivative's sign-off and CI run the locked bench, and
-survivor 106 stays a survivor there.
+The bench change
+----------------
+
+The locked testbench now holds the change above, so ``four_lane/bench-survivors.patch`` and the
+pending row for the survivor are gone. ``make four-lane-function`` on the locked bench
+(``r65-function``) gave::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 29 s
+   PASS  coverage     3 of 3 items passed, 31 s
+   PASS  mutants      2 of 2 items passed, 153 s
+
+with 28 of 30 mutants caught (93.3%) and 18 of 20 control mutants (90%), 98.4% of lines and
+96.2% of branches. The survivors are 6, 26, 103 and 105, the four that the specification
+accounts for, and 106 is caught. The release 1.1 patch still applies to the locked bench, two
+lines lower.

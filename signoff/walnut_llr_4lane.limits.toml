@@ -128,3 +128,10 @@ max = 32.32
 [[goal]]
 figure = "bench_re_throughput_mps"
 min = 91.7
+
+# Outline fixed at the four-lane RTL freeze: 292.302 x 146.070 um (2:1, 52% of the free area at
+# the start)
+[[goal]]
+figure = "die_area_um2"
+min = 42696.0
+max = 42697.5

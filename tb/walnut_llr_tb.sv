@@ -1110,11 +1110,13 @@ module walnut_llr_tb;
     smp_gap_percent = 5;
     next_slot = 0;
 
-    // Own random slots of every modulation first, with noise variances of any width
+    // Own random slots of every modulation first, with noise variances of any width. Slot m has
+    // one symbol of 24 + m REs, so that the slots end at every RE count modulo four while the next
+    // slot's REs, of another modulation, follow close behind.
     for (int modulation = 0; modulation < 4; modulation++) begin
       wait_weights_sent();
       commit_settings(model.any_width(), 4'($urandom_range(0, 2)), 2'(modulation));
-      void'(send_slot(next_slot, 2, 24, 12, 13));
+      void'(send_slot(next_slot, 1, 24 + modulation, 12, 13));
       next_slot = (next_slot + 1) % 4;
     end
 

@@ -129,7 +129,7 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, pa
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 | `views/` | hand-off LEF abstract and Liberty models (SS, FF, each with an early companion for hold) of the final layout, written by `make views` (`flow/scripts/views.tcl`) |
-| `four_lane/` | the four-lane derivative: its patches, make targets and design description, and the bench change that is not applied |
+| `four_lane/` | the four-lane derivative: its patches, make targets and design description |
 | `eco/` | release 1.1: the patch, the ECO scripts and make targets, the patched copy's design description, and the hand-off LEF and Liberty models of the ECO layout under `eco/views/` |
 
 ## Releases
@@ -246,9 +246,9 @@ channel 1. The drop maps of `r64-signoff` are `doc/figures/four_lane/drop_VDD.pn
 | Liberty views | within 3 ps of the block | 2 of 13 port groups over: `smp_out` and `axil_out` hold up to 5.98 ps at FF: **miss** | r64-final |
 | Sign-off | SIGNOFF PASS | `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: clocks, record` in `r64-signoff`; `record` written by `r64-record`; with the pending rows committed, clocks reads open (`r64-clocks`, `--only lock,clocks`), so a whole run would read OPEN, which was not run again | r64-signoff |
 
-The misses stand in `signoff/pending`: the port skew, the Liberty check, and the mutant survivor
-that only a change of the locked testbench can catch (`four_lane/bench-survivors.patch`, not
-applied). The derivative's RTL is frozen at c747dac, the commit of `four_lane/lanes.patch`; no RTL
+The misses stand in `signoff/pending`: the port skew and the Liberty check. Mutant survivor 106,
+a gap of the bench, is caught since the locked testbench took the change of the modulations run
+(28 of 30 and 18 of 20 mutants in `r65-function`, `runs/four-lane-mutants.rst`). The derivative's RTL is frozen at c747dac, the commit of `four_lane/lanes.patch`; no RTL
 change was needed for its timing. The derivative's views are built by `make four-lane-signoff`
 and are not committed before its release.
 
