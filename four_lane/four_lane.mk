@@ -8,12 +8,16 @@
 FOUR_LANE_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FOUR_LANE_BUILD = $(OUT)/four_lane
 FOUR_LANE_SOURCE = $(FOUR_LANE_BUILD)/source
-FOUR_LANE_PATCHES = $(ECO_PATCH) $(FOUR_LANE_DIR)/lanes.patch $(FOUR_LANE_DIR)/floorplan.patch
+FOUR_LANE_PATCHES = $(ECO_PATCH) $(FOUR_LANE_DIR)/lanes.patch $(FOUR_LANE_DIR)/floorplan.patch \
+  $(FOUR_LANE_DIR)/clock.patch $(FOUR_LANE_DIR)/views.patch
 FOUR_LANE_COPIED = Makefile rtl tb flow scripts macros eco four_lane
 FOUR_LANE_CONFIG = signoff/walnut_llr_4lane.toml
 FOUR_LANE_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_4lane
-FOUR_LANE_VIEW_RUN ?= r64-final
-FOUR_LANE_CORES ?= $(FLOW_CORES)
+FOUR_LANE_VIEW_RUN ?= r65-final
+# One thread count for every run of the derivative, since only then do runs repeat exactly. At 10
+# threads the detailed route peaked at 38.7 GB (r64), and a CI run adds 7.8 GB, so 8 threads
+# leave room for CI beside the route in 48 GB.
+FOUR_LANE_CORES := 8
 
 # The copy's make, with its build folders outside the copy, so that a new copy keeps them.
 # The outline that flow.mk exports for 1.0 must not reach the copy, whose flow.mk sets its own.
@@ -27,7 +31,7 @@ FOUR_LANE_FLOW = $(FOUR_LANE_MAKE) FLOW_BUILD=$(FOUR_LANE_ABS)/flow \
 FOUR_LANE_RESULTS = $(FOUR_LANE_BUILD)/flow/results/asap7/walnut_llr/base
 FOUR_LANE_REPORTS = $(FOUR_LANE_BUILD)/flow/reports/asap7/walnut_llr/base
 
-.PHONY: four-lane-source four-lane-function four-lane-synth four-lane-place four-lane-final \
+.PHONY: release-2.0 four-lane-source four-lane-function four-lane-synth four-lane-place four-lane-final \
   four-lane-views four-lane-early four-lane-check-floorplan four-lane-signoff four-lane-figures
 
 # Patched copy: release 1.1, then four lanes, then the outline. The copy is made aside and
@@ -108,3 +112,26 @@ four-lane-figures:
 	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(FOUR_LANE_RESULTS)/6_final.def $(FOUR_LANE_FIGURES)/units.png
 	$(KLAYOUT_PYTHON) scripts/drop_map.py $(FOUR_LANE_SIGNOFF_OUT)/ir $(FOUR_LANE_FIGURES)
 	$(KLAYOUT_PYTHON) scripts/chain_table.py $(FOUR_LANE_SIGNOFF_OUT)/layout/final.v doc/scan_chains_4lane.rst
+
+# Worst slack of each interface's port paths and of the sample broadcast at SS and FF, mode func,
+# with the sign-off run's parasitics
+.PHONY: four-lane-port-paths
+define four_lane_port_paths
+$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FOUR_LANE_SOURCE))/flow/config.mk \
+  WORK_HOME=$(FOUR_LANE_ABS)/port_paths NUM_CORES=2 CORNERS=$(1) run \
+  RUN_SCRIPT=$(abspath scripts/port_paths.tcl) RUN_LOG_NAME_STEM=port_paths_$(2) \
+  CHECK_ODB=$(FOUR_LANE_FINAL_ODB) CHECK_SPEF=$(abspath $(FOUR_LANE_SIGNOFF_OUT))/parasitics/$(2).spef \
+  CHECK_SDC=$(abspath $(FOUR_LANE_SOURCE))/flow/constraints/walnut_llr.sdc \
+  CHECK_REPORT=$(FOUR_LANE_ABS)/port_paths_$(2).txt
+endef
+four-lane-port-paths:
+	$(call four_lane_port_paths,slow,SS) && $(call four_lane_port_paths,fast,FF)
+
+# Release 2.0: the derivative from RTL to GDS, its views, the sign-off run under the release bars
+# with its figures recorded, every own check and the pictures
+release-2.0:
+	status=0; \
+	$(MAKE) --no-print-directory four-lane-signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	$(MAKE) --no-print-directory four-lane-port-paths || status=1; \
+	$(MAKE) --no-print-directory four-lane-figures || status=1; \
+	exit $$status

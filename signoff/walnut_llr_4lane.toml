@@ -13,6 +13,28 @@ synth = "build/four_lane/flow/results/asap7/walnut_llr/base/1_2_yosys.v"
 odb = "build/four_lane/flow/results/asap7/walnut_llr/base/$stage.odb"
 gds = "build/four_lane/flow/results/asap7/walnut_llr/base/6_final.gds"
 
+# Hand-off views of the release layout, built by make four-lane-views and committed under
+# views/four_lane/
+[[rebuilt]]
+committed = "views/four_lane/walnut_llr.lef"
+built = "build/four_lane/views/walnut_llr.lef"
+
+[[rebuilt]]
+committed = "views/four_lane/walnut_llr_SS.lib"
+built = "build/four_lane/views/walnut_llr_SS.lib"
+
+[[rebuilt]]
+committed = "views/four_lane/walnut_llr_FF.lib"
+built = "build/four_lane/views/walnut_llr_FF.lib"
+
+[[rebuilt]]
+committed = "views/four_lane/walnut_llr_SS_early.lib"
+built = "build/four_lane/views/walnut_llr_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/four_lane/walnut_llr_FF_early.lib"
+built = "build/four_lane/views/walnut_llr_FF_early.lib"
+
 [[mode]]
 name = "func"
 sdc = ["build/four_lane/source/flow/constraints/walnut_llr.sdc"]
