@@ -1226,8 +1226,23 @@ bits in front of ``weight_i`` and ``weight_q`` in every lane, so it is the heavi
 From the west end of the band to lane 3 is about 230 um. Each stage has 889 ps less 27 ps of
 uncertainty, and the 5% derate on the path leaves about 820 ps for clock to output, wire and
 setup. Where the placer puts the sequencer decides how the span splits between the two stages. In
-``r62-place`` the ingress and the sequencer sat near x = 95 to 110 um, which shortened the span to
-about 100 um on either side.
+``r62-place`` and ``r64-place`` the ingress and the sequencer sat near x = 85 to 110 um, in
+channel 1, which shortened the span to about 100 um on either side. The sample port then had the
+block's worst setup path, ``smp_tuser[1]`` into ``u_smp_ingress/g_entry[0].g_beat[1].beat_value[16]``
+at +7.5 ps on ``r64``, because its 72 input pins stand at y = 44.8 to 51.6 um on the west edge and
+the beat registers some 70 um east of them.
+
+The global placer puts the ingress next to the sequencer because the RE buffer's 512-bit output
+outweighs the 72 pins of the port. From ``r65`` on, the place stage keeps the ingress by the pins.
+After global placement it moves every ingress cell, in the arrangement that the placer gave them,
+into a box at the west end of the band under the west weight macro (x = 2.1 to 27.8 um,
+y = 22.6 to 52.6 um, 55% of its rows), holds them there and places the rest again from where it
+stands (``flow/scripts/ingress_guide.tcl`` in the derivative's floorplan patch). A placement region
+would do the same directly, but the installed placer counts every tap cell of the die as fixed area
+inside a region (844 um2 in a box of 785 um2) and diverges (``GPL-0307``). The 512-bit bus to the
+sequencer is then the first broadcast stage's long span, and lane 0 gives the box the west end of
+its foot. ``scripts/port_paths.tcl`` (``make four-lane-port-paths``) reports the worst slack of each
+port group and of both broadcast stages.
 
 Each lane's weight read stays inside its channel. The read request leaves the sequencer's
 ``read_layer``, ``read_buffer`` and ``read_address`` registers in the band, passes the loader's
@@ -1266,6 +1281,18 @@ level above them. We therefore expect 360 to 410 ps. The port budgets are taken 
 mean arrival, so a deeper tree does not take from them. It costs the 5% derate on longer clock
 paths below the common point, more clock power and more spread at the port registers, which
 sign-off holds to 44.5 ps (1.0: 18.4 ps).
+
+On ``r64`` three ``llr_`` port registers by the east pins arrived 60 ps after the mean at SS
+(44.45 ps allowed). The tree builder had left their level-6 branch buffer,
+``clkbuf_6_56_0_clk_regs``, beside its parent at (211.2, 123.5) um, and its net ran 136 um to
+twelve leaf buffers and three macro clock buffers around the egress. That one stage took 81 to
+96 ps against 22 to 36 ps for the others. From ``r65`` on, the tree stage moves every branch
+buffer of the register tree whose loads' centre lies more than 40 um from it to that centre, so
+that the long wire is its input with one load (``flow/scripts/cts_post.tcl`` in the derivative's
+clock patch). On the routed database a round of threshold swaps then takes the clock buffers of
+any port register still more than 65% of the limit after the mean to SLVT, leaf first, without
+costing setup (``flow/scripts/clock_skew_eco.tcl``). On ``r64``'s database that round alone
+brought the worst register from 59.7 to 31.3 ps at SS and from 53.8 to 44.0 ps at FF.
 
 Power grid and drop
 -------------------
@@ -1311,9 +1338,13 @@ more times. On 1.0's placement the recount makes 2.04 of the 3.38 points on VDD 
 loader and the LLR generator. With the recount taken off and each feed point of the sign-off
 configuration fed as its own source, the estimate reads VDD 1.84% and VSS 2.23% on 1.0's
 placement, against 1.97% and 2.28% at sign-off at the same table nodes, and VSS 2.99% at table 0
-on ``r62-place``, which confirms the move of the tables. That correction is not in the place
-stage of ``r64``, whose estimate (70 mW of logic) still carries the recount, so we read its map
-for where the drop lies and not for how large it is.
+on ``r62-place``, which confirms the move of the tables. That correction was not in the place
+stage of ``r64``, whose estimate (70 mW of logic) still carried the recount. From ``r65`` on the
+derivative's place stage has it (``flow/scripts/ir_estimate.tcl`` in its floorplan patch, 1.0's
+script unchanged). On ``r65-place`` it reads VDD 2.28% and VSS 3.63% at 1.25 times, the worst
+points at an egress register and the LLR generator's capture gate east of the tables. It still
+charges 70 mW of logic at the slow corner, where sign-off measured 56.5 mW on ``r64``, and puts
+that power on the design at one activity, so it reads high on the clock gates.
 
 The grid is sized from the current map of the placed design (``r64-place``), and the derivative's
 drop at sign-off decides whether straps change. A grid change comes before the final route, as on

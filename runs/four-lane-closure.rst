@@ -1,0 +1,194 @@
+Four-lane closure and release 2.0
+=================================
+
+The first full pass of the derivative (``r64``, ``four-lane-first-pass.rst``) left three misses:
+the port skew of three egress registers, the Liberty check of ``smp_out`` and ``axil_out``, and
+mutant survivor 106. The last was closed by the locked testbench (``four-lane-mutants.rst``).
+This record traces the other two and the sample port's setup path to their causes, gives the
+fixes, and follows them through ``r65`` (the fixes on the working checkout) and ``r66`` (``make
+release-2.0`` in a fresh clone).
+
+Every fix sits in the derivative's patches, so no file of 1.0 or 1.1 changes:
+``four_lane/floorplan.patch`` (ingress guide, drop estimate), ``four_lane/clock.patch`` (tree
+taps, clock-buffer swap round) and ``four_lane/views.patch`` (Liberty output arcs).
+
+Port skew
+---------
+
+Sign-off on ``r64`` (item ``clocks``)::
+
+   port_skew/func/SS/clk  fail  0.059735 ns (at most 0.04445), u_llr_egress/llr_tlast$_SDFFE_PP0P_/CLK at 0.4817, mean 0.422; 3 of 916 port registers over
+   port_skew/func/FF/clk  fail  0.053818 ns (at most 0.04445), u_llr_egress/llr_tlast$_SDFFE_PP0P_/CLK at 0.311, mean 0.2572; 3 of 916 port registers over
+
+The three late registers are the egress control flops ``llr_tlast``, ``llr_tvalid`` and
+``skid_valid`` at x = 285 um, y = 63 to 73 um, all on one branch of the register tree. We traced
+their clock path on sign-off's own layout, parasitics, Liberty and SDC, and our figures matched
+sign-off's to the digit (59.7 and 53.8 ps, means 422.0 and 257.2 ps, 916 port registers). At SS,
+early and late arrival at each buffer's input:
+
+=============================== ============== ================ ===========================
+Input                           Place (um)     Arrival (ps)     Driving net
+=============================== ============== ================ ===========================
+``clkbuf_0_clk_regs/A``         151.1, 72.5    172.2 / 194.0    8,352 sinks below
+``clkbuf_1_1_0_clk_regs/A``     196.3, 72.8    201.1 / 226.6    span 62 um
+``clkbuf_2_3_0_clk_regs/A``     211.2, 64.1    229.3 / 258.5
+``clkbuf_3_7_0_clk_regs/A``     211.2, 96.5    256.3 / 289.3
+``clkbuf_4_14_0_clk_regs/A``    211.2, 126.2   284.6 / 321.6
+``clkbuf_6_56_0_clk_regs/A``    211.2, 123.5   315.4 / 356.6    span 91 um
+``clkbuf_leaf_305_clk_regs/A``  282.6, 71.4    396.2 / 453.0    span 136 um, 15 loads
+``llr_tlast/CLK``               285.4, 72.2    449.1 / 514.3    leaf, 10 sinks
+=============================== ============== ================ ===========================
+
+Down to level 4 every stage takes 27 to 35 ps, as on the rest of the tree. The tree builder left
+the level-6 buffer ``clkbuf_6_56_0`` beside its parent in the north of the die, while its twelve
+leaf buffers and three macro clock buffers lie 38 to 76 um east and 42 to 61 um south, around
+the egress. That stage takes 81 ps early and 96 ps late, and the leaf below it 53 and 61 ps
+against about 31 and 37 ps for a typical leaf. The earliest port register,
+``u_sinr_unit/gain_part[1][12]`` (``scan_out[11]``, 407.6 ps), sits on a branch whose buffers
+stand among their loads, with no stage over 42 ps. The egress data registers behind the head
+clock gate arrive at 424 to 429 ps, since the gate balance already delays them.
+
+Fix. The tree stage now moves every branch buffer of the register tree whose loads' centre lies
+more than 40 um away to that centre (``cts_post.tcl``), so that the long wire becomes its input,
+with one load. On the routed database, a first ECO round (``clock_skew_eco.tcl``) swaps the
+clock buffers of any port register still more than 65% of the limit after the mean to SLVT,
+leaf first, as long as setup at SS stays at or above the lower of +7.5 ps and its value before.
+The kit's flavours share one layout, so no wire moves. Run alone on ``r64``'s routed database,
+the round swapped six buffers (three leaves, ``clkbuf_6_56_0``, ``4_14_0`` and ``3_7_0``) and
+gave::
+
+   before (slow): port skew 59.7 ps at u_llr_egress/llr_tlast$_SDFFE_PP0P_/CLK, mean arrival 422.0 ps, 3 port registers over 44.45 ps; setup WNS 7.5 ps, hold WNS 11.9 ps
+   after (slow): port skew 31.3 ps at u_llr_egress/llr_tlast$_SDFFE_PP0P_/CLK, mean arrival 421.3 ps, 0 port registers over 44.45 ps; setup WNS 7.5 ps, hold WNS 8.4 ps
+
+and 44.0 ps at FF, 0.45 ps inside the limit, which is why the cause is fixed in the tree and the
+round only takes what the route leaves. Port-register arrivals of ``r64`` by interface, worst
+distance from the mean of all registers of the clock (limit 44.45 ps for ``clk``, 88.9 ps for
+``ctl_clk``):
+
+========= ======== ===== ============== ============== ==============
+Interface Clock    Regs  SS min / max   SS worst off   FF worst off
+========= ======== ===== ============== ============== ==============
+smp       clk      608   413.2 / 443.9  22.0           17.8
+wgt       clk      142   410.2 / 438.0  16.0           7.8
+llr       clk      133   412.7 / 481.7  **59.7**       **53.8**
+ctl       clk      1     418.7          3.2            0.0
+scan      clk      32    407.6 / 436.0  14.3           15.4
+axil      ctl_clk  64    422.7 / 439.0  9.8            7.5
+jtag      tck      21    129.9 / 143.8  13.1           9.9
+========= ======== ===== ============== ============== ==============
+
+On ``r65``'s tree (the stage's estimate at SS) the tap step moved 16 branch buffers by 42 to
+96 um, ``clkbuf_6_56_0`` by 91.3 um. The registers' mean arrival fell from 430.7 to 394.6 ps and
+the port registers spread from 368.4 to 407.9 ps, 26.2 ps from the mean at worst, against 418.8
+to 485.0 ps (54.3 ps) on ``r64``'s tree.
+
+Liberty check
+-------------
+
+On ``r64`` the views differed from the block by up to 5.98 ps of hold at ``smp_out`` and 5.53 ps
+at ``axil_out`` at FF, and by 5.79 ps of setup at ``smp_out`` at FF too (the first record gave
+only the hold figures). The cause is how ``write_timing_model`` builds an output arc. It takes
+the arrival at the port with no load and adds the driving cell's own delay and transition against
+load, as if the load sat on the driver pin, and so leaves out the resistance of the wire between
+the driver and the port. On ``r64`` the port buffer of ``smp_tready`` stood 129 um from its pin,
+with 43 ps of wire at SS, and 13 of the ``axil_rdata`` buffers stood 70 to 115 um from theirs::
+
+           60.082    1.008  507.683 ^ output598/A (BUFx2_ASAP7_75t_L)
+  25.810  174.023   70.668  578.351 ^ output598/Y (BUFx2_ASAP7_75t_L)
+          213.574   43.331  621.682 ^ smp_tready (out)
+
+The model reads 617.73 ps there at 20.81 fF of pin capacitance and the check's 5 fF, 3.95 ps
+early, which is the check's +3.96 ps of setup. The early companion was the late model with each
+arc moved by a constant, so it carried the same error. 1.0 passed because its AXI4-Lite buffers
+sat at their pins (at most 0.24 fF of port net) and its ``smp_tready`` error (1.9 to 2.0 ps) was
+the same effect below the limit. The check itself judges each group's worst slack, so before the
+fix 27 of 366 output arcs at SS and 30 at FF were more than 3 ps off, up to 9.9 ps
+(``axil_rdata[0]`` at FF), behind groups that showed less. That is a weakness of our check that
+stays.
+
+``four_lane/view_writer_case`` shows the view writer on two flops, each with a ``BUFx2`` into a
+20 fF port net, one lumped at the driver and one behind 4 kohm of wire (``results.txt``, written
+by its ``run.sh`` with the installed ``sta``)::
+
+   q_near rise SS  model-block   -0.04 ps  slew model-block   -6.19 ps
+   q_far  rise SS  model-block   -8.68 ps  slew model-block  -89.90 ps
+   q_far  rise FF  model-block  -11.15 ps  slew model-block -111.99 ps
+
+Fix. The Liberty session now measures every clocked output arc at the port at seven external
+loads (0 to 92.16 fF), delay and transition, the latest arrival for the late model and the
+earliest for its companion, and rewrites those tables on an axis of the pin's capacitance plus
+the load (``views.tcl``). A port load set after ``read_spef`` does not reach a net with
+parasitics, so the session reads the SPEF again after each load. Constraint arcs, clock arcs,
+pin capacitances and the five ``ctl_rst_n`` arcs stay as written. On ``r64``'s database, with the
+check and its 3 ps unchanged (view minus block, ps):
+
+=========== ================= ================= ================= =================
+Group       SS setup          SS hold           FF setup          FF hold
+            before / after    before / after    before / after    before / after
+=========== ================= ================= ================= =================
+smp_out     **+3.96** / +0.21 **-4.26** / -0.06 **+5.79** / 0.00  **-5.98** / -0.00
+wgt_out     +1.66 / +0.01     -1.35 / 0.00      +1.21 / +0.01     -1.33 / 0.00
+llr_out     +0.61 / +0.10     -0.18 / +0.01     +0.61 / +0.02     -0.20 / 0.00
+axil_out    +0.48 / +0.03     **-3.91** / +0.15 +1.14 / +0.09     **-5.53** / -0.00
+tap_out     +0.34 / +0.01     -0.30 / -0.01     +0.31 / -0.00     -0.34 / -0.01
+scan_out    +0.25 / 0.00      -0.16 / -0.00     +0.23 / -0.00     -0.18 / 0.00
+inputs      within 0.01       within 0.01       within 0.01       within 0.01
+=========== ================= ================= ================= =================
+
+Each Liberty session takes about 6 minutes longer. The layout's part of the cause, port buffers
+far from their pins, is smaller on ``r65`` for ``smp_tready``, whose ingress now stands by the
+west pins, and is otherwise not changed.
+
+Sample port setup
+-----------------
+
+The worst path of ``r64`` was ``smp_tuser[1]`` into
+``u_smp_ingress/g_entry[0].g_beat[1].beat_value[16]`` at +7.5 ps, with the ingress placed in
+channel 1 about 70 um east of the west pins. The placer draws it there because the RE buffer's
+512 bits go to the sequencer, which sits at the centre of the four lanes. A placement region for
+the ingress failed in the installed placer on a copy of ``r64``'s database (both region types)::
+
+   [INFO GPL-0015] Region area:                   784.640 um^2
+   [INFO GPL-0017] Fixed instances area:          844.007 um^2
+   [INFO GPL-0019] Utilization:                  -757.397 %
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+The 844 um2 are the die's 5,282 tap cells, all counted as fixed area inside the region. The
+place stage therefore moves the ingress after global placement instead
+(``ingress_guide.tcl``): each ingress cell goes into a box at the west end of the band, at its
+relative place in the ingress as placed, the ingress is held there, and the rest is placed again
+from where it stands (``global_placement -skip_initial_place``; ``-incremental`` places only
+unplaced cells and skipped every one). On a copy of ``r64``'s global placement this took 218 s
+and raised the wire length from 3.87e5 to 4.30e5 um, about what 512 bits over 70 um add. Placed
+centres (10th, 50th and 90th percentile of the cells, um):
+
+================ ============================= =============================
+Unit             ``r64-place`` x / y            ``r65-place`` x / y
+================ ============================= =============================
+ingress          31.6, 84.2, 95.5 / 70.2,       4.0, 12.7, 21.0 / 27.0, 38.9,
+                 85.6, 98.8                     48.9
+sequencer        27.6, 89.0, 197.5 / 64.3,      16.4, 32.7, 197.6 / 19.7,
+                 77.5, 90.7                     69.4, 89.6
+lane 0           9.4, 25.1, 41.7 / 7.0, 29.7,   23.0, 39.2, 60.4 / 5.4, 22.1,
+                 53.5                           64.8
+================ ============================= =============================
+
+Lane 0 gave the box the west end of its foot and spread east and up into its channel.
+
+Drop estimate
+-------------
+
+The place stage's estimate now takes the idle logic's run off each SRAM run and feeds each
+sign-off feed point as a source of its own (``drop-estimate.rst``). On ``r65-place``::
+
+   Logic 87.5 mW at activity 0.065
+   Static drop VDD 16.0 mV, 2.28% of 0.70 V, worst at u_llr_egress/skid_data\[38\]$_DFF_P_/VDD (263.1150, 39.1500)
+   Static drop VSS 25.4 mV, 3.63% of 0.70 V, worst at u_llr_gen/u_capture_gate/u_icg/VSS (263.5200, 12.4200)
+
+where ``r64-place`` read 3.22% and 3.94% with the recount.
+
+Tool fault of ``r62``
+---------------------
+
+``r62``'s global route crashed in the router's pin access during its setup repair. Neither
+``r65`` nor ``r66`` met it.
