@@ -365,7 +365,7 @@ carries a whole carrier, so the chip needs eight slices instead of sixteen.
 ============================= ============================== ==============================
 Item                          Two-lane slice                 Four-lane derivative
 ============================= ============================== ==============================
-releases                      1.0, 1.1                       none yet
+releases                      1.0, 1.1                       2.0
 outline                       273.186 x 136.350 um           292.302 x 146.070 um
 RE rate of one slice          70.3 M RE/s                    140.6 M RE/s
 slices per carrier, per chip  2, 16                          1, 8
@@ -383,6 +383,81 @@ and with it the name of every view. Software tells them apart by the ``LANES`` f
 go through one slice, and the chip splits nothing.
 
 The bump array is centred on whichever slice is placed, with bump (i, j) VDD when i + j is even
-on both. On the four-lane outline no bump stands over the keep-out. The derivative's views, its
-drop figures and its scan chains are not handed off until its release, and the figures elsewhere
-in this note are the two-lane slice's.
+on both. On the four-lane outline no bump stands over the keep-out.
+
+
+Four-lane slice, release 2.0
+============================
+
+The four-lane slice is handed off as release 2.0. What the sections above say of the two-lane
+slice holds for it, with the differences below.
+
+Pins
+----
+
+The pins stand on the same edges as on the two-lane slice, over the larger outline, with 1 um of
+clearance from the macros' halos and the keep-out.
+
+====== ========================== ===== =================================================
+Edge   Ports                      Pins  Range (um)
+====== ========================== ===== =================================================
+West   ``smp_*``                  71    y = 0 to 51.624, below the weight row
+North  ``wgt_*``                  131   x = 0 to 261.302, west of the keep-out
+East   ``llr_*``                  131   y = 71.352 to 115.07, between the upper SINR table
+                                        and the keep-out
+South  control, TAP, scan, clock  149   x = 0 to 292.302
+       and resets
+====== ========================== ===== =================================================
+
+The port budgets, the drive and load that the block assumes at its ports, the clocks and the
+resets are those of Pins and budgets, Clocks and Resets above. The 16 scan chains of the
+release's final netlist are listed in ``scan_chains_4lane.rst`` (@SCAN@ flops).
+
+Views
+-----
+
+``make four-lane-views`` writes the views of the derivative's final database into
+``build/four_lane/views``: the GDS, the LEF abstract, a pair of Liberty models for SS and a pair
+for FF, the netlist, one SPEF per corner and the SDC of each mode, in the same sessions as the
+two-lane views. The LEF abstract and the four Liberty models of ``@VIEWRUN@`` are committed under
+``views/four_lane/``, each naming that run in its first line, and the release run compares them
+with the views it builds again (``rebuilt``). The GDS, netlist, SPEF and SDC files are built by
+make and not committed.
+
+The four-lane Liberty models differ from the two-lane ones in how their output arcs are made.
+``write_timing_model`` takes each output's arrival without a load and adds the driving cell's own
+curve, as if the load sat on the driver pin, so a port buffer far from its pin reads fast (on
+``r64``, 129 um of wire made ``smp_tready`` up to 6 ps fast at FF). The four-lane views therefore
+measure every clocked output arc at the port at seven loads from 0 to 92.16 fF, delay and
+transition, the latest arrival for the late model and the earliest for the early one, on an
+axis of the pin's capacitance plus the load. Read them as the two-lane pairs, the late model for
+setup and the early one for hold. ``make liberty-check`` in the copy (run by the release target)
+compares them with the block at each corner: @LIBCHECK@.
+
+Power and drop
+--------------
+
+At the power virus the release layout draws @POWER@ mW, of which @MACROS@ mW lie in the macros
+(their Liberty power and the estimates). The bumps stand at x = 46.151 + 50i (i = 0 to 4) and
+y = 23.035 + 50j (j = 0 to 2) um, 8 VDD and 7 VSS, and ``signoff/bump_sources_4lane.toml`` gives
+the feed points on the M9 straps under each pad. Static drop of ``@SIGNOFFRUN@`` per rail:
+
+====== ============ ============ ============== ================================== ===================================
+Rail   1 x power    1.25 x       Limit (1.25 x) Worst at (um)                      Picture
+====== ============ ============ ============== ================================== ===================================
+VDD    @VDD1@        @VDD125@        3%             @VDDAT@                  ``figures/four_lane/drop_VDD.png``
+VSS    @VSS1@        @VSS125@        3%             @VSSAT@                  ``figures/four_lane/drop_VSS.png``
+====== ============ ============ ============== ================================== ===================================
+
+The chip's network up to the bumps takes the rest of the 3% per rail, @LEFT@.
+
+What differs from the two-lane slice
+------------------------------------
+
+* The outline (292.302 x 146.070 um against 273.186 x 136.350 um), the pin ranges and the bump
+  positions above, so the chip's floorplan and bump map must be drawn for the slice it places.
+* ``CONFIG`` reads 0x0000_8004, and one slice carries a carrier.
+* The netlist, the scan chains and the views are the derivative's. Every view keeps the cell
+  name ``walnut_llr``, so a chip reads one slice's views, never both.
+* The Liberty models' output arcs are measured at the port, as described above.
+* The power, and with it the drop share left to the chip.

@@ -5,8 +5,11 @@ The first full pass of the derivative (``r64``, ``four-lane-first-pass.rst``) le
 the port skew of three egress registers, the Liberty check of ``smp_out`` and ``axil_out``, and
 mutant survivor 106. The last was closed by the locked testbench (``four-lane-mutants.rst``).
 This record traces the other two and the sample port's setup path to their causes, gives the
-fixes, and follows them through ``r65`` (the fixes on the working checkout) and ``r66`` (``make
-release-2.0`` in a fresh clone).
+fixes, and follows them through ``r65``, the release run (``make release-2.0`` in a fresh clone).
+``r65-trial`` ran the same stage inputs on the working checkout an hour ahead and gave the same
+placement, tree and global route to the last figure. It was stopped in detailed route, because
+two routes of 36 GB do not fit beside each other in 48 GB, and it would have held the release
+run's route back past the time it had.
 
 Every fix sits in the derivative's patches, so no file of 1.0 or 1.1 changes:
 ``four_lane/floorplan.patch`` (ingress guide, drop estimate), ``four_lane/clock.patch`` (tree
@@ -191,4 +194,4 @@ Tool fault of ``r62``
 ---------------------
 
 ``r62``'s global route crashed in the router's pin access during its setup repair. Neither
-``r65`` nor ``r66`` met it.
+``r65-trial`` nor ``r65`` met it.
