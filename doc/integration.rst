@@ -365,15 +365,15 @@ carries a whole carrier, so the chip needs eight slices instead of sixteen.
 ============================= ============================== ==============================
 Item                          Two-lane slice                 Four-lane derivative
 ============================= ============================== ==============================
-releases                      1.0, 1.1                       2.0
+releases                      1.0, 1.1                       2.0, not yet released
 outline                       273.186 x 136.350 um           292.302 x 146.070 um
 RE rate of one slice          70.3 M RE/s                    140.6 M RE/s
 slices per carrier, per chip  2, 16                          1, 8
 ``CONFIG`` value              0x0000_8002                    0x0000_8004
 bump columns                  x = 36.593 + 50i, i = 0 to 4   x = 46.151 + 50i, i = 0 to 4
 bump rows                     y = 18.175 + 50j, j = 0 to 2   y = 23.035 + 50j, j = 0 to 2
-power at the power virus      141.0 mW (``r53-release``)     about 161 mW, an estimate
-scan flops on 16 chains       8,326 (1.1: 8,327)             10,432 (``r62-floorplan``)
+power at the power virus      141.0 mW (``r53-release``)     162.8 mW (``r64-signoff``)
+scan flops on 16 chains       8,326 (1.1: 8,327)             10,432 (``r64-final``)
 ============================= ============================== ==============================
 
 Both have the same ports, pin sides, clocks, resets and port budgets, and the same testbench runs
@@ -389,8 +389,10 @@ on both. On the four-lane outline no bump stands over the keep-out.
 Four-lane slice, release 2.0
 ============================
 
-The four-lane slice is handed off as release 2.0. What the sections above say of the two-lane
-slice holds for it, with the differences below.
+The four-lane slice is to be handed off as release 2.0. Its release run has not yet completed, so
+the figures below are those of its last routed layout, ``r64``, and its views are not yet
+committed. What the sections above say of the two-lane slice holds for it, with the differences
+below.
 
 Pins
 ----
@@ -411,7 +413,7 @@ South  control, TAP, scan, clock  149   x = 0 to 292.302
 
 The port budgets, the drive and load that the block assumes at its ports, the clocks and the
 resets are those of Pins and budgets, Clocks and Resets above. The 16 scan chains of the
-release's final netlist are listed in ``scan_chains_4lane.rst`` (@SCAN@ flops).
+``r64`` final netlist are listed in ``scan_chains_4lane.rst`` (10,432 flops).
 
 Views
 -----
@@ -419,9 +421,9 @@ Views
 ``make four-lane-views`` writes the views of the derivative's final database into
 ``build/four_lane/views``: the GDS, the LEF abstract, a pair of Liberty models for SS and a pair
 for FF, the netlist, one SPEF per corner and the SDC of each mode, in the same sessions as the
-two-lane views. The LEF abstract and the four Liberty models of ``@VIEWRUN@`` are committed under
-``views/four_lane/``, each naming that run in its first line, and the release run compares them
-with the views it builds again (``rebuilt``). The GDS, netlist, SPEF and SDC files are built by
+two-lane views. The LEF abstract and the four Liberty models of the release layout are to be committed under
+``views/four_lane/``, each naming its run in its first line, and sign-off compares them with the
+views built again (``rebuilt``). The GDS, netlist, SPEF and SDC files are built by
 make and not committed.
 
 The four-lane Liberty models differ from the two-lane ones in how their output arcs are made.
@@ -432,24 +434,27 @@ measure every clocked output arc at the port at seven loads from 0 to 92.16 fF, 
 transition, the latest arrival for the late model and the earliest for the early one, on an
 axis of the pin's capacitance plus the load. Read them as the two-lane pairs, the late model for
 setup and the early one for hold. ``make liberty-check`` in the copy (run by the release target)
-compares them with the block at each corner: @LIBCHECK@.
+compares them with the block at each corner. On ``r64``'s database the models of the first pass
+differed by up to 5.98 ps (``smp_out`` hold at FF) against the check's 3 ps, and the measured arcs
+brought every port group within 0.21 ps at SS and 0.09 ps at FF.
 
 Power and drop
 --------------
 
-At the power virus the release layout draws @POWER@ mW, of which @MACROS@ mW lie in the macros
-(their Liberty power and the estimates). The bumps stand at x = 46.151 + 50i (i = 0 to 4) and
+At the power virus ``r64`` draws 162.8 mW, of which 106.3 mW lie in the macros (their Liberty
+power and the estimates). The bumps stand at x = 46.151 + 50i (i = 0 to 4) and
 y = 23.035 + 50j (j = 0 to 2) um, 8 VDD and 7 VSS, and ``signoff/bump_sources_4lane.toml`` gives
-the feed points on the M9 straps under each pad. Static drop of ``@SIGNOFFRUN@`` per rail:
+the feed points on the M9 straps under each pad. Static drop of ``r64-signoff`` per rail:
 
 ====== ============ ============ ============== ================================== ===================================
 Rail   1 x power    1.25 x       Limit (1.25 x) Worst at (um)                      Picture
 ====== ============ ============ ============== ================================== ===================================
-VDD    @VDD1@        @VDD125@        3%             @VDDAT@                  ``figures/four_lane/drop_VDD.png``
-VSS    @VSS1@        @VSS125@        3%             @VSSAT@                  ``figures/four_lane/drop_VSS.png``
+VDD    1.99%        2.49%        3%             (196.5, 108.8), a clock buffer     ``figures/four_lane/drop_VDD.png``
+VSS    2.26%        2.83%        3%             (248.6, 27.5), by SINR table 0     ``figures/four_lane/drop_VSS.png``
 ====== ============ ============ ============== ================================== ===================================
 
-The chip's network up to the bumps takes the rest of the 3% per rail, @LEFT@.
+The chip's network up to the bumps takes the rest of the 3% per rail, 0.51% on VDD and 0.17% on
+VSS (3.6 mV and 1.2 mV), a much smaller share than beside the two-lane slice.
 
 What differs from the two-lane slice
 ------------------------------------

@@ -1234,10 +1234,13 @@ the beat registers some 70 um east of them.
 
 The global placer puts the ingress next to the sequencer because the RE buffer's 512-bit output
 outweighs the 72 pins of the port. From ``r65`` on, the place stage keeps the ingress by the pins.
-After global placement it moves every ingress cell, in the arrangement that the placer gave them,
-into a box at the west end of the band under the west weight macro (x = 2.1 to 27.8 um,
-y = 22.6 to 52.6 um, 55% of its rows), holds them there and places the rest again from where it
-stands (``flow/scripts/ingress_guide.tcl`` in the derivative's floorplan patch). A placement region
+After global placement it moves every ingress cell into a box at the west end of the band under
+the west weight macro, each cell keeping its order in x and in y among the ingress cells, holds
+them there and places the rest again from where it stands (``flow/scripts/ingress_guide.tcl`` in
+the derivative's floorplan patch). The box is 36 um tall under the macro's halo and as wide as
+45% of its rows need (x = 2.1 to 28.3 um, y = 16.6 to 52.6 um). In ``r65`` the cells were scaled
+by position into a box of 55% (x = 2.1 to 27.8 um, y = 22.6 to 52.6 um), which kept the
+ingress's dense middle: its core reached 94% after the tree, and the router stalled there. A placement region
 would do the same directly, but the installed placer counts every tap cell of the die as fixed area
 inside a region (844 um2 in a box of 785 um2) and diverges (``GPL-0307``). The 512-bit bus to the
 sequencer is then the first broadcast stage's long span, and lane 0 gives the box the west end of
@@ -1362,7 +1365,12 @@ pass: 162.8 mW at the power virus (106.3 mW in the macros, so 56.5 mW of logic a
 70 mW estimate), a drop of VDD 2.49% and VSS 2.83% at 1.25 times, regions up to 63.0% on the
 final database, and setup +7.5 ps and hold +4.9 ps in every mode. It is not signed off: the port
 skew of three egress registers (59.7 ps against 44.45 ps) and the Liberty check of its views miss.
-The rows marked approximate above are the plan's and stand as written.
+The closure changes above (the ingress by the west pins, the tree's taps at their loads with the
+swap round, the measured output arcs and the corrected drop estimate) went into the release run
+``r65``, which matched its trial to global route and stopped in detailed route with 65 router
+markers in the ingress box. ``r66`` spreads the ingress evenly over a larger box and has run to
+global route. The record of the closure gives their figures. The rows marked approximate above
+are the plan's and stand as written.
 
 
 Error budget

@@ -113,11 +113,16 @@ r64-grt           d9b0261  global route  +6.1      0         +11.3      0       
 r64-route         d9b0261  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [13]
 r64-final         d9b0261  final         +9.1      0         +4.9       0         0       104,365  13,613      n/r             [13]
 r64-signoff       079bf60  sign-off      +7.5      n/r       +4.9       n/r       0       104,515  13,620      2.49% / 2.83%   [13]
-================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
+r65-trial         bbbe866  detail route  n/r       n/r       n/r        0         n/r     n/r      n/r         n/r             [15]
+r65-place         bbbe866  placement     +15.6     0         n/r        n/r       n/r     96,329   12,599      2.28% / 3.63%   [15]
+r65-cts           bbbe866  clock tree    +0.7      0         +10.0      n/r       n/r     101,485  13,305      n/r             [15]
+r65-grt           bbbe866  global route  -11.3     -0.027    +9.3       0         n/r     n/r      n/r         n/r             [15]
+r65-route         bbbe866  route, stop   n/r       n/r       n/r        0         65      n/r      n/r         n/r             [15]
+@R66ROWS@================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
 [4] ``backend-first-pass.rst`` (with ``flow/backend.mk`` as in the commit that adds that record),
-[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``, [8] ``fourth-pass.rst``, [9] ``fifth-pass.rst``, [10] ``sixth-pass.rst``, [11] ``seventh-pass.rst``, [12] ``eighth-pass.rst``, [13] ``four-lane-first-pass.rst``, [14] ``drop-estimate.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
+[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``, [8] ``fourth-pass.rst``, [9] ``fifth-pass.rst``, [10] ``sixth-pass.rst``, [11] ``seventh-pass.rst``, [12] ``eighth-pass.rst``, [13] ``four-lane-first-pass.rst``, [14] ``drop-estimate.rst``, [15] ``four-lane-closure.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
 the final grid. From ``r11`` on, hold is the worse of the two corners, each timed with one corner
 loaded. For ``r18-final`` and ``r19-signoff`` the WNS is the func mode's at SS; ``r19-signoff``
 also has -4.34 ns of output setup in the shift mode (``ctl_rst_n`` to the AXI4-Lite ready and
@@ -166,3 +171,12 @@ clock power counted once and the sign-off feed points, on that placement (1.25 t
 build folder. Its global-route row gives the repair's own figures, and its drop columns at
 placement the estimate (still with the recount) and at sign-off the sign-off drop at 1.25
 times. Cells and area of the derivative's synthesis row exclude the macros.
+``r65`` is ``make release-2.0`` in a fresh clone of ``bbbe866`` with an empty build folder, the
+derivative's release run. ``r65-trial`` ran the same stage inputs in the working checkout and gave
+the same placement, tree and global route; it was stopped in the first passes of detailed route
+(2,879 router markers after the second) so that the release run's route had the memory. The
+global-route row gives the repair's own figures (setup, and hold from the hold repair), and the
+placement row's drop the corrected estimate. ``r65-route`` was stopped after its eighth pass,
+with 65 markers for the third pass in a row, all in the ingress box. ``r66`` spreads the ingress
+evenly over a box of 45% in the working checkout and ran to global route.
+

@@ -5,7 +5,9 @@ The first full pass of the derivative (``r64``, ``four-lane-first-pass.rst``) le
 the port skew of three egress registers, the Liberty check of ``smp_out`` and ``axil_out``, and
 mutant survivor 106. The last was closed by the locked testbench (``four-lane-mutants.rst``).
 This record traces the other two and the sample port's setup path to their causes, gives the
-fixes, and follows them through ``r65``, the release run (``make release-2.0`` in a fresh clone).
+fixes, and follows them through ``r65``, the release run (``make release-2.0`` in a fresh clone),
+which stopped in detailed route, and ``r66``, which judges the fix of that at placement and
+global route.
 ``r65-trial`` ran the same stage inputs on the working checkout an hour ahead and gave the same
 placement, tree and global route to the last figure. It was stopped in detailed route, because
 two routes of 36 GB do not fit beside each other in 48 GB, and it would have held the release
@@ -190,8 +192,56 @@ sign-off feed point as a source of its own (``drop-estimate.rst``). On ``r65-pla
 
 where ``r64-place`` read 3.22% and 3.94% with the recount.
 
+r65: the release run stopped in detailed route
+-----------------------------------------------
+
+``make release-2.0`` in a fresh clone of ``bbbe866`` with an empty build folder started at 21:40
+and gave, stage by stage, the same figures as ``r65-trial``: placement +15.6 ps at SS after the
+repair (``r64``: +14.7), the tree +0.7 ps on a lane 0 multiplier path with hold met at both
+corners, and the global route's repair -11.3 ps (15 endpoints, -27.1 ps in all, ``r64``: +6.1)
+with no overflow. The tree's estimate put the port registers at 368.4 to 407.9 ps against a mean
+of 394.6 ps, 26.2 ps at worst (``r64``'s tree: 54.3 ps).
+
+The worst setup paths at the tree and at global route are inside lane 0
+(``weight_q`` into ``nibble_product`` and ``imag_part``). Lane 0 gave the ingress the west end of
+its foot, and its launch and capture registers now hang on branches 59 ps apart at SS below a
+common point at the tree's first level.
+
+The detailed route did not converge. Router markers after each pass::
+
+   29135  3919  2879  289  83  66  65  65
+
+Every marker of the last report lies in the ingress box, at x = 6 to 19 um and y = 33 to 48 um,
+between the ingress's own nets (shorts, end-of-line keep-out and spacing on M2 to M4)::
+
+   violation type: Short
+	srcs: net:u_smp_ingress/_0939_ net:u_smp_ingress/net14994
+	bbox = (10.2240, 47.8570) - (10.2420, 47.8850) on Layer M3
+
+Cell density in the box, measured on the stage databases of ``r65`` and ``r64``:
+
+=================================== ============ ============ ============
+Window (um)                         r65 placed   r65 global   r64 global
+                                                 route        route
+=================================== ============ ============ ============
+box, x 2.1 to 27.8, y 22.6 to 52.6  53.4%        63.5%        54.2%
+core, x 5 to 20, y 32 to 49         76.8%        94.1%        57.6%
+=================================== ============ ============ ============
+
+Scaled by position, the ingress kept the dense middle that the placer had given it in channel 1,
+and the ingress was held there while the rest was placed around it, so nothing spread it. The
+tree's and the hold repair's buffers then filled the core to 94%, where the router ran out of
+tracks. We stopped the run at 00:16, after three passes at 65 markers (about 5 min each, of up
+to 64), since it could not have reached sign-off within the session. The route peaked at
+37.6 GB on 8 threads (``r65-trial``: 38.0 GB), 41.9 GB on the machine with the other stages.
+
+Fix. The ingress cells now keep their order in x and in y, and their ranks spread them evenly
+over the box. The box is 36 um tall and sized for 45% of its rows (x = 2.1 to 28.3 um, y = 16.6
+to 52.6 um). ``r66`` judges this at placement and global route.
+
 Tool fault of ``r62``
 ---------------------
 
 ``r62``'s global route crashed in the router's pin access during its setup repair. Neither
-``r65-trial`` nor ``r65`` met it.
+``r65-trial`` nor ``r65`` met it: both global routes ended their repair and the detailed route
+ran its pin access.

@@ -13,8 +13,8 @@ with an empty build folder, built every stage from RTL to GDS and the hand-off v
 of the Liberty models against the block. Release 1.1 changes the control reset so that no
 AXI4-Lite write offered after `ctl_rst_n` falls can act, as a functional ECO on the 1.0 layout
 (`make release-1.1`, see Releases below). A four-lane derivative, one slice per carrier under
-the same cell name, has had its first full pass and is not signed off (see Four-lane derivative
-below).
+the same cell name, has had its first full pass and its closure fixes; its release run (2.0) has
+not completed and it is not signed off (see Four-lane derivative below).
 
 ![Cells by unit](doc/figures/units.png)
 
@@ -129,7 +129,7 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, pa
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 | `views/` | hand-off LEF abstract and Liberty models (SS, FF, each with an early companion for hold) of the final layout, written by `make views` (`flow/scripts/views.tcl`) |
-| `four_lane/` | the four-lane derivative: its patches, make targets and design description |
+| `four_lane/` | the four-lane derivative: its patches, make targets and design description, the port-arrival trace (`port_arrivals/`) and the view writer's small case (`view_writer_case/`) |
 | `eco/` | release 1.1: the patch, the ECO scripts and make targets, the patched copy's design description, and the hand-off LEF and Liberty models of the ECO layout under `eco/views/` |
 
 ## Releases
@@ -207,67 +207,111 @@ those and of the new net in blue, over the orange where they are the same. Every
 The seventh pass released 1.1 first at bd31234, with every net routed again and not signed off
 (`SIGNOFF OPEN`, the goal on rerouted nets missed); that commit is superseded by 6948624.
 
-## Four-lane derivative (first pass, not signed off)
+## Four-lane derivative, release 2.0 (not yet released, not signed off)
 
 The derivative is release 1.1 with `LANES` = 4: lane k computes layer k in one pass of eight
 cycles, so one slice carries 140.6 M RE/s against a carrier's 91.7 M and the chip needs eight
 slices, not sixteen. It is built from a patched copy of the sources and the flow, so that no file
 of 1.0 or 1.1 changes: `make four-lane-source` copies them to `build/four_lane/source` and applies
-`eco/release-1.1.patch`, `four_lane/lanes.patch` (the lane count) and `four_lane/floorplan.patch`
-(the outline, channels of 20, 28, 28 and 20 um, the SINR tables against the LLR FIFO and the drop
-estimate's logic power), and the copy's own targets build it under `build/four_lane`. Its
-sign-off configuration is `signoff/walnut_llr_4lane.toml` with the locked
-`walnut_llr_4lane.limits.toml`. The plan is the specification's section Four-lane derivative,
-its review rows D1 to D6 in `doc/design_review.rst`, and the pass is recorded in
-`runs/four-lane-first-pass.rst`.
+`eco/release-1.1.patch`, then the derivative's patches, and the copy's own targets build it under
+`build/four_lane`:
+
+| Patch | What it changes |
+|---|---|
+| `four_lane/lanes.patch` | `LANES` = 4 |
+| `four_lane/floorplan.patch` | the outline, channels of 20, 28, 28 and 20 um, the SINR tables against the LLR FIFO, the ingress moved by the west pins after global placement, and the drop estimate's logic power with the idle logic counted once |
+| `four_lane/clock.patch` | the register tree's branch buffers moved to the centre of their loads, and a round of clock-buffer threshold swaps for late port registers on the routed database |
+| `four_lane/views.patch` | the Liberty views' clocked output arcs measured at the port at seven loads |
+
+Its sign-off configuration is `signoff/walnut_llr_4lane.toml` with the locked
+`walnut_llr_4lane.limits.toml`. The plan is the specification's section Four-lane derivative and
+its review rows D1 to D6 in `doc/design_review.rst`; the first pass is recorded in
+`runs/four-lane-first-pass.rst`, and the closure and the release run in
+`runs/four-lane-closure.rst`. The integration notes give the slice's pins, views, power and drop
+in their section Four-lane slice, release 2.0.
+
+Release 2.0 has not been made. Its release run `r65` (`make release-2.0` in a fresh clone of
+bbbe866 with an empty build folder) matched its trial stage for stage and stopped in detailed
+route: the router held 65 markers for three passes, all inside the box by the west pins into
+which the place stage had moved the ingress, whose core stood at 94% after the tree. The ingress
+is now spread evenly over a box sized for 45% (`r66`, judged at placement and global route;
+`runs/four-lane-closure.rst`). The figures below are those of the first full pass `r64`, with
+what `r65` and `r66` measured before routing. The release run has to be started early in a
+session: it takes about 3 h 15 min on 15 cores with the detailed route alone on the machine.
+Its views must be committed before its sign-off step, so a run of the same stage inputs has to
+build them first (or the views of the run itself are committed while it writes its SDC views,
+which `rebuilt` then does not check against a second build).
 
 ![Four-lane slice, cells by unit](doc/figures/four_lane/units.png)
 
 The picture is the final layout of run `r64-final` (292.302 x 146.070 um), drawn by
 `scripts/unit_picture.py` as above. The lanes sit mostly in the band below their layer pairs,
 with their word registers in the channels, and the ingress, the SINR unit and the sequencer in
-channel 1. The drop maps of `r64-signoff` are `doc/figures/four_lane/drop_VDD.png` and
-`drop_VSS.png`.
+channel 1, where `r65` and later runs no longer put the ingress. The drop maps of `r64-signoff`
+are `doc/figures/four_lane/drop_VDD.png` and `drop_VSS.png`, and the scan chains of its final
+netlist `doc/scan_chains_4lane.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Cycles per RE times lanes | at most 32.32 | 8.000 x 4 = 32.0 | r64-signoff (bench) |
 | RE throughput of one slice | at least 91.7 M RE/s | 140.6 M RE/s, one slice per carrier | r64-signoff (bench) |
 | Cells | about 100,000 (ceiling 200,000) | 96,668 synthesized, 95,926 placed, 104,515 on the final database without fill (13,620 um2) | r62-synth, r64-place, r64-signoff |
-| Outline | 52% of the free area, 2:1 | 292.302 x 146.070 um (42,697 um2), from 12,687.1 um2 of cells after the scan swap; not yet a goal of the limits | r64-place, d9b0261 |
-| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +7.5 ps at SS in func, mbist and capture (the sample port into the ingress), +148.2 ps in shift; +113.7 ps at TT, +165.9 ps at FF | r64-signoff, 079bf60 |
+| Outline | 52% of the free area, 2:1; goal 42,696.0 to 42,697.5 um2 | 292.302 x 146.070 um (42,696.6 um2), from 12,687.1 um2 of cells after the scan swap | r64-place, r64-record |
+| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +7.5 ps at SS in func, mbist and capture (the sample port into the ingress), +148.2 ps in shift; +113.7 ps at TT, +165.9 ps at FF. With the ingress by the west pins, `r65` read +15.6 ps placed and -11.3 ps at global route's repair (lane 0 paths; `r64`: +6.1) | r64-signoff, 079bf60; r65-grt |
 | Clock, hold | no negative slack, 8 ps uncertainty | +4.9 ps at FF, +11.9 ps at SS, +12.3 ps at TT in every mode | r64-signoff |
-| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 44.45 ps of the mean | slew 41.7 ps; port skew 59.7 ps at SS, 3 of 916 `clk` port registers (the egress's `llr_tlast` and two more) over: **miss** | r64-signoff |
+| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 44.45 ps of the mean | slew 41.7 ps; port skew 59.7 ps at SS, 3 of 916 `clk` port registers (the egress's `llr_tlast` and two more) over: **miss**, pending; with the tree's taps at their loads, 26.2 ps on `r65`'s tree (estimate before routing) | r64-signoff, r65-cts |
 | Static drop | 3% per rail at 1.25 x power-virus power | VDD 2.49%, VSS 2.83% at 1.25 x (1.99% and 2.26% at 1 x) at 162.8 mW | r64-signoff |
 | Routing, DRC, LVS | clean | 0 router violations; DRC (0 judged markers) and LVS pass | r64-signoff |
 | Utilization, regions | at most 65% in any region | regions up to 63.0% (channel 2), 55.0% of the free rows; SLVT 5.1% | r64-final |
-| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 12 of 12 runs, 24 of 24 on both netlists; 98.4% lines, 96.2% branches; 28 of 30, 17 of 20 | r64-signoff |
+| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 12 of 12 runs, 24 of 24 on both netlists (r64); 98.4% lines, 96.2% branches; 28 of 30, 18 of 20 with the locked bench, survivor 106 caught | r64-signoff, r65-function |
 | Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,432 flops on 16 chains, 782 shifts; known from cycle 16 of reset; 15 cycles | r64-final |
-| Liberty views | within 3 ps of the block | 2 of 13 port groups over: `smp_out` and `axil_out` hold up to 5.98 ps at FF: **miss** | r64-final |
-| Sign-off | SIGNOFF PASS | `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: clocks, record` in `r64-signoff`; `record` written by `r64-record`; with the pending rows committed, clocks reads open (`r64-clocks`, `--only lock,clocks`), so a whole run would read OPEN, which was not run again | r64-signoff |
+| Liberty views | within 3 ps of the block | 2 of 13 port groups over: `smp_out` up to +5.79 ps of setup and -5.98 ps of hold and `axil_out` -5.53 ps of hold at FF: **miss**, pending; with the output arcs measured at the port, every group within 0.21 ps on the same database | r64-final |
+| Sign-off | SIGNOFF PASS under `--release` | not signed off: `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: clocks, record` in `r64-signoff` (`record` written by `r64-record`); the release run `r65` stopped in detailed route | r64-signoff, r65 |
 
-The misses stand in `signoff/pending`: the port skew and the Liberty check. Mutant survivor 106,
-a gap of the bench, is caught since the locked testbench took the change of the modulations run
-(28 of 30 and 18 of 20 mutants in `r65-function`, `runs/four-lane-mutants.rst`). The derivative's RTL is frozen at c747dac, the commit of `four_lane/lanes.patch`; no RTL
-change was needed for its timing. The derivative's views are built by `make four-lane-signoff`
-and are not committed before its release.
+The hand-off views of the release go under `views/four_lane/` (LEF, Liberty at SS and FF, each
+with its early companion), which the `rebuilt` entries of the sign-off configuration name; none
+are committed yet, so a whole sign-off run fails `rebuilt` until they are. The GDS, the netlist, the SPEF per corner and the SDC per mode are built by `make
+four-lane-views` into `build/four_lane/views`, and the drop maps and per-rail figures by `make
+release-2.0` (`build/four_lane/ir_per_rail.txt`, `doc/figures/four_lane/`).
 
 | Target | What it does |
 |---|---|
+| `make release-2.0` | the derivative from RTL to GDS, its views, `signoff run signoff/walnut_llr_4lane.toml --release --record`, every own check of `four-lane-signoff`, the port-path report and the pictures; outside CI |
 | `make four-lane-source` | the patched copy under `build/four_lane/source` |
 | `make four-lane-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the derivative; in CI |
 | `make four-lane-early`, `make four-lane-check-floorplan` | synthesis, floorplan and global placement in `build/four_lane/ci-flow`, then the early check and the floorplan rules; in CI |
-| `make four-lane-final` | every stage from synthesis to the final database and GDS under `build/four_lane/flow` (`FOUR_LANE_CORES` threads) |
-| `make four-lane-signoff` | `four-lane-final`, the views, the sign-off run and the own checks (drop per rail, floorplan rules, scan shift, four-state, SINR latency, Liberty check, the reset sample's settling time); about 2 h 40 min on 15 cores, the detailed route 48 min on 10 threads at 38.7 GB |
-| `make four-lane-reset-sample` | the settling time of the control reset's sample flop at SS on the final database (570.7 ps in `r64-final`) |
+| `make four-lane-final` | every stage from synthesis to the final database and GDS under `build/four_lane/flow` |
+| `make four-lane-views` | the hand-off views under `build/four_lane/views` |
+| `make four-lane-signoff` | `four-lane-final`, the views, the sign-off run and the own checks (drop per rail, floorplan rules, scan shift through all 16 chains, four-state, SINR latency, Liberty check, the reset sample's settling time) |
+| `make four-lane-port-paths` | worst setup and hold slack of each port group and of the two sample broadcast stages at SS and FF, mode func (`scripts/port_paths.tcl`), on the sign-off run's parasitics |
+| `make four-lane-reset-sample` | the settling time of the control reset's sample flop at SS on the final database |
 | `make four-lane-figures` | the unit picture, the drop maps and `doc/scan_chains_4lane.rst` |
 
-The detailed route peaked at 38.7 GB on 10 threads. A CI run added about 7.8 GB to the
-machine's use at its peak (at ecebd6f), so a route on 10 threads beside CI would take 46.5 of the
-48 GB. We therefore give the route 8 threads where CI may run beside it and 10 where it runs
-alone; the peak on 8 threads has not been measured. In `r62`, with the first
-floorplan, the router's pin access crashed inside the global-route repair at 8 threads and again
-at 1 (`runs/four-lane-first-pass.rst`). That fault of the tool may come back on another placement.
+Every run of the derivative uses 8 threads (`FOUR_LANE_CORES` in `four_lane/four_lane.mk`), since
+only a fixed thread count repeats a run exactly. On 8 threads the detailed route peaked at 37.6 GB in `r65`
+and 38.0 GB in `r65-trial` (38.7 GB on 10 threads in `r64`). A CI run adds about 7.8 GB at its
+peak, so the two fit together in 45.8 GB of the 48 GB; they were not run side by side.
+
+`four_lane/port_arrivals/run.sh` tabulates the port registers' clock arrivals by interface on a
+sign-off run's layout and parasitics, and `four_lane/view_writer_case/run.sh` shows the view
+writer's error on a port wire with two flops.
+
+Open for the derivative:
+
+- The release run itself, and with it every figure of the release layout: setup and hold per
+  mode, port skew after routing, the Liberty check with the measured output arcs, the drop per
+  rail at 1.25 x beside the corrected estimate, the own checks and the views.
+- Setup inside lane 0 lost about 17 ps at global route with the ingress by the pins (`r65-grt`
+  -11.3 ps against `r64-grt` +6.1 ps): the ingress takes the west end of lane 0's foot, and the
+  tree's taps moved the launch and capture registers of its worst paths onto branches 59 ps
+  apart. Whether the route and the swap rounds recover it is not known.
+- The place stage's drop estimate still reads high (VSS 3.63% at placement against 2.83% at
+  sign-off on `r64`); it charges 70 mW of logic where sign-off measured 56.5 mW.
+- The reset sample's settling time on the 1.1 layout, which only the derivative's `r64` measured.
+- The Liberty check judges each port group's worst slack, so a single output arc off by more than
+  3 ps behind a group's worst path does not show (27 and 30 arcs at SS and FF on `r64`).
+- `r62`'s crash of the router's pin access during the global-route repair did not come back in
+  `r65`; it is a fault of the tool that may return on another placement.
 
 ## Status
 
