@@ -1235,12 +1235,14 @@ the beat registers some 70 um east of them.
 The global placer puts the ingress next to the sequencer because the RE buffer's 512-bit output
 outweighs the 72 pins of the port. From ``r65`` on, the place stage keeps the ingress by the pins.
 After global placement it moves every ingress cell into a box at the west end of the band under
-the west weight macro, each cell keeping its order in x and in y among the ingress cells, holds
-them there and places the rest again from where it stands (``flow/scripts/ingress_guide.tcl`` in
+the west weight macro, holds them there and places the rest again from where it stands. The
+cells are cut by x into columns of equal count, about 2 um wide, and each column is spread over
+the box's height by y, so that each cell keeps its order in x and, within its column, in y (``flow/scripts/ingress_guide.tcl`` in
 the derivative's floorplan patch). The box is 36 um tall under the macro's halo and as wide as
 45% of its rows need (x = 2.1 to 28.3 um, y = 16.6 to 52.6 um). In ``r65`` the cells were scaled
 by position into a box of 55% (x = 2.1 to 27.8 um, y = 22.6 to 52.6 um), which kept the
-ingress's dense middle: its core reached 94% after the tree, and the router stalled there. A placement region
+ingress's dense middle: its core reached 94% after the tree, and the router stalled there.
+Ranked in x and y alone (``r66``), one 7.5 um window of the box still held 78% at placement. A placement region
 would do the same directly, but the installed placer counts every tap cell of the die as fixed area
 inside a region (844 um2 in a box of 785 um2) and diverges (``GPL-0307``). The 512-bit bus to the
 sequencer is then the first broadcast stage's long span, and lane 0 gives the box the west end of
@@ -1368,8 +1370,8 @@ skew of three egress registers (59.7 ps against 44.45 ps) and the Liberty check 
 The closure changes above (the ingress by the west pins, the tree's taps at their loads with the
 swap round, the measured output arcs and the corrected drop estimate) went into the release run
 ``r65``, which matched its trial to global route and stopped in detailed route with 65 router
-markers in the ingress box. ``r66`` spreads the ingress evenly over a larger box and has run to
-global route. The record of the closure gives their figures. The rows marked approximate above
+markers in the ingress box. ``r66`` and ``r67`` spread the ingress over a larger box and were
+judged before routing. The record of the closure gives their figures. The rows marked approximate above
 are the plan's and stand as written.
 
 

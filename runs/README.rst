@@ -113,12 +113,14 @@ r64-grt           d9b0261  global route  +6.1      0         +11.3      0       
 r64-route         d9b0261  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [13]
 r64-final         d9b0261  final         +9.1      0         +4.9       0         0       104,365  13,613      n/r             [13]
 r64-signoff       079bf60  sign-off      +7.5      n/r       +4.9       n/r       0       104,515  13,620      2.49% / 2.83%   [13]
-r65-trial         bbbe866  detail route  n/r       n/r       n/r        0         n/r     n/r      n/r         n/r             [15]
+r65-trial         bbbe866  route, stop   n/r       n/r       n/r        0         2,879   n/r      n/r         n/r             [15]
 r65-place         bbbe866  placement     +15.6     0         n/r        n/r       n/r     96,329   12,599      2.28% / 3.63%   [15]
 r65-cts           bbbe866  clock tree    +0.7      0         +10.0      n/r       n/r     101,485  13,305      n/r             [15]
 r65-grt           bbbe866  global route  -11.3     -0.027    +9.3       0         n/r     n/r      n/r         n/r             [15]
 r65-route         bbbe866  route, stop   n/r       n/r       n/r        0         65      n/r      n/r         n/r             [15]
-@R66ROWS@================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
+r66-place         3ff0abc  place, stop   -111.7    n/r       n/r        n/r       n/r     n/r      n/r         n/r             [15]
+r67-place         32dc7c5  placement     +6.7      0         n/r        n/r       n/r     96,181   12,589      2.19% / 3.58%   [15]
+@R67ROWS@================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
 [4] ``backend-first-pass.rst`` (with ``flow/backend.mk`` as in the commit that adds that record),
@@ -177,6 +179,7 @@ the same placement, tree and global route; it was stopped in the first passes of
 (2,879 router markers after the second) so that the release run's route had the memory. The
 global-route row gives the repair's own figures (setup, and hold from the hold repair), and the
 placement row's drop the corrected estimate. ``r65-route`` was stopped after its eighth pass,
-with 65 markers for the third pass in a row, all in the ingress box. ``r66`` spreads the ingress
-evenly over a box of 45% in the working checkout and ran to global route.
+with 65 markers for the third pass in a row, all in the ingress box. ``r66`` ranked the ingress
+over a box of 45% and was stopped in its placement repair (its WNS is the repair's start), and
+``r67`` spreads it in columns; both ran in the working checkout.
 

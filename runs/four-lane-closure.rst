@@ -6,8 +6,8 @@ the port skew of three egress registers, the Liberty check of ``smp_out`` and ``
 mutant survivor 106. The last was closed by the locked testbench (``four-lane-mutants.rst``).
 This record traces the other two and the sample port's setup path to their causes, gives the
 fixes, and follows them through ``r65``, the release run (``make release-2.0`` in a fresh clone),
-which stopped in detailed route, and ``r66``, which judges the fix of that at placement and
-global route.
+which stopped in detailed route, and ``r66`` and ``r67``, which judge the fix of that before
+routing.
 ``r65-trial`` ran the same stage inputs on the working checkout an hour ahead and gave the same
 placement, tree and global route to the last figure. It was stopped in detailed route, because
 two routes of 36 GB do not fit beside each other in 48 GB, and it would have held the release
@@ -235,9 +235,54 @@ tracks. We stopped the run at 00:16, after three passes at 65 markers (about 5 m
 to 64), since it could not have reached sign-off within the session. The route peaked at
 37.6 GB on 8 threads (``r65-trial``: 38.0 GB), 41.9 GB on the machine with the other stages.
 
-Fix. The ingress cells now keep their order in x and in y, and their ranks spread them evenly
-over the box. The box is 36 um tall and sized for 45% of its rows (x = 2.1 to 28.3 um, y = 16.6
-to 52.6 um). ``r66`` judges this at placement and global route.
+Fix. The box is 36 um tall and sized for 45% of its rows (x = 2.1 to 28.3 um, y = 16.6 to
+52.6 um), and the cells are spread evenly over it. ``r66`` ranked the cells in x and in y and
+spread the ranks over the box. Its legalized placement had the old core at 47.3%, but one
+7.5 um window by the pins (x = 7.5 to 15 um, y = 45 to 52.5 um) held 78%, all of it ingress,
+because the ranks even out each direction and not the two together. We stopped it in its
+placement repair. ``r67`` cuts the cells by x into 13 columns of equal count, about 2 um wide,
+and spreads each column over the box's height by y. On a copy of ``r64``'s global placement this
+step and the placement around it took 199 s, and no 7.5 um window of the box passed 47% (the
+box as a whole 47.2%).
+
+``r67`` in the working checkout at ``32dc7c5`` ran placement, the tree and global route. Its
+legalized placement held the box at 47.9% and the old core at 46.2%, and no 7.5 um window of
+the west band passed 59% (those at 59% are lane 0's, east of the box). After the repair it read
++6.7 ps at SS, on a lane 0 path (``product[2][0]`` into ``imag_part[29]``), against +15.6 ps in
+``r65`` and +14.7 ps in ``r64``. The region densities stayed under 57% (channel 1 56.5%, south
+band 55.3%).
+
+Worst slack of each port group and of the broadcast stages at placement, SS, mode func
+(``scripts/port_paths.tcl`` with placement parasitics and ideal clocks, ps):
+
+====================== =============== ===============
+Paths                  ``r64-place``   ``r67-place``
+====================== =============== ===============
+``smp`` inputs         +19.5           +47.1
+``smp`` outputs        +259.0          +334.9
+``wgt`` inputs         +29.4           +44.5
+``wgt`` outputs        +176.4          +176.1
+``llr`` inputs         +151.7          +116.6
+``llr`` outputs        +234.8          +225.5
+``axil`` inputs        +240.3          +280.1
+``axil`` outputs       +615.3          +587.6
+``ctl`` inputs         +749.0          +790.3
+``scan`` inputs        +342.2          +327.9
+``scan`` outputs       +261.1          +241.8
+ingress to sequencer   +450.0          +478.8
+sequencer to lanes     +476.1          +482.6
+====================== =============== ===============
+
+On the routed ``r64`` at SS with sign-off's parasitics the ``smp`` inputs read +7.5 ps (the
+block's worst path) and the ``wgt`` inputs +34.1 ps; the broadcast stages +400.6 and +471.0 ps.
+
+@R67CTS@
+
+The ingress by the pins costs lane 0. The box takes the west end of lane 0's foot, lane 0 spreads
+east and up into its channel (its cells' 50th percentile moved from x = 25 to 39 um in ``r65``),
+and its accumulator and multiplier paths lengthen. That is the reason the setup margin of the
+first pass is not kept at placement. Whether the route and the swap rounds recover it has not
+been seen.
 
 Tool fault of ``r62``
 ---------------------

@@ -234,9 +234,9 @@ Release 2.0 has not been made. Its release run `r65` (`make release-2.0` in a fr
 bbbe866 with an empty build folder) matched its trial stage for stage and stopped in detailed
 route: the router held 65 markers for three passes, all inside the box by the west pins into
 which the place stage had moved the ingress, whose core stood at 94% after the tree. The ingress
-is now spread evenly over a box sized for 45% (`r66`, judged at placement and global route;
-`runs/four-lane-closure.rst`). The figures below are those of the first full pass `r64`, with
-what `r65` and `r66` measured before routing. The release run has to be started early in a
+is now spread in columns over a box sized for 45% (`r67`, judged before routing: the box at
+47.9% placed, no window of the band over 59%; `runs/four-lane-closure.rst`). The figures below
+are those of the first full pass `r64`, with what `r65` and `r67` measured before routing. The release run has to be started early in a
 session: it takes about 3 h 15 min on 15 cores with the detailed route alone on the machine.
 Its views must be committed before its sign-off step, so a run of the same stage inputs has to
 build them first (or the views of the run itself are committed while it writes its SDC views,
@@ -257,7 +257,7 @@ netlist `doc/scan_chains_4lane.rst`.
 | RE throughput of one slice | at least 91.7 M RE/s | 140.6 M RE/s, one slice per carrier | r64-signoff (bench) |
 | Cells | about 100,000 (ceiling 200,000) | 96,668 synthesized, 95,926 placed, 104,515 on the final database without fill (13,620 um2) | r62-synth, r64-place, r64-signoff |
 | Outline | 52% of the free area, 2:1; goal 42,696.0 to 42,697.5 um2 | 292.302 x 146.070 um (42,696.6 um2), from 12,687.1 um2 of cells after the scan swap | r64-place, r64-record |
-| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +7.5 ps at SS in func, mbist and capture (the sample port into the ingress), +148.2 ps in shift; +113.7 ps at TT, +165.9 ps at FF. With the ingress by the west pins, `r65` read +15.6 ps placed and -11.3 ps at global route's repair (lane 0 paths; `r64`: +6.1) | r64-signoff, 079bf60; r65-grt |
+| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +7.5 ps at SS in func, mbist and capture (the sample port into the ingress), +148.2 ps in shift; +113.7 ps at TT, +165.9 ps at FF. With the ingress by the west pins, `r65` read +15.6 ps placed and -11.3 ps at global route's repair (lane 0 paths; `r64`: +6.1), and `r67`, with the larger box, +6.7 ps placed (lane 0); the `smp` inputs rose from +19.5 to +47.1 ps at placement | r64-signoff, 079bf60; r65-grt, r67-place |
 | Clock, hold | no negative slack, 8 ps uncertainty | +4.9 ps at FF, +11.9 ps at SS, +12.3 ps at TT in every mode | r64-signoff |
 | Clock tree | clock-pin slew at most 60 ps (TT); port registers within 44.45 ps of the mean | slew 41.7 ps; port skew 59.7 ps at SS, 3 of 916 `clk` port registers (the egress's `llr_tlast` and two more) over: **miss**, pending; with the tree's taps at their loads, 26.2 ps on `r65`'s tree (estimate before routing) | r64-signoff, r65-cts |
 | Static drop | 3% per rail at 1.25 x power-virus power | VDD 2.49%, VSS 2.83% at 1.25 x (1.99% and 2.26% at 1 x) at 162.8 mW | r64-signoff |
@@ -302,9 +302,11 @@ Open for the derivative:
   mode, port skew after routing, the Liberty check with the measured output arcs, the drop per
   rail at 1.25 x beside the corrected estimate, the own checks and the views.
 - Setup inside lane 0 lost about 17 ps at global route with the ingress by the pins (`r65-grt`
-  -11.3 ps against `r64-grt` +6.1 ps): the ingress takes the west end of lane 0's foot, and the
-  tree's taps moved the launch and capture registers of its worst paths onto branches 59 ps
-  apart. Whether the route and the swap rounds recover it is not known.
+  -11.3 ps against `r64-grt` +6.1 ps) and 8 ps at placement with the larger box (`r67-place`
+  +6.7 ps against +14.7 ps): the ingress takes the west end of lane 0's foot, and in `r65` the
+  tree's taps put the launch and capture registers of its worst paths on branches 59 ps apart.
+  Whether the route and the swap rounds recover it is not known. A narrower box along the west
+  edge, which leaves lane 0 more of its foot, is the next thing to try.
 - The place stage's drop estimate still reads high (VSS 3.63% at placement against 2.83% at
   sign-off on `r64`); it charges 70 mW of logic where sign-off measured 56.5 mW.
 - The reset sample's settling time on the 1.1 layout, which only the derivative's `r64` measured.
