@@ -120,7 +120,8 @@ r65-grt           bbbe866  global route  -11.3     -0.027    +9.3       0       
 r65-route         bbbe866  route, stop   n/r       n/r       n/r        0         65      n/r      n/r         n/r             [15]
 r66-place         3ff0abc  place, stop   -111.7    n/r       n/r        n/r       n/r     n/r      n/r         n/r             [15]
 r67-place         32dc7c5  placement     +6.7      0         n/r        n/r       n/r     96,181   12,589      2.19% / 3.58%   [15]
-@R67ROWS@================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
+r67-cts           32dc7c5  clock tree    -113.0    -32.9     +10.0      n/r       n/r     101,453  13,306      n/r             [15]
+================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
 [4] ``backend-first-pass.rst`` (with ``flow/backend.mk`` as in the commit that adds that record),

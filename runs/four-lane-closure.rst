@@ -276,7 +276,32 @@ sequencer to lanes     +476.1          +482.6
 On the routed ``r64`` at SS with sign-off's parasitics the ``smp`` inputs read +7.5 ps (the
 block's worst path) and the ``wgt`` inputs +34.1 ps; the broadcast stages +400.6 and +471.0 ps.
 
-@R67CTS@
+The tree (``r67-cts``) moved 17 branch buffers to their loads, and the stage's estimate put the
+port registers at 374.5 to 414.2 ps against a mean of 394.0 ps, 20.2 ps from the mean at worst.
+Hold is met at both corners, but setup at SS fell to -113.0 ps (TNS -32.9 ns), on the sample
+port itself::
+
+   355.60  776.41 v input external delay
+   17.43  793.84 v smp_tuser[1] (in)
+  125.28  919.12 v hold38986/Y (HB4xp67_ASAP7_75t_R)
+   48.24  967.36 v input280/Y (BUFx2_ASAP7_75t_L)
+   ...
+  101.94 1278.59 v u_smp_ingress/_3421_/Y (NOR2x1_ASAP7_75t_R)
+   45.13 1323.72 v u_smp_ingress/_3422_/Y (AO21x1_ASAP7_75t_R)
+         1323.76   data arrival time
+         1210.75   data required time
+
+Three things add up there. With the ingress right by the pins, the path from ``smp_tuser`` to the
+beat registers is short, and the hold repair put a 125 ps delay cell on the input to meet its hold
+at FF, which the wire across the band gave for free in ``r64``. The beat registers' gated clock
+reaches them at 368 ps, 52 ps before the register whose mean arrival the port delays are counted
+from. And the write decode of the entry, spread over the 26 um wide box, drives its 64 registers
+through a ``NOR2x1`` of 102 ps. The tree stage's setup repair came before the hold repair and
+could not see the delay cell. ``r67``'s global route was still running when the session ended,
+so it is not known how much of this the repair after global route takes back. This is the next
+cause to take up: the hold of the sample inputs by the pins (a delay in the input's own path
+that the setup repair sees, or a placement that keeps some wire there), the ingress's gated
+clock against the reference register, and the decode's drive.
 
 The ingress by the pins costs lane 0. The box takes the west end of lane 0's foot, lane 0 spreads
 east and up into its channel (its cells' 50th percentile moved from x = 25 to 39 um in ``r65``),

@@ -236,8 +236,12 @@ Release 2.0 has not been made. Its release run `r65` (`make release-2.0` in a fr
 bbbe866 with an empty build folder) matched its trial stage for stage and stopped in detailed
 route: the router held 65 markers for three passes, all inside the box by the west pins into
 which the place stage had moved the ingress, whose core stood at 94% after the tree. The ingress
-is now spread in columns over a box sized for 45% (`r67`, judged before routing: the box at
-47.9% placed, no window of the band over 59%; `runs/four-lane-closure.rst`). The figures below
+is now spread in columns over a box sized for 45% (`r67`: the box at 47.9% placed, no window of
+the band over 59%; `runs/four-lane-closure.rst`). But after `r67`'s tree the sample port read
+-113.0 ps at SS: next to the pins the input paths needed a 125 ps hold delay cell, which the
+tree's setup repair did not see, the ingress's gated clock arrives 52 ps ahead of the port
+delays' reference register, and the spread write decode is slow. That is the next cause to take
+up before a release run. The figures below
 are those of the first full pass `r64`, with what `r65` and `r67` measured before routing. The release run has to be started early in a
 session: it takes about 3 h 15 min on 15 cores with the detailed route alone on the machine.
 Its views must be committed before its sign-off step, so a run of the same stage inputs has to
@@ -300,6 +304,8 @@ writer's error on a port wire with two flops.
 
 Open for the derivative:
 
+- The sample port after the tree with the ingress by the pins (`r67-cts` -113.0 ps, above), and
+  `r67`'s global route, which had not finished when the session ended.
 - The release run itself, and with it every figure of the release layout: setup and hold per
   mode, port skew after routing, the Liberty check with the measured output arcs, the drop per
   rail at 1.25 x beside the corrected estimate, the own checks and the views.
