@@ -241,9 +241,10 @@ the band over 59%; `runs/four-lane-closure.rst`). But after `r67`'s tree the sam
 -113.0 ps at SS: next to the pins the input paths needed a 125 ps hold delay cell, which the
 tree's setup repair did not see, the ingress's gated clock arrives 52 ps ahead of the port
 delays' reference register, and the spread write decode is slow. That is the next cause to take
-up before a release run. The figures below
-are those of the first full pass `r64`, with what `r65` and `r67` measured before routing. The release run has to be started early in a
-session: it takes about 3 h 15 min on 15 cores with the detailed route alone on the machine.
+up before a release run. The figures below are those of the first full pass `r64`, with what
+`r65` and `r67` measured before routing. The release run has to be started early in a session:
+`r64` took 2 h 42 min to the end of the own checks with a route of 10 threads, `r65` needed
+1 h 20 min to reach detailed route, and the Liberty views now take about 12 min more.
 Its views must be committed before its sign-off step, so a run of the same stage inputs has to
 build them first (or the views of the run itself are committed while it writes its SDC views,
 which `rebuilt` then does not check against a second build).
