@@ -297,7 +297,8 @@ at FF, which the wire across the band gave for free in ``r64``. The beat registe
 reaches them at 368 ps, 52 ps before the register whose mean arrival the port delays are counted
 from. And the write decode of the entry, spread over the 26 um wide box, drives its 64 registers
 through a ``NOR2x1`` of 102 ps. The tree stage's setup repair came before the hold repair and
-could not see the delay cell. ``r67``'s global route was still running when the session ended,
+could not see the delay cell. Hold delay cells within three buffers of a ``smp_`` input pin, on
+the tree stage's databases: 3 of 70 inputs in ``r64``, 7 in ``r65`` and 41 in ``r67``. ``r67``'s global route was still running when the session ended,
 so it is not known how much of this the repair after global route takes back. This is the next
 cause to take up: the hold of the sample inputs by the pins (a delay in the input's own path
 that the setup repair sees, or a placement that keeps some wire there), the ingress's gated
