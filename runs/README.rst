@@ -121,6 +121,7 @@ r65-route         bbbe866  route, stop   n/r       n/r       n/r        0       
 r66-place         3ff0abc  place, stop   -111.7    n/r       n/r        n/r       n/r     n/r      n/r         n/r             [15]
 r67-place         32dc7c5  placement     +6.7      0         n/r        n/r       n/r     96,181   12,589      2.19% / 3.58%   [15]
 r67-cts           32dc7c5  clock tree    -113.0    -32.9     +10.0      n/r       n/r     101,453  13,306      n/r             [15]
+r67-grt           32dc7c5  GRT, unended  -24.8     -2.330    n/r        0         n/r     n/r      n/r         n/r             [15]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -182,5 +183,6 @@ global-route row gives the repair's own figures (setup, and hold from the hold r
 placement row's drop the corrected estimate. ``r65-route`` was stopped after its eighth pass,
 with 65 markers for the third pass in a row, all in the ingress box. ``r66`` ranked the ingress
 over a box of 45% and was stopped in its placement repair (its WNS is the repair's start), and
-``r67`` spreads it in columns; both ran in the working checkout.
+``r67`` spreads it in columns; both ran in the working checkout. ``r67-grt`` gives its repair's
+last figure before the session ended (round 463, from -162.2 ps).
 
