@@ -232,7 +232,7 @@ Scaled by position, the ingress kept the dense middle that the placer had given 
 and the ingress was held there while the rest was placed around it, so nothing spread it. The
 tree's and the hold repair's buffers then filled the core to 94%, where the router ran out of
 tracks. We stopped the run at 00:16, after three passes at 65 markers (about 5 min each, of up
-to 64), since it could not have reached sign-off within the session. The route peaked at
+to 64), since it could not have reached sign-off in the hours left for it. The route peaked at
 37.6 GB on 8 threads (``r65-trial``: 38.0 GB), 41.9 GB on the machine with the other stages.
 
 Fix. The box is 36 um tall and sized for 45% of its rows (x = 2.1 to 28.3 um, y = 16.6 to
@@ -301,7 +301,7 @@ could not see the delay cell. Hold delay cells within three buffers of a ``smp_`
 the tree stage's databases: 3 of 70 inputs in ``r64``, 7 in ``r65`` and 41 in ``r67``. The repair after ``r67``'s global route (no overflow) began at -162.2 ps with 1,213 endpoints
 failing, the ingress's beat registers worst, and after 463 of its rounds it had taken the sample
 port past lane 0: -24.8 ps on ``g_lane[0].u_cmac_lane/imag_part[29]`` (TNS -2.3 ns), where
-``r65``'s repair had ended at -11.3 ps on the same endpoint. The session ended before it did. This is the next
+``r65``'s repair had ended at -11.3 ps on the same endpoint. The run was stopped before it did. This is the next
 cause to take up: the hold of the sample inputs by the pins (a delay in the input's own path
 that the setup repair sees, or a placement that keeps some wire there), the ingress's gated
 clock against the reference register, and the decode's drive.
