@@ -184,5 +184,5 @@ placement row's drop the corrected estimate. ``r65-route`` was stopped after its
 with 65 markers for the third pass in a row, all in the ingress box. ``r66`` ranked the ingress
 over a box of 45% and was stopped in its placement repair (its WNS is the repair's start), and
 ``r67`` spreads it in columns; both ran in the working checkout. ``r67-grt`` gives its repair's
-last figure before the run was stopped (round 463, from -162.2 ps).
+last figure, unchanged from round 463 to round 658, when the run was stopped (from -162.2 ps).
 

@@ -307,7 +307,7 @@ Open for the derivative:
 
 - The sample port after the tree with the ingress by the pins (`r67-cts` -113.0 ps, above). The
   repair after `r67`'s global route had taken it past lane 0 when the run was stopped, at -24.8 ps
-  on a lane 0 path after 463 rounds (from -162.2 ps); it had not finished.
+  on a lane 0 path from round 463 to 658 (from -162.2 ps); it had not finished.
 - The release run itself, and with it every figure of the release layout: setup and hold per
   mode, port skew after routing, the Liberty check with the measured output arcs, the drop per
   rail at 1.25 x beside the corrected estimate, the own checks and the views.
