@@ -298,11 +298,13 @@ reaches them at 368 ps, 52 ps before the register whose mean arrival the port de
 from. And the write decode of the entry, spread over the 26 um wide box, drives its 64 registers
 through a ``NOR2x1`` of 102 ps. The tree stage's setup repair came before the hold repair and
 could not see the delay cell. Hold delay cells within three buffers of a ``smp_`` input pin, on
-the tree stage's databases: 3 of 70 inputs in ``r64``, 7 in ``r65`` and 41 in ``r67``. The repair after ``r67``'s global route (no overflow) began at -162.2 ps with 1,213 endpoints
-failing, the ingress's beat registers worst, and from round 463 to round 658, when we stopped it, it stood with the
-sample port past lane 0 at -24.8 ps on ``g_lane[0].u_cmac_lane/imag_part[29]`` (TNS -2.3 ns), where
-``r65``'s repair had ended at -11.3 ps on the same endpoint. The run was stopped before it did. This is the next
-cause to take up: the hold of the sample inputs by the pins (a delay in the input's own path
+the tree stage's databases: 3 of 70 inputs in ``r64``, 7 in ``r65`` and 41 in ``r67``.
+
+The repair after ``r67``'s global route (no overflow) began at -162.2 ps with 1,213 endpoints
+failing, the ingress's beat registers worst. From round 463 to round 658, when we stopped it, it
+stood with the sample port past lane 0 at -24.8 ps on ``g_lane[0].u_cmac_lane/imag_part[29]``
+(TNS -2.3 ns), where ``r65``'s repair had ended at -11.3 ps on the same endpoint. The next cause
+to take up is therefore the hold of the sample inputs by the pins (a delay in the input's own path
 that the setup repair sees, or a placement that keeps some wire there), the ingress's gated
 clock against the reference register, and the decode's drive.
 
