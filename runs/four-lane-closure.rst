@@ -314,6 +314,41 @@ and its accumulator and multiplier paths lengthen. That is the reason the setup 
 first pass is not kept at placement. Whether the route and the swap rounds recover it has not
 been seen.
 
+The sample inputs' delay cells on ``r67``'s tree
+------------------------------------------------
+
+``four_lane/ingress_probe/run.sh`` reads a tree stage's database before its two hold rounds
+(``4_1_cts.odb``, after the stage's own repair), one corner a session with placement parasitics
+and the flow's clock wire model, and reports each sample input's hold slack, the worst hold and
+setup path from the port with both clock paths, and what the tree stage's hold round at that
+corner (``repair_timing_helper -hold``, the stage's margin of 10 ps) then adds. On ``r67``
+(``results_r67.txt``):
+
+=========================================== =================== ===================
+``r67``, ``4_1_cts.odb``                     SS                  FF
+=========================================== =================== ===================
+sample inputs failing hold                   0 of 70 (+22.7 ps)  0 of 70 (+9.3 ps)
+delay cells on the sample port nets          32                  32
+the corner's hold round adds                 25 (none there)     93 (8 there)
+worst setup from the sample inputs after it  +12.0 ps            +214.7 ps before,
+                                                                 +200.7 ps after
+=========================================== =================== ===================
+
+So 32 of the delay cells on the sample port nets were in place before either hold round: the
+stage's own repair, which runs with both corners loaded right after the tree, put them there,
+on the port net itself and so ahead of the input buffer that drives the write decode as well as
+the short paths into ``hold_user`` and the beat registers. The FF round then added 8 more where
+the inputs stood under its 10 ps margin (+9.3 ps at worst). The SS round sees its setup cost and
+adds none there. At SS the beat registers' gated clock reaches them at 368.0 ps against 420.8 ps
+at the reference register (the early derate on the capture side, the late on the launch side,
+with no common path below the root buffers), which leaves the decode path 12 ps. A delay cell of
+up to 125 ps on ``smp_tuser[1]`` took that and more, and the tree stage ended at -113.0 ps.
+
+What would take this up, not run: repair the sample inputs' hold behind the input buffer's fork
+(the short paths only) or leave them out of the combined repair, and share more of the clock
+path between the ingress's gated branches and the reference register. Each needs the ingress
+box again, and with it lane 0's loss (above).
+
 Tool fault of ``r62``
 ---------------------
 
