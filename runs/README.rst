@@ -122,6 +122,12 @@ r66-place         3ff0abc  place, stop   -111.7    n/r       n/r        n/r     
 r67-place         32dc7c5  placement     +6.7      0         n/r        n/r       n/r     96,181   12,589      2.19% / 3.58%   [15]
 r67-cts           32dc7c5  clock tree    -113.0    -32.9     +10.0      n/r       n/r     101,453  13,306      n/r             [15]
 r67-grt           32dc7c5  GRT, unended  -24.8     -2.330    n/r        0         n/r     n/r      n/r         n/r             [15]
+r68-place         cf1405e  placement     +14.7     0         n/r        n/r       n/r     95,926   12,558      2.19% / 3.09%   [15]
+r68-cts           cf1405e  clock tree    +13.9     0         +10.0      n/r       n/r     101,276  13,286      n/r             [15]
+r68-grt           cf1405e  global route  -1.3      -0.001    +15.0      0         n/r     103,485  13,527      n/r             [15]
+r68-route         cf1405e  detail route  n/r       n/r       n/r        0         0       103,485  13,527      n/r             [15]
+r68-eco           6a299b1  ECO           +2.7      0         +3.3       n/r       n/r     103,485  13,527      n/r             [15]
+r68-final         6a299b1  final         +2.7      0         +3.3       0         0       103,485  13,527      n/r             [15]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -185,4 +191,10 @@ with 65 markers for the third pass in a row, all in the ingress box. ``r66`` ran
 over a box of 45% and was stopped in its placement repair (its WNS is the repair's start), and
 ``r67`` spreads it in columns; both ran in the working checkout. ``r67-grt`` gives its repair's
 last figure, unchanged from round 463 to round 658, when the run was stopped (from -162.2 ps).
+``r68`` is ``make four-lane-signoff`` in the working checkout with the ingress guide off, so that
+the placement is ``r64``'s again, and the tree's taps, the clock swap round, the measured output
+arcs and the corrected drop estimate on. Its ECO stage stopped at first for want of the SDC path
+(``91c3ac2``) and was stopped again to aim the swap round at 10 ps (``6a299b1``); the stages
+before it stood up to date, and its ECO and final rows are from ``6a299b1``. The global-route row
+gives the repair's own figures.
 
