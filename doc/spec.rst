@@ -1233,8 +1233,9 @@ at +7.5 ps on ``r64``, because its 72 input pins stand at y = 44.8 to 51.6 um on
 the beat registers some 70 um east of them.
 
 The global placer puts the ingress next to the sequencer because the RE buffer's 512-bit output
-outweighs the 72 pins of the port. From ``r65`` on, the place stage keeps the ingress by the pins.
-After global placement it moves every ingress cell into a box at the west end of the band under
+outweighs the 72 pins of the port. In ``r65`` to ``r67`` the place stage kept the ingress by the
+pins, and from ``r68`` on that guide is off (``INGRESS_GUIDE = 1`` in the derivative's
+``config.mk`` turns it on) and the ingress stays in channel 1. The guide, after global placement, moves every ingress cell into a box at the west end of the band under
 the west weight macro, holds them there and places the rest again from where it stands. The
 cells are cut by x into columns of equal count, about 2 um wide, and each column is spread over
 the box's height by y, so that each cell keeps its order in x and, within its column, in y (``flow/scripts/ingress_guide.tcl`` in
@@ -1371,7 +1372,12 @@ The closure changes above (the ingress by the west pins, the tree's taps at thei
 swap round, the measured output arcs and the corrected drop estimate) went into the release run
 ``r65``, which matched its trial to global route and stopped in detailed route with 65 router
 markers in the ingress box. ``r66`` and ``r67`` spread the ingress over a larger box and were
-judged before routing. The record of the closure gives their figures. The rows marked approximate above
+judged before routing; with the box, lane 0's paths and the sample inputs' hold delays cost more
+than the sample port gained. ``r68`` went back to the first pass's placement with the other
+changes and ran to sign-off: the port skew (21.6 ps at SS) and the Liberty check (within 0.13 ps)
+pass, setup is +2.1 ps and hold +3.3 ps, and VSS drops 3.21% at 1.25 times, a miss at two clock
+buffers that the tap step left at the ends of their rows' rails. The record of the closure gives
+the figures. The rows marked approximate above
 are the plan's and stand as written.
 
 

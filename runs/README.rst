@@ -128,6 +128,7 @@ r68-grt           cf1405e  global route  -1.3      -0.001    +15.0      0       
 r68-route         cf1405e  detail route  n/r       n/r       n/r        0         0       103,485  13,527      n/r             [15]
 r68-eco           6a299b1  ECO           +2.7      0         +3.3       n/r       n/r     103,485  13,527      n/r             [15]
 r68-final         6a299b1  final         +2.7      0         +3.3       0         0       103,485  13,527      n/r             [15]
+r68-signoff       6a299b1  sign-off      +2.1      n/r       +3.3       n/r       0       103,635  13,687      2.37% / 3.21%   [15]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -195,6 +196,8 @@ last figure, unchanged from round 463 to round 658, when the run was stopped (fr
 the placement is ``r64``'s again, and the tree's taps, the clock swap round, the measured output
 arcs and the corrected drop estimate on. Its ECO stage stopped at first for want of the SDC path
 (``91c3ac2``) and was stopped again to aim the swap round at 10 ps (``6a299b1``); the stages
-before it stood up to date, and its ECO and final rows are from ``6a299b1``. The global-route row
-gives the repair's own figures.
+before it stood up to date, and its ECO, final and sign-off rows are from ``6a299b1``. The
+global-route row gives the repair's own figures, the placement row's drop the corrected estimate
+and the sign-off row's the sign-off drop at 1.25 times (VSS a miss). Its sign-off row's
+cells are the floorplan rules' count on the final database, without fill.
 

@@ -349,6 +349,144 @@ What would take this up, not run: repair the sample inputs' hold behind the inpu
 path between the ingress's gated branches and the reference register. Each needs the ingress
 box again, and with it lane 0's loss (above).
 
+r68: the first pass's placement with the closure fixes
+------------------------------------------------------
+
+After ``r65`` to ``r67`` the ingress guide is off by default (``INGRESS_GUIDE = 1`` in the
+derivative's ``config.mk`` turns it on), so that the derivative places as ``r64`` did, and every
+other fix stays: the tree's taps at their loads, the clock swap round, the Liberty output arcs
+measured at the port and the corrected drop estimate. ``r68`` is ``make four-lane-signoff`` in
+the working checkout at ``cf1405e``. Its ECO stage stopped at first because the clock swap
+round's run had no SDC path (``91c3ac2`` gives it one), and once more after its setup round,
+aiming at the ECO's 3 ps, had ended at +2.7 ps: ``6a299b1`` aims that round at 10 ps. It then
+swapped six cells and still ended at +2.7 ps, since every cell left on the worst path was SLVT
+already. The stages before the ECO stood up to date both times.
+
+========================= ================ ================ ================ ================
+Stage (SS unless named)   setup (ps)       hold (ps)        cells            note
+========================= ================ ================ ================ ================
+placement                 +14.7            n/r              95,926           same as ``r64``
+tree                      +13.9            +10.0 (FF)       101,276          17 taps moved
+global route (repair)     -1.3             +15.0            103,485          no overflow
+detailed route            n/r              n/r              103,485          0 markers, 66 min
+ECO and final             +2.7             +3.3 (FF)        103,485          6 swaps
+sign-off                  +2.1             +3.3 (FF)        103,635          see below
+========================= ================ ================ ================ ================
+
+The placement equals ``r64``'s to the last figure (95,926 cells, 12,558.3 um2, +14.7 ps), so
+the run repeats at a fixed thread count. The detailed route took 1 h 6 min on 8 threads and
+peaked at 37.8 GB (the machine at 38.2 GB). CI (``.ci/run`` in a fresh clone of ``cf1405e`` with
+an empty HOME) ran beside the route's first passes and passed in 767 s (12 min 47 s); the
+machine stood at 36.6 GB at most while it ran. Both peaks together, 37.8 GB and CI's 7.8 GB,
+would be 45.6 GB of the 48 GB; they did not meet in this run.
+
+Sign-off (``build/signoff/walnut_llr_4lane``)::
+
+   SIGNOFF FAIL walnut_llr_4lane (not signed off): 27 passed; failed: ir, clocks, rebuilt; not applicable: frozen, antenna, levels, faults
+
+``clocks`` failed only on the pending row of the port skew, which it asks to remove since
+nothing fails under it any more, and ``rebuilt`` because the views were not yet committed when
+it ran (they are now, from this run). ``ir`` is a miss:
+
+======== ========================= ========================= =========================
+Rail     Sign-off, 1.25 x          Estimate at placement     ``r64`` sign-off, 1.25 x
+======== ========================= ========================= =========================
+VDD      2.37% (1.90% at 1 x)      2.19%                     2.49%
+VSS      **3.21%** (2.57% at 1 x)  3.09%                     2.83%
+======== ========================= ========================= =========================
+
+Power-virus power 162.6 mW (``r64``: 162.8 mW). The corrected estimate came within 0.18 and
+0.12 points of sign-off on the two rails; the first pass's estimate had read 3.94% for VSS.
+
+Slack at sign-off, worst of each mode (ps):
+
+========== ============= ============= ============= =============
+Mode       setup SS      setup FF      hold SS       hold FF
+========== ============= ============= ============= =============
+func       +2.1          +148.8        +10.5         +3.3
+mbist      +2.1          +148.8        +10.5         +3.3
+capture    +2.1          +148.8        +10.5         +3.3
+shift      +179.5        +481.9        +10.5         +3.3
+========== ============= ============= ============= =============
+
+Port skew, worst port register from the mean (limit 44.45 ps for ``clk``, 88.9 for
+``ctl_clk``, 1 ns for ``tck``): ``clk`` 21.6 ps at SS and 19.9 at FF (``r64``: 59.7 and 53.8),
+``ctl_clk`` 10.8 and 8.4, ``tck`` 12.9 and 9.8. The clock swap round found no port register
+over and swapped nothing. Port-register arrivals by interface (``four_lane/port_arrivals``,
+worst distance from the mean of all registers of the clock, ps):
+
+========= ======== ===== ================= ================= =================
+Interface Clock    Regs  ``r64`` SS / FF   ``r68`` SS / FF   ``r68`` SS spread
+========= ======== ===== ================= ================= =================
+smp       clk      608   22.0 / 17.8       18.7 / 13.5       27.2
+wgt       clk      142   16.0 / 7.8        19.8 / 10.7       32.3
+llr       clk      133   **59.7 / 53.8**   14.5 / 10.0       17.6
+ctl       clk      1     3.2 / 0.0         3.6 / 0.1         0.0
+scan      clk      32    14.3 / 15.4       21.6 / 19.9       34.6
+axil      ctl_clk  64    9.8 / 7.5         10.8 / 8.4        17.4
+jtag      tck      21    13.1 / 9.9        12.9 / 9.8        13.5
+========= ======== ===== ================= ================= =================
+
+The Liberty check passes at SS and FF: with the output arcs measured at the port, no group's
+view differs from the block by more than 0.13 ps (``smp_out`` setup at FF, -0.13 ps; every other
+group within 0.04 ps), where ``r64``'s views missed by up to 5.98 ps. The floorplan rules pass on
+the final database (regions up to 62.0% in channel 2, 54.6% of the free rows, SLVT 4.9%), and
+so do the scan shift through all 16 chains (782 shifts), the four-state check and the SINR
+latency (15 cycles against 18). The control reset's sample flop settles in 570.4 ps at SS.
+DRC and LVS pass.
+
+Port paths at SS and FF with sign-off's parasitics (``make four-lane-port-paths``, worst slack,
+ps):
+
+====================== ============== ============== ============== ==============
+Paths                  ``r64`` SS     ``r68`` SS     ``r68`` FF     ``r68`` hold
+                                                                    SS / FF
+====================== ============== ============== ============== ==============
+``smp`` inputs         +7.5           +2.1           +148.8         +27.9 / +5.6
+``wgt`` inputs         +34.1          +20.1          +181.1         +57.6 / +18.9
+``llr`` outputs        n/r            +239.2         +361.0         +89.0 / +33.9
+``axil`` inputs        n/r            +304.7         +570.2         +72.6 / +29.2
+``scan`` inputs        n/r            +72.2          +248.2         +54.1 / +16.3
+ingress to sequencer   +400.6         +290.5         +590.8         n/r
+sequencer to lanes     +471.0         +460.0         +644.6         n/r
+====================== ============== ============== ============== ==============
+
+Two margins of the first pass are given away. Setup at SS fell from +7.5 to +2.1 ps on the same
+path, ``smp_tuser[0]`` into a beat register of the ingress. Its data cells are unchanged and all
+SLVT after the swap round; the write decode's ``NOR2x1``, which drives 64 registers' muxes, takes
+101 ps, and the swap round does not resize. The beat registers' gated branch leaves the root at
+``clkbuf_0_clk`` and shares nothing with the register tree but the two root buffers, so the late
+derate on the reference register's 451.0 ps and the early one on the beat register's 398.4 ps
+open 52.6 ps between them. The tree is the only stage input that differs from ``r64`` up to
+global route (the tap step moved 17 branch buffers of the register tree, and with them the mean
+from which the port delays count). Global route's repair ended at -1.3 ps (``r64``: +6.1 ps),
+and the stage's summary after its hold repair read -3.9 ps on this path. How the 5.4 ps split
+between the mean and the branch was not traced. The port skew
+of the first pass (59.7 ps against 44.45 ps) was a miss, and this setup is what its fix cost
+here. Hold at FF fell from +4.9 to +3.3 ps, on a scan shift path into
+``u_ctl_regs/axil_rdata[0]``, above the ECO's hold margin of 2 ps; it was not traced either.
+
+The VSS miss
+------------
+
+The worst VSS node of ``r68`` is ``clkbuf_6_43_0_clk_regs`` at (262.5, 11.9) um, 18.0 mV at the
+workload, and the next is ``clkbuf_6_42_0_clk_regs`` at (262.5, 5.9) um, 17.7 mV. Both are
+level-6 branch buffers that the tap step moved, by 59 and 62 um, to the centre of their loads.
+That centre, (258.3, 6.2) and (258.7, 12.1) um, lay inside the halo of the first SINR table
+(x = 251.6 to 259.9 um), because each net also drives one of the tree builder's dummy loads at
+x = 200 um, and legalization put the buffers on the first sites of the rows east of the macro, at
+the west end of their rails. Those two rails rose there from 14.0 mV in ``r64`` to 17.7 and 18.0
+mV; the rest of the corner is as it was (``r64``: 15.8 mV at worst, at (248.6, 27.5) um). The
+power near them hardly changed (0.638 against 0.603 mW within 20 um): the drop is the rail end's,
+where a buffer of 22 to 24 uW draws its current along the whole M1 rail to the nearest via.
+
+A fix of the tap step, run to the tree only in a scratch copy of ``r68``'s placement: leave the
+dummy loads out of the centre and put the buffer at the load nearest that centre, which stands
+in a row among cells. The same 17 taps moved; ``clkbuf_6_42_0`` came to (264.8, 4.5) um and
+``clkbuf_6_43_0`` to (269.0, 15.3) um, 2.3 and 6.5 um further into their rows, and the tree's
+estimate put the port registers 27.0 ps from the mean at SS, against 16.0 ps on ``r68``'s tree.
+Whether that clears the rail ends has not been routed and signed off. It is not in the flow.
+
 Tool fault of ``r62``
 ---------------------
 

@@ -221,65 +221,62 @@ of 1.0 or 1.1 changes: `make four-lane-source` copies them to `build/four_lane/s
 | Patch | What it changes |
 |---|---|
 | `four_lane/lanes.patch` | `LANES` = 4 |
-| `four_lane/floorplan.patch` | the outline, channels of 20, 28, 28 and 20 um, the SINR tables against the LLR FIFO, the ingress moved by the west pins after global placement, and the drop estimate's logic power with the idle logic counted once |
-| `four_lane/clock.patch` | the register tree's branch buffers moved to the centre of their loads, and a round of clock-buffer threshold swaps for late port registers on the routed database |
+| `four_lane/floorplan.patch` | the outline, channels of 20, 28, 28 and 20 um, the SINR tables against the LLR FIFO, the drop estimate's logic power with the idle logic counted once, and the ingress guide, which moves the ingress by the west pins after global placement (off; `INGRESS_GUIDE=1` turns it on) |
+| `four_lane/clock.patch` | the register tree's branch buffers moved to the centre of their loads, a round of clock-buffer threshold swaps for late port registers on the routed database, and 10 ps as the aim of the ECO stage's setup swaps at SS |
 | `four_lane/views.patch` | the Liberty views' clocked output arcs measured at the port at seven loads |
 
 Its sign-off configuration is `signoff/walnut_llr_4lane.toml` with the locked
 `walnut_llr_4lane.limits.toml`. The plan is the specification's section Four-lane derivative and
 its review rows D1 to D6 in `doc/design_review.rst`; the first pass is recorded in
-`runs/four-lane-first-pass.rst`, and the closure and the release run in
-`runs/four-lane-closure.rst`. The integration notes give the slice's pins, views, power and drop
-in their section Four-lane slice, release 2.0.
+`runs/four-lane-first-pass.rst`, and the closure in `runs/four-lane-closure.rst`. The integration
+notes give the slice's pins, views, power and drop in their section Four-lane slice, release 2.0.
 
-Release 2.0 has not been made. Its release run `r65` (`make release-2.0` in a fresh clone of
-bbbe866 with an empty build folder) matched its trial stage for stage and stopped in detailed
-route: the router held 65 markers for three passes, all inside the box by the west pins into
-which the place stage had moved the ingress, whose core stood at 94% after the tree. The ingress
-is now spread in columns over a box sized for 45% (`r67`: the box at 47.9% placed, no window of
-the band over 59%; `runs/four-lane-closure.rst`). But after `r67`'s tree the sample port read
--113.0 ps at SS: next to the pins the input paths needed a 125 ps hold delay cell, which the
-tree's setup repair did not see, the ingress's gated clock arrives 52 ps ahead of the port
-delays' reference register, and the spread write decode is slow. That is the next cause to take
-up before a release run. The figures below are those of the first full pass `r64`, with what
-`r65` and `r67` measured before routing. The release run has to be started early in a session:
-`r64` took 2 h 42 min to the end of the own checks with a route of 10 threads, `r65` needed
-1 h 20 min to reach detailed route, and the Liberty views now take about 12 min more.
-Its views must be committed before its sign-off step, so a run of the same stage inputs has to
-build them first (or the views of the run itself are committed while it writes its SDC views,
-which `rebuilt` then does not check against a second build).
+Release 2.0 has not been made, and the derivative is not signed off. Its latest full run, `r68`
+(`make four-lane-signoff` in the working checkout, placement to ECO at cf1405e, ECO onward at
+6a299b1), closed two of the first pass's misses: the port skew (`clk` 21.6 ps at SS and 19.9 ps
+at FF against 44.45 ps; `r64` 59.7 and 53.8) and the Liberty check (every port group within
+0.13 ps; `r64` up to 5.98 ps). It passes every timing, DRC, LVS, electrical and function check
+and every own check, but misses the VSS drop: 3.21% at 1.25 x against 3.0%. The tree's tap step
+put two level-6 clock buffers on the first sites of the rows beside the first SINR table, at the
+ends of their rails, whose drop rose from 14.0 to 18.0 mV there (`runs/four-lane-closure.rst`,
+The VSS miss). The row stands in `signoff/pending`. The first full pass's setup margin is not
+kept (+2.1 ps at SS against +7.5 ps), nor its hold margin (+3.3 ps at FF against +4.9 ps). The
+ingress by the west pins (`r65` to `r67`) cost lane 0, the box's density or the sample inputs'
+hold delays more than the sample port gained, so the guide is off and the ingress stays in
+channel 1 as in `r64`.
 
 ![Four-lane slice, cells by unit](doc/figures/four_lane/units.png)
 
-The picture is the final layout of run `r64-final` (292.302 x 146.070 um), drawn by
+The picture is the final layout of run `r68-final` (292.302 x 146.070 um), drawn by
 `scripts/unit_picture.py` as above. The lanes sit mostly in the band below their layer pairs,
 with their word registers in the channels, and the ingress, the SINR unit and the sequencer in
-channel 1, where `r65` and later runs no longer put the ingress. The drop maps of `r64-signoff`
-are `doc/figures/four_lane/drop_VDD.png` and `drop_VSS.png`, and the scan chains of its final
+channel 1. The drop maps of `r68-signoff` are `doc/figures/four_lane/drop_VDD.png` and
+`drop_VSS.png` (the VSS map marks the miss at (262.5, 11.9) um), and the scan chains of its final
 netlist `doc/scan_chains_4lane.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cycles per RE times lanes | at most 32.32 | 8.000 x 4 = 32.0 | r64-signoff (bench) |
-| RE throughput of one slice | at least 91.7 M RE/s | 140.6 M RE/s, one slice per carrier | r64-signoff (bench) |
-| Cells | about 100,000 (ceiling 200,000) | 96,668 synthesized, 95,926 placed, 104,515 on the final database without fill (13,620 um2) | r62-synth, r64-place, r64-signoff |
+| Cycles per RE times lanes | at most 32.32 | 8.000 x 4 = 32.0 | r68-signoff (bench) |
+| RE throughput of one slice | at least 91.7 M RE/s | 140.6 M RE/s, one slice per carrier | r68-signoff (bench) |
+| Cells | about 100,000 (ceiling 200,000) | 96,668 synthesized, 95,926 placed, 103,635 on the final database without fill (13,687 um2) | r62-synth, r68-place, r68-final |
 | Outline | 52% of the free area, 2:1; goal 42,696.0 to 42,697.5 um2 | 292.302 x 146.070 um (42,696.6 um2), from 12,687.1 um2 of cells after the scan swap | r64-place, r64-record |
-| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +7.5 ps at SS in func, mbist and capture (the sample port into the ingress), +148.2 ps in shift; +113.7 ps at TT, +165.9 ps at FF. With the ingress by the west pins, `r65` read +15.6 ps placed and -11.3 ps at global route's repair (lane 0 paths; `r64`: +6.1), and `r67`, with the larger box, +6.7 ps placed (lane 0); the `smp` inputs rose from +19.5 to +47.1 ps at placement | r64-signoff, 079bf60; r65-grt, r67-place |
-| Clock, hold | no negative slack, 8 ps uncertainty | +4.9 ps at FF, +11.9 ps at SS, +12.3 ps at TT in every mode | r64-signoff |
-| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 44.45 ps of the mean | slew 41.7 ps; port skew 59.7 ps at SS, 3 of 916 `clk` port registers (the egress's `llr_tlast` and two more) over: **miss**, pending; with the tree's taps at their loads, 26.2 ps on `r65`'s tree (estimate before routing) | r64-signoff, r65-cts |
-| Static drop | 3% per rail at 1.25 x power-virus power | VDD 2.49%, VSS 2.83% at 1.25 x (1.99% and 2.26% at 1 x) at 162.8 mW | r64-signoff |
-| Routing, DRC, LVS | clean | 0 router violations; DRC (0 judged markers) and LVS pass | r64-signoff |
-| Utilization, regions | at most 65% in any region | regions up to 63.0% (channel 2), 55.0% of the free rows; SLVT 5.1% | r64-final |
-| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 12 of 12 runs, 24 of 24 on both netlists (r64); 98.4% lines, 96.2% branches; 28 of 30, 18 of 20 with the locked bench, survivor 106 caught | r64-signoff, r65-function |
-| Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,432 flops on 16 chains, 782 shifts; known from cycle 16 of reset; 15 cycles | r64-final |
-| Liberty views | within 3 ps of the block | 2 of 13 port groups over: `smp_out` up to +5.79 ps of setup and -5.98 ps of hold and `axil_out` -5.53 ps of hold at FF: **miss**, pending; with the output arcs measured at the port, every group within 0.21 ps on the same database | r64-final |
-| Sign-off | SIGNOFF PASS under `--release` | not signed off: `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: clocks, record` in `r64-signoff` (`record` written by `r64-record`); the release run `r65` stopped in detailed route | r64-signoff, r65 |
+| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +2.1 ps at SS in func, mbist and capture (the sample port into the ingress), +179.5 ps in shift; +148.8 ps at FF. The first pass's +7.5 ps is not kept: the tree's taps moved the mean from which the port delays count, and the swap round found no cell left to swap on the path | r68-signoff, 6a299b1 |
+| Clock, hold | no negative slack, 8 ps uncertainty | +3.3 ps at FF, +10.5 ps at SS in every mode (first pass +4.9 ps at FF) | r68-signoff |
+| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 44.45 ps of the mean | port skew `clk` 21.6 ps at SS and 19.9 ps at FF, `ctl_clk` 10.8 and 8.4 ps, `tck` 12.9 and 9.8 ps; every clock check passes | r68-signoff |
+| Static drop | 3% per rail at 1.25 x power-virus power | VDD 2.37%, VSS **3.21%** at 1.25 x (1.90% and 2.57% at 1 x) at 162.6 mW: **miss**, pending; the place stage's estimate read 2.19% and 3.09% | r68-signoff, r68-place |
+| Routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | r68-signoff |
+| Utilization, regions | at most 65% in any region | regions up to 62.0% (channel 2), 54.6% of the free rows; SLVT 4.9% | r68-final |
+| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16 bench items, 24 of 24 gate simulations; coverage and mutants pass (18 of 20 control mutants, survivor 106 caught) | r68-signoff, r65-function |
+| Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,432 flops on 16 chains, 782 shifts; known from cycle 16 of reset; 15 cycles | r68-final |
+| Liberty views | within 3 ps of the block | every port group within 0.13 ps at SS and FF | r68-final |
+| Sign-off | SIGNOFF PASS under `--release` | not signed off: `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: ir, clocks, rebuilt` in `r68-signoff`, where `clocks` failed only on the port-skew row that it asked to remove and `rebuilt` on views not yet committed; `r68-recheck` (below) | r68-signoff |
 
-The hand-off views of the release go under `views/four_lane/` (LEF, Liberty at SS and FF, each
-with its early companion), which the `rebuilt` entries of the sign-off configuration name; none
-are committed yet, so a whole sign-off run fails `rebuilt` until they are. The GDS, the netlist, the SPEF per corner and the SDC per mode are built by `make
-four-lane-views` into `build/four_lane/views`, and the drop maps and per-rail figures by `make
-release-2.0` (`build/four_lane/ir_per_rail.txt`, `doc/figures/four_lane/`).
+The hand-off views of the derivative are in `views/four_lane/` (LEF, Liberty at SS and FF, each
+with its early companion), from `r68-final`, which the `rebuilt` entries of the sign-off
+configuration name. The GDS, the netlist, the SPEF per corner and the SDC per mode are built by
+`make four-lane-views` into `build/four_lane/views`, and the drop maps and per-rail figures by
+`make release-2.0` or `make four-lane-signoff` and `make four-lane-figures`
+(`build/four_lane/ir_per_rail.txt`, `doc/figures/four_lane/`).
 
 | Target | What it does |
 |---|---|
@@ -295,35 +292,41 @@ release-2.0` (`build/four_lane/ir_per_rail.txt`, `doc/figures/four_lane/`).
 | `make four-lane-figures` | the unit picture, the drop maps and `doc/scan_chains_4lane.rst` |
 
 Every run of the derivative uses 8 threads (`FOUR_LANE_CORES` in `four_lane/four_lane.mk`), since
-only a fixed thread count repeats a run exactly. On 8 threads the detailed route peaked at 37.6 GB in `r65`
-and 38.0 GB in `r65-trial` (38.7 GB on 10 threads in `r64`). A CI run adds about 7.8 GB at its
-peak, so the two fit together in 45.8 GB of the 48 GB; they were not run side by side.
+only a fixed thread count repeats a run exactly: `r68`'s placement equals `r64`'s to the last
+figure. On 8 threads the detailed route took 1 h 6 min and peaked at 37.8 GB in `r68` (37.6 GB in
+`r65`, 38.0 GB in `r65-trial`, 38.7 GB on 10 threads in `r64`). A CI run adds about 7.8 GB at its
+peak, so the two fit together in 45.6 GB of the 48 GB. CI ran beside `r68`'s route (its first
+passes, with the machine at 36.6 GB at most) and passed in 12 min 47 s; the two peaks did not
+meet. `r68` took about 3 h 10 min from synthesis to the end of the own checks.
 
 `four_lane/port_arrivals/run.sh` tabulates the port registers' clock arrivals by interface on a
-sign-off run's layout and parasitics, and `four_lane/view_writer_case/run.sh` shows the view
-writer's error on a port wire with two flops.
+sign-off run's layout and parasitics, `four_lane/view_writer_case/run.sh` shows the view writer's
+error on a port wire with two flops, and `four_lane/ingress_probe/run.sh` reports the sample
+inputs' hold and the tree stage's delay cells on their port nets before the stage's hold rounds
+(`results_r67.txt`).
 
 Open for the derivative:
 
-- The sample port after the tree with the ingress by the pins (`r67-cts` -113.0 ps, above). The
-  repair after `r67`'s global route had taken it past lane 0 when the run was stopped, at -24.8 ps
-  on a lane 0 path from round 463 to 658 (from -162.2 ps); it had not finished.
-- The release run itself, and with it every figure of the release layout: setup and hold per
-  mode, port skew after routing, the Liberty check with the measured output arcs, the drop per
-  rail at 1.25 x beside the corrected estimate, the own checks and the views.
-- Setup inside lane 0 lost about 17 ps at global route with the ingress by the pins (`r65-grt`
-  -11.3 ps against `r64-grt` +6.1 ps) and 8 ps at placement with the larger box (`r67-place`
-  +6.7 ps against +14.7 ps): the ingress takes the west end of lane 0's foot, and in `r65` the
-  tree's taps put the launch and capture registers of its worst paths on branches 59 ps apart.
-  Whether the route and the swap rounds recover it is not known. A narrower box along the west
-  edge, which leaves lane 0 more of its foot, is the next thing to try.
-- The place stage's drop estimate still reads high (VSS 3.63% at placement against 2.83% at
-  sign-off on `r64`); it charges 70 mW of logic where sign-off measured 56.5 mW.
-- The reset sample's settling time on the 1.1 layout, which only the derivative's `r64` measured.
+- The VSS drop (3.21% at 1.25 x, pending), at two clock buffers that the tap step put at the ends
+  of rails beside the first SINR table. A fix of the tap step (leave the tree's dummy loads out
+  of the centre and place the buffer at the load nearest it) moved them 2.3 and 6.5 um into their
+  rows on a scratch run of the tree; it is not in the flow and has not been routed.
+- The release run itself, in a fresh clone from RTL to `SIGNOFF PASS` under `--release`, and
+  its record. Its views must be committed before its sign-off step, so a run of the same stage
+  inputs has to build them first; `r68`'s are committed, and any change to a stage input makes
+  them stale.
+- Setup at SS is +2.1 ps against the first pass's +7.5 ps, on the sample port into the ingress,
+  and hold at FF +3.3 ps against +4.9 ps; neither cause was traced to the end.
+- The ingress by the west pins (the closure item of the sample port): three placements (`r65`
+  to `r67`) failed at routing, at one dense window or at lane 0 and the sample inputs' hold
+  delays. `r67`'s tree stage put delay cells on 32 sample port nets before its hold rounds,
+  ahead of the input buffers that also drive the write decode. The guide is off.
+- The reset sample's settling time on the 1.1 layout, which only the derivative measured
+  (`r64`, and `r68`: 570.4 ps at SS).
 - The Liberty check judges each port group's worst slack, so a single output arc off by more than
-  3 ps behind a group's worst path does not show (27 and 30 arcs at SS and FF on `r64`).
+  3 ps behind a group's worst path does not show.
 - `r62`'s crash of the router's pin access during the global-route repair did not come back in
-  `r65`; it is a fault of the tool that may return on another placement.
+  `r65`, `r67` or `r68`; it is a fault of the tool that may return on another placement.
 
 ## Status
 
