@@ -129,6 +129,7 @@ r68-route         cf1405e  detail route  n/r       n/r       n/r        0       
 r68-eco           6a299b1  ECO           +2.7      0         +3.3       n/r       n/r     103,485  13,527      n/r             [15]
 r68-final         6a299b1  final         +2.7      0         +3.3       0         0       103,485  13,527      n/r             [15]
 r68-signoff       6a299b1  sign-off      +2.1      n/r       +3.3       n/r       0       103,635  13,687      2.37% / 3.21%   [15]
+r68-recheck       389790d  sign-off part n/r       n/r       n/r        n/r       n/r     n/r      n/r         2.37% / 3.21%   [15]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -199,5 +200,8 @@ arcs and the corrected drop estimate on. Its ECO stage stopped at first for want
 before it stood up to date, and its ECO, final and sign-off rows are from ``6a299b1``. The
 global-route row gives the repair's own figures, the placement row's drop the corrected estimate
 and the sign-off row's the sign-off drop at 1.25 times (VSS a miss). Its sign-off row's
-cells are the floorplan rules' count on the final database, without fill.
+cells are the floorplan rules' count on the final database, without fill. ``r68-recheck`` is
+``signoff run signoff/walnut_llr_4lane.toml --only rebuilt,clocks,ir`` on the same layout once its
+views were committed and the port-skew row removed: ``rebuilt`` and ``clocks`` pass, ``ir`` is open
+under its pending row.
 

@@ -6,16 +6,18 @@ the port skew of three egress registers, the Liberty check of ``smp_out`` and ``
 mutant survivor 106. The last was closed by the locked testbench (``four-lane-mutants.rst``).
 This record traces the other two and the sample port's setup path to their causes, gives the
 fixes, and follows them through ``r65``, the release run (``make release-2.0`` in a fresh clone),
-which stopped in detailed route, and ``r66`` and ``r67``, which judge the fix of that before
-routing.
+which stopped in detailed route, ``r66`` and ``r67``, which judge the fix of that before
+routing, and ``r68``, which went back to the first pass's placement with the other fixes and ran
+to sign-off: the port skew and the Liberty check pass there, and the VSS drop misses.
 ``r65-trial`` ran the same stage inputs on the working checkout an hour ahead and gave the same
 placement, tree and global route to the last figure. It was stopped in detailed route, because
 two routes of 36 GB do not fit beside each other in 48 GB, and it would have held the release
 run's route back past the time it had.
 
 Every fix sits in the derivative's patches, so no file of 1.0 or 1.1 changes:
-``four_lane/floorplan.patch`` (ingress guide, drop estimate), ``four_lane/clock.patch`` (tree
-taps, clock-buffer swap round) and ``four_lane/views.patch`` (Liberty output arcs).
+``four_lane/floorplan.patch`` (ingress guide, off since ``r68``, and drop estimate),
+``four_lane/clock.patch`` (tree taps, clock-buffer swap round, the ECO's setup aim) and
+``four_lane/views.patch`` (Liberty output arcs).
 
 Port skew
 ---------
@@ -386,7 +388,10 @@ Sign-off (``build/signoff/walnut_llr_4lane``)::
 
 ``clocks`` failed only on the pending row of the port skew, which it asks to remove since
 nothing fails under it any more, and ``rebuilt`` because the views were not yet committed when
-it ran (they are now, from this run). ``ir`` is a miss:
+it ran (they are now, from this run). With the views committed and the port-skew row removed,
+``signoff run signoff/walnut_llr_4lane.toml --only rebuilt,clocks,ir`` on the same layout
+(``r68-recheck``) passed ``rebuilt`` (5 of 5) and ``clocks`` (44 of 44) and left ``ir`` open under
+the pending row that now stands for it. ``ir`` is a miss:
 
 ======== ========================= ========================= =========================
 Rail     Sign-off, 1.25 x          Estimate at placement     ``r64`` sign-off, 1.25 x
@@ -485,11 +490,31 @@ dummy loads out of the centre and put the buffer at the load nearest that centre
 in a row among cells. The same 17 taps moved; ``clkbuf_6_42_0`` came to (264.8, 4.5) um and
 ``clkbuf_6_43_0`` to (269.0, 15.3) um, 2.3 and 6.5 um further into their rows, and the tree's
 estimate put the port registers 27.0 ps from the mean at SS, against 16.0 ps on ``r68``'s tree.
-Whether that clears the rail ends has not been routed and signed off. It is not in the flow.
+Whether that clears the rail ends has not been routed and signed off. It is not in the flow;
+``four_lane/tap_fix/tap_fix.patch`` holds it. The place stage's drop estimate, run on both trees
+(``four_lane/tap_fix/tree_drop_estimate.tcl``), reads VSS 2.61% at 1.25 x on both, worst at a
+logic cell on the same rail ends (262.5, 16.2 um): it spreads one activity over all logic and
+cannot judge one clock buffer. It does show that those rail ends beside the first SINR table are
+the weakest VSS points of the floorplan, so a further fix lies in the grid there or in keeping
+high-current cells off the rows' first sites beside that macro.
+
+Releases 1.0 and 1.1
+--------------------
+
+Their inputs stand as at ``c5068f5`` but for the lock's bench. ``git diff c5068f5`` on ``rtl``,
+``tests``, ``flow``, ``macros``, ``eco``, ``model``, ``design.json``, the 1.0 and 1.1 views and
+sign-off files is empty. It shows the bench change of the locked testbench in
+``tb/walnut_llr_tb.sv`` (the modulations run's slots of one symbol of 24 + m REs), whose function
+checks on 1.0 and on the 1.1 copy run in CI, the derivative's include and CI targets in the
+top ``Makefile``, ``patch`` and ``rsync`` in ``.ci/run``'s packages, and in ``scripts`` the new
+``port_paths.tcl`` and ``reset_sample_settling.tcl`` and two unit colours of the picture script,
+none of them a stage input of 1.0 or 1.1. The derivative's committed views lie in a folder of
+their own, ``views/four_lane``. 1.0 and 1.1 were not built again.
 
 Tool fault of ``r62``
 ---------------------
 
 ``r62``'s global route crashed in the router's pin access during its setup repair. Neither
 ``r65-trial`` nor ``r65`` met it: both global routes ended their repair and the detailed route
-ran its pin access.
+ran its pin access. ``r67``'s repair ran 658 rounds without it, and ``r68``'s global route and
+detailed route ended normally.

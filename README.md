@@ -99,8 +99,9 @@ the timing-driven and routability-driven modes, since none of these checks depen
 With the derivative's checks, CI passed at 9b65aac in 11 min 15 s in a clean clone with an empty
 HOME, beside the global route of `r64`, and at ecebd6f in 10 min 0 s beside a sign-off run of the
 derivative's clocks. With the ingress guide in the derivative's global placement, it passed at
-bbbe866 in 10 min 39 s beside `r65-trial`'s global route, at 3ff0abc in 12 min 21 s, and at 32dc7c5
-in 11 min 6 s beside `r67`'s placement. Before the derivative, CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
+bbbe866 in 10 min 39 s beside `r65-trial`'s global route, at 3ff0abc in 12 min 21 s, at 32dc7c5
+in 11 min 6 s beside `r67`'s placement, and at cf1405e in 12 min 47 s beside `r68`'s detailed
+route. Before the derivative, CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
 at commit 5f135db (synthesis with the function checks beside it, floorplan, global placement and
 legalization, then the early check beside the floorplan rules). At 49191b4 it passed in 24 min
 16 s pinned to 3 cores, beside a detailed route on 12 threads, and at 827ee87 in 21 min 11 s
@@ -269,7 +270,7 @@ netlist `doc/scan_chains_4lane.rst`.
 | Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16 bench items, 24 of 24 gate simulations; coverage and mutants pass (18 of 20 control mutants, survivor 106 caught) | r68-signoff, r65-function |
 | Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,432 flops on 16 chains, 782 shifts; known from cycle 16 of reset; 15 cycles | r68-final |
 | Liberty views | within 3 ps of the block | every port group within 0.13 ps at SS and FF | r68-final |
-| Sign-off | SIGNOFF PASS under `--release` | not signed off: `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: ir, clocks, rebuilt` in `r68-signoff`, where `clocks` failed only on the port-skew row that it asked to remove and `rebuilt` on views not yet committed; `r68-recheck` (below) | r68-signoff |
+| Sign-off | SIGNOFF PASS under `--release` | not signed off: `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: ir, clocks, rebuilt` in `r68-signoff`, where `clocks` failed only on the port-skew row that it asked to remove and `rebuilt` on views not yet committed. With the row removed and `r68`'s views committed, `signoff run --only rebuilt,clocks,ir` (`r68-recheck`) passed `rebuilt` and `clocks` (44 of 44) and left `ir` open under its pending row | r68-signoff, r68-recheck |
 
 The hand-off views of the derivative are in `views/four_lane/` (LEF, Liberty at SS and FF, each
 with its early companion), from `r68-final`, which the `rebuilt` entries of the sign-off
@@ -310,7 +311,7 @@ Open for the derivative:
 - The VSS drop (3.21% at 1.25 x, pending), at two clock buffers that the tap step put at the ends
   of rails beside the first SINR table. A fix of the tap step (leave the tree's dummy loads out
   of the centre and place the buffer at the load nearest it) moved them 2.3 and 6.5 um into their
-  rows on a scratch run of the tree; it is not in the flow and has not been routed.
+  rows on a scratch run of the tree (`four_lane/tap_fix/tap_fix.patch`); it is not in the flow and has not been routed. The rail ends beside that table are the weakest VSS points of the floorplan in the drop estimate too.
 - The release run itself, in a fresh clone from RTL to `SIGNOFF PASS` under `--release`, and
   its record. Its views must be committed before its sign-off step, so a run of the same stage
   inputs has to build them first; `r68`'s are committed, and any change to a stage input makes
