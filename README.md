@@ -298,7 +298,7 @@ figure. On 8 threads the detailed route took 1 h 6 min and peaked at 37.8 GB in 
 `r65`, 38.0 GB in `r65-trial`, 38.7 GB on 10 threads in `r64`). A CI run adds about 7.8 GB at its
 peak, so the two fit together in 45.6 GB of the 48 GB. CI ran beside `r68`'s route (its first
 passes, with the machine at 36.6 GB at most) and passed in 12 min 47 s; the two peaks did not
-meet. `r68` took about 3 h 10 min from synthesis to the end of the own checks.
+meet. `r68` took about 3 h 10 min from synthesis to the end of the own checks, with its ECO stage started three times.
 
 `four_lane/port_arrivals/run.sh` tabulates the port registers' clock arrivals by interface on a
 sign-off run's layout and parasitics, `four_lane/view_writer_case/run.sh` shows the view writer's
