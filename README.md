@@ -100,8 +100,8 @@ With the derivative's checks, CI passed at 9b65aac in 11 min 15 s in a clean clo
 HOME, beside the global route of `r64`, and at ecebd6f in 10 min 0 s beside a sign-off run of the
 derivative's clocks. With the ingress guide in the derivative's global placement, it passed at
 bbbe866 in 10 min 39 s beside `r65-trial`'s global route, at 3ff0abc in 12 min 21 s, at 32dc7c5
-in 11 min 6 s beside `r67`'s placement, and at cf1405e in 12 min 47 s beside `r68`'s detailed
-route. Before the derivative, CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
+in 11 min 6 s beside `r67`'s placement, at cf1405e in 12 min 47 s beside `r68`'s detailed
+route, and at 12ba62f in 13 min 39 s beside a scratch route of `r68`'s layout. Before the derivative, CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
 at commit 5f135db (synthesis with the function checks beside it, floorplan, global placement and
 legalization, then the early check beside the floorplan rules). At 49191b4 it passed in 24 min
 16 s pinned to 3 cores, beside a detailed route on 12 threads, and at 827ee87 in 21 min 11 s
