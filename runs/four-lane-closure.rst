@@ -498,6 +498,23 @@ cannot judge one clock buffer. It does show that those rail ends beside the firs
 the weakest VSS points of the floorplan, so a further fix lies in the grid there or in keeping
 high-current cells off the rows' first sites beside that macro.
 
+Two tests on ``r68``'s final database, in scratch copies:
+
+* Moving the two buffers where the fix puts them and routing their three nets again in place
+  (``global_route -start_incremental``, their wires destroyed, ``detailed_route``): the router
+  walked the whole die in each pass, about 14 min a pass at 8 threads and 29 GB, and left 224 and
+  then 204 markers after its first two passes. We stopped it in the third. As the ECO script
+  records for 1.0, a routing ECO on this block does not converge in a session's time.
+* The same move without routing (``four_lane/tap_fix/move_buffers.tcl``: each buffer legalized
+  with every other cell held, to (264.9, 4.7) and (267.8, 15.3) um, the fill placed again, the
+  old wires kept, so that extraction and power see the same nets), then the sign-off tool's
+  ``ir`` group on that database alone: VSS 2.20% at the workload, 2.75% at 1.25 x, worst at SINR
+  table 0 (15.4 mV), with the buffers at 15.3 and 14.9 mV; VDD 2.05%, 2.56% at 1.25 x. The tool
+  asked to remove the pending row, since nothing failed under it. This database is not a layout
+  (the buffers' pins are off their wires), so it only shows that the miss is the buffers' place
+  at the rail ends and that the tap fix, or any placement that keeps them a few um into their
+  rows, clears it. It has to be shown on a routed layout.
+
 Releases 1.0 and 1.1
 --------------------
 

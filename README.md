@@ -311,7 +311,7 @@ Open for the derivative:
 - The VSS drop (3.21% at 1.25 x, pending), at two clock buffers that the tap step put at the ends
   of rails beside the first SINR table. A fix of the tap step (leave the tree's dummy loads out
   of the centre and place the buffer at the load nearest it) moved them 2.3 and 6.5 um into their
-  rows on a scratch run of the tree (`four_lane/tap_fix/tap_fix.patch`); it is not in the flow and has not been routed. The rail ends beside that table are the weakest VSS points of the floorplan in the drop estimate too.
+  rows on a scratch run of the tree (`four_lane/tap_fix/tap_fix.patch`); it is not in the flow and has not been routed. With the two buffers moved there on `r68`'s database without routing, the sign-off tool's `ir` group read VSS 2.75% and VDD 2.56% at 1.25 x (`four_lane/tap_fix/move_buffers.tcl`; not a layout). Routing their nets again in place did not converge (204 markers after two passes of 14 min).
 - The release run itself, in a fresh clone from RTL to `SIGNOFF PASS` under `--release`, and
   its record. Its views must be committed before its sign-off step, so a run of the same stage
   inputs has to build them first; `r68`'s are committed, and any change to a stage input makes
