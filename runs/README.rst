@@ -129,7 +129,9 @@ r68-route         cf1405e  detail route  n/r       n/r       n/r        0       
 r68-eco           6a299b1  ECO           +2.7      0         +3.3       n/r       n/r     103,485  13,527      n/r             [15]
 r68-final         6a299b1  final         +2.7      0         +3.3       0         0       103,485  13,527      n/r             [15]
 r68-signoff       6a299b1  sign-off      +2.1      n/r       +3.3       n/r       0       103,635  13,687      2.37% / 3.21%   [15]
-r68-recheck       389790d  sign-off part n/r       n/r       n/r        n/r       n/r     n/r      n/r         2.37% / 3.21%   [15]
+r68-recheck       389790d  3 groups      n/r       n/r       n/r        n/r       n/r     n/r      n/r         2.37% / 3.21%   [15]
+r69-reroute       0705e61  ECO, stopped  n/r       n/r       n/r        n/r       204     n/r      n/r         n/r             [15]
+r69-moved-ir      0705e61  ir, unrouted  n/r       n/r       n/r        n/r       n/r     n/r      n/r         2.56% / 2.75%   [15]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -203,5 +205,10 @@ and the sign-off row's the sign-off drop at 1.25 times (VSS a miss). Its sign-of
 cells are the floorplan rules' count on the final database, without fill. ``r68-recheck`` is
 ``signoff run signoff/walnut_llr_4lane.toml --only rebuilt,clocks,ir`` on the same layout once its
 views were committed and the port-skew row removed: ``rebuilt`` and ``clocks`` pass, ``ir`` is open
-under its pending row.
+under its pending row. ``r69`` ran on copies of ``r68``'s final database in scratch folders, with
+the scripts of ``four_lane/tap_fix``: ``r69-reroute`` moved the two rail-end clock buffers and
+routed their nets again in place (``move_and_route.tcl``), stopped in the router's third pass with
+204 markers after the second, and ``r69-moved-ir`` moved them without routing
+(``move_buffers.tcl``) and ran the sign-off tool's ``ir`` group alone on that database, which is
+not a layout.
 

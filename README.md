@@ -240,7 +240,10 @@ at FF against 44.45 ps; `r64` 59.7 and 53.8) and the Liberty check (every port g
 and every own check, but misses the VSS drop: 3.21% at 1.25 x against 3.0%. The tree's tap step
 put two level-6 clock buffers on the first sites of the rows beside the first SINR table, at the
 ends of their rails, whose drop rose from 14.0 to 18.0 mV there (`runs/four-lane-closure.rst`,
-The VSS miss). The row stands in `signoff/pending`. The first full pass's setup margin is not
+The VSS miss). The row stands in `signoff/pending`. With the two buffers moved a few um into
+their rows on `r68`'s database, without routing, the sign-off tool's `ir` group read VSS 2.75%
+(`r69-moved-ir`); the tap fix that would place them so is in `four_lane/tap_fix` and not yet in
+the flow. The first full pass's setup margin is not
 kept (+2.1 ps at SS against +7.5 ps), nor its hold margin (+3.3 ps at FF against +4.9 ps). The
 ingress by the west pins (`r65` to `r67`) cost lane 0, the box's density or the sample inputs'
 hold delays more than the sample port gained, so the guide is off and the ingress stays in
