@@ -132,6 +132,8 @@ r68-signoff       6a299b1  sign-off      +2.1      n/r       +3.3       n/r     
 r68-recheck       389790d  3 groups      n/r       n/r       n/r        n/r       n/r     n/r      n/r         2.37% / 3.21%   [15]
 r69-reroute       0705e61  ECO, stopped  n/r       n/r       n/r        n/r       204     n/r      n/r         n/r             [15]
 r69-moved-ir      0705e61  ir, unrouted  n/r       n/r       n/r        n/r       n/r     n/r      n/r         2.56% / 2.75%   [15]
+r69-tree          cfe5e29  clock tree    +6.5      0         +10.0      n/r       n/r     101,258  13,284      n/r             [15]
+r69-tree-ir       cfe5e29  ir, unrouted  n/r       n/r       n/r        n/r       n/r     n/r      n/r         2.56% / 2.75%   [15]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -210,5 +212,8 @@ the scripts of ``four_lane/tap_fix``: ``r69-reroute`` moved the two rail-end clo
 routed their nets again in place (``move_and_route.tcl``), stopped in the router's third pass with
 204 markers after the second, and ``r69-moved-ir`` moved them without routing
 (``move_buffers.tcl``) and ran the sign-off tool's ``ir`` group alone on that database, which is
-not a layout.
+not a layout. ``r69-tree`` is the tree stage with the dummy loads left out of the tap step
+(``cfe5e29``'s ``four_lane/clock.patch``) on ``r68``'s placement in a scratch folder, and
+``r69-tree-ir`` the ``ir`` group on ``r68``'s final database with three buffers moved to
+``r69-tree``'s places without routing (``move_buffers.tcl``).
 

@@ -515,6 +515,50 @@ Two tests on ``r68``'s final database, in scratch copies:
   at the rail ends and that the tap fix, or any placement that keeps them a few um into their
   rows, clears it. It has to be shown on a routed layout.
 
+r69-tree and r70: the dummy loads left out of the tap step
+----------------------------------------------------------
+
+The cause of the miss is the tap step's centre, which counted the tree builder's dummy loads.
+Those cells balance a branch's load, drive nothing and stand where the builder left them, not
+among the branch's registers. The tap step in ``four_lane/clock.patch`` now leaves them out of
+the centre and keeps everything else as it was, and ``four_lane/tap_fix/tap_fix.patch`` (the load
+nearest the centre) is withdrawn. That proposal also moved ``clkbuf_4_14_0`` and
+``clkbuf_6_20_0`` to other places, whose centres lie on no row: it moved them 3.3 and 24.1 um in
+place of 45.8 and 44.2 um, and the clk port registers' latest arrival rose from 449.9 to 461.5 ps
+at SS.
+
+``r69-tree`` is the tree stage with the fix on ``r68``'s placement, in a scratch copy. The same 17
+taps moved, nine of them with a dummy load fewer in their centre. ``clkbuf_6_42_0`` came to
+(266.5, 5.5) um and ``clkbuf_6_43_0`` to (268.4, 12.6) um, 4.5 and 6.5 um into their rows, and
+``clkbuf_6_20_0`` to the east end of a row at (35.2, 71.1) um, beside ``clkbuf_6_21_0`` where
+``r68`` had it. The stage's summaries give the port registers' arrival (min / mean / max, ps):
+
+=========== ====== ======================= =======================
+Clock       Corner ``r68-cts``             ``r69-tree``
+=========== ====== ======================= =======================
+clk         SS     422.4 / 439.5 / 450.0   422.4 / 439.6 / 451.3
+clk         FF     253.1 / 261.2 / 272.4   253.1 / 261.3 / 275.6
+ctl_clk     SS     435.4 / 441.0 / 448.4   435.4 / 441.0 / 448.4
+ctl_clk     FF     259.0 / 262.6 / 268.8   259.0 / 262.6 / 268.8
+tck         SS     130.8 / 132.0 / 143.8   130.8 / 132.0 / 143.8
+tck         FF     72.8 / 73.8 / 82.8      72.8 / 73.8 / 82.8
+=========== ====== ======================= =======================
+
+Its summary read setup +6.5 ps and hold +11.2 ps at SS and hold +10.0 ps at FF (``r68-cts``:
++13.9, +11.2 and +10.0 ps), with 101,258 cells (101,276). The 7.4 ps of setup were not traced
+at the tree; the global route's repair and the ECO stage work on them in ``r70``.
+
+``r69-tree-ir`` moved the three buffers to those places on ``r68``'s final database without
+routing (``four_lane/tap_fix/move_buffers.tcl`` with the three targets)
+and ran the sign-off tool's ``ir`` group on it: VSS 2.20% at the workload (2.75% at 1.25 x),
+worst at SINR table 0 (15.4 mV), and VDD 2.05% (2.56%), worst at ``clkbuf_6_61_0``. The buffer
+at the row's east end by x = 35 um does not raise either rail's worst point.
+
+``r70`` is ``make release-2.0`` in a fresh clone of ``cfe5e29`` with an empty build folder,
+with the fix in the flow, the pending list empty and the views named ``r70-final``. The views it
+compares against are still ``r68``'s, so its ``rebuilt`` check can only fail; it is the trial
+whose views the release run has to rebuild.
+
 Releases 1.0 and 1.1
 --------------------
 
