@@ -545,8 +545,14 @@ tck         FF     72.8 / 73.8 / 82.8      72.8 / 73.8 / 82.8
 =========== ====== ======================= =======================
 
 Its summary read setup +6.5 ps and hold +11.2 ps at SS and hold +10.0 ps at FF (``r68-cts``:
-+13.9, +11.2 and +10.0 ps), with 101,258 cells (101,276). The 7.4 ps of setup were not traced
-at the tree; the global route's repair and the ECO stage work on them in ``r70``.
++13.9, +11.2 and +10.0 ps), with 101,258 cells (101,276). The worst setup path at the tree moved
+into lane 0's multiplier, ``sample_q[6]`` into ``nibble_product[1][58]`` at +6.5 ps, whose clock
+branches the tap step did not move (launch 464.8 ps through ``clkbuf_6_5_0``, capture 410.8 ps
+through ``clkbuf_6_0_0``, as on ``r68``'s tree). The same path read +14.8 ps on ``r68``'s tree:
+the tree stage's setup repair sized it otherwise (``place20261`` ``BUFx6f`` against ``BUFx12f``,
+``_13411_`` LVT against SLVT), so the 7.4 ps are the repair's different course after nine taps
+moved, not the taps' own wires. The global route's repair and the ECO stage work on them in
+``r70``.
 
 ``r69-tree-ir`` moved the three buffers to those places on ``r68``'s final database without
 routing (``four_lane/tap_fix/move_buffers.tcl`` with the three targets)
