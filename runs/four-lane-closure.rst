@@ -578,10 +578,44 @@ top ``Makefile``, ``patch`` and ``rsync`` in ``.ci/run``'s packages, and in ``sc
 none of them a stage input of 1.0 or 1.1. The derivative's committed views lie in a folder of
 their own, ``views/four_lane``. 1.0 and 1.1 were not built again.
 
-Tool fault of ``r62``
----------------------
+Tool fault of ``r62`` and ``r70``
+--------------------------------
 
 ``r62``'s global route crashed in the router's pin access during its setup repair. Neither
 ``r65-trial`` nor ``r65`` met it: both global routes ended their repair and the detailed route
 ran its pin access. ``r67``'s repair ran 658 rounds without it, and ``r68``'s global route and
 detailed route ended normally.
+
+It came back in ``r70``, on ``r68``'s placement with the tree of ``r69-tree``. The repair after
+global route (``repair_timing -setup_margin 15 -hold_margin 15 -repair_tns 100``) legalized the
+placement twice in its own course, after rounds 270 and 310 (``r68``'s repair did not), and the
+pin access that followed the second stopped the stage 9 min 27 s in::
+
+    Signal 11 received
+     3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool)
+     4# drt::FlexGCWorker::Impl::initPA0(drt::frDesign const*)
+     5# drt::FlexPA::genPatternsGC(...)
+     6# drt::FlexPA::getEdgeCost(...)
+     7# drt::FlexPA::genInstRowPatternPerform(...)
+     8# drt::FlexPA::genInstRowPattern(std::vector<drt::frInst*> &)
+    Command terminated by signal 11
+
+Three runs of the stage alone on ``r70``'s tree, in scratch folders at 8 threads:
+
+* ``r70-grt-again``, the stage as it was: the same crash after the same round 310, and the rounds
+  compared with ``r70``'s log (110, 140, 300 and 310) read the same figures, so the fault repeats.
+  ``r70``'s own stage log was overwritten by ``r71``; the lines above are ``r70-grt-again``'s.
+* ``r70-grt-noclone``, with ``SKIP_GATE_CLONING = 1``: it passed round 310 without a
+  legalization and was stopped at round 3,240 (-8.4 ps, about 23 min into its repair). It avoids
+  the crash only by taking another course, and it takes a move from the repair.
+* ``r70-grt-nopa``, with the stage's ``pin_access`` call left out, so that global route takes the
+  pins from the cells' pin shapes and no step of the stage runs the router's pin access: the
+  repair ran its 2,744 setup rounds without a crash to -2.5 ps (the stage summary: setup -2.8 ps
+  at SS, ``r68``: -3.9 ps), with 103,523 cells (103,485) and the same layer usage (19.58% of the
+  resources against 19.57%, no overflow). The stage took 21 min 33 s against ``r68``'s 25 min 25 s.
+
+The fix keeps every repair move and the detailed router's own pin access:
+``four_lane/route.patch`` makes the derivative's global-route hook replace the stage's
+``pin_access`` command for that session. ``r71`` is ``r70``'s clone brought to ``e9d3411`` with
+this patch: ``make release-2.0`` again, with synthesis, placement and the tree up to date from
+``r70``.
