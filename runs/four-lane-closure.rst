@@ -602,9 +602,10 @@ pin access that followed the second stopped the stage 9 min 27 s in::
 
 Three runs of the stage alone on ``r70``'s tree, in scratch folders at 8 threads:
 
-* ``r70-grt-again``, the stage as it was: the same crash after the same round 310, and the rounds
+* ``r70-grt-again``, the stage as it was: signal 11 after the same round 310, and the rounds
   compared with ``r70``'s log (110, 140, 300 and 310) read the same figures, so the fault repeats.
-  ``r70``'s own stage log was overwritten by ``r71``; the lines above are ``r70-grt-again``'s.
+  Its trace stops after two frames (signal 11 in two threads). The trace above was read from
+  ``r70``'s stage log before ``r71`` overwrote it.
 * ``r70-grt-noclone``, with ``SKIP_GATE_CLONING = 1``: it passed round 310 without a
   legalization and was stopped at round 3,240 (-8.4 ps, about 23 min into its repair). It avoids
   the crash only by taking another course, and it takes a move from the repair.
