@@ -134,6 +134,12 @@ r69-reroute       0705e61  ECO, stopped  n/r       n/r       n/r        n/r     
 r69-moved-ir      0705e61  ir, unrouted  n/r       n/r       n/r        n/r       n/r     n/r      n/r         2.56% / 2.75%   [15]
 r69-tree          cfe5e29  clock tree    +6.5      0         +10.0      n/r       n/r     101,258  13,284      n/r             [15]
 r69-tree-ir       cfe5e29  ir, unrouted  n/r       n/r       n/r        n/r       n/r     n/r      n/r         2.56% / 2.75%   [15]
+r70-place         cfe5e29  placement     +14.7     0         n/r        n/r       n/r     95,926   12,558      2.19% / 3.09%   [15]
+r70-cts           cfe5e29  clock tree    +6.5      0         +10.0      n/r       n/r     101,258  13,284      n/r             [15]
+r70-grt           cfe5e29  GRT, crashed  -33.9     -5.338    n/r        0         n/r     n/r      n/r         n/r             [15]
+r70-grt-again     cfe5e29  GRT, crashed  -33.9     -5.338    n/r        0         n/r     n/r      n/r         n/r             [15]
+r70-grt-noclone   cfe5e29  GRT, stop     -8.4      n/r       n/r        0         n/r     n/r      n/r         n/r             [15]
+r70-grt-nopa      35f726a  global route  -2.5      -0.003    n/r        0         n/r     103,523  13,531      n/r             [15]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -216,4 +222,11 @@ not a layout. ``r69-tree`` is the tree stage with the dummy loads left out of th
 (``cfe5e29``'s ``four_lane/clock.patch``) on ``r68``'s placement in a scratch folder, and
 ``r69-tree-ir`` the ``ir`` group on ``r68``'s final database with three buffers moved to
 ``r69-tree``'s places without routing (``move_buffers.tcl``).
+``r70`` is ``make release-2.0`` in a fresh clone of ``cfe5e29`` with an empty build folder; its
+placement equals ``r68``'s and its tree ``r69-tree``'s, and its global route crashed in the
+router's pin access during the setup repair (its row gives the repair's last figures before the
+crash). ``r70-grt-again``, ``r70-grt-noclone`` (``SKIP_GATE_CLONING = 1``, stopped) and
+``r70-grt-nopa`` (the stage's ``pin_access`` left out, as ``four_lane/route.patch`` does from
+``35f726a``) ran the global-route stage alone on ``r70``'s tree in scratch folders; the
+``r70-grt-nopa`` row gives the repair's own figures.
 
