@@ -131,7 +131,7 @@ four-lane-port-paths:
 # with its figures recorded, every own check and the pictures
 release-2.0:
 	status=0; \
-	$(MAKE) --no-print-directory four-lane-signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	$(MAKE) --no-print-directory four-lane-signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory four-lane-port-paths || status=1; \
 	$(MAKE) --no-print-directory four-lane-figures || status=1; \
 	exit $$status
