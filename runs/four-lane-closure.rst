@@ -620,3 +620,32 @@ The fix keeps every repair move and the detailed router's own pin access:
 ``pin_access`` command for that session. ``r71`` is ``r70``'s clone brought to ``e9d3411`` with
 this patch: ``make release-2.0`` again, with synthesis, placement and the tree up to date from
 ``r70``.
+
+r71: the layout with the tap fix and the route fix
+--------------------------------------------------
+
+``r71`` ran ``make release-2.0`` in ``r70``'s clone at ``e9d3411`` (synthesis to the tree up to
+date). Global route as ``r70-grt-nopa``; detailed route 47 min 54 s at 8 threads, peak 37.5 GB, 0
+markers. The ECO stage's clock round found port skew 24.6 ps at SS and made no swap; its setup
+round started at -1.3 ps and made 2 swaps, ending at -1.4 ps. The tool refused the target's
+``--release --record`` ("CI and releases compare figures with the record; write it in a run of
+your own"), so the target now runs ``--release`` alone. The views of ``r71-final`` were then
+committed (``de5ead5``), and ``r71-record`` ran ``signoff run signoff/walnut_llr_4lane.toml
+--record`` on the layout in the clone: ``SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed:
+slack; not applicable: lock, frozen, antenna, levels, faults, record``.
+
+* Setup at SS: -1.6 ps in func, mbist and capture, on ``smp_tuser[1]`` into
+  ``u_smp_ingress/g_entry[0].g_beat[1].beat_value[59]`` (1 of 22,488 endpoints); +103.9 ps at
+  TT, +155.2 ps at FF. This is a miss (pending) and the first pass's +7.5 ps is not kept.
+* Hold: +14.4 ps at SS, +2.8 ps at FF (a scan path into ``u_ctl_regs/axil_rdata[0]``).
+* Port skew: ``clk`` 24.6 / 23.1 / 22.1 ps at SS / TT / FF against 44.45 ps; ``ctl_clk`` 8.1 /
+  6.8 / 6.1 ps; ``tck`` 13.8 / 12.1 / 10.3 ps. Clock-pin slew 45.6 ps at TT.
+* Drop at 1.25 x (162.6 mW): VDD 2.41%, VSS 2.75% (1.93% and 2.20% at 1 x); the VSS miss of
+  ``r68`` is closed. The place stage's estimate is ``r68``'s (2.19% and 3.09%).
+* Own checks: floorplan rules pass (regions up to 62.1%, channel 2; 54.7% of the free rows; SLVT
+  5.7%; 103,673 cells, 13,692 um2 without fill); scan shift through 16 chains (782 shifts),
+  four-state, SINR latency (15 cycles) pass; Liberty check passes at SS and FF (largest
+  difference 0.31 ps, ``smp_out`` hold at FF); the reset sample settles in 567.3 ps at SS.
+  ``port_paths`` and the pictures did not run, since ``r71``'s sign-off step had stopped.
+
+The setup miss was not traced further in this session.
