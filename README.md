@@ -223,7 +223,8 @@ of 1.0 or 1.1 changes: `make four-lane-source` copies them to `build/four_lane/s
 |---|---|
 | `four_lane/lanes.patch` | `LANES` = 4 |
 | `four_lane/floorplan.patch` | the outline, channels of 20, 28, 28 and 20 um, the SINR tables against the LLR FIFO, the drop estimate's logic power with the idle logic counted once, and the ingress guide, which moves the ingress by the west pins after global placement (off; `INGRESS_GUIDE=1` turns it on) |
-| `four_lane/clock.patch` | the register tree's branch buffers moved to the centre of their loads, a round of clock-buffer threshold swaps for late port registers on the routed database, and 10 ps as the aim of the ECO stage's setup swaps at SS |
+| `four_lane/clock.patch` | the register tree's branch buffers moved to the centre of their loads (the tree builder's dummy loads left out), a round of clock-buffer threshold swaps for late port registers on the routed database, and 10 ps as the aim of the ECO stage's setup swaps at SS |
+| `four_lane/route.patch` | global route without the detailed router's pin access, which crashed in the global route's setup repair (`r62`, `r70`; see the open items below and the closure record) |
 | `four_lane/views.patch` | the Liberty views' clocked output arcs measured at the port at seven loads |
 
 Its sign-off configuration is `signoff/walnut_llr_4lane.toml` with the locked
@@ -232,7 +233,9 @@ its review rows D1 to D6 in `doc/design_review.rst`; the first pass is recorded 
 `runs/four-lane-first-pass.rst`, and the closure in `runs/four-lane-closure.rst`. The integration
 notes give the slice's pins, views, power and drop in their section Four-lane slice, release 2.0.
 
-Release 2.0 has not been made, and the derivative is not signed off. Its latest full run, `r68`
+Latest layout: `r71` (tap step without the tree builder's dummy loads, global route without the router's pin access; views of `r71-final` committed). `r71-record`: `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: slack`, setup -1.6 ps at SS on the sample port (pending in `signoff/pending`); VSS 2.75% and VDD 2.41% at 1.25 x, port skew `clk` 24.6 ps, hold +2.8 ps at FF, DRC and LVS pass, every own check passes (`runs/four-lane-closure.rst`, r71). The figures below are still `r68`'s.
+
+Release 2.0 has not been made, and the derivative is not signed off. Its previous full run, `r68`
 (`make four-lane-signoff` in the working checkout, placement to ECO at cf1405e, ECO onward at
 6a299b1), closed two of the first pass's misses: the port skew (`clk` 21.6 ps at SS and 19.9 ps
 at FF against 44.45 ps; `r64` 59.7 and 53.8) and the Liberty check (every port group within
