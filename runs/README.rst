@@ -140,6 +140,9 @@ r70-grt           cfe5e29  GRT, crashed  -33.9     -5.338    n/r        0       
 r70-grt-again     cfe5e29  GRT, crashed  -33.9     -5.338    n/r        0         n/r     n/r      n/r         n/r             [15]
 r70-grt-noclone   cfe5e29  GRT, stop     -8.4      n/r       n/r        0         n/r     n/r      n/r         n/r             [15]
 r70-grt-nopa      35f726a  global route  -2.5      -0.003    n/r        0         n/r     103,523  13,531      n/r             [15]
+r71-route         e9d3411  detail route  n/r       n/r       n/r        0         0       103,523  13,531      n/r             [15]
+r71-final         e9d3411  final         -1.4      n/r       +2.8       0         0       n/r      n/r         n/r             [15]
+r71-record        e9d3411  sign-off      -1.6      n/r       +2.8       n/r       0       103,673  13,692      2.41% / 2.75%   [15]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -229,4 +232,10 @@ crash). ``r70-grt-again``, ``r70-grt-noclone`` (``SKIP_GATE_CLONING = 1``, stopp
 ``r70-grt-nopa`` (the stage's ``pin_access`` left out, as ``four_lane/route.patch`` does from
 ``35f726a``) ran the global-route stage alone on ``r70``'s tree in scratch folders; the
 ``r70-grt-nopa`` row gives the repair's own figures.
+``r71`` is ``make release-2.0`` in ``r70``'s clone at ``e9d3411``, with the stages through the
+tree up to date and the global route as ``r70-grt-nopa``; its final row gives the ECO stage's
+figures (setup at SS after the check round, hold at FF). Its sign-off step stopped at the tool's
+refusal of ``--release --record``; ``r71-record`` is ``signoff run
+signoff/walnut_llr_4lane.toml --record`` on its layout, whose drop columns are the sign-off drop
+at 1.25 times and whose cells are the floorplan rules' count without fill.
 
