@@ -223,7 +223,7 @@ of 1.0 or 1.1 changes: `make four-lane-source` copies them to `build/four_lane/s
 |---|---|
 | `four_lane/lanes.patch` | `LANES` = 4 |
 | `four_lane/floorplan.patch` | the outline, channels of 20, 28, 28 and 20 um, the SINR tables against the LLR FIFO, the drop estimate's logic power with the idle logic counted once, and the ingress guide, which moves the ingress by the west pins after global placement (off; `INGRESS_GUIDE=1` turns it on) |
-| `four_lane/clock.patch` | the register tree's branch buffers moved to the centre of their loads (the tree builder's dummy loads left out), a round of clock-buffer threshold swaps for late port registers on the routed database, and 10 ps as the aim of the ECO stage's setup swaps at SS |
+| `four_lane/clock.patch` | the register tree's branch buffers moved to the centre of their loads (the tree builder's dummy loads left out), rounds of clock-cell threshold swaps on the routed database (faster buffers for late port registers; slower clock cells for early port registers on setup paths under the ECO's aim, each set back if it costs hold at FF), and 10 ps as the aim of the ECO stage's setup swaps at SS |
 | `four_lane/route.patch` | global route without the detailed router's pin access, which crashed in the global route's setup repair (`r62`, `r70`; see the open items below and the closure record) |
 | `four_lane/views.patch` | the Liberty views' clocked output arcs measured at the port at seven loads |
 
