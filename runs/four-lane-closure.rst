@@ -648,4 +648,48 @@ slack; not applicable: lock, frozen, antenna, levels, faults, record``.
   difference 0.31 ps, ``smp_out`` hold at FF); the reset sample settles in 567.3 ps at SS.
   ``port_paths`` and the pictures did not run, since ``r71``'s sign-off step had stopped.
 
-The setup miss was not traced further in this session.
+The setup miss is traced and fixed in ``r72`` and ``r73`` below.
+
+r72 and r73: the sample port's setup at its register's clock
+------------------------------------------------------------
+
+``r72`` is ``make release-2.0`` in a fresh clone of ``5c838de`` with an empty build folder, on
+another machine of the same kind. Every stage it ran equals ``r71``'s to the last reported
+figure: placement 95,926 cells, 12,558.3 um2, +14.7 ps, drop estimate 2.19% and 3.09%; tree
+101,258 cells, +6.5 ps; global route 103,523 cells, -2.8 ps in the stage's summary; detailed
+route 0 markers; ECO clock round port skew 24.6 ps with no swap, setup round -1.3 to -1.4 ps
+with 2 swaps, FF hold +2.8 ps. It was stopped in the final stage, so that its build folder would
+serve the fix. From synthesis to the end of detailed route it took 2 h 3 min at 8 threads; the
+detailed router 55 min 55 s of it, with the route stage's peak at 37.4 GB (``r71``: 47 min 54 s).
+
+The path, as a probe of the ECO's fast session reported it on a copy of ``r72``'s routed database
+(FF, mode func, after the new round below)::
+
+   smp_tuser[1] (in), input buffers, the ingress's write decode, a BUFx24 net of 54 loads
+   (82.6 ps of wire to the farthest at FF), AO21x1 into g_entry[0].g_beat[1].beat_value[59]/D
+   capture clock: clk, clkbuf_0_clk (not the register tree's clkbuf_regs_0_clk), two delay
+   buffers, clkbuf_leaf_1_clk, two clock-gate delay buffers, the beat gate's ICGx1 (RVT), then
+   three levels of BUFx12 (LVT) down to the register
+
+Every data cell on the path is SLVT already, so the swap round of ``r68`` and ``r71`` had nothing
+left there. The port delays count from the mean clock arrival of the ``clk`` registers, and the
+beat registers' gated branch leaves the root apart from the register tree, so their capture edge
+comes a few ps before the mean. ``four_lane/clock.patch`` (``fd4d45c``) adds a round to the ECO
+stage's clock session: where a path under the ECO's 10 ps aim ends at a port register that stood
+before the mean when the round began, the clock cells of its own branch (clock gate and
+buffers, leaf first, each clocking at most 200 pins) go one threshold slower. A swap stays only
+if the endpoint gains, the block's worst setup does not fall, the register stays within the
+skew target (65% of 44.45 ps) and hold below the cell at SS keeps the 2 ps margin or does not
+fall. A new session at FF sets back every such swap that takes hold below the cell under the
+margin. Worst slack is read from each path group's worst path, since the timer's own worst slack
+read -730.6 ps of setup at FF after a swap and its undo, where every group's worst path met by
+160 ps (a trial on a copy of ``r72``'s routed database).
+
+The same trial ran the whole ECO stage with the new round on ``r72``'s routed database (4
+threads, 10 min): 4 swaps, all LVT to RVT in the branch of ``g_entry[0].g_beat[1]``
+(``clkbuf_3_6__f``, ``clkbuf_3_2__f``, ``clkbuf_3_7__f`` and their parent ``clkbuf_2_3_0``),
+setup at SS from -1.5 to +10.2 ps, the beat register 11.6 ps after the mean, hold below the four
+buffers at FF 18.9 to 40.4 ps (at most 3.2 ps less than before), and the later rounds found
+nothing to swap. ``r73`` is ``make four-lane-signoff SIGNOFF_FLAGS=--record`` in ``r72``'s clone
+at ``fd4d45c``, where every stage up to detailed route stood up to date; its ECO stage made the
+same four swaps and ended at +10.4 ps of setup at SS and +2.8 ps of hold at FF.

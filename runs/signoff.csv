@@ -48,8 +48,8 @@ walnut_llr_4lane,hold_slack_ns,0.002794
 walnut_llr_4lane,lane_cycles_per_re,32
 walnut_llr_4lane,max_delays_ns,0.889
 walnut_llr_4lane,period_ns,0.889
-walnut_llr_4lane,power_mw,162.62
-walnut_llr_4lane,setup_slack_ns,-0.001555
+walnut_llr_4lane,power_mw,162.619
+walnut_llr_4lane,setup_slack_ns,0.010734
 walnut_llr_4lane,synth_cells,96656
 walnut_llr_4lane,timed_endpoints,90988
 walnut_llr_4lane,wire_length_um,499075
