@@ -210,13 +210,14 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
      - high
      - The tables stand against the LLR FIFO's halo, 5.4 to 13.8 um east of the column, with
        29.3 um of rows east of them (``four_lane/floorplan.patch``).
-     - sign-off drop of ``r64``, and of ``r62`` with the tables where they were
+     - sign-off drop of ``r64`` and ``r73``, and of ``r62`` with the tables where they were
      - pass: ``r64-signoff`` reads VSS 2.26% at the power virus and 2.83% at 1.25 times, against
        2.4% and 3%, its worst point the buffer of a FIFO macro's clock beside the tables. ``r62``
        stopped before routing, and the corrected estimate put its table 0 at VSS 2.99%. Fail on
        ``r68-signoff``: VSS 2.57% and 3.21% at 1.25 times, at two branch buffers of the clock tree
        that its tap step put on the first sites east of table 0, at the ends of their rows' rails
-       (``four-lane-closure.rst``); pending
+       (``four-lane-closure.rst``). Pass again on ``r71`` and ``r73``, with the tap step fixed:
+       VSS 2.20% at the power virus and 2.75% at 1.25 times, VDD 1.93% and 2.41%
    * - D2
      - The logic power doubled only the lanes and the LLR generator, though the loader, SINR unit,
        ingress, sequencer, FIFO and egress also do twice the work per cycle: about 69 mW of logic
@@ -232,19 +233,21 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
      - medium
      - Channels of 20, 28, 28 and 20 um from the west in place of four of 24 um, so that the two
        inner channels, which draw the shared units, have a fifth more rows (24 um against 20).
-     - region densities of ``r64-place`` and ``r64-cts``, floorplan rules on the final database
+     - region densities of ``r64-place`` and ``r64-cts``, floorplan rules on the final databases
      - pass: on ``r64-final`` channel 1 reads 61.1% and channel 2 63.0%, every region under 65%
-       (``r62-cts`` had channel 1 at 66.7%); on ``r68-final`` 60.8% and 62.0%
+       (``r62-cts`` had channel 1 at 66.7%); on ``r68-final`` 60.8% and 62.0%, on ``r73-final``
+       61.0% and 62.1%
    * - D4
      - The north pins may spread over 261 um against 1.0's 242 um, and ``wgt_tvalid`` selects the
        beat in every beat register, on the path that closed 1.0 at +4.5 ps.
      - low
      - None in the first pass: the pins keep 1.0's rule, and the path is timed in every mode and
        corner at sign-off. If it fails there, the pins are confined over the loader.
-     - setup of the ``wgt_*`` paths in ``r64-signoff``
+     - setup of the ``wgt_*`` paths in ``r64-signoff``, ``r68`` and ``r73`` (port-path report)
      - pass: the weight port's paths are not among the five worst ``clk`` paths at SS in
        ``r64-signoff`` (the fifth is +17.8 ps); the worst is the sample port at +7.5 ps. On
-       ``r68-signoff`` the ``wgt`` inputs read +20.1 ps at SS and the sample port +2.1 ps
+       ``r68-signoff`` the ``wgt`` inputs read +20.1 ps at SS and the sample port +2.1 ps; on
+       ``r73`` +28.2 ps and +10.7 ps
    * - D5
      - Read as written, the rule that an RE is issued when the FIFO has room for three beats lets
        three REs still in flight add six beats to a FIFO with three places left at 256QAM.

@@ -389,9 +389,10 @@ on both. On the four-lane outline no bump stands over the keep-out.
 Four-lane slice, release 2.0
 ============================
 
-The four-lane slice is to be handed off as release 2.0. It is not yet released and not signed
-off: its latest layout, ``r68``, misses the VSS drop limit (below). The figures below are that
-layout's, and the committed views are its views. What the sections above say of the two-lane
+The four-lane slice is to be handed off as release 2.0. It is not yet released: its latest
+layout, ``r73``, meets every limit of the sign-off configuration (``r73-recheck``), but the
+release run, which builds it again from RTL in a fresh clone, has not been made. The figures
+below are that layout's, and the committed views are its views. What the sections above say of the two-lane
 slice holds for it, with the differences below.
 
 Pins
@@ -413,9 +414,11 @@ South  control, TAP, scan, clock  149   x = 0 to 292.302
 
 The port budgets, the drive and load that the block assumes at its ports, the clocks and the
 resets are those of Pins and budgets, Clocks and Resets above. The 16 scan chains of the
-``r68`` final netlist are listed in ``scan_chains_4lane.rst`` (10,432 flops). The port registers
-of ``r68`` stand within 21.6 ps of the mean clock arrival at SS and 19.9 ps at FF (``clk``),
-10.8 and 8.4 ps (``ctl_clk``), against the budget's 44.45 and 88.9 ps.
+``r73`` final netlist are listed in ``scan_chains_4lane.rst`` (10,432 flops). The port registers
+of ``r73`` stand within 24.5 ps of the mean clock arrival at SS and 22.1 ps at FF (``clk``),
+8.1 and 6.1 ps (``ctl_clk``), against the budget's 44.45 and 88.9 ps. The sample port's beat
+register ``g_entry[0].g_beat[1]`` is clocked 11.6 ps after the mean at SS, on purpose: the ECO
+made its branch slower to close the sample port's setup (+10.7 ps at SS).
 
 Views
 -----
@@ -423,7 +426,7 @@ Views
 ``make four-lane-views`` writes the views of the derivative's final database into
 ``build/four_lane/views``: the GDS, the LEF abstract, a pair of Liberty models for SS and a pair
 for FF, the netlist, one SPEF per corner and the SDC of each mode, in the same sessions as the
-two-lane views. The LEF abstract and the four Liberty models of ``r68-final`` are committed
+two-lane views. The LEF abstract and the four Liberty models of ``r73-final`` are committed
 under ``views/four_lane/``, each naming its run in its first line, and sign-off compares them
 with the views built again (``rebuilt``). The release layout's views will replace them. The GDS,
 netlist, SPEF and SDC files are built by make and not committed.
@@ -438,30 +441,29 @@ axis of the pin's capacitance plus the load. Read them as the two-lane pairs, th
 setup and the early one for hold. ``make liberty-check`` in the copy (run by the release target)
 compares them with the block at each corner. On ``r64``'s database the models of the first pass
 differed by up to 5.98 ps (``smp_out`` hold at FF) against the check's 3 ps, and the measured arcs
-brought every port group within 0.21 ps at SS and 0.09 ps at FF. On ``r68``'s layout, whose
-views these are, every group is within 0.13 ps at both corners.
+brought every port group within 0.21 ps at SS and 0.09 ps at FF. On ``r73``'s layout, whose
+views these are, every group is within 0.31 ps at both corners (``smp_out`` hold at SS).
 
 Power and drop
 --------------
 
-At the power virus ``r68`` draws 162.6 mW (``r64``: 162.8 mW), of which about 106 mW lie in the
+At the power virus ``r73`` draws 162.6 mW (``r64``: 162.8 mW), of which about 106 mW lie in the
 macros (their Liberty power and the estimates). The bumps stand at x = 46.151 + 50i (i = 0 to 4) and
 y = 23.035 + 50j (j = 0 to 2) um, 8 VDD and 7 VSS, and ``signoff/bump_sources_4lane.toml`` gives
-the feed points on the M9 straps under each pad. Static drop of ``r68-signoff`` per rail, with
-the place stage's estimate beside it:
+the feed points on the M9 straps under each pad. Static drop of ``r73``'s sign-off run per rail,
+with the place stage's estimate beside it:
 
 ====== ============ ============ ========= ============== ================================== ===================================
 Rail   1 x power    1.25 x       Estimate  Limit (1.25 x) Worst at (um)                      Picture
 ====== ============ ============ ========= ============== ================================== ===================================
-VDD    1.90%        2.37%        2.19%     3%             (211.6, 64.0), a clock buffer      ``figures/four_lane/drop_VDD.png``
-VSS    2.57%        **3.21%**    3.09%     3%             (262.5, 11.9), east of SINR        ``figures/four_lane/drop_VSS.png``
-                                                          table 0, a clock buffer
+VDD    1.93%        2.41%        2.19%     3%             (196.7, 112.0), a clock buffer     ``figures/four_lane/drop_VDD.png``
+VSS    2.20%        2.75%        3.09%     3%             (255.7, 17.7), SINR table 0        ``figures/four_lane/drop_VSS.png``
 ====== ============ ============ ========= ============== ================================== ===================================
 
-The VSS figure is a miss: two clock buffers stand at the west ends of their rows' rails beside
-the first SINR table (``runs/four-lane-closure.rst``). On the first layout (``r64``) the two rails
-read 2.49% and 2.83%. Until the release layout meets the limit, the chip's network up to the
-bumps has no share of the 3% left on VSS; on VDD it has 0.63% (4.4 mV).
+``r68``'s VSS miss (3.21% at 1.25 x, at two clock buffers on the ends of their rows' rails beside
+the first SINR table) is closed by the tree's tap step, which no longer counts the tree builder's
+dummy loads (``runs/four-lane-closure.rst``). The chip's network up to the bumps has 0.59% of the
+3% left on VDD (4.1 mV) and 0.25% on VSS (1.8 mV) at 1.25 times the power virus.
 
 What differs from the two-lane slice
 ------------------------------------

@@ -1376,8 +1376,12 @@ judged before routing; with the box, lane 0's paths and the sample inputs' hold 
 than the sample port gained. ``r68`` went back to the first pass's placement with the other
 changes and ran to sign-off: the port skew (21.6 ps at SS) and the Liberty check (within 0.13 ps)
 pass, setup is +2.1 ps and hold +3.3 ps, and VSS drops 3.21% at 1.25 times, a miss at two clock
-buffers that the tap step left at the ends of their rows' rails. The record of the closure gives
-the figures. The rows marked approximate above
+buffers that the tap step left at the ends of their rows' rails. With the tap step fixed and the
+global route's pin access left out after a crash of the tool (``r71``), VSS drops 2.75% and setup
+missed by 1.6 ps on the sample port; the ECO's slower clock cells for that port's early register
+closed it (``r73``: setup +10.7 ps, hold +2.8 ps, VDD 2.41% and VSS 2.75% at 1.25 times), and the
+sign-off command with ``--release`` was run on that layout. The release run from RTL has not been
+made. The record of the closure gives the figures. The rows marked approximate above
 are the plan's and stand as written.
 
 

@@ -143,6 +143,15 @@ r70-grt-nopa      35f726a  global route  -2.5      -0.003    n/r        0       
 r71-route         e9d3411  detail route  n/r       n/r       n/r        0         0       103,523  13,531      n/r             [15]
 r71-final         e9d3411  final         -1.4      n/r       +2.8       0         0       n/r      n/r         n/r             [15]
 r71-record        e9d3411  sign-off      -1.6      n/r       +2.8       n/r       0       103,673  13,692      2.41% / 2.75%   [15]
+r72-place         5c838de  placement     +14.7     0         n/r        n/r       n/r     95,926   12,558      2.19% / 3.09%   [15]
+r72-cts           5c838de  clock tree    +6.5      0         +10.0      n/r       n/r     101,258  13,284      n/r             [15]
+r72-grt           5c838de  global route  -2.8      -0.003    n/r        0         n/r     103,523  13,531      n/r             [15]
+r72-route         5c838de  detail route  n/r       n/r       n/r        0         0       103,523  13,531      n/r             [15]
+r72-eco           5c838de  ECO, stop     -1.4      -0.001    +2.8       n/r       n/r     103,523  13,531      n/r             [15]
+r73-eco           fd4d45c  ECO           +10.4     0         +2.8       n/r       n/r     103,523  13,531      n/r             [15]
+r73-final         fd4d45c  final         +10.4     0         +2.8       0         0       103,523  13,531      n/r             [15]
+r73               fd4d45c  sign-off      +10.7     n/r       +2.8       n/r       0       103,673  13,692      2.41% / 2.75%   [15]
+r73-recheck       425d9b6  sign-off      +10.7     n/r       +2.8       n/r       0       103,673  13,692      2.41% / 2.75%   [15]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -238,4 +247,13 @@ figures (setup at SS after the check round, hold at FF). Its sign-off step stopp
 refusal of ``--release --record``; ``r71-record`` is ``signoff run
 signoff/walnut_llr_4lane.toml --record`` on its layout, whose drop columns are the sign-off drop
 at 1.25 times and whose cells are the floorplan rules' count without fill.
+``r72`` is ``make release-2.0`` in a fresh clone of ``5c838de`` with an empty build folder on
+another machine of the same kind; every figure through its ECO stage equals ``r71``'s, and it
+was stopped in the final stage. Its global-route row gives the stage's summary. ``r73`` is
+``make four-lane-signoff SIGNOFF_FLAGS=--record`` in ``r72``'s clone at ``fd4d45c``, where every
+stage through detailed route stood up to date: the ECO stage ran with the slower clock cells of
+early port registers, and the sign-off run wrote ``runs/signoff.csv`` as committed at
+``425d9b6``. ``r73-recheck`` is ``signoff run signoff/walnut_llr_4lane.toml --release`` in
+the same clone at ``425d9b6`` (views committed, ``signoff/pending`` empty) on ``r73``'s layout:
+SIGNOFF PASS. It is not the release run, which builds every stage again from an empty folder.
 

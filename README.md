@@ -13,8 +13,11 @@ with an empty build folder, built every stage from RTL to GDS and the hand-off v
 of the Liberty models against the block. Release 1.1 changes the control reset so that no
 AXI4-Lite write offered after `ctl_rst_n` falls can act, as a functional ECO on the 1.0 layout
 (`make release-1.1`, see Releases below). A four-lane derivative, one slice per carrier under
-the same cell name, has had its first full pass and its closure fixes; its release run (2.0) has
-not completed and it is not signed off (see Four-lane derivative below).
+the same cell name, has its layout closed: on the layout of run `r73`, with its views and
+record committed at 425d9b6, `signoff run signoff/walnut_llr_4lane.toml --release` gives
+`SIGNOFF PASS walnut_llr_4lane` (`r73-recheck`). Its release run (2.0), which builds that layout
+again from RTL in a fresh clone, has not been made, so it is not released (see Four-lane
+derivative below).
 
 ![Cells by unit](doc/figures/units.png)
 
@@ -210,7 +213,7 @@ those and of the new net in blue, over the orange where they are the same. Every
 The seventh pass released 1.1 first at bd31234, with every net routed again and not signed off
 (`SIGNOFF OPEN`, the goal on rerouted nets missed); that commit is superseded by 6948624.
 
-## Four-lane derivative, release 2.0 (not yet released, not signed off)
+## Four-lane derivative, release 2.0 (layout signed off, release run not yet made)
 
 The derivative is release 1.1 with `LANES` = 4: lane k computes layer k in one pass of eight
 cycles, so one slice carries 140.6 M RE/s against a carrier's 91.7 M and the chip needs eight
@@ -233,53 +236,48 @@ its review rows D1 to D6 in `doc/design_review.rst`; the first pass is recorded 
 `runs/four-lane-first-pass.rst`, and the closure in `runs/four-lane-closure.rst`. The integration
 notes give the slice's pins, views, power and drop in their section Four-lane slice, release 2.0.
 
-Latest layout: `r71` (tap step without the tree builder's dummy loads, global route without the router's pin access; views of `r71-final` committed). `r71-record`: `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: slack`, setup -1.6 ps at SS on the sample port (pending in `signoff/pending`); VSS 2.75% and VDD 2.41% at 1.25 x, port skew `clk` 24.6 ps, hold +2.8 ps at FF, DRC and LVS pass, every own check passes (`runs/four-lane-closure.rst`, r71). The figures below are still `r68`'s.
-
-Release 2.0 has not been made, and the derivative is not signed off. Its previous full run, `r68`
-(`make four-lane-signoff` in the working checkout, placement to ECO at cf1405e, ECO onward at
-6a299b1), closed two of the first pass's misses: the port skew (`clk` 21.6 ps at SS and 19.9 ps
-at FF against 44.45 ps; `r64` 59.7 and 53.8) and the Liberty check (every port group within
-0.13 ps; `r64` up to 5.98 ps). It passes every timing, DRC, LVS, electrical and function check
-and every own check, but misses the VSS drop: 3.21% at 1.25 x against 3.0%. The tree's tap step
-put two level-6 clock buffers on the first sites of the rows beside the first SINR table, at the
-ends of their rails, whose drop rose from 14.0 to 18.0 mV there (`runs/four-lane-closure.rst`,
-The VSS miss). The row stands in `signoff/pending`. With the two buffers moved a few um into
-their rows on `r68`'s database, without routing, the sign-off tool's `ir` group read VSS 2.75%
-(`r69-moved-ir`); the tap fix that would place them so is in `four_lane/tap_fix` and not yet in
-the flow. The first full pass's setup margin is not
-kept (+2.1 ps at SS against +7.5 ps), nor its hold margin (+3.3 ps at FF against +4.9 ps). The
-ingress by the west pins (`r65` to `r67`) cost lane 0, the box's density or the sample inputs'
-hold delays more than the sample port gained, so the guide is off and the ingress stays in
-channel 1 as in `r64`.
+Latest layout: `r73`. It is `r72`'s layout (`make release-2.0` from an empty build folder at
+5c838de, whose every stage through the ECO equals `r71`'s) with the ECO stage of fd4d45c, whose
+clock session now makes the clock cells of an early port register's own branch slower where a
+setup path under the ECO's aim ends at it, and sets back any such swap that costs hold at FF.
+Four LVT buffers of the ingress's `g_entry[0].g_beat[1]` branch went to RVT, and setup at SS
+went from -1.6 ps (`r71-record`) to +10.7 ps. `r73`'s own sign-off run (`--record`) failed only
+on the three setup rows of `signoff/pending`, which it asked to remove since nothing failed
+under them, and on `rebuilt`, since its views were not yet committed; both are done at 425d9b6,
+and the sign-off command with `--release` on the same layout at that commit
+(`r73-recheck`) gives the verdict in the table below. Every own check passes. Release 2.0
+itself, `make release-2.0` in a fresh clone with an empty build folder, must still be run: it
+rebuilds every stage and must reproduce `r73`'s views (`runs/four-lane-closure.rst`, r72 and
+r73).
 
 ![Four-lane slice, cells by unit](doc/figures/four_lane/units.png)
 
-The picture is the final layout of run `r68-final` (292.302 x 146.070 um), drawn by
+The picture is the final layout of run `r73-final` (292.302 x 146.070 um), drawn by
 `scripts/unit_picture.py` as above. The lanes sit mostly in the band below their layer pairs,
 with their word registers in the channels, and the ingress, the SINR unit and the sequencer in
-channel 1. The drop maps of `r68-signoff` are `doc/figures/four_lane/drop_VDD.png` and
-`drop_VSS.png` (the VSS map marks the miss at (262.5, 11.9) um), and the scan chains of its final
-netlist `doc/scan_chains_4lane.rst`.
+channel 1. The drop maps of `r73`'s sign-off run are `doc/figures/four_lane/drop_VDD.png` and
+`drop_VSS.png`, and the scan chains of its final netlist `doc/scan_chains_4lane.rst` (the same
+chains as `r68`'s).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cycles per RE times lanes | at most 32.32 | 8.000 x 4 = 32.0 | r68-signoff (bench) |
-| RE throughput of one slice | at least 91.7 M RE/s | 140.6 M RE/s, one slice per carrier | r68-signoff (bench) |
-| Cells | about 100,000 (ceiling 200,000) | 96,668 synthesized, 95,926 placed, 103,635 on the final database without fill (13,687 um2) | r62-synth, r68-place, r68-final |
+| Cycles per RE times lanes | at most 32.32 | 8.000 x 4 = 32.0 | r73 (bench) |
+| RE throughput of one slice | at least 91.7 M RE/s | 140.6 M RE/s, one slice per carrier | r73 (bench) |
+| Cells | about 100,000 (ceiling 200,000) | 96,668 synthesized, 95,926 placed, 103,673 on the final database without fill (13,692 um2) | r62-synth, r72-place, r73-final |
 | Outline | 52% of the free area, 2:1; goal 42,696.0 to 42,697.5 um2 | 292.302 x 146.070 um (42,696.6 um2), from 12,687.1 um2 of cells after the scan swap | r64-place, r64-record |
-| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +2.1 ps at SS in func, mbist and capture (the sample port into the ingress), +179.5 ps in shift; +148.8 ps at FF. The first pass's +7.5 ps is not kept: the tree's taps moved the mean from which the port delays count, and the swap round found no cell left to swap on the path | r68-signoff, 6a299b1 |
-| Clock, hold | no negative slack, 8 ps uncertainty | +3.3 ps at FF, +10.5 ps at SS in every mode (first pass +4.9 ps at FF) | r68-signoff |
-| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 44.45 ps of the mean | port skew `clk` 21.6 ps at SS and 19.9 ps at FF, `ctl_clk` 10.8 and 8.4 ps, `tck` 12.9 and 9.8 ps; every clock check passes | r68-signoff |
-| Static drop | 3% per rail at 1.25 x power-virus power | VDD 2.37%, VSS **3.21%** at 1.25 x (1.90% and 2.57% at 1 x) at 162.6 mW: **miss**, pending; the place stage's estimate read 2.19% and 3.09% | r68-signoff, r68-place |
-| Routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | r68-signoff |
-| Utilization, regions | at most 65% in any region | regions up to 62.0% (channel 2), 54.6% of the free rows; SLVT 4.9% | r68-final |
-| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16 bench items, 24 of 24 gate simulations; coverage and mutants pass (18 of 20 control mutants, survivor 106 caught) | r68-signoff, r65-function |
-| Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,432 flops on 16 chains, 782 shifts; known from cycle 16 of reset; 15 cycles | r68-final |
-| Liberty views | within 3 ps of the block | every port group within 0.13 ps at SS and FF | r68-final |
-| Sign-off | SIGNOFF PASS under `--release` | not signed off: `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: ir, clocks, rebuilt` in `r68-signoff`, where `clocks` failed only on the port-skew row that it asked to remove and `rebuilt` on views not yet committed. With the row removed and `r68`'s views committed, `signoff run --only rebuilt,clocks,ir` (`r68-recheck`) passed `rebuilt` and `clocks` (44 of 44) and left `ir` open under its pending row | r68-signoff, r68-recheck |
+| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +10.7 ps at SS in func, mbist and capture (the sample port into the ingress), +194.6 ps in shift; +113.4 ps at TT, +160.3 ps at FF. `r71` read -1.6 ps on the same path; the ECO's clock session made the beat register's branch slower (4 buffer swaps) | r73, fd4d45c |
+| Clock, hold | no negative slack, 8 ps uncertainty | +2.8 ps at FF, +8.8 ps at TT, +14.4 ps at SS in every mode (a scan path into `axil_rdata[0]`; first pass +4.9 ps at FF) | r73 |
+| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 44.45 ps of the mean | worst clock-pin slew 45.6 ps; port skew `clk` 24.5 / 23.1 / 22.1 ps at SS / TT / FF, `ctl_clk` 8.1 / 6.8 / 6.1 ps, `tck` 13.8 / 12.1 / 10.3 ps; every clock check passes | r73 |
+| Static drop | 3% per rail at 1.25 x power-virus power | VDD 2.41%, VSS 2.75% at 1.25 x (1.93% and 2.20% at 1 x) at 162.6 mW; the place stage's estimate read 2.19% and 3.09% | r73, r72-place |
+| Routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | r72-route, r73 |
+| Utilization, regions | at most 65% in any region | regions up to 62.1% (channel 2), 54.7% of the free rows; SLVT 5.7% | r73-final |
+| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16 bench items, 24 of 24 gate simulations; 98.4% of lines, 96.2% of branches; 28 of 30 and 18 of 20 mutants | r73 |
+| Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,432 flops on 16 chains, 782 shifts; known from cycle 16 of reset; 15 cycles | r73-final |
+| Liberty views | within 3 ps of the block | every port group within 0.31 ps at SS and FF (`smp_out` hold at SS) | r73-final |
+| Sign-off | SIGNOFF PASS under `--release` | `r73`'s own run (`--record`): `SIGNOFF FAIL walnut_llr_4lane: 26 passed; failed: slack, rebuilt`, only on the three pending rows that it asked to remove and on views not yet committed. At 425d9b6, with the views committed and the rows removed, `signoff run signoff/walnut_llr_4lane.toml --release` on the same layout: `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (`rebuilt` 5 of 5, `record` against `r73`'s figures). This is not the release run, which must build the layout again from RTL | r73, r73-recheck |
 
 The hand-off views of the derivative are in `views/four_lane/` (LEF, Liberty at SS and FF, each
-with its early companion), from `r68-final`, which the `rebuilt` entries of the sign-off
+with its early companion), from `r73-final`, which the `rebuilt` entries of the sign-off
 configuration name. The GDS, the netlist, the SPEF per corner and the SDC per mode are built by
 `make four-lane-views` into `build/four_lane/views`, and the drop maps and per-rail figures by
 `make release-2.0` or `make four-lane-signoff` and `make four-lane-figures`
@@ -287,7 +285,7 @@ configuration name. The GDS, the netlist, the SPEF per corner and the SDC per mo
 
 | Target | What it does |
 |---|---|
-| `make release-2.0` | the derivative from RTL to GDS, its views, `signoff run signoff/walnut_llr_4lane.toml --release --record`, every own check of `four-lane-signoff`, the port-path report and the pictures; outside CI |
+| `make release-2.0` | the derivative from RTL to GDS, its views, `signoff run signoff/walnut_llr_4lane.toml --release` (the tool refuses `--record` beside `--release`, so the record is written by `make four-lane-signoff SIGNOFF_FLAGS=--record`), every own check of `four-lane-signoff`, the port-path report and the pictures; outside CI |
 | `make four-lane-source` | the patched copy under `build/four_lane/source` |
 | `make four-lane-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the derivative; in CI |
 | `make four-lane-early`, `make four-lane-check-floorplan` | synthesis, floorplan and global placement in `build/four_lane/ci-flow`, then the early check and the floorplan rules; in CI |
@@ -305,6 +303,11 @@ figure. On 8 threads the detailed route took 1 h 6 min and peaked at 37.8 GB in 
 peak, so the two fit together in 45.6 GB of the 48 GB. CI ran beside `r68`'s route (its first
 passes, with the machine at 36.6 GB at most) and passed in 12 min 47 s; the two peaks did not
 meet. `r68` took about 3 h 10 min from synthesis to the end of the own checks, with its ECO stage started three times.
+`r72` (a fresh clone, an empty build folder, another machine of the same kind) took 2 h 3 min from
+synthesis to the end of detailed route, the router 55 min 55 s of it at a peak of 37.4 GB, and
+every figure it reported equals `r71`'s. `r73`'s ECO stage took 10 min, and its final stage,
+views, sign-off run and own checks about 1 h. CI ran at fd4d45c beside `r73`'s ECO and final
+stages and passed in 10 min 34 s.
 
 `four_lane/port_arrivals/run.sh` tabulates the port registers' clock arrivals by interface on a
 sign-off run's layout and parasitics, `four_lane/view_writer_case/run.sh` shows the view writer's
@@ -314,26 +317,26 @@ inputs' hold and the tree stage's delay cells on their port nets before the stag
 
 Open for the derivative:
 
-- The VSS drop (3.21% at 1.25 x, pending), at two clock buffers that the tap step put at the ends
-  of rails beside the first SINR table. A fix of the tap step (leave the tree's dummy loads out
-  of the centre and place the buffer at the load nearest it) moved them 2.3 and 6.5 um into their
-  rows on a scratch run of the tree (`four_lane/tap_fix/tap_fix.patch`); it is not in the flow and has not been routed. With the two buffers moved there on `r68`'s database without routing, the sign-off tool's `ir` group read VSS 2.75% and VDD 2.56% at 1.25 x (`four_lane/tap_fix/move_buffers.tcl`; not a layout). Routing their nets again in place did not converge (204 markers after two passes of 14 min).
-- The release run itself, in a fresh clone from RTL to `SIGNOFF PASS` under `--release`, and
-  its record. Its views must be committed before its sign-off step, so a run of the same stage
-  inputs has to build them first; `r68`'s are committed, and any change to a stage input makes
-  them stale.
-- Setup at SS is +2.1 ps against the first pass's +7.5 ps, on the sample port into the ingress,
-  and hold at FF +3.3 ps against +4.9 ps; neither cause was traced to the end.
-- The ingress by the west pins (the closure item of the sample port): three placements (`r65`
-  to `r67`) failed at routing, at one dense window or at lane 0 and the sample inputs' hold
-  delays. `r67`'s tree stage put delay cells on 32 sample port nets before its hold rounds,
-  ahead of the input buffers that also drive the write decode. The guide is off.
+- The release run itself: `make release-2.0` in a fresh clone with an empty build folder, from
+  RTL to `SIGNOFF PASS` under `--release`. It must reproduce `r73`'s views; `r72` shows that a
+  fresh build repeats every stage through the ECO to the last figure, and the ECO stage at
+  457df6a differs from `r73`'s (fd4d45c) only in a comment.
+- Hold at FF is +2.8 ps on a scan path into `u_ctl_regs/axil_rdata[0]` (first pass +4.9 ps),
+  above the ECO's 2 ps hold margin, so its hold round leaves it; its cause was not traced.
+- The sample port's data path is long: the write decode reaches the 64 beat registers' muxes
+  through a BUFx24 net of 54 loads with up to 82.6 ps of wire at FF (`r73`'s worst slew, 0.2275 ns
+  at SS against 0.32, is on that net). The ECO closes it from the clock side; a placement or
+  repair that splits the net was not tried. The ingress by the west pins (`r65` to `r67`) failed
+  at routing or cost lane 0, and the guide stays off.
 - The reset sample's settling time on the 1.1 layout, which only the derivative measured
-  (`r64`, and `r68`: 570.4 ps at SS).
+  (`r73`: 567.3 ps at SS).
 - The Liberty check judges each port group's worst slack, so a single output arc off by more than
   3 ps behind a group's worst path does not show.
-- `r62`'s crash of the router's pin access during the global-route repair did not come back in
-  `r65`, `r67` or `r68`; it is a fault of the tool that may return on another placement.
+- The router's pin-access crash in the global-route repair (`r62`, `r70`) is a fault of the
+  installed tool. `four_lane/route.patch` leaves the stage's `pin_access` out, which avoids it
+  (the detailed router still runs its own pin access); the crash itself is not fixed.
+- The tap fix's scratch tools in `four_lane/tap_fix` (`move_buffers.tcl`, `move_and_route.tcl`)
+  are records of `r69`; the flow's fix is the one in `four_lane/clock.patch`.
 
 ## Status
 
