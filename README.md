@@ -103,7 +103,8 @@ With the derivative's checks, CI passed at 9b65aac in 11 min 15 s in a clean clo
 HOME, beside the global route of `r64`, and at ecebd6f in 10 min 0 s beside a sign-off run of the
 derivative's clocks. With the ingress guide in the derivative's global placement, it passed at
 bbbe866 in 10 min 39 s beside `r65-trial`'s global route, at 3ff0abc in 12 min 21 s, at 32dc7c5
-in 11 min 6 s beside `r67`'s placement, at cf1405e in 12 min 47 s beside `r68`'s detailed
+in 11 min 6 s beside `r67`'s placement, at fd4d45c in 10 min 34 s beside `r73`'s ECO and final
+stages, at 469b47c in 10 min 15 s alone, at cf1405e in 12 min 47 s beside `r68`'s detailed
 route, and at 12ba62f in 13 min 39 s beside a scratch route of `r68`'s layout. Before the derivative, CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
 at commit 5f135db (synthesis with the function checks beside it, floorplan, global placement and
 legalization, then the early check beside the floorplan rules). At 49191b4 it passed in 24 min
@@ -321,8 +322,12 @@ Open for the derivative:
   RTL to `SIGNOFF PASS` under `--release`. It must reproduce `r73`'s views; `r72` shows that a
   fresh build repeats every stage through the ECO to the last figure, and the ECO stage at
   457df6a differs from `r73`'s (fd4d45c) only in a comment.
-- Hold at FF is +2.8 ps on a scan path into `u_ctl_regs/axil_rdata[0]` (first pass +4.9 ps),
-  above the ECO's 2 ps hold margin, so its hold round leaves it; its cause was not traced.
+- Hold at FF is +2.8 ps (first pass +4.9 ps), above the ECO's 2 ps hold margin, so its hold
+  round leaves it. The path is a scan-chain link with no gate in it, from a `clk` register of
+  lane 3 (`weights[123]`, QN) straight to the SI pin of `u_ctl_regs/axil_rdata[0]`, whose
+  `ctl_clk` reaches it through the control clock gate 40.1 ps after the launch clock at FF. A
+  chain order that keeps the two domains apart, or a larger ECO hold margin, would widen it; neither
+  was tried.
 - The sample port's data path is long: the write decode reaches the 64 beat registers' muxes
   through a BUFx24 net of 54 loads with up to 82.6 ps of wire at FF (`r73`'s worst slew, 0.2275 ns
   at SS against 0.32, is on that net). The ECO closes it from the clock side; a placement or
