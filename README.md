@@ -75,6 +75,10 @@ early check of constraints and taps and holds the design to the floorplan and sc
 and for the four-lane derivative (function checks, synthesis, floorplan, global placement, early
 check and floorplan rules), and leaves nothing of 1.0's out. CI's global placement runs without
 the timing-driven and routability-driven modes, since none of these checks depends on them.
+CI's entry point, `.ci/run`, keeps the whole output of `make test` in `build/ci.log`; since the
+jobs run side by side, it prints that log's failure lines (make's `***` lines, the sign-off tool's
+FAIL lines, tool errors and crashes) again at the end when a job fails. It was seen to do so on a
+clone with a corrupted four-lane patch.
 
 | Target | What it does |
 |---|---|
