@@ -425,7 +425,10 @@ package walnut_llr_reference;
         if (!user[1]) return;
         between_slots = 1'b0;
       end else if (user[1]) begin
-        bench_error("start of slot inside an open slot is not modelled");
+        // A start of slot before the open slot's tlast ends that slot. An RE that it cuts short
+        // carries the end, and after a whole RE one extra RE of zero bytes does.
+        finish_re(1'b1);
+        emit(1'b1);
       end
 
       if (user[1:0] != 2'b00 && re_beats != 0) finish_re(1'b1);

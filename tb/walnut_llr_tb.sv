@@ -205,6 +205,10 @@ module walnut_llr_tb;
   logic [128:0] llr_stalled_beat = '0;
   bit llr_protocol_exempt = 1'b0;
 
+  // Beats of a slot that may come out whole or not at all, ahead of the expected ones
+  wide_beat optional_llr[$];
+  bit optional_started = 1'b0;
+
   // Quiet windows
   longint core_quiet_from = NEVER;
   longint core_quiet_to = NEVER;
@@ -240,6 +244,17 @@ module walnut_llr_tb;
     wide_beat beat;
     wide_beat expected;
     beat = {edge_llr_tlast, edge_llr_tdata};
+    if (optional_llr.size() > 0) begin
+      if (beat === optional_llr[0]) begin
+        void'(optional_llr.pop_front());
+        optional_started = 1'b1;
+        llr_received++;
+        llr_receive_cycles.push_back(cycle);
+        return;
+      end
+      if (optional_started) fail($sformatf("LLR beat %0d: a slot that may be dropped came out in part", llr_received));
+      optional_llr.delete();
+    end
     if (model.expected.size() == 0)
       fail($sformatf("unexpected LLR beat %0d: tlast %0d data %h", llr_received, beat[128], beat[127:0]));
     expected = model.expected.pop_front();
@@ -994,6 +1009,169 @@ module walnut_llr_tb;
     $finish;
   endtask
 
+  // Stream scenarios that end drained, shared by several runs
+  function automatic int next_slot_number();
+    return model.previous_slot < 0 ? 0 : (model.previous_slot + 1) % 4;
+  endfunction
+
+  task automatic start_mbist_run(output longint busy_edge);
+    logic [31:0] status;
+    llr_protocol_exempt = 1'b1;
+    axil_write(REG_MBIST_CTRL, 32'h1);
+    wait_mbist_busy(status, busy_edge);
+    expect_flush();
+    model.core_reset(1'b0);
+  endtask
+
+  // A start of slot before the open slot's tlast, after a whole RE and inside a cut RE
+  task automatic early_slot_start_slots();
+    int slot;
+    int frame_errors;
+    slot = next_slot_number();
+    frame_errors = model.errors[ERR_RE_FRAME];
+    model.stage_sets(slot, 0, 1, 1'b1, 12);
+    release_weights();
+    for (int r = 0; r < 5; r++) model.stage_re(slot, r == 0, r == 0, 4, 1'b0, 13);
+    release_samples();
+    slot = (slot + 1) % 4;
+    model.stage_sets(slot, 0, 1, 1'b1, 12);
+    release_weights();
+    for (int r = 0; r < 6; r++) model.stage_re(slot, r == 0, r == 0, r == 5 ? $urandom_range(1, 3) : 4, 1'b0, 13);
+    release_samples();
+    void'(send_slot((slot + 1) % 4, 1, 8, 12, 13));
+    wait_drained();
+    if (model.errors[ERR_RE_FRAME] != frame_errors + 2) fail("bench: early starts of slot not as planned");
+  endtask
+
+  // A second set for a group right behind the first, or ten cycles later, while REs wait for the
+  // group. The first set has no table entry yet, so the waiting REs must get the second set.
+  task automatic second_set_slots();
+    wide_beat second[$];
+    longint first_beat;
+    int slot;
+    for (int trial = 0; trial < 4; trial++) begin
+      slot = next_slot_number();
+      model.stage_set(slot, 5, 1'b1, 12, SET_NORMAL, 0);
+      release_weights();
+      model.stage_set(slot, 0, 1'b0, 12, SET_NORMAL, 0);
+      hold_weights_late();
+      model.stage_set(slot, 0, 1'b0, 12, trial == 3 ? SET_EARLY : SET_NORMAL, 4);
+      second = model.new_weights;
+      model.new_weights.delete();
+      first_beat = smp_released;
+      model.stage_samples(slot, 1, 6, 13);
+      release_samples();
+      wait_late_trigger(first_beat, 40);
+      release_late_weights();
+      if (trial % 2 == 1) begin
+        wait_weights_sent();
+        wait_cycles(10);
+      end
+      wgt_queue = {wgt_queue, second};
+      wait_drained();
+    end
+  endtask
+
+  // The estimator is inside a set at a core reset or the start of an MBIST run, and goes on with
+  // the set afterwards. Its beat 3 reads like the header of a first set of another slot.
+  function automatic void stage_set_lookalike(input int slot, input int group, input int lookalike_slot);
+    logic [127:0] data;
+    data = '0;
+    for (int k = 0; k < 4; k++) data[16*k +: 16] = model.random_dterm();
+    data[70:64] = 7'(group);
+    data[73:72] = 2'(slot);
+    model.stage_weight_beat({1'b0, data});
+    for (int b = 1; b < 9; b++) begin
+      data = model.random_wide();
+      if (b == 3) begin
+        data[74] = 1'b1;
+        data[73:72] = 2'(lookalike_slot);
+        data[70:64] = 7'd0;
+      end
+      model.stage_weight_beat({b == 8, data});
+    end
+  endfunction
+
+  task automatic reset_mid_set_slots(input bit by_mbist);
+    logic [31:0] status;
+    longint exit_edge;
+    longint busy_edge;
+    longint last_busy_edge;
+    longint idle_edge;
+    int cut;
+    int slot;
+    slot = next_slot_number();
+    model.stage_sets(slot, 0, 2, 1'b1, 12);
+    stage_set_lookalike(slot, 2, (slot + 2) % 4);
+    cut = model.new_weights.size() - 6;
+    for (int i = 0; i < cut; i++) wgt_queue.push_back(model.new_weights[i]);
+    for (int i = cut; i < model.new_weights.size(); i++) late_weights.push_back(model.new_weights[i]);
+    model.new_weights.delete();
+    model.stage_samples(slot, 1, 60, 13);
+    release_samples();
+    wait_weights_sent();
+    wait_cycles(20);
+    if (by_mbist) start_mbist_run(busy_edge);
+    else core_reset_pulse(6, exit_edge);
+
+    // The rest of the cut set, then two slots whose LLRs must come out
+    release_late_weights();
+    void'(send_slot((slot + 1) % 4, 1, 24, 12, 13));
+    void'(send_slot((slot + 2) % 4, 1, 24, 12, 13));
+    if (by_mbist) wait_mbist_done(status, last_busy_edge, idle_edge);
+    wait_cycles(8);
+    llr_protocol_exempt = 1'b0;
+    wait_drained();
+  endtask
+
+  // The ingress takes the start of slot D before the loader takes D's first set, which waits
+  // behind slot C's one-beat set while C's header waits for its buffer. A core reset or the
+  // start of an MBIST run then loses D's start. D may be lost, but the next two slots must come out.
+  task automatic reset_after_slot_start_slots(input bit by_mbist);
+    logic [31:0] status;
+    longint exit_edge;
+    longint busy_edge;
+    longint last_busy_edge;
+    longint idle_edge;
+    longint d_header;
+    longint d_first_beat;
+    int offered;
+    int slot;
+    slot = next_slot_number();
+    void'(send_slot(slot, 1, 40, 12, 13));
+    void'(send_slot((slot + 1) % 4, 1, 1, 12, 13));
+    model.stage_set((slot + 2) % 4, 0, 1'b1, 12, SET_EARLY, 0);
+    release_weights();
+    model.stage_re((slot + 2) % 4, 1'b1, 1'b1, 4, 1'b1, 13);
+    release_samples();
+    d_header = wgt_accepted + longint'(wgt_queue.size());
+    d_first_beat = smp_released;
+    model.to_expected = 1'b0;
+    void'(send_slot((slot + 3) % 4, 1, 1, 12, 13));
+    model.to_expected = 1'b1;
+    optional_llr = model.side_out;
+    model.side_out.delete();
+    optional_started = 1'b0;
+
+    // Once D's start is taken, or has been offered for eight cycles, while D's first set waits
+    offered = 0;
+    while (smp_accepted <= d_first_beat && offered < 8) begin
+      next_cycle();
+      if (smp_accepted == d_first_beat && smp_tvalid) offered++;
+    end
+    if (wgt_accepted > d_header) fail("bench: slot D's first set was taken before its start of slot was offered");
+    if (by_mbist) start_mbist_run(busy_edge);
+    else core_reset_pulse(6, exit_edge);
+
+    void'(send_slot(slot, 1, 24, 12, 13));
+    void'(send_slot((slot + 1) % 4, 1, 24, 12, 13));
+    if (by_mbist) wait_mbist_done(status, last_busy_edge, idle_edge);
+    wait_cycles(8);
+    llr_protocol_exempt = 1'b0;
+    wait_drained();
+    optional_llr.delete();
+  endtask
+
   // power_virus
   task automatic test_power_virus();
     logic [31:0] data;
@@ -1260,6 +1438,11 @@ module walnut_llr_tb;
       wait_late_trigger(first_beat, 0);
       for (int i = first_late; i < case_slot_weight_end(s); i++) wgt_queue.push_back(case_weight_beat(i));
     end
+    wait_drained();
+
+    // Second sets for a group that REs wait for
+    commit_settings(model.random_noise(), 4'd0, 2'd1);
+    second_set_slots();
     finish_run();
   endtask
 
@@ -1285,6 +1468,7 @@ module walnut_llr_tb;
     int weights_before;
     int samples_before;
     longint first_weight;
+    watchdog_cycles = 30000;
     noise = model.random_noise();
     llr_ready_mode = READY_RANDOM;
     llr_ready_percent = 85;
@@ -1374,6 +1558,11 @@ module walnut_llr_tb;
     wait_drained();
     check_active("ACTIVE after a core reset in the middle of a set");
     check_counters("counters after a core reset in the middle of a set");
+
+    // Reset with the estimator inside a set that it finishes afterwards, and reset after the
+    // ingress took a slot's start whose first set the loader had not taken
+    reset_mid_set_slots(1'b0);
+    reset_after_slot_start_slots(1'b0);
     finish_run();
   endtask
 
@@ -1723,6 +1912,10 @@ module walnut_llr_tb;
     check_counters("after framing errors");
     $display("framing: %0d malformed sets, %0d malformed REs, %0d REs of bad groups", model.errors[0],
              model.errors[1], model.errors[2]);
+
+    // Starts of slot before the open slot's tlast
+    early_slot_start_slots();
+    check_counters("after early starts of slot");
     finish_run();
   endtask
 
@@ -1824,6 +2017,12 @@ module walnut_llr_tb;
     wait_drained();
     check_counters("after traffic resumed");
     check_active("ACTIVE after traffic resumed");
+
+    // A run that starts with the estimator inside a set, or after the ingress took a slot's start
+    // whose first set the loader had not taken
+    watchdog_cycles = cycle + 20000;
+    if (from_tap) reset_after_slot_start_slots(1'b1);
+    else reset_mid_set_slots(1'b1);
     finish_run();
   endtask
 
