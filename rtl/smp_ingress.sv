@@ -6,6 +6,8 @@
 module smp_ingress (
   input  logic              clk,
   input  logic              rst,
+  input  logic              core_rst,
+  input  logic              ctl_rst,
   input  logic              scan_en,
 
   input  logic [63:0]       smp_tdata,
@@ -16,6 +18,8 @@ module smp_ingress (
 
   input  logic              loader_locked,
   input  logic [1:0]        loader_first_slot,
+  output logic              lost_valid,
+  output logic [1:0]        lost_slot,
   input  logic [1:0]        buffer_open,
   input  logic [1:0][1:0]   buffer_slot,
   input  logic [1:0][3:0]   buffer_group_size_m1,
@@ -70,6 +74,14 @@ module smp_ingress (
   logic            waiting;
   logic            resync_match;
   logic            resync_drop;
+  logic            stream_rst;
+  logic            seen_start;
+  logic [1:0]      seen_slot;
+
+  // zero RE that ends a slot after a whole RE, when the next slot starts before smp_tlast
+  logic            extra_needed;
+  logic            extra_pending;
+  logic            extra_allocate;
 
   // beat decode
   logic            accept;
@@ -128,9 +140,16 @@ module smp_ingress (
     assign entry_free[x] = !entry_held[x] || entry_release[x];
   end
 
-  assign direct_first = first_beat && entry_free[next_entry];
-  assign to_hold = first_beat && !entry_free[next_entry];
-  assign hold_drain = hold_valid && entry_free[next_entry];
+  // A start of slot after a whole RE, with no smp_tlast yet, first ends the open slot with one RE
+  // of zero bytes. That RE takes an entry of its own, so the start of slot waits in the holding
+  // register behind it.
+  assign extra_needed = first_beat && smp_tuser[1] && in_slot && !fill_active
+                        && entry_held[previous_entry] && !entry_ended[previous_entry];
+  assign extra_allocate = extra_pending && entry_free[next_entry];
+
+  assign direct_first = first_beat && entry_free[next_entry] && !extra_needed;
+  assign to_hold = first_beat && (!entry_free[next_entry] || extra_needed);
+  assign hold_drain = hold_valid && !extra_pending && entry_free[next_entry];
   assign allocate = direct_first || hold_drain;
   assign allocate_data = hold_valid ? hold_data : smp_tdata;
   assign allocate_user = hold_valid ? hold_user : smp_tuser;
@@ -173,6 +192,27 @@ module smp_ingress (
     end
   end
 
+  // The last start of slot offered and taken at the port outlives a core reset and an MBIST run.
+  // Its samples are lost in the reset, so the loader must not resynchronize on that slot.
+  assign stream_rst = core_rst && ctl_rst;
+
+  always_ff @(posedge clk) begin
+    if (stream_rst) begin
+      seen_start <= 1'b0;
+      seen_slot <= '0;
+    end else if (accept && smp_tuser[1]) begin
+      seen_start <= 1'b1;
+      seen_slot <= smp_tuser[3:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_valid <= seen_start;
+      lost_slot <= seen_slot;
+    end
+  end
+
   // entry state
   always_ff @(posedge clk) begin
     if (rst || resync_drop) begin
@@ -189,6 +229,7 @@ module smp_ingress (
       fill_count <= '0;
       next_entry <= 1'b0;
       hold_valid <= 1'b0;
+      extra_pending <= 1'b0;
     end else begin
       for (int x = 0; x < 2; x++) begin
         if (entry_release[x]) begin
@@ -204,7 +245,7 @@ module smp_ingress (
       // a new first beat ends the RE before it
       if (first_beat && entry_held[previous_entry] && !entry_ended[previous_entry]) begin
         entry_ended[previous_entry] <= 1'b1;
-        entry_slot_end[previous_entry] <= smp_tuser[1];
+        entry_slot_end[previous_entry] <= smp_tuser[1] && !extra_needed;
         if (fill_active) begin
           entry_complete[previous_entry] <= 1'b1;
           entry_malformed[previous_entry] <= 1'b1;
@@ -226,6 +267,23 @@ module smp_ingress (
       end
 
       hold_valid <= hold_valid_next;
+
+      if (extra_needed) begin
+        extra_pending <= 1'b1;
+      end
+
+      if (extra_allocate) begin
+        entry_held[next_entry] <= 1'b1;
+        entry_issued[next_entry] <= 1'b0;
+        entry_complete[next_entry] <= 1'b1;
+        entry_ended[next_entry] <= 1'b1;
+        entry_malformed[next_entry] <= 1'b1;
+        entry_slot_end[next_entry] <= 1'b1;
+        entry_symbol[next_entry] <= 1'b0;
+        entry_slot[next_entry] <= entry_slot[previous_entry];
+        next_entry <= !next_entry;
+        extra_pending <= 1'b0;
+      end
 
       if (allocate) begin
         entry_held[next_entry] <= 1'b1;

@@ -95,6 +95,8 @@ module walnut_llr
   // loader
   logic                  loader_locked;
   logic [1:0]            loader_first_slot;
+  logic                  lost_valid;
+  logic [1:0]            lost_slot;
   logic [1:0]            buffer_open;
   logic [1:0][1:0]       buffer_slot;
   logic [1:0][3:0]       buffer_group_size_m1;
@@ -299,6 +301,8 @@ module walnut_llr
   smp_ingress u_smp_ingress (
     .clk                  (clk),
     .rst                  (rst),
+    .core_rst             (core_rst),
+    .ctl_rst              (ctl_rst),
     .scan_en              (scan_en),
     .smp_tdata            (smp_tdata),
     .smp_tvalid           (smp_tvalid),
@@ -307,6 +311,8 @@ module walnut_llr
     .smp_tuser            (smp_tuser),
     .loader_locked        (loader_locked),
     .loader_first_slot    (loader_first_slot),
+    .lost_valid           (lost_valid),
+    .lost_slot            (lost_slot),
     .buffer_open          (buffer_open),
     .buffer_slot          (buffer_slot),
     .buffer_group_size_m1 (buffer_group_size_m1),
@@ -339,6 +345,8 @@ module walnut_llr
     .wgt_tvalid           (wgt_tvalid),
     .wgt_tready           (wgt_tready),
     .wgt_tlast            (wgt_tlast),
+    .lost_valid           (lost_valid),
+    .lost_slot            (lost_slot),
     .commit_noise_var     (commit_noise_var),
     .commit_group_size_m1 (commit_group_size_m1),
     .commit_modulation    (commit_modulation),

@@ -3,6 +3,8 @@
 // buffer and then waits until its own buffer is released. Weight beats pass through one write
 // register per layer, which holds a write for a cycle when it meets a lane read of the same macro.
 // A group becomes valid once its last weight is written and the SINR unit has written its entry.
+// The port's set framing outlives a core reset and an MBIST run, because the estimator goes on with
+// its set through them; only both resets together, as at power-on, clear it.
 module wgt_loader
   import walnut_llr_pkg::*;
 (
@@ -16,6 +18,9 @@ module wgt_loader
   input  logic                 wgt_tvalid,
   output logic                 wgt_tready,
   input  logic                 wgt_tlast,
+
+  input  logic                 lost_valid,
+  input  logic [1:0]           lost_slot,
 
   input  logic [15:0]          commit_noise_var,
   input  logic [3:0]           commit_group_size_m1,
@@ -71,6 +76,7 @@ module wgt_loader
   logic         beat_drain;
   logic [3:0]   in_index;
   logic         draining;
+  logic         stream_rst;
 
   // header decision
   logic         header_wait;
@@ -101,6 +107,9 @@ module wgt_loader
   logic         set_discard;
   logic         set_buffer;
   logic [6:0]   set_group;
+  logic [2:0]   set_index;
+  logic         header_lost;
+  logic         target_buffer;
 
   // set ends
   logic         weight_beat;
@@ -111,6 +120,7 @@ module wgt_loader
   logic         final_end;
   logic [6:0]   final_group;
   logic         final_buffer;
+  logic [2:0]   final_index;
 
   // SINR pairing, counts of sets started, ended and done
   logic [2:0]   start_count;
@@ -118,6 +128,11 @@ module wgt_loader
   logic [2:0]   done_count;
   logic         final_has_entry;
   logic         done_has_weights;
+
+  // sets in flight, by start count, and whether a later header for the group was taken
+  logic [7:0]        flight_replaced;
+  logic [7:0][6:0]   flight_group;
+  logic [7:0]        flight_buffer;
 
   // group state
   logic [1:0][127:0] group_valid;
@@ -162,14 +177,25 @@ module wgt_loader
       beat_last <= 1'b0;
       beat_index <= '0;
       beat_drain <= 1'b0;
-      in_index <= '0;
-      draining <= 1'b0;
     end else begin
       beat_valid <= accept;
       if (accept) begin
         beat_last <= wgt_tlast;
         beat_index <= in_index;
         beat_drain <= draining;
+      end
+    end
+  end
+
+  // set framing
+  assign stream_rst = core_rst && ctl_rst;
+
+  always_ff @(posedge clk) begin
+    if (stream_rst) begin
+      in_index <= '0;
+      draining <= 1'b0;
+    end else begin
+      if (accept) begin
         if (draining) begin
           draining <= !wgt_tlast;
         end else if (wgt_tlast || in_index == 4'd8) begin
@@ -189,10 +215,13 @@ module wgt_loader
   assign header_first = beat_data[74];
   assign current_buffer = current_slot[0];
   assign same_slot = locked && header_slot == current_slot;
+  assign target_buffer = continue_slot ? current_buffer : header_buffer;
 
   // A late set of a slot whose buffer is already released is dropped, so that it cannot mark
-  // groups of the next slot in that buffer.
-  assign discard = locked ? same_slot && !buffer_open[current_buffer] : !header_first;
+  // groups of the next slot in that buffer. After a reset the ingress has lost the samples of the
+  // last slot whose start it saw, so a first set of that slot does not lock the loader.
+  assign header_lost = lost_valid && header_slot == lost_slot;
+  assign discard = locked ? same_slot && !buffer_open[current_buffer] : !header_first || header_lost;
   assign continue_slot = same_slot && buffer_open[current_buffer];
   assign open_slot = !same_slot && !discard && !buffer_open[header_buffer] && (!locked || arm_close || close_armed);
   assign proceed = header_wait && (discard || ((continue_slot || open_slot) && start_spacing == 2'd0));
@@ -262,6 +291,7 @@ module wgt_loader
       set_discard <= 1'b1;
       set_buffer <= 1'b0;
       set_group <= '0;
+      set_index <= '0;
     end else begin
       if (close_previous && buffer_open[close_buffer] && buffer_slot[close_buffer] == close_slot) begin
         closed[close_buffer] <= 1'b1;
@@ -273,7 +303,8 @@ module wgt_loader
       if (proceed) begin
         set_discard <= discard;
         set_group <= header_group;
-        set_buffer <= continue_slot ? current_buffer : header_buffer;
+        set_buffer <= target_buffer;
+        set_index <= start_count;
       end
       if (proceed && open_slot) begin
         buffer_open[header_buffer] <= 1'b1;
@@ -363,7 +394,7 @@ module wgt_loader
       sinr_start <= proceed && !discard;
       if (proceed && !discard) begin
         sinr_group <= header_group;
-        sinr_buffer <= continue_slot ? current_buffer : header_buffer;
+        sinr_buffer <= target_buffer;
       end
     end
   end
@@ -444,8 +475,10 @@ module wgt_loader
   always_ff @(posedge clk) begin
     if (rst) begin
       write_final <= 1'b0;
+      final_index <= '0;
     end else if (write_load[3]) begin
       write_final <= beat_index == 4'd8 && beat_last;
+      final_index <= set_index;
     end
   end
 
@@ -465,6 +498,25 @@ module wgt_loader
     end
   end
 
+  // A set's completion must not mark its group valid once a later header for the group has been
+  // taken, because the later set's words and entries are still on their way.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_replaced <= '0;
+      flight_group <= '0;
+      flight_buffer <= '0;
+    end else if (proceed && !discard) begin
+      for (int i = 0; i < 8; i++) begin
+        if (flight_group[i] == header_group && flight_buffer[i] == target_buffer) begin
+          flight_replaced[i] <= 1'b1;
+        end
+      end
+      flight_replaced[start_count] <= 1'b0;
+      flight_group[start_count] <= header_group;
+      flight_buffer[start_count] <= target_buffer;
+    end
+  end
+
   // group bitmaps
   for (genvar b = 0; b < 2; b++) begin : g_bitmap
     for (genvar g = 0; g < 128; g++) begin : g_group
@@ -472,10 +524,11 @@ module wgt_loader
       logic set_valid;
       logic set_bad;
 
-      assign clear_group = proceed && !discard && (continue_slot ? current_buffer : header_buffer) == b
-                           && header_group == g;
-      assign set_valid = (final_end && final_has_entry && final_buffer == b && final_group == g)
-                         || (sinr_done && done_has_weights && sinr_done_buffer == b && sinr_done_group == g);
+      assign clear_group = proceed && !discard && target_buffer == b && header_group == g;
+      assign set_valid = (final_end && final_has_entry && !flight_replaced[final_index]
+                          && final_buffer == b && final_group == g)
+                         || (sinr_done && done_has_weights && !flight_replaced[done_count]
+                             && sinr_done_buffer == b && sinr_done_group == g);
       assign set_bad = (set_malformed && !set_discard && set_buffer == b && set_group == g)
                        || (header_malformed && clear_group);
 
