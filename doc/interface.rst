@@ -236,9 +236,10 @@ d = round(MSE x 2^28 / ``NOISE_VAR``), which fits its u16 format. An MSE of one 
 signalled only with ``NOISE_VAR`` above 0x1000. Without this scaling the SINR can be off by
 several dB.
 
-The estimator sends each slot's sets together and in slot order, sets the first-set flag on the
-first set of every slot, and sends each group at most once per slot. A group's set must come
-before the group's first RE would wait for it, since the ingress holds that RE until it does.
+The estimator sends each slot's sets together and in slot order, and sets the first-set flag on
+the first set of every slot. A group may be sent again in its slot, and the later set replaces
+the earlier one. A group's set must come before the group's first RE would wait for it, since the
+ingress holds that RE until it does.
 ``wgt_tready`` is registered, so the loader may leave one idle cycle per set, and a set takes 9
 or 10 cycles at full rate.
 
@@ -272,8 +273,9 @@ Slots and buffers
 
 Slot n uses buffer n mod 2. A set whose slot number equals the previous set's belongs to the
 current slot and is taken, also while that slot's REs are being combined. A set with a
-different slot number opens a new slot. Its header is taken, and ``wgt_tready`` then stays low
-until the buffer of the new slot is released.
+different slot number opens a new slot. Its header is taken, and the slot opens at the core edge
+at which ``wgt_tready`` rises again. That is normally the next edge, or, when the header has to
+wait for the new slot's buffer, the edge after the buffer is released.
 
 When a slot opens, it takes the committed settings if a commit is pending, which clears the
 pending flag, and also when it is the first slot after a core reset or an MBIST run. ``ACTIVE``
@@ -286,9 +288,9 @@ A buffer is released when the LLR generator has finished the slot's last RE, tha
 ``smp_tlast``. The buffer then holds no group at all. A set of the current slot that arrives after
 its buffer was released is discarded.
 
-A later set for a group of the current slot replaces the earlier one. Its header clears the
-group's valid and bad bits first, so REs of the group that have not yet been checked wait for the
-new set.
+A later set for a group of the current slot replaces the earlier one, and its header clears the
+group's valid and bad bits. Every RE still waiting for the group when that header is taken, and
+every RE whose first beat is taken after the header, gets the later set.
 
 An RE first waits until its own slot number owns its weight buffer, that is until the loader has
 opened that slot, so even a short slot never sees the valid bits of the slot before it. It then
@@ -339,7 +341,8 @@ Framing errors
      - ``ERR_RE_FRAME``
    * - a start of slot before the open slot's ``smp_tlast``
      - The ingress ends the open slot with one extra RE of zero bytes, which carries the slot's
-       end, and then starts the new slot.
+       end, and then starts the new slot. If the start of slot cuts an RE short, that RE gives the
+       zero bytes and carries the slot's end, and no RE is added.
      - ``ERR_RE_FRAME``
    * - an RE of a bad group
      - zero bytes
@@ -349,7 +352,9 @@ Framing errors
      - ``ERR_RE_OVERSIZE``
 
 A malformed RE counts only in ``ERR_RE_FRAME``, whatever its group, so each RE counts at most
-once.
+once. A malformed set counts in ``ERR_WGT_SET`` when the loader handles it, not when its header
+is taken, so the first set of a slot whose buffer is busy counts once the slot opens. A malformed
+set that the loader discards counts as well.
 
 
 Requests that meet
@@ -361,14 +366,17 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - AXI4-Lite read and write of one register, accepted in the same ``ctl_clk`` cycle
-     - The read returns the value before the write.
+   * - AXI4-Lite read and write of one register
+     - A read whose address is taken at the ``ctl_clk`` edge that takes the write's later half, or
+       at the next edge, returns the value before the write. A later read returns the new value.
    * - AXI4-Lite write address and write data
      - They may come in either order. The write takes effect in the cycle after both are held.
-   * - ``COMMIT`` write and a slot opening within one ``ctl_clk`` cycle of each other
-     - The slot takes the old or the new committed set, and which one is free. Pending stays set
-       in either case, so the next slot takes the new set, possibly a second time, and ``ACTIVE``
-       counts both.
+   * - ``COMMIT`` write and a slot opening close together
+     - The ``COMMIT`` takes effect at the ``ctl_clk`` edge after the one that takes the write's
+       later half. A slot that opens (see Slots and buffers) from two core cycles before to one
+       core cycle after that edge takes the old or the new committed set, and which one is free.
+       Pending stays set in either case, so the next slot takes the new set, possibly a second
+       time, and ``ACTIVE`` counts both.
    * - MBIST start from AXI4-Lite and from the TAP while idle
      - Exactly one run takes place, and ``owner`` names the side that won. Which side wins is free,
        because the TAP's start passes a synchronizer.
@@ -381,10 +389,10 @@ Requests that meet
    * - loader write and lane read on one weight macro in one cycle
      - The read goes first, and the write follows in the next cycle from the macro's write
        register. Nothing is lost and no port stalls for it.
-   * - second set for a group that is already valid in the slot
-     - The second set replaces the first, and REs of the group checked after its header wait for
-       it. An RE that was already passed on and is combined during the rewrite gets LLRs from
-       either set or a mix, and the number of bytes is unchanged.
+   * - second set for a group of the current slot
+     - The second set replaces the first as described in Slots and buffers. Only an RE whose
+       first beat was taken before the second header, and whose group was valid or bad by then,
+       can get LLRs from either set or a mix. The number of bytes is unchanged.
    * - LLR generator write and egress read on the LLR FIFO in one cycle
      - The write goes first and the read follows a cycle later. ``llr_tvalid`` may then show a
        one-cycle gap, and no beat is lost or reordered.
@@ -495,6 +503,7 @@ are in the core domain and are read directly, because ``ctl_clk`` is synchronous
 The write channels take one write at a time. ``axil_awready`` and ``axil_wready`` are low while
 their half of a write is held or its response waits, and ``axil_arready`` is low while read data
 waits. No response has a fixed latency, so a master must wait for the valid signals.
+Each response is offered within two ``ctl_clk`` cycles of the request's last handshake.
 
 
 TAP
@@ -516,21 +525,22 @@ other       BYPASS             1      captures 0
 
 ``tdo`` changes on the falling edge of ``tck`` and is 0 outside Shift-IR and Shift-DR. It has no
 high-impedance state. The status copy on the ``tck`` side follows the core through a handshake, so
-a capture right after a change may still show the old status. A TAP reset or any TAP state change
+a capture right after a change may still show the old status. A capture made more than eight
+``tck`` periods and four core cycles after a change shows it. A TAP reset or any TAP state change
 other than an Update-DR of MBIST_CTRL with 1 never starts a run.
 
 
 MBIST
 =====
 
-A run starts from ``MBIST_CTRL`` or from the TAP and takes about 5,120 core cycles (ten March C-
-operations on each of 256 addresses, for each of two backgrounds). While it is busy,
-``smp_tready``, ``wgt_tready`` and ``llr_tvalid`` are low, and a beat that was offered on
-``llr_tdata`` when it started is lost. The other side reads busy and the owner, and its start is
-ignored. At the end, busy falls, done and pass are set, and the datapath is in the same state as
-after a core reset, so the streams resynchronize as described above. Control registers, the
-committed set, ``ACTIVE`` and the error counters keep their values, and the pending flag may be
-cleared (the first slot after the run takes the committed set in any case).
+A run starts from ``MBIST_CTRL`` or from the TAP, and busy is then high for 5,123 core cycles (ten
+March C- operations on each of 256 addresses for each of two backgrounds, and three cycles for the
+last read). While it is busy, ``smp_tready``, ``wgt_tready`` and ``llr_tvalid`` are low, and a beat
+that was offered on ``llr_tdata`` when it started is lost. The other side reads busy and the owner,
+and its start is ignored. At the end, busy falls, done and pass are set, and the datapath is in the
+same state as after a core reset, so the streams resynchronize as described above. Control
+registers, the committed set, ``ACTIVE`` and the error counters keep their values, and the pending
+flag may be cleared (the first slot after the run takes the committed set in any case).
 
 
 Resets
