@@ -6,6 +6,7 @@
 
 ECO_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 ECO_PATCH = $(ECO_DIR)/release-1.1.patch
+ECO_PATCHES = $(ECO_PATCH) $(ECO_DIR)/control-reset.patch
 ECO_BUILD = $(OUT)/eco
 ECO_SOURCE = $(ECO_BUILD)/source
 ECO_SYNTH_BUILD = $(ECO_BUILD)/synth
@@ -47,7 +48,9 @@ eco-source:
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
 
 ECO_RTL = $(ECO_SOURCE)/rtl/walnut_llr_pkg.sv \
   $(filter-out $(ECO_SOURCE)/rtl/walnut_llr_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))

@@ -4,6 +4,13 @@ include = ["signoff/walnut_llr_4lane.limits.toml", "signoff/bump_sources_4lane.t
 design = "four_lane/design.json"
 patience = 3
 
+# The chip launches ctl_rst_n from a flop on its ctl_clk in mission and MBIST modes, so that the
+# AXI4-Lite handshake outputs that the pin gates fall together inside one ctl_clk period
+[[timing.port]]
+name = ["ctl_rst_n"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 25.0]
+
 # The patched copy's database stage that layout checks read
 [vars]
 stage = "6_final"
@@ -94,15 +101,16 @@ from = ["u_jtag_tap.status_hold"]
 reason = "MBIST status held on clk from one request toggle to its acknowledge; tck loads it only when the synchronized request differs from its acknowledge"
 
 # The control reset is asserted from one flop that samples the pin, and released through the
-# two-flop synchronizer. Only the reset logic reads the sample, a ctl_clk period (1,778 ps) after
-# the edge that takes it, so it has that period less the reset path to settle. The crossing check
-# knows synchronizers of two stages or more, so this one is listed by its reason.
+# two-flop synchronizer. Only reset logic reads the sample, the tightest reader on clk one core
+# period (889 ps) after the edge that takes it, so it has that period less the reset path to
+# settle. The crossing check knows synchronizers of two stages or more, so this one is listed by
+# its reason.
 [[crossing]]
 scheme = "other"
 from = ["ctl_rst_n"]
 to = ["u_ctl_rst_sync.rst_n_sampled"]
 modes = ["func", "mbist"]
-reason = "assertion of the control reset: one flop on ctl_clk whose only reader is the reset logic, a whole ctl_clk period later"
+reason = "assertion of the control reset: one flop on ctl_clk read only by reset logic, the tightest reader on clk one core period later"
 
 [[crossing]]
 scheme = "reset"
