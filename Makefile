@@ -36,6 +36,7 @@ include flow/views.mk
 include scripts/netlist_checks.mk
 include eco/eco.mk
 include four_lane/four_lane.mk
+include two_lane/two_lane.mk
 
 # constraints and taps on the placed database
 early: place
