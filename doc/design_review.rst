@@ -8,7 +8,9 @@ step that covers it. R1 to R11 come from the first review of the plan, and S1 to
 second, which read the plan after the first fixes. C1 came back from chip integration after
 release 1.0 and is fixed in release 1.1. D1 to D6 come from the review of the four-lane
 derivative's plan (the specification's section Four-lane derivative), by a reviewer who had only
-the requirements and that plan. The result column gives the runs' results.
+the requirements and that plan. E1 to E5 were found by cases that the locked testbench gained
+after release 1.1, and by the constraint reasons of release 1.1; releases 1.2 and 2.0 carry their
+mends. The result column gives the runs' results.
 Bench results are from the RTL with assertions on;
 sign-off's gatesim check runs every bench run again on the synthesized and on the final netlist,
 from three random starts and from all ones (all 24 items pass in run ``r28-signoff``).
@@ -157,9 +159,12 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        of step, and the ingress waited forever for a group whose set had been lost.
      - high
      - The header carries a two-bit slot number and a first-set flag, and ``smp_tuser`` the slot
-       number. Loader and ingress resynchronize on a slot's first set.
-     - ``core_reset``
-     - pass, bench run ``core_reset``
+       number. Loader and ingress resynchronize on a slot's first set. From releases 1.2 and 2.0
+       the loader keeps its place in the weight stream through the reset and skips the slot whose
+       start the ingress lost (E1, E2).
+     - ``core_reset``, ``mbist_axil``, ``mbist_tap``
+     - fails on the RTL of 1.0, 1.1 and the four-lane ``r73`` in the cases of E1 and E2; passes on
+       the mended RTL (``r74-function``)
    * - S4
      - The tail of an overlong set was taken as the header of a new set, which could deadlock
        both streams.
@@ -202,6 +207,69 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        on the patched RTL and on the ECO's synthesized and final netlists (bench run
        ``ctl_reset``; sign-off runs ``r56-record`` and ``r57-eco-signoff`` on the ECO that routed
        every net again, and ``r61-eco-signoff`` and ``r60`` on the release 1.1 ECO)
+   * - E1
+     - A core reset or the start of an MBIST run inside a set cleared the loader's place in the
+       weight stream. The rest of the set came afterwards, and its beat 3, whose bit 74 happened to
+       be set, was taken as a first set of another slot. The loader locked on that slot, the
+       ingress dropped the next one, and the following slot gave zero bytes; with other weights
+       both streams stopped.
+     - high
+     - The loader's beat index and drain flag are cleared only by the core and control resets
+       together, as at power-up, so a core reset or an MBIST run leaves them where the estimator
+       stands. The rest of the cut set is discarded up to its ``wgt_tlast``.
+     - ``core_reset``, ``mbist_axil``
+     - fails on the RTL of 1.0, 1.1 and ``r73`` (``core_reset``: LLR beat 464 all zero;
+       ``mbist_axil``: LLR beat 198 all zero); passes on the mended RTL at two and four lanes
+       (``r74-function``)
+   * - E2
+     - The ingress took the start of slot D while D's first set waited behind a header that
+       waited for its buffer. A reset then lost D's start, the loader took D's set as the first
+       set after the reset, and the ingress dropped every later slot while the loader waited for
+       D's buffer: both streams stopped.
+     - high
+     - The ingress keeps the number of the last start of slot it took through a core reset or an
+       MBIST run, and the loader does not resynchronize on a first set of that slot. D gives no
+       LLRs, and the next slot comes out whole.
+     - ``core_reset``, ``mbist_tap``
+     - fails on the RTL of 1.0, 1.1 and ``r73`` (``mbist_tap`` ends on its watchdog at core cycle
+       29,108); passes on the mended RTL (``r74-function``)
+   * - E3
+     - A start of slot after a whole RE and before ``smp_tlast`` gave the whole RE the slot's end,
+       with no extra RE of zero bytes and no ``ERR_RE_FRAME`` count.
+     - medium
+     - The ingress appends one RE of zero bytes that carries the slot's end and counts in
+       ``ERR_RE_FRAME``. It takes an RE buffer entry of its own, and the start of slot waits in
+       the holding register behind it. A cut RE still carries the end itself.
+     - ``framing``
+     - fails on the RTL of 1.0, 1.1 and ``r73`` (LLR beat 189 with ``llr_tlast`` one RE early);
+       passes on the mended RTL (``r74-function``). Two mutants of this logic survive the locked
+       bench (an early start of slot while the next entry is free, and a reset while the zero RE
+       waits), so the mutant check reads 25 of 30
+   * - E4
+     - A second set for a group right behind the first let REs waiting for the group through with
+       the first set's SINR entries, and with about 12 cycles between them one layer's entry was
+       read while it was written.
+     - medium
+     - The loader records the group and buffer of each set in flight. A later header for the group
+       marks the earlier set replaced, and a replaced set's completion no longer marks the group
+       valid.
+     - ``late_groups``
+     - fails on the RTL of 1.0, 1.1 and ``r73`` (LLR beat 1500); passes on the mended RTL
+       (``r74-function``). One mutant of this logic survives the locked bench (a second set for
+       group 14 of buffer 0)
+   * - E5
+     - Release 1.1 lets the chip's AXI4-Lite master run on through a control reset, but the
+       constraints gave the paths from ``ctl_rst_n`` to the five handshake outputs no check, with
+       the reason that the fall takes them low ahead of any edge. A fall just before a
+       ``ctl_clk`` edge reached the master's ``awready`` and ``wready`` inputs inside their setup
+       window as two untimed paths.
+     - medium
+     - From releases 1.2 and 2.0 the chip launches ``ctl_rst_n`` from a flop on ``ctl_clk`` in
+       mission and MBIST modes, with a quarter of the period to the pin, and the paths to the
+       outputs are timed against the outputs' budget (``eco/control-reset.patch``).
+     - sign-off's sdc, constrained and slack checks of ``r74`` and ``r75``
+     - early checks pass on the four-lane CI placement. On ``r73-final`` with the new constraints
+       the pin's worst path reads +141.4 ps of setup at SS and +19.0 ps of hold at FF
    * - D1
      - The SINR tables stood 19.9 to 28.3 um east of the last bump column, 24.6 to 60.1 um from
        their nearest bumps, the geometry of 1.0's first layout (31.5 to 59.3 um), whose drop

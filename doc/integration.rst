@@ -153,7 +153,9 @@ Pin            Domain     Minimum low time                    Notes
 ``rst_n``      core       4 ``clk`` cycles (3.6 ns)           assertion and release synchronized on
                                                               ``clk``
 ``ctl_rst_n``  control    4 ``ctl_clk`` cycles (7.1 ns)       asserted from one sample flop, released
-                                                              through a synchronizer, on ``ctl_clk``
+                                                              through a synchronizer, on ``ctl_clk``;
+                                                              launched from a flop on ``ctl_clk``
+                                                              from release 1.2 on
 ``trst_n``     TAP        one ``tck`` period (20 ns)          asynchronous, also with ``tck`` stopped
 ============== ========== =================================== =======================================
 
@@ -164,9 +166,22 @@ ahead of the synchronizer (release 1.0: the third edge). Both resets end at the 
 the pin rises, and the ready outputs follow one edge later. The five AXI4-Lite handshake outputs
 (``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready``, ``axil_rvalid``) are
 also gated with the ``ctl_rst_n`` pin itself, so they are low whenever the pin is low, from
-power-up on. The path from the pin to them has no timing check in the block's constraints, and
-the chip should give it none either, since the pin's fall is asynchronous and at its rise the
-flops behind the gates are still held at 0.
+power-up on. At the pin's rise the flops behind the gates are still held at 0, so the outputs do
+not change then.
+
+From releases 1.2 and 2.0 on, the chip must launch ``ctl_rst_n`` from a flop on its copy of
+``ctl_clk`` in mission and MBIST modes, and the pin must change within a quarter of the
+``ctl_clk`` period (444.5 ps) after that clock's rising edge at the block, like the AXI4-Lite
+inputs with their own share. The block's constraints then check the paths from the pin to the five
+outputs against the outputs' budget, so a running master sees ``axil_awready`` and
+``axil_wready`` fall together at its next edge and not inside its setup window. Releases 1.0 and
+1.1 give these paths no check: 1.0 needs the master reset with the pin, and 1.1 leaves the fall
+unbounded against a master that runs on.
+
+Both streams keep their place through a core reset or an MBIST run, so that a set or an RE cut by
+it is not mistaken for the start of a new one. At power-up, ``rst_n`` and ``ctl_rst_n`` must
+therefore be low together for at least four ``ctl_clk`` cycles, which returns the weight port to
+the start of a set (releases 1.2 and 2.0). Either pin alone leaves it where it is.
 
 The chip's AXI4-Lite master need not be reset with ``ctl_rst_n`` from release 1.1 on. A write
 whose address and data the master had both handed over before the fall acts exactly once, and
@@ -210,7 +225,10 @@ A core reset and the start of an MBIST run drop ``llr_tvalid`` without a handsha
 is empty afterwards. The chip must let the LDPC decoder know, so that it drops its partial slot.
 The next LLR beat after the reset or the run is the first beat of a slot.
 The beamformer and the estimator need do nothing special, because the block resynchronizes both
-input streams on the next slot's first set.
+input streams on the next slot's first set (interface document, Slots and buffers). A slot that
+was open on either stream at the reset gives no LLRs, and releases 1.0 and 1.1 can lose every slot
+after a reset inside a set, or after a start of slot that the ingress took before the loader took
+that slot's first set, since both streams then stop. Releases 1.2 and 2.0 carry the mend.
 
 
 What the chip must provide

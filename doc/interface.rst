@@ -302,11 +302,20 @@ a slot always gives 4 * Qm bytes per RE.
 
 After a core reset or an MBIST run, both streams resynchronize on a slot's first set.
 
+* The loader keeps its place in the weight stream through the reset, because the estimator goes
+  on with its set. The rest of a set that the reset cut is discarded up to its ``wgt_tlast`` and
+  is never read as a header.
 * The loader discards whole sets (``wgt_tready`` high) until a set with the first-set flag, and
-  remembers that set's slot number S. That set opens slot S.
+  remembers that set's slot number S. That set opens slot S. A first set of the slot whose start
+  of slot the ingress took last before the reset is discarded as well, since the reset lost that
+  slot's samples.
 * The ingress discards beats until a start of slot. There it waits (``smp_tready`` low) until the
   loader has taken a first set. If the slot's number is S it proceeds, and otherwise it discards
   the slot and tries again at the next start of slot.
+
+A slot that was open on either port at the reset gives no LLRs after it, and the next slot whose
+first set and start of slot both come after the reset comes out whole. Only ``rst_n`` and
+``ctl_rst_n`` low together, as at power-up, return the loader to the start of a set.
 
 Discarded sets and beats give no LLRs, and only a malformed set among them is counted (in
 ``ERR_WGT_SET``). Outside this resynchronization the first-set flag has no effect. The weight
@@ -556,7 +565,8 @@ Each domain can be reset alone while the others keep running.
      - Returns to the reset state
      - Keeps running or keeps its value
    * - ``rst_n``
-     - Ingress, loader with both buffers empty, lanes, SINR unit, LLR generator, FIFO (empty),
+     - Ingress, loader with both buffers empty (it keeps its place in the weight stream), lanes,
+       SINR unit, LLR generator, FIFO (empty),
        egress, error counters, ``ACTIVE``, MBIST engine and status (a run in progress stops).
        ``smp_tready``, ``wgt_tready`` and ``llr_tvalid`` are low, and a beat offered on
        ``llr_tdata`` is lost. The pending flag may be cleared.
@@ -598,6 +608,8 @@ The five AXI4-Lite handshake outputs (``axil_awready``, ``axil_wready``, ``axil_
 ``axil_arready`` and ``axil_rvalid``) do not wait for any edge. Each is gated with the
 ``ctl_rst_n`` pin, so it is low whenever the pin is low, also from power-up before any clock edge,
 and no AXI4-Lite transfer completes on the port from the pin's fall up to edge 3 after it rises.
+In releases 1.2 and 2.0 the pin is launched from a flop on ``ctl_clk`` in mission and MBIST modes
+(integration notes, Resets), so the five outputs fall together before the next ``ctl_clk`` edge.
 Inside the block the handshakes use the flops behind the gates, and every flop that a write can
 act on is reset at edge 2, so a handshake that the block takes at edge 1 behind a low ready
 output acts on nothing. A write acts at the ``ctl_clk`` edge after both its address and its data

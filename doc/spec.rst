@@ -342,12 +342,18 @@ shadow of the settings. The buffer's state changes at three events.
   never waits for a set that cannot come.
 * A group becomes valid when its nine beats are written and the SINR unit has written its four
   table entries. An RE waits until its own slot number owns the buffer and then until its group
-  is valid, bad or closed.
+  is valid, bad or closed. A later header for the group clears its valid and bad bits, and the
+  earlier set's completion then no longer sets them: the loader keeps the group and buffer of
+  each set in flight, indexed by the set's start count, and marks such a set replaced.
 * The buffer is released when the LLR generator has finished the slot's last RE. Its valid, bad
   and closed bits are cleared then, and also at reset.
 
 After a core reset or an MBIST run the loader and the ingress resynchronize on a slot's first set,
-which carries a flag in its header. The exact rules, and every framing error with its outcome,
+which carries a flag in its header. The loader's place in the weight stream (beat index and the
+drain after a short set) is not cleared by these resets, because the estimator goes on with its
+set, and only the core and control resets together clear it. The ingress keeps the number of the
+last start of slot it took through the same resets, and the loader does not resynchronize on that
+slot, whose samples the reset lost. The exact rules, and every framing error with its outcome,
 are in the interface document.
 
 The settings (noise variance, group size and modulation, one set for all four layers) are written
@@ -845,8 +851,9 @@ chains.
 
 The pin reaches the sample flop, the synchronizer's first flop and the five output gates, as
 listed under the crossings of the release 1.1 sign-off configuration. The sample flop is a
-synchronizer of one stage: only the reset logic reads it, a whole ``ctl_clk`` period (1,778 ps)
-after the edge that took the pin, so it has that period less the reset path to settle. A sample
+synchronizer of one stage. Only reset logic reads it, and its tightest reader, on ``clk``, takes
+it one core period (889 ps) after the edge that took the pin, so it has that period less the
+reset path to settle. A sample
 still unsettled at edge 2 could leave some control flops reset at edge 2 and others at edge 3.
 On the routed four-lane layout (``r64-final``, extracted, SS, mode func,
 ``make four-lane-reset-sample``) the sample has 570.7 ps to settle before its tightest reader, the
@@ -860,13 +867,18 @@ The risk stays below one failure in 1,000 years at one fall per millisecond as l
 is below 21 ps. On the release 1.1 layout it was not measured (``runs/reset-sample.rst``). The two
 edges are timed as follows.
 
-* Assertion: the pin's path to the sample flop falls under the bound of one core period (889 ps)
-  that the constraints give every path from a reset pin. From the sample flop through the reset
+* Assertion: in release 1.1 the pin's path to the sample flop falls under the bound of one core
+  period (889 ps) that the constraints give every path from a reset pin. From release 1.2 on the
+  chip launches the pin from a flop on ``ctl_clk`` in mission and MBIST modes, with a quarter of
+  the ``ctl_clk`` period to the pin, and its paths to the sample flop, the synchronizer and the
+  five handshake outputs are timed against ``ctl_clk`` (``eco/control-reset.patch``). From the sample flop through the reset
   gate to each control flop is an ordinary path on ``ctl_clk``, timed for setup and hold in every
   mode. The take toggle in ``wgt_loader`` runs on ``clk`` and takes the reset at the core edge
   between edges 1 and 2, so its path is timed over one core period, and that period less the
   path is the sample's time to settle there. It resets one core cycle ahead of the pending flag,
-  which is harmless because the flag is cleared at edge 2 in any case.
+  which is harmless because the flag is cleared at edge 2 in any case. From release 1.2 the
+  stream position registers of the loader and the ingress read the control reset on ``clk`` too,
+  together with the core reset, with the same core period.
 * Release: the reset ends when the synchronizer's second flop takes the pin, again an ordinary
   path on ``ctl_clk``. These two paths play the part of recovery and removal, which no flop here
   has.

@@ -152,11 +152,12 @@ r73-eco           fd4d45c  ECO           +10.4     0         +2.8       n/r     
 r73-final         fd4d45c  final         +10.4     0         +2.8       0         0       103,523  13,531      n/r             [15]
 r73               fd4d45c  sign-off      +10.7     n/r       +2.8       n/r       0       103,673  13,692      2.41% / 2.75%   [15]
 r73-recheck       425d9b6  sign-off      +10.7     n/r       +2.8       n/r       0       103,673  13,692      2.41% / 2.75%   [15]
+r74-function      c010644  function      n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
 [4] ``backend-first-pass.rst`` (with ``flow/backend.mk`` as in the commit that adds that record),
-[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``, [8] ``fourth-pass.rst``, [9] ``fifth-pass.rst``, [10] ``sixth-pass.rst``, [11] ``seventh-pass.rst``, [12] ``eighth-pass.rst``, [13] ``four-lane-first-pass.rst``, [14] ``drop-estimate.rst``, [15] ``four-lane-closure.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
+[5] ``full-pass.rst``, [6] ``second-pass.rst``, [7] ``third-pass.rst``, [8] ``fourth-pass.rst``, [9] ``fifth-pass.rst``, [10] ``sixth-pass.rst``, [11] ``seventh-pass.rst``, [12] ``eighth-pass.rst``, [13] ``four-lane-first-pass.rst``, [14] ``drop-estimate.rst``, [15] ``four-lane-closure.rst``, [16] ``stream-mend.rst``. Runs ``r11`` to ``r13`` used the grid of ``r07-place``; ``r14`` on have
 the final grid. From ``r11`` on, hold is the worse of the two corners, each timed with one corner
 loaded. For ``r18-final`` and ``r19-signoff`` the WNS is the func mode's at SS; ``r19-signoff``
 also has -4.34 ns of output setup in the shift mode (``ctl_rst_n`` to the AXI4-Lite ready and

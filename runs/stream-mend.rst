@@ -1,0 +1,85 @@
+Stream mend and the control reset's timing
+==========================================
+
+The locked testbench gained five cases after release 1.1, each at the end of an existing run. On
+the RTL of 1.0, of 1.1 and of the four-lane ``r73`` they fail, and the other seven runs pass
+(``signoff run ... --only lock,design,bench,coverage,mutants`` for ``walnut_llr``, before the
+mend, with the locked pending rows)::
+
+  fail run/test=late_groups: BENCH FAIL LLR beat 1500: got tlast 0 data 7f7f817f0e0b13161313fd042f37f800,
+       expected tlast 0 data 7f7f81267f7f7f7f2928f9080d0ffd00 (core cycle 15028, test late_groups)
+  fail run/test=core_reset: BENCH FAIL LLR beat 464: got tlast 0 data 00000000000000000000000000000000,
+       expected tlast 0 data 180c03f1120efef92b2f0df70e25cfe5 (core cycle 8995, test core_reset)
+  fail run/test=framing: BENCH FAIL LLR beat 189: got tlast 1 data 5139d7417f7f7f7f7f7f8181110d00fb,
+       expected tlast 0 data 5139d7417f7f7f7f7f7f8181110d00fb (core cycle 3430, test framing)
+  fail run/test=mbist_axil: BENCH FAIL LLR beat 198: got tlast 0 data 00000000000000000000000000000000,
+       expected tlast 0 data 3233f60909120cfc1b17ff04474819e8 (core cycle 14399, test mbist_axil)
+  fail run/test=mbist_tap: BENCH FAIL watchdog: the run did not end within 29107 core cycles
+       (core cycle 29108, test mbist_tap)
+
+Causes and mends
+----------------
+
+The loader cleared its place in the weight stream (``in_index``, ``draining``) with every core
+reset and MBIST start, so the rest of a set cut by the reset was decoded from a header onwards,
+and a weight beat with bit 74 set counted as a first set. The estimator goes on with its set
+through those resets, so we now clear the place only when the core and control resets are
+asserted together, as at power-up (``stream_rst`` in ``wgt_loader``). The integration notes ask
+for both pins low together at power-up.
+
+The ingress resynchronizes on a start of slot with the loader's first slot number, but the
+loader could take that number from a slot whose start the ingress had taken and lost in the
+reset. The ingress now keeps the number of the last start of slot it took through the reset
+(``seen_slot``, captured as ``lost_slot`` while the reset is asserted), and the loader discards a
+first set of that slot while it is unlocked. That slot gives no LLRs.
+
+A start of slot after a whole RE only ended the RE. The ingress now appends one RE of zero bytes
+with the slot's end and a frame error, in an entry of its own, and holds the start of slot in
+the holding register until the zero RE has its entry (``extra_needed``, ``extra_pending``).
+
+A set's completion set its group valid even after a later header for the group had cleared it.
+The loader now records the group and buffer of each set in flight by its start count
+(``flight_group``, ``flight_buffer``), marks an earlier set of the same group replaced when a
+later header is taken, and a replaced set no longer sets the valid bit. The layer-3 write carries
+its set's index, so that a malformed set ending in between cannot shift the count.
+
+From release 1.2 on, ``ctl_rst_n`` is launched by the chip from a flop on ``ctl_clk`` in func and
+mbist, with a quarter of the period to the pin, in place of the false path to the five handshake
+outputs (``eco/control-reset.patch``). The sign-off tool asks a port budget of every input that
+the SDC times against a clock, and the locked limits have none for ``ctl_rst_n``, so each
+configuration of 1.2 and 2.0 gives it one (``input_pct = [0.0, 25.0]`` in func and mbist). With
+the pin timed, the bound of one core period from the reset pins would count the pin's input
+delay, so in func and mbist that bound and the hold exception cover ``rst_n`` and ``trst_n``
+only; in shift and capture they stay as they were. On ``r73-final`` with the new constraints
+(``report_checks`` from the pin, extracted, mode func) the worst path to the outputs reads
++141.4 ps at SS and the worst hold +19.0 ps at FF; the early checks (``sdc``, ``constrained``,
+``exceptions``) and the crossing check pass on the four-lane CI placement and on ``r73``'s
+netlist.
+
+``r74-function``
+----------------
+
+``make function eco-function four-lane-function`` on the mended RTL (the tree of ``c010644``):
+every bench run passes at two and four lanes, and coverage stays above its bars. The mutant check
+drops from 28 to 25 of 30::
+
+  function           coverage lines 98.447 % (1268 of 1288), branches 96.344 % (527 of 547)
+  function           mutants all 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+  function           mutants control 90 % (at least 70), 18 of 20 caught
+  eco-function       mutants all 83.333 %, 25 of 30; control 90 %, 18 of 20
+  four-lane-function mutants all 83.333 %, 25 of 30; control 90 %, 18 of 20 (1 set aside)
+
+The three new survivors sit in the mended logic, and no run of the locked testbench reaches them:
+
+* ``smp_ingress``: ``!extra_needed`` stuck at 1 in ``direct_first``. It matters only when the RE
+  entry after the whole RE is already free at the early start of slot, and the ``framing`` case
+  sends its REs back to back.
+* ``wgt_loader``: ``target_buffer == b`` stuck at 0 in ``clear_group`` of group 14 in buffer 0.
+  It matters only for a second set of that group, and ``late_groups`` sends second sets of
+  group 0.
+* ``smp_ingress``: the reset condition of ``extra_pending`` stuck at 0. It matters only for a
+  reset while a zero RE waits for its entry.
+
+The testbench is locked, so ``signoff/pending`` lists the mutant check with these three, and the
+bench change that would kill them is kept as a patch of its own (``proposed/``). The design is not
+changed for them.

@@ -15,9 +15,18 @@ AXI4-Lite write offered after `ctl_rst_n` falls can act, as a functional ECO on 
 (`make release-1.1`, see Releases below). A four-lane derivative, one slice per carrier under
 the same cell name, has its layout closed: on the layout of run `r73`, with its views and
 record committed at 425d9b6, `signoff run signoff/walnut_llr_4lane.toml --release` gives
-`SIGNOFF PASS walnut_llr_4lane` (`r73-recheck`). Its release run (2.0), which builds that layout
-again from RTL in a fresh clone, has not been made, so it is not released (see Four-lane
-derivative below).
+`SIGNOFF PASS walnut_llr_4lane` (`r73-recheck`) against the testbench of that time.
+
+The locked testbench has since gained five cases that releases 1.0 and 1.1 and the layout of
+`r73` fail: a core reset or an MBIST run inside a set, or after the ingress took a slot's start
+whose first set the loader had not taken (both streams can stop for good), a start of slot after
+a whole RE and before `smp_tlast`, and a second set for a group right behind the first. The RTL
+is mended in the sources from which every slice is built, and the control reset's paths to the
+AXI4-Lite handshake outputs are timed from release 1.2 on (review rows E1 to E5 in
+`doc/design_review.rst`). The mend goes into release 1.2 (two lanes, `make release-1.2`) and
+release 2.0 (four lanes, `make release-2.0`); neither has been made, so no layout of the mended
+design is signed off yet. Releases 1.0 and 1.1 stay as they were signed off, and they fail these
+cases.
 
 ![Cells by unit](doc/figures/units.png)
 
@@ -149,6 +158,14 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, pa
 |---|---|---|---|---|
 | 1.0 | 3b1b95c | the design as frozen, every stage from RTL to GDS and the hand-off views (`make signoff`) | `SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`, and every project check passing | r53-release |
 | 1.1 | 6948624 | 1.0 with the control reset asserted one `ctl_clk` edge after `ctl_rst_n` falls, as a functional ECO on the 1.0 layout (`make release-1.1`) | `SIGNOFF PASS walnut_llr_eco: 31 passed; not applicable: antenna, levels, faults` with `--release`, and every project check on the ECO layout passing | r60 |
+| 1.2 | not made | 1.1 with the stream mend and the control reset's timing (`eco/control-reset.patch`), two lanes, laid out from RTL with the 1.0 flow and outline (`make release-1.2`, configuration `signoff/walnut_llr_v1_2.toml`) | none yet | r75 (first layout) |
+| 2.0 | not made | the four-lane derivative of 1.2 (`make release-2.0`) | none yet | r74 (first layout of the mended RTL) |
+
+Releases 1.0 and 1.1 fail the bench runs `framing`, `late_groups`, `core_reset`, `mbist_axil`
+and `mbist_tap` of the present locked testbench, at the cases added after 1.1, and 1.1 leaves
+the paths from `ctl_rst_n` to the five AXI4-Lite handshake outputs untimed although its master
+may run on through the reset. Their layouts are kept as they are for chips that already use
+them; a chip that resets its block in mid-traffic needs 1.2 or 2.0.
 
 ### Release 1.0
 
@@ -218,14 +235,14 @@ those and of the new net in blue, over the orange where they are the same. Every
 The seventh pass released 1.1 first at bd31234, with every net routed again and not signed off
 (`SIGNOFF OPEN`, the goal on rerouted nets missed); that commit is superseded by 6948624.
 
-## Four-lane derivative, release 2.0 (layout signed off, release run not yet made)
+## Four-lane derivative, release 2.0 (not released)
 
 The derivative is release 1.1 with `LANES` = 4: lane k computes layer k in one pass of eight
 cycles, so one slice carries 140.6 M RE/s against a carrier's 91.7 M and the chip needs eight
 slices, not sixteen. It is built from a patched copy of the sources and the flow, so that no file
 of 1.0 or 1.1 changes: `make four-lane-source` copies them to `build/four_lane/source` and applies
-`eco/release-1.1.patch`, then the derivative's patches, and the copy's own targets build it under
-`build/four_lane`:
+`eco/release-1.1.patch` and `eco/control-reset.patch`, then the derivative's patches, and the
+copy's own targets build it under `build/four_lane`:
 
 | Patch | What it changes |
 |---|---|
@@ -241,7 +258,9 @@ its review rows D1 to D6 in `doc/design_review.rst`; the first pass is recorded 
 `runs/four-lane-first-pass.rst`, and the closure in `runs/four-lane-closure.rst`. The integration
 notes give the slice's pins, views, power and drop in their section Four-lane slice, release 2.0.
 
-Latest layout: `r73`. It is `r72`'s layout (`make release-2.0` from an empty build folder at
+Last signed-off layout: `r73`, from the RTL before the stream mend, so its netlists fail the
+present bench cases of E1 to E4 and it cannot be released. `r74` lays out the mended RTL with the
+control reset's timing; its record is in `runs/four-lane-closure.rst`. `r73` is `r72`'s layout (`make release-2.0` from an empty build folder at
 5c838de, whose every stage through the ECO equals `r71`'s) with the ECO stage of fd4d45c, whose
 clock session now makes the clock cells of an early port register's own branch slower where a
 setup path under the ECO's aim ends at it, and sets back any such swap that costs hold at FF.
@@ -323,9 +342,10 @@ inputs' hold and the tree stage's delay cells on their port nets before the stag
 Open for the derivative:
 
 - The release run itself: `make release-2.0` in a fresh clone with an empty build folder, from
-  RTL to `SIGNOFF PASS` under `--release`. It must reproduce `r73`'s views; `r72` shows that a
-  fresh build repeats every stage through the ECO to the last figure, and the ECO stage at
-  457df6a differs from `r73`'s (fd4d45c) only in a comment.
+  RTL to `SIGNOFF PASS` under `--release`, on the mended RTL. It needs the views of a layout of
+  the mended RTL committed first (`r74`), and nothing open: the mutant check reads 25 of 30
+  (85% asked) with three survivors in the mended logic that no locked bench run reaches (see
+  Status), and only a change of the locked testbench can kill them.
 - Hold at FF is +2.8 ps (first pass +4.9 ps), above the ECO's 2 ps hold margin, so its hold
   round leaves it. The path is a scan-chain link with no gate in it, from a `clk` register of
   lane 3 (`weights[123]`, QN) straight to the SI pin of `u_ctl_regs/axil_rdata[0]`, whose
@@ -354,8 +374,11 @@ Two changes came after it. At 6c04c79 (reason: `r19-signoff`) the five AXI4-Lite
 outputs came straight from their flops, and at 8ae2807 (reason: the gatesim failures of
 `r37-signoff`) each of them is its flop ANDed with the `ctl_rst_n` pin, so that they are low
 from power-up. Later RTL changes need a reason from a report, a review finding or a failing
-test. Coverage (90% of lines and branches), the bench and the mutants run in CI on every
-landing.
+test. At c010644 (reason: the bench cases of review rows E1 to E4, which fail on the RTL
+before it) the loader keeps its place in the weight stream through a core reset or an MBIST run
+and skips the slot whose start the ingress lost, a replaced set no longer marks its group valid,
+and the ingress ends a slot cut after a whole RE with a zero RE. Coverage (90% of lines and
+branches), the bench and the mutants run in CI on every landing.
 
 The fifth pass (`runs/fifth-pass.rst`) ran `make signoff FLOW_CORES=12 SIGNOFF_FLAGS=--record`
 in a fresh clone of 114f61d with an empty `build/` (run `r50`, 4 h 54 min on 15 cores). It built
@@ -381,6 +404,18 @@ clean checkout of 3b1b95c, and every sign-off figure equals that of `r50-signoff
 
 Open:
 
+- Mutants on the mended RTL: 25 of 30 caught (85% asked), 18 of 20 of the control group. Three
+  survivors sit in the mended logic, and no run of the locked testbench reaches them: the
+  ingress's `direct_first` with `!extra_needed` stuck at 1 (an early start of slot while the next
+  RE entry is free), the loader's `clear_group` with `target_buffer == b` stuck at 0 for group 14
+  of buffer 0 (a second set for that group), and the reset of the ingress's `extra_pending` (a
+  reset while the zero RE waits). The testbench change that would kill them is
+  `proposed/testbench-mutants.patch`; it is not applied, since the testbench is locked. `signoff/pending`
+  lists the mutant check for every configuration, and the gate simulations, which the
+  committed layouts' netlists (from the RTL before the mend) fail.
+- The reference model does not count a malformed set that the loader discards while it waits for
+  a first set after a reset, where the RTL and the interface document do (`ERR_WGT_SET`). No
+  bench run meets the case.
 - The flop that samples `ctl_rst_n` for the control reset's assertion is a synchronizer of one
   stage, which the crossing check accepts only by its written reason (the specification gives
   the settling time).
