@@ -81,5 +81,21 @@ The three new survivors sit in the mended logic, and no run of the locked testbe
   reset while a zero RE waits for its entry.
 
 The testbench is locked, so ``signoff/pending`` lists the mutant check with these three, and the
-bench change that would kill them is kept as a patch of its own (``proposed/``). The design is not
-changed for them.
+bench change that would kill them is kept as a patch of its own
+(``proposed/testbench-mutants.patch``). The design is not changed for them. On a copy of the tree
+with the patch applied, every bench run passes and the mutant check reads 28 of 30 and 18 of 20
+(the four survivors of ``r53`` and ``r73`` again). Each of the three mutants, applied by hand to
+the copy's RTL, fails one run:
+
+======================================  ===============  ==============================================
+Mutant                                  Run that fails   How
+======================================  ===============  ==============================================
+``!extra_needed`` stuck at 1            ``framing``      hangs until the 20,000-cycle watchdog
+``target_buffer == b`` stuck at 0, 14   ``late_groups``  LLR beat 1692 differs in the layer-3 bytes
+``extra_pending`` reset stuck at 0      ``core_reset``   a zero LLR beat with tlast at beat 622
+======================================  ===============  ==============================================
+
+The third case holds ``rst_n`` low at one edge only. With the bench's six-cycle reset the mutant
+passes (seeds 1 to 3), because the reset frees the entries and the stuck flag clears itself in
+its second cycle; under the integration notes' minimum of four ``clk`` cycles it changes no
+output.

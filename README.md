@@ -111,6 +111,11 @@ clone with a corrupted four-lane patch.
 | `make eco-signoff` | the sign-off run of `signoff/walnut_llr_eco.toml` (`SIGNOFF_FLAGS` as for `make signoff`) and the project's own checks on the ECO layout: drop per rail, floorplan rules, scan shift, four-state, SINR latency and the Liberty check of the ECO's views |
 | `make eco-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the patched copy; in CI |
 | `make eco-figures` | the scan chain table of the ECO netlist (`doc/scan_chains_1.1.rst`) |
+| `make release-1.2` | release 1.2 from a clean checkout: `make two-lane-signoff SIGNOFF_FLAGS=--release`; outside CI |
+| `make two-lane-source` | a copy of the tree under `build/two_lane/source` with `eco/release-1.1.patch` and `eco/control-reset.patch` applied |
+| `make two-lane-grt`, `make two-lane-final`, `make two-lane-views` | the copy's 1.0 flow stages and views under `build/two_lane`, on 8 threads (`TWO_LANE_CORES`) |
+| `make two-lane-signoff` | every stage to GDS, the views, the sign-off run of `signoff/walnut_llr_v1_2.toml` and the own checks on the release 1.2 layout, as `make signoff` does for 1.0 |
+| `make two-lane-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the release 1.2 copy |
 
 With the derivative's checks, CI passed at 9b65aac in 11 min 15 s in a clean clone with an empty
 HOME, beside the global route of `r64`, and at ecebd6f in 10 min 0 s beside a sign-off run of the
@@ -410,7 +415,11 @@ Open:
   RE entry is free), the loader's `clear_group` with `target_buffer == b` stuck at 0 for group 14
   of buffer 0 (a second set for that group), and the reset of the ingress's `extra_pending` (a
   reset while the zero RE waits). The testbench change that would kill them is
-  `proposed/testbench-mutants.patch`; it is not applied, since the testbench is locked. `signoff/pending`
+  `proposed/testbench-mutants.patch`; it is not applied, since the testbench is locked. With it
+  the check reads 28 of 30 and 18 of 20, and each of the three mutants, applied by hand, fails one
+  run. Its third case holds `rst_n` low at one edge only, shorter than the four `clk` cycles that
+  the integration notes ask; with a reset of two cycles or more the reset frees the entries and
+  the stuck flag clears itself, so the mutant changes no output under the interface's rules. `signoff/pending`
   lists the mutant check for every configuration, and the gate simulations, which the
   committed layouts' netlists (from the RTL before the mend) fail.
 - The reference model does not count a malformed set that the loader discards while it waits for
