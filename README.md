@@ -172,6 +172,15 @@ the paths from `ctl_rst_n` to the five AXI4-Lite handshake outputs untimed altho
 may run on through the reset. Their layouts are kept as they are for chips that already use
 them; a chip that resets its block in mid-traffic needs 1.2 or 2.0.
 
+Each release is rebuilt from its own commit. From c010644 on, the sources carry the stream mend,
+so at later commits `make signoff` builds the 1.0 flow on the mended RTL without the release 1.1
+patch, which is no release, and `make release-1.1` no longer rebuilds 1.1: its functional ECO
+(`eco/netlist_diff.py`, `eco/functional_eco.tcl`, the `eco_route*.tcl` scripts and the ECO's
+configuration `signoff/walnut_llr_eco.toml`) stays in the tree for the record and runs at
+6948624. Release 1.2 is laid out from RTL and needs none of it. CI keeps running the function
+checks of the mended sources without the release 1.1 patch (`make function`), with it
+(`make eco-function`, the RTL of release 1.2) and at four lanes (`make four-lane-function`).
+
 ### Release 1.0
 
 A fresh clone of 3b1b95c with an empty build folder ran `make signoff FLOW_CORES=12
