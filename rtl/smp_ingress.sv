@@ -305,10 +305,9 @@ module smp_ingress (
   // holding register
   logic hold_clock;
 
-  // Each gate opens on flops alone (smp_tready and the fill state), and the exact write, which
-  // depends on smp_tvalid and smp_tuser, selects the new value behind it, so that no input port
-  // reaches a clock gate's enable (the gating checks from the ports missed setup by 12 to 21 ps
-  // after global route). Every write lies inside its gate's opening; the assertions hold that.
+  // Each gate opens on flops alone (smp_tready and the fill state), so that no input port reaches
+  // a clock gate's enable (the gating checks from the ports missed setup by 12 to 21 ps after
+  // global route). Every write lies inside its gate's opening; the assertions hold that.
   clk_gate u_hold_gate (
     .clk         (clk),
     .enable      (smp_tready),
@@ -316,12 +315,12 @@ module smp_ingress (
     .gclk        (hold_clock)
   );
 
+  // The gate opens only while the register is empty, so it takes the port on every opening and
+  // hold_valid alone says whether the beat counts. No input port then selects its D inputs.
   always_ff @(posedge hold_clock) begin
-    if (to_hold) begin
-      hold_data <= smp_tdata;
-      hold_user <= smp_tuser;
-      hold_last <= smp_tlast;
-    end
+    hold_data <= smp_tdata;
+    hold_user <= smp_tuser;
+    hold_last <= smp_tlast;
   end
 
   assert property (@(posedge clk) disable iff (rst) !(to_hold && !smp_tready));
@@ -334,13 +333,17 @@ module smp_ingress (
       logic [63:0] beat_in;
       logic [63:0] beat_value;
 
+      // A beat register takes the port on every opening of its gate where its entry is free or
+      // waits for this beat, whether a beat is taken or not. A beat that does not belong there is
+      // written again before the RE is complete, or lands in a free entry or a malformed RE, so
+      // no input port selects the D inputs.
       if (k == 0) begin : g_first
-        assign beat_write[x][k] = allocate && next_entry == x;
         assign beat_open = (smp_tready || hold_valid) && next_entry == x;
+        assign beat_write[x][k] = beat_open && entry_free[x];
         assign beat_in = allocate_data;
       end else begin : g_rest
-        assign beat_write[x][k] = continue_beat && fill_entry == x && fill_count == k;
         assign beat_open = smp_tready && fill_active && fill_entry == x && fill_count == k;
+        assign beat_write[x][k] = beat_open;
         assign beat_in = smp_tdata;
       end
 
