@@ -10,7 +10,7 @@ TWO_LANE_SOURCE = $(TWO_LANE_BUILD)/source
 TWO_LANE_COPIED = Makefile rtl tb flow scripts macros eco four_lane two_lane
 TWO_LANE_CONFIG = signoff/walnut_llr_v1_2.toml
 TWO_LANE_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_v1_2
-TWO_LANE_VIEW_RUN ?= r75-final
+TWO_LANE_VIEW_RUN ?= r77-final
 # Pinned, so that runs repeat exactly
 TWO_LANE_CORES := 8
 
