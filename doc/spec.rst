@@ -1242,7 +1242,10 @@ setup. Where the placer puts the sequencer decides how the span splits between t
 channel 1, which shortened the span to about 100 um on either side. The sample port then had the
 block's worst setup path, ``smp_tuser[1]`` into ``u_smp_ingress/g_entry[0].g_beat[1].beat_value[16]``
 at +7.5 ps on ``r64``, because its 72 input pins stand at y = 44.8 to 51.6 um on the west edge and
-the beat registers some 70 um east of them.
+the beat registers some 70 um east of them. From releases 1.2 and 2.0 the beat registers and the
+holding register take the port on every opening of their gates, where their entry is free or
+waits for that beat, so the write decode, which depends on ``smp_tvalid`` and ``smp_tuser``, no
+longer selects their D inputs, and the pins reach them through wire and buffers alone.
 
 The global placer puts the ingress next to the sequencer because the RE buffer's 512-bit output
 outweighs the 72 pins of the port. In ``r65`` to ``r67`` the place stage kept the ingress by the

@@ -153,6 +153,10 @@ r73-final         fd4d45c  final         +10.4     0         +2.8       0       
 r73               fd4d45c  sign-off      +10.7     n/r       +2.8       n/r       0       103,673  13,692      2.41% / 2.75%   [15]
 r73-recheck       425d9b6  sign-off      +10.7     n/r       +2.8       n/r       0       103,673  13,692      2.41% / 2.75%   [15]
 r74-function      c010644  function      n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
+r74-place         ed3d049  placement     +15.1     0         n/r        n/r       n/r     96,823   12,694      n/r             [16]
+r74-cts           ed3d049  tree, stop    -30.5     -2.278    n/r        n/r       n/r     n/r      n/r         n/r             [16]
+r75-place         de3fb92  placement     +11.3     0         n/r        n/r       n/r     75,942   9,840       n/r             [16]
+r75-cts           de3fb92  clock tree    +14.3     0         +10.0      n/r       n/r     n/r      n/r         n/r             [16]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -257,4 +261,9 @@ early port registers, and the sign-off run wrote ``runs/signoff.csv`` as committ
 ``425d9b6``. ``r73-recheck`` is ``signoff run signoff/walnut_llr_4lane.toml --release`` in
 the same clone at ``425d9b6`` (views committed, ``signoff/pending`` empty) on ``r73``'s layout:
 SIGNOFF PASS. It is not the release run, which builds every stage again from an empty folder.
+``r74-function`` is ``make function eco-function four-lane-function`` on the stream mend.
+``r74`` (four lanes) and ``r75`` (two lanes, release 1.2's flow) started from fresh clones of the
+mended RTL; ``r74-cts`` gives the tree stage's figures before its repair, in which it was stopped,
+and ``r75-cts`` those after it. Both were started again with the ingress's port registers changed
+(``stream-mend.rst``).
 

@@ -99,3 +99,29 @@ The third case holds ``rst_n`` low at one edge only. With the bench's six-cycle 
 passes (seeds 1 to 3), because the reset frees the entries and the stuck flag clears itself in
 its second cycle; under the integration notes' minimum of four ``clk`` cycles it changes no
 output.
+
+``r74`` and ``r75``, stopped after the tree
+-------------------------------------------
+
+``r74`` ran ``make four-lane-signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``ed3d049``,
+and ``r75`` ran ``make two-lane-grt`` in a fresh clone of ``de3fb92``, side by side on 8 threads
+each. Their placements stood where the last layouts had (four lanes +15.1 ps against ``r72``'s
++14.7 ps, with 96,823 cells in 12,694.1 um2 and regions up to 57.8%; two lanes +11.3 ps with
+75,942 cells in 9,839.8 um2). After the tree both read the sample port well below the earlier
+layouts before the stage's repair::
+
+  r74-cts  slow   setup WNS   -30.5 TNS   -2278.2 ps   (r72-cts: +6.5)
+           worst endpoint in repair: u_smp_ingress/g_entry[0].g_beat[1].beat_value[48]/D
+  r75-cts  slow   setup WNS   -37.0 TNS  -10262.0 ps
+           worst endpoint in repair: u_smp_ingress/hold_data[11]/D
+
+The write of every beat register and of the holding register was selected by the write decode,
+which the mend's start-of-slot check (``extra_needed``) made longer: ``smp_tuser[1]`` reached
+the select of 64 D inputs a register through one more level. Since a register whose gate is open
+either waits for that beat or holds nothing that counts, we let each take the port on every
+opening (``21329d0``), so that the pins reach the D inputs through wire and buffers alone. The
+bench, coverage and mutant figures stay those of ``r74-function``, and with
+``proposed/testbench-mutants.patch`` applied the mutant check reads 28 of 30 again. ``r75``'s
+tree stage finished with its repair at +14.3 ps of setup and +10.0 ps of hold before it was
+stopped; ``r74`` was stopped inside its tree stage's repair. Both were started again from
+``3d9cf51`` as ``r76`` (four lanes) and ``r77`` (two lanes).
