@@ -267,7 +267,7 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
      - From releases 1.2 and 2.0 the chip launches ``ctl_rst_n`` from a flop on ``ctl_clk`` in
        mission and MBIST modes, with a quarter of the period to the pin, and the paths to the
        outputs are timed against the outputs' budget (``eco/control-reset.patch``).
-     - sign-off's sdc, constrained and slack checks of ``r74`` and ``r75``
+     - sign-off's sdc, constrained and slack checks of ``r76`` and ``r77``
      - early checks pass on the four-lane CI placement. On ``r73-final`` with the new constraints
        the pin's worst path reads +141.4 ps of setup at SS and +19.0 ps of hold at FF
    * - D1

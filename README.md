@@ -163,8 +163,8 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, pa
 |---|---|---|---|---|
 | 1.0 | 3b1b95c | the design as frozen, every stage from RTL to GDS and the hand-off views (`make signoff`) | `SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`, and every project check passing | r53-release |
 | 1.1 | 6948624 | 1.0 with the control reset asserted one `ctl_clk` edge after `ctl_rst_n` falls, as a functional ECO on the 1.0 layout (`make release-1.1`) | `SIGNOFF PASS walnut_llr_eco: 31 passed; not applicable: antenna, levels, faults` with `--release`, and every project check on the ECO layout passing | r60 |
-| 1.2 | not made | 1.1 with the stream mend and the control reset's timing (`eco/control-reset.patch`), two lanes, laid out from RTL with the 1.0 flow and outline (`make release-1.2`, configuration `signoff/walnut_llr_v1_2.toml`) | none yet | r75 (first layout) |
-| 2.0 | not made | the four-lane derivative of 1.2 (`make release-2.0`) | none yet | r74 (first layout of the mended RTL) |
+| 1.2 | not made | 1.1 with the stream mend and the control reset's timing (`eco/control-reset.patch`), two lanes, laid out from RTL with the 1.0 flow and outline (`make release-1.2`, configuration `signoff/walnut_llr_v1_2.toml`) | none yet | r77 (first layout) |
+| 2.0 | not made | the four-lane derivative of 1.2 (`make release-2.0`) | none yet | r76 (first layout of the mended RTL) |
 
 Releases 1.0 and 1.1 fail the bench runs `framing`, `late_groups`, `core_reset`, `mbist_axil`
 and `mbist_tap` of the present locked testbench, at the cases added after 1.1, and 1.1 leaves
@@ -273,7 +273,7 @@ its review rows D1 to D6 in `doc/design_review.rst`; the first pass is recorded 
 notes give the slice's pins, views, power and drop in their section Four-lane slice, release 2.0.
 
 Last signed-off layout: `r73`, from the RTL before the stream mend, so its netlists fail the
-present bench cases of E1 to E4 and it cannot be released. `r74` lays out the mended RTL with the
+present bench cases of E1 to E4 and it cannot be released. `r76` lays out the mended RTL with the
 control reset's timing; its record is in `runs/four-lane-closure.rst`. `r73` is `r72`'s layout (`make release-2.0` from an empty build folder at
 5c838de, whose every stage through the ECO equals `r71`'s) with the ECO stage of fd4d45c, whose
 clock session now makes the clock cells of an early port register's own branch slower where a
@@ -357,7 +357,7 @@ Open for the derivative:
 
 - The release run itself: `make release-2.0` in a fresh clone with an empty build folder, from
   RTL to `SIGNOFF PASS` under `--release`, on the mended RTL. It needs the views of a layout of
-  the mended RTL committed first (`r74`), and nothing open: the mutant check reads 25 of 30
+  the mended RTL committed first (`r76`), and nothing open: the mutant check reads 25 of 30
   (85% asked) with three survivors in the mended logic that no locked bench run reaches (see
   Status), and only a change of the locked testbench can kill them.
 - Hold at FF is +2.8 ps (first pass +4.9 ps), above the ECO's 2 ps hold margin, so its hold
