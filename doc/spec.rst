@@ -812,6 +812,14 @@ bound. The bench now checks the five outputs from the first core edge of each ru
 of 90% of lines and branches is checked in CI (``make test`` runs sign-off's coverage check on
 every landing), together with the bench and the mutants.
 
+A third change, at commit ``c010644``, mends four faults that cases added to the locked testbench
+after release 1.1 found (review rows E1 to E4): the loader's place in the weight stream after a
+core reset or an MBIST run, the slot whose start the ingress lost in such a reset, a start of slot
+after a whole RE, and a second set for a group close behind the first. At ``21329d0`` the
+ingress's beat registers and holding register take the port on every opening of their gates,
+because the mend's start-of-slot check had lengthened the write decode that selected their D
+inputs (``r74`` and ``r75`` after the tree). Both go into releases 1.2 and 2.0.
+
 The outline is fixed at the freeze from the measured cell area: 9,881.9 um2 of standard cells
 after the scan swap, at 52% of the free area and 2:1, gives a die of 273.186 x 136.350 um
 (``FLOORPLAN_DIE_SIZE`` in ``flow/flow.mk``).
