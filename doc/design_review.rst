@@ -269,7 +269,9 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        outputs are timed against the outputs' budget (``eco/control-reset.patch``).
      - sign-off's sdc, constrained and slack checks of ``r76`` and ``r77``
      - early checks pass on the four-lane CI placement. On ``r73-final`` with the new constraints
-       the pin's worst path reads +141.4 ps of setup at SS and +19.0 ps of hold at FF
+       the pin's worst path reads +141.4 ps of setup at SS and +19.0 ps of hold at FF. ``r76``'s
+       sign-off passes ``sdc``, ``constrained``, ``exceptions`` and ``slack``, the pin's output
+       hold +29.5 ps at FF; its Liberty check misses at ``axil_out`` (README)
    * - D1
      - The SINR tables stood 19.9 to 28.3 um east of the last bump column, 24.6 to 60.1 um from
        their nearest bumps, the geometry of 1.0's first layout (31.5 to 59.3 um), whose drop

@@ -407,10 +407,11 @@ on both. On the four-lane outline no bump stands over the keep-out.
 Four-lane slice, release 2.0
 ============================
 
-The four-lane slice is to be handed off as release 2.0. It is not yet released: its latest
-layout, ``r73``, meets every limit of the sign-off configuration (``r73-recheck``), but the
-release run, which builds it again from RTL in a fresh clone, has not been made. The figures
-below are that layout's, and the committed views are its views. What the sections above say of the two-lane
+The four-lane slice is to be handed off as release 2.0, with the stream mend and the control
+reset's timing. It is not yet released: its latest layout, ``r76``, is the first of the mended
+RTL, and its sign-off leaves the mutant check open, the Liberty check of ``axil_out`` and one
+region's density missed (README). The figures below are that layout's, and the committed views
+are its views. What the sections above say of the two-lane
 slice holds for it, with the differences below.
 
 Pins
@@ -432,11 +433,9 @@ South  control, TAP, scan, clock  149   x = 0 to 292.302
 
 The port budgets, the drive and load that the block assumes at its ports, the clocks and the
 resets are those of Pins and budgets, Clocks and Resets above. The 16 scan chains of the
-``r73`` final netlist are listed in ``scan_chains_4lane.rst`` (10,432 flops). The port registers
-of ``r73`` stand within 24.5 ps of the mean clock arrival at SS and 22.1 ps at FF (``clk``),
-8.1 and 6.1 ps (``ctl_clk``), against the budget's 44.45 and 88.9 ps. The sample port's beat
-register ``g_entry[0].g_beat[1]`` is clocked 11.6 ps after the mean at SS, on purpose: the ECO
-made its branch slower to close the sample port's setup (+10.7 ps at SS).
+``r76`` final netlist are listed in ``scan_chains_4lane.rst`` (10,517 flops). The port registers
+of ``r76`` stand within 23.7 ps of the mean clock arrival at SS and 21.0 ps at FF (``clk``),
+11.5 and 9.1 ps (``ctl_clk``), against the budget's 44.45 and 88.9 ps.
 
 Views
 -----
@@ -444,7 +443,7 @@ Views
 ``make four-lane-views`` writes the views of the derivative's final database into
 ``build/four_lane/views``: the GDS, the LEF abstract, a pair of Liberty models for SS and a pair
 for FF, the netlist, one SPEF per corner and the SDC of each mode, in the same sessions as the
-two-lane views. The LEF abstract and the four Liberty models of ``r73-final`` are committed
+two-lane views. The LEF abstract and the four Liberty models of ``r76-final`` are committed
 under ``views/four_lane/``, each naming its run in its first line, and sign-off compares them
 with the views built again (``rebuilt``). The release layout's views will replace them. The GDS,
 netlist, SPEF and SDC files are built by make and not committed.
@@ -459,29 +458,29 @@ axis of the pin's capacitance plus the load. Read them as the two-lane pairs, th
 setup and the early one for hold. ``make liberty-check`` in the copy (run by the release target)
 compares them with the block at each corner. On ``r64``'s database the models of the first pass
 differed by up to 5.98 ps (``smp_out`` hold at FF) against the check's 3 ps, and the measured arcs
-brought every port group within 0.21 ps at SS and 0.09 ps at FF. On ``r73``'s layout, whose
-views these are, every group is within 0.31 ps at both corners (``smp_out`` hold at SS).
+brought every port group within 0.21 ps at SS and 0.09 ps at FF. On ``r73``'s layout every group
+was within 0.31 ps. On ``r76``'s, whose views these are, every group but one is within 0.31 ps,
+and ``axil_out`` differs by 18.10 ps on setup and 3.54 ps on hold, a miss that is not yet traced.
 
 Power and drop
 --------------
 
-At the power virus ``r73`` draws 162.6 mW (``r64``: 162.8 mW), of which about 106 mW lie in the
+At the power virus ``r76`` draws 162.6 mW (``r64``: 162.8 mW), of which about 106 mW lie in the
 macros (their Liberty power and the estimates). The bumps stand at x = 46.151 + 50i (i = 0 to 4) and
 y = 23.035 + 50j (j = 0 to 2) um, 8 VDD and 7 VSS, and ``signoff/bump_sources_4lane.toml`` gives
-the feed points on the M9 straps under each pad. Static drop of ``r73``'s sign-off run per rail,
-with the place stage's estimate beside it:
+the feed points on the M9 straps under each pad. Static drop of ``r76``'s sign-off run per rail:
 
-====== ============ ============ ========= ============== ================================== ===================================
-Rail   1 x power    1.25 x       Estimate  Limit (1.25 x) Worst at (um)                      Picture
-====== ============ ============ ========= ============== ================================== ===================================
-VDD    1.93%        2.41%        2.19%     3%             (196.7, 112.0), a clock buffer     ``figures/four_lane/drop_VDD.png``
-VSS    2.20%        2.75%        3.09%     3%             (255.7, 17.7), SINR table 0        ``figures/four_lane/drop_VSS.png``
-====== ============ ============ ========= ============== ================================== ===================================
+====== ============ ============ ============== ================================== ===================================
+Rail   1 x power    1.25 x       Limit (1.25 x) Worst at (um)                      Picture
+====== ============ ============ ============== ================================== ===================================
+VDD    1.78%        2.22%        3%             (196.7, 113.7), a clock buffer     ``figures/four_lane/drop_VDD.png``
+VSS    2.34%        2.92%        3%             (248.6, 27.5), macro clock buffer  ``figures/four_lane/drop_VSS.png``
+====== ============ ============ ============== ================================== ===================================
 
 ``r68``'s VSS miss (3.21% at 1.25 x, at two clock buffers on the ends of their rows' rails beside
 the first SINR table) is closed by the tree's tap step, which no longer counts the tree builder's
-dummy loads (``runs/four-lane-closure.rst``). The chip's network up to the bumps has 0.59% of the
-3% left on VDD (4.1 mV) and 0.25% on VSS (1.8 mV) at 1.25 times the power virus.
+dummy loads (``runs/four-lane-closure.rst``). The chip's network up to the bumps has 0.78% of the
+3% left on VDD (5.5 mV) and 0.08% on VSS (0.6 mV) at 1.25 times the power virus.
 
 What differs from the two-lane slice
 ------------------------------------

@@ -1403,8 +1403,10 @@ buffers that the tap step left at the ends of their rows' rails. With the tap st
 global route's pin access left out after a crash of the tool (``r71``), VSS drops 2.75% and setup
 missed by 1.6 ps on the sample port; the ECO's slower clock cells for that port's early register
 closed it (``r73``: setup +10.7 ps, hold +2.8 ps, VDD 2.41% and VSS 2.75% at 1.25 times), and the
-sign-off command with ``--release`` was run on that layout. The release run from RTL has not been
-made. The record of the closure gives the figures. The rows marked approximate above
+sign-off command with ``--release`` was run on that layout. That layout carries the RTL before
+the stream mend. ``r76`` is the first layout of the mended RTL (setup +21.7 ps, hold +3.2 ps, VSS
+2.92% at 1.25 times); it misses the Liberty check at ``axil_out`` and one region's density, and the
+mutant check stays open (``runs/stream-mend.rst``). The release run from RTL has not been made. The record of the closure gives the figures. The rows marked approximate above
 are the plan's and stand as written.
 
 

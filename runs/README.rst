@@ -157,6 +157,16 @@ r74-place         ed3d049  placement     +15.1     0         n/r        n/r     
 r74-cts           ed3d049  tree, stop    -30.5     -2.278    n/r        n/r       n/r     n/r      n/r         n/r             [16]
 r75-place         de3fb92  placement     +11.3     0         n/r        n/r       n/r     75,942   9,840       n/r             [16]
 r75-cts           de3fb92  clock tree    +14.3     0         +10.0      n/r       n/r     n/r      n/r         n/r             [16]
+r76-place         3d9cf51  placement     +14.8     0         n/r        n/r       n/r     96,479   12,665      n/r             [16]
+r76-cts           3d9cf51  clock tree    +13.4     0         +10.0      n/r       n/r     n/r      n/r         n/r             [16]
+r76-grt           3d9cf51  global route  +13.6     0         n/r        0         n/r     n/r      n/r         n/r             [16]
+r76-route         3d9cf51  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [16]
+r76-eco           3d9cf51  ECO           +21.3     0         +3.2       n/r       n/r     n/r      n/r         n/r             [16]
+r76               3d9cf51  sign-off      +21.7     n/r       +3.2       n/r       0       104,788  13,848      2.22% / 2.92%   [16]
+r77-place         3d9cf51  placement     +16.0     0         n/r        n/r       n/r     n/r      n/r         n/r             [16]
+r77-cts           3d9cf51  clock tree    +15.0     0         +10.0      n/r       n/r     n/r      n/r         n/r             [16]
+r77-grt           3d9cf51  global route  -4.6      -0.005    -8.1       0         n/r     n/r      n/r         n/r             [16]
+r77-route         3d9cf51  route, kill   n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -266,4 +276,7 @@ SIGNOFF PASS. It is not the release run, which builds every stage again from an 
 mended RTL; ``r74-cts`` gives the tree stage's figures before its repair, in which it was stopped,
 and ``r75-cts`` those after it. Both were started again with the ingress's port registers changed
 (``stream-mend.rst``).
+``r76`` (four lanes) and ``r77`` (two lanes, release 1.2) are fresh clones of ``3d9cf51``;
+``r77``'s detailed route was killed by the out-of-memory killer beside ``r76``'s sign-off run,
+and its global-route row gives the repair's figures.
 

@@ -125,3 +125,70 @@ bench, coverage and mutant figures stay those of ``r74-function``, and with
 tree stage finished with its repair at +14.3 ps of setup and +10.0 ps of hold before it was
 stopped; ``r74`` was stopped inside its tree stage's repair. Both were started again from
 ``3d9cf51`` as ``r76`` (four lanes) and ``r77`` (two lanes).
+
+``r76``: four lanes, mended RTL
+-------------------------------
+
+``make four-lane-signoff SIGNOFF_FLAGS=--record FOUR_LANE_VIEW_RUN=r76-final`` in a fresh clone of
+``3d9cf51`` with an empty build folder, on 8 threads. Against ``r72``, the last build of the
+derivative from RTL, the sample port no longer sets the tree's and the ECO's figures:
+
+==============  ======================  ==============================================================
+Stage           r72 (r73 from the ECO)  r76
+==============  ======================  ==============================================================
+placement       +14.7 ps                +14.8 ps, 96,479 cells, 12,665.4 um2, SLVT 3.3%
+tree            +6.5 ps                 +13.4 ps, hold +10.0 ps (after the stage's repair)
+global route    -2.8 ps                 +13.6 ps, 0 overflow
+detailed route  0 markers, 56 min       0 markers, 1 h 14 min, 36.9 GB
+ECO             +10.4 ps, hold +2.8 ps  +21.3 ps at SS, hold +3.2 ps at FF, port skew 21.0 ps at FF
+==============  ======================  ==============================================================
+
+The ECO stage's clock rounds found nothing to do: no port register lies more than 44.45 ps from
+the mean, and no setup path under the aim ends at an early port register.
+
+``r77``: two lanes, release 1.2, stopped in detailed route
+----------------------------------------------------------
+
+``make two-lane-grt`` in a fresh clone of ``3d9cf51``, then ``make two-lane-signoff
+SIGNOFF_FLAGS=--record`` in the same clone once ``r76``'s route had ended. Placement +16.0 ps
+(the 1.0 flow's ``r53-place``: +16.1 ps); the tree read -30.2 ps before its repair, at
+``u_wgt_loader/in_index[1]`` behind ``wgt_tvalid``, and +15.0 ps after it; global route -4.6 ps
+(one endpoint) with 0 overflow, and its hold repair stopped at -8.1 ps on a scan input of the
+loader (``group_bad[7]``), which the ECO stage's hold round is there to mend. The detailed router
+was killed by the kernel's out-of-memory killer 38 minutes in, at 90% of its second pass with
+30.3 GB, while ``r76``'s sign-off run shared the machine. We had taken ``r73``'s 10.8 GB for the
+sign-off run, but its timing sessions run side by side, so a route beside a sign-off run does not
+fit in 48 GB. ``r77`` must be routed again alone.
+
+``r76``'s sign-off run and own checks
+-------------------------------------
+
+The final stage, the views, the sign-off run (``--record``) and the own checks took 57 minutes
+after the ECO stage. The run's verdict::
+
+  SIGNOFF FAIL walnut_llr_4lane (not signed off): 25 passed; failed: gatesim, rebuilt; open: mutants;
+  not applicable: lock, frozen, antenna, levels, faults, record
+
+``gatesim`` passed every simulation and failed only because its pending row had nothing under it,
+so the row is narrowed to the configurations whose layouts predate the mend. ``rebuilt`` failed
+because ``r76``'s views were not yet committed; they are now. Figures:
+
+* Setup +21.7 ps at SS in func, mbist and capture (``wgt_tvalid`` into
+  ``u_wgt_loader/beat_data[52]``), +217.3 ps in shift, +90.2 ps at TT, +123.9 ps at FF. Hold
+  +10.0 / +10.2 / +3.2 ps at SS / TT / FF, the worst a scan link from lane 3 into
+  ``u_ctl_regs/rvalid_reg``. Output hold at FF +29.5 ps from ``ctl_rst_n`` to ``axil_bvalid``, a
+  path that the control reset's timing now checks.
+* Port skew ``clk`` 23.7 / 21.8 / 21.0 ps, ``ctl_clk`` 11.5 / 10.2 / 9.1 ps, ``tck`` 12.4 / 8.0 /
+  6.0 ps at SS / TT / FF; clock-pin slew 36.9 ps.
+* 162.6 mW at the power virus. Drop VDD 1.78% and VSS 2.34%, 2.22% and 2.92% at 1.25 times.
+* 89,851 cells in the tool's count, 104,788 on the final database (13,848 um2, 55.3% of the free
+  rows), SLVT 6.0%. DRC, LVS and routing pass.
+
+Own checks: scan shift (16 chains, 793 shifts), four-state and SINR latency (15 cycles) pass, and
+the reset sample settles in 461.1 ps at SS. Two fail:
+
+* The floorplan rules on the final database: channel 1 holds 65.4% against 65% (``r73``: 62.1%).
+* The Liberty check: ``axil_out`` differs by 18.10 ps on setup (block 277.51 ps, view 295.61 ps)
+  and 3.54 ps on hold at SS, and the same at FF; every other group is within 0.31 ps. This is the
+  first layout on which ``ctl_rst_n`` is timed to the handshake outputs, and the view session
+  leaves the port delays out, so the pin's combinational arcs are the likely cause. Not traced.

@@ -272,50 +272,45 @@ its review rows D1 to D6 in `doc/design_review.rst`; the first pass is recorded 
 `runs/four-lane-first-pass.rst`, and the closure in `runs/four-lane-closure.rst`. The integration
 notes give the slice's pins, views, power and drop in their section Four-lane slice, release 2.0.
 
-Last signed-off layout: `r73`, from the RTL before the stream mend, so its netlists fail the
-present bench cases of E1 to E4 and it cannot be released. `r76` lays out the mended RTL with the
-control reset's timing; its record is in `runs/four-lane-closure.rst`. `r73` is `r72`'s layout (`make release-2.0` from an empty build folder at
-5c838de, whose every stage through the ECO equals `r71`'s) with the ECO stage of fd4d45c, whose
-clock session now makes the clock cells of an early port register's own branch slower where a
-setup path under the ECO's aim ends at it, and sets back any such swap that costs hold at FF.
-Four LVT buffers of the ingress's `g_entry[0].g_beat[1]` branch went to RVT, and setup at SS
-went from -1.6 ps (`r71-record`) to +10.7 ps. `r73`'s own sign-off run (`--record`) failed only
-on the three setup rows of `signoff/pending`, which it asked to remove since nothing failed
-under them, and on `rebuilt`, since its views were not yet committed; both are done at 425d9b6,
-and the sign-off command with `--release` on the same layout at that commit
-(`r73-recheck`) gives the verdict in the table below. Every own check passes. Release 2.0
-itself, `make release-2.0` in a fresh clone with an empty build folder, must still be run: it
-rebuilds every stage and must reproduce `r73`'s views (`runs/four-lane-closure.rst`, r72 and
-r73).
+Latest layout: `r76`, the mended RTL with the control reset's timing, from a fresh clone of
+3d9cf51 with an empty build folder (`make four-lane-signoff SIGNOFF_FLAGS=--record`). Its sign-off
+run gives `SIGNOFF FAIL walnut_llr_4lane: 25 passed; failed: gatesim, rebuilt; open: mutants`:
+`gatesim` passes every simulation and fails only because its pending row then has nothing under
+it, `rebuilt` because its views were not yet committed (they are now, with the row narrowed),
+and the mutant check stays open (see Status). The floorplan rules on its final database fail in
+one region: channel 1 holds 65.4% against 65%. It is not released. The layout before it, `r73`,
+passed the sign-off command with `--release` (`r73-recheck`) on the RTL before the mend, and
+fails the present bench cases of E1 to E4 on its netlists. The records are
+`runs/four-lane-closure.rst` (to `r73`) and `runs/stream-mend.rst` (`r74` on).
 
 ![Four-lane slice, cells by unit](doc/figures/four_lane/units.png)
 
-The picture is the final layout of run `r73-final` (292.302 x 146.070 um), drawn by
+The picture is the final layout of run `r76-final` (292.302 x 146.070 um), drawn by
 `scripts/unit_picture.py` as above. The lanes sit mostly in the band below their layer pairs,
 with their word registers in the channels, and the ingress, the SINR unit and the sequencer in
-channel 1. The drop maps of `r73`'s sign-off run are `doc/figures/four_lane/drop_VDD.png` and
-`drop_VSS.png`, and the scan chains of its final netlist `doc/scan_chains_4lane.rst` (the same
-chains as `r68`'s).
+channel 1. The drop maps of `r76`'s sign-off run are `doc/figures/four_lane/drop_VDD.png` and
+`drop_VSS.png`, and the scan chains of its final netlist `doc/scan_chains_4lane.rst` (10,517 flops,
+650 to 665 a chain).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cycles per RE times lanes | at most 32.32 | 8.000 x 4 = 32.0 | r73 (bench) |
-| RE throughput of one slice | at least 91.7 M RE/s | 140.6 M RE/s, one slice per carrier | r73 (bench) |
-| Cells | about 100,000 (ceiling 200,000) | 96,668 synthesized, 95,926 placed, 103,673 on the final database without fill (13,692 um2) | r62-synth, r72-place, r73-final |
-| Outline | 52% of the free area, 2:1; goal 42,696.0 to 42,697.5 um2 | 292.302 x 146.070 um (42,696.6 um2), from 12,687.1 um2 of cells after the scan swap | r64-place, r64-record |
-| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +10.7 ps at SS in func, mbist and capture (the sample port into the ingress), +194.6 ps in shift; +113.4 ps at TT, +160.3 ps at FF. `r71` read -1.6 ps on the same path; the ECO's clock session made the beat register's branch slower (4 buffer swaps) | r73, fd4d45c |
-| Clock, hold | no negative slack, 8 ps uncertainty | +2.8 ps at FF, +8.8 ps at TT, +14.4 ps at SS in every mode (a scan path into `axil_rdata[0]`; first pass +4.9 ps at FF) | r73 |
-| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 44.45 ps of the mean | worst clock-pin slew 45.6 ps; port skew `clk` 24.5 / 23.1 / 22.1 ps at SS / TT / FF, `ctl_clk` 8.1 / 6.8 / 6.1 ps, `tck` 13.8 / 12.1 / 10.3 ps; every clock check passes | r73 |
-| Static drop | 3% per rail at 1.25 x power-virus power | VDD 2.41%, VSS 2.75% at 1.25 x (1.93% and 2.20% at 1 x) at 162.6 mW; the place stage's estimate read 2.19% and 3.09% | r73, r72-place |
-| Routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | r72-route, r73 |
-| Utilization, regions | at most 65% in any region | regions up to 62.1% (channel 2), 54.7% of the free rows; SLVT 5.7% | r73-final |
-| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16 bench items, 24 of 24 gate simulations; 98.4% of lines, 96.2% of branches; 28 of 30 and 18 of 20 mutants | r73 |
-| Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,432 flops on 16 chains, 782 shifts; known from cycle 16 of reset; 15 cycles | r73-final |
-| Liberty views | within 3 ps of the block | every port group within 0.31 ps at SS and FF (`smp_out` hold at SS) | r73-final |
-| Sign-off | SIGNOFF PASS under `--release` | `r73`'s own run (`--record`): `SIGNOFF FAIL walnut_llr_4lane: 26 passed; failed: slack, rebuilt`, only on the three pending rows that it asked to remove and on views not yet committed. At 425d9b6, with the views committed and the rows removed, `signoff run signoff/walnut_llr_4lane.toml --release` on the same layout: `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (`rebuilt` 5 of 5, `record` against `r73`'s figures). This is not the release run, which must build the layout again from RTL | r73, r73-recheck |
+| Cycles per RE times lanes | at most 32.32 | 8.000 x 4 = 32.0 | r76 (bench) |
+| RE throughput of one slice | at least 91.7 M RE/s | 140.6 M RE/s, one slice per carrier | r76 (bench) |
+| Cells | about 100,000 (ceiling 200,000) | 96,479 placed; 89,851 in sign-off's count (buffers and ties aside), 104,788 on the final database | r76-place, r76 |
+| Outline | 52% of the free area, 2:1; goal 42,696.0 to 42,697.5 um2 | 292.302 x 146.070 um (42,696.6 um2), as from `r64` | r76 |
+| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +21.7 ps at SS in func, mbist and capture (`wgt_tvalid` into the loader's beat register), +217.3 ps in shift; +90.2 ps at TT, +123.9 ps at FF. The sample port no longer binds | r76 |
+| Clock, hold | no negative slack, 8 ps uncertainty | +3.2 ps at FF, +10.2 ps at TT, +10.0 ps at SS in every mode (scan links); output hold +29.5 ps at FF (`ctl_rst_n` to `axil_bvalid`, now timed) | r76 |
+| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 44.45 ps of the mean | worst clock-pin slew 36.9 ps; port skew `clk` 23.7 / 21.8 / 21.0 ps at SS / TT / FF, `ctl_clk` 11.5 / 10.2 / 9.1 ps, `tck` 12.4 / 8.0 / 6.0 ps | r76 |
+| Static drop | 3% per rail at 1.25 x power-virus power | VDD 2.22%, VSS 2.92% at 1.25 x (1.78% and 2.34% at 1 x) at 162.6 mW | r76 |
+| Routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | r76-route, r76 |
+| Utilization, regions | at most 65% in any region | miss: channel 1 at 65.4% on the final database; the others up to 62.4%, 55.3% of the free rows; SLVT 6.0% | r76-final |
+| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16 bench items and every gate simulation; 98.4% of lines, 96.3% of branches; mutants 25 of 30 (open, see Status) and 18 of 20 | r76 |
+| Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,517 flops on 16 chains, 793 shifts; known from cycle 16 of reset; 15 cycles | r76-final |
+| Liberty views | within 3 ps of the block | miss: `axil_out` differs by 18.10 ps on setup and 3.54 ps on hold at SS (and at FF); every other group within 0.31 ps | r76-final |
+| Sign-off | SIGNOFF PASS under `--release` | not yet: `r76`'s run (`--record`) failed on `gatesim` (only its pending row, now narrowed) and `rebuilt` (views now committed), with the mutant check open | r76 |
 
 The hand-off views of the derivative are in `views/four_lane/` (LEF, Liberty at SS and FF, each
-with its early companion), from `r73-final`, which the `rebuilt` entries of the sign-off
+with its early companion), from `r76-final`, which the `rebuilt` entries of the sign-off
 configuration name. The GDS, the netlist, the SPEF per corner and the SDC per mode are built by
 `make four-lane-views` into `build/four_lane/views`, and the drop maps and per-rail figures by
 `make release-2.0` or `make four-lane-signoff` and `make four-lane-figures`
@@ -360,19 +355,18 @@ Open for the derivative:
   the mended RTL committed first (`r76`), and nothing open: the mutant check reads 25 of 30
   (85% asked) with three survivors in the mended logic that no locked bench run reaches (see
   Status), and only a change of the locked testbench can kill them.
-- Hold at FF is +2.8 ps (first pass +4.9 ps), above the ECO's 2 ps hold margin, so its hold
-  round leaves it. The path is a scan-chain link with no gate in it, from a `clk` register of
-  lane 3 (`weights[123]`, QN) straight to the SI pin of `u_ctl_regs/axil_rdata[0]`, whose
-  `ctl_clk` reaches it through the control clock gate 40.1 ps after the launch clock at FF. A
-  chain order that keeps the two domains apart, or a larger ECO hold margin, would widen it; neither
-  was tried.
-- The sample port's data path is long: the write decode reaches the 64 beat registers' muxes
-  through a BUFx24 net of 54 loads with up to 82.6 ps of wire at FF (`r73`'s worst slew, 0.2275 ns
-  at SS against 0.32, is on that net). The ECO closes it from the clock side; a placement or
-  repair that splits the net was not tried. The ingress by the west pins (`r65` to `r67`) failed
-  at routing or cost lane 0, and the guide stays off.
+- Liberty check on `r76`: the `axil_out` group differs by 18.10 ps on setup and 3.54 ps on hold
+  (view against block, SS and FF alike), against 3 ps. It is the first layout with `ctl_rst_n`
+  timed to the handshake outputs, and the views are written without port delays, so the pin's
+  combinational arcs to them are the likely cause; this was not traced.
+- Channel 1 holds 65.4% of its rows on `r76`'s final database against 65% (62.1% on `r73`). It
+  carries the ingress, the SINR unit and the sequencer, where the mend adds its logic.
+- Hold at FF is +3.2 ps on `r76` (a scan link into `u_ctl_regs/rvalid_reg`, from `clk` into
+  `ctl_clk`), just above the ECO's 2 ps hold margin. A chain order that keeps the two domains apart
+  would widen it; it was not tried.
+- `r76`'s VSS drop is 2.92% at 1.25 x against 3% (2.75% on `r73`), at a macro clock buffer.
 - The reset sample's settling time on the 1.1 layout, which only the derivative measured
-  (`r73`: 567.3 ps at SS).
+  (`r73`: 567.3 ps at SS, `r76`: 461.1 ps).
 - The Liberty check judges each port group's worst slack, so a single output arc off by more than
   3 ps behind a group's worst path does not show.
 - The router's pin-access crash in the global-route repair (`r62`, `r70`) is a fault of the
