@@ -192,3 +192,6 @@ the reset sample settles in 461.1 ps at SS. Two fail:
   and 3.54 ps on hold at SS, and the same at FF; every other group is within 0.31 ps. This is the
   first layout on which ``ctl_rst_n`` is timed to the handshake outputs, and the view session
   leaves the port delays out, so the pin's combinational arcs are the likely cause. Not traced.
+
+At ``9e43978``, with the views committed, ``signoff run signoff/walnut_llr_4lane.toml --only
+rebuilt`` in ``r76``'s clone on its layout passes 5 of 5 (``r76-rebuilt``).
