@@ -20,31 +20,105 @@ proc worst_slack {paths worst} {
   return $worst
 }
 
-# Worst setup and hold slack of the paths from a group's inputs or to its outputs. Inputs and
-# outputs are judged apart, so that one direction's slack cannot hide the other's.
+# A path's startpoint or endpoint is a port of the design when its name has no hierarchy: in the
+# block a port against a cell pin, in the view session a port of the wrapper against a pin of the
+# view's one instance.
+proc is_port_pin {pin} {
+  return [expr {[string first / [get_full_name $pin]] < 0}]
+}
+
+# Input ports that carry no clock
+proc data_inputs {} {
+  set clock_ports {}
+  foreach clock [get_clocks *] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
+# Up to this many paths an endpoint are searched for a group's outputs, so that the worst path
+# from a register is found behind the paths from input ports. A port whose paths all come from
+# input ports at this count stops the check, since a path from a register could lie beyond.
+set ::paths_per_output 10
+
+# Worst setup and hold slack of a group's ports, one direction (input, output or through). Input
+# rows take the paths from the group's inputs to registers and macros, output rows the paths from
+# registers and macros to the group's outputs, and through rows the paths from any data input to
+# the group's outputs with no register between. The directions are judged apart, so that one
+# cannot hide another, and since the timer gives a path between two ports no clock reconvergence
+# credit, which it gives a path that a register launches or captures.
 proc group_slacks {ports direction} {
   set slacks {}
   foreach delay {max min} {
-    if {$direction eq "input"} {
-      set paths [find_timing_paths -from $ports -path_delay $delay \
-        -group_path_count 1 -endpoint_path_count 1]
-    } else {
-      set paths [find_timing_paths -to $ports -path_delay $delay \
-        -group_path_count 1 -endpoint_path_count 1]
+    set worst none
+    switch $direction {
+      input {
+        set paths [find_timing_paths -from $ports -path_delay $delay \
+          -group_path_count 1000000 -endpoint_path_count 1]
+        foreach path $paths {
+          if {![is_port_pin [get_property $path endpoint]]} {
+            set worst [worst_slack [list $path] $worst]
+          }
+        }
+      }
+      output {
+        set paths [find_timing_paths -to $ports -path_delay $delay \
+          -group_path_count 1000000 -endpoint_path_count $::paths_per_output]
+        set counts [dict create]
+        set found [dict create]
+        foreach path $paths {
+          set end [get_full_name [get_property $path endpoint]]
+          dict incr counts $end
+          if {![is_port_pin [get_property $path startpoint]]} {
+            dict set found $end 1
+            set worst [worst_slack [list $path] $worst]
+          }
+        }
+        dict for {end count} $counts {
+          if {$count >= $::paths_per_output && ![dict exists $found $end]} {
+            error "$end: the first $count paths start at input ports"
+          }
+        }
+      }
+      through {
+        set paths [find_timing_paths -from [data_inputs] -to $ports -path_delay $delay \
+          -group_path_count 1000000 -endpoint_path_count 1]
+        foreach path $paths {
+          if {[is_port_pin [get_property $path startpoint]]} {
+            set worst [worst_slack [list $path] $worst]
+          }
+        }
+      }
     }
-    lappend slacks [worst_slack $paths none]
+    lappend slacks $worst
   }
   return $slacks
 }
 
-# One line a group and direction: the key (group_in or group_out), setup and hold slack
-proc write_slacks {path port_groups} {
+# One line a group and direction: the key (group_in, group_out or group_thru), setup and hold
+# slack. Through rows are written only where such paths exist; kinds names the directions.
+proc write_slacks {path port_groups kinds} {
   set out [open $path w]
   foreach {group patterns} $port_groups {
-    foreach direction {input output} suffix {in out} {
-      set ports [get_ports -quiet $patterns -filter "direction == $direction"]
+    foreach direction {input output through} suffix {in out thru} port_direction {input output output} {
+      if {$direction ni $kinds} {
+        continue
+      }
+      set ports [get_ports -quiet $patterns -filter "direction == $port_direction"]
       if {[llength $ports]} {
-        puts $out [list ${group}_$suffix {*}[group_slacks $ports $direction]]
+        set slacks [group_slacks $ports $direction]
+        if {$direction eq "through" && $slacks eq {none none}} {
+          continue
+        }
+        puts $out [list ${group}_$suffix {*}$slacks]
       }
     }
   }
@@ -55,6 +129,9 @@ proc read_slacks {path} {
   set slacks [dict create]
   set in [open $path r]
   foreach line [split [string trim [read $in]] \n] {
+    if {$line eq ""} {
+      continue
+    }
     if {[llength $line] != 3} {
       error "$path: unreadable line '$line'"
     }
@@ -79,7 +156,11 @@ if {[info exists ::env(LIBERTY_CHECK_ROLE)] && $::env(LIBERTY_CHECK_ROLE) eq "vi
   link_design walnut_llr_view
   set case $::env(LIBERTY_CHECK_CASE)
   read_sdc $folder/view_$case.sdc
-  write_slacks $folder/view_$case.txt $port_groups
+  if {[string match *_through $case]} {
+    write_slacks $folder/view_$case.txt $port_groups {through}
+  } else {
+    write_slacks $folder/view_$case.txt $port_groups {input output}
+  }
   exit
 }
 
@@ -120,7 +201,12 @@ close $in
 # conversion takes), so output delays take none; with the credit, the AXI4-Lite outputs read
 # 6.8 ps optimistic at SS in a trial.
 # ctl_clk rises at the view's clk port, and the budgets' clock tells the two apart.
-proc write_view_sdc {path block_sdc derates} {
+# A path between two ports gets no reconvergence credit in the block, at either end: its view
+# constraints (through, written for the through rows alone) count each input delay from its
+# pin's late arrival for -max and early arrival for -min, and each output delay from the early
+# arrival less the credit for -max and the late arrival plus the credit for -min, as the block's
+# timer does.
+proc write_view_sdc {path block_sdc derates through} {
   set view_sdc {}
   foreach line [split $block_sdc \n] {
     switch -regexp -matchvar match -- $line {
@@ -142,12 +228,16 @@ proc write_view_sdc {path block_sdc derates} {
         lassign $match -> command value clock delay pin ports
         set arrival [get_property [get_pins $pin] arrival_${delay}_rise]
         set credit 0.0
-        if {$command eq "set_input_delay" && [get_property [get_clocks $clock] is_generated]} {
+        if {[get_property [get_clocks $clock] is_generated]} {
           set source [get_property [get_clocks $clock] sources]
           set credit [expr {[get_property $source arrival_max_rise] - [get_property $source arrival_min_rise]}]
         }
         set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
-        set lenience [expr {$delay eq "max" ? -$credit : $credit}]
+        if {$through} {
+          set lenience [expr {$command eq "set_input_delay" ? 0.0 : ($delay eq "max" ? $credit : -$credit)}]
+        } else {
+          set lenience [expr {$command eq "set_input_delay" ? ($delay eq "max" ? -$credit : $credit) : 0.0}]
+        }
         set value [expr {$value + $sign * $arrival + $lenience}]
         lappend view_sdc "$command $value -clock \[get_clocks {$clock}\] -$delay -add_delay $ports"
       }
@@ -175,11 +265,13 @@ proc write_view_sdc {path block_sdc derates} {
   close $out
 }
 
-write_view_sdc $folder/view_derated.sdc $block_sdc 1
-write_slacks $folder/block_derated.txt $port_groups
+write_view_sdc $folder/view_derated.sdc $block_sdc 1 0
+write_view_sdc $folder/view_derated_through.sdc $block_sdc 1 1
+write_slacks $folder/block_derated.txt $port_groups {input output through}
 unset_timing_derate
-write_view_sdc $folder/view_nominal.sdc $block_sdc 0
-write_slacks $folder/block_nominal.txt $port_groups
+write_view_sdc $folder/view_nominal.sdc $block_sdc 0 0
+write_view_sdc $folder/view_nominal_through.sdc $block_sdc 0 1
+write_slacks $folder/block_nominal.txt $port_groups {input output through}
 
 # Wrapper netlist
 set directions [dict create]
@@ -214,7 +306,7 @@ close $out
 
 # View sessions
 set ::env(LIBERTY_CHECK_ROLE) view
-foreach case {derated nominal} {
+foreach case {derated derated_through nominal nominal_through} {
   set ::env(LIBERTY_CHECK_CASE) $case
   set log $folder/view_$case.log
   if {[catch {exec openroad -no_init -no_splash -threads 1 -exit [info script] > $log 2>@1}]} {
@@ -231,7 +323,7 @@ set failures 0
 set lines [list "Liberty check at $corner: [file tail $::env(LIBERTY_VIEW)] (-max) and [file tail $::env(LIBERTY_EARLY_VIEW)] (-min) against 6_final.odb, mode func, limit $limit ps"]
 foreach case {nominal derated} title {"Without derates" "With the SDC's derates (not judged)"} {
   set block [read_slacks $folder/block_$case.txt]
-  set view [read_slacks $folder/view_$case.txt]
+  set view [dict merge [read_slacks $folder/view_$case.txt] [read_slacks $folder/view_${case}_through.txt]]
   lappend lines "" $title \
     [format "%-12s %10s %10s %10s %10s %10s %10s" group setup view difference hold view difference]
   if {[lsort [dict keys $block]] ne [lsort [dict keys $view]]} {

@@ -8,6 +8,9 @@ TWO_LANE_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 TWO_LANE_BUILD = $(OUT)/two_lane
 TWO_LANE_SOURCE = $(TWO_LANE_BUILD)/source
 TWO_LANE_COPIED = Makefile rtl tb flow scripts macros eco four_lane two_lane
+# The release 1.1 patch, the control reset's timing and the early delays of the combinational
+# arcs in the Liberty views
+TWO_LANE_PATCHES = $(ECO_PATCHES) $(TWO_LANE_DIR)/views-through.patch
 TWO_LANE_CONFIG = signoff/walnut_llr_v1_2.toml
 TWO_LANE_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_v1_2
 TWO_LANE_VIEW_RUN ?= r77-final
@@ -33,7 +36,7 @@ two-lane-source:
 	rm -rf $(TWO_LANE_SOURCE).new
 	mkdir -p $(TWO_LANE_SOURCE).new $(TWO_LANE_SOURCE)
 	cp -r $(TWO_LANE_COPIED) $(TWO_LANE_SOURCE).new/
-	for patch in $(ECO_PATCHES); do \
+	for patch in $(TWO_LANE_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch -s -d $(TWO_LANE_SOURCE).new < $$patch || exit 1; \
 	done
 	rsync -rlc --delete $(TWO_LANE_SOURCE).new/ $(TWO_LANE_SOURCE)/
