@@ -167,6 +167,9 @@ r77-place         3d9cf51  placement     +16.0     0         n/r        n/r     
 r77-cts           3d9cf51  clock tree    +15.0     0         +10.0      n/r       n/r     n/r      n/r         n/r             [16]
 r77-grt           3d9cf51  global route  -4.6      -0.005    -8.1       0         n/r     n/r      n/r         n/r             [16]
 r77-route         3d9cf51  route, kill   n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
+r77-route2        3d9cf51  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [16]
+r77-eco           3d9cf51  ECO           +3.4      0         +4.0       n/r       n/r     83,024   10,750      n/r             [16]
+r77               b1b96f4  sign-off      +3.4      n/r       +4.0       n/r       0       83,174   10,907      1.98% / 2.29%   [16]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -278,5 +281,7 @@ and ``r75-cts`` those after it. Both were started again with the ingress's port 
 (``stream-mend.rst``).
 ``r76`` (four lanes) and ``r77`` (two lanes, release 1.2) are fresh clones of ``3d9cf51``;
 ``r77``'s detailed route was killed by the out-of-memory killer beside ``r76``'s sign-off run,
-and its global-route row gives the repair's figures.
+and its global-route row gives the repair's figures. It was routed again from its global route
+alone (``r77-route2``; a first try was killed too, 14 minutes in, beside other sessions), and its
+views and sign-off run were made at ``b1b96f4`` with the same stages up to date.
 

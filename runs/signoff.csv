@@ -80,3 +80,30 @@ walnut_llr_eco,setup_slack_ns,0.004516
 walnut_llr_eco,synth_cells,75611
 walnut_llr_eco,timed_endpoints,74148
 walnut_llr_eco,wire_length_um,446983
+walnut_llr_v1_2,bench_cycles,16266
+walnut_llr_v1_2,bench_lanes,2
+walnut_llr_v1_2,bench_llr_fifo_read_rate_inferred,0.125
+walnut_llr_v1_2,bench_llr_fifo_write_rate_inferred,0.125
+walnut_llr_v1_2,bench_re_cycles,16
+walnut_llr_v1_2,bench_re_throughput_mps,70.3
+walnut_llr_v1_2,bench_set_load_cycles,9.99
+walnut_llr_v1_2,bench_sinr_table_read_rate_inferred,0.062
+walnut_llr_v1_2,bench_sinr_table_write_rate_inferred,0.16
+walnut_llr_v1_2,bench_steady_end_ns,8610.9
+walnut_llr_v1_2,bench_steady_start_ns,5766.1
+walnut_llr_v1_2,bench_wmem_active_read_rate_inferred,0.125
+walnut_llr_v1_2,bench_wmem_loading_write_rate_inferred,0.08
+walnut_llr_v1_2,cell_area_um2,10756.1
+walnut_llr_v1_2,core_area_um2,36369
+walnut_llr_v1_2,die_area_um2,37248.9
+walnut_llr_v1_2,excepted_endpoints,6210
+walnut_llr_v1_2,exceptions,13
+walnut_llr_v1_2,hold_slack_ns,0.004009
+walnut_llr_v1_2,lane_cycles_per_re,32
+walnut_llr_v1_2,max_delays_ns,0.889
+walnut_llr_v1_2,period_ns,0.889
+walnut_llr_v1_2,power_mw,141.928
+walnut_llr_v1_2,setup_slack_ns,0.003388
+walnut_llr_v1_2,synth_cells,75660
+walnut_llr_v1_2,timed_endpoints,74826
+walnut_llr_v1_2,wire_length_um,464143

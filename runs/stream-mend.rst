@@ -146,8 +146,8 @@ ECO             +10.4 ps, hold +2.8 ps  +21.3 ps at SS, hold +3.2 ps at FF, port
 The ECO stage's clock rounds found nothing to do: no port register lies more than 44.45 ps from
 the mean, and no setup path under the aim ends at an early port register.
 
-``r77``: two lanes, release 1.2, stopped in detailed route
-----------------------------------------------------------
+``r77``: two lanes, release 1.2
+--------------------------------
 
 ``make two-lane-grt`` in a fresh clone of ``3d9cf51``, then ``make two-lane-signoff
 SIGNOFF_FLAGS=--record`` in the same clone once ``r76``'s route had ended. Placement +16.0 ps
@@ -158,7 +158,34 @@ loader (``group_bad[7]``), which the ECO stage's hold round is there to mend. Th
 was killed by the kernel's out-of-memory killer 38 minutes in, at 90% of its second pass with
 30.3 GB, while ``r76``'s sign-off run shared the machine. We had taken ``r73``'s 10.8 GB for the
 sign-off run, but its timing sessions run side by side, so a route beside a sign-off run does not
-fit in 48 GB. ``r77`` must be routed again alone.
+fit in 48 GB. A second try from the global route was killed 14 minutes in, at 23.5 GB, while
+other sessions (about 20 GB) shared the machine. The third, alone, routed in 59 minutes to 0
+violations at a peak of 31.8 GB on 8 threads. The ECO stage took setup from -34.0 ps (three slew
+misses) to +3.4 ps at SS with 11 swaps, and hold at FF from -2.5 ps to +4.0 ps with 3.
+
+The views and the sign-off run (``make two-lane-signoff SIGNOFF_FLAGS=--record``) ran in the same
+clone at ``b1b96f4``, with every stage to the final one up to date. Verdict::
+
+  SIGNOFF FAIL walnut_llr_v1_2 (not signed off): 25 passed; failed: gatesim, rebuilt; open: mutants;
+  not applicable: lock, frozen, antenna, levels, faults, record
+
+``gatesim`` passed its 24 simulations and failed on its pending row, which the run read before the
+row was removed; ``rebuilt`` failed because the views were not yet committed. Both were run again
+on the same layout (``r77-recheck``). Figures:
+
+* Setup +3.4 ps at SS in func, mbist and capture, +158.7 ps in shift; +124.2 ps at TT, +163.4 ps
+  at FF. Hold +14.6 / +8.6 / +4.0 ps at SS / TT / FF in every mode.
+* Worst port skew 41.9 ps against 44.45 ps; clock-pin slew 33.2 ps.
+* 141.9 mW at the power virus; drop VDD 1.58% and VSS 1.83%, 1.98% and 2.29% at 1.25 times.
+* 75,660 cells in the tool's count, 83,174 on the final database (10,907 um2), SLVT 4.0%. DRC,
+  LVS and routing pass.
+
+Own checks: drop per rail, scan shift (16 chains, 658 shifts), four-state and SINR latency (15
+cycles) pass. The floorplan rules fail in channel 1: 66.1% against 65%, from 55.9% at placement.
+The channel holds the ingress's, the SINR unit's and the sequencer's cells beside lane logic; the
+tree and the hold buffers at the macros' pins add ten points after placement (on ``r76``, 827 hold
+buffers and 283 clock cells in four-lane channel 1, from 56.3% at placement to 65.4%). Keeping those
+units out of the channel is a floorplan change for a new run; none was made.
 
 ``r76``'s sign-off run and own checks
 -------------------------------------
@@ -189,9 +216,35 @@ the reset sample settles in 461.1 ps at SS. Two fail:
 
 * The floorplan rules on the final database: channel 1 holds 65.4% against 65% (``r73``: 62.1%).
 * The Liberty check: ``axil_out`` differs by 18.10 ps on setup (block 277.51 ps, view 295.61 ps)
-  and 3.54 ps on hold at SS, and the same at FF; every other group is within 0.31 ps. This is the
-  first layout on which ``ctl_rst_n`` is timed to the handshake outputs, and the view session
-  leaves the port delays out, so the pin's combinational arcs are the likely cause. Not traced.
+  and 3.54 ps on hold at SS, and the same at FF; every other group is within 0.31 ps.
 
 At ``9e43978``, with the views committed, ``signoff run signoff/walnut_llr_4lane.toml --only
 rebuilt`` in ``r76``'s clone on its layout passes 5 of 5 (``r76-rebuilt``).
+
+The Liberty check's miss at ``axil_out``
+----------------------------------------
+
+Traced on ``r76-final`` at SS, mode func, without derates, with ``report_checks`` in the block and
+in the view session (``b1b96f4``). The worst path of the group in the block runs from ``ctl_rst_n``
+through ``u_ctl_regs`` to ``axil_arready``. ``ctl_clk`` is generated at the clock gate, whose pin
+the late and early clock paths reach 8.34 ps apart (261.63 and 253.29 ps). The block's timer
+credits that spread (clock reconvergence pessimism) to a path that a register launches or
+captures, and the check built the view's port delays on that assumption: each input delay less
+the credit for setup, each output delay from the late arrival. A path from one port to another
+has no register at either end and gets no credit in the block: its launch counts from the
+reference pin's late arrival (815.59 ps) and its capture from the early one (362.75 ps). The view
+therefore read the input 8.34 ps early and the required time 8.34 ps late, and its arc
+1.42 ps fast: 18.10 ps in all. On hold the same credit was hidden behind the group's worst
+register path; the through path itself read 21 ps better in the view, of which 4.41 ps came from
+the early companion, which kept the model writer's late delays on the five combinational arcs.
+
+Mended in the check and in the views of 1.2 and 2.0. The check now judges paths between two ports
+in rows of their own (``axil_thru``), against view constraints that count each end as the block's
+timer does, and keeps them out of the input and output rows; a port whose first ten paths all
+come from input ports stops it. ``two_lane/views-through.patch`` moves the five arcs of the early
+companion by their early minus late delay, and ``four_lane/views-through.patch`` measures them
+at the port at the seven loads, as the clocked arcs are. On ``r76-final`` with views written again
+(same run name), every group is within 0.31 ps at SS and 0.04 ps at FF, ``axil_thru`` within
+0.05 ps: PASS at both corners. The new check run on the views first committed from ``r76`` fails at
+SS: ``axil_thru`` differs by 4.41 ps on hold. Views of 1.0 and 1.1 are written without the patches.
+

@@ -163,7 +163,7 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, pa
 |---|---|---|---|---|
 | 1.0 | 3b1b95c | the design as frozen, every stage from RTL to GDS and the hand-off views (`make signoff`) | `SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`, and every project check passing | r53-release |
 | 1.1 | 6948624 | 1.0 with the control reset asserted one `ctl_clk` edge after `ctl_rst_n` falls, as a functional ECO on the 1.0 layout (`make release-1.1`) | `SIGNOFF PASS walnut_llr_eco: 31 passed; not applicable: antenna, levels, faults` with `--release`, and every project check on the ECO layout passing | r60 |
-| 1.2 | not made | 1.1 with the stream mend and the control reset's timing (`eco/control-reset.patch`), two lanes, laid out from RTL with the 1.0 flow and outline (`make release-1.2`, configuration `signoff/walnut_llr_v1_2.toml`) | none yet | r77 (first layout) |
+| 1.2 | not made | 1.1 with the stream mend and the control reset's timing (`eco/control-reset.patch`), two lanes, laid out from RTL with the 1.0 flow and outline (`make release-1.2`, configuration `signoff/walnut_llr_v1_2.toml`) | not released: `r77`'s run passes every timing, power, DRC, LVS and simulation check, with the mutant check open and channel 1 at 66.1% (see Release 1.2 layout) | r77 |
 | 2.0 | not made | the four-lane derivative of 1.2 (`make release-2.0`) | none yet | r76 (first layout of the mended RTL) |
 
 Releases 1.0 and 1.1 fail the bench runs `framing`, `late_groups`, `core_reset`, `mbist_axil`
@@ -180,6 +180,31 @@ configuration `signoff/walnut_llr_eco.toml`) stays in the tree for the record an
 6948624. Release 1.2 is laid out from RTL and needs none of it. CI keeps running the function
 checks of the mended sources without the release 1.1 patch (`make function`), with it
 (`make eco-function`, the RTL of release 1.2) and at four lanes (`make four-lane-function`).
+
+### Release 1.2 layout
+
+`r77`: a fresh clone of 3d9cf51 with an empty build folder, `make two-lane-signoff
+SIGNOFF_FLAGS=--record` on 8 threads (views at b1b96f4, with `two_lane/views-through.patch`).
+Its views are in `views/two_lane/`, which the `rebuilt` entries of `signoff/walnut_llr_v1_2.toml`
+name; the run record is `runs/stream-mend.rst`.
+
+| Target | Specification | Measured on `r77` |
+|---|---|---|
+| Clock, setup | 889 ps at SS, every mode | +3.4 ps at SS in func, mbist and capture, +158.7 ps in shift; +124.2 ps at TT, +163.4 ps at FF |
+| Clock, hold | no negative slack | +14.6 / +8.6 / +4.0 ps at SS / TT / FF |
+| Clock tree | clock-pin slew at most 60 ps; port registers within 44.45 ps of the mean | slew 33.2 ps; worst port skew 41.9 ps |
+| Static drop | 3% per rail at 1.25 x | VDD 1.98%, VSS 2.29% at 1.25 x, 141.9 mW |
+| Cells | about 50,000 (ceiling 100,000) | 75,660 in sign-off's count, 83,174 on the final database (10,907 um2, 55.5% of the free rows), SLVT 4.0% |
+| Routing, DRC, LVS | clean | 0 router markers (59 min, 31.8 GB peak on 8 threads); DRC and LVS pass |
+| Bench, gate simulation, coverage | pass | 16 of 16, every gate simulation, coverage pass; mutants open (Status) |
+| Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 8,412 flops on 16 chains, 658 shifts; known from cycle 16 of reset; 15 cycles |
+| Regions | at most 65% | miss: channel 1 at 66.1% (55.9% at placement); the others up to 61.1% |
+
+The run's verdict was `SIGNOFF FAIL walnut_llr_v1_2: 25 passed; failed: gatesim, rebuilt; open:
+mutants`: `gatesim` passed all its simulations and failed on its pending row, which the run read
+before the row was removed, and `rebuilt` because the views were not yet committed. Both are
+checked again on the same layout in `r77-recheck` (see the run record). 1.2 is not released: the
+mutant check stays open and channel 1 passes 65%.
 
 ### Release 1.0
 
@@ -306,7 +331,7 @@ channel 1. The drop maps of `r76`'s sign-off run are `doc/figures/four_lane/drop
 | Utilization, regions | at most 65% in any region | miss: channel 1 at 65.4% on the final database; the others up to 62.4%, 55.3% of the free rows; SLVT 6.0% | r76-final |
 | Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16 bench items and every gate simulation; 98.4% of lines, 96.3% of branches; mutants 25 of 30 (open, see Status) and 18 of 20 | r76 |
 | Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,517 flops on 16 chains, 793 shifts; known from cycle 16 of reset; 15 cycles | r76-final |
-| Liberty views | within 3 ps of the block | miss: `axil_out` differs by 18.10 ps on setup and 3.54 ps on hold at SS (and at FF); every other group within 0.31 ps | r76-final |
+| Liberty views | within 3 ps of the block | pass with the views written again by `four_lane/views-through.patch`: every group within 0.31 ps at SS and 0.04 ps at FF; the paths from `ctl_rst_n` to the handshake outputs (`axil_thru`) within 0.05 ps. The views first committed from `r76` missed at `axil_out` (18.10 ps of setup, from the check's own credit; 4.41 ps of hold, from the early model) | r76-final, b1b96f4 |
 | Sign-off | SIGNOFF PASS under `--release` | not yet: `r76`'s run (`--record`) failed on `gatesim` (only its pending row, now narrowed) and `rebuilt` (views now committed), with the mutant check open | r76 |
 
 The hand-off views of the derivative are in `views/four_lane/` (LEF, Liberty at SS and FF, each
@@ -355,10 +380,14 @@ Open for the derivative:
   the mended RTL committed first (`r76`), and nothing open: the mutant check reads 25 of 30
   (85% asked) with three survivors in the mended logic that no locked bench run reaches (see
   Status), and only a change of the locked testbench can kill them.
-- Liberty check on `r76`: the `axil_out` group differs by 18.10 ps on setup and 3.54 ps on hold
-  (view against block, SS and FF alike), against 3 ps. It is the first layout with `ctl_rst_n`
-  timed to the handshake outputs, and the views are written without port delays, so the pin's
-  combinational arcs to them are the likely cause; this was not traced.
+- The Liberty check of `r76` passes since b1b96f4. Its miss at `axil_out` had two causes. The
+  check converted the block's port delays with the clock reconvergence credit that the timer gives
+  a path launched or captured by a register, and the timer gives a path from `ctl_rst_n` to a
+  handshake output none at either end, so the view read 2 x 8.34 ps better on setup; such paths
+  are now judged in rows of their own (`axil_thru`) against constraints without the credit. And
+  the early companion kept the model writer's late delays on the five combinational arcs, 4.41
+  ps slow on hold; `four_lane/views-through.patch` measures them at the port as the clocked arcs
+  are. The check fails on the views first committed from `r76` (4.41 ps of hold at `axil_thru`).
 - Channel 1 holds 65.4% of its rows on `r76`'s final database against 65% (62.1% on `r73`). It
   carries the ingress, the SINR unit and the sequencer, where the mend adds its logic.
 - Hold at FF is +3.2 ps on `r76` (a scan link into `u_ctl_regs/rvalid_reg`, from `clk` into
