@@ -271,7 +271,9 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
      - early checks pass on the four-lane CI placement. On ``r73-final`` with the new constraints
        the pin's worst path reads +141.4 ps of setup at SS and +19.0 ps of hold at FF. ``r76``'s
        sign-off passes ``sdc``, ``constrained``, ``exceptions`` and ``slack``, the pin's output
-       hold +29.5 ps at FF; its Liberty check misses at ``axil_out`` (README)
+       hold +29.5 ps at FF; the Liberty check judges the paths from the pin to the outputs apart
+       (``axil_thru``) and passes on ``r76``. ``r77`` passes ``sdc``, ``constrained``,
+       ``exceptions`` and ``slack`` (setup +3.4 ps, hold +4.0 ps)
    * - D1
      - The SINR tables stood 19.9 to 28.3 um east of the last bump column, 24.6 to 60.1 um from
        their nearest bumps, the geometry of 1.0's first layout (31.5 to 59.3 um), whose drop

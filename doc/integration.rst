@@ -409,8 +409,7 @@ Four-lane slice, release 2.0
 
 The four-lane slice is to be handed off as release 2.0, with the stream mend and the control
 reset's timing. It is not yet released: its latest layout, ``r76``, is the first of the mended
-RTL, and its sign-off leaves the mutant check open, the Liberty check of ``axil_out`` and one
-region's density missed (README). The figures below are that layout's, and the committed views
+RTL, and its sign-off leaves the mutant check open and one region's density missed (README). The figures below are that layout's, and the committed views
 are its views. What the sections above say of the two-lane
 slice holds for it, with the differences below.
 
@@ -459,8 +458,10 @@ setup and the early one for hold. ``make liberty-check`` in the copy (run by the
 compares them with the block at each corner. On ``r64``'s database the models of the first pass
 differed by up to 5.98 ps (``smp_out`` hold at FF) against the check's 3 ps, and the measured arcs
 brought every port group within 0.21 ps at SS and 0.09 ps at FF. On ``r73``'s layout every group
-was within 0.31 ps. On ``r76``'s, whose views these are, every group but one is within 0.31 ps,
-and ``axil_out`` differs by 18.10 ps on setup and 3.54 ps on hold, a miss that is not yet traced.
+was within 0.31 ps. On ``r76``'s, whose views these are, every group is within 0.31 ps at SS and
+0.04 ps at FF, the paths from ``ctl_rst_n`` to the five handshake outputs (timed since the control
+reset patch, and judged apart as ``axil_thru``) within 0.05 ps. Those five arcs are combinational
+in the views: the chip times them from its ``ctl_rst_n`` flop to its master's inputs.
 
 Power and drop
 --------------

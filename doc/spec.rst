@@ -1405,8 +1405,7 @@ missed by 1.6 ps on the sample port; the ECO's slower clock cells for that port'
 closed it (``r73``: setup +10.7 ps, hold +2.8 ps, VDD 2.41% and VSS 2.75% at 1.25 times), and the
 sign-off command with ``--release`` was run on that layout. That layout carries the RTL before
 the stream mend. ``r76`` is the first layout of the mended RTL (setup +21.7 ps, hold +3.2 ps, VSS
-2.92% at 1.25 times); it misses the Liberty check at ``axil_out`` and one region's density, and the
-mutant check stays open (``runs/stream-mend.rst``). The release run from RTL has not been made. The record of the closure gives the figures. The rows marked approximate above
+2.92% at 1.25 times); it misses one region's density, and the mutant check stays open (``runs/stream-mend.rst``). The release run from RTL has not been made. The record of the closure gives the figures. The rows marked approximate above
 are the plan's and stand as written.
 
 

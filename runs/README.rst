@@ -170,6 +170,7 @@ r77-route         3d9cf51  route, kill   n/r       n/r       n/r        n/r     
 r77-route2        3d9cf51  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [16]
 r77-eco           3d9cf51  ECO           +3.4      0         +4.0       n/r       n/r     83,024   10,750      n/r             [16]
 r77               b1b96f4  sign-off      +3.4      n/r       +4.0       n/r       0       83,174   10,907      1.98% / 2.29%   [16]
+r77-recheck       c79944a  sign-off      n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,

@@ -171,7 +171,10 @@ clone at ``b1b96f4``, with every stage to the final one up to date. Verdict::
 
 ``gatesim`` passed its 24 simulations and failed on its pending row, which the run read before the
 row was removed; ``rebuilt`` failed because the views were not yet committed. Both were run again
-on the same layout (``r77-recheck``). Figures:
+on the same layout (``r77-recheck``, at ``c79944a`` with the views written again and committed):
+``signoff run signoff/walnut_llr_v1_2.toml --only gatesim`` passes 24 of 24 and ``--only rebuilt``
+5 of 5, each with its own ``--out``. The Liberty check of those views passes at SS and FF: every
+group within 0.04 ps of setup and 0.11 ps of hold. Figures:
 
 * Setup +3.4 ps at SS in func, mbist and capture, +158.7 ps in shift; +124.2 ps at TT, +163.4 ps
   at FF. Hold +14.6 / +8.6 / +4.0 ps at SS / TT / FF in every mode.
@@ -241,9 +244,13 @@ the early companion, which kept the model writer's late delays on the five combi
 Mended in the check and in the views of 1.2 and 2.0. The check now judges paths between two ports
 in rows of their own (``axil_thru``), against view constraints that count each end as the block's
 timer does, and keeps them out of the input and output rows; a port whose first ten paths all
-come from input ports stops it. ``two_lane/views-through.patch`` moves the five arcs of the early
-companion by their early minus late delay, and ``four_lane/views-through.patch`` measures them
-at the port at the seven loads, as the clocked arcs are. On ``r76-final`` with views written again
+come from input ports stops it. ``four_lane/views-through.patch`` measures the five arcs at the
+port at the seven loads, as ``four_lane/views.patch`` measures the clocked arcs, late for the
+model and early for its companion. (A first patch for release 1.2 that only moved the early arcs
+by their early minus late delay gave ``r77``'s views; their check read ``axil_thru`` within 0.25
+ps, but ``wgt_out`` 3.13 ps off at SS, the port wire's resistance that ``four_lane/views.patch``
+was written for, so release 1.2 takes the derivative's two view patches since ``c79944a``.)
+On ``r76-final`` with views written again
 (same run name), every group is within 0.31 ps at SS and 0.04 ps at FF, ``axil_thru`` within
 0.05 ps: PASS at both corners. The new check run on the views first committed from ``r76`` fails at
 SS: ``axil_thru`` differs by 4.41 ps on hold. Views of 1.0 and 1.1 are written without the patches.

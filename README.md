@@ -184,7 +184,8 @@ checks of the mended sources without the release 1.1 patch (`make function`), wi
 ### Release 1.2 layout
 
 `r77`: a fresh clone of 3d9cf51 with an empty build folder, `make two-lane-signoff
-SIGNOFF_FLAGS=--record` on 8 threads (views at b1b96f4, with `two_lane/views-through.patch`).
+SIGNOFF_FLAGS=--record` on 8 threads; its sign-off run at b1b96f4 and its views, written
+again with the derivative's view patches, at c79944a, every stage before them up to date.
 Its views are in `views/two_lane/`, which the `rebuilt` entries of `signoff/walnut_llr_v1_2.toml`
 name; the run record is `runs/stream-mend.rst`.
 
@@ -198,12 +199,14 @@ name; the run record is `runs/stream-mend.rst`.
 | Routing, DRC, LVS | clean | 0 router markers (59 min, 31.8 GB peak on 8 threads); DRC and LVS pass |
 | Bench, gate simulation, coverage | pass | 16 of 16, every gate simulation, coverage pass; mutants open (Status) |
 | Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 8,412 flops on 16 chains, 658 shifts; known from cycle 16 of reset; 15 cycles |
+| Liberty views | within 3 ps of the block | pass: every group within 0.04 ps of setup and 0.11 ps of hold at SS and FF, `axil_thru` within 0.00 ps (views of c79944a) |
 | Regions | at most 65% | miss: channel 1 at 66.1% (55.9% at placement); the others up to 61.1% |
 
 The run's verdict was `SIGNOFF FAIL walnut_llr_v1_2: 25 passed; failed: gatesim, rebuilt; open:
 mutants`: `gatesim` passed all its simulations and failed on its pending row, which the run read
 before the row was removed, and `rebuilt` because the views were not yet committed. Both are
-checked again on the same layout in `r77-recheck` (see the run record). 1.2 is not released: the
+checked again on the same layout in `r77-recheck`: `gatesim` 24 of 24 and, with the views
+committed, `rebuilt` 5 of 5 pass. 1.2 is not released: the
 mutant check stays open and channel 1 passes 65%.
 
 ### Release 1.0
@@ -388,6 +391,8 @@ Open for the derivative:
   the early companion kept the model writer's late delays on the five combinational arcs, 4.41
   ps slow on hold; `four_lane/views-through.patch` measures them at the port as the clocked arcs
   are. The check fails on the views first committed from `r76` (4.41 ps of hold at `axil_thru`).
+  Views of 1.0 and 1.1 are written without these patches. The 1.1 views, whose constraints time
+  the pin since the control reset patch, were not checked again with the new check.
 - Channel 1 holds 65.4% of its rows on `r76`'s final database against 65% (62.1% on `r73`). It
   carries the ingress, the SINR unit and the sequencer, where the mend adds its logic.
 - Hold at FF is +3.2 ps on `r76` (a scan link into `u_ctl_regs/rvalid_reg`, from `clk` into
