@@ -254,4 +254,6 @@ On ``r76-final`` with views written again
 (same run name), every group is within 0.31 ps at SS and 0.04 ps at FF, ``axil_thru`` within
 0.05 ps: PASS at both corners. The new check run on the views first committed from ``r76`` fails at
 SS: ``axil_thru`` differs by 4.41 ps on hold. Views of 1.0 and 1.1 are written without the patches.
+With ``r76``'s views written again and committed, ``signoff run signoff/walnut_llr_4lane.toml
+--only rebuilt`` in ``r76``'s clone at ``ae6882d`` passes 5 of 5.
 
