@@ -18,8 +18,7 @@ module smp_ingress (
 
   input  logic              loader_locked,
   input  logic [1:0]        loader_first_slot,
-  output logic              lost_valid,
-  output logic [1:0]        lost_slot,
+  output logic [3:0]        lost_slots,
   input  logic [1:0]        buffer_open,
   input  logic [1:0][1:0]   buffer_slot,
   input  logic [1:0][3:0]   buffer_group_size_m1,
@@ -51,6 +50,7 @@ module smp_ingress (
   logic [1:0]      entry_issued;
   logic [1:0]      entry_malformed;
   logic [1:0]      entry_symbol;
+  logic [1:0]      entry_start;
   logic [1:0]      entry_slot_end;
   logic [1:0][1:0] entry_slot;
   logic [1:0]      entry_free;
@@ -75,8 +75,8 @@ module smp_ingress (
   logic            resync_match;
   logic            resync_drop;
   logic            stream_rst;
-  logic            seen_start;
-  logic [1:0]      seen_slot;
+  logic            rst_seen;
+  logic [3:0]      held_starts;
 
   // zero RE that ends a slot after a whole RE, when the next slot starts before smp_tlast
   logic            extra_needed;
@@ -192,24 +192,36 @@ module smp_ingress (
     end
   end
 
-  // The last start of slot offered and taken at the port outlives a core reset and an MBIST run.
-  // Its samples are lost in the reset, so the loader must not resynchronize on that slot.
+  // A start of slot that the ingress holds at a reset, in an entry whose slot was not yet found
+  // open, in the holding register, or taken at the port as the reset acts, is lost in the reset.
+  // Its slot's first set may come after the reset, so the loader must not resynchronize on that
+  // number. Of a slot whose first set the loader took before the reset, the first set does not
+  // come again, and the slot after the last one held has another number. The numbers outlive a
+  // core reset and an MBIST run until the next one; both resets together, as at power-on, clear
+  // them.
   assign stream_rst = core_rst && ctl_rst;
 
-  always_ff @(posedge clk) begin
-    if (stream_rst) begin
-      seen_start <= 1'b0;
-      seen_slot <= '0;
-    end else if (accept && smp_tuser[1]) begin
-      seen_start <= 1'b1;
-      seen_slot <= smp_tuser[3:2];
+  always_comb begin
+    held_starts = '0;
+    for (int x = 0; x < 2; x++) begin
+      if (entry_held[x] && entry_start[x] && !entry_issued[x] && !(grouped && read_entry == x)) begin
+        held_starts[entry_slot[x]] = 1'b1;
+      end
+    end
+    if (hold_valid && hold_user[1]) begin
+      held_starts[hold_user[3:2]] = 1'b1;
+    end
+    if (accept && smp_tuser[1]) begin
+      held_starts[smp_tuser[3:2]] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      lost_valid <= seen_start;
-      lost_slot <= seen_slot;
+    rst_seen <= rst;
+    if (stream_rst) begin
+      lost_slots <= '0;
+    end else if (rst) begin
+      lost_slots <= (rst_seen ? lost_slots : 4'b0000) | held_starts;
     end
   end
 
@@ -222,6 +234,7 @@ module smp_ingress (
       entry_issued <= '0;
       entry_malformed <= '0;
       entry_symbol <= '0;
+      entry_start <= '0;
       entry_slot_end <= '0;
       entry_slot <= '0;
       fill_active <= 1'b0;
@@ -280,6 +293,7 @@ module smp_ingress (
         entry_malformed[next_entry] <= 1'b1;
         entry_slot_end[next_entry] <= 1'b1;
         entry_symbol[next_entry] <= 1'b0;
+        entry_start[next_entry] <= 1'b0;
         entry_slot[next_entry] <= entry_slot[previous_entry];
         next_entry <= !next_entry;
         extra_pending <= 1'b0;
@@ -293,6 +307,7 @@ module smp_ingress (
         entry_malformed[next_entry] <= allocate_last;
         entry_slot_end[next_entry] <= allocate_last;
         entry_symbol[next_entry] <= allocate_user[0] || allocate_user[1];
+        entry_start[next_entry] <= allocate_user[1];
         entry_slot[next_entry] <= allocate_user[3:2];
         fill_active <= !allocate_last;
         fill_entry <= next_entry;

@@ -95,8 +95,7 @@ module walnut_llr
   // loader
   logic                  loader_locked;
   logic [1:0]            loader_first_slot;
-  logic                  lost_valid;
-  logic [1:0]            lost_slot;
+  logic [3:0]            lost_slots;
   logic [1:0]            buffer_open;
   logic [1:0][1:0]       buffer_slot;
   logic [1:0][3:0]       buffer_group_size_m1;
@@ -311,8 +310,7 @@ module walnut_llr
     .smp_tuser            (smp_tuser),
     .loader_locked        (loader_locked),
     .loader_first_slot    (loader_first_slot),
-    .lost_valid           (lost_valid),
-    .lost_slot            (lost_slot),
+    .lost_slots           (lost_slots),
     .buffer_open          (buffer_open),
     .buffer_slot          (buffer_slot),
     .buffer_group_size_m1 (buffer_group_size_m1),
@@ -345,8 +343,7 @@ module walnut_llr
     .wgt_tvalid           (wgt_tvalid),
     .wgt_tready           (wgt_tready),
     .wgt_tlast            (wgt_tlast),
-    .lost_valid           (lost_valid),
-    .lost_slot            (lost_slot),
+    .lost_slots           (lost_slots),
     .commit_noise_var     (commit_noise_var),
     .commit_group_size_m1 (commit_group_size_m1),
     .commit_modulation    (commit_modulation),

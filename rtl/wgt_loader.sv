@@ -19,8 +19,7 @@ module wgt_loader
   output logic                 wgt_tready,
   input  logic                 wgt_tlast,
 
-  input  logic                 lost_valid,
-  input  logic [1:0]           lost_slot,
+  input  logic [3:0]           lost_slots,
 
   input  logic [15:0]          commit_noise_var,
   input  logic [3:0]           commit_group_size_m1,
@@ -219,8 +218,9 @@ module wgt_loader
 
   // A late set of a slot whose buffer is already released is dropped, so that it cannot mark
   // groups of the next slot in that buffer. After a reset the ingress has lost the samples of the
-  // last slot whose start it saw, so a first set of that slot does not lock the loader.
-  assign header_lost = lost_valid && header_slot == lost_slot;
+  // slots whose start of slot it held unmatched, so a first set of such a slot does not lock the
+  // loader.
+  assign header_lost = lost_slots[header_slot];
   assign discard = locked ? same_slot && !buffer_open[current_buffer] : !header_first || header_lost;
   assign continue_slot = same_slot && buffer_open[current_buffer];
   assign open_slot = !same_slot && !discard && !buffer_open[header_buffer] && (!locked || arm_close || close_armed);

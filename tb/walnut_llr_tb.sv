@@ -1043,6 +1043,25 @@ module walnut_llr_tb;
     if (model.errors[ERR_RE_FRAME] != frame_errors + 2) fail("bench: early starts of slot not as planned");
   endtask
 
+  // A start of slot right behind a whole RE, after a pause in which the REs before that one have
+  // left the RE buffer. The entry that the zero RE needs is then free when the start of slot comes.
+  task automatic early_slot_start_free_entry_slots();
+    int slot;
+    int frame_errors;
+    slot = next_slot_number();
+    frame_errors = model.errors[ERR_RE_FRAME];
+    model.stage_sets(slot, 0, 1, 1'b1, 12);
+    release_weights();
+    for (int r = 0; r < 3; r++) model.stage_re(slot, r == 0, r == 0, 4, 1'b0, 13);
+    release_samples();
+    wait_samples_accepted(smp_released);
+    wait_cycles(100);
+
+    void'(send_slot((slot + 1) % 4, 1, 8, 12, 13));
+    wait_drained();
+    if (model.errors[ERR_RE_FRAME] != frame_errors + 1) fail("bench: early start of slot not as planned");
+  endtask
+
   // A second set for a group right behind the first, or ten cycles later, while REs wait for the
   // group. The first set has no table entry yet, so the waiting REs must get the second set.
   task automatic second_set_slots();
@@ -1070,6 +1089,42 @@ module walnut_llr_tb;
       wgt_queue = {wgt_queue, second};
       wait_drained();
     end
+  endtask
+
+  // A second set for group 14 of an even slot, taken once the first set is valid. Its last beat is
+  // held back until the REs of group 14 stall, so they must wait for it and get the second set.
+  task automatic second_set_valid_group_slots();
+    wide_beat held_beat;
+    longint first_beat;
+    int slot;
+    int group_res;
+
+    // Slot of buffer 0
+    slot = next_slot_number();
+    if (slot % 2 != 0) begin
+      void'(send_slot(slot, 1, 12, 12, 13));
+      slot = (slot + 1) % 4;
+    end
+    model.stage_sets(slot, 0, 15, 1'b1, 12);
+    release_weights();
+    group_res = 12 * (model.upcoming_group_size() + 1);
+    wait_weights_sent();
+    wait_cycles(40);
+
+    model.stage_set(slot, 14, 1'b0, 12, SET_NORMAL, 0);
+    held_beat = model.new_weights.pop_back();
+    release_weights();
+    wait_weights_sent();
+    first_beat = smp_released;
+    model.stage_samples(slot, 1, 15 * group_res, 13);
+    release_samples();
+
+    // The ingress stops within two REs and a beat of group 14.
+    while (smp_stall_run < 100 && smp_accepted < smp_released) next_cycle();
+    if (smp_accepted > first_beat + (14 * group_res + 2) * 4 + 1)
+      fail("the REs of group 14 did not wait for its second set");
+    wgt_queue.push_back(held_beat);
+    wait_drained();
   endtask
 
   // The estimator is inside a set at a core reset or the start of an MBIST run, and goes on with
@@ -1170,6 +1225,60 @@ module walnut_llr_tb;
     llr_protocol_exempt = 1'b0;
     wait_drained();
     optional_llr.delete();
+  endtask
+
+  // The ingress takes the starts of two slots, D and E, whose first sets the loader has not taken:
+  // C's only set is one beat, and its header waits for A's buffer. rst_n falls once every beat
+  // before E's start is taken, so that the ports stop right after E's start. D gives no LLRs, E
+  // may, and the next two slots must come out whole.
+  task automatic reset_after_two_slot_starts_slots();
+    longint exit_edge;
+    longint d_header;
+    longint e_first_beat;
+    int slot;
+    slot = next_slot_number();
+    void'(send_slot(slot, 1, 40, 12, 13));
+    void'(send_slot((slot + 1) % 4, 1, 1, 12, 13));
+    model.stage_set((slot + 2) % 4, 0, 1'b1, 12, SET_EARLY, 0);
+    release_weights();
+    model.stage_re((slot + 2) % 4, 1'b1, 1'b1, 4, 1'b1, 13);
+    release_samples();
+    d_header = wgt_accepted + longint'(wgt_queue.size());
+    model.to_expected = 1'b0;
+    void'(send_slot((slot + 3) % 4, 1, 1, 12, 13));
+    model.side_out.delete();
+    e_first_beat = send_slot(slot, 1, 1, 12, 13);
+    model.to_expected = 1'b1;
+    optional_llr = model.side_out;
+    model.side_out.delete();
+    optional_started = 1'b0;
+
+    while (smp_accepted < e_first_beat && wgt_accepted <= d_header) next_cycle();
+    if (wgt_accepted > d_header) fail("bench: slot D's first set was taken before E's start of slot was offered");
+    core_reset_pulse(6, exit_edge);
+
+    void'(send_slot((slot + 1) % 4, 1, 24, 12, 13));
+    void'(send_slot((slot + 2) % 4, 1, 24, 12, 13));
+    wait_cycles(8);
+    llr_protocol_exempt = 1'b0;
+    wait_drained();
+    optional_llr.delete();
+  endtask
+
+  // A core reset with both streams idle, then a slot with the number of the slot before the reset.
+  // Its first set and its start of slot both come after the reset, so it comes out whole.
+  task automatic reset_idle_number_reused_slots();
+    longint exit_edge;
+    int slot;
+    slot = next_slot_number();
+    void'(send_slot(slot, 1, 8, 12, 13));
+    wait_drained();
+    core_reset_pulse(6, exit_edge);
+    wait_cycles(8);
+    llr_protocol_exempt = 1'b0;
+    void'(send_slot(slot, 1, 8, 12, 13));
+    void'(send_slot((slot + 1) % 4, 1, 8, 12, 13));
+    wait_drained();
   endtask
 
   // power_virus
@@ -1443,6 +1552,8 @@ module walnut_llr_tb;
     // Second sets for a group that REs wait for
     commit_settings(model.random_noise(), 4'd0, 2'd1);
     second_set_slots();
+    watchdog_cycles = cycle + 10000;
+    second_set_valid_group_slots();
     finish_run();
   endtask
 
@@ -1563,6 +1674,13 @@ module walnut_llr_tb;
     // ingress took a slot's start whose first set the loader had not taken
     reset_mid_set_slots(1'b0);
     reset_after_slot_start_slots(1'b0);
+
+    // Reset after the ingress took the starts of two slots whose first sets the loader had not taken
+    watchdog_cycles = cycle + 20000;
+    reset_after_two_slot_starts_slots();
+
+    // Reset with both streams idle, and the slot before it numbered as the slot after it
+    reset_idle_number_reused_slots();
     finish_run();
   endtask
 
@@ -1916,6 +2034,8 @@ module walnut_llr_tb;
     // Starts of slot before the open slot's tlast
     early_slot_start_slots();
     check_counters("after early starts of slot");
+    early_slot_start_free_entry_slots();
+    check_counters("after an early start of slot on a free entry");
     finish_run();
   endtask
 

@@ -8,9 +8,11 @@ TWO_LANE_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 TWO_LANE_BUILD = $(OUT)/two_lane
 TWO_LANE_SOURCE = $(TWO_LANE_BUILD)/source
 TWO_LANE_COPIED = Makefile rtl tb flow scripts macros eco four_lane two_lane
-# The release 1.1 patch, the control reset's timing, and the derivative's Liberty views: every
-# output arc measured at the port, the five combinational arcs from ctl_rst_n included
-TWO_LANE_PATCHES = $(ECO_PATCHES) $(FOUR_LANE_DIR)/views.patch $(FOUR_LANE_DIR)/views-through.patch
+# The release 1.1 patch, the control reset's timing, the derivative's Liberty views (every output
+# arc measured at the port, the five combinational arcs from ctl_rst_n included), and channel
+# widths of their own, wider where the placer draws the most logic
+TWO_LANE_PATCHES = $(ECO_PATCHES) $(FOUR_LANE_DIR)/views.patch $(FOUR_LANE_DIR)/views-through.patch \
+  $(TWO_LANE_DIR)/floorplan.patch
 TWO_LANE_CONFIG = signoff/walnut_llr_v1_2.toml
 TWO_LANE_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_v1_2
 TWO_LANE_VIEW_RUN ?= r77-final
