@@ -32,7 +32,7 @@ FOUR_LANE_FLOW = $(FOUR_LANE_MAKE) FLOW_BUILD=$(FOUR_LANE_ABS)/flow \
 FOUR_LANE_RESULTS = $(FOUR_LANE_BUILD)/flow/results/asap7/walnut_llr/base
 FOUR_LANE_REPORTS = $(FOUR_LANE_BUILD)/flow/reports/asap7/walnut_llr/base
 
-.PHONY: release-2.0 four-lane-source four-lane-function four-lane-synth four-lane-place four-lane-final \
+.PHONY: release-2.0 four-lane-source four-lane-function four-lane-synth four-lane-place four-lane-grt four-lane-final \
   four-lane-views four-lane-early four-lane-check-floorplan four-lane-signoff four-lane-figures
 
 # Patched copy: release 1.1, then four lanes, then the outline. The copy is made aside and
@@ -57,6 +57,9 @@ four-lane-synth: four-lane-source
 
 four-lane-place: four-lane-source
 	$(FOUR_LANE_FLOW) place
+
+four-lane-grt: four-lane-source
+	$(FOUR_LANE_FLOW) grt
 
 four-lane-final: four-lane-source
 	$(FOUR_LANE_FLOW) final
