@@ -8,9 +8,9 @@ step that covers it. R1 to R11 come from the first review of the plan, and S1 to
 second, which read the plan after the first fixes. C1 came back from chip integration after
 release 1.0 and is fixed in release 1.1. D1 to D6 come from the review of the four-lane
 derivative's plan (the specification's section Four-lane derivative), by a reviewer who had only
-the requirements and that plan. E1 to E5 were found by cases that the locked testbench gained
+the requirements and that plan. E1 to E6 were found by cases that the locked testbench gained
 after release 1.1, and by the constraint reasons of release 1.1; releases 1.2 and 2.0 carry their
-mends. The result column gives the runs' results.
+mends. E7 is a limit of the resynchronization that the documents state, with no mend. The result column gives the runs' results.
 Bench results are from the RTL with assertions on;
 sign-off's gatesim check runs every bench run again on the synthesized and on the final netlist,
 from three random starts and from all ones (all 24 items pass in run ``r28-signoff``).
@@ -227,12 +227,14 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        set after the reset, and the ingress dropped every later slot while the loader waited for
        D's buffer: both streams stopped.
      - high
-     - The ingress keeps the number of the last start of slot it took through a core reset or an
-       MBIST run, and the loader does not resynchronize on a first set of that slot. D gives no
-       LLRs, and the next slot comes out whole.
+     - While a core reset or an MBIST run is asserted, the ingress records the slot numbers of
+       the starts of slot that it holds without having found their slot open, and the loader
+       does not resynchronize on a first set of those slots (row E6). D gives no LLRs, and the
+       next slot comes out whole.
      - ``core_reset``, ``mbist_tap``
      - fails on the RTL of 1.0, 1.1 and ``r73`` (``mbist_tap`` ends on its watchdog at core cycle
-       29,108); passes on the mended RTL (``r74-function``)
+       29,108); passes on the mended RTL (``r74-function``, and with the mend of row E6
+       ``r78-function``)
    * - E3
      - A start of slot after a whole RE and before ``smp_tlast`` gave the whole RE the slot's end,
        with no extra RE of zero bytes and no ``ERR_RE_FRAME`` count.
@@ -242,9 +244,10 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        the holding register behind it. A cut RE still carries the end itself.
      - ``framing``
      - fails on the RTL of 1.0, 1.1 and ``r73`` (LLR beat 189 with ``llr_tlast`` one RE early);
-       passes on the mended RTL (``r74-function``). Two mutants of this logic survive the locked
-       bench (an early start of slot while the next entry is free, and a reset while the zero RE
-       waits), so the mutant check reads 25 of 30
+       passes on the mended RTL (``r74-function``). The bench's second case, a start of slot
+       after a pause in which the entry for the zero RE is free, passes too (``r78-function``).
+       One mutant of this logic survives the locked bench (a reset while the zero RE waits): the
+       mutant check reads 27 of 30 and 18 of 20 (``r78-function``)
    * - E4
      - A second set for a group right behind the first let REs waiting for the group through with
        the first set's SINR entries, and with about 12 cycles between them one layer's entry was
@@ -255,8 +258,8 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        valid.
      - ``late_groups``
      - fails on the RTL of 1.0, 1.1 and ``r73`` (LLR beat 1500); passes on the mended RTL
-       (``r74-function``). One mutant of this logic survives the locked bench (a second set for
-       group 14 of buffer 0)
+       (``r74-function``). The bench's second case, a second set for group 14 of buffer 0 whose
+       last beat is held back until the group's REs stall, passes too (``r78-function``)
    * - E5
      - Release 1.1 lets the chip's AXI4-Lite master run on through a control reset, but the
        constraints gave the paths from ``ctl_rst_n`` to the five handshake outputs no check, with
@@ -274,6 +277,37 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        hold +29.5 ps at FF; the Liberty check judges the paths from the pin to the outputs apart
        (``axil_thru``) and passes on ``r76``. ``r77`` passes ``sdc``, ``constrained``,
        ``exceptions`` and ``slack`` (setup +3.4 ps, hold +4.0 ps)
+   * - E6
+     - The mend of E2 chose the slot to skip after a reset by the number of the last start of slot
+       that the ingress took. With slot C's one-beat set waiting for A's buffer, the ingress took
+       the starts of D and E, whose first sets the loader had not taken, and a reset then lost
+       both: the loader locked on D and both streams stopped. A slot that came wholly after an
+       idle reset, with the number of the last slot before it, was dropped.
+     - high
+     - While the reset is asserted, the ingress captures a mask by slot number of the starts of
+       slot that it holds without having found their slot open: an RE entry whose slot was not
+       yet grouped, the holding register, and a start taken at the port as the reset acts. The
+       loader skips a first set whose number is in the mask while it is unlocked. A start whose
+       first set the loader took but had not opened may stand in the mask, which costs nothing:
+       that first set does not come again, and the slot after the last one held has another
+       number.
+     - ``core_reset`` (a reset after two starts of slot ahead of the loader, then a reset with
+       both streams idle and the slot number reused)
+     - fails on the RTL of ``r76`` and ``r77`` at two lanes (``core_reset`` ends on its watchdog
+       at core cycle 31,296; the second case was not run alone here); passes on the mended RTL at
+       two and four lanes, with every other run (``r78-function``)
+   * - E7
+     - With ``rst_n`` and ``ctl_rst_n`` low at the same time the block cannot tell the reset from
+       power-up, so it clears its place in the weight stream and the slot numbers that the
+       ingress holds. Inside a set, or after a start of slot ahead of the loader, both streams
+       then stop, as in E1 and E2.
+     - medium
+     - Not mended: the design cannot know power-up from a reset in mid-traffic. The integration
+       notes (Resets) and the interface document (Slots and buffers) state that both streams
+       must then start again, with a slot's first set and its start of slot, and that a reset
+       in mid-traffic resets one domain at a time.
+     - none; documents only
+     - no bench case or run: the documents state the limit
    * - D1
      - The SINR tables stood 19.9 to 28.3 um east of the last bump column, 24.6 to 60.1 um from
        their nearest bumps, the geometry of 1.0's first layout (31.5 to 59.3 um), whose drop

@@ -181,7 +181,10 @@ unbounded against a master that runs on.
 Both streams keep their place through a core reset or an MBIST run, so that a set or an RE cut by
 it is not mistaken for the start of a new one. At power-up, ``rst_n`` and ``ctl_rst_n`` must
 therefore be low together for at least four ``ctl_clk`` cycles, which returns the weight port to
-the start of a set (releases 1.2 and 2.0). Either pin alone leaves it where it is.
+the start of a set (releases 1.2 and 2.0). Either pin alone leaves it where it is. The block
+cannot tell a reset with both pins low at the same time from power-up, so both streams must then
+start again: the estimator with a slot's first set and the beamformer with that slot's start of
+slot. To reset the block in mid-traffic, reset one domain at a time.
 
 The chip's AXI4-Lite master need not be reset with ``ctl_rst_n`` from release 1.1 on. A write
 whose address and data the master had both handed over before the fall acts exactly once, and
@@ -224,11 +227,14 @@ them no hold check, which holds only with this tester protocol:
 A core reset and the start of an MBIST run drop ``llr_tvalid`` without a handshake, and the FIFO
 is empty afterwards. The chip must let the LDPC decoder know, so that it drops its partial slot.
 The next LLR beat after the reset or the run is the first beat of a slot.
-The beamformer and the estimator need do nothing special, because the block resynchronizes both
-input streams on the next slot's first set (interface document, Slots and buffers). A slot that
-was open on either stream at the reset gives no LLRs, and releases 1.0 and 1.1 can lose every slot
-after a reset inside a set, or after a start of slot that the ingress took before the loader took
-that slot's first set, since both streams then stop. Releases 1.2 and 2.0 carry the mend.
+For a reset of one domain, a core reset or an MBIST run, the beamformer and the estimator need
+do nothing special, because the block resynchronizes both input streams on the next slot's first
+set (interface document, Slots and buffers). A slot that was open on either stream at the reset
+gives no LLRs, and the next slot whose first set and start of slot both come after the reset
+comes out whole. Releases 1.0 and 1.1 can lose every slot after a reset inside a set, or after a
+start of slot that the ingress took before the loader took that slot's first set, since both
+streams then stop. Releases 1.2 and 2.0 carry the mend. With ``rst_n`` and ``ctl_rst_n`` low
+together both streams must start again, as at power-up (above).
 
 
 What the chip must provide

@@ -306,16 +306,24 @@ After a core reset or an MBIST run, both streams resynchronize on a slot's first
   on with its set. The rest of a set that the reset cut is discarded up to its ``wgt_tlast`` and
   is never read as a header.
 * The loader discards whole sets (``wgt_tready`` high) until a set with the first-set flag, and
-  remembers that set's slot number S. That set opens slot S. A first set of the slot whose start
-  of slot the ingress took last before the reset is discarded as well, since the reset lost that
-  slot's samples.
+  remembers that set's slot number S. That set opens slot S. A first set is discarded as well if
+  its slot number is that of a start of slot that the ingress held at the reset without having
+  found its slot open: in one of its two RE entries, in its holding register, or taken at the
+  port as the reset acted (at most three numbers). The reset lost those slots' samples. A slot
+  whose first set the loader took before the reset needs no such discard, since its first set
+  does not come again, and the slot after the last one held has another number. A slot whose
+  first set and start of slot both come after the reset is never discarded.
 * The ingress discards beats until a start of slot. There it waits (``smp_tready`` low) until the
   loader has taken a first set. If the slot's number is S it proceeds, and otherwise it discards
   the slot and tries again at the next start of slot.
 
 A slot that was open on either port at the reset gives no LLRs after it, and the next slot whose
 first set and start of slot both come after the reset comes out whole. Only ``rst_n`` and
-``ctl_rst_n`` low together, as at power-up, return the loader to the start of a set.
+``ctl_rst_n`` low together, as at power-up, return the loader to the start of a set, and they
+also clear the slot numbers that the ingress holds. The block cannot tell a reset with both pins
+low at the same time from power-up, so both streams must then start again: the estimator with a
+slot's first set and the beamformer with that slot's start of slot. To reset the block in
+mid-traffic, reset one domain at a time.
 
 Discarded sets and beats give no LLRs, and only a malformed set among them is counted (in
 ``ERR_WGT_SET``). Outside this resynchronization the first-set flag has no effect. The weight

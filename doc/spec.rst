@@ -351,10 +351,13 @@ shadow of the settings. The buffer's state changes at three events.
 After a core reset or an MBIST run the loader and the ingress resynchronize on a slot's first set,
 which carries a flag in its header. The loader's place in the weight stream (beat index and the
 drain after a short set) is not cleared by these resets, because the estimator goes on with its
-set, and only the core and control resets together clear it. The ingress keeps the number of the
-last start of slot it took through the same resets, and the loader does not resynchronize on that
-slot, whose samples the reset lost. The exact rules, and every framing error with its outcome,
-are in the interface document.
+set, and only the core and control resets together clear it. While one of these resets is
+asserted the ingress records, as a mask by slot number, the starts of slot that it holds without
+having found their slot open (in an RE entry, in its holding register, or taken at the port as
+the reset acts), and the loader does not resynchronize on a first set of those slots, whose
+samples the reset lost. A slot whose first set and start of slot both come after the reset is
+never discarded. The exact rules, and every framing error with its outcome, are in the interface
+document.
 
 The settings (noise variance, group size and modulation, one set for all four layers) are written
 into staging registers and copied into the committed set by ``COMMIT``. A slot takes the
@@ -818,7 +821,9 @@ core reset or an MBIST run, the slot whose start the ingress lost in such a rese
 after a whole RE, and a second set for a group close behind the first. At ``21329d0`` the
 ingress's beat registers and holding register take the port on every opening of their gates,
 because the mend's start-of-slot check had lengthened the write decode that selected their D
-inputs (``r74`` and ``r75`` after the tree). Both go into releases 1.2 and 2.0.
+inputs (``r74`` and ``r75`` after the tree). The slots that the loader must not resynchronize on
+after a reset are chosen from the starts of slot that the ingress holds unmatched, and no longer
+by the number of the last start alone (review row E6). All go into releases 1.2 and 2.0.
 
 The outline is fixed at the freeze from the measured cell area: 9,881.9 um2 of standard cells
 after the scan swap, at 52% of the free area and 2:1, gives a die of 273.186 x 136.350 um

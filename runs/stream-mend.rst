@@ -29,9 +29,19 @@ for both pins low together at power-up.
 
 The ingress resynchronizes on a start of slot with the loader's first slot number, but the
 loader could take that number from a slot whose start the ingress had taken and lost in the
-reset. The ingress now keeps the number of the last start of slot it took through the reset
-(``seen_slot``, captured as ``lost_slot`` while the reset is asserted), and the loader discards a
-first set of that slot while it is unlocked. That slot gives no LLRs.
+reset. The first form of the mend kept the number of the last start of slot that the ingress
+took (``seen_slot``) and had the loader discard a first set of that number while unlocked. That
+left two cases open: with two starts of slot ahead of the loader (slot C's one-beat set waiting
+for A's buffer, the ingress holding D's RE and E's start), the loader locked on D, whose start was
+lost too, and both streams stopped; and a slot that came wholly after an idle reset, with the
+number of the last slot before it, was dropped. The ingress now captures, while the reset is
+asserted, a mask by slot number of the starts of slot that it holds without having found their
+slot open (``held_starts``: an RE entry whose slot was not yet grouped, the holding register, a
+start taken at the port as the reset acts), into ``lost_slots``, and the loader discards a first
+set whose number is in the mask while it is unlocked. Those slots give no LLRs. A start whose
+slot the loader had opened is not in the mask; one whose first set the loader took but had not
+opened yet may be, which costs nothing, since that first set does not come again and the slot
+after the last one held has another number. Both resets together clear the mask.
 
 A start of slot after a whole RE only ended the RE. The ingress now appends one RE of zero bytes
 with the slot's end and a frame error, in an entry of its own, and holds the start of slot in

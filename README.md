@@ -419,7 +419,9 @@ from power-up. Later RTL changes need a reason from a report, a review finding o
 test. At c010644 (reason: the bench cases of review rows E1 to E4, which fail on the RTL
 before it) the loader keeps its place in the weight stream through a core reset or an MBIST run
 and skips the slot whose start the ingress lost, a replaced set no longer marks its group valid,
-and the ingress ends a slot cut after a whole RE with a zero RE. Coverage (90% of lines and
+and the ingress ends a slot cut after a whole RE with a zero RE. At dac4a37 (reason: the bench
+cases of review row E6) the slots to skip are those whose starts of slot the ingress holds
+unmatched at the reset, chosen by a mask of slot numbers. Coverage (90% of lines and
 branches), the bench and the mutants run in CI on every landing.
 
 The fifth pass (`runs/fifth-pass.rst`) ran `make signoff FLOW_CORES=12 SIGNOFF_FLAGS=--record`
@@ -446,19 +448,14 @@ clean checkout of 3b1b95c, and every sign-off figure equals that of `r50-signoff
 
 Open:
 
-- Mutants on the mended RTL: 25 of 30 caught (85% asked), 18 of 20 of the control group. Three
-  survivors sit in the mended logic, and no run of the locked testbench reaches them: the
-  ingress's `direct_first` with `!extra_needed` stuck at 1 (an early start of slot while the next
-  RE entry is free), the loader's `clear_group` with `target_buffer == b` stuck at 0 for group 14
-  of buffer 0 (a second set for that group), and the reset of the ingress's `extra_pending` (a
-  reset while the zero RE waits). The testbench change that would kill them is
-  `proposed/testbench-mutants.patch`; it is not applied, since the testbench is locked. With it
-  the check reads 28 of 30 and 18 of 20, and each of the three mutants, applied by hand, fails one
-  run. Its third case holds `rst_n` low at one edge only, shorter than the four `clk` cycles that
-  the integration notes ask; with a reset of two cycles or more the reset frees the entries and
-  the stuck flag clears itself, so the mutant changes no output under the interface's rules. `signoff/pending`
-  lists the mutant check for every configuration, and the gate simulations, which the
-  committed layouts' netlists (from the RTL before the mend) fail.
+- Mutants: the check passes on the mended RTL in every configuration, 27 of 30 caught (26
+  asked) and 18 of 20 of the control group (14 asked), `r78-function`. One survivor sits in the
+  mended logic: the reset of the ingress's `extra_pending` stuck off (a reset while the zero RE
+  waits). With a reset of two cycles or more the reset frees the entries and the stuck flag clears
+  itself, so under the four-cycle minimum of the integration notes no run reaches it. The others
+  are a divider stage's subtractor bit, a bit of the SINR unit's queue, the LLR generator's table
+  address enable and a lane write's reset. `signoff/pending` lists the gate simulations of the
+  committed 1.0 and 1.1 layouts, whose netlists come from the RTL before the mend.
 - The reference model does not count a malformed set that the loader discards while it waits for
   a first set after a reset, where the RTL and the interface document do (`ERR_WGT_SET`). No
   bench run meets the case.
