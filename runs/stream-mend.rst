@@ -267,3 +267,38 @@ SS: ``axil_thru`` differs by 4.41 ps on hold. Views of 1.0 and 1.1 are written w
 With ``r76``'s views written again and committed, ``signoff run signoff/walnut_llr_4lane.toml
 --only rebuilt`` in ``r76``'s clone at ``ae6882d`` passes 5 of 5.
 
+
+``r78-function``: the lost slots chosen from the starts that the ingress holds
+------------------------------------------------------------------------------
+
+The locked testbench gained two cases at the end of ``core_reset`` (a reset after the ingress took
+the starts of slots D and E, whose first sets the loader had not taken, and a reset with both
+streams idle followed by a slot that reuses the last slot's number), and the first two cases of
+the former proposed bench patch at the ends of ``framing`` and ``late_groups``. On the RTL of
+``c510542`` (``r76`` and ``r77``) the bench at two lanes fails ``core_reset`` on its watchdog at
+core cycle 31,296 and passes the other fifteen runs.
+
+A first try counted starts of slot against the loader's headers that start a slot and marked the
+last k starts lost when the count stood k ahead. It failed ``core_reset`` on the watchdog: with
+sets offered well ahead of their samples, and slots lost in the bench's earlier resets, the count
+ran to its end of -4 and no longer matched the streams. It was not committed. The mend at
+``dac4a37`` reads the ingress's own state while the reset is asserted: a mask by slot number of
+the starts of slot in RE entries whose slot was not yet grouped (found open), in the holding
+register, and taken at the port as the reset acts (``held_starts`` into ``lost_slots``); the
+loader discards a first set whose number is in the mask while it is unlocked.
+
+``signoff run --only lock,design,bench,coverage,mutants`` at ``dac4a37``'s sources, each with its
+own ``--out``:
+
+======================================  ===========  ========  ==============  ====================
+Configuration                           Bench        Coverage  Mutants (all)   Mutants (control)
+======================================  ===========  ========  ==============  ====================
+``walnut_llr`` (mended sources)         16 of 16     pass      27 of 30        18 of 20
+``walnut_llr_v1_2`` (release 1.2)       16 of 16     pass      27 of 30        18 of 20
+``walnut_llr_4lane`` (release 2.0)      16 of 16     pass      27 of 30        18 of 20
+======================================  ===========  ========  ==============  ====================
+
+The survivors are the same in the three: a divider stage's subtractor bit
+(``divider_stage.sv``, ``triple_in[1]``), bit 9 of the SINR unit's ``dterm_queue``, the reset of
+the ingress's ``extra_pending``, the LLR generator's ``issue_valid`` enable of ``table_address``,
+and a lane's reset of the loader's ``write_pending``. The mutant row leaves ``signoff/pending``.
