@@ -720,10 +720,13 @@ Run              Stimulus                                                  Check
                  noise variance 0                                          ``ERR_RE_OVERSIZE`` for
                                                                            groups 128 to 136
 ``late_groups``  a slot's last groups at full loader rate while the slot   no stall, SINR
-                 is combined, loader writes meeting lane reads              deadline assertion
+                 is combined, loader writes meeting lane reads, a second   deadline assertion,
+                 set for a group right behind the first and one whose      REs wait for the
+                 last beat is held back                                    second set
 ``core_reset``   ``rst_n`` in mid-slot on an even and an odd slot and in   ready low in reset,
-                 mid-set, a beat offered in the first cycle after reset    resynchronization, no
-                                                                           old weights used
+                 mid-set, a beat offered in the first cycle after reset,   resynchronization, no
+                 after two starts of slot ahead of the loader, and idle    old weights used, the
+                 with the next slot's number reused                        next slot whole
 ``ctl_reset``    ``ctl_rst_n`` in mid-slot and mid-transaction, settings   reset values, pending
                  written in two writes across a slot start, an access in   cleared, slots keep
                  the first cycle after reset                               their settings
@@ -732,7 +735,8 @@ Run              Stimulus                                                  Check
 ``fifo_full``    ``llr_tready`` low until the FIFO fills, the next slot    held header has no side
                  but one arriving with a new modulation                    effect
 ``framing``      short, long and unterminated sets, short REs, flags       LLR count per slot,
-                 inside an RE, early ``smp_tlast``                         zero bytes, counters
+                 inside an RE, early ``smp_tlast``, a start of slot after  zero bytes, counters
+                 a whole RE (with the next entry busy and free)
 ``mbist_axil``   MBIST from AXI4-Lite in mid-traffic, a TAP start during   ports not ready, owner,
                  the run                                                   pass, traffic resumes
 ``mbist_tap``    MBIST from the TAP in mid-traffic, an AXI4-Lite start     as above, run survives
@@ -774,7 +778,13 @@ lines covered                                   98.4%
 branches covered                                96.2%
 =============================================== ====================
 
-The four surviving mutants change nothing that the ports can show:
+The table is of the RTL of release 1.0. On the mended RTL of releases 1.2 and 2.0, with the
+bench's later cases, all twelve runs pass at two and four lanes and the mutant check reads 27 of 30
+and 18 of 20 (``r78-function``): the four survivors below, and the reset of the ingress's
+``extra_pending`` (the flag of a zero RE that waits for an entry), which a reset of two cycles or
+more clears through the freed entries, so that no reset of the four-cycle minimum shows it.
+
+The four surviving mutants of release 1.0 change nothing that the ports can show:
 
 * a bit of the corr divider that changes the quotient only at e = 0, where corr is forced anyway
 * a bit of the d-term queue that is never read once the feed of a set is cut
