@@ -1113,18 +1113,20 @@ registers stay under the north pins. The layers stand in the order 0, 1, 2, 3 fr
 the pairs stand back to back from the west core edge. The west macro of a pair is mirrored (MY) so
 that its pins face east, its east macro is R0, and the lane's channel lies between them.
 
-The channels are 20, 28, 28 and 20 um wide from the west (``FLOORPLAN_LANE_CHANNEL``, one width
+The channels are 19, 30, 28 and 19 um wide from the west (``FLOORPLAN_LANE_CHANNEL``, one width
 per position). Together they take the 96 um that this outline leaves. The four pairs take
 229.76 um of the 290.142 um core, and the remaining 60.38 um hold the LLR FIFO column (16.72 um),
 the SINR tables (8.36 um), three 2 um halos and 29.3 um of rows east of the tables. Between the
-2 um halos the outer channels have 16 um of rows and the inner ones 24 um. In ``r64-floorplan``
-the west macros stand at x = 1.08, 54.52, 115.96 and 177.40 um and the east ones at 37.80, 99.24,
-160.68 and 214.12 um, all at y = 54.624 um, so the channel centres are at x = 27.80, 85.24,
-146.68 and 204.12 um.
+2 um halos the outer channels have 15 um of rows, channel 1 26 um and channel 2 24 um. In
+``r79-floorplan`` the west macros stand at x = 1.08, 53.52, 116.96 and 178.40 um and the east ones
+at 36.80, 100.24, 161.68 and 214.12 um, all at y = 54.624 um, so the channel centres are at
+x = 27.30, 85.24, 147.68 and 204.62 um.
 
 The inner channels are wider because the placer draws the ingress, the SINR unit and the
-sequencer into channel 1 and the loader into channel 2 (see First layout). They have a fifth more
-rows than the 24 um channels of ``r62`` and half as many again as the outer ones.
+sequencer into channel 1 and the loader into channel 2 (see First layout). Channel 1 is the widest:
+at 20, 28, 28 and 20 um it held 56.3% after placement and 65.4% on the final database of ``r76``,
+the tree and the hold buffers at the weight macros' pins adding about 180 um2 there, while
+channel 0 held 38.6%. One um from each outer channel gives channel 1 two more (``r79``).
 
 A lane is 1,390 to 1,447 um2 after the scan swap and about 1,500 um2 once the timing repair has
 sized it. At 65% an outer channel holds 874 um2 and an inner one 1,310 um2, so a lane does not

@@ -112,7 +112,7 @@ clone with a corrupted four-lane patch.
 | `make eco-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the patched copy; in CI |
 | `make eco-figures` | the scan chain table of the ECO netlist (`doc/scan_chains_1.1.rst`) |
 | `make release-1.2` | release 1.2 from a clean checkout: `make two-lane-signoff SIGNOFF_FLAGS=--release`; outside CI |
-| `make two-lane-source` | a copy of the tree under `build/two_lane/source` with `eco/release-1.1.patch` and `eco/control-reset.patch` applied |
+| `make two-lane-source` | a copy of the tree under `build/two_lane/source` with `eco/release-1.1.patch`, `eco/control-reset.patch`, the derivative's two view patches and `two_lane/floorplan.patch` (channels of 16.0, 20.6, 20.2 and 16.0 um, and a 4 um soft placement blockage down channel 1) applied |
 | `make two-lane-grt`, `make two-lane-final`, `make two-lane-views` | the copy's 1.0 flow stages and views under `build/two_lane`, on 8 threads (`TWO_LANE_CORES`) |
 | `make two-lane-signoff` | every stage to GDS, the views, the sign-off run of `signoff/walnut_llr_v1_2.toml` and the own checks on the release 1.2 layout, as `make signoff` does for 1.0 |
 | `make two-lane-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the release 1.2 copy |
@@ -289,7 +289,7 @@ copy's own targets build it under `build/four_lane`:
 | Patch | What it changes |
 |---|---|
 | `four_lane/lanes.patch` | `LANES` = 4 |
-| `four_lane/floorplan.patch` | the outline, channels of 20, 28, 28 and 20 um, the SINR tables against the LLR FIFO, the drop estimate's logic power with the idle logic counted once, and the ingress guide, which moves the ingress by the west pins after global placement (off; `INGRESS_GUIDE=1` turns it on) |
+| `four_lane/floorplan.patch` | the outline, channels of 19, 30, 28 and 19 um, the SINR tables against the LLR FIFO, the drop estimate's logic power with the idle logic counted once, and the ingress guide, which moves the ingress by the west pins after global placement (off; `INGRESS_GUIDE=1` turns it on) |
 | `four_lane/clock.patch` | the register tree's branch buffers moved to the centre of their loads (the tree builder's dummy loads left out), rounds of clock-cell threshold swaps on the routed database (faster buffers for late port registers; slower clock cells for early port registers on setup paths under the ECO's aim, each set back if it costs hold at FF), and 10 ps as the aim of the ECO stage's setup swaps at SS |
 | `four_lane/route.patch` | global route without the detailed router's pin access, which crashed in the global route's setup repair (`r62`, `r70`; see the open items below and the closure record) |
 | `four_lane/views.patch` | the Liberty views' clocked output arcs measured at the port at seven loads |
@@ -350,6 +350,7 @@ configuration name. The GDS, the netlist, the SPEF per corner and the SDC per mo
 | `make four-lane-source` | the patched copy under `build/four_lane/source` |
 | `make four-lane-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the derivative; in CI |
 | `make four-lane-early`, `make four-lane-check-floorplan` | synthesis, floorplan and global placement in `build/four_lane/ci-flow`, then the early check and the floorplan rules; in CI |
+| `make four-lane-grt` | the stages from synthesis to global route under `build/four_lane/flow`, so that the detailed route can wait for memory |
 | `make four-lane-final` | every stage from synthesis to the final database and GDS under `build/four_lane/flow` |
 | `make four-lane-views` | the hand-off views under `build/four_lane/views` |
 | `make four-lane-signoff` | `four-lane-final`, the views, the sign-off run and the own checks (drop per rail, floorplan rules, scan shift through all 16 chains, four-state, SINR latency, Liberty check, the reset sample's settling time) |
