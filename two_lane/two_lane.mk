@@ -78,3 +78,12 @@ two-lane-signoff: two-lane-source
 # release bars
 release-1.2:
 	$(MAKE) --no-print-directory two-lane-signoff SIGNOFF_FLAGS=--release
+
+# Pictures of the release 1.2 layout: cells by unit from the final DEF, and the sign-off run's
+# drop maps
+TWO_LANE_FIGURES = doc/figures/two_lane
+.PHONY: two-lane-figures
+two-lane-figures:
+	mkdir -p $(TWO_LANE_FIGURES)
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(TWO_LANE_RESULTS)/6_final.def $(TWO_LANE_FIGURES)/units.png
+	$(KLAYOUT_PYTHON) scripts/drop_map.py $(TWO_LANE_SIGNOFF_OUT)/ir $(TWO_LANE_FIGURES)
