@@ -171,6 +171,19 @@ r77-route2        3d9cf51  detail route  n/r       n/r       n/r        0       
 r77-eco           3d9cf51  ECO           +3.4      0         +4.0       n/r       n/r     83,024   10,750      n/r             [16]
 r77               b1b96f4  sign-off      +3.4      n/r       +4.0       n/r       0       83,174   10,907      1.98% / 2.29%   [16]
 r77-recheck       c79944a  sign-off      n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
+r78-function      dac4a37  function      n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
+r78-place         dac4a37  placement     +15.7     0         n/r        n/r       n/r     74,924   9,770       n/r             [16]
+r78-strip-trial   dac4a37  global place  n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
+r78-place2        bb872db  placement     +14.1     0         n/r        n/r       n/r     75,212   9,795       4.06% / 3.27%   [16]
+r78-cts           bb872db  clock tree    +13.8     0         n/r        n/r       n/r     79,915   10,430      n/r             [16]
+r78-grt           bb872db  global route  +10.7     0         n/r        0         n/r     82,068   10,656      n/r             [16]
+r78-route         bb872db  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [16]
+r78-eco           bb872db  ECO           +3.3      0         +5.3       n/r       n/r     n/r      n/r         n/r             [16]
+r79-place         205c89e  placement     +13.2     0         n/r        n/r       n/r     96,570   12,652      2.07% / 2.94%   [16]
+r79-cts           205c89e  clock tree    +13.9     0         n/r        n/r       n/r     102,190  13,404      n/r             [16]
+r79-grt           205c89e  global route  -5.6      -0.019    n/r        0         n/r     104,628  13,662      n/r             [16]
+r79-route         205c89e  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [16]
+r79-eco           205c89e  ECO           +10.5     0         +3.6       n/r       n/r     n/r      n/r         n/r             [16]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -285,4 +298,16 @@ and ``r75-cts`` those after it. Both were started again with the ingress's port 
 and its global-route row gives the repair's figures. It was routed again from its global route
 alone (``r77-route2``; a first try was killed too, 14 minutes in, beside other sessions), and its
 views and sign-off run were made at ``b1b96f4`` with the same stages up to date.
+``r78-function`` is ``make function two-lane-function four-lane-function`` on the mend of review
+row E6. ``r78`` (two lanes, release 1.2) is a fresh clone of ``dac4a37`` with an empty build
+folder: ``r78-place`` had the new channel widths alone and was stopped after placement;
+``r78-strip-trial`` ran global placement alone on its floorplan with a 6 um soft blockage down
+channel 1, without timing or routability; the clone was then brought to ``bb872db`` and every
+stage from the floorplan on ran again (``r78-place2`` on). ``r79`` (four lanes) is a fresh clone
+of ``205c89e`` with an empty build folder. Both ran ``make two-lane-grt`` or ``make
+four-lane-grt``, then the final stage once the other's detailed route had ended, so that only one
+detailed route ran at a time (``r79``: 1 h 6 min, 37.7 GB; ``r78``: 56 min, 31.4 GB, on 8
+threads each). Hold in their tree and global-route rows is not read (n/r): the stage summaries
+give it before the ECO stage's repair. ``r78-place2``'s drop is the placement estimate, which read
+``r77`` at 3.30% / 2.62% against its sign-off 1.98% / 2.29%.
 
