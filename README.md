@@ -300,45 +300,45 @@ its review rows D1 to D6 in `doc/design_review.rst`; the first pass is recorded 
 `runs/four-lane-first-pass.rst`, and the closure in `runs/four-lane-closure.rst`. The integration
 notes give the slice's pins, views, power and drop in their section Four-lane slice, release 2.0.
 
-Latest layout: `r76`, the mended RTL with the control reset's timing, from a fresh clone of
-3d9cf51 with an empty build folder (`make four-lane-signoff SIGNOFF_FLAGS=--record`). Its sign-off
-run gives `SIGNOFF FAIL walnut_llr_4lane: 25 passed; failed: gatesim, rebuilt; open: mutants`:
-`gatesim` passes every simulation and fails only because its pending row then has nothing under
-it, `rebuilt` because its views were not yet committed (they are now, with the row narrowed),
-and the mutant check stays open (see Status). The floorplan rules on its final database fail in
-one region: channel 1 holds 65.4% against 65%. It is not released. The layout before it, `r73`,
-passed the sign-off command with `--release` (`r73-recheck`) on the RTL before the mend, and
-fails the present bench cases of E1 to E4 on its netlists. The records are
-`runs/four-lane-closure.rst` (to `r73`) and `runs/stream-mend.rst` (`r74` on).
+Latest layout: `r79`, the mended RTL (with the lost-slot mask of review row E6) and the control
+reset's timing, channels of 19, 30, 28 and 19 um, from a fresh clone of 205c89e with an empty
+build folder (`make four-lane-grt`, then `make four-lane-final` on its own so that only one
+detailed route ran on the machine, then `make four-lane-signoff SIGNOFF_FLAGS=--record`). The
+sign-off run of that target was killed by the out-of-memory killer beside release 1.2's detailed
+route and was run again alone in the same clone (`signoff run signoff/walnut_llr_4lane.toml
+--record`): `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: rebuilt`, only because its views
+were not yet committed. With them committed, `--only rebuilt` passes 5 of 5 (`r79-recheck`).
+Every own check passes, the floorplan rules included. The record is `runs/stream-mend.rst`; the
+closure of the layouts before the mend is `runs/four-lane-closure.rst`.
 
 ![Four-lane slice, cells by unit](doc/figures/four_lane/units.png)
 
-The picture is the final layout of run `r76-final` (292.302 x 146.070 um), drawn by
+The picture is the final layout of run `r79-final` (292.302 x 146.070 um), drawn by
 `scripts/unit_picture.py` as above. The lanes sit mostly in the band below their layer pairs,
 with their word registers in the channels, and the ingress, the SINR unit and the sequencer in
-channel 1. The drop maps of `r76`'s sign-off run are `doc/figures/four_lane/drop_VDD.png` and
-`drop_VSS.png`, and the scan chains of its final netlist `doc/scan_chains_4lane.rst` (10,517 flops,
-650 to 665 a chain).
+channel 1. The drop maps of `r79`'s sign-off run are `doc/figures/four_lane/drop_VDD.png` and
+`drop_VSS.png`, and the scan chains of its final netlist `doc/scan_chains_4lane.rst` (10,518 flops,
+656 to 660 a chain).
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Cycles per RE times lanes | at most 32.32 | 8.000 x 4 = 32.0 | r76 (bench) |
-| RE throughput of one slice | at least 91.7 M RE/s | 140.6 M RE/s, one slice per carrier | r76 (bench) |
-| Cells | about 100,000 (ceiling 200,000) | 96,479 placed; 89,851 in sign-off's count (buffers and ties aside), 104,788 on the final database | r76-place, r76 |
-| Outline | 52% of the free area, 2:1; goal 42,696.0 to 42,697.5 um2 | 292.302 x 146.070 um (42,696.6 um2), as from `r64` | r76 |
-| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +21.7 ps at SS in func, mbist and capture (`wgt_tvalid` into the loader's beat register), +217.3 ps in shift; +90.2 ps at TT, +123.9 ps at FF. The sample port no longer binds | r76 |
-| Clock, hold | no negative slack, 8 ps uncertainty | +3.2 ps at FF, +10.2 ps at TT, +10.0 ps at SS in every mode (scan links); output hold +29.5 ps at FF (`ctl_rst_n` to `axil_bvalid`, now timed) | r76 |
-| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 44.45 ps of the mean | worst clock-pin slew 36.9 ps; port skew `clk` 23.7 / 21.8 / 21.0 ps at SS / TT / FF, `ctl_clk` 11.5 / 10.2 / 9.1 ps, `tck` 12.4 / 8.0 / 6.0 ps | r76 |
-| Static drop | 3% per rail at 1.25 x power-virus power | VDD 2.22%, VSS 2.92% at 1.25 x (1.78% and 2.34% at 1 x) at 162.6 mW | r76 |
-| Routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | r76-route, r76 |
-| Utilization, regions | at most 65% in any region | miss: channel 1 at 65.4% on the final database; the others up to 62.4%, 55.3% of the free rows; SLVT 6.0% | r76-final |
-| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16 bench items and every gate simulation; 98.4% of lines, 96.3% of branches; mutants 25 of 30 (open, see Status) and 18 of 20 | r76 |
-| Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,517 flops on 16 chains, 793 shifts; known from cycle 16 of reset; 15 cycles | r76-final |
-| Liberty views | within 3 ps of the block | pass with the views written again by `four_lane/views-through.patch`: every group within 0.31 ps at SS and 0.04 ps at FF; the paths from `ctl_rst_n` to the handshake outputs (`axil_thru`) within 0.05 ps. The views first committed from `r76` missed at `axil_out` (18.10 ps of setup, from the check's own credit; 4.41 ps of hold, from the early model) | r76-final, b1b96f4 |
-| Sign-off | SIGNOFF PASS under `--release` | not yet: `r76`'s run (`--record`) failed on `gatesim` (only its pending row, now narrowed) and `rebuilt` (views now committed), with the mutant check open | r76 |
+| Target | Specification | Measured on `r79` |
+|---|---|---|
+| Cycles per RE times lanes | at most 32.32 | 8.000 x 4 = 32.0 (bench) |
+| RE throughput of one slice | at least 91.7 M RE/s | 140.6 M RE/s, one slice per carrier (bench) |
+| Cells | about 100,000 (ceiling 200,000) | 96,570 placed; 90,310 in sign-off's count (buffers and ties aside), 104,778 on the final database (13,669 um2) |
+| Outline | 52% of the free area, 2:1; goal 42,696.0 to 42,697.5 um2 | 292.302 x 146.070 um (42,696.6 um2), as from `r64` |
+| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +18.4 ps at SS in func, mbist and capture, +228.0 ps in shift; +91.6 ps at TT, +129.6 ps at FF |
+| Clock, hold | no negative slack, 8 ps uncertainty | +3.6 ps at FF, +12.9 ps at TT, +21.2 ps at SS in every mode |
+| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 44.45 ps of the mean | worst clock-pin slew 34.1 ps; port skew `clk` 20.2 / 15.0 / 12.3 ps at SS / TT / FF, `ctl_clk` 6.6 / 5.3 / 4.5 ps, `tck` 8.5 / 7.3 / 6.8 ps |
+| Static drop | 3% per rail at 1.25 x power-virus power | VDD 2.41%, VSS 2.91% at 1.25 x (1.93% and 2.33% at 1 x) at 162.4 mW |
+| Routing, DRC, LVS | clean | 0 router markers (1 h 6 min, 37.7 GB on 8 threads); DRC and LVS pass |
+| Utilization, regions | at most 65% in any region | pass: channel 1 at 63.1% and channel 2 at 62.5% on the final database, the others up to 60.5%; 55.2% of the free rows; SLVT 3.6% |
+| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16 bench items and 24 of 24 gate simulations; 98.5% of lines, 96.3% of branches; mutants 27 of 30 and 18 of 20 |
+| Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,518 flops on 16 chains, 788 shifts; known from cycle 16 of reset; 15 cycles |
+| Liberty views | within 3 ps of the block | pass at SS and FF: every group within 0.17 ps of setup and 0.04 ps of hold, `axil_thru` within 0.01 ps |
+| Sign-off | SIGNOFF PASS under `--release` | see the release check below |
 
 The hand-off views of the derivative are in `views/four_lane/` (LEF, Liberty at SS and FF, each
-with its early companion), from `r76-final`, which the `rebuilt` entries of the sign-off
+with its early companion), from `r79-final`, which the `rebuilt` entries of the sign-off
 configuration name. The GDS, the netlist, the SPEF per corner and the SDC per mode are built by
 `make four-lane-views` into `build/four_lane/views`, and the drop maps and per-rail figures by
 `make release-2.0` or `make four-lane-signoff` and `make four-lane-figures`
@@ -380,28 +380,18 @@ inputs' hold and the tree stage's delay cells on their port nets before the stag
 Open for the derivative:
 
 - The release run itself: `make release-2.0` in a fresh clone with an empty build folder, from
-  RTL to `SIGNOFF PASS` under `--release`, on the mended RTL. It needs the views of a layout of
-  the mended RTL committed first (`r76`), and nothing open: the mutant check reads 25 of 30
-  (85% asked) with three survivors in the mended logic that no locked bench run reaches (see
-  Status), and only a change of the locked testbench can kill them.
-- The Liberty check of `r76` passes since b1b96f4. Its miss at `axil_out` had two causes. The
-  check converted the block's port delays with the clock reconvergence credit that the timer gives
-  a path launched or captured by a register, and the timer gives a path from `ctl_rst_n` to a
-  handshake output none at either end, so the view read 2 x 8.34 ps better on setup; such paths
-  are now judged in rows of their own (`axil_thru`) against constraints without the credit. And
-  the early companion kept the model writer's late delays on the five combinational arcs, 4.41
-  ps slow on hold; `four_lane/views-through.patch` measures them at the port as the clocked arcs
-  are. The check fails on the views first committed from `r76` (4.41 ps of hold at `axil_thru`).
-  Views of 1.0 and 1.1 are written without these patches. The 1.1 views, whose constraints time
-  the pin since the control reset patch, were not checked again with the new check.
-- Channel 1 holds 65.4% of its rows on `r76`'s final database against 65% (62.1% on `r73`). It
-  carries the ingress, the SINR unit and the sequencer, where the mend adds its logic.
-- Hold at FF is +3.2 ps on `r76` (a scan link into `u_ctl_regs/rvalid_reg`, from `clk` into
-  `ctl_clk`), just above the ECO's 2 ps hold margin. A chain order that keeps the two domains apart
-  would widen it; it was not tried.
-- `r76`'s VSS drop is 2.92% at 1.25 x against 3% (2.75% on `r73`), at a macro clock buffer.
+  RTL to `SIGNOFF PASS` under `--release`. `r79`'s layout with its views committed is the
+  layout that such a run rebuilds; the check under `--release` on it is recorded below.
+- The Liberty check passes on `r79`. Paths from `ctl_rst_n` to the five handshake outputs are
+  judged in rows of their own (`axil_thru`) against constraints without the clock reconvergence
+  credit, which the block's timer gives only to paths that a register launches or captures, and
+  `four_lane/views-through.patch` measures the five combinational arcs at the port. Views of 1.0
+  and 1.1 are written without these patches. The 1.1 views, whose constraints time the pin since
+  the control reset patch, were not checked again with this check.
+- Hold at FF is +3.6 ps on `r79`, just above the ECO's 2 ps hold margin.
+- `r79`'s VSS drop is 2.91% at 1.25 x against 3%, at a clock buffer beside the SINR tables.
 - The reset sample's settling time on the 1.1 layout, which only the derivative measured
-  (`r73`: 567.3 ps at SS, `r76`: 461.1 ps).
+  (`r73`: 567.3 ps at SS, `r76`: 461.1 ps, `r79`: 512.3 ps).
 - The Liberty check judges each port group's worst slack, so a single output arc off by more than
   3 ps behind a group's worst path does not show.
 - The router's pin-access crash in the global-route repair (`r62`, `r70`) is a fault of the
