@@ -342,7 +342,8 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
      - region densities of ``r64-place`` and ``r64-cts``, floorplan rules on the final databases
      - pass: on ``r64-final`` channel 1 reads 61.1% and channel 2 63.0%, every region under 65%
        (``r62-cts`` had channel 1 at 66.7%); on ``r68-final`` 60.8% and 62.0%, on ``r73-final``
-       61.0% and 62.1%
+       61.0% and 62.1%. The mended RTL took channel 1 to 65.4% on ``r76-final`` (56.3% after
+       placement); with 19, 30, 28 and 19 um, ``r79-final`` reads 63.1% and 62.5%
    * - D4
      - The north pins may spread over 261 um against 1.0's 242 um, and ``wgt_tvalid`` selects the
        beat in every beat register, on the path that closed 1.0 at +4.5 ps.

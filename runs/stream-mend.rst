@@ -302,3 +302,47 @@ The survivors are the same in the three: a divider stage's subtractor bit
 (``divider_stage.sv``, ``triple_in[1]``), bit 9 of the SINR unit's ``dterm_queue``, the reset of
 the ingress's ``extra_pending``, the LLR generator's ``issue_valid`` enable of ``table_address``,
 and a lane's reset of the loader's ``write_pending``. The mutant row leaves ``signoff/pending``.
+
+``r78`` and ``r79``: both slices laid out again with the mend of row E6
+-----------------------------------------------------------------------
+
+Channel 1 missed the floorplan rules' 65% on ``r76`` (65.4%) and ``r77`` (66.1%). Measured on
+those layouts, the ingress, the SINR unit and the sequencer spill into channel 1 at placement
+(about 56%), and the tree, the repair buffers and the hold buffers at the weight macros' pins add
+about ten points (``r76``: 827 hold buffers and 283 clock cells there on the final database,
+183 um2 on top of placement's 1,131 um2).
+
+Four lanes: the channels are 19, 30, 28 and 19 um (were 20, 28, 28 and 20), so that the same
+additions weigh less in channel 1. ``r79-place`` read channel 1 at 55.2% of 2,182 um2,
+``r79-cts`` 61.5% and ``r79-grt`` 63.0% (1,374 um2), and the final database 63.1%.
+
+Two lanes: the channels are 16.0, 20.6, 20.2 and 16.0 um (were four of 18.2). With the widths
+alone, ``r78-place`` read channel 1 at 56.2% of 1,388 um2: the placer filled the wider channel
+to the same density (779 um2 against 665 um2 on ``r77``), which would have ended near 65% again.
+``r78-strip-trial`` ran global placement alone, without timing or routability, on that floorplan
+with a 6 um soft placement blockage down channel 1: 470.4 um2 of cells in the channel against
+679.6 um2 without it, and 10.2 um2 inside the strip. The same trial with a partial blockage of
+30% density gave 468.5 um2, so the placer treats both as full. ``two_lane/floorplan.patch`` puts
+a 4 um soft blockage down channel 1 (``FLOORPLAN_CHANNEL_STRIP``); ``r78-place2`` read channel 1
+at 43.1% and ``r78-grt`` at 49.1% (681 um2), with setup +14.1 ps after placement and +10.7 ps
+after global route (``r77``: +16.0 and -4.6 ps).
+
+The placement's drop estimate of ``r78-place2`` reads VDD 4.06% and VSS 3.27% at 1.25 times,
+worst at the loader's layer-3 write gate in channel 3, against 3.30% and 2.62% on ``r77``, whose
+sign-off read 1.98% and 2.29%. The estimate superposes the weight macros' currents, which stand
+closer across the narrower outer channels; the sign-off drop of ``r78`` is below.
+
+``r79``: detailed route 1 h 6 min at 37.7 GB on 8 threads, 0 markers. ECO stage: setup +10.5 ps
+at SS, hold +3.6 ps at FF. The sign-off run of ``make four-lane-signoff`` was killed by the
+out-of-memory killer while ``r78`` routed (it had been given the higher score, so that the route
+survived); the own checks ran on and passed. Run again alone in the clone (``signoff run
+signoff/walnut_llr_4lane.toml --record``): ``SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed:
+rebuilt``, the views not yet committed. Setup +18.4 ps at SS (func, mbist, capture), +228.0 ps
+in shift, +91.6 ps at TT, +129.6 ps at FF; hold +21.2 / +12.9 / +3.6 ps at SS / TT / FF; port
+skew ``clk`` 20.2 / 15.0 / 12.3 ps; clock-pin slew 34.1 ps; drop VDD 2.41% and VSS 2.91% at 1.25
+times (162.4 mW); 90,310 cells in the tool's count, 104,778 on the final database; SLVT 3.6%;
+DRC and LVS pass; mutants 27 of 30 and 18 of 20; floorplan rules pass (channels 39.3%, 63.1%,
+62.5%, 52.2%); scan shift 16 chains and 788 shifts, four-state, SINR latency 15 cycles, reset
+sample settling 512.3 ps; Liberty check PASS at SS and FF (within 0.17 ps of setup and 0.04 ps
+of hold, ``axil_thru`` within 0.01 ps). With the views committed, ``--only rebuilt`` passes 5 of
+5 (``r79-recheck``).
