@@ -17,15 +17,17 @@ the same cell name, has its layout closed: on the layout of run `r73`, with its 
 record committed at 425d9b6, `signoff run signoff/walnut_llr_4lane.toml --release` gives
 `SIGNOFF PASS walnut_llr_4lane` (`r73-recheck`) against the testbench of that time.
 
-The locked testbench has since gained five cases that releases 1.0 and 1.1 and the layout of
-`r73` fail: a core reset or an MBIST run inside a set, or after the ingress took a slot's start
-whose first set the loader had not taken (both streams can stop for good), a start of slot after
-a whole RE and before `smp_tlast`, and a second set for a group right behind the first. The RTL
-is mended in the sources from which every slice is built, and the control reset's paths to the
-AXI4-Lite handshake outputs are timed from release 1.2 on (review rows E1 to E5 in
+The locked testbench has since gained cases that releases 1.0 and 1.1 and the layout of `r73`
+fail: a core reset or an MBIST run inside a set, or after the ingress took the starts of one or
+two slots whose first sets the loader had not taken (both streams can stop for good), a slot
+after an idle reset that reuses the last slot's number, a start of slot after a whole RE and
+before `smp_tlast`, and a second set for a group right behind the first. The RTL is mended in
+the sources from which every slice is built, and the control reset's paths to the AXI4-Lite
+handshake outputs are timed from release 1.2 on (review rows E1 to E6 in
 `doc/design_review.rst`). The mend goes into release 1.2 (two lanes, `make release-1.2`) and
-release 2.0 (four lanes, `make release-2.0`); neither has been made, so no layout of the mended
-design is signed off yet. Releases 1.0 and 1.1 stay as they were signed off, and they fail these
+release 2.0 (four lanes, `make release-2.0`). Their layouts of the mended RTL are `r78` and
+`r79` (see Release 1.2 layout and Four-lane derivative); neither release run from an empty build
+folder has been made. Releases 1.0 and 1.1 stay as they were signed off, and they fail these
 cases.
 
 ![Cells by unit](doc/figures/units.png)
