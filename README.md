@@ -185,31 +185,37 @@ checks of the mended sources without the release 1.1 patch (`make function`), wi
 
 ### Release 1.2 layout
 
-`r77`: a fresh clone of 3d9cf51 with an empty build folder, `make two-lane-signoff
-SIGNOFF_FLAGS=--record` on 8 threads; its sign-off run at b1b96f4 and its views, written
-again with the derivative's view patches, at c79944a, every stage before them up to date.
-Its views are in `views/two_lane/`, which the `rebuilt` entries of `signoff/walnut_llr_v1_2.toml`
-name; the run record is `runs/stream-mend.rst`.
+`r78`: a fresh clone of dac4a37 with an empty build folder, brought to bb872db (the soft blockage
+down channel 1) before its floorplan ran again; `make two-lane-grt`, then `make two-lane-final`
+once the derivative's detailed route had ended, then `make two-lane-signoff
+SIGNOFF_FLAGS=--record`, on 8 threads. Its views are in `views/two_lane/`, which the `rebuilt`
+entries of `signoff/walnut_llr_v1_2.toml` name; the run record is `runs/stream-mend.rst`.
 
-| Target | Specification | Measured on `r77` |
+![Release 1.2, cells by unit](doc/figures/two_lane/units.png)
+
+The picture is the final layout of run `r78-final` (273.186 x 136.350 um), drawn by
+`scripts/unit_picture.py` as above: channel 1, between the second and third weight macros, keeps
+its 4 um soft strip free of logic. The drop maps of `r78`'s sign-off run are
+`doc/figures/two_lane/drop_VDD.png` and `drop_VSS.png`.
+
+| Target | Specification | Measured on `r78` |
 |---|---|---|
-| Clock, setup | 889 ps at SS, every mode | +3.4 ps at SS in func, mbist and capture, +158.7 ps in shift; +124.2 ps at TT, +163.4 ps at FF |
-| Clock, hold | no negative slack | +14.6 / +8.6 / +4.0 ps at SS / TT / FF |
-| Clock tree | clock-pin slew at most 60 ps; port registers within 44.45 ps of the mean | slew 33.2 ps; worst port skew 41.9 ps |
-| Static drop | 3% per rail at 1.25 x | VDD 1.98%, VSS 2.29% at 1.25 x, 141.9 mW |
-| Cells | about 50,000 (ceiling 100,000) | 75,660 in sign-off's count, 83,174 on the final database (10,907 um2, 55.5% of the free rows), SLVT 4.0% |
-| Routing, DRC, LVS | clean | 0 router markers (59 min, 31.8 GB peak on 8 threads); DRC and LVS pass |
-| Bench, gate simulation, coverage | pass | 16 of 16, every gate simulation, coverage pass; mutants open (Status) |
-| Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 8,412 flops on 16 chains, 658 shifts; known from cycle 16 of reset; 15 cycles |
-| Liberty views | within 3 ps of the block | pass: every group within 0.04 ps of setup and 0.11 ps of hold at SS and FF, `axil_thru` within 0.00 ps (views of c79944a) |
-| Regions | at most 65% | miss: channel 1 at 66.1% (55.9% at placement); the others up to 61.1% |
+| Clock, setup | 889 ps at SS, every mode | +3.3 ps at SS in func, mbist and capture, +209.4 ps in shift; +97.2 ps at TT, +132.5 ps at FF |
+| Clock, hold | no negative slack | +22.3 / +12.9 / +5.3 ps at SS / TT / FF |
+| Clock tree | clock-pin slew at most 60 ps; port registers within 44.45 ps of the mean | slew 31.4 ps; port skew `clk` 28.8 / 24.6 / 21.7 ps at SS / TT / FF, `ctl_clk` 6.8 / 5.5 / 4.8 ps, `tck` 10.5 / 8.6 / 7.7 ps |
+| Static drop | 3% per rail at 1.25 x | VDD 1.99%, VSS 2.28% at 1.25 x, 141.5 mW |
+| Cells | about 50,000 (ceiling 100,000) | 70,512 in sign-off's count, 82,218 on the final database (10,662 um2, 55.0% of the free rows), SLVT 2.9% |
+| Routing, DRC, LVS | clean | 0 router markers (56 min, 31.4 GB peak on 8 threads); DRC and LVS pass |
+| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16, 24 of 24 gate simulations, 98.5% of lines and 96.4% of branches, mutants 27 of 30 and 18 of 20 |
+| Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 16 chains, 663 shifts; known from cycle 16 of reset; 15 cycles |
+| Liberty views | within 3 ps of the block | pass: every group within 0.05 ps of setup and 0.04 ps of hold at SS and FF, `axil_thru` within 0.01 ps |
+| Regions | at most 65%, no row under 14 um beside a macro | densities pass (channel 1 at 49.2%, the others up to 61.6%); miss: 654 rows of 12 um in channels 0 and 3, whose 16.0 um left 12 um between the halos |
 
-The run's verdict was `SIGNOFF FAIL walnut_llr_v1_2: 25 passed; failed: gatesim, rebuilt; open:
-mutants`: `gatesim` passed all its simulations and failed on its pending row, which the run read
-before the row was removed, and `rebuilt` because the views were not yet committed. Both are
-checked again on the same layout in `r77-recheck`: `gatesim` 24 of 24 and, with the views
-committed, `rebuilt` 5 of 5 pass. 1.2 is not released: the
-mutant check stays open and channel 1 passes 65%.
+The run's verdict was `SIGNOFF FAIL walnut_llr_v1_2: 27 passed; failed: rebuilt`, because the
+views were not yet committed; with them committed, `--only rebuilt` passes 5 of 5
+(`r78-recheck`). The layout misses the architecture's 14 um row minimum in the outer channels.
+`two_lane/floorplan.patch` now keeps four channels of 18.2 um with the soft strip, which the next
+layout (`r80`) takes; see Status.
 
 ### Release 1.0
 
