@@ -184,6 +184,13 @@ r79-cts           205c89e  clock tree    +13.9     0         n/r        n/r     
 r79-grt           205c89e  global route  -5.6      -0.019    n/r        0         n/r     104,628  13,662      n/r             [16]
 r79-route         205c89e  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [16]
 r79-eco           205c89e  ECO           +10.5     0         +3.6       n/r       n/r     n/r      n/r         n/r             [16]
+r78               69d67e6  sign-off      +3.3      n/r       +5.3       n/r       0       82,218   10,662      1.99% / 2.28%   [16]
+r78-recheck       7d770cb  sign-off      n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
+r78-release       7d770cb  sign-off      +3.3      n/r       +5.3       n/r       0       82,218   10,662      n/r             [16]
+r79               69d67e6  sign-off      +18.4     n/r       +3.6       n/r       0       104,778  13,669      2.41% / 2.91%   [16]
+r79-recheck       da1622c  sign-off      n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
+r79-release       da1622c  sign-off      +18.4     n/r       +3.6       n/r       0       104,778  13,669      n/r             [16]
+r80-place         b8ad4ef  placement     +16.3     0         n/r        n/r       n/r     75,349   9,807       n/r             [16]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -310,4 +317,10 @@ detailed route ran at a time (``r79``: 1 h 6 min, 37.7 GB; ``r78``: 56 min, 31.4
 threads each). Hold in their tree and global-route rows is not read (n/r): the stage summaries
 give it before the ECO stage's repair. ``r78-place2``'s drop is the placement estimate, which read
 ``r77`` at 3.30% / 2.62% against its sign-off 1.98% / 2.29%.
+The sign-off rows of ``r78`` and ``r79`` give the run of ``make two-lane-signoff`` or (``r79``,
+whose first run was killed for memory) ``signoff run --record`` on the layout, with the sign-off
+drop at 1.25 times, at the commit where the clone stood. ``r78-recheck`` and
+``r79-recheck`` are ``--only rebuilt`` once the views were committed, and ``r78-release`` and
+``r79-release`` ``signoff run --release`` in the same clones at that commit. ``r80`` is a fresh
+clone of ``b8ad4ef`` with an empty build folder (four channels of 18.2 um with the soft strip).
 

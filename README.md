@@ -165,8 +165,8 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, pa
 |---|---|---|---|---|
 | 1.0 | 3b1b95c | the design as frozen, every stage from RTL to GDS and the hand-off views (`make signoff`) | `SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`, and every project check passing | r53-release |
 | 1.1 | 6948624 | 1.0 with the control reset asserted one `ctl_clk` edge after `ctl_rst_n` falls, as a functional ECO on the 1.0 layout (`make release-1.1`) | `SIGNOFF PASS walnut_llr_eco: 31 passed; not applicable: antenna, levels, faults` with `--release`, and every project check on the ECO layout passing | r60 |
-| 1.2 | not made | 1.1 with the stream mend and the control reset's timing (`eco/control-reset.patch`), two lanes, laid out from RTL with the 1.0 flow and outline (`make release-1.2`, configuration `signoff/walnut_llr_v1_2.toml`) | not released: `r77`'s run passes every timing, power, DRC, LVS and simulation check, with the mutant check open and channel 1 at 66.1% (see Release 1.2 layout) | r77 |
-| 2.0 | not made | the four-lane derivative of 1.2 (`make release-2.0`) | none yet | r76 (first layout of the mended RTL) |
+| 1.2 | not made | 1.1 with the stream mend and the control reset's timing (`eco/control-reset.patch`), two lanes, laid out from RTL with the 1.0 flow and outline and a soft blockage down channel 1 (`make release-1.2`, configuration `signoff/walnut_llr_v1_2.toml`) | not released: on `r78`'s layout the tool gives `SIGNOFF PASS walnut_llr_v1_2: 29 passed` under `--release` (`r78-release`), but the floorplan rules miss the 14 um row minimum in channels 0 and 3 (see Release 1.2 layout) | r78 |
+| 2.0 | RELEASE_20_COMMIT | the four-lane derivative of 1.2 (`make release-2.0`) | RELEASE_20_VERDICT | r79 |
 
 Releases 1.0 and 1.1 fail the bench runs `framing`, `late_groups`, `core_reset`, `mbist_axil`
 and `mbist_tap` of the present locked testbench, at the cases added after 1.1, and 1.1 leaves
@@ -447,6 +447,15 @@ clean checkout of 3b1b95c, and every sign-off figure equals that of `r50-signoff
 
 Open:
 
+- Release 1.2: its layout `r78` carries the mend and passes the sign-off command under
+  `--release`, but its outer channels of 16.0 um leave 12 um of rows between the halos, under
+  the architecture's 14 um minimum. `two_lane/floorplan.patch` now keeps four channels of 18.2 um
+  with the 4 um soft strip down channel 1; a layout with it (`r80`) is R80_STATUS. `make
+  release-1.2` from a fresh clone, on a layout without the miss, is still to be made.
+- The mended resynchronization marks as lost the number of a start of slot whose first set the
+  loader took but had not opened when the reset came (its header waiting for a buffer, or its RE
+  queued behind another). By the interface's slot order that number differs from the next first
+  set that comes after the reset, so no slot is lost by it; no bench run checks that reasoning.
 - Mutants: the check passes on the mended RTL in every configuration, 27 of 30 caught (26
   asked) and 18 of 20 of the control group (14 asked), `r78-function`. One survivor sits in the
   mended logic: the reset of the ingress's `extra_pending` stuck off (a reset while the zero RE
