@@ -346,3 +346,26 @@ DRC and LVS pass; mutants 27 of 30 and 18 of 20; floorplan rules pass (channels 
 sample settling 512.3 ps; Liberty check PASS at SS and FF (within 0.17 ps of setup and 0.04 ps
 of hold, ``axil_thru`` within 0.01 ps). With the views committed, ``--only rebuilt`` passes 5 of
 5 (``r79-recheck``).
+
+``r78``: detailed route 56 min at 31.4 GB on 8 threads, 0 markers, once ``r79``'s route had
+ended. ECO stage: setup +2.5 ps to +3.3 ps at SS, hold at FF -2.3 ps to +5.3 ps. Sign-off run of
+``make two-lane-signoff SIGNOFF_FLAGS=--record``: ``SIGNOFF FAIL walnut_llr_v1_2: 27 passed;
+failed: rebuilt``, the views not yet committed. Setup +3.3 ps at SS (func, mbist, capture),
++209.4 ps in shift, +97.2 ps at TT, +132.5 ps at FF; hold +22.3 / +12.9 / +5.3 ps; port skew
+``clk`` 28.8 / 24.6 / 21.7 ps; clock-pin slew 31.4 ps; drop VDD 1.99% and VSS 2.28% at 1.25 times
+(141.5 mW), at the SINR tables (the placement estimate's 4.06% did not hold); 70,512 cells in
+the tool's count, 82,218 on the final database; SLVT 2.9%; DRC and LVS pass; scan shift 16
+chains and 663 shifts, four-state, SINR latency 15 cycles; Liberty check PASS at SS and FF
+(within 0.05 ps of setup and 0.04 ps of hold). With the views committed, ``--only rebuilt``
+passes 5 of 5 (``r78-recheck``), and ``signoff run --release`` gives ``SIGNOFF PASS
+walnut_llr_v1_2: 29 passed; not applicable: lock, frozen, antenna, levels, faults``
+(``r78-release``). ``r79-release`` likewise gives ``SIGNOFF PASS walnut_llr_4lane: 29 passed``.
+
+The floorplan rules on ``r78-final`` pass every density (channels 42.3%, 49.2%, 60.9% and 57.4%)
+but fail the row rule: 654 rows under 14 um. The outer channels of 16.0 um leave 12 um between
+the 2 um halos, and the architecture leaves no row narrower than 14 um beside a macro. The
+widths were chosen from the densities alone, and the rule was not checked on the floorplan
+before the run went on. ``two_lane/floorplan.patch`` now keeps four channels of 18.2 um with the
+4 um strip (``b8ad4ef``). ``r80``, a fresh clone of that commit, passes every floorplan rule
+after placement, with channel 1 at 39.1% (465 um2, against 665 um2 on ``r77``) and setup
++16.3 ps.
