@@ -414,9 +414,9 @@ Four-lane slice, release 2.0
 ============================
 
 The four-lane slice is to be handed off as release 2.0, with the stream mend and the control
-reset's timing. It is not yet released: its latest layout, ``r76``, is the first of the mended
-RTL, and its sign-off leaves the mutant check open and one region's density missed (README). The figures below are that layout's, and the committed views
-are its views. What the sections above say of the two-lane
+reset's timing. Its layout ``r79`` carries the mended RTL and passes the sign-off command under
+``--release`` and every project check (README, which gives the release's state). The figures
+below are that layout's, and the committed views are its views. What the sections above say of the two-lane
 slice holds for it, with the differences below.
 
 Pins
@@ -438,9 +438,9 @@ South  control, TAP, scan, clock  149   x = 0 to 292.302
 
 The port budgets, the drive and load that the block assumes at its ports, the clocks and the
 resets are those of Pins and budgets, Clocks and Resets above. The 16 scan chains of the
-``r76`` final netlist are listed in ``scan_chains_4lane.rst`` (10,517 flops). The port registers
-of ``r76`` stand within 23.7 ps of the mean clock arrival at SS and 21.0 ps at FF (``clk``),
-11.5 and 9.1 ps (``ctl_clk``), against the budget's 44.45 and 88.9 ps.
+``r79`` final netlist are listed in ``scan_chains_4lane.rst`` (10,518 flops). The port registers
+of ``r79`` stand within 20.2 ps of the mean clock arrival at SS and 12.3 ps at FF (``clk``),
+6.6 and 4.5 ps (``ctl_clk``), against the budget's 44.45 and 88.9 ps.
 
 Views
 -----
@@ -448,9 +448,9 @@ Views
 ``make four-lane-views`` writes the views of the derivative's final database into
 ``build/four_lane/views``: the GDS, the LEF abstract, a pair of Liberty models for SS and a pair
 for FF, the netlist, one SPEF per corner and the SDC of each mode, in the same sessions as the
-two-lane views. The LEF abstract and the four Liberty models of ``r76-final`` are committed
+two-lane views. The LEF abstract and the four Liberty models of ``r79-final`` are committed
 under ``views/four_lane/``, each naming its run in its first line, and sign-off compares them
-with the views built again (``rebuilt``). The release layout's views will replace them. The GDS,
+with the views built again (``rebuilt``). The GDS,
 netlist, SPEF and SDC files are built by make and not committed.
 
 The four-lane Liberty models differ from the two-lane ones in how their output arcs are made.
@@ -464,24 +464,24 @@ setup and the early one for hold. ``make liberty-check`` in the copy (run by the
 compares them with the block at each corner. On ``r64``'s database the models of the first pass
 differed by up to 5.98 ps (``smp_out`` hold at FF) against the check's 3 ps, and the measured arcs
 brought every port group within 0.21 ps at SS and 0.09 ps at FF. On ``r73``'s layout every group
-was within 0.31 ps. On ``r76``'s, whose views these are, every group is within 0.31 ps at SS and
-0.04 ps at FF, the paths from ``ctl_rst_n`` to the five handshake outputs (timed since the control
-reset patch, and judged apart as ``axil_thru``) within 0.05 ps. Those five arcs are combinational
+was within 0.31 ps. On ``r79``'s, whose views these are, every group is within 0.17 ps of setup
+and 0.04 ps of hold at SS and FF, the paths from ``ctl_rst_n`` to the five handshake outputs
+(timed since the control reset patch, and judged apart as ``axil_thru``) within 0.01 ps. Those five arcs are combinational
 in the views: the chip times them from its ``ctl_rst_n`` flop to its master's inputs.
 
 Power and drop
 --------------
 
-At the power virus ``r76`` draws 162.6 mW (``r64``: 162.8 mW), of which about 106 mW lie in the
+At the power virus ``r79`` draws 162.4 mW (``r64``: 162.8 mW), of which about 106 mW lie in the
 macros (their Liberty power and the estimates). The bumps stand at x = 46.151 + 50i (i = 0 to 4) and
 y = 23.035 + 50j (j = 0 to 2) um, 8 VDD and 7 VSS, and ``signoff/bump_sources_4lane.toml`` gives
-the feed points on the M9 straps under each pad. Static drop of ``r76``'s sign-off run per rail:
+the feed points on the M9 straps under each pad. Static drop of ``r79``'s sign-off run per rail:
 
 ====== ============ ============ ============== ================================== ===================================
 Rail   1 x power    1.25 x       Limit (1.25 x) Worst at (um)                      Picture
 ====== ============ ============ ============== ================================== ===================================
-VDD    1.78%        2.22%        3%             (196.7, 113.7), a clock buffer     ``figures/four_lane/drop_VDD.png``
-VSS    2.34%        2.92%        3%             (248.6, 27.5), macro clock buffer  ``figures/four_lane/drop_VSS.png``
+VDD    1.93%        2.41%        3%             (262.4, 43.5), a filler cell       ``figures/four_lane/drop_VDD.png``
+VSS    2.33%        2.91%        3%             (262.5, 43.7), a clock buffer      ``figures/four_lane/drop_VSS.png``
 ====== ============ ============ ============== ================================== ===================================
 
 ``r68``'s VSS miss (3.21% at 1.25 x, at two clock buffers on the ends of their rows' rails beside

@@ -1421,8 +1421,10 @@ global route's pin access left out after a crash of the tool (``r71``), VSS drop
 missed by 1.6 ps on the sample port; the ECO's slower clock cells for that port's early register
 closed it (``r73``: setup +10.7 ps, hold +2.8 ps, VDD 2.41% and VSS 2.75% at 1.25 times), and the
 sign-off command with ``--release`` was run on that layout. That layout carries the RTL before
-the stream mend. ``r76`` is the first layout of the mended RTL (setup +21.7 ps, hold +3.2 ps, VSS
-2.92% at 1.25 times); it misses one region's density, and the mutant check stays open (``runs/stream-mend.rst``). The release run from RTL has not been made. The record of the closure gives the figures. The rows marked approximate above
+the stream mend. ``r76`` was the first layout of the mended RTL and missed channel 1's density
+(65.4%). ``r79`` carries the mend of review row E6 and channels of 19, 30, 28 and 19 um (setup
++18.4 ps, hold +3.6 ps, VDD 2.41% and VSS 2.91% at 1.25 times, channel 1 at 63.1%) and passes the
+sign-off command under ``--release`` (``runs/stream-mend.rst``). The record of the closure gives the figures. The rows marked approximate above
 are the plan's and stand as written.
 
 
