@@ -190,6 +190,7 @@ r78-release       7d770cb  sign-off      +3.3      n/r       +5.3       n/r     
 r79               69d67e6  sign-off      +18.4     n/r       +3.6       n/r       0       104,778  13,669      2.41% / 2.91%   [16]
 r79-recheck       da1622c  sign-off      n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
 r79-release       da1622c  sign-off      +18.4     n/r       +3.6       n/r       0       104,778  13,669      n/r             [16]
+r81-release       ef41d3d  sign-off      +18.4     n/r       +3.6       n/r       0       104,778  13,669      2.41% / 2.91%   [16]
 r80-place         b8ad4ef  placement     +16.3     0         n/r        n/r       n/r     75,349   9,807       n/r             [16]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
@@ -323,4 +324,6 @@ drop at 1.25 times, at the commit where the clone stood. ``r78-recheck`` and
 ``r79-recheck`` are ``--only rebuilt`` once the views were committed, and ``r78-release`` and
 ``r79-release`` ``signoff run --release`` in the same clones at that commit. ``r80`` is a fresh
 clone of ``b8ad4ef`` with an empty build folder (four channels of 18.2 um with the soft strip).
+``r81-release`` is ``make release-2.0`` in ``r79``'s clone at ``ef41d3d``, where every stage
+stood up to date: release 2.0.
 

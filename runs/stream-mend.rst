@@ -369,3 +369,11 @@ before the run went on. ``two_lane/floorplan.patch`` now keeps four channels of 
 4 um strip (``b8ad4ef``). ``r80``, a fresh clone of that commit, passes every floorplan rule
 after placement, with channel 1 at 39.1% (465 um2, against 665 um2 on ``r77``) and setup
 +16.3 ps.
+
+``r81-release``: ``make release-2.0`` in ``r79``'s clone at ``ef41d3d``, with the views of
+``r79-final`` committed. Every stage stood up to date (built from an empty build folder at
+``205c89e``, whose four-lane stage inputs equal ``ef41d3d``'s); the views were written again and
+equal the committed ones; the sign-off run under ``--release`` gave ``SIGNOFF PASS
+walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults``; the own
+checks, the port-path report and the pictures ran, the pictures and the scan chain table equal
+to the committed ones; the target exited 0 after 32 min. This is release 2.0.

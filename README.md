@@ -25,10 +25,12 @@ before `smp_tlast`, and a second set for a group right behind the first. The RTL
 the sources from which every slice is built, and the control reset's paths to the AXI4-Lite
 handshake outputs are timed from release 1.2 on (review rows E1 to E6 in
 `doc/design_review.rst`). The mend goes into release 1.2 (two lanes, `make release-1.2`) and
-release 2.0 (four lanes, `make release-2.0`). Their layouts of the mended RTL are `r78` and
-`r79` (see Release 1.2 layout and Four-lane derivative); neither release run from an empty build
-folder has been made. Releases 1.0 and 1.1 stay as they were signed off, and they fail these
-cases.
+release 2.0 (four lanes, `make release-2.0`). Release 2.0 is commit ef41d3d: `make
+release-2.0` there (`r81-release`), on the stages that `r79` built from an empty build folder at
+205c89e with the same stage inputs, gave `SIGNOFF PASS walnut_llr_4lane` under `--release` with
+every project check passing. Release 1.2 is not made: its layout `r78` passes the sign-off
+command under `--release` but misses the architecture's 14 um row minimum (see Release 1.2
+layout). Releases 1.0 and 1.1 stay as they were signed off, and they fail these cases.
 
 ![Cells by unit](doc/figures/units.png)
 
@@ -166,7 +168,7 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, pa
 | 1.0 | 3b1b95c | the design as frozen, every stage from RTL to GDS and the hand-off views (`make signoff`) | `SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`, and every project check passing | r53-release |
 | 1.1 | 6948624 | 1.0 with the control reset asserted one `ctl_clk` edge after `ctl_rst_n` falls, as a functional ECO on the 1.0 layout (`make release-1.1`) | `SIGNOFF PASS walnut_llr_eco: 31 passed; not applicable: antenna, levels, faults` with `--release`, and every project check on the ECO layout passing | r60 |
 | 1.2 | not made | 1.1 with the stream mend and the control reset's timing (`eco/control-reset.patch`), two lanes, laid out from RTL with the 1.0 flow and outline and a soft blockage down channel 1 (`make release-1.2`, configuration `signoff/walnut_llr_v1_2.toml`) | not released: on `r78`'s layout the tool gives `SIGNOFF PASS walnut_llr_v1_2: 29 passed` under `--release` (`r78-release`), but the floorplan rules miss the 14 um row minimum in channels 0 and 3 (see Release 1.2 layout) | r78 |
-| 2.0 | RELEASE_20_COMMIT | the four-lane derivative of 1.2 (`make release-2.0`) | RELEASE_20_VERDICT | r79 |
+| 2.0 | ef41d3d | the four-lane derivative of 1.2, with the stream mend (`make release-2.0`, configuration `signoff/walnut_llr_4lane.toml`) | `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r79, r81-release |
 
 Releases 1.0 and 1.1 fail the bench runs `framing`, `late_groups`, `core_reset`, `mbist_axil`
 and `mbist_tap` of the present locked testbench, at the cases added after 1.1, and 1.1 leaves
@@ -285,7 +287,7 @@ those and of the new net in blue, over the orange where they are the same. Every
 The seventh pass released 1.1 first at bd31234, with every net routed again and not signed off
 (`SIGNOFF OPEN`, the goal on rerouted nets missed); that commit is superseded by 6948624.
 
-## Four-lane derivative, release 2.0 (not released)
+## Four-lane derivative, release 2.0
 
 The derivative is release 1.1 with `LANES` = 4: lane k computes layer k in one pass of eight
 cycles, so one slice carries 140.6 M RE/s against a carrier's 91.7 M and the chip needs eight
@@ -316,8 +318,13 @@ sign-off run of that target was killed by the out-of-memory killer beside releas
 route and was run again alone in the same clone (`signoff run signoff/walnut_llr_4lane.toml
 --record`): `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: rebuilt`, only because its views
 were not yet committed. With them committed, `--only rebuilt` passes 5 of 5 (`r79-recheck`).
-Every own check passes, the floorplan rules included. The record is `runs/stream-mend.rst`; the
-closure of the layouts before the mend is `runs/four-lane-closure.rst`.
+Every own check passes, the floorplan rules included. In the same clone at ef41d3d, with the
+views committed, `make release-2.0` (`r81-release`, 32 min: every stage up to date, the views
+written again equal to the committed ones, the sign-off run under `--release`, every own check,
+the port-path report and the pictures, which came out equal to the committed ones) gave
+`SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels,
+faults` and exited 0: release 2.0. The record is `runs/stream-mend.rst`; the closure of the
+layouts before the mend is `runs/four-lane-closure.rst`.
 
 ![Four-lane slice, cells by unit](doc/figures/four_lane/units.png)
 
@@ -343,7 +350,7 @@ channel 1. The drop maps of `r79`'s sign-off run are `doc/figures/four_lane/drop
 | Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16 bench items and 24 of 24 gate simulations; 98.5% of lines, 96.3% of branches; mutants 27 of 30 and 18 of 20 |
 | Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,518 flops on 16 chains, 788 shifts; known from cycle 16 of reset; 15 cycles |
 | Liberty views | within 3 ps of the block | pass at SS and FF: every group within 0.17 ps of setup and 0.04 ps of hold, `axil_thru` within 0.01 ps |
-| Sign-off | SIGNOFF PASS under `--release` | see the release check below |
+| Sign-off | SIGNOFF PASS under `--release` | `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (`r81-release`, `make release-2.0` at ef41d3d) |
 
 The hand-off views of the derivative are in `views/four_lane/` (LEF, Liberty at SS and FF, each
 with its early companion), from `r79-final`, which the `rebuilt` entries of the sign-off
@@ -387,9 +394,6 @@ inputs' hold and the tree stage's delay cells on their port nets before the stag
 
 Open for the derivative:
 
-- The release run itself: `make release-2.0` in a fresh clone with an empty build folder, from
-  RTL to `SIGNOFF PASS` under `--release`. `r79`'s layout with its views committed is the
-  layout that such a run rebuilds; the check under `--release` on it is recorded below.
 - The Liberty check passes on `r79`. Paths from `ctl_rst_n` to the five handshake outputs are
   judged in rows of their own (`axil_thru`) against constraints without the clock reconvergence
   credit, which the block's timer gives only to paths that a register launches or captures, and
