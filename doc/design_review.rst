@@ -295,7 +295,8 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        both streams idle and the slot number reused)
      - fails on the RTL of ``r76`` and ``r77`` at two lanes (``core_reset`` ends on its watchdog
        at core cycle 31,296; the second case was not run alone here); passes on the mended RTL at
-       two and four lanes, with every other run (``r78-function``)
+       two and four lanes, with every other run (``r78-function``), and on the synthesized and
+       final netlists of ``r78`` and ``r79`` (gate simulation 24 of 24 in each sign-off run)
    * - E7
      - With ``rst_n`` and ``ctl_rst_n`` low at the same time the block cannot tell the reset from
        power-up, so it clears its place in the weight stream and the slot numbers that the
