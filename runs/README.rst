@@ -192,6 +192,8 @@ r79-recheck       da1622c  sign-off      n/r       n/r       n/r        n/r     
 r79-release       da1622c  sign-off      +18.4     n/r       +3.6       n/r       0       104,778  13,669      n/r             [16]
 r81-release       ef41d3d  sign-off      +18.4     n/r       +3.6       n/r       0       104,778  13,669      2.41% / 2.91%   [16]
 r80-place         b8ad4ef  placement     +16.3     0         n/r        n/r       n/r     75,349   9,807       n/r             [16]
+r80-cts           b8ad4ef  clock tree    +14.4     0         n/r        n/r       n/r     79,974   10,436      n/r             [16]
+r80-grt           b8ad4ef  global route  +9.9      0         n/r        0         n/r     82,303   10,682      n/r             [16]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,

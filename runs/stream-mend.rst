@@ -377,3 +377,10 @@ equal the committed ones; the sign-off run under ``--release`` gave ``SIGNOFF PA
 walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults``; the own
 checks, the port-path report and the pictures ran, the pictures and the scan chain table equal
 to the committed ones; the target exited 0 after 32 min. This is release 2.0.
+``r80-grt``: setup +9.9 ps at SS after the global route's repair, no overflow, 82,303 cells.
+The floorplan rules on its global-route database pass the rows (none under 14 um) and every
+density (channels 41.6%, 45.4%, 59.9% and 50.6%, south 61.7%, east 56.8%). The supply rule fails
+there (14,210 pins of tree and repair cells off VDD and VSS); it passed on the final databases
+of ``r78`` and ``r79``, and the global-route databases of those runs were not checked. ``r80``
+was not routed in this stop: the detailed route, ECO, final stage, views and sign-off of release
+1.2 on it come next.

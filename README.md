@@ -457,8 +457,9 @@ Open:
   `--release`, but its outer channels of 16.0 um leave 12 um of rows between the halos, under
   the architecture's 14 um minimum. `two_lane/floorplan.patch` now keeps four channels of 18.2 um
   with the 4 um soft strip down channel 1. `r80`, a fresh clone of b8ad4ef, passes every
-  floorplan rule after placement (channel 1 at 39.1%, setup +16.3 ps); it ran up to global route
-  in this stop and was not routed (see `runs/stream-mend.rst`). `make release-1.2` from a fresh
+  floorplan rule's densities and rows after placement (channel 1 at 39.1%, setup +16.3 ps) and
+  after global route (channel 1 at 45.4%, setup +9.9 ps at SS, no overflow); it was not routed
+  in this stop (see `runs/stream-mend.rst`). `make release-1.2` from a fresh
   clone, on a layout without the miss, is still to be made.
 - The mended resynchronization marks as lost the number of a start of slot whose first set the
   loader took but had not opened when the reset came (its header waiting for a buffer, or its RE
