@@ -201,7 +201,7 @@ min, 1.0 views 1 h 32 min, ECO route 2 h 0 min, ECO views 2 h 10 min). Its lines
 
    SIGNOFF PASS walnut_llr: 29 passed; not applicable: lock, frozen, antenna, levels, faults
    SIGNOFF PASS walnut_llr_eco: 30 passed; not applicable: lock, antenna, levels, faults
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the tool found no lock folder beside the clone, so nothing was compared)
    placed u_ctl_rst_sync/eco__4_ OA31x2_ASAP7_75t_L at (177.606, 12.960) R0
    placed u_ctl_rst_sync/rst_n_sampled$_DFF_P_ SDFHx1_ASAP7_75t_L at (173.232, 16.740) R0
    eco route round 1: 2 new router-check markers
