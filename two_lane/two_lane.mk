@@ -9,10 +9,11 @@ TWO_LANE_BUILD = $(OUT)/two_lane
 TWO_LANE_SOURCE = $(TWO_LANE_BUILD)/source
 TWO_LANE_COPIED = Makefile rtl tb flow scripts macros eco four_lane two_lane
 # The release 1.1 patch, the control reset's timing, the derivative's Liberty views (every output
-# arc measured at the port, the five combinational arcs from ctl_rst_n included), and channel
-# widths of their own, wider where the placer draws the most logic
+# arc measured at the port, the five combinational arcs from ctl_rst_n included), channel
+# widths of their own, wider where the placer draws the most logic, and delay cells in front of
+# the endpoints that the ECO stage's threshold swaps leave under the hold margin
 TWO_LANE_PATCHES = $(ECO_PATCHES) $(FOUR_LANE_DIR)/views.patch $(FOUR_LANE_DIR)/views-through.patch \
-  $(TWO_LANE_DIR)/floorplan.patch
+  $(TWO_LANE_DIR)/floorplan.patch $(TWO_LANE_DIR)/hold-buffers.patch
 TWO_LANE_CONFIG = signoff/walnut_llr_v1_2.toml
 TWO_LANE_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_v1_2
 TWO_LANE_VIEW_RUN ?= r80-final
