@@ -355,7 +355,11 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
      - pass: the weight port's paths are not among the five worst ``clk`` paths at SS in
        ``r64-signoff`` (the fifth is +17.8 ps); the worst is the sample port at +7.5 ps. On
        ``r68-signoff`` the ``wgt`` inputs read +20.1 ps at SS and the sample port +2.1 ps; on
-       ``r73`` +28.2 ps and +10.7 ps
+       ``r73`` +28.2 ps and +10.7 ps. Hold on the same fan-out is a miss on release 1.2's ``r80``: ``wgt_tvalid``
+       into the beat register of bit 64 reads -7.2 ps at FF and -0.6 ps at TT
+       (``r80-signoff1``), where the register's clock comes 80 ps after the port reference on a
+       leaf buffer of its own and the shared buffers in front of its enable have 11 ps of setup
+       at SS; not mended (``runs/stream-mend.rst``)
    * - D5
      - Read as written, the rule that an RE is issued when the FIFO has room for three beats lets
        three REs still in flight add six beats to a FIFO with three places left at 256QAM.

@@ -194,6 +194,13 @@ r81-release       ef41d3d  sign-off      +18.4     n/r       +3.6       n/r     
 r80-place         b8ad4ef  placement     +16.3     0         n/r        n/r       n/r     75,349   9,807       n/r             [16]
 r80-cts           b8ad4ef  clock tree    +14.4     0         n/r        n/r       n/r     79,974   10,436      n/r             [16]
 r80-grt           b8ad4ef  global route  +9.9      0         n/r        0         n/r     82,303   10,682      n/r             [16]
+r80-route         3a67c8b  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [16]
+r80-eco1          3a67c8b  ECO           +11.0     0         -12.4      n/r       n/r     82,303   10,682      n/r             [16]
+r80-signoff1      3a67c8b  sign-off      +3.9      n/r       -7.2       n/r       n/r     n/r      n/r         n/r             [16]
+r80-hold1         dbc2c93  ECO           n/r       n/r       n/r        n/r       1342507 n/r      n/r         n/r             [16]
+r80-hold2         b2a089f  ECO           n/r       n/r       n/r        n/r       251     n/r      n/r         n/r             [16]
+r80-hold3         a860065  ECO           n/r       n/r       n/r        n/r       251     n/r      n/r         n/r             [16]
+r80-hold4         61b0d2a  ECO           n/r       n/r       n/r        n/r       525     n/r      n/r         n/r             [16]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -328,4 +335,12 @@ drop at 1.25 times, at the commit where the clone stood. ``r78-recheck`` and
 clone of ``b8ad4ef`` with an empty build folder (four channels of 18.2 um with the soft strip).
 ``r81-release`` is ``make release-2.0`` in ``r79``'s clone at ``ef41d3d``, where every stage
 stood up to date: release 2.0.
+``r80-route`` and ``r80-eco1`` are ``make two-lane-final`` in ``r80``'s clone at ``3a67c8b``;
+the hold of ``r80-eco1`` is the final report's at FF. ``r80-signoff1`` is ``make two-lane-signoff
+SIGNOFF_FLAGS=--record`` on that layout, killed for memory after its power check: setup is the
+tool's worst at SS (func, mbist, capture) and hold its worst at FF, on one endpoint. ``r80-hold1``
+to ``r80-hold4`` are the ECO stage with ``two_lane/hold-buffers.patch`` at the commit named; their
+DRC figure is the router's count inside that stage: at 60% of its first pass when stopped
+(``r80-hold1``), at 90% when ``DRT-1231`` stopped it (``r80-hold2``, ``r80-hold3``), and after
+its second pass (``r80-hold4``). None of them reached the final stage.
 

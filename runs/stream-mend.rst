@@ -380,7 +380,116 @@ to the committed ones; the target exited 0 after 32 min. This is release 2.0.
 ``r80-grt``: setup +9.9 ps at SS after the global route's repair, no overflow, 82,303 cells.
 The floorplan rules on its global-route database pass the rows (none under 14 um) and every
 density (channels 41.6%, 45.4%, 59.9% and 50.6%, south 61.7%, east 56.8%). The supply rule fails
-there (14,210 pins of tree and repair cells off VDD and VSS); it passed on the final databases
-of ``r78`` and ``r79``, and the global-route databases of those runs were not checked. ``r80``
-was not routed in this stop: the detailed route, ECO, final stage, views and sign-off of release
-1.2 on it come next.
+there (14,210 pins of tree and repair cells off VDD and VSS). Traced: the stock flow connects
+the supply pins of cells added after the power grid (tree and repair buffers) only in its final
+report step (``global_connect`` in its ``final_report.tcl``); the global-route database of
+``r80`` after a ``global_connect`` in a scratch session passes the rule with 0 pins off VDD and
+VSS, and every other floorplan rule reads as before.
+
+r80: detailed route, a hold miss after the ECO, and hold buffers
+-----------------------------------------------------------------
+
+``r80-route``: ``make two-lane-final`` in ``r80``'s clone, pulled to ``3a67c8b`` (the views'
+run name only; no stage input changed). The detailed route took 3,353 s (56 min) on 8 threads
+and ended with 0 violations.
+
+``r80-eco1``: the ECO stage of that commit (threshold swaps only) and the final stage. The slow
+round took setup at SS from -6.1 to +11.7 ps with one swap; the fast round took hold at FF from
+-13.8 to -1.2 ps with 11 swaps to RVT; the check at SS took back 2 of them for setup and ended at
+setup +11.0 ps. The final report then read hold -12.4 ps at FF on one endpoint, the loader's
+beat register of bit 64, from the port ``wgt_tvalid``::
+
+   wgt_tvalid (in)                      228.8 ps   external delay 0 against the port reference 219.2 ps
+   input416/Y (BUFx12f, SLVT)           241.9
+   u_wgt_loader/place16488/Y (BUFx6f, SLVT)  256.7
+   u_wgt_loader/_08274_/Y (AO21x1, RVT) 290.6   the register's enable
+   beat_data[64] clock                  299.9   + 8.0 uncertainty - 4.9 hold = 303.0 required
+
+Cause: the register's clock came 80 ps after the port reference. The tree step's leaf split
+(``cts_post.tcl``) gave it a buffer of its own 70.2 um from its leaf driver
+(``clock_leaf_12_buf``), and the long branch to it made it the latest register of ``clk`` at FF.
+The two buffers in front of its enable also drive endpoints 11 ps from their setup limit at SS
+(the ``wgt_tvalid`` paths into the beat register's other bits). The global route's repair had
+stood on this endpoint for 1,650 iterations (20 min) at -23.9 ps against its 15 ps margin and
+ended with ``RSZ-0064``.
+
+``r80-signoff1``: ``make two-lane-signoff SIGNOFF_FLAGS=--record`` on that layout. The tool's
+``slack`` failed on that endpoint alone, in every mode: hold -7.2 ps at FF and -0.6 ps at TT
+(1 of 18,444 endpoints). ``rebuilt`` failed (views not committed). Placement, size, structure,
+grid, design, bench (16 of 16), equiv, coverage, crossings, LVS, macros, gatesim (24 of 24),
+electrical, parasitics, corners and power passed. The run was then killed by the out-of-memory
+killer (its score 800, by design) beside the trial below, before its drop, DRC, mutant and later
+checks; those were not read on this layout.
+
+``r80-eco-trials`` (scratch sessions on the ECO's output, with extracted parasitics, one corner
+each; not committed):
+
+=====================================================  ==============  ============
+Change                                                 setup SS (ps)   hold FF (ps)
+=====================================================  ==============  ============
+none                                                   +11.0           -12.4
+``input416`` to LVT                                    +4.5            -10.6
+``place16488`` to LVT                                  +3.8            -10.2
+``place16488`` to RVT                                  -8.4            -6.6
+``input416`` to LVT, ``place16488`` to RVT             -15.3           -4.7
+both to RVT                                            -27.6           -1.2
+``clock_leaf_12_buf`` to SLVT (earlier capture clock)  +11.0           -9.2
+=====================================================  ==============  ============
+
+No threshold swap meets both. The register's own setup slack at SS is 125.3 ps, so a delay cell
+in front of its D pin delays that endpoint alone. One ``HB1xp67`` inserted there in a scratch
+session, legalized with every other cell fixed (moved 0.2 um), and routed in that session: the
+router's first pass stood at 118 violations at 30% of the die and 181 at 60%, when it was
+stopped to free memory for the flow's own run.
+
+``two_lane/hold-buffers.patch`` adds that step to the ECO stage of release 1.2 alone
+(``flow/scripts/eco_buffer.tcl``): a plan at FF (each endpoint under 2 ps of hold, with at least
+100 ps of setup at FF, gets the smallest of ``HB1xp67`` to ``HB4xp67`` that lifts it over 2 ps),
+then at SS the insertion of each planned cell whose endpoint keeps 3 ps of setup, legalization
+of the new cells alone, and routing of the changed nets. Without a planned cell the step copies
+its input, and the four-lane flow does not apply the patch. On ``r80`` the plan is::
+
+   beat_data[64]   -12.4 ps  setup 266.5 ps at FF  HB2xp67  +5.6 ps after;  setup 72.1 ps at SS
+   beat_data[125]   +0.3 ps  setup 193.7 ps at FF  HB1xp67  +11.6 ps after; setup 22.9 ps at SS
+   beat_data[69]    +0.4 ps  setup 234.7 ps at FF  HB1xp67  +11.6 ps after; setup 21.2 ps at SS
+   beat_data[70]    +0.5 ps  setup 233.4 ps at FF  HB1xp67  +11.6 ps after; setup 18.7 ps at SS
+
+The four cells were legalized within 1.0 um of their registers. The check that every net of two
+or more pins has a wire was seen to fail on a run with the router replaced by a stub (8 nets
+without wires, ``FLW-0932``).
+
+The routing in that session took four tries (``r80-hold1`` to ``r80-hold4``), each a run of
+``make two-lane-final`` in ``r80``'s clone at the commit named; each ran the ECO stage again from
+its start, and the threshold swaps and the plan came out the same each time:
+
+* ``dbc2c93``: the session extracted parasitics before routing. The router's first pass stood at
+  827,572 violations at 30% of the die and 1,342,507 at 60%, on wire ends of nets that it was not
+  routing; stopped. This is the count that ``r25-eco`` and ``r30-eco-trials`` met (857,437), and
+  the one difference from the trial above was the extraction.
+* ``b2a089f``: the routing session reads the plan's parasitics and extracts none. The first pass
+  stood at 117 violations at 30% and 251 at 80%, and stopped at 90% on ``DRT-1231``: the scan
+  enable pin of ``u_sinr_unit/corr[55]``, a net that the ECO did not touch, had no access point.
+* ``a860065``: pin access run once before the router, and the router on those access points
+  (every pin of the block had a preferred access point after it, in a scratch session). It
+  stopped at the same pin and the same point.
+* ``61b0d2a``: a net whose pin stops the router on ``DRT-1231`` loses its wire, gets guides from
+  a global route of the unwired nets, and the router runs again, up to four times. The first
+  attempt stopped on the same pin; its net (``net16778``, 80 guides against 33 before) lost its
+  wire, and the second attempt ran through: its first pass ended at 537 violations and its second
+  at 525. The markers lie where the router reads the other nets' wires back, and those nets have
+  no guides in this session, so the router does not move them. RESULT_PLACEHOLDER
+
+Release 1.2 is therefore not made in this stop. ``two_lane/hold-buffers.patch`` stays in the tree
+and is not applied (``two_lane/two_lane.mk``): with it the flow stops in the ECO stage, and
+without it the flow builds ``r80-eco1``'s layout with its hold miss. The ways on from here, not
+tried:
+
+* route the block again from its guides with the four cells in place: every signal wire
+  destroyed in the ECO session and no guide cleared (the router's whole job again, 56 min on
+  ``r80-route``), followed by the threshold-swap rounds on the new wires;
+* keep the register off a branch of its own at the tree step: the leaf split of ``cts_post.tcl``
+  hung one register 70.2 um from its leaf driver on a buffer of its own, which put its clock
+  80 ps after the port reference; the port paths into it then need more hold delay than the
+  global route's repair found room for;
+* give the global route's hold repair the endpoint: it stood 1,650 iterations on it, although a
+  delay cell in front of the D pin costs only that register's setup (125 ps at SS).

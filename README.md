@@ -29,8 +29,8 @@ release 2.0 (four lanes, `make release-2.0`). Release 2.0 is commit ef41d3d: `ma
 release-2.0` there (`r81-release`), on the stages that `r79` built from an empty build folder at
 205c89e with the same stage inputs, gave `SIGNOFF PASS walnut_llr_4lane` under `--release` with
 every project check passing. Release 1.2 is not made: its layout `r78` passes the sign-off
-command under `--release` but misses the architecture's 14 um row minimum (see Release 1.2
-layout). Releases 1.0 and 1.1 stay as they were signed off, and they fail these cases.
+command under `--release` but misses the architecture's 14 um row minimum, and `r80`, which
+meets it, misses hold at FF by 7.2 ps on one endpoint (see Release 1.2 layout). Releases 1.0 and 1.1 stay as they were signed off, and they fail these cases.
 
 ![Cells by unit](doc/figures/units.png)
 
@@ -169,7 +169,7 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, pa
 |---|---|---|---|---|
 | 1.0 | 3b1b95c | the design as frozen, every stage from RTL to GDS and the hand-off views (`make signoff`) | `SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`, and every project check passing | r53-release |
 | 1.1 | 6948624 | 1.0 with the control reset asserted one `ctl_clk` edge after `ctl_rst_n` falls, as a functional ECO on the 1.0 layout (`make release-1.1`) | `SIGNOFF PASS walnut_llr_eco: 31 passed; not applicable: antenna, levels, faults` with `--release`, and every project check on the ECO layout passing | r60 |
-| 1.2 | not made | 1.1 with the stream mend and the control reset's timing (`eco/control-reset.patch`), two lanes, laid out from RTL with the 1.0 flow and outline and a soft blockage down channel 1 (`make release-1.2`, configuration `signoff/walnut_llr_v1_2.toml`) | not released: on `r78`'s layout the tool gives `SIGNOFF PASS walnut_llr_v1_2: 29 passed` under `--release` (`r78-release`), but the floorplan rules miss the 14 um row minimum in channels 0 and 3 (see Release 1.2 layout) | r78 |
+| 1.2 | not made | 1.1 with the stream mend and the control reset's timing (`eco/control-reset.patch`), two lanes, laid out from RTL with the 1.0 flow and outline and a soft blockage down channel 1 (`make release-1.2`, configuration `signoff/walnut_llr_v1_2.toml`) | not released: on `r78`'s layout the tool gives `SIGNOFF PASS walnut_llr_v1_2: 29 passed` under `--release` (`r78-release`), but the floorplan rules miss the 14 um row minimum in channels 0 and 3; `r80`, with the rows met, fails the tool's `slack` on one hold endpoint (-7.2 ps at FF, -0.6 ps at TT) (see Release 1.2 layout) | r78, r80 |
 | 2.0 | ef41d3d | the four-lane derivative of 1.2, with the stream mend (`make release-2.0`, configuration `signoff/walnut_llr_4lane.toml`) | `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r79, r81-release |
 
 Releases 1.0 and 1.1 fail the bench runs `framing`, `late_groups`, `core_reset`, `mbist_axil`
@@ -219,7 +219,26 @@ The run's verdict was `SIGNOFF FAIL walnut_llr_v1_2: 27 passed; failed: rebuilt`
 views were not yet committed; with them committed, `--only rebuilt` passes 5 of 5
 (`r78-recheck`). The layout misses the architecture's 14 um row minimum in the outer channels.
 `two_lane/floorplan.patch` now keeps four channels of 18.2 um with the soft strip, which the next
-layout (`r80`) takes; see Status.
+layout (`r80`) takes.
+
+`r80`: a fresh clone of b8ad4ef with an empty build folder (four channels of 18.2 um and the
+strip); `make two-lane-grt`, then `make two-lane-final` and `make two-lane-signoff
+SIGNOFF_FLAGS=--record` at 3a67c8b, on 8 threads. Every floorplan rule passes on its final
+database (no row under 14 um, channel 1 at 45.4%). The detailed route took 56 min with 0
+violations. The sign-off run (`r80-signoff1`) failed `slack` on one endpoint in every mode, the
+loader's beat register of bit 64 from the port `wgt_tvalid`: hold -7.2 ps at FF and -0.6 ps at
+TT (setup +3.9 ps at SS, +146.6 ps at FF; +184.4 ps in shift). `rebuilt` failed (views not
+committed), and placement, size, structure, grid, design, bench, equiv, coverage, crossings,
+LVS, macros, gatesim, electrical, parasitics, corners and power passed; the run was then killed
+for memory beside a trial, so its drop, DRC and later checks were not read. The register's clock
+comes 80 ps after the port reference, on a leaf buffer of its own 70.2 um from its driver, and
+the buffers in front of its enable also drive endpoints 11 ps from setup at SS, so no threshold
+swap meets both. A delay cell in front of its D pin costs only that register's setup (125 ps at
+SS): `two_lane/hold-buffers.patch` adds such cells to the ECO stage, but routing them on the
+routed database did not converge (`r80-hold1` to `r80-hold4`: the router stopped on a pin
+without an access point, then stood at 525 violations on wires of nets it was not routing), so
+the patch is not applied. The record, with the ways on, is `runs/stream-mend.rst`. `r80`'s views
+are not committed; `views/two_lane/` holds `r78-final`'s.
 
 ### Release 1.0
 
@@ -455,12 +474,13 @@ Open:
 
 - Release 1.2: its layout `r78` carries the mend and passes the sign-off command under
   `--release`, but its outer channels of 16.0 um leave 12 um of rows between the halos, under
-  the architecture's 14 um minimum. `two_lane/floorplan.patch` now keeps four channels of 18.2 um
-  with the 4 um soft strip down channel 1. `r80`, a fresh clone of b8ad4ef, passes every
-  floorplan rule's densities and rows after placement (channel 1 at 39.1%, setup +16.3 ps) and
-  after global route (channel 1 at 45.4%, setup +9.9 ps at SS, no overflow); it was not routed
-  in this stop (see `runs/stream-mend.rst`). `make release-1.2` from a fresh
-  clone, on a layout without the miss, is still to be made.
+  the architecture's 14 um minimum. `r80` (four channels of 18.2 um with the 4 um soft strip)
+  passes every floorplan rule, but the sign-off tool's `slack` fails on one hold endpoint, by
+  7.2 ps at FF and 0.6 ps at TT (the weight port's valid bit into the loader's beat register of
+  bit 64, whose clock comes late on a leaf buffer of its own). The hold-buffer step of the ECO
+  stage (`two_lane/hold-buffers.patch`) did not route to convergence on the routed database and
+  is not applied. `make release-1.2` from a fresh clone, on a layout without a miss, is still to
+  be made; the ways on are in `runs/stream-mend.rst`.
 - The mended resynchronization marks as lost the number of a start of slot whose first set the
   loader took but had not opened when the reset came (its header waiting for a buffer, or its RE
   queued behind another). By the interface's slot order that number differs from the next first
