@@ -342,5 +342,5 @@ tool's worst at SS (func, mbist, capture) and hold its worst at FF, on one endpo
 to ``r80-hold4`` are the ECO stage with ``two_lane/hold-buffers.patch`` at the commit named; their
 DRC figure is the router's count inside that stage: at 60% of its first pass when stopped
 (``r80-hold1``), at 90% when ``DRT-1231`` stopped it (``r80-hold2``, ``r80-hold3``), and after
-its second pass (``r80-hold4``). None of them reached the final stage.
+its fourth pass (``r80-hold4``, stopped in its fifth). None of them reached the final stage.
 

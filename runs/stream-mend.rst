@@ -460,7 +460,8 @@ without wires, ``FLW-0932``).
 
 The routing in that session took four tries (``r80-hold1`` to ``r80-hold4``), each a run of
 ``make two-lane-final`` in ``r80``'s clone at the commit named; each ran the ECO stage again from
-its start, and the threshold swaps and the plan came out the same each time:
+its start, and the threshold swaps and the plan came out the same each time. The check that the
+router leaves no violation (``FLW-0934``) was never reached:
 
 * ``dbc2c93``: the session extracted parasitics before routing. The router's first pass stood at
   827,572 violations at 30% of the die and 1,342,507 at 60%, on wire ends of nets that it was not
@@ -475,9 +476,11 @@ its start, and the threshold swaps and the plan came out the same each time:
 * ``61b0d2a``: a net whose pin stops the router on ``DRT-1231`` loses its wire, gets guides from
   a global route of the unwired nets, and the router runs again, up to four times. The first
   attempt stopped on the same pin; its net (``net16778``, 80 guides against 33 before) lost its
-  wire, and the second attempt ran through: its first pass ended at 537 violations and its second
-  at 525. The markers lie where the router reads the other nets' wires back, and those nets have
-  no guides in this session, so the router does not move them. RESULT_PLACEHOLDER
+  wire, and the second attempt ran through its first pass to 537 violations; the next three
+  passes ended at 525, 527 and 525, and the run was stopped in the fifth. The markers stay
+  while the router rips up and reroutes only the nets that it has guides for, so they lie on or
+  against the other nets' wires, which it reads back from the database and does not move; which
+  rule they break was not read, since the router writes its report only at its end.
 
 Release 1.2 is therefore not made in this stop. ``two_lane/hold-buffers.patch`` stays in the tree
 and is not applied (``two_lane/two_lane.mk``): with it the flow stops in the ECO stage, and
