@@ -197,8 +197,9 @@ module smp_ingress (
   // Its slot's first set may come after the reset, so the loader must not resynchronize on that
   // number. Of a slot whose first set the loader took before the reset, the first set does not
   // come again, and the slot after the last one held has another number. The numbers outlive a
-  // core reset and an MBIST run until the next one; both resets together, as at power-on, clear
-  // them.
+  // core reset and an MBIST run. At a later one they are added to if the loader has not locked
+  // on a slot since the last, since the first sets of the slots they name may still be to come,
+  // and replaced if it has. Both resets together, as at power-on, clear them.
   assign stream_rst = core_rst && ctl_rst;
 
   always_comb begin
@@ -221,7 +222,7 @@ module smp_ingress (
     if (stream_rst) begin
       lost_slots <= '0;
     end else if (rst) begin
-      lost_slots <= (rst_seen ? lost_slots : 4'b0000) | held_starts;
+      lost_slots <= (rst_seen || !loader_locked ? lost_slots : 4'b0000) | held_starts;
     end
   end
 

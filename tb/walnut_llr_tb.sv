@@ -1281,6 +1281,64 @@ module walnut_llr_tb;
     wait_drained();
   endtask
 
+  // Slot C's second set (for group 1, which its one RE does not use) pauses after beat 2, and the
+  // ingress takes C's RE and then slot D's start, whose first set comes after C's sets. A core
+  // reset loses D's start, and a second core reset or an MBIST run comes before the estimator goes
+  // on. D gives no LLRs, and the next two slots must come out whole.
+  task automatic reset_twice_before_first_set_slots(input bit by_mbist);
+    logic [31:0] status;
+    longint exit_edge;
+    longint busy_edge;
+    longint last_busy_edge;
+    longint idle_edge;
+    longint d_end;
+    int waited;
+    int cut;
+    int slot;
+    slot = next_slot_number();
+    model.stage_set(slot, 0, 1'b1, 12, SET_NORMAL, 0);
+    model.stage_set(slot, 1, 1'b0, 12, SET_NORMAL, 0);
+    cut = model.new_weights.size() - 6;
+    for (int i = 0; i < cut; i++) wgt_queue.push_back(model.new_weights[i]);
+    for (int i = cut; i < model.new_weights.size(); i++) late_weights.push_back(model.new_weights[i]);
+    model.new_weights.delete();
+    model.stage_re(slot, 1'b1, 1'b1, 4, 1'b1, 13);
+    release_samples();
+    model.to_expected = 1'b0;
+    model.stage_set((slot + 1) % 4, 0, 1'b1, 12, SET_NORMAL, 0);
+    hold_weights_late();
+    model.stage_re((slot + 1) % 4, 1'b1, 1'b1, 4, 1'b1, 13);
+    release_samples();
+    model.to_expected = 1'b1;
+    model.side_out.delete();
+    d_end = smp_released;
+
+    // D's four beats taken and C's LLRs out, with the estimator inside C's second set
+    wait_weights_sent();
+    wait_samples_accepted(d_end);
+    waited = 0;
+    while (model.expected.size() > 0 && waited < 400) begin
+      next_cycle();
+      waited++;
+    end
+    core_reset_pulse(6, exit_edge);
+    wait_cycles(40);
+    if (by_mbist) begin
+      start_mbist_run(busy_edge);
+      wait_mbist_done(status, last_busy_edge, idle_edge);
+    end else begin
+      core_reset_pulse(6, exit_edge);
+    end
+
+    // The rest of C's second set, D's first set, then two slots
+    release_late_weights();
+    void'(send_slot((slot + 2) % 4, 1, 24, 12, 13));
+    void'(send_slot((slot + 3) % 4, 1, 24, 12, 13));
+    wait_cycles(8);
+    llr_protocol_exempt = 1'b0;
+    wait_drained();
+  endtask
+
   // power_virus
   task automatic test_power_virus();
     logic [31:0] data;
@@ -1681,6 +1739,12 @@ module walnut_llr_tb;
 
     // Reset with both streams idle, and the slot before it numbered as the slot after it
     reset_idle_number_reused_slots();
+
+    // A core reset after the ingress took a slot's start whose first set comes after it, then a
+    // second core reset or an MBIST run before that first set
+    watchdog_cycles = cycle + 30000;
+    reset_twice_before_first_set_slots(1'b0);
+    reset_twice_before_first_set_slots(1'b1);
     finish_run();
   endtask
 
