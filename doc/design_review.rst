@@ -309,6 +309,22 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        in mid-traffic resets one domain at a time.
      - none; documents only
      - no bench case or run: the documents state the limit
+   * - E8
+     - The lost-slot mask of E6 was replaced at the first cycle of every core reset or MBIST run.
+       A second reset before the first set of a slot whose start of slot the first reset lost
+       dropped that slot's number, the loader resynchronized on its first set, and both streams
+       stopped.
+     - high
+     - At a core reset or MBIST run the ingress adds the starts it holds to the mask while the
+       loader has not opened a slot since the reset before, and replaces the mask once it has
+       (``smp_ingress``). The interface document (Slots and buffers) states the rule, and the
+       slot numbering that the design relies on.
+     - ``core_reset`` (a second core reset, and an MBIST run, after a reset that lost the start of
+       a slot whose first set comes later)
+     - fails on the RTL before the mend at two lanes (``core_reset`` ends on its watchdog at core
+       cycle 43,538, run ``r82-premend``); passes on the mended RTL with every other run at two
+       lanes, in the release 1.1 patch and at four lanes, coverage passing and mutants at 90% and
+       90% (``r82-function``)
    * - D1
      - The SINR tables stood 19.9 to 28.3 um east of the last bump column, 24.6 to 60.1 um from
        their nearest bumps, the geometry of 1.0's first layout (31.5 to 59.3 um), whose drop

@@ -231,7 +231,7 @@ For a reset of one domain, a core reset or an MBIST run, the beamformer and the 
 do nothing special, because the block resynchronizes both input streams on the next slot's first
 set (interface document, Slots and buffers). A slot that was open on either stream at the reset
 gives no LLRs, and the next slot whose first set and start of slot both come after the reset
-comes out whole. Releases 1.0 and 1.1 can lose every slot after a reset inside a set, or after a
+comes out whole, also when a second reset or run comes before that slot. Releases 1.0 and 1.1 can lose every slot after a reset inside a set, or after a
 start of slot that the ingress took before the loader took that slot's first set, since both
 streams then stop. Releases 1.2 and 2.0 carry the mend. With ``rst_n`` and ``ctl_rst_n`` low
 together both streams must start again, as at power-up (above).
@@ -252,7 +252,8 @@ What the chip must provide
   supply network up to the bumps adds to it, so the chip must hold that drop within its own share
   of the chip-level limit.
 * Slot order on the streams. The estimator sends a slot's weight sets together and before their
-  groups' data, as the interface document states.
+  groups' data, and both streams number their slots as the interface document (Slots and
+  buffers) states.
 * The noise variance and the d terms scaled by a common power of two, with ``NOISE_VAR`` in
   (0x1000, 0x2000], as the interface document states. The estimator and the software that
   writes ``NOISE_VAR`` must agree on the factor.

@@ -271,7 +271,11 @@ also waits while eight slot ends are in the FIFO, which slows only slots of a fe
 Slots and buffers
 =================
 
-Slot n uses buffer n mod 2. A set whose slot number equals the previous set's belongs to the
+Slot numbers count up by one, modulo 4, from each slot to the next on both streams, and slot n
+uses buffer n mod 2. The count may start anew after power-up, and after a reset or an MBIST run
+at a number that no slot unfinished at the reset has (counting on always qualifies). The block
+tells slots apart by their numbers alone, so other numbering is outside this interface. A set
+whose slot number equals the previous set's belongs to the
 current slot and is taken, also while that slot's REs are being combined. A set with a
 different slot number opens a new slot. Its header is taken, and the slot opens at the core edge
 at which ``wgt_tready`` rises again. That is normally the next edge, or, when the header has to
@@ -311,8 +315,10 @@ After a core reset or an MBIST run, both streams resynchronize on a slot's first
   found its slot open: in one of its two RE entries, in its holding register, or taken at the
   port as the reset acted (at most three numbers). The reset lost those slots' samples. A slot
   whose first set the loader took before the reset needs no such discard, since its first set
-  does not come again, and the slot after the last one held has another number. A slot whose
-  first set and start of slot both come after the reset is never discarded.
+  does not come again, and the slot after the last one held has another number. The numbers
+  stay until the loader opens a slot: a second core reset or MBIST run before that adds the
+  numbers it holds to them, and one after it replaces them. A slot whose first set and start of
+  slot both come after the last reset is never discarded.
 * The ingress discards beats until a start of slot. There it waits (``smp_tready`` low) until the
   loader has taken a first set. If the slot's number is S it proceeds, and otherwise it discards
   the slot and tries again at the next start of slot.

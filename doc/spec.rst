@@ -329,7 +329,8 @@ four beats apart, so that register is always free again in time.
 Slots, groups and settings
 ==========================
 
-Slot n uses buffer n mod 2, and both streams carry the two-bit slot number. The loader keeps, per
+Slot n uses buffer n mod 2, and both streams carry the two-bit slot number, which counts up by
+one from slot to slot as the interface document (Slots and buffers) states. The loader keeps, per
 buffer, a group-valid bitmap, a group-bad bitmap, a closed flag, the buffer's slot number and a
 shadow of the settings. The buffer's state changes at three events.
 
@@ -355,8 +356,9 @@ set, and only the core and control resets together clear it. While one of these 
 asserted the ingress records, as a mask by slot number, the starts of slot that it holds without
 having found their slot open (in an RE entry, in its holding register, or taken at the port as
 the reset acts), and the loader does not resynchronize on a first set of those slots, whose
-samples the reset lost. A slot whose first set and start of slot both come after the reset is
-never discarded. The exact rules, and every framing error with its outcome, are in the interface
+samples the reset lost. The mask lasts until the loader opens a slot: a later reset before that
+adds to it, and one after it replaces it. A slot whose first set and start of slot both come
+after the last reset is never discarded. The exact rules, and every framing error with its outcome, are in the interface
 document.
 
 The settings (noise variance, group size and modulation, one set for all four layers) are written
