@@ -18,7 +18,7 @@ TWO_LANE_PATCHES = $(ECO_PATCHES) $(FOUR_LANE_DIR)/views.patch $(FOUR_LANE_DIR)/
   $(TWO_LANE_DIR)/floorplan.patch $(TWO_LANE_DIR)/grt-hold.patch
 TWO_LANE_CONFIG = signoff/walnut_llr_v1_2.toml
 TWO_LANE_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_v1_2
-TWO_LANE_VIEW_RUN ?= r80-final
+TWO_LANE_VIEW_RUN ?= r82-final
 # Pinned, so that runs repeat exactly
 TWO_LANE_CORES := 8
 
