@@ -496,3 +496,59 @@ tried:
   global route's repair found room for;
 * give the global route's hold repair the endpoint: it stood 1,650 iterations on it, although a
   delay cell in front of the D pin costs only that register's setup (125 ps at SS).
+
+``r82`` and ``r83``: the mask kept through a second reset, laid out in both slices
+---------------------------------------------------------------------------------
+
+The lost-slot mask of ``dac4a37`` was replaced at the first cycle of every core reset or MBIST
+run by the starts of slot that the ingress held then. A second reset before the first set of a
+slot whose start the first reset lost dropped that slot's number; the loader resynchronized on
+its first set, and both streams stopped (review row E8). The mend (``763daeb``,
+``smp_ingress``) adds the starts held at a reset to the mask while the loader has not locked on a
+slot since the reset before (``loader_locked`` low), and replaces the mask once it has::
+
+   lost_slots <= (rst_seen || !loader_locked ? lost_slots : 4'b0000) | held_starts;
+
+``r82-premend``: ``signoff run signoff/walnut_llr.toml --only lock,design,bench`` in a clone of
+``763daeb`` with ``rtl/smp_ingress.sv`` of ``da54dac`` (the RTL before the mend) and the locked
+bench with the two-reset cases: bench 15 of 16; ``core_reset`` ends on its watchdog at core cycle
+43,538, and every other run passes.
+
+``r82-function``: ``make function eco-function two-lane-function four-lane-function`` at
+``763daeb``, each with its own ``--out``:
+
+======================================  ===========  ========  ==============  ====================
+Configuration                           Bench        Coverage  Mutants (all)   Mutants (control)
+======================================  ===========  ========  ==============  ====================
+``walnut_llr`` (mended sources)         16 of 16     pass      27 of 30        18 of 20
+``walnut_llr_eco`` (release 1.1 patch)  16 of 16     pass      27 of 30        18 of 20
+``walnut_llr_v1_2`` (release 1.2)       16 of 16     pass      27 of 30        18 of 20
+``walnut_llr_4lane`` (release 2.0)      16 of 16     pass      27 of 30        18 of 20
+======================================  ===========  ========  ==============  ====================
+
+Hold cells before the detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``r80``'s hold miss (above) came from a register whose capture clock was 80 ps late and whose
+enable shares its buffers with endpoints near their setup limit. A delay cell in front of the
+register's D pin delays that endpoint alone, and on the routed database such cells could not be
+routed (``r80-hold1`` to ``r80-hold4``). ``flow/scripts/grt_hold.tcl`` puts them in after the
+global route and before the detailed route, which then routes every net from guides
+(``two_lane/grt-hold.patch``, release 1.2 alone): a plan at FF with the global-route estimate
+(each endpoint under 15 ps of hold, the global route's own repair margin, gets the smallest of
+``HB1xp67`` to ``HB4xp67``, or ``HB4xp67`` and one of them in series, that lifts it over 15 ps),
+then at SS the insertion of each planned choice whose endpoint keeps 15 ps of setup, or else the
+largest smaller choice that keeps it; the new cells are placed with every other cell fixed, and
+an incremental global route gives the changed and new nets guides. The step fails when a net of
+two or more pins is left without guides (``FLW-0944``) and when the plan has a line it cannot
+read (``FLW-0941``); the second was seen to fail on a plan with one line added that is no entry.
+
+``r80-grt-hold`` (a scratch build on ``r80``'s global-route database, not committed): the plan
+found 42 endpoints under 15 ps at FF, the worst the beat register's bit 64 at -24.2 ps
+(``HB4xp67`` and ``HB1xp67`` lift it to +23.1 ps), and planned 42 choices. At SS 37 went in:
+``HB4xp67`` and ``HB1xp67`` would have left bit 64 at -25.1 ps of setup and ``HB4xp67`` alone at
++5.5 ps, so it got ``HB3xp67`` (+33.0 ps); bits 66, 68, 69, 70 and 125, with 6.9 to 14.4 ps of
+setup at SS even behind ``HB1xp67``, got none. Every net had guides afterwards, and setup stayed
+at +9.9 ps at SS. At global route the beat register's setup at SS is far tighter than the
+125.3 ps that ``r80``'s extraction gave bit 64 after the ECO, so the step could only lift that
+endpoint part of the way.
