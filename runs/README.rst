@@ -201,6 +201,9 @@ r80-hold1         dbc2c93  ECO           n/r       n/r       n/r        n/r     
 r80-hold2         b2a089f  ECO           n/r       n/r       n/r        n/r       251     n/r      n/r         n/r             [16]
 r80-hold3         a860065  ECO           n/r       n/r       n/r        n/r       251     n/r      n/r         n/r             [16]
 r80-hold4         61b0d2a  ECO           n/r       n/r       n/r        n/r       525     n/r      n/r         n/r             [16]
+r80-grt-hold      af52590  global route  +9.9      0         n/r        n/r       n/r     n/r      n/r         n/r             [16]
+r82-premend       763daeb  function      n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
+r82-function      763daeb  function      n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -343,4 +346,8 @@ to ``r80-hold4`` are the ECO stage with ``two_lane/hold-buffers.patch`` at the c
 DRC figure is the router's count inside that stage: at 60% of its first pass when stopped
 (``r80-hold1``), at 90% when ``DRT-1231`` stopped it (``r80-hold2``, ``r80-hold3``), and after
 its fourth pass (``r80-hold4``, stopped in its fifth). None of them reached the final stage.
+``r80-grt-hold`` is ``flow/scripts/grt_hold.tcl`` in a scratch build on ``r80``'s global-route
+database: its WNS is setup at SS after the hold cells went in. ``r82-premend`` is the lock, design
+and bench checks at ``763daeb`` with ``rtl/smp_ingress.sv`` as before that commit's mend, and
+``r82-function`` the function checks of every configuration at ``763daeb``.
 

@@ -116,7 +116,7 @@ clone with a corrupted four-lane patch.
 | `make eco-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the patched copy; in CI |
 | `make eco-figures` | the scan chain table of the ECO netlist (`doc/scan_chains_1.1.rst`) |
 | `make release-1.2` | release 1.2 from a clean checkout: `make two-lane-signoff SIGNOFF_FLAGS=--release`; outside CI |
-| `make two-lane-source` | a copy of the tree under `build/two_lane/source` with `eco/release-1.1.patch`, `eco/control-reset.patch`, the derivative's two view patches and `two_lane/floorplan.patch` (channels of 16.0, 20.6, 20.2 and 16.0 um, and a 4 um soft placement blockage down channel 1) applied |
+| `make two-lane-source` | a copy of the tree under `build/two_lane/source` with `eco/release-1.1.patch`, `eco/control-reset.patch`, the derivative's two view patches, `two_lane/floorplan.patch` (four channels of 18.2 um, and a 4 um soft placement blockage down channel 1) and `two_lane/grt-hold.patch` (delay cells in front of the endpoint pins under the hold margin after global route, before the detailed route, `flow/scripts/grt_hold.tcl`) applied |
 | `make two-lane-grt`, `make two-lane-final`, `make two-lane-views` | the copy's 1.0 flow stages and views under `build/two_lane`, on 8 threads (`TWO_LANE_CORES`) |
 | `make two-lane-signoff` | every stage to GDS, the views, the sign-off run of `signoff/walnut_llr_v1_2.toml` and the own checks on the release 1.2 layout, as `make signoff` does for 1.0 |
 | `make two-lane-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the release 1.2 copy |
