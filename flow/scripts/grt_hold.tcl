@@ -4,7 +4,8 @@
 #           smallest of the kit's delay cells HB1xp67 to HB4xp67 (RVT) in front of the pin that
 #           lifts it over the margin, or else HB4xp67 and one of them in series. Writes the plan;
 #           the database is not written.
-#   insert  at SS with the global-route estimate: inserts for each endpoint the planned cells,
+#   insert  at SS with the global-route estimate: splits each signal net of more than
+#           fanout_limit loads with a buffer for its farther half; then inserts for each endpoint the planned cells,
 #           or where they cost the setup margin the largest smaller choice that keeps it, since
 #           any delay there helps hold; places the new cells alone (every other cell stays where it is),
 #           gives the changed and new nets guides by an incremental global route and writes the
@@ -39,6 +40,8 @@ proc note {report text} {
 }
 
 set hold_margin 15
+# Loads above which a signal net is split before the hold cells (see the insert step)
+set fanout_limit 100
 set setup_margin 15
 set cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Choices in order of delay: one cell, then HB4xp67 and a second cell nearer the pin
@@ -171,6 +174,78 @@ switch $step {
 
     global_route -start_incremental
     set new_cells {}
+
+    # Nets of more than fanout_limit loads are split first: the loads farther from the driver,
+    # half of them, get a buffer of the driver's own cell at their centroid. On r82 one net of
+    # 107 loads behind a BUFx10 read 180 ps of slew at the global-route estimate and 333 ps at
+    # its farthest load after extraction, over the 320 ps limit at SS, and threshold swaps on
+    # the routed database reached 323 ps at best; no other signal net had more than 88 loads.
+    set split 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver NULL
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] <= $fanout_limit || $driver eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] dx dy
+      # By distance from the driver, ties by pin name, so that the split repeats exactly
+      set ranked {}
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] \
+          [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm]
+      }
+      set ranked [lsort -integer -index 0 [lsort -dictionary -index 1 $ranked]]
+      set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+      set master [[$driver getInst] getMaster]
+      set name grt_split_[incr split]
+      set inst [odb::dbInst_create $block $master $name]
+      set new_net [odb::dbNet_create $block ${name}_net]
+      set sx 0
+      set sy 0
+      foreach entry $far {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
+        $iterm connect $new_net
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+      }
+      foreach mterm [$master getMTerms] {
+        switch [$mterm getSigType] {
+          POWER { [$inst findITerm [$mterm getName]] connect [$block findNet VDD] }
+          GROUND { [$inst findITerm [$mterm getName]] connect [$block findNet VSS] }
+          default {
+            if {[$mterm getIoType] eq "INPUT"} {
+              [$inst findITerm [$mterm getName]] connect $net
+            } else {
+              [$inst findITerm [$mterm getName]] connect $new_net
+            }
+          }
+        }
+      }
+      $inst setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+      $inst setPlacementStatus PLACED
+      lappend new_cells $inst
+      note $report [format "split %s: %d loads, %d of them moved behind %s (%s)" [$net getName] \
+        [llength $loads] [llength $far] $name [$master getName]]
+    }
+    if {$split} {
+      estimate_parasitics -global_routing
+      note $report [format "after the splits: setup WNS %.1f ps; hold WNS %.1f ps" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    }
+
     set index 0
     foreach entry $plan {
       lassign $entry name masters
