@@ -552,3 +552,39 @@ setup at SS even behind ``HB1xp67``, got none. Every net had guides afterwards, 
 at +9.9 ps at SS. At global route the beat register's setup at SS is far tighter than the
 125.3 ps that ``r80``'s extraction gave bit 64 after the ECO, so the step could only lift that
 endpoint part of the way.
+
+``r82`` and ``r83``: from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both are fresh clones of ``fbde7ca`` with empty build folders on a machine started empty, on 8
+threads each: ``make two-lane-grt`` and ``make four-lane-grt`` side by side (``r82`` 50 min,
+``r83`` 55 min), then ``make two-lane-final`` and ``make four-lane-final`` one after the other, so
+that one detailed route ran at a time.
+
+``r82-grt``: setup +9.4 ps at SS after the global route's repair, no overflow. The hold-cell step
+planned 31 endpoints under 15 ps at FF (none of them the loader's beat register) and inserted all
+31; hold rose from +10.9 ps to +27.0 ps at SS with the global-route estimate, setup stayed at
++9.4 ps, and every net had guides.
+
+``r82-route``: 47 min 23 s at 31.3 GB, 0 markers. ``r82-eco``: setup +4.4 ps at SS, hold +7.7 ps
+at FF in the final report, and one net over the slew limit that threshold swaps could not mend:
+``g_lane[1].u_cmac_lane/net13512``, 107 loads (the B and A1 pins of NOR2 and AO21 cells) behind
+one ``BUFx10_ASAP7_75t_L`` placement buffer, 332.7 ps at its farthest load at SS with 131 ps at the
+driver, 322.9 ps at best after the swaps. The global-route estimate had read 180 ps on it.
+
+``r82-signoff1``: the sign-off command with ``--record`` in groups (``--only function``,
+``logic``, ``layout``, then the rest), the first three beside ``r83``'s detailed route. Every
+check passed but two: ``electrical`` failed on that net (20 pins over 0.32 ns at SS, 17 at TT,
+34 at FF, worst 0.3422 ns at FF), and the ``routing`` run of the layout group was killed by the
+out-of-memory killer beside the route, then passed in the last group. Setup +4.4 ps at SS (func,
+mbist, capture) and +210.6 ps in shift, hold +7.7 ps at FF, +14.6 ps at TT, +18.1 ps at SS; port
+skew 24.3 ps; bench 16 of 16, gate simulations 24 of 24; drop 1.83% at 1 x. A timing group run
+beside the route had also been killed for memory and is not counted.
+
+The hold-cell step now also splits every signal net of more than 100 loads before the hold
+cells: the farther half of the loads, by distance from the driver, goes behind a buffer of the
+driver's own cell placed at their centroid and legalized with the hold cells. On ``r82``'s
+global-route database that net alone qualifies (the next has 88 loads); after the split setup
+read +9.4 ps and hold +10.9 ps at SS, as before it. The step's count of inserted cells includes
+the split buffer ("32 of 31 planned"). The route and every later stage of ``r82`` ran again from
+the global route (``a3317bb``).
