@@ -588,3 +588,21 @@ global-route database that net alone qualifies (the next has 88 loads); after th
 read +9.4 ps and hold +10.9 ps at SS, as before it. The step's count of inserted cells includes
 the split buffer ("32 of 31 planned"). The route and every later stage of ``r82`` ran again from
 the global route (``a3317bb``).
+
+``r83-grt``: setup +12.1 ps at SS after the global route's repair, no overflow. ``r83-route``:
+55 min 44 s at 36.7 GB, 0 markers. ``r83-eco``: setup +23.1 ps at SS, hold +9.5 ps at SS and
++5.1 ps at FF before the clock rounds; the clock rounds brought the port skew at SS from 29.3 ps
+to 25.9 ps, with hold at FF +2.4 ps in their own session, and no pin over the slew limit.
+
+``r83-signoff1``: the sign-off command with ``--record`` in groups, beside ``r82``'s second
+detailed route. ``function`` and ``logic`` pass (bench 16 of 16, gate simulations 24 of 24,
+equivalence, RTL match, structure and crossings); ``placement``, ``grid``, ``macros`` and
+``power`` pass (162.5 mW). ``ir`` fails on VSS: 2.4247% at 1 x against 2.4% (3% at 1.25 x), 17.0
+mV at ``macro_clock_4_buf`` (248.6, 27.5 um), a ``BUFx12_ASAP7_75t_L`` of the macro clock tree
+at the east end of row 97 beside the first SINR table. Along that row's M1 rail the drop rises
+from 15.1 mV at 246.4 um to 17.0 mV at 248.6 um, over the macro clock buffer (20.9 uW, two thirds
+of it switching) and the register tree's ``clkbuf_4_11_0_clk_regs`` (15.0 uW) beside it, at the
+end of the rail by the macro's halo. ``r79`` read 2.33% at 1 x at a clock buffer beside the SINR
+tables. A threshold swap changes only a buffer's internal power (6.4 uW of the 20.9), which is
+far too little for the 0.17 mV over the limit; moving the buffers off the end of the rail needs
+their nets routed again.
