@@ -605,4 +605,9 @@ of it switching) and the register tree's ``clkbuf_4_11_0_clk_regs`` (15.0 uW) be
 end of the rail by the macro's halo. ``r79`` read 2.33% at 1 x at a clock buffer beside the SINR
 tables. A threshold swap changes only a buffer's internal power (6.4 uW of the 20.9), which is
 far too little for the 0.17 mV over the limit; moving the buffers off the end of the rail needs
-their nets routed again.
+their nets routed again. A first run of the routing, deck and timing groups was stopped for
+memory beside ``r82``'s route; run again after it (``--only routing,decks,timing``), every check
+passed: setup +23.1 ps at SS (func, mbist, capture) and +168.5 ps in shift, hold +2.4 ps at FF,
++9.9 ps at TT and +9.5 ps at SS, clock-pin slew 40.9 ps, port skew 25.9 ps, 0 router markers,
+DRC and LVS clean. The project group (``rebuilt``, ``goals``) was not run, since the views are
+not committed.

@@ -129,7 +129,7 @@ in 11 min 6 s beside `r67`'s placement, at fd4d45c in 10 min 34 s beside `r73`'s
 stages, at 469b47c in 10 min 15 s alone, at cf1405e in 12 min 47 s beside `r68`'s detailed
 route, and at 12ba62f in 13 min 39 s beside a scratch route of `r68`'s layout. With the mend of
 review row E6 and the bench's later cases, it passed at e4227b3 in 12 min 0 s beside `r79`'s tree
-and `r78`'s placement, at ed6fd58 in 14 min 16 s beside `r80`'s tree and global route, at dbc2c93 in 13 min 56 s beside `r80`'s ECO stage, and at 065e5a8 in 13 min 8 s, its first half beside `r80-hold4`'s router. Before the derivative, CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
+and `r78`'s placement, at ed6fd58 in 14 min 16 s beside `r80`'s tree and global route, at dbc2c93 in 13 min 56 s beside `r80`'s ECO stage, and at 065e5a8 in 13 min 8 s, its first half beside `r80-hold4`'s router. With the mend of row E8, on a machine started empty, it passed at ccae323 in 11 min 34 s beside `r82`'s detailed route. Before the derivative, CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
 at commit 5f135db (synthesis with the function checks beside it, floorplan, global placement and
 legalization, then the early check beside the floorplan rules). At 49191b4 it passed in 24 min
 16 s pinned to 3 cores, beside a detailed route on 12 threads, and at 827ee87 in 21 min 11 s
@@ -347,6 +347,8 @@ the port-path report and the pictures, which came out equal to the committed one
 faults` and exited 0: release 2.0. The record is `runs/stream-mend.rst`; the closure of the
 layouts before the mend is `runs/four-lane-closure.rst`.
 
+`r83` brings the mend of review row E8 (the lost-slot mask kept through a second reset) into the derivative: a fresh clone of fbde7ca with an empty build folder on a machine started empty, `make four-lane-grt`, then `make four-lane-final` and `make four-lane-views` on 8 threads. Its detailed route took 55 min 44 s at 36.7 GB and left 0 markers; the ECO stage ended at +23.1 ps of setup at SS and +2.4 ps of hold at FF, with no pin over the slew limit. Its sign-off run, `signoff run signoff/walnut_llr_4lane.toml --record` in groups (`r83-signoff1`), passed the function, logic, placement, grid, macro and power checks and failed `ir`: VSS drops 2.4247% at 1 x against the specification's 2.4% (3% at 1.25 x), at a macro clock buffer at the east end of a row beside the first SINR table, where the row's M1 rail ends at the macro's halo (`runs/stream-mend.rst`). Its routing, deck and timing groups pass (setup +23.1 ps at SS, hold +2.4 ps at FF, port skew 25.9 ps, 0 router markers, DRC and LVS clean). The derivative with that mend is therefore not released, and its views are not committed: `views/four_lane/` holds release 2.0's, from `r79-final`. The RTL of release 2.0 lacks the mend of row E8, whose bench case fails on the RTL before the mend at two lanes (`r82-premend`, `core_reset` on its watchdog); that run was not made at four lanes.
+
 ![Four-lane slice, cells by unit](doc/figures/four_lane/units.png)
 
 The picture is the final layout of run `r79-final` (292.302 x 146.070 um), drawn by
@@ -415,6 +417,7 @@ inputs' hold and the tree stage's delay cells on their port nets before the stag
 
 Open for the derivative:
 
+- The mend of review row E8 is not in a released four-lane layout: `r83`, which carries it, fails the drop on VSS by 0.025 points at a macro clock buffer at the end of a row's rail beside the first SINR table. Moving the buffers off the end of the rail, or a grid connection at the rail's end, needs a new layout.
 - The Liberty check passes on `r79`. Paths from `ctl_rst_n` to the five handshake outputs are
   judged in rows of their own (`axil_thru`) against constraints without the clock reconvergence
   credit, which the block's timer gives only to paths that a register launches or captures, and
@@ -445,7 +448,7 @@ before it) the loader keeps its place in the weight stream through a core reset 
 and skips the slot whose start the ingress lost, a replaced set no longer marks its group valid,
 and the ingress ends a slot cut after a whole RE with a zero RE. At dac4a37 (reason: the bench
 cases of review row E6) the slots to skip are those whose starts of slot the ingress holds
-unmatched at the reset, chosen by a mask of slot numbers. Coverage (90% of lines and
+unmatched at the reset, chosen by a mask of slot numbers. At 763daeb (reason: the bench cases of review row E8) a second core reset or MBIST run adds to that mask while the loader has not locked on a slot since the first, where it replaced it before. Coverage (90% of lines and
 branches), the bench and the mutants run in CI on every landing.
 
 The fifth pass (`runs/fifth-pass.rst`) ran `make signoff FLOW_CORES=12 SIGNOFF_FLAGS=--record`
