@@ -204,6 +204,17 @@ r80-hold4         61b0d2a  ECO           n/r       n/r       n/r        n/r     
 r80-grt-hold      af52590  global route  +9.9      0         n/r        n/r       n/r     n/r      n/r         n/r             [16]
 r82-premend       763daeb  function      n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
 r82-function      763daeb  function      n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
+r82-grt           fbde7ca  global route  +9.4      0         n/r        0         n/r     n/r      n/r         n/r             [16]
+r82-route         fbde7ca  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [16]
+r82-eco           fbde7ca  ECO           +4.4      0         +7.7       n/r       n/r     n/r      n/r         n/r             [16]
+r82-signoff1      0920374  sign-off      +4.4      n/r       +7.7       n/r       0       81,168   10,561      n/r             [16]
+r82-route2        a3317bb  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [16]
+r82-eco2          a3317bb  ECO           +13.7     0         +7.0       n/r       n/r     n/r      n/r         n/r             [16]
+r82-signoff2      a3317bb  sign-off      +13.7     n/r       +7.0       n/r       0       81,169   10,561      n/r             [16]
+r83-grt           fbde7ca  global route  +12.1     0         n/r        0         n/r     n/r      n/r         n/r             [16]
+r83-route         fbde7ca  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [16]
+r83-eco           fbde7ca  ECO           +23.1     0         +2.4       n/r       n/r     n/r      n/r         n/r             [16]
+r83-signoff1      8cd3a04  sign-off      +23.1     n/r       +2.4       n/r       0       n/r      13,576      n/r             [16]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -350,4 +361,12 @@ its fourth pass (``r80-hold4``, stopped in its fifth). None of them reached the 
 database: its WNS is setup at SS after the hold cells went in. ``r82-premend`` is the lock, design
 and bench checks at ``763daeb`` with ``rtl/smp_ingress.sv`` as before that commit's mend, and
 ``r82-function`` the function checks of every configuration at ``763daeb``.
+``r82`` (two lanes, release 1.2) and ``r83`` (four lanes) are fresh clones of ``fbde7ca`` with
+empty build folders on a machine started empty; their global routes ran side by side, and then
+one detailed route at a time. ``r82-signoff1``, ``r82-signoff2`` and ``r83-signoff1`` are the
+sign-off command with ``--record`` in groups (``--only``), at the commit where the clone stood
+for its last group; ``r82-signoff1`` failed ``electrical`` on one net, and ``r83-signoff1`` failed
+``ir`` on VSS (2.4247% at 1 x). ``r82-route2`` and ``r82-eco2`` are the route and every later
+stage again from ``r82``'s global route, after the net split of ``a3317bb``. The hold of the ECO
+rows is the final report's at FF (``r83-eco``: the clock rounds' session at FF).
 

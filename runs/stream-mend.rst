@@ -611,3 +611,20 @@ passed: setup +23.1 ps at SS (func, mbist, capture) and +168.5 ps in shift, hold
 +9.9 ps at TT and +9.5 ps at SS, clock-pin slew 40.9 ps, port skew 25.9 ps, 0 router markers,
 DRC and LVS clean. The project group (``rebuilt``, ``goals``) was not run, since the views are
 not committed.
+
+``r82-route2``: ``make two-lane-final`` in ``r82``'s clone at ``a3317bb``; the route stage ran
+again from the global route: the split of that one net (54 of its 107 loads behind
+``grt_split_1``), the same 31 hold cells, every net with guides, setup +9.4 ps and hold +27.0 ps
+at SS with the estimate. The detailed route took 1 h 1 min at 31.9 GB on 8 threads, beside
+``r83``'s sign-off groups, and left 0 markers. ``r82-eco2``: setup +13.7 ps at SS, hold +18.8 ps
+at SS and +7.0 ps at FF, no pin over the slew limit, so the ECO stage changed nothing.
+
+``r82-signoff2``: the sign-off command with ``--record`` in groups in the same clone
+(``--only function,logic``, then every other group but the project group; the mutant check of
+the first group stopped on a bench script that the tool had just written, "Text file busy", and
+passed in the second). Every check passed: setup +13.7 ps at SS (func, mbist, capture), +210.8 ps
+in shift, +113.5 ps at TT and +155.1 ps at FF; hold +16.6 / +14.8 / +7.0 ps at SS / TT / FF;
+clock-pin slew 27.6 ps; port skew ``clk`` 24.0 ps at SS; drop 1.63% on VDD and 1.83% on VSS at
+1 x; 141.3 mW; 0 router markers, DRC and LVS clean; bench 16 of 16, gate simulations 24 of 24,
+coverage 98.5% of lines and 96.4% of branches, mutants 27 of 30 and 18 of 20. Its figures are the
+release 1.2 rows of ``runs/signoff.csv``.
