@@ -233,7 +233,7 @@ set (interface document, Slots and buffers). A slot that was open on either stre
 gives no LLRs, and the next slot whose first set and start of slot both come after the reset
 comes out whole, also when a second reset or run comes before that slot. Releases 1.0 and 1.1 can lose every slot after a reset inside a set, or after a
 start of slot that the ingress took before the loader took that slot's first set, since both
-streams then stop. Releases 1.2 and 2.0 carry the mend. With ``rst_n`` and ``ctl_rst_n`` low
+streams then stop. Release 1.2 carries the mend. Release 2.0 carries it but for the case of a second reset or run before the first set of a slot that the first reset lost, after which both streams can stop. With ``rst_n`` and ``ctl_rst_n`` low
 together both streams must start again, as at power-up (above).
 
 
@@ -415,8 +415,9 @@ Four-lane slice, release 2.0
 ============================
 
 The four-lane slice is to be handed off as release 2.0, with the stream mend and the control
-reset's timing. Its layout ``r79`` carries the mended RTL and passes the sign-off command under
-``--release`` and every project check (README, which gives the release's state). The figures
+reset's timing. Its layout ``r79`` carries the mended RTL, but for the case of a second reset
+before the first set of a slot that the first reset lost (see Resets), and passes the sign-off
+command under ``--release`` and every project check (README, which gives the release's state). The figures
 below are that layout's, and the committed views are its views. What the sections above say of the two-lane
 slice holds for it, with the differences below.
 

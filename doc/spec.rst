@@ -780,9 +780,9 @@ lines covered                                   98.4%
 branches covered                                96.2%
 =============================================== ====================
 
-The table is of the RTL of release 1.0. On the mended RTL of releases 1.2 and 2.0, with the
-bench's later cases, all twelve runs pass at two and four lanes and the mutant check reads 27 of 30
-and 18 of 20 (``r78-function``): the four survivors below, and the reset of the ingress's
+The table is of the RTL of release 1.0. On the mended RTL of release 1.2 and of the four-lane
+slice, with the bench's later cases, all twelve runs pass at two and four lanes and the mutant check reads 27 of 30
+and 18 of 20 (``r78-function``, and ``r82-function`` with the mend of review row E8): the four survivors below, and the reset of the ingress's
 ``extra_pending`` (the flag of a zero RE that waits for an entry), which a reset of two cycles or
 more clears through the freed entries, so that no reset of the four-cycle minimum shows it.
 
