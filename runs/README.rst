@@ -211,6 +211,7 @@ r82-signoff1      0920374  sign-off      +4.4      n/r       +7.7       n/r     
 r82-route2        a3317bb  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [16]
 r82-eco2          a3317bb  ECO           +13.7     0         +7.0       n/r       n/r     n/r      n/r         n/r             [16]
 r82-signoff2      a3317bb  sign-off      +13.7     n/r       +7.0       n/r       0       81,169   10,561      n/r             [16]
+r82-release       d82a1b8  sign-off      +13.7     n/r       +7.0       n/r       0       81,169   10,561      2.04% / 2.29%   [16]
 r83-grt           fbde7ca  global route  +12.1     0         n/r        0         n/r     n/r      n/r         n/r             [16]
 r83-route         fbde7ca  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [16]
 r83-eco           fbde7ca  ECO           +23.1     0         +2.4       n/r       n/r     n/r      n/r         n/r             [16]
@@ -368,5 +369,6 @@ sign-off command with ``--record`` in groups (``--only``), at the commit where t
 for its last group; ``r82-signoff1`` failed ``electrical`` on one net, and ``r83-signoff1`` failed
 ``ir`` on VSS (2.4247% at 1 x). ``r82-route2`` and ``r82-eco2`` are the route and every later
 stage again from ``r82``'s global route, after the net split of ``a3317bb``. The hold of the ECO
-rows is the final report's at FF (``r83-eco``: the clock rounds' session at FF).
+rows is the final report's at FF (``r83-eco``: the clock rounds' session at FF). ``r82-release`` is ``make release-1.2`` in ``r82``'s clone at ``d82a1b8``, with every stage up to
+date: release 1.2; its drop is the sign-off drop at 1.25 times.
 

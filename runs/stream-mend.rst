@@ -628,3 +628,13 @@ clock-pin slew 27.6 ps; port skew ``clk`` 24.0 ps at SS; drop 1.63% on VDD and 1
 1 x; 141.3 mW; 0 router markers, DRC and LVS clean; bench 16 of 16, gate simulations 24 of 24,
 coverage 98.5% of lines and 96.4% of branches, mutants 27 of 30 and 18 of 20. Its figures are the
 release 1.2 rows of ``runs/signoff.csv``.
+
+``r82-release``: ``make release-1.2`` in ``r82``'s clone at ``d82a1b8``, with the views of the
+second ``r82-final`` and the record of ``r82-signoff2`` committed, 25 min with every stage up to
+date: ``SIGNOFF PASS walnut_llr_v1_2: 29 passed; not applicable: lock, frozen, antenna, levels,
+faults`` under ``--release``, and every own check passed: drop per rail 2.04% on VDD and 2.29% on
+VSS at 1.25 x, the floorplan rules on the final database (no row under 14 um, channels 42.6%,
+46.7%, 58.6% and 48.6%), scan shift (16 chains, 660 shifts), four-state, SINR latency (15
+cycles) and the Liberty check (every group within 0.07 ps of setup and 0.04 ps of hold at SS
+and FF). ``make two-lane-figures`` then drew the unit picture and the drop maps. Release 1.2 is
+``d82a1b8``.

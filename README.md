@@ -17,20 +17,21 @@ the same cell name, has its layout closed: on the layout of run `r73`, with its 
 record committed at 425d9b6, `signoff run signoff/walnut_llr_4lane.toml --release` gives
 `SIGNOFF PASS walnut_llr_4lane` (`r73-recheck`) against the testbench of that time.
 
-The locked testbench has since gained cases that releases 1.0 and 1.1 and the layout of `r73`
-fail: a core reset or an MBIST run inside a set, or after the ingress took the starts of one or
-two slots whose first sets the loader had not taken (both streams can stop for good), a slot
-after an idle reset that reuses the last slot's number, a start of slot after a whole RE and
-before `smp_tlast`, and a second set for a group right behind the first. The RTL is mended in
-the sources from which every slice is built, and the control reset's paths to the AXI4-Lite
-handshake outputs are timed from release 1.2 on (review rows E1 to E6 in
-`doc/design_review.rst`). The mend goes into release 1.2 (two lanes, `make release-1.2`) and
-release 2.0 (four lanes, `make release-2.0`). Release 2.0 is commit ef41d3d: `make
-release-2.0` there (`r81-release`), on the stages that `r79` built from an empty build folder at
-205c89e with the same stage inputs, gave `SIGNOFF PASS walnut_llr_4lane` under `--release` with
-every project check passing. Release 1.2 is not made: its layout `r78` passes the sign-off
-command under `--release` but misses the architecture's 14 um row minimum, and `r80`, which
-meets it, misses hold at FF by 7.2 ps on one endpoint (see Release 1.2 layout). Releases 1.0 and 1.1 stay as they were signed off, and they fail these cases.
+The locked testbench has since gained cases that releases 1.0 and 1.1 fail: a core reset or an
+MBIST run inside a set, or after the ingress took the starts of one or two slots whose first sets
+the loader had not taken (both streams can stop for good), a second reset before the first set
+of a slot that an earlier reset lost, a slot after an idle reset that reuses the last slot's
+number, a start of slot after a whole RE and before `smp_tlast`, and a second set for a group
+right behind the first. The RTL is mended in the sources from which every slice is built, and
+the control reset's paths to the AXI4-Lite handshake outputs are timed from release 1.2 on
+(review rows E1 to E8 in `doc/design_review.rst`). Release 1.2 (two lanes) carries every mend:
+it is commit d82a1b8, where `make release-1.2` on the layout of run `r82` gave `SIGNOFF PASS walnut_llr_v1_2` under `--release` with every project check passing
+(`r82-release`). Release 2.0 (four lanes) is commit ef41d3d (`r81-release`, `SIGNOFF PASS
+walnut_llr_4lane` under `--release` on the layout of `r79`); it has the mends of rows E1 to E6
+but not that of row E8 (a second reset), so it fails the locked bench's `core_reset` run at its
+two-reset cases. The derivative's layout with that mend, `r83`, misses the drop limit on VSS by
+0.025 points and is not released (see Four-lane derivative). Releases 1.0 and 1.1 stay as they
+were signed off, and they fail these cases.
 
 ![Cells by unit](doc/figures/units.png)
 
@@ -169,14 +170,14 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, pa
 |---|---|---|---|---|
 | 1.0 | 3b1b95c | the design as frozen, every stage from RTL to GDS and the hand-off views (`make signoff`) | `SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`, and every project check passing | r53-release |
 | 1.1 | 6948624 | 1.0 with the control reset asserted one `ctl_clk` edge after `ctl_rst_n` falls, as a functional ECO on the 1.0 layout (`make release-1.1`) | `SIGNOFF PASS walnut_llr_eco: 31 passed; not applicable: antenna, levels, faults` with `--release`, and every project check on the ECO layout passing | r60 |
-| 1.2 | not made | 1.1 with the stream mend and the control reset's timing (`eco/control-reset.patch`), two lanes, laid out from RTL with the 1.0 flow and outline and a soft blockage down channel 1 (`make release-1.2`, configuration `signoff/walnut_llr_v1_2.toml`) | not released: on `r78`'s layout the tool gives `SIGNOFF PASS walnut_llr_v1_2: 29 passed` under `--release` (`r78-release`), but the floorplan rules miss the 14 um row minimum in channels 0 and 3; `r80`, with the rows met, fails the tool's `slack` on one hold endpoint (-7.2 ps at FF, -0.6 ps at TT) (see Release 1.2 layout) | r78, r80 |
-| 2.0 | ef41d3d | the four-lane derivative of 1.2, with the stream mend (`make release-2.0`, configuration `signoff/walnut_llr_4lane.toml`) | `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r79, r81-release |
+| 1.2 | d82a1b8 | 1.1 with the stream mend and the control reset's timing (`eco/control-reset.patch`), two lanes, laid out from RTL with the 1.0 flow and outline, four channels of 18.2 um with a soft strip down channel 1, and the hold-cell step before the detailed route (`make release-1.2`, configuration `signoff/walnut_llr_v1_2.toml`) | `SIGNOFF PASS walnut_llr_v1_2: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r82, r82-release |
+| 2.0 | ef41d3d | the four-lane derivative of 1.2, with the stream mend of review rows E1 to E6, not E8 (`make release-2.0`, configuration `signoff/walnut_llr_4lane.toml`) | `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r79, r81-release |
 
 Releases 1.0 and 1.1 fail the bench runs `framing`, `late_groups`, `core_reset`, `mbist_axil`
 and `mbist_tap` of the present locked testbench, at the cases added after 1.1, and 1.1 leaves
 the paths from `ctl_rst_n` to the five AXI4-Lite handshake outputs untimed although its master
 may run on through the reset. Their layouts are kept as they are for chips that already use
-them; a chip that resets its block in mid-traffic needs 1.2 or 2.0.
+them; a chip that resets its block in mid-traffic needs 1.2. Release 2.0 fails the two-reset cases of `core_reset` (a second reset before the first set of a slot that the first reset lost), so a four-lane chip that may reset one domain twice in that window waits for a derivative layout with the mend of row E8.
 
 Each release is rebuilt from its own commit. From c010644 on, the sources carry the stream mend,
 so at later commits `make signoff` builds the 1.0 flow on the mended RTL without the release 1.1
@@ -189,56 +190,45 @@ checks of the mended sources without the release 1.1 patch (`make function`), wi
 
 ### Release 1.2 layout
 
-`r78`: a fresh clone of dac4a37 with an empty build folder, brought to bb872db (the soft blockage
-down channel 1) before its floorplan ran again; `make two-lane-grt`, then `make two-lane-final`
-once the derivative's detailed route had ended, then `make two-lane-signoff
-SIGNOFF_FLAGS=--record`, on 8 threads. Its views are in `views/two_lane/`, which the `rebuilt`
-entries of `signoff/walnut_llr_v1_2.toml` name; the run record is `runs/stream-mend.rst`.
+Release 1.2 is commit d82a1b8. `r82`: a fresh clone of fbde7ca with an empty build folder on a
+machine started empty; `make two-lane-grt` beside the derivative's, then `make two-lane-final`
+and `make two-lane-views` on 8 threads. The first layout of that clone left one net of 107 loads
+behind a `BUFx10` at 333 ps of slew after extraction, over the 320 ps limit, where the
+global-route estimate had read 180 ps and threshold swaps reached 323 ps (`r82-signoff1`). The
+hold-cell step now splits such nets first, and the route and every later stage ran again from the
+global route at a3317bb (`r82-route2` on). The sign-off run with `--record` was made in groups in
+the same clone (`r82-signoff2`), and with the views and the record committed, `make release-1.2`
+there at d82a1b8 (`r82-release`): `SIGNOFF PASS walnut_llr_v1_2: 29 passed; not applicable: lock, frozen, antenna, levels, faults` under `--release`, with every own check passing and exit status 0, in 25 min with every stage up to date (lock: the clone has no lock beside it; `signoff run --only lock` in the working checkout passes, 2 of 2).
+
+The hold-cell step (`two_lane/grt-hold.patch`, `flow/scripts/grt_hold.tcl`) runs after the global
+route and before the detailed route, which routes every net from guides. It splits each signal
+net of more than 100 loads, the farther half of the loads behind a buffer of the driver's cell,
+and puts delay cells (`HB1xp67` to `HB4xp67`) in front of the endpoint pins that the global-route
+estimate reads under 15 ps of hold at FF, where setup keeps 15 ps at SS. On `r82` it split one net
+and put in 31 delay cells, one for each planned endpoint. `two_lane/hold-buffers.patch`, delay
+cells on the routed database, is kept out of the build, since its routing did not converge on
+`r80`; it applies at commit 065e5a8. The layouts before `r82` (`r78`, which missed the 14 um row
+minimum, and `r80`, which missed hold at FF by 7.2 ps) and `r82`'s first layout are recorded in
+`runs/stream-mend.rst`.
 
 ![Release 1.2, cells by unit](doc/figures/two_lane/units.png)
 
-The picture is the final layout of run `r78-final` (273.186 x 136.350 um), drawn by
-`scripts/unit_picture.py` as above: channel 1, between the second and third weight macros, keeps
-its 4 um soft strip free of logic. The drop maps of `r78`'s sign-off run are
+The picture is the final layout of run `r82-final` (273.186 x 136.350 um), drawn by
+`scripts/unit_picture.py` as above: four channels of 18.2 um between the weight macros, and
+channel 1 keeps its 4 um soft strip free of logic. The drop maps of `r82-release` are
 `doc/figures/two_lane/drop_VDD.png` and `drop_VSS.png`.
 
-| Target | Specification | Measured on `r78` |
+| Target | Specification | Measured on `r82` |
 |---|---|---|
-| Clock, setup | 889 ps at SS, every mode | +3.3 ps at SS in func, mbist and capture, +209.4 ps in shift; +97.2 ps at TT, +132.5 ps at FF |
-| Clock, hold | no negative slack | +22.3 / +12.9 / +5.3 ps at SS / TT / FF |
-| Clock tree | clock-pin slew at most 60 ps; port registers within 44.45 ps of the mean | slew 31.4 ps; port skew `clk` 28.8 / 24.6 / 21.7 ps at SS / TT / FF, `ctl_clk` 6.8 / 5.5 / 4.8 ps, `tck` 10.5 / 8.6 / 7.7 ps |
-| Static drop | 3% per rail at 1.25 x | VDD 1.99%, VSS 2.28% at 1.25 x, 141.5 mW |
-| Cells | about 50,000 (ceiling 100,000) | 70,512 in sign-off's count, 82,218 on the final database (10,662 um2, 55.0% of the free rows), SLVT 2.9% |
-| Routing, DRC, LVS | clean | 0 router markers (56 min, 31.4 GB peak on 8 threads); DRC and LVS pass |
+| Clock, setup | 889 ps at SS, every mode | +13.7 ps at SS in func, mbist and capture, +210.8 ps in shift; +113.5 ps at TT, +155.1 ps at FF |
+| Clock, hold | no negative slack | +16.6 / +14.8 / +7.0 ps at SS / TT / FF |
+| Clock tree | clock-pin slew at most 60 ps; port registers within 44.45 ps of the mean | slew 27.6 ps; port skew `clk` 24.0 / 21.4 ps at SS / TT, `ctl_clk` 2.9 / 2.4 ps, `tck` 12.8 / 8.4 ps |
+| Static drop | 3% per rail at 1.25 x | VDD 2.04%, VSS 2.29% at 1.25 x (1.63% and 1.83% at 1 x), 141.3 mW |
+| Cells | about 50,000 (ceiling 100,000) | 69,953 in sign-off's count, 81,169 on the final database (10,561 um2), 75,630 synthesized |
+| Routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass |
+| Electrical | slew at most 0.32 ns | no pin over |
 | Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16, 24 of 24 gate simulations, 98.5% of lines and 96.4% of branches, mutants 27 of 30 and 18 of 20 |
-| Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 16 chains, 663 shifts; known from cycle 16 of reset; 15 cycles |
-| Liberty views | within 3 ps of the block | pass: every group within 0.05 ps of setup and 0.04 ps of hold at SS and FF, `axil_thru` within 0.01 ps |
-| Regions | at most 65%, no row under 14 um beside a macro | densities pass (channel 1 at 49.2%, the others up to 61.6%); miss: 654 rows of 12 um in channels 0 and 3, whose 16.0 um left 12 um between the halos |
-
-The run's verdict was `SIGNOFF FAIL walnut_llr_v1_2: 27 passed; failed: rebuilt`, because the
-views were not yet committed; with them committed, `--only rebuilt` passes 5 of 5
-(`r78-recheck`). The layout misses the architecture's 14 um row minimum in the outer channels.
-`two_lane/floorplan.patch` now keeps four channels of 18.2 um with the soft strip, which the next
-layout (`r80`) takes.
-
-`r80`: a fresh clone of b8ad4ef with an empty build folder (four channels of 18.2 um and the
-strip); `make two-lane-grt`, then `make two-lane-final` and `make two-lane-signoff
-SIGNOFF_FLAGS=--record` at 3a67c8b, on 8 threads. Every floorplan rule passes on its final
-database (no row under 14 um, channel 1 at 45.4%). The detailed route took 56 min with 0
-violations. The sign-off run (`r80-signoff1`) failed `slack` on one endpoint in every mode, the
-loader's beat register of bit 64 from the port `wgt_tvalid`: hold -7.2 ps at FF and -0.6 ps at
-TT (setup +3.9 ps at SS, +146.6 ps at FF; +184.4 ps in shift). `rebuilt` failed (views not
-committed), and placement, size, structure, grid, design, bench, equiv, coverage, crossings,
-LVS, macros, gatesim, electrical, parasitics, corners and power passed; the run was then killed
-for memory beside a trial, so its drop, DRC and later checks were not read. The register's clock
-comes 80 ps after the port reference, on a leaf buffer of its own 70.2 um from its driver, and
-the buffers in front of its enable also drive endpoints 11 ps from setup at SS, so no threshold
-swap meets both. A delay cell in front of its D pin costs only that register's setup (125 ps at
-SS): `two_lane/hold-buffers.patch` adds such cells to the ECO stage, but routing them on the
-routed database did not converge (`r80-hold1` to `r80-hold4`: the router stopped on a pin
-without an access point, then stood at 525 violations on wires of nets it was not routing), so
-the patch is not applied. The record, with the ways on, is `runs/stream-mend.rst`. `r80`'s views
-are not committed; `views/two_lane/` holds `r78-final`'s.
+| Own checks | floorplan rules, scan, four-state, SINR latency, Liberty views | pass: no row under 14 um beside a macro, channels at 42.6%, 46.7%, 58.6% and 48.6%, regions up to 61.0%, 54.5% of the free rows, SLVT 2.8%; 16 chains, 660 shifts; control outputs known from cycle 16 of reset; 15 cycles; Liberty views within 0.07 ps of setup and 0.04 ps of hold at SS and FF, `axil_thru` within 0.01 ps |
 
 ### Release 1.0
 
@@ -475,15 +465,8 @@ clean checkout of 3b1b95c, and every sign-off figure equals that of `r50-signoff
 
 Open:
 
-- Release 1.2: its layout `r78` carries the mend and passes the sign-off command under
-  `--release`, but its outer channels of 16.0 um leave 12 um of rows between the halos, under
-  the architecture's 14 um minimum. `r80` (four channels of 18.2 um with the 4 um soft strip)
-  passes every floorplan rule, but the sign-off tool's `slack` fails on one hold endpoint, by
-  7.2 ps at FF and 0.6 ps at TT (the weight port's valid bit into the loader's beat register of
-  bit 64, whose clock comes late on a leaf buffer of its own). The hold-buffer step of the ECO
-  stage (`two_lane/hold-buffers.patch`) did not route to convergence on the routed database and
-  is not applied. `make release-1.2` from a fresh clone, on a layout without a miss, is still to
-  be made; the ways on are in `runs/stream-mend.rst`.
+- The four-lane derivative with the mend of review row E8 is not released: `r83` misses the drop on VSS (2.4247% at 1 x against 2.4%) at a macro clock buffer at the end of a row's rail beside the first SINR table, and passes every other check that ran. Release 2.0 (`r79`) lacks that mend.
+- The hold-cell step's summary line counts the split buffers among the inserted cells ("32 of 31 planned" on `r82`).
 - The mended resynchronization marks as lost the number of a start of slot whose first set the
   loader took but had not opened when the reset came (its header waiting for a buffer, or its RE
   queued behind another). By the interface's slot order that number differs from the next first
