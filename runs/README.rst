@@ -216,6 +216,7 @@ r83-grt           fbde7ca  global route  +12.1     0         n/r        0       
 r83-route         fbde7ca  detail route  n/r       n/r       n/r        0         0       n/r      n/r         n/r             [16]
 r83-eco           fbde7ca  ECO           +23.1     0         +2.4       n/r       n/r     n/r      n/r         n/r             [16]
 r83-signoff1      8cd3a04  sign-off      +23.1     n/r       +2.4       n/r       0       n/r      13,576      n/r             [16]
+r84-2p0-bench     d58f2f2  function      n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -371,4 +372,6 @@ for its last group; ``r82-signoff1`` failed ``electrical`` on one net, and ``r83
 stage again from ``r82``'s global route, after the net split of ``a3317bb``. The hold of the ECO
 rows is the final report's at FF (``r83-eco``: the clock rounds' session at FF). ``r82-release`` is ``make release-1.2`` in ``r82``'s clone at ``d82a1b8``, with every stage up to
 date: release 1.2; its drop is the sign-off drop at 1.25 times.
+``r84-2p0-bench`` is ``signoff run signoff/walnut_llr_4lane.toml --only design,bench`` in a clone of
+``d58f2f2`` with ``rtl/`` of ``ef41d3d`` (release 2.0), after ``make four-lane-source``.
 

@@ -638,3 +638,8 @@ VSS at 1.25 x, the floorplan rules on the final database (no row under 14 um, ch
 cycles) and the Liberty check (every group within 0.07 ps of setup and 0.04 ps of hold at SS
 and FF). ``make two-lane-figures`` then drew the unit picture and the drop maps. Release 1.2 is
 ``d82a1b8``.
+
+``r84-2p0-bench``: the design and bench checks of the four-lane configuration on release 2.0's
+RTL (a clone of ``d58f2f2`` with ``rtl/`` of ``ef41d3d``, which differs from it in
+``rtl/smp_ingress.sv`` alone) against the present locked bench: bench 15 of 16; ``core_reset``
+ends on its watchdog at core cycle 37,834, at the two-reset cases, and every other run passes.

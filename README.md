@@ -337,7 +337,7 @@ the port-path report and the pictures, which came out equal to the committed one
 faults` and exited 0: release 2.0. The record is `runs/stream-mend.rst`; the closure of the
 layouts before the mend is `runs/four-lane-closure.rst`.
 
-`r83` brings the mend of review row E8 (the lost-slot mask kept through a second reset) into the derivative: a fresh clone of fbde7ca with an empty build folder on a machine started empty, `make four-lane-grt`, then `make four-lane-final` and `make four-lane-views` on 8 threads. Its detailed route took 55 min 44 s at 36.7 GB and left 0 markers; the ECO stage ended at +23.1 ps of setup at SS and +2.4 ps of hold at FF, with no pin over the slew limit. Its sign-off run, `signoff run signoff/walnut_llr_4lane.toml --record` in groups (`r83-signoff1`), passed the function, logic, placement, grid, macro and power checks and failed `ir`: VSS drops 2.4247% at 1 x against the specification's 2.4% (3% at 1.25 x), at a macro clock buffer at the east end of a row beside the first SINR table, where the row's M1 rail ends at the macro's halo (`runs/stream-mend.rst`). Its routing, deck and timing groups pass (setup +23.1 ps at SS, hold +2.4 ps at FF, port skew 25.9 ps, 0 router markers, DRC and LVS clean). The derivative with that mend is therefore not released, and its views are not committed: `views/four_lane/` holds release 2.0's, from `r79-final`. The RTL of release 2.0 lacks the mend of row E8, whose bench case fails on the RTL before the mend at two lanes (`r82-premend`, `core_reset` on its watchdog); that run was not made at four lanes.
+`r83` brings the mend of review row E8 (the lost-slot mask kept through a second reset) into the derivative: a fresh clone of fbde7ca with an empty build folder on a machine started empty, `make four-lane-grt`, then `make four-lane-final` and `make four-lane-views` on 8 threads. Its detailed route took 55 min 44 s at 36.7 GB and left 0 markers; the ECO stage ended at +23.1 ps of setup at SS and +2.4 ps of hold at FF, with no pin over the slew limit. Its sign-off run, `signoff run signoff/walnut_llr_4lane.toml --record` in groups (`r83-signoff1`), passed the function, logic, placement, grid, macro and power checks and failed `ir`: VSS drops 2.4247% at 1 x against the specification's 2.4% (3% at 1.25 x), at a macro clock buffer at the east end of a row beside the first SINR table, where the row's M1 rail ends at the macro's halo (`runs/stream-mend.rst`). Its routing, deck and timing groups pass (setup +23.1 ps at SS, hold +2.4 ps at FF, port skew 25.9 ps, 0 router markers, DRC and LVS clean). The derivative with that mend is therefore not released, and its views are not committed: `views/four_lane/` holds release 2.0's, from `r79-final`. The RTL of release 2.0 lacks the mend of row E8, whose bench case fails on the RTL before the mend at two lanes (`r82-premend`) and on release 2.0's RTL at four lanes (`r84-2p0-bench`: the sources at HEAD with `rtl/` of ef41d3d, where `core_reset` ends on its watchdog at core cycle 37,834 and the other 15 bench items pass).
 
 ![Four-lane slice, cells by unit](doc/figures/four_lane/units.png)
 
