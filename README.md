@@ -29,7 +29,7 @@ it is commit d82a1b8, where `make release-1.2` on the layout of run `r82` gave `
 (`r82-release`). Release 2.0 (four lanes) is commit ef41d3d (`r81-release`, `SIGNOFF PASS
 walnut_llr_4lane` under `--release` on the layout of `r79`); it has the mends of rows E1 to E6
 but not that of row E8 (a second reset), so it fails the locked bench's `core_reset` run at its
-two-reset cases. The derivative's layout with that mend, `r83`, misses the drop limit on VSS by
+two-reset cases (`r84-2p0-bench`). The derivative's layout with that mend, `r83`, misses the drop limit on VSS by
 0.025 points and is not released (see Four-lane derivative). Releases 1.0 and 1.1 stay as they
 were signed off, and they fail these cases.
 
@@ -467,6 +467,7 @@ Open:
 
 - The four-lane derivative with the mend of review row E8 is not released: `r83` misses the drop on VSS (2.4247% at 1 x against 2.4%) at a macro clock buffer at the end of a row's rail beside the first SINR table, and passes every other check that ran. Release 2.0 (`r79`) lacks that mend.
 - The hold-cell step's summary line counts the split buffers among the inserted cells ("32 of 31 planned" on `r82`).
+- The hold-cell step's check that every net of two or more pins has guides after its incremental global route (`FLW-0944`) has not been seen to fail on a bad input; its check of the plan's lines (`FLW-0941`) has.
 - The mended resynchronization marks as lost the number of a start of slot whose first set the
   loader took but had not opened when the reset came (its header waiting for a buffer, or its RE
   queued behind another). By the interface's slot order that number differs from the next first
