@@ -217,6 +217,7 @@ r83-route         fbde7ca  detail route  n/r       n/r       n/r        0       
 r83-eco           fbde7ca  ECO           +23.1     0         +2.4       n/r       n/r     n/r      n/r         n/r             [16]
 r83-signoff1      8cd3a04  sign-off      +23.1     n/r       +2.4       n/r       0       n/r      13,576      n/r             [16]
 r84-2p0-bench     d58f2f2  function      n/r       n/r       n/r        n/r       n/r     n/r      n/r         n/r             [16]
+r85-ir-trial      576eed9  sign-off      n/r       n/r       n/r        n/r       n/r     n/r      n/r         1.71% / 2.20%   [16]
 ================  =======  ============  ========  ========  =========  ========  ======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -374,4 +375,6 @@ rows is the final report's at FF (``r83-eco``: the clock rounds' session at FF).
 date: release 1.2; its drop is the sign-off drop at 1.25 times.
 ``r84-2p0-bench`` is ``signoff run signoff/walnut_llr_4lane.toml --only design,bench`` in a clone of
 ``d58f2f2`` with ``rtl/`` of ``ef41d3d`` (release 2.0), after ``make four-lane-source``.
+``r85-ir-trial`` is the ``power`` and ``ir`` checks on a copy of ``r83``'s final database with two
+clock buffers moved by hand, not a layout (its drop is at 1 x).
 

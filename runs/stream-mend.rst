@@ -643,3 +643,27 @@ and FF). ``make two-lane-figures`` then drew the unit picture and the drop maps.
 RTL (a clone of ``d58f2f2`` with ``rtl/`` of ``ef41d3d``, which differs from it in
 ``rtl/smp_ingress.sv`` alone) against the present locked bench: bench 15 of 16; ``core_reset``
 ends on its watchdog at core cycle 37,834, at the two-reset cases, and every other run passes.
+
+``r85``: clock cells off the rails' ends
+----------------------------------------
+
+A row's M1 and M2 rails reach the grid only where an M5 strap crosses them, every 5.4 um. On
+``r83``'s final database the core straps nearest the miss stand at 244.38 um (VSS) and 244.57 um
+(VDD), and row 97 ends at 249.48 um by the first SINR table's halo: the last 5.1 um of its rails
+hang from one strap. The sign-off tool's currents (``ir/VSS.current.csv``) put 40 uA into that
+end, about half from ``macro_clock_4_buf`` and half from ``clkbuf_4_11_0_clk_regs``, and the drop
+rises from 13.0 mV at the strap to 17.0 mV at the end of the row.
+
+``r85-ir-trial``: the sign-off tool's ``power`` and ``ir`` checks (``--only power,ir``) on a
+copy of ``r83``'s final database in which only those two buffers were moved to the strap
+(``macro_clock_4_buf`` to 243.70 um, ``clkbuf_4_11_0_clk_regs`` to 242.84 um), not legalized and
+not routed again, in a scratch tree with ``r83``'s netlist and GDS: VSS 2.1999% at 1 x (15.4 mV
+at the first SINR table's own supply pins), VDD 1.7089% as before, 162.47 mW. It is a trial of
+the cause on a database that is no layout, not a sign-off result.
+
+``four_lane/rail-ends.patch`` therefore sets every clock cell (every cell that drives a clock
+net) whose centre lies more than 1 um beyond the outermost strap of its row beside that strap,
+holds it there while detailed placement legalizes the row around it, and releases it. It runs in
+the tree stage after the macro clock buffers are placed and again before the stage's last
+legalization, which catches the clock gates' delay buffers. On ``r83``'s tree database it moved
+110 cells, with a largest displacement of 1.4 um among the cells legalized around them.
