@@ -32,7 +32,7 @@ FOUR_LANE_FLOW = $(FOUR_LANE_MAKE) FLOW_BUILD=$(FOUR_LANE_ABS)/flow \
 FOUR_LANE_RESULTS = $(FOUR_LANE_BUILD)/flow/results/asap7/walnut_llr/base
 FOUR_LANE_REPORTS = $(FOUR_LANE_BUILD)/flow/reports/asap7/walnut_llr/base
 
-.PHONY: release-2.0 four-lane-source four-lane-function four-lane-synth four-lane-place four-lane-grt four-lane-final \
+.PHONY: release-2.1 four-lane-source four-lane-function four-lane-synth four-lane-place four-lane-grt four-lane-final \
   four-lane-views four-lane-early four-lane-check-floorplan four-lane-signoff four-lane-figures
 
 # Patched copy: release 1.1, then four lanes, then the outline. The copy is made aside and
@@ -131,9 +131,9 @@ endef
 four-lane-port-paths:
 	$(call four_lane_port_paths,slow,SS) && $(call four_lane_port_paths,fast,FF)
 
-# Release 2.0: the derivative from RTL to GDS, its views, the sign-off run under the release bars
-# with its figures recorded, every own check and the pictures
-release-2.0:
+# Release 2.1: the derivative from RTL to GDS, its views, the sign-off run under the release bars,
+# every own check and the pictures. Release 2.0 is rebuilt by make release-2.0 at its own commit.
+release-2.1:
 	status=0; \
 	$(MAKE) --no-print-directory four-lane-signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory four-lane-port-paths || status=1; \
