@@ -10,7 +10,7 @@ release 1.0 and is fixed in release 1.1. D1 to D6 come from the review of the fo
 derivative's plan (the specification's section Four-lane derivative), by a reviewer who had only
 the requirements and that plan. E1 to E6 were found by cases that the locked testbench gained
 after release 1.1, and by the constraint reasons of release 1.1; releases 1.2 and 2.0 carry their
-mends. E7 is a limit of the resynchronization that the documents state, with no mend. E8 was found by a case that the locked testbench gained after release 2.0; release 1.2 carries its mend, and release 2.0 does not. The result column gives the runs' results.
+mends. E7 is a limit of the resynchronization that the documents state, with no mend. E8 was found by a case that the locked testbench gained after release 2.0; releases 1.2 and 2.1 carry its mend, and release 2.0 does not. The result column gives the runs' results.
 Bench results are from the RTL with assertions on;
 sign-off's gatesim check runs every bench run again on the synthesized and on the final netlist,
 from three random starts and from all ones (all 24 items pass in run ``r28-signoff``).
@@ -325,8 +325,8 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        cycle 43,538, run ``r82-premend``); passes on the mended RTL with every other run at two
        lanes, in the release 1.1 patch and at four lanes, coverage passing and mutants at 90% and
        90% (``r82-function``), and on the synthesized and final netlists of ``r82`` (release 1.2)
-       and ``r83`` (four lanes, not released), gate simulation 24 of 24 in ``r82-signoff2`` and
-       ``r83-signoff1``
+       and ``r85`` (release 2.1), gate simulation 24 of 24 in ``r82-signoff2`` and
+       ``r85-signoff``
    * - D1
      - The SINR tables stood 19.9 to 28.3 um east of the last bump column, 24.6 to 60.1 um from
        their nearest bumps, the geometry of 1.0's first layout (31.5 to 59.3 um), whose drop

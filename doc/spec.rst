@@ -835,7 +835,10 @@ ingress's beat registers and holding register take the port on every opening of 
 because the mend's start-of-slot check had lengthened the write decode that selected their D
 inputs (``r74`` and ``r75`` after the tree). The slots that the loader must not resynchronize on
 after a reset are chosen from the starts of slot that the ingress holds unmatched, and no longer
-by the number of the last start alone (review row E6). All go into releases 1.2 and 2.0.
+by the number of the last start alone (review row E6). At ``763daeb`` that choice is kept through
+a second core reset or MBIST run while the loader has not opened a slot since the one before
+(review row E8). Releases 1.2 and 2.1 carry every one of these changes; release 2.0 carries all
+but the last.
 
 The outline is fixed at the freeze from the measured cell area: 9,881.9 um2 of standard cells
 after the scan swap, at 52% of the free area and 2:1, gives a die of 273.186 x 136.350 um

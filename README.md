@@ -26,11 +26,12 @@ right behind the first. The RTL is mended in the sources from which every slice 
 the control reset's paths to the AXI4-Lite handshake outputs are timed from release 1.2 on
 (review rows E1 to E8 in `doc/design_review.rst`). Release 1.2 (two lanes) carries every mend:
 it is commit d82a1b8, where `make release-1.2` on the layout of run `r82` gave `SIGNOFF PASS walnut_llr_v1_2` under `--release` with every project check passing
-(`r82-release`). Release 2.0 (four lanes) is commit ef41d3d (`r81-release`, `SIGNOFF PASS
-walnut_llr_4lane` under `--release` on the layout of `r79`); it has the mends of rows E1 to E6
-but not that of row E8 (a second reset), so it fails the locked bench's `core_reset` run at its
-two-reset cases (`r84-2p0-bench`). The derivative's layout with that mend, `r83`, misses the drop limit on VSS by
-0.025 points and is not released (see Four-lane derivative). Releases 1.0 and 1.1 stay as they
+(`r82-release`). Release 2.1 (four lanes) carries every mend too: it is commit f689446, where
+`make release-2.1` on the layout of run `r85` gave `SIGNOFF PASS walnut_llr_4lane` under
+`--release` with every project check passing (`r85-release`). Release 2.0 (four lanes, commit
+ef41d3d, `r81-release` on the layout of `r79`) has the mends of rows E1 to E6 but not that of
+row E8 (a second reset), so it fails the locked bench's `core_reset` run at its two-reset cases
+(`r84-2p0-bench`); a four-lane chip takes 2.1. Releases 1.0 and 1.1 stay as they
 were signed off, and they fail these cases.
 
 ![Cells by unit](doc/figures/units.png)
@@ -172,19 +173,20 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, pa
 | 1.1 | 6948624 | 1.0 with the control reset asserted one `ctl_clk` edge after `ctl_rst_n` falls, as a functional ECO on the 1.0 layout (`make release-1.1`) | `SIGNOFF PASS walnut_llr_eco: 31 passed; not applicable: antenna, levels, faults` with `--release`, and every project check on the ECO layout passing | r60 |
 | 1.2 | d82a1b8 | 1.1 with the stream mend and the control reset's timing (`eco/control-reset.patch`), two lanes, laid out from RTL with the 1.0 flow and outline, four channels of 18.2 um with a soft strip down channel 1, and the hold-cell step before the detailed route (`make release-1.2`, configuration `signoff/walnut_llr_v1_2.toml`) | `SIGNOFF PASS walnut_llr_v1_2: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r82, r82-release |
 | 2.0 | ef41d3d | the four-lane derivative of 1.2, with the stream mend of review rows E1 to E6, not E8 (`make release-2.0`, configuration `signoff/walnut_llr_4lane.toml`) | `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r79, r81-release |
+| 2.1 | f689446 | the four-lane derivative of 1.2 with every mend (review rows E1 to E8), and the clock cells off the ends of the rows' rails (`make release-2.1`, configuration `signoff/walnut_llr_4lane.toml`) | `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r85, r85-release |
 
 Releases 1.0 and 1.1 fail the bench runs `framing`, `late_groups`, `core_reset`, `mbist_axil`
 and `mbist_tap` of the present locked testbench, at the cases added after 1.1, and 1.1 leaves
 the paths from `ctl_rst_n` to the five AXI4-Lite handshake outputs untimed although its master
 may run on through the reset. Their layouts are kept as they are for chips that already use
-them; a chip that resets its block in mid-traffic needs 1.2. Release 2.0 fails the two-reset cases of `core_reset` (a second reset before the first set of a slot that the first reset lost), so a four-lane chip that may reset one domain twice in that window waits for a derivative layout with the mend of row E8.
+them; a chip that resets its block in mid-traffic needs 1.2. Release 2.0 fails the two-reset cases of `core_reset` (a second reset before the first set of a slot that the first reset lost), so a four-lane chip that may reset one domain twice in that window needs 2.1.
 
 Each release is rebuilt from its own commit. From c010644 on, the sources carry the stream mend,
 so at later commits `make signoff` builds the 1.0 flow on the mended RTL without the release 1.1
 patch, which is no release, and `make release-1.1` no longer rebuilds 1.1: its functional ECO
 (`eco/netlist_diff.py`, `eco/functional_eco.tcl`, the `eco_route*.tcl` scripts and the ECO's
 configuration `signoff/walnut_llr_eco.toml`) stays in the tree for the record and runs at
-6948624. Release 1.2 is laid out from RTL and needs none of it. CI keeps running the function
+6948624. Releases 1.2 and 2.1 are laid out from RTL and need none of it. At later commits `make release-2.1` builds the four-lane layout with every mend; release 2.0 is rebuilt by `make release-2.0` at ef41d3d. CI keeps running the function
 checks of the mended sources without the release 1.1 patch (`make function`), with it
 (`make eco-function`, the RTL of release 1.2) and at four lanes (`make four-lane-function`).
 
@@ -298,7 +300,7 @@ those and of the new net in blue, over the orange where they are the same. Every
 The seventh pass released 1.1 first at bd31234, with every net routed again and not signed off
 (`SIGNOFF OPEN`, the goal on rerouted nets missed); that commit is superseded by 6948624.
 
-## Four-lane derivative, release 2.0
+## Four-lane derivative, releases 2.0 and 2.1
 
 The derivative is release 1.1 with `LANES` = 4: lane k computes layer k in one pass of eight
 cycles, so one slice carries 140.6 M RE/s against a carrier's 91.7 M and the chip needs eight
@@ -314,67 +316,85 @@ copy's own targets build it under `build/four_lane`:
 | `four_lane/clock.patch` | the register tree's branch buffers moved to the centre of their loads (the tree builder's dummy loads left out), rounds of clock-cell threshold swaps on the routed database (faster buffers for late port registers; slower clock cells for early port registers on setup paths under the ECO's aim, each set back if it costs hold at FF), and 10 ps as the aim of the ECO stage's setup swaps at SS |
 | `four_lane/route.patch` | global route without the detailed router's pin access, which crashed in the global route's setup repair (`r62`, `r70`; see the open items below and the closure record) |
 | `four_lane/views.patch` | the Liberty views' clocked output arcs measured at the port at seven loads |
+| `four_lane/views-through.patch` | the five combinational arcs from `ctl_rst_n` to the AXI4-Lite handshake outputs measured at the port at the seven loads, late for the model and early for its companion |
+| `four_lane/rail-ends.patch` | clock cells off the ends of the rows' rails: in the tree stage each cell that drives a clock net and whose centre lies more than 1 um beyond its row's outermost M5 strap is set beside that strap and held while the row is legalized around it (`r83`'s drop miss) |
 
 Its sign-off configuration is `signoff/walnut_llr_4lane.toml` with the locked
 `walnut_llr_4lane.limits.toml`. The plan is the specification's section Four-lane derivative and
 its review rows D1 to D6 in `doc/design_review.rst`; the first pass is recorded in
 `runs/four-lane-first-pass.rst`, and the closure in `runs/four-lane-closure.rst`. The integration
-notes give the slice's pins, views, power and drop in their section Four-lane slice, release 2.0.
+notes give the slice's pins, views, power and drop in their section Four-lane slice, release 2.1.
 
-Latest layout: `r79`, the mended RTL (with the lost-slot mask of review row E6) and the control
-reset's timing, channels of 19, 30, 28 and 19 um, from a fresh clone of 205c89e with an empty
-build folder (`make four-lane-grt`, then `make four-lane-final` on its own so that only one
-detailed route ran on the machine, then `make four-lane-signoff SIGNOFF_FLAGS=--record`). The
-sign-off run of that target was killed by the out-of-memory killer beside release 1.2's detailed
-route and was run again alone in the same clone (`signoff run signoff/walnut_llr_4lane.toml
---record`): `SIGNOFF FAIL walnut_llr_4lane: 27 passed; failed: rebuilt`, only because its views
-were not yet committed. With them committed, `--only rebuilt` passes 5 of 5 (`r79-recheck`).
-Every own check passes, the floorplan rules included. In the same clone at ef41d3d, with the
-views committed, `make release-2.0` (`r81-release`, 32 min: every stage up to date, the views
-written again equal to the committed ones, the sign-off run under `--release`, every own check,
-the port-path report and the pictures, which came out equal to the committed ones) gave
-`SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels,
-faults` and exited 0: release 2.0. The record is `runs/stream-mend.rst`; the closure of the
-layouts before the mend is `runs/four-lane-closure.rst`.
+Release 2.0 is the layout `r79`: the mended RTL with the lost-slot mask of review row E6, from
+a fresh clone of 205c89e with an empty build folder, signed off by `make release-2.0` at ef41d3d
+(`r81-release`: `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen,
+antenna, levels, faults`). It lacks the mend of row E8, whose bench case fails on release 2.0's
+RTL at four lanes (`r84-2p0-bench`: `core_reset` ends on its watchdog at core cycle 37,834, the
+other 15 bench items pass). Its record is `runs/stream-mend.rst`; the closure of the layouts
+before the mend is `runs/four-lane-closure.rst`.
 
-`r83` brings the mend of review row E8 (the lost-slot mask kept through a second reset) into the derivative: a fresh clone of fbde7ca with an empty build folder on a machine started empty, `make four-lane-grt`, then `make four-lane-final` and `make four-lane-views` on 8 threads. Its detailed route took 55 min 44 s at 36.7 GB and left 0 markers; the ECO stage ended at +23.1 ps of setup at SS and +2.4 ps of hold at FF, with no pin over the slew limit. Its sign-off run, `signoff run signoff/walnut_llr_4lane.toml --record` in groups (`r83-signoff1`), passed the function, logic, placement, grid, macro and power checks and failed `ir`: VSS drops 2.4247% at 1 x against the specification's 2.4% (3% at 1.25 x), at a macro clock buffer at the east end of a row beside the first SINR table, where the row's M1 rail ends at the macro's halo (`runs/stream-mend.rst`). Its routing, deck and timing groups pass (setup +23.1 ps at SS, hold +2.4 ps at FF, port skew 25.9 ps, 0 router markers, DRC and LVS clean). The derivative with that mend is therefore not released, and its views are not committed: `views/four_lane/` holds release 2.0's, from `r79-final`. The RTL of release 2.0 lacks the mend of row E8, whose bench case fails on the RTL before the mend at two lanes (`r82-premend`) and on release 2.0's RTL at four lanes (`r84-2p0-bench`: the sources at HEAD with `rtl/` of ef41d3d, where `core_reset` ends on its watchdog at core cycle 37,834 and the other 15 bench items pass).
+Release 2.1 is the layout `r85`: the RTL with every mend (rows E1 to E8) and the control reset's
+timing. `r83`, the first layout with the mend of row E8 (a fresh clone of fbde7ca with an empty
+build folder on a machine started empty), passed every sign-off check that ran but `ir`: VSS
+dropped 2.4247% at 1 x against the specification's 2.4%, at a macro clock buffer and a register
+tree buffer on the last 5.1 um of a row's rails beyond the row's outermost M5 strap, where the row
+ends at the first SINR table's halo. The power and drop checks on a copy of `r83`'s database with
+those two buffers moved to the strap read 2.20% (`r85-ir-trial`), so `four_lane/rail-ends.patch`
+sets every clock cell that stands more than 1 um beyond its row's outermost strap beside that
+strap. `r85` is `r83`'s clone moved on to 576eed9: synthesis, floorplan and placement were up to
+date by content, `make four-lane-grt` built the tree again (95 clock cells set beside their
+straps) and the global route (setup +3.5 ps at SS, no overflow), then `make four-lane-final` and
+`make four-lane-views` ran on 8 threads. The detailed route took 58 min 14 s at a peak of 36.6
+GB and left 0 markers; the ECO stage's clock rounds brought the port skew at SS from 32.1 to 28.6
+ps (3 swaps), and the final database reads setup +17.7 ps at SS and hold +5.7 ps at FF, with no
+pin over the slew limit. The sign-off command with `--record` in groups (`r85-signoff`: function,
+logic, layout, then routing, decks and timing, then `rebuilt`) passed every check that it ran;
+`goals` run alone errs, since it needs the bench and layout figures of one run, and the release
+run judges it. With the views of `r85-final` and the record committed, `make release-2.1` in the
+same clone at f689446 (`r85-release`, 27 min: every stage up to date, the views written again
+equal to the committed ones, the sign-off run under `--release`, every own check, the port-path
+report and the pictures) gave `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock,
+frozen, antenna, levels, faults` and exited 0, with every own check passing: drop per rail 2.05%
+on VDD and 2.75% on VSS at 1.25 x, the floorplan rules on the final database, scan shift (16
+chains, 786 shifts), four-state, SINR latency (15 cycles), the Liberty check and the reset
+sample's settling time, measured at 502.0 ps at SS: release 2.1. The record is `runs/stream-mend.rst`.
 
 ![Four-lane slice, cells by unit](doc/figures/four_lane/units.png)
 
-The picture is the final layout of run `r79-final` (292.302 x 146.070 um), drawn by
+The picture is the final layout of run `r85-final` (292.302 x 146.070 um), drawn by
 `scripts/unit_picture.py` as above. The lanes sit mostly in the band below their layer pairs,
 with their word registers in the channels, and the ingress, the SINR unit and the sequencer in
-channel 1. The drop maps of `r79`'s sign-off run are `doc/figures/four_lane/drop_VDD.png` and
-`drop_VSS.png`, and the scan chains of its final netlist `doc/scan_chains_4lane.rst` (10,518 flops,
-656 to 660 a chain).
+channel 1. The drop maps of `r85-release` are `doc/figures/four_lane/drop_VDD.png` and
+`drop_VSS.png`, and the scan chains of its final netlist `doc/scan_chains_4lane.rst` (10,518 flops, 657 to 658 a chain).
 
-| Target | Specification | Measured on `r79` |
+| Target | Specification | Measured on `r85` (release 2.1) |
 |---|---|---|
 | Cycles per RE times lanes | at most 32.32 | 8.000 x 4 = 32.0 (bench) |
 | RE throughput of one slice | at least 91.7 M RE/s | 140.6 M RE/s, one slice per carrier (bench) |
-| Cells | about 100,000 (ceiling 200,000) | 96,570 placed; 90,310 in sign-off's count (buffers and ties aside), 104,778 on the final database (13,669 um2) |
+| Cells | about 100,000 (ceiling 200,000) | 95,848 placed; 89,820 in sign-off's count (buffers and ties aside), 103,812 on the final database (13,596 um2) |
 | Outline | 52% of the free area, 2:1; goal 42,696.0 to 42,697.5 um2 | 292.302 x 146.070 um (42,696.6 um2), as from `r64` |
-| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +18.4 ps at SS in func, mbist and capture, +228.0 ps in shift; +91.6 ps at TT, +129.6 ps at FF |
-| Clock, hold | no negative slack, 8 ps uncertainty | +3.6 ps at FF, +12.9 ps at TT, +21.2 ps at SS in every mode |
-| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 44.45 ps of the mean | worst clock-pin slew 34.1 ps; port skew `clk` 20.2 / 15.0 / 12.3 ps at SS / TT / FF, `ctl_clk` 6.6 / 5.3 / 4.5 ps, `tck` 8.5 / 7.3 / 6.8 ps |
-| Static drop | 3% per rail at 1.25 x power-virus power | VDD 2.41%, VSS 2.91% at 1.25 x (1.93% and 2.33% at 1 x) at 162.4 mW |
-| Routing, DRC, LVS | clean | 0 router markers (1 h 6 min, 37.7 GB on 8 threads); DRC and LVS pass |
-| Utilization, regions | at most 65% in any region | pass: channel 1 at 63.1% and channel 2 at 62.5% on the final database, the others up to 60.5%; 55.2% of the free rows; SLVT 3.6% |
+| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +17.7 ps at SS in func, mbist and capture, +159.1 ps in shift; +117.9 ps at TT, +156.6 ps at FF |
+| Clock, hold | no negative slack, 8 ps uncertainty | +5.7 ps at FF, +12.4 ps at TT, +15.9 ps at SS in every mode |
+| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 44.45 ps of the mean | worst clock-pin slew 56.8 ps (see the open items); port skew `clk` 28.6 / 19.9 / 15.5 ps at SS / TT / FF, `ctl_clk` 8.6 / 6.6 / 5.4 ps, `tck` 6.6 / 7.8 / 7.1 ps |
+| Static drop | 3% per rail at 1.25 x power-virus power (2.4% at 1 x) | VDD 2.05%, VSS 2.75% at 1.25 x (1.64% and 2.20% at 1 x) at 162.5 mW |
+| Routing, DRC, LVS | clean | 0 router markers (58 min 14 s, 36.6 GB on 8 threads); DRC and LVS pass |
+| Utilization, regions | at most 65% in any region | pass: channel 2 at 61.8% and channel 0 at 60.7% on the final database, the others up to 59.6%; 54.9% of the free rows; no row under 14 um; SLVT 3.4% |
 | Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16 bench items and 24 of 24 gate simulations; 98.5% of lines, 96.3% of branches; mutants 27 of 30 and 18 of 20 |
-| Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,518 flops on 16 chains, 788 shifts; known from cycle 16 of reset; 15 cycles |
-| Liberty views | within 3 ps of the block | pass at SS and FF: every group within 0.17 ps of setup and 0.04 ps of hold, `axil_thru` within 0.01 ps |
-| Sign-off | SIGNOFF PASS under `--release` | `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (`r81-release`, `make release-2.0` at ef41d3d) |
+| Scan, four-state, SINR latency | 16 chains; known outputs; at most 18 cycles | 10,518 flops on 16 chains, 786 shifts; known from cycle 16 of reset; 15 cycles |
+| Liberty views | within 3 ps of the block | pass at SS and FF: every group within 0.06 ps of setup and 0.04 ps of hold, `axil_thru` within 0.01 ps |
+| Sign-off | SIGNOFF PASS under `--release` | `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (`r85-release`, `make release-2.1` at f689446) |
 
 The hand-off views of the derivative are in `views/four_lane/` (LEF, Liberty at SS and FF, each
-with its early companion), from `r79-final`, which the `rebuilt` entries of the sign-off
+with its early companion), from `r85-final`, which the `rebuilt` entries of the sign-off
 configuration name. The GDS, the netlist, the SPEF per corner and the SDC per mode are built by
 `make four-lane-views` into `build/four_lane/views`, and the drop maps and per-rail figures by
-`make release-2.0` or `make four-lane-signoff` and `make four-lane-figures`
-(`build/four_lane/ir_per_rail.txt`, `doc/figures/four_lane/`).
+`make release-2.1` or `make four-lane-signoff` and `make four-lane-figures`
+(`build/four_lane/ir_per_rail.txt`, `doc/figures/four_lane/`). Release 2.0's views are those of
+`r79-final`, at ef41d3d.
 
 | Target | What it does |
 |---|---|
-| `make release-2.0` | the derivative from RTL to GDS, its views, `signoff run signoff/walnut_llr_4lane.toml --release` (the tool refuses `--record` beside `--release`, so the record is written by `make four-lane-signoff SIGNOFF_FLAGS=--record`), every own check of `four-lane-signoff`, the port-path report and the pictures; outside CI |
+| `make release-2.1` | the derivative from RTL to GDS, its views, `signoff run signoff/walnut_llr_4lane.toml --release` (the tool refuses `--record` beside `--release`, so the record is written by `make four-lane-signoff SIGNOFF_FLAGS=--record`), every own check of `four-lane-signoff`, the port-path report and the pictures; outside CI |
 | `make four-lane-source` | the patched copy under `build/four_lane/source` |
 | `make four-lane-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the derivative; in CI |
 | `make four-lane-early`, `make four-lane-check-floorplan` | synthesis, floorplan and global placement in `build/four_lane/ci-flow`, then the early check and the floorplan rules; in CI |
@@ -465,7 +485,8 @@ clean checkout of 3b1b95c, and every sign-off figure equals that of `r50-signoff
 
 Open:
 
-- The four-lane derivative with the mend of review row E8 is not released: `r83` misses the drop on VSS (2.4247% at 1 x against 2.4%) at a macro clock buffer at the end of a row's rail beside the first SINR table, and passes every other check that ran. Release 2.0 (`r79`) lacks that mend.
+- Release 2.1's clock-pin slew reads 56.8 ps at TT against 60 (`r83`: 40.9 ps): the rail-end step moved the six leaf buffers and three branch buffers of the LLR generator's gated capture clock from the east ends of their rows, by the first SINR table's halo, 3.0 to 4.9 um further west, away from registers that stand east of the table (11 of the 14 on the worst pin's leaf). The step does not look at where a cell's loads lie; a cell whose loads lie beyond its row's end would better stay or move across the macro. Not changed, since the check passes and a change needs a new layout.
+- The rail-end step moves clock cells only; data cells at the ends of rows beside a macro still draw from the rail beyond the last strap (on `r85` the worst VSS point is the first SINR table's own supply pins, 15.4 mV at 1 x).
 - The hold-cell step's summary line counts the split buffers among the inserted cells ("32 of 31 planned" on `r82`).
 - The hold-cell step's check that every net of two or more pins has guides after its incremental global route (`FLW-0944`) has not been seen to fail on a bad input; its check of the plan's lines (`FLW-0941`) has.
 - The mended resynchronization marks as lost the number of a start of slot whose first set the
