@@ -354,7 +354,8 @@ run judges it. With the views of `r85-final` and the record committed, `make rel
 same clone at f689446 (`r85-release`, 27 min: every stage up to date, the views written again
 equal to the committed ones, the sign-off run under `--release`, every own check, the port-path
 report and the pictures) gave `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock,
-frozen, antenna, levels, faults` and exited 0, with every own check passing: drop per rail 2.05%
+frozen, antenna, levels, faults` (lock: the clone has no lock beside it; `signoff run --only
+lock` in the working checkout passes, 3 of 3) and exited 0, with every own check passing: drop per rail 2.05%
 on VDD and 2.75% on VSS at 1.25 x, the floorplan rules on the final database, scan shift (16
 chains, 786 shifts), four-state, SINR latency (15 cycles), the Liberty check and the reset
 sample's settling time, measured at 502.0 ps at SS: release 2.1. The record is `runs/stream-mend.rst`.
