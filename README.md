@@ -131,7 +131,7 @@ in 11 min 6 s beside `r67`'s placement, at fd4d45c in 10 min 34 s beside `r73`'s
 stages, at 469b47c in 10 min 15 s alone, at cf1405e in 12 min 47 s beside `r68`'s detailed
 route, and at 12ba62f in 13 min 39 s beside a scratch route of `r68`'s layout. With the mend of
 review row E6 and the bench's later cases, it passed at e4227b3 in 12 min 0 s beside `r79`'s tree
-and `r78`'s placement, at ed6fd58 in 14 min 16 s beside `r80`'s tree and global route, at dbc2c93 in 13 min 56 s beside `r80`'s ECO stage, and at 065e5a8 in 13 min 8 s, its first half beside `r80-hold4`'s router. With the mend of row E8, on a machine started empty, it passed at ccae323 in 11 min 34 s beside `r82`'s detailed route. It passed at d82a1b8 in 17 min 47 s beside `r82-release`, and at d4fb0ef in 13 min 46 s alone. Before the derivative, CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
+and `r78`'s placement, at ed6fd58 in 14 min 16 s beside `r80`'s tree and global route, at dbc2c93 in 13 min 56 s beside `r80`'s ECO stage, and at 065e5a8 in 13 min 8 s, its first half beside `r80-hold4`'s router. With the mend of row E8, on a machine started empty, it passed at ccae323 in 11 min 34 s beside `r82`'s detailed route. It passed at d82a1b8 in 17 min 47 s beside `r82-release`, and at d4fb0ef in 13 min 46 s alone. With the rail-end step of release 2.1 it passed at 624a39e in 12 min 15 s beside `r85`'s tree and global route, and at c598a92 (release 2.1's documents) in 10 min 14 s alone. Before the derivative, CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
 at commit 5f135db (synthesis with the function checks beside it, floorplan, global placement and
 legalization, then the early check beside the floorplan rules). At 49191b4 it passed in 24 min
 16 s pinned to 3 cores, beside a detailed route on 12 threads, and at 827ee87 in 21 min 11 s
