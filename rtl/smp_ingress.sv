@@ -19,6 +19,7 @@ module smp_ingress (
   input  logic              loader_locked,
   input  logic [1:0]        loader_first_slot,
   output logic [3:0]        lost_slots,
+  input  logic [3:0]        lost_clear,
   input  logic [1:0]        buffer_open,
   input  logic [1:0][1:0]   buffer_slot,
   input  logic [1:0][3:0]   buffer_group_size_m1,
@@ -192,14 +193,15 @@ module smp_ingress (
     end
   end
 
-  // A start of slot that the ingress holds at a reset, in an entry whose slot was not yet found
-  // open, in the holding register, or taken at the port as the reset acts, is lost in the reset.
-  // Its slot's first set may come after the reset, so the loader must not resynchronize on that
-  // number. Of a slot whose first set the loader took before the reset, the first set does not
-  // come again, and the slot after the last one held has another number. The numbers outlive a
-  // core reset and an MBIST run. At a later one they are added to if the loader has not locked
-  // on a slot since the last, since the first sets of the slots they name may still be to come,
-  // and replaced if it has. Both resets together, as at power-on, clear them.
+  // Lost-slot mask: the numbers of slots whose start of slot a reset lost and whose first set is
+  // still to come. A start that the ingress holds at a core reset or an MBIST run, in an entry
+  // whose slot was not yet found open, in the holding register, or taken at the port as the reset
+  // acts, is lost in the reset, and its number is added. The loader's lost_clear takes a number
+  // out one cycle later where the loader has taken that slot's first set (its current slot when
+  // locked, or a first-set header that it holds or takes at the port as the reset acts), and
+  // whenever, unlocked, it discards that slot's first set as lost. A reset that finds the loader
+  // locked on a slot replaces the numbers, and one that finds it unlocked adds to them. Both
+  // resets together, as at power-on, clear them.
   assign stream_rst = core_rst && ctl_rst;
 
   always_comb begin
@@ -222,7 +224,9 @@ module smp_ingress (
     if (stream_rst) begin
       lost_slots <= '0;
     end else if (rst) begin
-      lost_slots <= (rst_seen || !loader_locked ? lost_slots : 4'b0000) | held_starts;
+      lost_slots <= ((rst_seen || !loader_locked ? lost_slots : 4'b0000) | held_starts) & ~lost_clear;
+    end else begin
+      lost_slots <= lost_slots & ~lost_clear;
     end
   end
 

@@ -96,6 +96,7 @@ module walnut_llr
   logic                  loader_locked;
   logic [1:0]            loader_first_slot;
   logic [3:0]            lost_slots;
+  logic [3:0]            lost_clear;
   logic [1:0]            buffer_open;
   logic [1:0][1:0]       buffer_slot;
   logic [1:0][3:0]       buffer_group_size_m1;
@@ -311,6 +312,7 @@ module walnut_llr
     .loader_locked        (loader_locked),
     .loader_first_slot    (loader_first_slot),
     .lost_slots           (lost_slots),
+    .lost_clear           (lost_clear),
     .buffer_open          (buffer_open),
     .buffer_slot          (buffer_slot),
     .buffer_group_size_m1 (buffer_group_size_m1),
@@ -344,6 +346,7 @@ module walnut_llr
     .wgt_tready           (wgt_tready),
     .wgt_tlast            (wgt_tlast),
     .lost_slots           (lost_slots),
+    .lost_clear           (lost_clear),
     .commit_noise_var     (commit_noise_var),
     .commit_group_size_m1 (commit_group_size_m1),
     .commit_modulation    (commit_modulation),

@@ -20,6 +20,7 @@ module wgt_loader
   input  logic                 wgt_tlast,
 
   input  logic [3:0]           lost_slots,
+  output logic [3:0]           lost_clear,
 
   input  logic [15:0]          commit_noise_var,
   input  logic [3:0]           commit_group_size_m1,
@@ -225,6 +226,30 @@ module wgt_loader
   assign continue_slot = same_slot && buffer_open[current_buffer];
   assign open_slot = !same_slot && !discard && !buffer_open[header_buffer] && (!locked || arm_close || close_armed);
   assign proceed = header_wait && (discard || ((continue_slot || open_slot) && start_spacing == 2'd0));
+
+  // Numbers that leave the ingress's lost-slot mask, one cycle after the event: a first set that
+  // the loader discards as lost while unlocked, since that slot's first set has come; and at a
+  // reset, the slots whose first set the loader has taken, since those first sets do not come
+  // again: the current slot when locked, a first-set header waiting for its decision, and a
+  // first-set header taken at the port as the reset acts. The slot of the other open buffer is
+  // left in: the ingress may hold the start of the slot four after it, whose first set is still
+  // to come.
+  always_ff @(posedge clk) begin
+    lost_clear <= '0;
+    if (rst) begin
+      if (locked) begin
+        lost_clear[current_slot] <= 1'b1;
+      end
+      if (header_wait && header_first) begin
+        lost_clear[header_slot] <= 1'b1;
+      end
+      if (accept && in_index == 4'd0 && !draining && wgt_tdata[74]) begin
+        lost_clear[wgt_tdata[73:72]] <= 1'b1;
+      end
+    end else if (proceed && !locked && header_first && header_lost) begin
+      lost_clear[header_slot] <= 1'b1;
+    end
+  end
 
   // The first set of a new slot closes the previous slot once every set started before it has
   // ended and has its SINR entry, so that no group still on its way is taken as bad. A second

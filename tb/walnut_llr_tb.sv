@@ -1339,6 +1339,124 @@ module walnut_llr_tb;
     wait_drained();
   endtask
 
+  // Four one-RE slots, X1 to X4, each with its start of slot before its first set. A core reset
+  // or an MBIST run, in turn, comes while the ingress holds each start, and that slot's first set
+  // comes after it, so the loader opens no slot between the resets. X1 to X4 give no LLRs, and the
+  // next two slots must come out whole.
+  task automatic reset_before_each_first_set_slots(input bit mbist_first);
+    logic [31:0] status;
+    longint exit_edge;
+    longint busy_edge;
+    longint last_busy_edge;
+    longint idle_edge;
+    longint start_beat;
+    int waited;
+    int slot;
+    slot = next_slot_number();
+    void'(send_slot(slot, 1, 8, 12, 13));
+    for (int k = 1; k <= 4; k++) begin
+      // Xk's start of slot once the set before it is taken, and its first set held back
+      wait_weights_sent();
+      wait_cycles(20);
+      model.to_expected = 1'b0;
+      model.stage_set((slot + k) % 4, 0, 1'b1, 12, SET_NORMAL, 0);
+      hold_weights_late();
+      start_beat = smp_released;
+      model.stage_re((slot + k) % 4, 1'b1, 1'b1, 4, 1'b1, 13);
+      release_samples();
+      model.to_expected = 1'b1;
+      model.side_out.delete();
+      wait_samples_accepted(start_beat + 1);
+      waited = 0;
+      while (model.expected.size() > 0 && waited < 400) begin
+        next_cycle();
+        waited++;
+      end
+      wait_cycles(20);
+      if ((k + int'(mbist_first)) % 2 == 0) begin
+        start_mbist_run(busy_edge);
+        wait_mbist_done(status, last_busy_edge, idle_edge);
+      end else begin
+        core_reset_pulse(6, exit_edge);
+      end
+      release_late_weights();
+    end
+
+    // Two slots after the last reset
+    wait_weights_sent();
+    void'(send_slot((slot + 5) % 4, 1, 24, 12, 13));
+    void'(send_slot((slot + 6) % 4, 1, 24, 12, 13));
+    wait_cycles(8);
+    llr_protocol_exempt = 1'b0;
+    wait_drained();
+  endtask
+
+  // As reset_after_two_slot_starts_slots, where the core reset finds the ingress holding the
+  // starts of C, D and E while the loader holds C's header. The next slot, F, comes late: its
+  // start of slot once E's first set is taken, and its first set after a second core reset or an
+  // MBIST run that finds the ingress holding that start. The next two slots, the first of them
+  // numbered as C, must come out whole.
+  task automatic reset_after_three_slot_starts_late_slot(input bit by_mbist);
+    logic [31:0] status;
+    longint exit_edge;
+    longint busy_edge;
+    longint last_busy_edge;
+    longint idle_edge;
+    longint d_header;
+    longint e_first_beat;
+    longint f_first_beat;
+    int slot;
+    slot = next_slot_number();
+    void'(send_slot(slot, 1, 40, 12, 13));
+    void'(send_slot((slot + 1) % 4, 1, 1, 12, 13));
+    model.stage_set((slot + 2) % 4, 0, 1'b1, 12, SET_EARLY, 0);
+    release_weights();
+    model.stage_re((slot + 2) % 4, 1'b1, 1'b1, 4, 1'b1, 13);
+    release_samples();
+    d_header = wgt_accepted + longint'(wgt_queue.size());
+    model.to_expected = 1'b0;
+    void'(send_slot((slot + 3) % 4, 1, 1, 12, 13));
+    model.side_out.delete();
+    e_first_beat = send_slot(slot, 1, 1, 12, 13);
+    model.to_expected = 1'b1;
+    optional_llr = model.side_out;
+    model.side_out.delete();
+    optional_started = 1'b0;
+
+    while (smp_accepted < e_first_beat && wgt_accepted <= d_header) next_cycle();
+    if (wgt_accepted > d_header) fail("bench: slot D's first set was taken before E's start of slot was offered");
+    core_reset_pulse(6, exit_edge);
+
+    // F's start of slot once D's and E's sets are taken, then the second reset
+    wait_weights_sent();
+    wait_cycles(20);
+    model.to_expected = 1'b0;
+    model.stage_set((slot + 1) % 4, 0, 1'b1, 12, SET_NORMAL, 0);
+    hold_weights_late();
+    f_first_beat = smp_released;
+    model.stage_re((slot + 1) % 4, 1'b1, 1'b1, 4, 1'b1, 13);
+    release_samples();
+    model.to_expected = 1'b1;
+    model.side_out.delete();
+    wait_samples_accepted(f_first_beat + 1);
+    wait_cycles(20);
+    if (by_mbist) begin
+      start_mbist_run(busy_edge);
+      wait_mbist_done(status, last_busy_edge, idle_edge);
+    end else begin
+      core_reset_pulse(6, exit_edge);
+    end
+
+    // F's first set, then two slots
+    release_late_weights();
+    void'(send_slot((slot + 2) % 4, 1, 24, 12, 13));
+    void'(send_slot((slot + 3) % 4, 1, 24, 12, 13));
+    wait_cycles(8);
+    llr_protocol_exempt = 1'b0;
+    wait_drained();
+    optional_llr.delete();
+  endtask
+
   // power_virus
   task automatic test_power_virus();
     logic [31:0] data;
@@ -1745,6 +1863,18 @@ module walnut_llr_tb;
     watchdog_cycles = cycle + 30000;
     reset_twice_before_first_set_slots(1'b0);
     reset_twice_before_first_set_slots(1'b1);
+
+    // A core reset or an MBIST run while the ingress holds each of four slots' starts, before
+    // their first sets, with no slot opened between them
+    watchdog_cycles = cycle + 40000;
+    reset_before_each_first_set_slots(1'b0);
+    reset_before_each_first_set_slots(1'b1);
+
+    // A core reset after the ingress took the starts of three slots, the first of them with its
+    // header waiting in the loader, then a second reset while it holds a later slot's start
+    watchdog_cycles = cycle + 30000;
+    reset_after_three_slot_starts_late_slot(1'b0);
+    reset_after_three_slot_starts_late_slot(1'b1);
     finish_run();
   endtask
 
