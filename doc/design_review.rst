@@ -10,7 +10,7 @@ release 1.0 and is fixed in release 1.1. D1 to D6 come from the review of the fo
 derivative's plan (the specification's section Four-lane derivative), by a reviewer who had only
 the requirements and that plan. E1 to E6 were found by cases that the locked testbench gained
 after release 1.1, and by the constraint reasons of release 1.1; releases 1.2 and 2.0 carry their
-mends. E7 is a limit of the resynchronization that the documents state, with no mend. E8 was found by a case that the locked testbench gained after release 2.0; releases 1.2 and 2.1 carry its mend, and release 2.0 does not. The result column gives the runs' results.
+mends. E7 is a limit of the resynchronization that the documents state, with no mend. E8 was found by a case that the locked testbench gained after release 2.0; releases 1.2 and 2.1 carry its mend, and release 2.0 does not. E9 was found by cases that the locked testbench gained after releases 1.2 and 2.1; releases 1.3 and 2.2 carry its mend. The result column gives the runs' results.
 Bench results are from the RTL with assertions on;
 sign-off's gatesim check runs every bench run again on the synthesized and on the final netlist,
 from three random starts and from all ones (all 24 items pass in run ``r28-signoff``).
@@ -327,6 +327,30 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        90% (``r82-function``), and on the synthesized and final netlists of ``r82`` (release 1.2)
        and ``r85`` (release 2.1), gate simulation 24 of 24 in ``r82-signoff2`` and
        ``r85-signoff``
+   * - E9
+     - The mask of E8 kept two kinds of number whose first set would never come: a slot whose
+       first set the loader had discarded as lost, and a held start whose first set the loader
+       had taken before the reset (its open slot, or a first-set header waiting for a buffer).
+       Four resets in a row, each while the ingress held a start before its first set, filled
+       the mask with all four numbers, the loader discarded every first set and both streams
+       stopped for good; after three held starts and a second reset, the slot with the number
+       of the waiting header was dropped.
+     - high
+     - The loader tells the ingress which numbers to take out of the mask (``lost_clear``, one
+       cycle later): a number whose first set it discards as lost while unlocked, and at a reset
+       its current slot when locked, a first-set header that it holds, and a first-set header
+       taken at the port as the reset acts (``wgt_loader``, ``smp_ingress``). The slot of the
+       other open buffer is not taken out, since the ingress may hold the start of the slot four
+       after it. The interface document (Slots and buffers) states the rule.
+     - ``core_reset`` (four resets in a row, core resets and MBIST runs alternating, starting
+       with each; three held starts and the loader holding the first one's header, then a second
+       core reset or an MBIST run)
+     - fails on the RTL before the mend at two and four lanes (``core_reset`` ends on its
+       watchdog at core cycles 60,724 and 54,250, run ``r86-premend``). A first form of the mend
+       that also took out the numbers of both open buffers failed the case of E6 at four lanes
+       (watchdog at core cycle 26,483): there the ingress held the start of slot E, numbered as
+       the open slot A. The mend passes with every other run at two lanes, in the release 1.1
+       patch and at four lanes (``r86-function``)
    * - D1
      - The SINR tables stood 19.9 to 28.3 um east of the last bump column, 24.6 to 60.1 um from
        their nearest bumps, the geometry of 1.0's first layout (31.5 to 59.3 um), whose drop

@@ -313,12 +313,16 @@ After a core reset or an MBIST run, both streams resynchronize on a slot's first
   remembers that set's slot number S. That set opens slot S. A first set is discarded as well if
   its slot number is that of a start of slot that the ingress held at the reset without having
   found its slot open: in one of its two RE entries, in its holding register, or taken at the
-  port as the reset acted (at most three numbers). The reset lost those slots' samples. A slot
-  whose first set the loader took before the reset needs no such discard, since its first set
-  does not come again, and the slot after the last one held has another number. The numbers
-  stay until the loader opens a slot: a second core reset or MBIST run before that adds the
-  numbers it holds to them, and one after it replaces them. A slot whose first set and start of
-  slot both come after the last reset is never discarded.
+  port as the reset acted (at most three numbers). The reset lost those slots' samples. A number
+  is not taken in if the loader had already taken that slot's first set, since that first set
+  does not come again: the slot that the loader had opened last, a first set whose header waited
+  in the loader for its buffer or its decision, and a first set taken at the port as the reset
+  acted. Each number leaves as soon as the loader discards that slot's first set. Numbers still
+  waiting for their first sets stay through further core resets and MBIST runs: one that comes
+  before the loader opens a slot adds the numbers that the ingress then holds, and one that
+  comes after it replaces them. So the numbers never name a slot whose first set will not come,
+  and a slot whose first set and start of slot both come after the last reset is never
+  discarded.
 * The ingress discards beats until a start of slot. There it waits (``smp_tready`` low) until the
   loader has taken a first set. If the slot's number is S it proceeds, and otherwise it discards
   the slot and tries again at the next start of slot.

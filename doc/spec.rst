@@ -356,9 +356,12 @@ set, and only the core and control resets together clear it. While one of these 
 asserted the ingress records, as a mask by slot number, the starts of slot that it holds without
 having found their slot open (in an RE entry, in its holding register, or taken at the port as
 the reset acts), and the loader does not resynchronize on a first set of those slots, whose
-samples the reset lost. The mask lasts until the loader opens a slot: a later reset before that
-adds to it, and one after it replaces it. A slot whose first set and start of slot both come
-after the last reset is never discarded. The exact rules, and every framing error with its outcome, are in the interface
+samples the reset lost. The mask leaves out a slot whose first set the loader has already taken
+(the slot it opened last, a first-set header that it holds, or one taken at the port as the reset
+acts), and a number leaves the mask when the loader discards that slot's first set. A later reset
+before the loader opens a slot adds to the mask, and one after it replaces it. The mask thus
+names only slots whose first sets are still to come, and a slot whose first set and start of slot
+both come after the last reset is never discarded. The exact rules, and every framing error with its outcome, are in the interface
 document.
 
 The settings (noise variance, group size and modulation, one set for all four layers) are written
@@ -837,8 +840,10 @@ inputs (``r74`` and ``r75`` after the tree). The slots that the loader must not 
 after a reset are chosen from the starts of slot that the ingress holds unmatched, and no longer
 by the number of the last start alone (review row E6). At ``763daeb`` that choice is kept through
 a second core reset or MBIST run while the loader has not opened a slot since the one before
-(review row E8). Releases 1.2 and 2.1 carry every one of these changes; release 2.0 carries all
-but the last.
+(review row E8). At ``7833f51`` a number leaves the mask when the loader discards that slot's
+first set, and a reset does not add the number of a slot whose first set the loader has already
+taken (review row E9). Releases 1.3 and 2.2 carry every one of these changes; releases 1.2 and 2.1
+carry all but the last, and release 2.0 all but the last two.
 
 The outline is fixed at the freeze from the measured cell area: 9,881.9 um2 of standard cells
 after the scan swap, at 52% of the free area and 2:1, gives a die of 273.186 x 136.350 um
