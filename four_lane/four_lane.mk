@@ -14,7 +14,7 @@ FOUR_LANE_PATCHES = $(ECO_PATCHES) $(FOUR_LANE_DIR)/lanes.patch $(FOUR_LANE_DIR)
 FOUR_LANE_COPIED = Makefile rtl tb flow scripts macros eco four_lane two_lane
 FOUR_LANE_CONFIG = signoff/walnut_llr_4lane.toml
 FOUR_LANE_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_4lane
-FOUR_LANE_VIEW_RUN ?= r85-final
+FOUR_LANE_VIEW_RUN ?= r87-final
 # One thread count for every run of the derivative, since only then do runs repeat exactly. At 10
 # threads the detailed route peaked at 38.7 GB (r64), and a CI run adds 7.8 GB, so 8 threads
 # leave room for CI beside the route in 48 GB.
@@ -32,7 +32,7 @@ FOUR_LANE_FLOW = $(FOUR_LANE_MAKE) FLOW_BUILD=$(FOUR_LANE_ABS)/flow \
 FOUR_LANE_RESULTS = $(FOUR_LANE_BUILD)/flow/results/asap7/walnut_llr/base
 FOUR_LANE_REPORTS = $(FOUR_LANE_BUILD)/flow/reports/asap7/walnut_llr/base
 
-.PHONY: release-2.1 four-lane-source four-lane-function four-lane-synth four-lane-place four-lane-grt four-lane-final \
+.PHONY: release-2.2 four-lane-source four-lane-function four-lane-synth four-lane-place four-lane-grt four-lane-final \
   four-lane-views four-lane-early four-lane-check-floorplan four-lane-signoff four-lane-figures
 
 # Patched copy: release 1.1, then four lanes, then the outline. The copy is made aside and
@@ -131,9 +131,10 @@ endef
 four-lane-port-paths:
 	$(call four_lane_port_paths,slow,SS) && $(call four_lane_port_paths,fast,FF)
 
-# Release 2.1: the derivative from RTL to GDS, its views, the sign-off run under the release bars,
-# every own check and the pictures. Release 2.0 is rebuilt by make release-2.0 at its own commit.
-release-2.1:
+# Release 2.2: the derivative from RTL to GDS, its views, the sign-off run under the release bars,
+# every own check and the pictures. Releases 2.0 and 2.1 are rebuilt by make release-2.0 and
+# make release-2.1 at their own commits.
+release-2.2:
 	status=0; \
 	$(MAKE) --no-print-directory four-lane-signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory four-lane-port-paths || status=1; \
