@@ -233,7 +233,12 @@ set (interface document, Slots and buffers). A slot that was open on either stre
 gives no LLRs, and the next slot whose first set and start of slot both come after the reset
 comes out whole, also when a second reset or run comes before that slot. Releases 1.0 and 1.1 can lose every slot after a reset inside a set, or after a
 start of slot that the ingress took before the loader took that slot's first set, since both
-streams then stop. Releases 1.2 and 2.1 carry the mend. Release 2.0 carries it but for the case of a second reset or run before the first set of a slot that the first reset lost, after which both streams can stop. With ``rst_n`` and ``ctl_rst_n`` low
+streams then stop. Releases 1.3 and 2.2 carry the mend in full. Releases 1.2 and 2.1 carry it
+but for resets one after another before the loader opens a slot, each while the ingress holds a
+start of slot whose first set comes after it: there the slot numbers that the ingress keeps fill
+up with numbers whose first sets never come, and both streams can stop for good, or a later slot
+is dropped. Release 2.0 lacks the mend for a second reset or run before the first set of a slot
+that the first reset lost, after which both streams can stop. With ``rst_n`` and ``ctl_rst_n`` low
 together both streams must start again, as at power-up (above).
 
 

@@ -223,6 +223,9 @@ r85-route         576eed9  detail route  n/r       n/r       n/r        0       
 r85-eco           576eed9  ECO           +17.7     0         +5.7       n/r       n/r      103,662  13,590      n/r             [16]
 r85-signoff       b26fd07  sign-off      +17.7     n/r       +5.7       n/r       0        103,812  13,596      n/r             [16]
 r85-release       f689446  sign-off      +17.7     n/r       +5.7       n/r       0        103,812  13,596      2.05% / 2.75%   [16]
+r86-premend       7833f51  function      n/r       n/r       n/r        n/r       n/r      n/r      n/r         n/r             [16]
+r86-firstform     none     function      n/r       n/r       n/r        n/r       n/r      n/r      n/r         n/r             [16]
+r86-function      7833f51  function      n/r       n/r       n/r        n/r       n/r      n/r      n/r         n/r             [16]
 ================  =======  ============  ========  ========  =========  ========  =======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -386,4 +389,8 @@ clock buffers moved by hand, not a layout (its drop is at 1 x).
 by content); ``r85-signoff`` is the sign-off command with ``--record`` in groups, at the commit
 where the clone stood for its last group, and ``r85-release`` is ``make release-2.1`` in that
 clone at ``f689446``: release 2.1; its drop is the sign-off drop at 1.25 times.
+``r86-premend`` is the bench check at two and four lanes with the locked testbench of ``7833f51``
+and the RTL before that commit's mend; ``r86-firstform`` the same with a first form of the mend
+that was not committed, and ``r86-function`` the function checks of every configuration at
+``7833f51``.
 

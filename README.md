@@ -459,7 +459,7 @@ before it) the loader keeps its place in the weight stream through a core reset 
 and skips the slot whose start the ingress lost, a replaced set no longer marks its group valid,
 and the ingress ends a slot cut after a whole RE with a zero RE. At dac4a37 (reason: the bench
 cases of review row E6) the slots to skip are those whose starts of slot the ingress holds
-unmatched at the reset, chosen by a mask of slot numbers. At 763daeb (reason: the bench cases of review row E8) a second core reset or MBIST run adds to that mask while the loader has not locked on a slot since the first, where it replaced it before. Coverage (90% of lines and
+unmatched at the reset, chosen by a mask of slot numbers. At 763daeb (reason: the bench cases of review row E8) a second core reset or MBIST run adds to that mask while the loader has not locked on a slot since the first, where it replaced it before. At 7833f51 (reason: the bench cases of review row E9) a number leaves the mask when the loader discards that slot's first set, and a reset does not add the number of a slot whose first set the loader has already taken. Coverage (90% of lines and
 branches), the bench and the mutants run in CI on every landing.
 
 The fifth pass (`runs/fifth-pass.rst`) ran `make signoff FLOW_CORES=12 SIGNOFF_FLAGS=--record`
@@ -490,12 +490,19 @@ Open:
 - The rail-end step moves clock cells only; data cells at the ends of rows beside a macro still draw from the rail beyond the last strap (on `r85` the worst VSS point is the first SINR table's own supply pins, 15.4 mV at 1 x).
 - The hold-cell step's summary line counts the split buffers among the inserted cells ("32 of 31 planned" on `r82`).
 - The hold-cell step's check that every net of two or more pins has guides after its incremental global route (`FLW-0944`) has not been seen to fail on a bad input; its check of the plan's lines (`FLW-0941`) has.
-- The mended resynchronization marks as lost the number of a start of slot whose first set the
-  loader took but had not opened when the reset came (its header waiting for a buffer, or its RE
-  queued behind another). By the interface's slot order that number differs from the next first
-  set that comes after the reset, so no slot is lost by it; no bench run checks that reasoning.
-- Mutants: the check passes on the mended RTL in every configuration, 27 of 30 caught (26
-  asked) and 18 of 20 of the control group (14 asked), `r78-function`. One survivor sits in the
+- The lost-slot mask names only slots whose first sets are still to come: a reset leaves out the
+  loader's current slot, a first-set header that the loader holds and one taken at the port as
+  the reset acts, and a number leaves when the loader discards its first set. One case is argued
+  and not bench-checked: a reset in the very cycle in which the ingress takes at the port, or
+  first finds open, the start of a slot that the loader has open but is not its current slot
+  (the weights two slots ahead of the samples) adds that slot's number, whose first set does not
+  come again. The loader cannot tell it from the start of the slot four later, which the ingress
+  may hold (review row E6), so the number is kept. It costs a slot only if further resets keep
+  the loader unlocked until the next slot with that number, and that slot's first set comes
+  before its start of slot.
+- Mutants: the check passes on the mended RTL in every configuration, 27 of 30 caught and 18 of
+  20 of the control group, with the same survivors in `r78-function` and, after the mend of
+  review row E9, in `r86-function`. One survivor sits in the
   mended logic: the reset of the ingress's `extra_pending` stuck off (a reset while the zero RE
   waits). With a reset of two cycles or more the reset frees the entries and the stuck flag clears
   itself, so under the four-cycle minimum of the integration notes no run reaches it. The others
