@@ -10,7 +10,7 @@ release 1.0 and is fixed in release 1.1. D1 to D6 come from the review of the fo
 derivative's plan (the specification's section Four-lane derivative), by a reviewer who had only
 the requirements and that plan. E1 to E6 were found by cases that the locked testbench gained
 after release 1.1, and by the constraint reasons of release 1.1; releases 1.2 and 2.0 carry their
-mends. E7 is a limit of the resynchronization that the documents state, with no mend. E8 was found by a case that the locked testbench gained after release 2.0; releases 1.2 and 2.1 carry its mend, and release 2.0 does not. E9 was found by cases that the locked testbench gained after releases 1.2 and 2.1; releases 1.3 and 2.2 carry its mend. The result column gives the runs' results.
+mends. E7 is a limit of the resynchronization that the documents state, with no mend. E8 was found by a case that the locked testbench gained after release 2.0; releases 1.2 and 2.1 carry its mend, and release 2.0 does not. E9 was found by cases that the locked testbench gained after releases 1.2 and 2.1; release 1.3 carries its mend, and no four-lane release does yet. The result column gives the runs' results.
 Bench results are from the RTL with assertions on;
 sign-off's gatesim check runs every bench run again on the synthesized and on the final netlist,
 from three random starts and from all ones (all 24 items pass in run ``r28-signoff``).
@@ -350,7 +350,10 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        that also took out the numbers of both open buffers failed the case of E6 at four lanes
        (watchdog at core cycle 26,483): there the ingress held the start of slot E, numbered as
        the open slot A. The mend passes with every other run at two lanes, in the release 1.1
-       patch and at four lanes (``r86-function``)
+       patch and at four lanes (``r86-function``), and on the synthesized and final netlists of
+       ``r86`` (release 1.3, gate simulation 24 of 24 in ``r86-signoff`` and ``r86-release``) and
+       of ``r87`` (four lanes, 24 of 24 in ``r87-signoff``; that layout fails sign-off's
+       clock-pin slew and is not released)
    * - D1
      - The SINR tables stood 19.9 to 28.3 um east of the last bump column, 24.6 to 60.1 um from
        their nearest bumps, the geometry of 1.0's first layout (31.5 to 59.3 um), whose drop

@@ -233,8 +233,8 @@ set (interface document, Slots and buffers). A slot that was open on either stre
 gives no LLRs, and the next slot whose first set and start of slot both come after the reset
 comes out whole, also when a second reset or run comes before that slot. Releases 1.0 and 1.1 can lose every slot after a reset inside a set, or after a
 start of slot that the ingress took before the loader took that slot's first set, since both
-streams then stop. Releases 1.3 and 2.2 carry the mend in full. Releases 1.2 and 2.1 carry it
-but for resets one after another before the loader opens a slot, each while the ingress holds a
+streams then stop. Release 1.3 carries the mend in full; no four-lane release does yet. Releases
+1.2 and 2.1 carry it but for resets one after another before the loader opens a slot, each while the ingress holds a
 start of slot whose first set comes after it: there the slot numbers that the ingress keeps fill
 up with numbers whose first sets never come, and both streams can stop for good, or a later slot
 is dropped. Release 2.0 lacks the mend for a second reset or run before the first set of a slot
@@ -388,14 +388,14 @@ Two-lane and four-lane slices
 =============================
 
 The block comes in two builds under one cell name, ``walnut_llr``. The two-lane slice is releases
-1.0, 1.1 and 1.2, and the rest of this note describes it. The four-lane derivative is release 1.1 with
+1.0, 1.1, 1.2 and 1.3, and the rest of this note describes it. The four-lane derivative is release 1.1 with
 four lanes on a larger outline, as the specification's section Four-lane derivative describes. It
 carries a whole carrier, so the chip needs eight slices instead of sixteen.
 
 ============================= ============================== ==============================
 Item                          Two-lane slice                 Four-lane derivative
 ============================= ============================== ==============================
-releases                      1.0, 1.1, 1.2                  2.0, 2.1
+releases                      1.0, 1.1, 1.2, 1.3             2.0, 2.1
 outline                       273.186 x 136.350 um           292.302 x 146.070 um
 RE rate of one slice          70.3 M RE/s                    140.6 M RE/s
 slices per carrier, per chip  2, 16                          1, 8
@@ -419,8 +419,9 @@ on both. On the four-lane outline no bump stands over the keep-out.
 Four-lane slice, release 2.1
 ============================
 
-The four-lane slice is handed off as release 2.1, with every stream mend and the control reset's
-timing. Its layout ``r85`` passes the sign-off command under ``--release`` and every project
+The four-lane slice is handed off as release 2.1, with every stream mend but that of review row
+E9 (see Resets) and the control reset's timing. No four-lane layout with the mend of row E9 is
+signed off yet. Its layout ``r85`` passes the sign-off command under ``--release`` and every project
 check (README, which gives the release's state). The figures below are that layout's, and the
 committed views are its views. Release 2.0 (layout ``r79``) lacks the mend for a second reset
 before the first set of a slot that the first reset lost (see Resets); a chip takes 2.1. What the sections above say of the two-lane

@@ -226,6 +226,16 @@ r85-release       f689446  sign-off      +17.7     n/r       +5.7       n/r     
 r86-premend       7833f51  function      n/r       n/r       n/r        n/r       n/r      n/r      n/r         n/r             [16]
 r86-firstform     none     function      n/r       n/r       n/r        n/r       n/r      n/r      n/r         n/r             [16]
 r86-function      7833f51  function      n/r       n/r       n/r        n/r       n/r      n/r      n/r         n/r             [16]
+r86-grt           7833f51  global route  +8.3      0         n/r        0         n/r      82,430   10,679      n/r             [16]
+r87-grt           7833f51  global route  -6.7      -0.011    n/r        0         n/r      105,235  13,727      n/r             [16]
+r87-route         674c765  detail route  n/r       n/r       n/r        0         0        n/r      n/r         n/r             [16]
+r87-eco           674c765  ECO           +17.3     0         +6.7       n/r       n/r      105,235  13,727      n/r             [16]
+r86-route         674c765  detail route  n/r       n/r       n/r        0         0        n/r      n/r         n/r             [16]
+r86-eco           674c765  ECO           +15.5     0         +5.3       n/r       n/r      82,455   10,681      n/r             [16]
+r87-signoff       d078dfc  sign-off      +17.3     n/r       +6.7       n/r       0        105,235  13,733      1.70% / 2.20%   [16]
+r87-slew-probe    d078dfc  sign-off      n/r       n/r       n/r        n/r       n/r      n/r      n/r         n/r             [16]
+r86-signoff       674c765  sign-off      +15.5     n/r       +5.3       n/r       0        82,455   10,687      1.59% / 1.84%   [16]
+r86-release       79ab8b4  sign-off      +15.5     n/r       +5.3       n/r       0        82,455   10,687      1.98% / 2.29%   [16]
 ================  =======  ============  ========  ========  =========  ========  =======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -393,4 +403,14 @@ clone at ``f689446``: release 2.1; its drop is the sign-off drop at 1.25 times.
 and the RTL before that commit's mend; ``r86-firstform`` the same with a first form of the mend
 that was not committed, and ``r86-function`` the function checks of every configuration at
 ``7833f51``.
+``r86`` (two lanes, release 1.3) and ``r87`` (four lanes) are fresh clones of ``7833f51`` with
+empty build folders on a machine started empty; their global routes ran side by side, then one
+detailed route at a time, after both clones moved on to ``674c765`` (make targets only). The hold
+of the ECO rows is the final report's (``r86-eco``: at SS; FF +6.7 ps). ``r86-signoff`` and
+``r87-signoff`` are the sign-off command with ``--record`` in groups, at the commit where the
+clone stood for its last group; their drop is at 1 x. ``r87-slew-probe`` is OpenSTA on
+``r87-signoff``'s final database and TT parasitics with the leaf buffer of the slew miss swapped
+and resized, not a layout. ``r86-release`` is ``make release-1.3`` in ``r86``'s clone at
+``79ab8b4``, with every stage up to date: release 1.3; its drop is the sign-off drop at 1.25
+times.
 

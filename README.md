@@ -20,19 +20,21 @@ record committed at 425d9b6, `signoff run signoff/walnut_llr_4lane.toml --releas
 The locked testbench has since gained cases that releases 1.0 and 1.1 fail: a core reset or an
 MBIST run inside a set, or after the ingress took the starts of one or two slots whose first sets
 the loader had not taken (both streams can stop for good), a second reset before the first set
-of a slot that an earlier reset lost, a slot after an idle reset that reuses the last slot's
-number, a start of slot after a whole RE and before `smp_tlast`, and a second set for a group
-right behind the first. The RTL is mended in the sources from which every slice is built, and
-the control reset's paths to the AXI4-Lite handshake outputs are timed from release 1.2 on
-(review rows E1 to E8 in `doc/design_review.rst`). Release 1.2 (two lanes) carries every mend:
-it is commit d82a1b8, where `make release-1.2` on the layout of run `r82` gave `SIGNOFF PASS walnut_llr_v1_2` under `--release` with every project check passing
-(`r82-release`). Release 2.1 (four lanes) carries every mend too: it is commit f689446, where
-`make release-2.1` on the layout of run `r85` gave `SIGNOFF PASS walnut_llr_4lane` under
-`--release` with every project check passing (`r85-release`). Release 2.0 (four lanes, commit
-ef41d3d, `r81-release` on the layout of `r79`) has the mends of rows E1 to E6 but not that of
-row E8 (a second reset), so it fails the locked bench's `core_reset` run at its two-reset cases
-(`r84-2p0-bench`); a four-lane chip takes 2.1. Releases 1.0 and 1.1 stay as they
-were signed off, and they fail these cases.
+of a slot that an earlier reset lost, resets one after another before the loader opens a slot, a
+slot after an idle reset that reuses the last slot's number, a start of slot after a whole RE and
+before `smp_tlast`, and a second set for a group right behind the first. The RTL is mended in the
+sources from which every slice is built, and the control reset's paths to the AXI4-Lite handshake
+outputs are timed from release 1.2 on (review rows E1 to E9 in `doc/design_review.rst`).
+Release 1.3 (two lanes) carries every mend: it is commit 79ab8b4, where `make release-1.3` on the
+layout of run `r86` gave `SIGNOFF PASS walnut_llr_v1_2: 29 passed; not applicable: lock, frozen, antenna, levels, faults` under `--release` with every project check passing
+(`r86-release`). No four-lane layout with the mend of row E9 is signed off: the first, `r87`,
+fails sign-off's clock-pin slew (68.2 ps at TT against 60 ps) at seven registers whose leaf
+buffer the rail-end step had moved away from them. The step is changed, and the next layout,
+`r88`, had not finished when this was written (see the four-lane section). The last signed-off
+four-lane release is 2.1 (commit f689446, layout `r85`), which lacks the mend of row E9.
+Releases 1.2 (d82a1b8) and 2.1 carry every mend but that of row E9, so resets one after another
+before the loader opens a slot can stop both streams; release 2.0 (ef41d3d) also lacks that of
+row E8, and releases 1.0 and 1.1 fail every case above.
 
 ![Cells by unit](doc/figures/units.png)
 
@@ -117,11 +119,11 @@ clone with a corrupted four-lane patch.
 | `make eco-signoff` | the sign-off run of `signoff/walnut_llr_eco.toml` (`SIGNOFF_FLAGS` as for `make signoff`) and the project's own checks on the ECO layout: drop per rail, floorplan rules, scan shift, four-state, SINR latency and the Liberty check of the ECO's views |
 | `make eco-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the patched copy; in CI |
 | `make eco-figures` | the scan chain table of the ECO netlist (`doc/scan_chains_1.1.rst`) |
-| `make release-1.2` | release 1.2 from a clean checkout: `make two-lane-signoff SIGNOFF_FLAGS=--release`; outside CI |
+| `make release-1.3` | release 1.3 from a clean checkout: `make two-lane-signoff SIGNOFF_FLAGS=--release`; outside CI (release 1.2 is rebuilt by `make release-1.2` at d82a1b8) |
 | `make two-lane-source` | a copy of the tree under `build/two_lane/source` with `eco/release-1.1.patch`, `eco/control-reset.patch`, the derivative's two view patches, `two_lane/floorplan.patch` (four channels of 18.2 um, and a 4 um soft placement blockage down channel 1) and `two_lane/grt-hold.patch` (delay cells in front of the endpoint pins under the hold margin after global route, before the detailed route, `flow/scripts/grt_hold.tcl`) applied |
 | `make two-lane-grt`, `make two-lane-final`, `make two-lane-views` | the copy's 1.0 flow stages and views under `build/two_lane`, on 8 threads (`TWO_LANE_CORES`) |
-| `make two-lane-signoff` | every stage to GDS, the views, the sign-off run of `signoff/walnut_llr_v1_2.toml` and the own checks on the release 1.2 layout, as `make signoff` does for 1.0 |
-| `make two-lane-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the release 1.2 copy |
+| `make two-lane-signoff` | every stage to GDS, the views, the sign-off run of `signoff/walnut_llr_v1_2.toml` (the two-lane slice from release 1.2 on) and the own checks on the two-lane layout, as `make signoff` does for 1.0 |
+| `make two-lane-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the two-lane copy |
 
 With the derivative's checks, CI passed at 9b65aac in 11 min 15 s in a clean clone with an empty
 HOME, beside the global route of `r64`, and at ecebd6f in 10 min 0 s beside a sign-off run of the
@@ -172,6 +174,7 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, pa
 | 1.0 | 3b1b95c | the design as frozen, every stage from RTL to GDS and the hand-off views (`make signoff`) | `SIGNOFF PASS walnut_llr: 30 passed; not applicable: frozen, antenna, levels, faults` with `--release`, and every project check passing | r53-release |
 | 1.1 | 6948624 | 1.0 with the control reset asserted one `ctl_clk` edge after `ctl_rst_n` falls, as a functional ECO on the 1.0 layout (`make release-1.1`) | `SIGNOFF PASS walnut_llr_eco: 31 passed; not applicable: antenna, levels, faults` with `--release`, and every project check on the ECO layout passing | r60 |
 | 1.2 | d82a1b8 | 1.1 with the stream mend and the control reset's timing (`eco/control-reset.patch`), two lanes, laid out from RTL with the 1.0 flow and outline, four channels of 18.2 um with a soft strip down channel 1, and the hold-cell step before the detailed route (`make release-1.2`, configuration `signoff/walnut_llr_v1_2.toml`) | `SIGNOFF PASS walnut_llr_v1_2: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r82, r82-release |
+| 1.3 | 79ab8b4 | 1.2 with the mend of review row E9 (the lost-slot mask names only slots whose first sets are still to come), laid out from RTL as 1.2 (`make release-1.3`, configuration `signoff/walnut_llr_v1_2.toml`) | `SIGNOFF PASS walnut_llr_v1_2: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r86, r86-release |
 | 2.0 | ef41d3d | the four-lane derivative of 1.2, with the stream mend of review rows E1 to E6, not E8 (`make release-2.0`, configuration `signoff/walnut_llr_4lane.toml`) | `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r79, r81-release |
 | 2.1 | f689446 | the four-lane derivative of 1.2 with every mend (review rows E1 to E8), and the clock cells off the ends of the rows' rails (`make release-2.1`, configuration `signoff/walnut_llr_4lane.toml`) | `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r85, r85-release |
 
@@ -179,58 +182,68 @@ Releases 1.0 and 1.1 fail the bench runs `framing`, `late_groups`, `core_reset`,
 and `mbist_tap` of the present locked testbench, at the cases added after 1.1, and 1.1 leaves
 the paths from `ctl_rst_n` to the five AXI4-Lite handshake outputs untimed although its master
 may run on through the reset. Their layouts are kept as they are for chips that already use
-them; a chip that resets its block in mid-traffic needs 1.2. Release 2.0 fails the two-reset cases of `core_reset` (a second reset before the first set of a slot that the first reset lost), so a four-lane chip that may reset one domain twice in that window needs 2.1.
+them; a chip that resets its block in mid-traffic needs 1.3. Releases 1.2 and 2.1 fail the
+cases of review row E9 in `core_reset` (resets one after another before the loader opens a
+slot), and release 2.0 the two-reset cases of row E8 as well. No four-lane release carries the
+mend of row E9 yet, so a four-lane chip that may reset one domain again before the loader opens a
+slot has no release that serves it.
 
 Each release is rebuilt from its own commit. From c010644 on, the sources carry the stream mend,
 so at later commits `make signoff` builds the 1.0 flow on the mended RTL without the release 1.1
 patch, which is no release, and `make release-1.1` no longer rebuilds 1.1: its functional ECO
 (`eco/netlist_diff.py`, `eco/functional_eco.tcl`, the `eco_route*.tcl` scripts and the ECO's
 configuration `signoff/walnut_llr_eco.toml`) stays in the tree for the record and runs at
-6948624. Releases 1.2 and 2.1 are laid out from RTL and need none of it. At later commits `make release-2.1` builds the four-lane layout with every mend; release 2.0 is rebuilt by `make release-2.0` at ef41d3d. CI keeps running the function
-checks of the mended sources without the release 1.1 patch (`make function`), with it
-(`make eco-function`, the RTL of release 1.2) and at four lanes (`make four-lane-function`).
+6948624. Releases 1.2 to 1.3 and 2.0 to 2.1 are laid out from RTL and need none of it. At later
+commits `make release-1.3` builds the two-lane layout and `make release-2.2` the four-lane layout
+with every mend; releases 1.2, 2.0 and 2.1 are rebuilt by `make release-1.2`, `make release-2.0`
+and `make release-2.1` at d82a1b8, ef41d3d and f689446. CI keeps running the function checks of
+the mended sources without the release 1.1 patch (`make function`), with it (`make
+eco-function`, the RTL of the two-lane slice) and at four lanes (`make four-lane-function`).
 
-### Release 1.2 layout
+### Release 1.3 layout
 
-Release 1.2 is commit d82a1b8. `r82`: a fresh clone of fbde7ca with an empty build folder on a
-machine started empty; `make two-lane-grt` beside the derivative's, then `make two-lane-final`
-and `make two-lane-views` on 8 threads. The first layout of that clone left one net of 107 loads
-behind a `BUFx10` at 333 ps of slew after extraction, over the 320 ps limit, where the
-global-route estimate had read 180 ps and threshold swaps reached 323 ps (`r82-signoff1`). The
-hold-cell step now splits such nets first, and the route and every later stage ran again from the
-global route at a3317bb (`r82-route2` on). The sign-off run with `--record` was made in groups in
-the same clone (`r82-signoff2`), and with the views and the record committed, `make release-1.2`
-there at d82a1b8 (`r82-release`): `SIGNOFF PASS walnut_llr_v1_2: 29 passed; not applicable: lock, frozen, antenna, levels, faults` under `--release`, with every own check passing and exit status 0, in 25 min with every stage up to date (lock: the clone has no lock beside it; `signoff run --only lock` in the working checkout passes, 2 of 2).
+Release 1.3 is commit 79ab8b4. `r86`: a fresh clone of 7833f51 (the mend of review row E9) with an
+empty build folder on a machine started empty; `make two-lane-grt` beside the derivative's, then
+`make two-lane-final` and `make two-lane-views` on 8 threads, after the derivative's detailed
+route. The global route's repair left setup at +8.3 ps at SS with no overflow, and the hold-cell
+step put delay cells in front of all 25 endpoints that it planned (no net had more than 100
+loads to split). The detailed route took 48 min 13 s at a peak of 30.8 GB and left 0 markers,
+and the final database reads setup +15.5 ps at SS and hold +5.3 ps, with no pin over the slew
+limit, so the ECO stage changed nothing. The sign-off command with `--record` in groups in the
+same clone (`r86-signoff`) passed every check, and with the views and the record committed,
+`make release-1.3` there at 79ab8b4 (`r86-release`) gave `SIGNOFF PASS walnut_llr_v1_2: 29 passed; not applicable: lock, frozen, antenna, levels, faults` under `--release`
+(lock: the clone has no lock beside it; `signoff run --only lock` in the working checkout passes,
+2 of 2), with every own check passing and exit status 0, in 20 min 23 s with every stage up to
+date. The layout of release 1.2 (`r82`) and the runs of this one are recorded in
+`runs/stream-mend.rst`.
 
 The hold-cell step (`two_lane/grt-hold.patch`, `flow/scripts/grt_hold.tcl`) runs after the global
 route and before the detailed route, which routes every net from guides. It splits each signal
 net of more than 100 loads, the farther half of the loads behind a buffer of the driver's cell,
 and puts delay cells (`HB1xp67` to `HB4xp67`) in front of the endpoint pins that the global-route
-estimate reads under 15 ps of hold at FF, where setup keeps 15 ps at SS. On `r82` it split one net
-and put in 31 delay cells, one for each planned endpoint. `two_lane/hold-buffers.patch`, delay
-cells on the routed database, is kept out of the build, since its routing did not converge on
-`r80`; it applies at commit 065e5a8. The layouts before `r82` (`r78`, which missed the 14 um row
-minimum, and `r80`, which missed hold at FF by 7.2 ps) and `r82`'s first layout are recorded in
-`runs/stream-mend.rst`.
+estimate reads under 15 ps of hold at FF, where setup keeps 15 ps at SS.
+`two_lane/hold-buffers.patch`, delay cells on the routed database, is kept out of the build,
+since its routing did not converge on `r80`; it applies at commit 065e5a8. Release 1.2's layout
+(`r82`) and the layouts before it are recorded in `runs/stream-mend.rst`.
 
-![Release 1.2, cells by unit](doc/figures/two_lane/units.png)
+![Release 1.3, cells by unit](doc/figures/two_lane/units.png)
 
-The picture is the final layout of run `r82-final` (273.186 x 136.350 um), drawn by
+The picture is the final layout of run `r86-final` (273.186 x 136.350 um), drawn by
 `scripts/unit_picture.py` as above: four channels of 18.2 um between the weight macros, and
-channel 1 keeps its 4 um soft strip free of logic. The drop maps of `r82-release` are
+channel 1 keeps its 4 um soft strip free of logic. The drop maps of `r86-release` are
 `doc/figures/two_lane/drop_VDD.png` and `drop_VSS.png`.
 
-| Target | Specification | Measured on `r82` |
+| Target | Specification | Measured on `r86` |
 |---|---|---|
-| Clock, setup | 889 ps at SS, every mode | +13.7 ps at SS in func, mbist and capture, +210.8 ps in shift; +113.5 ps at TT, +155.1 ps at FF |
-| Clock, hold | no negative slack | +16.6 / +14.8 / +7.0 ps at SS / TT / FF |
-| Clock tree | clock-pin slew at most 60 ps; port registers within 44.45 ps of the mean | slew 27.6 ps; port skew `clk` 24.0 / 21.4 ps at SS / TT, `ctl_clk` 2.9 / 2.4 ps, `tck` 12.8 / 8.4 ps |
-| Static drop | 3% per rail at 1.25 x | VDD 2.04%, VSS 2.29% at 1.25 x (1.63% and 1.83% at 1 x), 141.3 mW |
-| Cells | about 50,000 (ceiling 100,000) | 69,953 in sign-off's count, 81,169 on the final database (10,561 um2), 75,630 synthesized |
+| Clock, setup | 889 ps at SS, every mode | +15.5 ps at SS in func, mbist and capture, +226.5 ps in shift; +120.0 ps at TT, +153.8 ps at FF |
+| Clock, hold | no negative slack | +5.3 / +6.8 / +6.7 ps at SS / TT / FF |
+| Clock tree | clock-pin slew at most 60 ps; port registers within 44.45 ps of the mean | slew 27.7 ps; port skew `clk` 32.5 / 25.9 / 23.0 ps at SS / TT / FF, `ctl_clk` 4.8 / 3.7 / 3.3 ps, `tck` 13.9 / 9.6 / 7.9 ps |
+| Static drop | 3% per rail at 1.25 x | VDD 1.98%, VSS 2.29% at 1.25 x (1.59% and 1.84% at 1 x), 141.7 mW |
+| Cells | about 50,000 (ceiling 100,000) | 69,777 in sign-off's count, 82,455 on the final database (10,680.6 um2), 75,633 synthesized |
 | Routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass |
-| Electrical | slew at most 0.32 ns | no pin over |
-| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16, 24 of 24 gate simulations, 98.5% of lines and 96.4% of branches, mutants 27 of 30 and 18 of 20 |
-| Own checks | floorplan rules, scan, four-state, SINR latency, Liberty views | pass: no row under 14 um beside a macro, channels at 42.6%, 46.7%, 58.6% and 48.6%, regions up to 61.0%, 54.5% of the free rows, SLVT 2.8%; 16 chains, 660 shifts; control outputs known from cycle 16 of reset; 15 cycles; Liberty views within 0.07 ps of setup and 0.04 ps of hold at SS and FF, `axil_thru` within 0.01 ps |
+| Electrical | slew at most 0.32 ns | no pin over (worst 0.236 ns at SS) |
+| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16, 24 of 24 gate simulations, 98.3% of lines and 96.2% of branches, mutants 27 of 30 and 18 of 20 |
+| Own checks | floorplan rules, scan, four-state, SINR latency, Liberty views | pass: no row under 14 um beside a macro, channels at 42.2%, 46.3%, 59.2% and 50.5%, regions up to 62.3%, 55.1% of the free rows, SLVT 5.4%; 16 chains, 665 shifts; control outputs known from cycle 16 of reset; 15 cycles; Liberty views within 0.09 ps of setup and 0.06 ps of hold at SS and FF, `axil_thru` within 0.01 ps |
 
 ### Release 1.0
 
@@ -300,7 +313,7 @@ those and of the new net in blue, over the orange where they are the same. Every
 The seventh pass released 1.1 first at bd31234, with every net routed again and not signed off
 (`SIGNOFF OPEN`, the goal on rerouted nets missed); that commit is superseded by 6948624.
 
-## Four-lane derivative, releases 2.0 and 2.1
+## Four-lane derivative, releases 2.0 and 2.1, and the layout with the mend of row E9
 
 The derivative is release 1.1 with `LANES` = 4: lane k computes layer k in one pass of eight
 cycles, so one slice carries 140.6 M RE/s against a carrier's 91.7 M and the chip needs eight
@@ -317,13 +330,28 @@ copy's own targets build it under `build/four_lane`:
 | `four_lane/route.patch` | global route without the detailed router's pin access, which crashed in the global route's setup repair (`r62`, `r70`; see the open items below and the closure record) |
 | `four_lane/views.patch` | the Liberty views' clocked output arcs measured at the port at seven loads |
 | `four_lane/views-through.patch` | the five combinational arcs from `ctl_rst_n` to the AXI4-Lite handshake outputs measured at the port at the seven loads, late for the model and early for its companion |
-| `four_lane/rail-ends.patch` | clock cells off the ends of the rows' rails: in the tree stage each cell that drives a clock net and whose centre lies more than 1 um beyond its row's outermost M5 strap is set beside that strap and held while the row is legalized around it (`r83`'s drop miss) |
+| `four_lane/rail-ends.patch` | clock cells off the ends of the rows' rails: in the tree stage each cell that drives a clock net and whose centre lies more than 1 um beyond its row's outermost M5 strap is set beside that strap and held while the row is legalized around it (`r83`'s drop miss); a leaf cell with a register beyond its row's end stays where the tree put it (`r87`'s clock-pin slew miss; release 2.1's layout was built before this rule) |
 
 Its sign-off configuration is `signoff/walnut_llr_4lane.toml` with the locked
 `walnut_llr_4lane.limits.toml`. The plan is the specification's section Four-lane derivative and
 its review rows D1 to D6 in `doc/design_review.rst`; the first pass is recorded in
 `runs/four-lane-first-pass.rst`, and the closure in `runs/four-lane-closure.rst`. The integration
 notes give the slice's pins, views, power and drop in their section Four-lane slice, release 2.1.
+
+The four-lane layout with the mend of review row E9 is not signed off. `r87`, a fresh clone of
+7833f51 with an empty build folder built beside `r86`, routed with 0 markers (52 min 27 s, 36.5
+GB) and reads setup +17.3 ps at SS and hold +6.7 ps at FF; its sign-off run in groups
+(`r87-signoff`) passed every check but `clocks`: seven clock pins read up to 68.2 ps of slew at
+TT against 60 ps. They are all the registers of one leaf of the LLR generator's capture clock,
+which stand east of the first SINR table while the rail-end step had moved their leaf buffer
+4.9 um further west, to the row's outermost strap by the table's halo. The wire sets the slew
+(19.0 ps at the buffer's output), so no threshold swap or resize mends it (`r87-slew-probe`),
+and a routing ECO of moved clock buffers had not converged on this block before (`r69-reroute`).
+The rail-end step now leaves a leaf cell in place when one of its registers lies beyond its
+row's end (7cda5a8). `r88` is `r87`'s clone moved on to that commit, built again from the tree:
+R88_STATE The views in `views/four_lane/` and the four-lane rows of `runs/signoff.csv`
+stay release 2.1's until a layout with the mend signs off; `make release-2.2` is the target that
+will sign it off.
 
 Release 2.0 is the layout `r79`: the mended RTL with the lost-slot mask of review row E6, from
 a fresh clone of 205c89e with an empty build folder, signed off by `make release-2.0` at ef41d3d
@@ -486,7 +514,7 @@ clean checkout of 3b1b95c, and every sign-off figure equals that of `r50-signoff
 
 Open:
 
-- Release 2.1's clock-pin slew reads 56.8 ps at TT against 60 (`r83`: 40.9 ps): the rail-end step moved the six leaf buffers and three branch buffers of the LLR generator's gated capture clock from the east ends of their rows, by the first SINR table's halo, 3.0 to 4.9 um further west, away from registers that stand east of the table (11 of the 14 on the worst pin's leaf). The step does not look at where a cell's loads lie; a cell whose loads lie beyond its row's end would better stay or move across the macro. Not changed, since the check passes and a change needs a new layout.
+- Release 2.1's clock-pin slew reads 56.8 ps at TT against 60 (`r83`: 40.9 ps), and `r87`'s 68.2 ps: the rail-end step moved leaf buffers of the LLR generator's gated capture clock from the east ends of their rows, by the first SINR table's halo, away from registers that stand east of the table. The step now keeps a leaf cell with a register beyond its row's end in place; whether the drop at those rows' ends then holds is judged by `r88`'s sign-off, not yet run. A leaf buffer on the far side of the macro, beside its registers, would serve both slew and drop better; the step does not do that.
 - The rail-end step moves clock cells only; data cells at the ends of rows beside a macro still draw from the rail beyond the last strap (on `r85` the worst VSS point is the first SINR table's own supply pins, 15.4 mV at 1 x).
 - The hold-cell step's summary line counts the split buffers among the inserted cells ("32 of 31 planned" on `r82`).
 - The hold-cell step's check that every net of two or more pins has guides after its incremental global route (`FLW-0944`) has not been seen to fail on a bad input; its check of the plan's lines (`FLW-0941`) has.
