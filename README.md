@@ -133,7 +133,7 @@ in 11 min 6 s beside `r67`'s placement, at fd4d45c in 10 min 34 s beside `r73`'s
 stages, at 469b47c in 10 min 15 s alone, at cf1405e in 12 min 47 s beside `r68`'s detailed
 route, and at 12ba62f in 13 min 39 s beside a scratch route of `r68`'s layout. With the mend of
 review row E6 and the bench's later cases, it passed at e4227b3 in 12 min 0 s beside `r79`'s tree
-and `r78`'s placement, at ed6fd58 in 14 min 16 s beside `r80`'s tree and global route, at dbc2c93 in 13 min 56 s beside `r80`'s ECO stage, and at 065e5a8 in 13 min 8 s, its first half beside `r80-hold4`'s router. With the mend of row E8, on a machine started empty, it passed at ccae323 in 11 min 34 s beside `r82`'s detailed route. It passed at d82a1b8 in 17 min 47 s beside `r82-release`, and at d4fb0ef in 13 min 46 s alone. With the rail-end step of release 2.1 it passed at 624a39e in 12 min 15 s beside `r85`'s tree and global route, and at c598a92 (release 2.1's documents) in 10 min 14 s alone. Before the derivative, CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
+and `r78`'s placement, at ed6fd58 in 14 min 16 s beside `r80`'s tree and global route, at dbc2c93 in 13 min 56 s beside `r80`'s ECO stage, and at 065e5a8 in 13 min 8 s, its first half beside `r80-hold4`'s router. With the mend of row E8, on a machine started empty, it passed at ccae323 in 11 min 34 s beside `r82`'s detailed route. It passed at d82a1b8 in 17 min 47 s beside `r82-release`, and at d4fb0ef in 13 min 46 s alone. With the rail-end step of release 2.1 it passed at 624a39e in 12 min 15 s beside `r85`'s tree and global route, and at c598a92 (release 2.1's documents) in 10 min 14 s alone. With the mend of review row E9 it passed at 0d98286 in 12 min 7 s beside `r87`'s detailed route, and at 913efa6 (release 1.3's documents) in 14 min 19 s beside `r88`'s. Before the derivative, CI (`.ci/run`, which calls `make test`) took 14 min 55 s alone in a clean clone with an empty HOME
 at commit 5f135db (synthesis with the function checks beside it, floorplan, global placement and
 legalization, then the early check beside the floorplan rules). At 49191b4 it passed in 24 min
 16 s pinned to 3 cores, beside a detailed route on 12 threads, and at 827ee87 in 21 min 11 s
@@ -417,13 +417,13 @@ The hand-off views of the derivative are in `views/four_lane/` (LEF, Liberty at 
 with its early companion), from `r85-final`, which the `rebuilt` entries of the sign-off
 configuration name. The GDS, the netlist, the SPEF per corner and the SDC per mode are built by
 `make four-lane-views` into `build/four_lane/views`, and the drop maps and per-rail figures by
-`make release-2.1` or `make four-lane-signoff` and `make four-lane-figures`
+`make release-2.2` or `make four-lane-signoff` and `make four-lane-figures`
 (`build/four_lane/ir_per_rail.txt`, `doc/figures/four_lane/`). Release 2.0's views are those of
 `r79-final`, at ef41d3d.
 
 | Target | What it does |
 |---|---|
-| `make release-2.1` | the derivative from RTL to GDS, its views, `signoff run signoff/walnut_llr_4lane.toml --release` (the tool refuses `--record` beside `--release`, so the record is written by `make four-lane-signoff SIGNOFF_FLAGS=--record`), every own check of `four-lane-signoff`, the port-path report and the pictures; outside CI |
+| `make release-2.2` | the derivative from RTL to GDS, its views, `signoff run signoff/walnut_llr_4lane.toml --release` (the tool refuses `--record` beside `--release`, so the record is written by `make four-lane-signoff SIGNOFF_FLAGS=--record`), every own check of `four-lane-signoff`, the port-path report and the pictures; outside CI |
 | `make four-lane-source` | the patched copy under `build/four_lane/source` |
 | `make four-lane-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the derivative; in CI |
 | `make four-lane-early`, `make four-lane-check-floorplan` | synthesis, floorplan and global placement in `build/four_lane/ci-flow`, then the early check and the floorplan rules; in CI |
@@ -456,7 +456,7 @@ inputs' hold and the tree stage's delay cells on their port nets before the stag
 
 Open for the derivative:
 
-- The mend of review row E8 is not in a released four-lane layout: `r83`, which carries it, fails the drop on VSS by 0.025 points at a macro clock buffer at the end of a row's rail beside the first SINR table. Moving the buffers off the end of the rail, or a grid connection at the rail's end, needs a new layout.
+- The mend of review row E9 is not in a released four-lane layout: `r87`, which carries it, fails the clock-pin slew (see above), and `r88` had not been signed off when this was written.
 - The Liberty check passes on `r79`. Paths from `ctl_rst_n` to the five handshake outputs are
   judged in rows of their own (`axil_thru`) against constraints without the clock reconvergence
   credit, which the block's timer gives only to paths that a register launches or captures, and
