@@ -34,7 +34,7 @@ buffer the rail-end step had moved away from them. The step is changed, and the 
 four-lane release is 2.1 (commit f689446, layout `r85`), which lacks the mend of row E9.
 Releases 1.2 (d82a1b8) and 2.1 carry every mend but that of row E9, so resets one after another
 before the loader opens a slot can stop both streams; release 2.0 (ef41d3d) also lacks that of
-row E8, and releases 1.0 and 1.1 fail every case above.
+row E8, and releases 1.0 and 1.1 lack every one of these mends.
 
 ![Cells by unit](doc/figures/units.png)
 
