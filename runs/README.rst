@@ -237,7 +237,8 @@ r87-slew-probe    d078dfc  sign-off      n/r       n/r       n/r        n/r     
 r86-signoff       674c765  sign-off      +15.5     n/r       +5.3       n/r       0        82,455   10,687      1.59% / 1.84%   [16]
 r86-release       79ab8b4  sign-off      +15.5     n/r       +5.3       n/r       0        82,455   10,687      1.98% / 2.29%   [16]
 r88-grt           7cda5a8  global route  +13.3     0         n/r        0         n/r      n/r      n/r         n/r             [16]
-r88-route         7cda5a8  detail route  n/r       n/r       n/r        0         1684     n/r      n/r         n/r             [16]
+r88-route         7cda5a8  detail route  n/r       n/r       n/r        0         0        n/r      n/r         n/r             [16]
+r88-eco           7cda5a8  ECO           +25.2     0         +22.5      n/r       n/r      n/r      n/r         n/r             [16]
 ================  =======  ============  ========  ========  =========  ========  =======  =======  ==========  ==============  ======
 
 [1] ``trial-synthesis.rst``, [2] ``placement-timing.rst``, [3] ``place.rst``,
@@ -415,6 +416,6 @@ clone stood for its last group; their drop is at 1 x. ``r87-slew-probe`` is Open
 and resized, not a layout. ``r86-release`` is ``make release-1.3`` in ``r86``'s clone at
 ``79ab8b4``, with every stage up to date: release 1.3; its drop is the sign-off drop at 1.25
 times. ``r88`` is ``r87``'s clone moved on to ``7cda5a8`` (synthesis, floorplan and placement up
-to date by content), built again from the tree; the DRC figure of ``r88-route`` is the router's
-count after its third pass, when the run was stopped.
+to date by content), built again from the tree; ``r88-eco``'s figures are its slow-corner session's (hold at SS), and
+the run was stopped in the stage's fast-corner session.
 

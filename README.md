@@ -30,7 +30,7 @@ layout of run `r86` gave `SIGNOFF PASS walnut_llr_v1_2: 29 passed; not applicabl
 (`r86-release`). No four-lane layout with the mend of row E9 is signed off: the first, `r87`,
 fails sign-off's clock-pin slew (68.2 ps at TT against 60 ps) at seven registers whose leaf
 buffer the rail-end step had moved away from them. The step is changed, and the next layout,
-`r88`, was stopped in its detailed route (see the four-lane section). The last signed-off
+`r88`, was stopped in its ECO stage after a clean detailed route (see the four-lane section). The last signed-off
 four-lane release is 2.1 (commit f689446, layout `r85`), which lacks the mend of row E9.
 Releases 1.2 (d82a1b8) and 2.1 carry every mend but that of row E9, so resets one after another
 before the loader opens a slot can stop both streams; release 2.0 (ef41d3d) also lacks that of
@@ -351,9 +351,10 @@ The rail-end step now leaves a leaf cell in place when one of its registers lies
 row's end (7cda5a8). `r88` is `r87`'s clone moved on to that commit, built again from the tree:
 the step kept eight leaf cells at their rows' ends (the six capture-clock leaves among them, at
 248.56 um as in `r83`, whose signed-off clock-pin slew was 40.9 ps) and moved 91, and the global
-route's repair left setup at +13.3 ps at SS with no overflow (`r88-grt`). Its detailed route was
-stopped in its fourth pass (1,684 markers after the third) when this work was handed in, so `r88`
-has no final database, views or sign-off. The views in `views/four_lane/` and the four-lane rows of `runs/signoff.csv`
+route's repair left setup at +13.3 ps at SS with no overflow (`r88-grt`). Its detailed route
+left 0 markers (1 h 3 min 38 s, 36.7 GB), and its ECO stage read setup +25.2 ps and hold +22.5 ps
+at SS before it was stopped at its fast-corner session when this work was handed in, so `r88` has
+no final database, views or sign-off. The views in `views/four_lane/` and the four-lane rows of `runs/signoff.csv`
 stay release 2.1's until a layout with the mend signs off; `make release-2.2` is the target that
 will sign it off.
 
@@ -460,7 +461,7 @@ inputs' hold and the tree stage's delay cells on their port nets before the stag
 
 Open for the derivative:
 
-- The mend of review row E9 is not in a released four-lane layout: `r87`, which carries it, fails the clock-pin slew (see above), and `r88`, with the changed rail-end step, was stopped in its detailed route. The last signed-off four-lane release, 2.1 (f689446), lacks the mend.
+- The mend of review row E9 is not in a released four-lane layout: `r87`, which carries it, fails the clock-pin slew (see above), and `r88`, with the changed rail-end step, was stopped in its ECO stage, after a clean detailed route. The last signed-off four-lane release, 2.1 (f689446), lacks the mend.
 - The Liberty check passes on `r79`. Paths from `ctl_rst_n` to the five handshake outputs are
   judged in rows of their own (`axil_thru`) against constraints without the clock reconvergence
   credit, which the block's timer gives only to paths that a register launches or captures, and
@@ -518,7 +519,7 @@ clean checkout of 3b1b95c, and every sign-off figure equals that of `r50-signoff
 
 Open:
 
-- Release 2.1's clock-pin slew reads 56.8 ps at TT against 60 (`r83`: 40.9 ps), and `r87`'s 68.2 ps: the rail-end step moved leaf buffers of the LLR generator's gated capture clock from the east ends of their rows, by the first SINR table's halo, away from registers that stand east of the table. The step now keeps a leaf cell with a register beyond its row's end in place; whether the slew and the drop at those rows' ends then pass is for a sign-off run on a layout built with it, which has not been made (`r88` was stopped in its detailed route). A leaf buffer on the far side of the macro, beside its registers, would serve both slew and drop better; the step does not do that.
+- Release 2.1's clock-pin slew reads 56.8 ps at TT against 60 (`r83`: 40.9 ps), and `r87`'s 68.2 ps: the rail-end step moved leaf buffers of the LLR generator's gated capture clock from the east ends of their rows, by the first SINR table's halo, away from registers that stand east of the table. The step now keeps a leaf cell with a register beyond its row's end in place; whether the slew and the drop at those rows' ends then pass is for a sign-off run on a layout built with it, which has not been made (`r88` was stopped in its ECO stage). A leaf buffer on the far side of the macro, beside its registers, would serve both slew and drop better; the step does not do that.
 - The rail-end step moves clock cells only; data cells at the ends of rows beside a macro still draw from the rail beyond the last strap (on `r85` the worst VSS point is the first SINR table's own supply pins, 15.4 mV at 1 x).
 - The hold-cell step's summary line counts the split buffers among the inserted cells ("32 of 31 planned" on `r82`).
 - The hold-cell step's check that every net of two or more pins has guides after its incremental global route (`FLW-0944`) has not been seen to fail on a bad input; its check of the plan's lines (`FLW-0941`) has.
