@@ -49,8 +49,8 @@ FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place $(FLOW_DIR)/config.mk $(FLOW_DIR)/scripts
   $(FLOW_DIR)/scripts/cts_hold.tcl $(FLOW_DIR)/scripts/corner_report.tcl
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts $(FLOW_DIR)/scripts/grt_clock.tcl $(FLOW_DIR)/scripts/grt_pre.tcl \
   $(FLOW_DIR)/scripts/grt_post.tcl
-FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt
-FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/scripts/eco.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt $(FLOW_DIR)/scripts/grt_hold.tcl
+FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/clock_skew_eco.tcl
 FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/eco $(FLOW_DIR)/scripts/final_pre.tcl \
   $(FLOW_DIR)/scripts/final_post.tcl
 
@@ -78,14 +78,22 @@ $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/corner_report.tcl CORNER_REPORT_S
     CORNERS=fast RUN_LOG_NAME_STEM=$(1)_fast
 endef
 
-# ECO rounds on the routed database by threshold swaps (flow/scripts/eco.tcl), one corner a
-# session: setup and then slew at the slow corner, slew and then hold at the fast one (the
-# launching flop too where no gate lies between the flops), then a slow-corner check that takes
-# back hold and load swaps that cost setup. They start from the router's database (5_3_fillcell.odb) and end
-# in 5_route.odb, which the final stage reads.
+# ECO rounds on the routed database by threshold swaps, one corner a session: the clock buffers
+# of late port registers and the clock cells of early port registers under the setup aim at the
+# slow corner, and a fast-corner session that sets back those of the latter that cost hold there
+# (flow/scripts/clock_skew_eco.tcl), then setup and slew at the slow corner, slew and then hold at the fast one (the launching flop too where no
+# gate lies between the flops), and a slow-corner check that takes back hold and load swaps that
+# cost setup (flow/scripts/eco.tcl). They start from the router's database (5_3_fillcell.odb)
+# and end in 5_route.odb, which the final stage reads.
 define flow_eco
-$(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl CORNERS=slow ECO_CORNER=slow \
-    ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_slow.odb RUN_LOG_NAME_STEM=5_4_eco_slow && \
+$(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_skew_eco.tcl CORNERS=slow ECO_CORNER=slow \
+    ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_clock.odb RUN_LOG_NAME_STEM=5_4_eco_clock \
+    FLOW_SDC_FILE=$(abspath $(FLOW_DIR)/constraints/walnut_llr.sdc) && \
+  $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_skew_eco.tcl CORNERS=fast ECO_CORNER=fast \
+    ECO_IN=5_4_eco_clock.odb ECO_OUT=5_4_eco_clock_fast.odb RUN_LOG_NAME_STEM=5_4_eco_clock_fast \
+    FLOW_SDC_FILE=$(abspath $(FLOW_DIR)/constraints/walnut_llr.sdc) && \
+  $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl CORNERS=slow ECO_CORNER=slow \
+    ECO_IN=5_4_eco_clock_fast.odb ECO_OUT=5_4_eco_slow.odb RUN_LOG_NAME_STEM=5_4_eco_slow && \
   $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl CORNERS=fast ECO_CORNER=fast \
     ECO_IN=5_4_eco_slow.odb ECO_OUT=5_4_eco_fast.odb RUN_LOG_NAME_STEM=5_4_eco_fast && \
   $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl CORNERS=slow ECO_CORNER=check \
@@ -105,8 +113,21 @@ grt: cts
 	    GRT_CLOCK_SLEW=$(GRT_CLOCK_SLEW) RUN_LOG_NAME_STEM=5_0_grt_clock && \
 	  $(FLOW_BACKEND) $(FLOW_GRT_SETTINGS) clean_route do-5_1_grt,$(FLOW_BACKEND_DONT_USE) $(FLOW_GRT_SETTINGS) $(GRT_CLOCK_SLEW))
 
+# Hold cells in front of endpoint pins before the detailed route (flow/scripts/grt_hold.tcl):
+# planned at the fast corner, inserted at the slow one, on the global route's database as it
+# came out of the global route stage (kept as 5_1_grt_unbuffered.odb, which that stage's clean
+# removes), so that the step starts from the same database each time it runs.
+FLOW_GRT_HOLD_IN = $(FLOW_RESULTS)/5_1_grt_unbuffered.odb
+define flow_grt_hold
+(test -f $(FLOW_GRT_HOLD_IN) || cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_GRT_HOLD_IN)) && \
+  $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/grt_hold.tcl CORNERS=fast GRT_HOLD_STEP=plan \
+    GRT_HOLD_IN=5_1_grt_unbuffered.odb RUN_LOG_NAME_STEM=5_1_grt_hold_plan && \
+  $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/grt_hold.tcl CORNERS=slow GRT_HOLD_STEP=insert \
+    GRT_HOLD_IN=5_1_grt_unbuffered.odb RUN_LOG_NAME_STEM=5_1_grt_hold_insert
+endef
+
 route: grt
-	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_BACKEND) $(FLOW_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_BACKEND_DONT_USE) $(FLOW_ROUTE_SETTINGS))
+	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(call flow_grt_hold) && $(FLOW_BACKEND) $(FLOW_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_BACKEND_DONT_USE) $(FLOW_ROUTE_SETTINGS))
 
 eco: route
 	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(call flow_eco),$(FLOW_BACKEND_DONT_USE))
