@@ -43,7 +43,18 @@ export FLOORPLAN_DIE_SIZE        ?=
 export FLOORPLAN_CORE_SPACE      = 1.08
 export FLOORPLAN_KEEPOUT         = 30
 export FLOORPLAN_HALO            = 2
+# Channel widths from the west (one width for all, or one per position). An outer channel
+# narrower than 18 um leaves rows under the 14 um minimum between the 2 um halos: 16.0, 20.6, 20.2
+# and 16.0 um left 12 um there (r78-final, 654 short rows).
 export FLOORPLAN_LANE_CHANNEL    = 18.2
+# Soft placement blockages down the middle of the channels, in um by position from the west.
+# Global placement keeps logic out of them, and fills the rest of a channel no more densely than
+# before. The placer draws the ingress, the SINR unit and the sequencer into channel 1, and the
+# tree and the hold buffers at the weight macros' pins add about ten points there: channel 1 stood
+# at 55.9% after placement and 66.1% on the final database of r77. A wider channel alone took more
+# logic at the same density (r78-place: 56.2% of 20.6 um); with a 4 um strip, 43.1% after
+# placement and 49.2% on the final database (r78).
+export FLOORPLAN_CHANNEL_STRIP   = 0 4 0 0
 # Weight layers from west to east. At LANES = 2 lane k takes layers k and k + 2, so those
 # layers' channels stand side by side.
 export FLOORPLAN_LAYER_ORDER     = 0 2 1 3

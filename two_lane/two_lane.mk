@@ -9,14 +9,14 @@ TWO_LANE_BUILD = $(OUT)/two_lane
 TWO_LANE_SOURCE = $(TWO_LANE_BUILD)/source
 TWO_LANE_COPIED = Makefile rtl tb flow scripts macros eco four_lane two_lane
 # The release 1.1 patch, the control reset's timing, the derivative's Liberty views (every output
-# arc measured at the port, the five combinational arcs from ctl_rst_n included), channel
-# widths of their own, wider where the placer draws the most logic, and the ECO stage without the
-# 1.0 flow's clock rounds (two_lane/eco-rounds.patch). The delay cells in front of the endpoint
-# pins under the hold margin after global route come with the 1.0 flow. two_lane/hold-buffers.patch,
-# the same cells on the routed database, is kept out of the build: its routing did not converge
-# on r80 (runs/stream-mend.rst); it applies at commit 065e5a8.
+# arc measured at the port, the five combinational arcs from ctl_rst_n included), and the ECO
+# stage without the 1.0 flow's clock rounds (two_lane/eco-rounds.patch). The channels' widths and
+# the soft strip down channel 1, and the delay cells in front of the endpoint pins under the hold
+# margin after global route, come with the 1.0 flow. two_lane/hold-buffers.patch, the same cells
+# on the routed database, is kept out of the build: its routing did not converge on r80
+# (runs/stream-mend.rst); it applies at commit 065e5a8.
 TWO_LANE_PATCHES = $(ECO_PATCHES) $(FOUR_LANE_DIR)/views.patch $(FOUR_LANE_DIR)/views-through.patch \
-  $(TWO_LANE_DIR)/floorplan.patch $(TWO_LANE_DIR)/eco-rounds.patch
+  $(TWO_LANE_DIR)/eco-rounds.patch
 TWO_LANE_CONFIG = signoff/walnut_llr_v1_2.toml
 TWO_LANE_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_v1_2
 TWO_LANE_VIEW_RUN ?= r86-final

@@ -5,7 +5,9 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set space $::env(FLOORPLAN_CORE_SPACE)
 set halo $::env(FLOORPLAN_HALO)
-set channel $::env(FLOORPLAN_LANE_CHANNEL)
+# channel widths by position from the west, or one width for all; the rows count their mean
+set channels $::env(FLOORPLAN_LANE_CHANNEL)
+set channel [expr {[tcl::mathop::+ {*}$channels] / double([llength $channels])}]
 set keepout $::env(FLOORPLAN_KEEPOUT)
 
 proc master_size {name} {

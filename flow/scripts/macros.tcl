@@ -12,7 +12,11 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 set die_right [expr {double([$die xMax]) / $dbu}]
 set die_top [expr {double([$die yMax]) / $dbu}]
 set halo $::env(FLOORPLAN_HALO)
-set channel $::env(FLOORPLAN_LANE_CHANNEL)
+# channel widths by position from the west, or one width for all
+set channels $::env(FLOORPLAN_LANE_CHANNEL)
+if {[llength $channels] == 1} {
+  set channels [lrepeat 4 $channels]
+}
 set min_row $::env(FLOORPLAN_MIN_ROW_WIDTH)
 
 proc macros_of {master_name} {
@@ -153,15 +157,28 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # pairs abut back to back from the west core edge. Sorted by name, the macros are layer-major.
 lassign [master_size fakeram_256x128] weight_width weight_height
 set weights [macros_of fakeram_256x128]
-set lane_pitch [expr {2 * $weight_width + $channel}]
 set weight_bottom [track_below [expr {$core_top - $::env(FLOORPLAN_NORTH_BAND) - $halo - $weight_height}]]
-foreach layer $::env(FLOORPLAN_LAYER_ORDER) position {0 1 2 3} {
-  set x [expr {$core_left + $position * $lane_pitch}]
+set x $core_left
+set channel_centres {}
+foreach layer $::env(FLOORPLAN_LAYER_ORDER) channel $channels {
   place_sram [lindex $weights [expr {2 * $layer}]] $x $weight_bottom MY
   place_sram [lindex $weights [expr {2 * $layer + 1}]] [expr {$x + $weight_width + $channel}] $weight_bottom R0
+  lappend channel_centres [expr {$x + $weight_width + $channel / 2.0}]
+  set x [expr {$x + 2 * $weight_width + $channel}]
 }
-set lanes_right [expr {$core_left + 4 * $lane_pitch}]
+set lanes_right $x
 set weight_top [expr {$weight_bottom + $weight_height}]
+
+# Soft blockages down the channels' middles, the macros' height: global placement keeps logic
+# out, and the tree's and repair's buffers may still stand there
+foreach centre $channel_centres strip $::env(FLOORPLAN_CHANNEL_STRIP) {
+  if {$strip > 0} {
+    set soft [odb::dbBlockage_create $block [expr {round(($centre - $strip / 2.0) * $dbu)}] \
+      [expr {round($weight_bottom * $dbu)}] [expr {round(($centre + $strip / 2.0) * $dbu)}] \
+      [expr {round($weight_top * $dbu)}]]
+    $soft setSoft
+  }
+}
 
 # LLR FIFO
 # Both halves stand back to back with lane 3, pins east, the upper one under the keep-out. Its
