@@ -10,7 +10,7 @@ FOUR_LANE_BUILD = $(OUT)/four_lane
 FOUR_LANE_SOURCE = $(FOUR_LANE_BUILD)/source
 FOUR_LANE_PATCHES = $(ECO_PATCHES) $(FOUR_LANE_DIR)/lanes.patch $(FOUR_LANE_DIR)/floorplan.patch \
   $(FOUR_LANE_DIR)/clock.patch $(FOUR_LANE_DIR)/grt-hold-off.patch $(FOUR_LANE_DIR)/route.patch \
-  $(FOUR_LANE_DIR)/views.patch $(FOUR_LANE_DIR)/views-through.patch $(FOUR_LANE_DIR)/rail-ends.patch
+  $(FOUR_LANE_DIR)/views-through.patch $(FOUR_LANE_DIR)/rail-ends.patch
 FOUR_LANE_COPIED = Makefile rtl tb flow scripts macros eco four_lane two_lane
 FOUR_LANE_CONFIG = signoff/walnut_llr_4lane.toml
 FOUR_LANE_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_4lane

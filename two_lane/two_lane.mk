@@ -15,7 +15,7 @@ TWO_LANE_COPIED = Makefile rtl tb flow scripts macros eco four_lane two_lane
 # margin after global route, come with the 1.0 flow. two_lane/hold-buffers.patch, the same cells
 # on the routed database, is kept out of the build: its routing did not converge on r80
 # (runs/stream-mend.rst); it applies at commit 065e5a8.
-TWO_LANE_PATCHES = $(ECO_PATCHES) $(FOUR_LANE_DIR)/views.patch $(FOUR_LANE_DIR)/views-through.patch \
+TWO_LANE_PATCHES = $(ECO_PATCHES) $(FOUR_LANE_DIR)/views-through.patch \
   $(TWO_LANE_DIR)/eco-rounds.patch
 TWO_LANE_CONFIG = signoff/walnut_llr_v1_2.toml
 TWO_LANE_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_v1_2

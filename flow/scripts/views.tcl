@@ -33,54 +33,71 @@ proc read_corner_spef {views corner} {
   read_spef $spef
 }
 
-# Early minus late arrival at each output port over the paths that each clock launches, per
-# output edge: a dict keyed by clock, port and edge (rise or fall). The views session has no
-# port delays, so the paths are unconstrained. Measured before write_timing_model, after which
-# the timer's input delays point at pins that the model writer has removed.
-proc early_shifts {} {
-  set shifts [dict create]
-  foreach clock [get_clocks *] {
-    set clock_name [get_name $clock]
-    foreach port [all_outputs] {
-      foreach edge {rise fall} {
-        set arrivals {}
-        foreach delay {min max} {
-          set paths [find_timing_paths -from $clock -${edge}_to $port -unconstrained \
-            -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-          if {[llength $paths] == 1} {
-            lappend arrivals [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+# Timing at each output port at each external load in loads, over the paths that each clock
+# launches: a dict keyed by clock, launching edge (rising_edge or falling_edge), port, output
+# edge (rise or fall) and delay (min or max), holding one {arrival transition} pair a load. The
+# arrival counts from the launching clock edge. The views session has no port delays, so the
+# paths are unconstrained. Measured before write_timing_model, after which the timer's input
+# delays point at pins that the model writer has removed.
+proc output_timing {views corner loads} {
+  set timing [dict create]
+  foreach load $loads {
+    # A port load set after read_spef does not reach the delay calculation of a net with
+    # parasitics, so the parasitics are read again after each load
+    set_load $load [all_outputs]
+    read_corner_spef $views $corner
+    foreach clock [get_clocks *] {
+      foreach launch {rise fall} type {rising_edge falling_edge} {
+        set launch_time [sta::time_sta_ui [$clock time $launch]]
+        foreach port [all_outputs] {
+          foreach edge {rise fall} {
+            foreach delay {min max} {
+              set paths [find_timing_paths -${launch}_from $clock -${edge}_to $port -unconstrained \
+                -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+              if {[llength $paths] != 1} {
+                continue
+              }
+              set points [get_property [lindex $paths 0] points]
+              set arrival [expr {[get_property [lindex $points end] arrival] - $launch_time}]
+              set transition [get_property $port slew_${delay}_$edge]
+              dict lappend timing [list [get_name $clock] $type [get_name $port] $edge $delay] \
+                [list $arrival $transition]
+            }
           }
-        }
-        if {[llength $arrivals] == 2} {
-          dict set shifts $clock_name [get_name $port] $edge \
-            [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}]
         }
       }
     }
   }
-  return $shifts
+  set_load 0 [all_outputs]
+  read_corner_spef $views $corner
+  return $timing
 }
 
-# Copy of a model written by write_timing_model, renamed, with the cell_rise and cell_fall
-# tables of every clocked output arc moved by its early shift. Constraint arcs (setup, hold), the
+# Copy of a model written by write_timing_model, renamed, with the delay and transition tables
+# of every clocked output arc replaced by the timing measured at the port (output_timing) for
+# the given delay (max for the late model, min for the early one). Each table's load axis is the
+# pin's own capacitance plus the measured external loads. Constraint arcs (setup, hold), the
 # clock tree arcs and the five combinational arcs from ctl_rst_n to the AXI4-Lite handshake
 # outputs stay as written: those five are false paths in the block's constraints, so the
 # session finds no path to measure them by.
-proc write_early_model {late early library shifts} {
-  set in [open $late r]
-  set out [open $early w]
+proc write_port_model {written model library timing loads delay} {
+  set in [open $written r]
+  set out [open $model w]
   set pin ""
+  set capacitance ""
   set related ""
   set type ""
-  set table ""
-  set shift ""
-  set in_values 0
-  set moved 0
+  set column ""
+  set key ""
+  set replaced 0
   while {[gets $in line] >= 0} {
     if {[regexp {^library \((\S+)\) \{} $line]} {
       set line "library ($library) \{"
     } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
       set pin $name
+      set capacitance ""
+    } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)} $line -> value]} {
+      set capacitance $value
     } elseif {[regexp {^\s*timing\(\)} $line]} {
       set related ""
       set type ""
@@ -88,47 +105,42 @@ proc write_early_model {late early library shifts} {
       set related $name
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> name]} {
       set type $name
-    } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line -> table]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+      set key ""
       if {$type in {rising_edge falling_edge}} {
-        set edge [dict get {cell_rise rise cell_fall fall} $table]
-        if {![dict exists $shifts $related $pin $edge]} {
-          utl::error FLW 923 "No path from clock $related to the $edge edge of $pin"
+        set edge [dict get {cell_rise rise cell_fall fall rise_transition rise fall_transition fall} $table]
+        set column [expr {[string match cell_* $table] ? 0 : 1}]
+        set key [list $related $type $pin $edge $delay]
+        if {![dict exists $timing $key]} {
+          utl::error FLW 923 "No path from the $type of $related to the $edge edge of $pin"
         }
-        set shift [dict get $shifts $related $pin $edge]
-        incr moved
-      } else {
-        set shift ""
-      }
-    } elseif {[regexp {^\s*(rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line]} {
-      set shift ""
-    }
-    if {$shift ne "" && [regexp {^\s*values\(} $line]} {
-      set in_values 1
-    }
-    if {$in_values} {
-      # Every number inside the quotes of values(...) gets the shift
-      set parts [split $line \"]
-      for {set i 1} {$i < [llength $parts]} {incr i 2} {
-        set numbers {}
-        foreach number [split [lindex $parts $i] ,] {
-          lappend numbers [format %.5f [expr {[string trim $number] + $shift}]]
+        if {$capacitance eq ""} {
+          utl::error FLW 926 "No capacitance for output $pin in $written"
         }
-        lset parts $i [join $numbers ,]
+        incr replaced
       }
-      set line [join $parts \"]
-      if {[string match {*);*} $line]} {
-        set in_values 0
-        set shift ""
+    } elseif {[regexp {^\s*(rise_constraint|fall_constraint)\(} $line]} {
+      set key ""
+    }
+    if {$key ne "" && [regexp {^(\s*)index_1\(} $line -> indent]} {
+      set axis [lmap load $loads {format %.5f [expr {$capacitance + $load}]}]
+      set line "${indent}index_1(\"[join $axis {, }]\");"
+    } elseif {$key ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
+      if {![string match {*);*} $line]} {
+        utl::error FLW 927 "Output table of $pin in $written spans lines"
       }
+      set values [lmap pair [dict get $timing $key] {format %.5f [lindex $pair $column]}]
+      set line "${indent}values(\"[join $values ,]\");"
+      set key ""
     }
     puts $out $line
   }
   close $in
   close $out
-  if {$moved == 0} {
-    utl::error FLW 924 "No output arc found in $late"
+  if {$replaced == 0} {
+    utl::error FLW 924 "No output arc found in $written"
   }
-  utl::info FLW 925 "Early model: $moved output delay tables moved"
+  utl::info FLW 925 "[file tail $model]: $replaced output tables measured at the port"
 }
 
 set ::clock_tree_built 1
@@ -172,22 +184,30 @@ switch $::env(VIEW_KIND) {
     set_clock_latency -source 0 [all_clocks]
 
     # The model writer ignores set_timing_derate: the view holds the corner's nominal delays,
-    # without the 5% OCV that sign-off applies inside the block. The early shifts are measured
+    # without the 5% OCV that sign-off applies inside the block. The output arcs are measured
     # without it too.
     unset_timing_derate
-    set shifts [early_shifts]
-    set liberty $views/walnut_llr_$corner.lib
-    write_timing_model -library_name walnut_llr_$corner -cell_name walnut_llr $liberty
 
-    # The model writer fills each output arc from the late arrival only. On r52-final the early
-    # arrival is 9 to 35 ps lower at SS and 4 to 18 ps at FF, since early paths take the low end
-    # of the cells' pin capacitance ranges over the clock tree's stages, so hold at the chip
-    # would read the block's outputs too late. The early companion holds the same model with each output arc's delay tables moved
-    # by the early minus the late arrival, per arc and output edge, measured here.
+    # The model writer fills each output arc from the late arrival at the port without a load,
+    # plus the driving cell's own delay and transition against load at a zero input slew, as if
+    # the load sat on the driver pin. Behind a long port wire that misses the wire's resistance
+    # to the load: on r64-final smp_tready has 43 ps of wire at SS from a port buffer 129 um
+    # from its pin, and the model read 4 to 6 ps fast at 5 fF. Each clocked output arc is
+    # therefore measured at the port at these external loads, late for the model and early for
+    # its companion, since early paths take the low end of the cells' pin capacitance ranges
+    # over the clock tree's stages (9 to 35 ps less at SS on r52-final).
+    set port_loads {0 2.88 5.76 11.52 23.04 46.08 92.16}
+    set timing [output_timing $views $corner $port_loads]
+    set written $views/walnut_llr_${corner}_written.lib
+    write_timing_model -library_name walnut_llr_$corner -cell_name walnut_llr $written
+
     set early $views/walnut_llr_${corner}_early.lib
-    write_early_model $liberty $early walnut_llr_${corner}_early $shifts
-    prepend_line $early "/* walnut_llr $corner early timing model, $origin, write_timing_model in mode func with each output arc moved to the early arrival; for read_liberty -min beside walnut_llr_$corner.lib */"
-    prepend_line $liberty "/* walnut_llr $corner timing model, $origin, write_timing_model in mode func; late delays, for read_liberty -max */"
+    write_port_model $written $early walnut_llr_${corner}_early $timing $port_loads min
+    prepend_line $early "/* walnut_llr $corner early timing model, $origin, write_timing_model in mode func with each clocked output arc measured at the port, early; for read_liberty -min beside walnut_llr_$corner.lib */"
+    set liberty $views/walnut_llr_$corner.lib
+    write_port_model $written $liberty walnut_llr_$corner $timing $port_loads max
+    prepend_line $liberty "/* walnut_llr $corner timing model, $origin, write_timing_model in mode func with each clocked output arc measured at the port; late delays, for read_liberty -max */"
+    file delete $written
   }
 
   lef {
