@@ -317,9 +317,11 @@ a LEF abstract, a pair of Liberty models for SS and a pair for FF, the netlist w
 supply pins, one SPEF per corner and the SDC of each mode. Each corner's models are written in a
 session with only that corner loaded, because with both loaded the fast model took the slow
 clock-to-output (542.7 ps against 324.7 ps on ``llr_tvalid`` in a trial on the ``r26-final``
-database). The LEF abstract and the four Liberty models of ``r52-final`` are committed under
-``views/``, each naming that run in its first line, and sign-off compares them with the views
-built again (``rebuilt``).
+database). The LEF abstract and the four Liberty models of ``r90-final``, the layout that ``make
+signoff`` builds from the mended sources (no release), are committed under ``views/``, each naming
+that run in its first line, and sign-off compares them with the views built again (``rebuilt``).
+Release 1.0's, of ``r52-final``, are under ``views/`` at its commit 3b1b95c; the two layouts' pins
+stand at different places on their edges, since the pins follow the placement.
 
 Release 1.1 has views of its own. ``make eco-views`` writes them from the ECO's final database
 into ``build/eco/views``, in the same sessions and formats, and its LEF abstract and four Liberty
@@ -331,7 +333,7 @@ flops), so the chip's scan patterns must be generated from the 1.1 netlist. The 
 budgets and the clocks are the same. The 1.1 GDS differs from 1.0's only around the change: the
 OA31 in place of the OA21, the sample flop 4.6 um from the synchronizer, the fill beside them and
 the wires of the eight nets that the ECO routed again and of its one new net; every other cell
-and wire is 1.0's. The 1.1 Liberty models differ from 1.0's (``views/``) where the change is: the
+and wire is 1.0's. The 1.1 Liberty models differ from 1.0's (``views/`` at 3b1b95c) where the change is: the
 arcs from ``ctl_rst_n`` to the five AXI4-Lite ready and valid outputs are up to 6.3 ps slower at
 SS and 2.8 ps at FF, since the pin's net now also feeds the sample flop; the constraint on
 ``ctl_rst_n`` itself moves by up to 4.7 ps (the sample flop is a new endpoint of the pin);

@@ -442,7 +442,15 @@ around it (``flow/scripts/cts_pre.tcl`` and ``cts_post.tcl``):
   (``flow/scripts/grt_clock.tcl``).
 * Scan. Every scan flop is on a rising edge of this one tree (``ctl_clk`` and the gated branches
   are ``clk`` through ICGs that ``scan_en`` opens), so no chain changes edge or tree and no lockup
-  latch is needed; shift paths are held by hold repair.
+  latch is needed; shift paths are held by hold repair. The ``ctl_clk`` checks, scan links into
+  the control registers among them, are repaired one corner a session: in the tree stage
+  (``flow/scripts/cts_hold.tcl``), and after global route by the hold-cell step, which plans
+  delay cells at FF alone and puts them in front of the endpoint pins before the detailed route
+  (``flow/scripts/grt_hold.tcl``), since the global route's own repair runs with both corners
+  loaded and leaves them out.
+* Port registers. On the routed database a round of threshold swaps takes the clock buffers of
+  any port register more than 65% of the port-skew limit after the mean to SLVT, leaf first,
+  without costing setup (``flow/scripts/clock_skew_eco.tcl``, from the four-lane derivative).
 
 The project's stage summary (``flow/scripts/stage_summary.tcl``, run with one corner loaded after
 the tree and on the final database) gives the insertion delay (mean arrival) and skew (spread) of
@@ -590,6 +598,14 @@ east region      2,191.7          4,331.2         50.6%
 No region passes 65%, so the arrangement stands. The placed design has 73,282 cells in
 9,596 um2, which is 49.5% of the free rows. The channel centres lie 4.5 to 9.4 um west of the bump
 columns at x = 36.3 + 50i. The outline is fixed at RTL freeze.
+
+The placer draws the ingress, the SINR unit and the sequencer into channel 1, and the tree and
+the hold buffers at the weight macros' pins add about ten points there. On the mended sources
+channel 1 held 56.9% after placement and 65.9% on the final database (``r89``), over the 65% of
+the floorplan rule. The flow therefore puts a soft placement blockage, 4 um wide and the weight
+macros' height, down the middle of channel 1, as the two-lane slice has done since ``r78``:
+global placement keeps logic out of it, and the tree's and the repairs' buffers may still stand
+there. The channels keep their width and the macros their places.
 
 SINR tables as built
 --------------------

@@ -15,7 +15,10 @@ AXI4-Lite write offered after `ctl_rst_n` falls can act, as a functional ECO on 
 (`make release-1.1`, see Releases below). A four-lane derivative, one slice per carrier under
 the same cell name, has its layout closed: on the layout of run `r73`, with its views and
 record committed at 425d9b6, `signoff run signoff/walnut_llr_4lane.toml --release` gives
-`SIGNOFF PASS walnut_llr_4lane` (`r73-recheck`) against the testbench of that time.
+`SIGNOFF PASS walnut_llr_4lane` (`r73-recheck`) against the testbench of that time. At later
+commits `make signoff` builds the 1.0 flow on the mended sources, which is no release; its
+layout, `r90`, and the views and record committed from it are described under "The 1.0 flow on
+the mended sources" below.
 
 The locked testbench has since gained cases that releases 1.0 and 1.1 fail: a core reset or an
 MBIST run inside a set, or after the ingress took the starts of one or two slots whose first sets
@@ -75,7 +78,7 @@ the whole layout in each of the four modes (`func`, `mbist`, `shift`, `capture`)
 | Electrical | slew at most 0.32 ns | no pin over | r53-release |
 | Power | power-virus workload on the final netlist | 141.0 mW, of which 106.1 mW in the macros (their Liberty power plus the estimates of 6, 4 and 3 mW) | r53-release |
 | Static drop | 3% per rail at 1.25 x power-virus power (2.4% at 1 x) | VDD 1.58%, VSS 1.83% at 1 x; 1.97% and 2.28% at 1.25 x (`scripts/ir_per_rail.py`) | r53-release |
-| Hand-off views | GDS, LEF abstract, Liberty, drop per rail | LEF and Liberty SS and FF of r52-final under `views/`, each with an early companion model for hold (`*_early.lib`), equal to those that r53 built again (`rebuilt` passes); drop per rail in the integration notes. The Liberty check passes on the pairs: largest difference 1.93 ps on setup and 2.04 ps on hold, both at the `smp_*` outputs at FF | r52-final, r53-release |
+| Hand-off views | GDS, LEF abstract, Liberty, drop per rail | LEF and Liberty SS and FF of r52-final under `views/` at 3b1b95c (`views/` now holds `r90-final`'s), each with an early companion model for hold (`*_early.lib`), equal to those that r53 built again (`rebuilt` passes); drop per rail in the integration notes. The Liberty check passes on the pairs: largest difference 1.93 ps on setup and 2.04 ps on hold, both at the `smp_*` outputs at FF | r52-final, r53-release |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (30 passed; frozen, antenna, levels and faults not applicable), and every project check in `make signoff` passes | r53-release, 3b1b95c |
 
 Figures at placement use ideal clocks and estimated wires. The SRAM timing views are typical
@@ -107,11 +110,11 @@ clone with a corrupted four-lane patch.
 | `make gplace` | floorplan and global placement alone, as CI runs them |
 | `make early` | sign-off early check on the placed database |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, layers, supplies, scan |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages (outside CI); `eco` mends setup, slew and hold on the routed database by threshold swaps, one corner a session, the launching flop included where no gate lies between two flops (`flow/scripts/eco.tcl`), and `final` reads its database |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | back-end stages (outside CI); `route` first puts delay cells in front of the endpoint pins that the global-route estimate reads under the hold margin at FF (the hold-cell step, `flow/scripts/grt_hold.tcl`, below); `eco` brings late port registers' clocks in and early ones' out by threshold swaps of their clock cells (`flow/scripts/clock_skew_eco.tcl`) and then mends setup, slew and hold on the routed database by threshold swaps, one corner a session, the launching flop included where no gate lies between two flops (`flow/scripts/eco.tcl`), and `final` reads its database |
 | `make estimate-check` | the estimates after the tree and after global route against extraction, by clock group and endpoint (`scripts/estimate_table.py`) |
 | `make figures` | the unit picture, the drop maps per rail and the scan chain table from the final layout and the last sign-off run |
 | `make netlist-checks` | scan shift, four-state and SINR latency (`make sinr-latency`) simulations of the latest netlist |
-| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` judges the release bars), the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database, the netlist checks of the final netlist and the Liberty check; outside CI. On 15 cores with `FLOW_CORES=12` in the release run (`r53`): synthesis 3 min, floorplan 1 min, placement 20 min, tree 6 min, global route 28 min, detailed route 44 min (32.1 GB), fill and ECO 4 min, final 6 min, views 5 min, sign-off run 9 min, own checks 4 min, 2 h 10 min in all (the fifth pass took 4 h 54 min on another machine of the same kind) |
+| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` judges the release bars), the drop per rail (`scripts/ir_per_rail.py`), the floorplan rules on the final database, the netlist checks of the final netlist and the Liberty check; outside CI. On 15 cores with `FLOW_CORES=12` in the release run (`r53`): synthesis 3 min, floorplan 1 min, placement 20 min, tree 6 min, global route 28 min, detailed route 44 min (32.1 GB), fill and ECO 4 min, final 6 min, views 5 min, sign-off run 9 min, own checks 4 min, 2 h 10 min in all (the fifth pass took 4 h 54 min on another machine of the same kind); on the mended sources with the default 8 threads (`r90`): synthesis 3 min, floorplan 1 min, placement 20 min, tree 7 min, global route 18 min, hold-cell step 1 min, detailed route 44 min (31.3 GB), ECO 8 min, final and views 20 min, sign-off run 10 min, own checks 5 min |
 | `make bump-sources-check` | fails when `signoff/bump_sources.toml` differs from the place stage's feed points |
 | `make release-1.1` | release 1.1 from a clean checkout: `make signoff` on the 1.0 layout, then `make eco-signoff`; outside CI |
 | `make eco-source`, `make eco-synth` | a copy of `rtl/`, `tb/` and `flow/constraints/` with `eco/release-1.1.patch` applied, under `build/eco/source`, and its synthesis with the flow's settings under `build/eco/synth` |
@@ -120,7 +123,7 @@ clone with a corrupted four-lane patch.
 | `make eco-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the patched copy; in CI |
 | `make eco-figures` | the scan chain table of the ECO netlist (`doc/scan_chains_1.1.rst`) |
 | `make release-1.3` | release 1.3 from a clean checkout: `make two-lane-signoff SIGNOFF_FLAGS=--release`; outside CI (release 1.2 is rebuilt by `make release-1.2` at d82a1b8) |
-| `make two-lane-source` | a copy of the tree under `build/two_lane/source` with `eco/release-1.1.patch`, `eco/control-reset.patch`, the derivative's two view patches, `two_lane/floorplan.patch` (four channels of 18.2 um, and a 4 um soft placement blockage down channel 1) and `two_lane/grt-hold.patch` (delay cells in front of the endpoint pins under the hold margin after global route, before the detailed route, `flow/scripts/grt_hold.tcl`) applied |
+| `make two-lane-source` | a copy of the tree under `build/two_lane/source` with `eco/release-1.1.patch`, `eco/control-reset.patch`, the derivative's view patch for the arcs from `ctl_rst_n` (`four_lane/views-through.patch`) and `two_lane/eco-rounds.patch` (the ECO stage without the clock rounds) applied; the four channels of 18.2 um with the 4 um soft strip down channel 1, the hold-cell step and the port-measured output arcs come with the 1.0 flow |
 | `make two-lane-grt`, `make two-lane-final`, `make two-lane-views` | the copy's 1.0 flow stages and views under `build/two_lane`, on 8 threads (`TWO_LANE_CORES`) |
 | `make two-lane-signoff` | every stage to GDS, the views, the sign-off run of `signoff/walnut_llr_v1_2.toml` (the two-lane slice from release 1.2 on) and the own checks on the two-lane layout, as `make signoff` does for 1.0 |
 | `make two-lane-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the two-lane copy |
@@ -163,7 +166,7 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, pa
 | `scripts/` | the project's own checks and the layout picture |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
-| `views/` | hand-off LEF abstract and Liberty models (SS, FF, each with an early companion for hold) of the final layout, written by `make views` (`flow/scripts/views.tcl`) |
+| `views/` | hand-off LEF abstract and Liberty models (SS, FF, each with an early companion for hold) of the final layout that `make signoff` builds (`r90-final`; release 1.0's are at 3b1b95c), written by `make views` (`flow/scripts/views.tcl`) |
 | `four_lane/` | the four-lane derivative: its patches, make targets and design description, the port-arrival trace (`port_arrivals/`) and the view writer's small case (`view_writer_case/`) |
 | `eco/` | release 1.1: the patch, the ECO scripts and make targets, the patched copy's design description, and the hand-off LEF and Liberty models of the ECO layout under `eco/views/` |
 
@@ -190,7 +193,7 @@ slot has no release that serves it.
 
 Each release is rebuilt from its own commit. From c010644 on, the sources carry the stream mend,
 so at later commits `make signoff` builds the 1.0 flow on the mended RTL without the release 1.1
-patch, which is no release, and `make release-1.1` no longer rebuilds 1.1: its functional ECO
+patch, which is no release (see The 1.0 flow on the mended sources below), and `make release-1.1` no longer rebuilds 1.1: its functional ECO
 (`eco/netlist_diff.py`, `eco/functional_eco.tcl`, the `eco_route*.tcl` scripts and the ECO's
 configuration `signoff/walnut_llr_eco.toml`) stays in the tree for the record and runs at
 6948624. Releases 1.2 to 1.3 and 2.0 to 2.1 are laid out from RTL and need none of it. At later
@@ -217,7 +220,8 @@ same clone (`r86-signoff`) passed every check, and with the views and the record
 date. The layout of release 1.2 (`r82`) and the runs of this one are recorded in
 `runs/stream-mend.rst`.
 
-The hold-cell step (`two_lane/grt-hold.patch`, `flow/scripts/grt_hold.tcl`) runs after the global
+The hold-cell step (`flow/scripts/grt_hold.tcl`, part of the 1.0 flow's route stage since the
+layout of run `r89`, and before that added to the two-lane copy by a patch) runs after the global
 route and before the detailed route, which routes every net from guides. It splits each signal
 net of more than 100 loads, the farther half of the loads behind a buffer of the driver's cell,
 and puts delay cells (`HB1xp67` to `HB4xp67`) in front of the endpoint pins that the global-route
@@ -245,6 +249,46 @@ channel 1 keeps its 4 um soft strip free of logic. The drop maps of `r86-release
 | Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16, 24 of 24 gate simulations, 98.3% of lines and 96.2% of branches, mutants 27 of 30 and 18 of 20 |
 | Own checks | floorplan rules, scan, four-state, SINR latency, Liberty views | pass: no row under 14 um beside a macro, channels at 42.2%, 46.3%, 59.2% and 50.5%, regions up to 62.3%, 55.1% of the free rows, SLVT 5.4%; 16 chains, 665 shifts; control outputs known from cycle 16 of reset; 15 cycles; Liberty views within 0.09 ps of setup and 0.06 ps of hold at SS and FF, `axil_thru` within 0.01 ps |
 
+### The 1.0 flow on the mended sources
+
+At this commit `make signoff` builds the 1.0 flow (configuration `signoff/walnut_llr.toml`) on the
+mended RTL without the release 1.1 patch: the layout of no release, kept signed off so that the
+command passes from a clean checkout. Its flow has what the two-lane and four-lane layouts
+showed it needs: the hold-cell step after global route (the `ctl_clk` checks, which the global
+route's repair leaves out, are planned at FF alone there), the clock rounds ahead of the ECO's
+swaps, a 4 um soft placement blockage down the middle of channel 1, and a view writer that
+measures each clocked output arc at the port. Without them the layout missed hold by 25.9 ps at
+FF on a scan link into the control registers and the port skew by 2.5 ps (reported at
+6fbc875), and once the first two were in (`r89`) it missed the floorplan rule in channel 1
+(65.9%); with the strip (`r90`) the Liberty check missed by 0.64 ps at FF on `wgt_tready`, which
+the view writer's change mended. The causes and runs are in `runs/base-flow-mended.rst`.
+
+`r90`: a fresh clone of 0d4d7e6 with an empty build folder, `make signoff SIGNOFF_FLAGS=--record`
+on 8 threads (2 h 7 min), its views written again at 5c4397e; with those views and its record
+committed, `make signoff` in the same clone at 7e11ff5 (`r90-release`, every stage up to date)
+gave `SIGNOFF PASS walnut_llr: 29 passed; not applicable: lock, frozen, antenna, levels, faults`
+with every own check passing and exit status 0, in 21 min 38 s (lock: the clone has no lock
+beside it; `signoff run --only lock` in the working checkout passes, 3 of 3). CI passed at
+7e11ff5 in 15 min 36 s beside that run.
+
+| Target | Specification | Measured on `r90` |
+|---|---|---|
+| Clock, setup | 889 ps at SS, every mode | +6.1 ps at SS in func, mbist and capture, +221.1 ps in shift; +104.2 ps at TT, +136.1 ps at FF |
+| Clock, hold | no negative slack | +26.9 / +16.6 / +5.3 ps at SS / TT / FF |
+| Clock tree | clock-pin slew at most 60 ps; port registers within 44.45 ps of the mean | slew 25.0 ps; port skew `clk` 24.9 / 20.7 / 18.1 ps at SS / TT / FF, `ctl_clk` 2.8 / 2.3 / 2.1 ps, `tck` 13.6 / 9.2 / 7.3 ps |
+| Static drop | 3% per rail at 1.25 x | VDD 1.99%, VSS 2.29% at 1.25 x (1.59% and 1.83% at 1 x), 141.6 mW |
+| Cells | about 50,000 (ceiling 100,000) | 69,776 in sign-off's count, 82,330 on the final database (10,657 um2), 75,632 synthesized |
+| Routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass |
+| Electrical | slew at most 0.32 ns | no pin over (worst 0.235 ns at SS) |
+| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16, 24 of 24 gate simulations, 98.3% of lines and 96.2% of branches, mutants 27 of 30 and 18 of 20 |
+| Own checks | floorplan rules, scan, four-state, SINR latency, Liberty views | pass: channels at 39.5%, 46.7%, 59.5% and 44.8%, regions up to 62.2%, 55.0% of the free rows, SLVT 4.5%; 16 chains, 658 shifts; control outputs known from cycle 16 of reset; 15 cycles; Liberty views within 0.05 ps at SS and 0.12 ps at FF |
+
+Its views under `views/` differ from release 1.0's: the pins stand at other places on the same
+edges (the pins follow the placement), and the record's `walnut_llr` rows count 74,860 timed
+endpoints and 6,264 under the same 13 exceptions, against 74,140 and 5,904 for 1.0, with 90
+more scan flops. The unit picture, the drop maps and `doc/scan_chains.rst` are still 1.0's
+(`r50`, `r53`); they were not drawn again from `r90`.
+
 ### Release 1.0
 
 A fresh clone of 3b1b95c with an empty build folder ran `make signoff FLOW_CORES=12
@@ -260,10 +304,10 @@ release is named by its commit.
 | Floorplan rules on the final database | pass: regions up to 61.4%, 54.3% of the free rows, SLVT 3.7% | r53-final, 3b1b95c |
 | Scan shift, four-state, SINR latency on the final netlist | pass: 16 chains, 649 shifts; control outputs known from cycle 16 of reset; 15 cycles against 18 | r53-final, 3b1b95c |
 | Liberty check of the hand-off models (pairs, inputs and outputs apart) | pass: largest difference 1.93 ps on setup and 2.04 ps on hold (limit 3 ps) | r53-final, 3b1b95c |
-| Hand-off views | GDS, LEF, Liberty SS and FF with their early companions, netlists, SPEF per corner, SDC per mode built by `make views`; the LEF and the four Liberty models committed under `views/` equal those built again | r52-final, r53 |
+| Hand-off views | GDS, LEF, Liberty SS and FF with their early companions, netlists, SPEF per corner, SDC per mode built by `make views`; the LEF and the four Liberty models committed under `views/` at 3b1b95c equal those built again | r52-final, r53 |
 
 The run records are `runs/sixth-pass.rst` (r52, the early companion models, r53) and
-`runs/signoff.csv` (written by `r50-signoff`; the `record` check of `r53-release` finds every
+`runs/signoff.csv` at 3b1b95c (written by `r50-signoff`; the `record` check of `r53-release` finds every
 figure equal, and `r54-record`, the sign-off command with `--record` on the `r53` layout, wrote it
 again byte for byte: `SIGNOFF PASS walnut_llr: 29 passed; not applicable: frozen, antenna,
 levels, faults, record`). The unit picture, the drop maps and the scan chain table were redrawn
@@ -326,9 +370,10 @@ copy's own targets build it under `build/four_lane`:
 |---|---|
 | `four_lane/lanes.patch` | `LANES` = 4 |
 | `four_lane/floorplan.patch` | the outline, channels of 19, 30, 28 and 19 um, the SINR tables against the LLR FIFO, the drop estimate's logic power with the idle logic counted once, and the ingress guide, which moves the ingress by the west pins after global placement (off; `INGRESS_GUIDE=1` turns it on) |
-| `four_lane/clock.patch` | the register tree's branch buffers moved to the centre of their loads (the tree builder's dummy loads left out), rounds of clock-cell threshold swaps on the routed database (faster buffers for late port registers; slower clock cells for early port registers on setup paths under the ECO's aim, each set back if it costs hold at FF), and 10 ps as the aim of the ECO stage's setup swaps at SS |
+| `four_lane/clock.patch` | the register tree's branch buffers moved to the centre of their loads (the tree builder's dummy loads left out), and 10 ps as the aim of the ECO stage's setup swaps at SS; the rounds of clock-cell threshold swaps on the routed database (faster buffers for late port registers; slower clock cells for early port registers on setup paths under the ECO's aim, each set back if it costs hold at FF, `flow/scripts/clock_skew_eco.tcl`) came with this patch and are part of the 1.0 flow since `r89` |
+| `four_lane/grt-hold-off.patch` | the detailed route without the 1.0 flow's hold-cell step, as every four-lane layout was made |
 | `four_lane/route.patch` | global route without the detailed router's pin access, which crashed in the global route's setup repair (`r62`, `r70`; see the open items below and the closure record) |
-| `four_lane/views.patch` | the Liberty views' clocked output arcs measured at the port at seven loads |
+| (the 1.0 view writer since `r90`) | the Liberty views' clocked output arcs measured at the port at seven loads, which came with the derivative's view patch |
 | `four_lane/views-through.patch` | the five combinational arcs from `ctl_rst_n` to the AXI4-Lite handshake outputs measured at the port at the seven loads, late for the model and early for its companion |
 | `four_lane/rail-ends.patch` | clock cells off the ends of the rows' rails: in the tree stage each cell that drives a clock net and whose centre lies more than 1 um beyond its row's outermost M5 strap is set beside that strap and held while the row is legalized around it (`r83`'s drop miss); a leaf cell with a register beyond its row's end stays where the tree put it (`r87`'s clock-pin slew miss; release 2.1's layout was built before this rule) |
 
@@ -540,8 +585,9 @@ Open:
   waits). With a reset of two cycles or more the reset frees the entries and the stuck flag clears
   itself, so under the four-cycle minimum of the integration notes no run reaches it. The others
   are a divider stage's subtractor bit, a bit of the SINR unit's queue, the LLR generator's table
-  address enable and a lane write's reset. `signoff/pending` lists the gate simulations of the
-  committed 1.0 and 1.1 layouts, whose netlists come from the RTL before the mend.
+  address enable and a lane write's reset. `signoff/pending` lists the gate simulation of the
+  committed 1.1 layout, whose netlists come from the RTL before the mend (`make eco-signoff`);
+  `make signoff` builds its netlists from the mended RTL, and they pass.
 - The reference model does not count a malformed set that the loader discards while it waits for
   a first set after a reset, where the RTL and the interface document do (`ERR_WGT_SET`). No
   bench run meets the case.
