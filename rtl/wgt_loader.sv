@@ -111,6 +111,14 @@ module wgt_loader
   logic         header_lost;
   logic         target_buffer;
 
+  // numbers of the last two first sets taken at the port, kept through resets
+  logic         port_first;
+  logic         taken_valid;
+  logic [1:0]   taken_slot;
+  logic         taken_prev_valid;
+  logic [1:0]   taken_prev_slot;
+  logic         taken_prev_named;
+
   // set ends
   logic         weight_beat;
   logic         set_end;
@@ -229,11 +237,45 @@ module wgt_loader
 
   // Numbers that leave the ingress's lost-slot mask, one cycle after the event: a first set that
   // the loader discards as lost while unlocked, since that slot's first set has come; and at a
-  // reset, the slots whose first set the loader has taken, since those first sets do not come
-  // again: the current slot when locked, a first-set header waiting for its decision, and a
-  // first-set header taken at the port as the reset acts. The slot of the other open buffer is
-  // left in: the ingress may hold the start of the slot four after it, whose first set is still
-  // to come.
+  // reset, the slots whose first set the loader has taken and whose slot has not ended, since
+  // those first sets do not come again: the current slot when locked, a first-set header waiting
+  // for its decision, a first-set header taken at the port as the reset acts, and the last two
+  // first sets taken at the port (below), which a core reset or an MBIST run leaves in place. The
+  // earlier of the two is named only where it is the slot just before the later one: where the
+  // loader has taken the first sets of the two slots after an open slot, the ingress may hold the
+  // start of the slot four after that open one, whose first set is still to come.
+  assign port_first = accept && in_index == 4'd0 && !draining && wgt_tdata[74];
+  assign taken_prev_named = taken_prev_valid && taken_prev_slot == taken_slot - 2'd1;
+
+  // A number is kept from the first set's header at the port, whether the loader then opens,
+  // continues or discards that slot, until two later first sets have come or the slot's buffer
+  // is released, after which a start of slot with that number belongs to a later slot. Only both
+  // resets together, as at power-on, clear the numbers.
+  always_ff @(posedge clk) begin
+    if (stream_rst) begin
+      taken_valid <= 1'b0;
+      taken_slot <= '0;
+      taken_prev_valid <= 1'b0;
+      taken_prev_slot <= '0;
+    end else begin
+      if (port_first) begin
+        taken_valid <= 1'b1;
+        taken_slot <= wgt_tdata[73:72];
+        taken_prev_valid <= taken_valid
+                            && !(release_valid && buffer_open[release_buffer]
+                                 && buffer_slot[release_buffer] == taken_slot);
+        taken_prev_slot <= taken_slot;
+      end else if (release_valid && buffer_open[release_buffer]) begin
+        if (buffer_slot[release_buffer] == taken_slot) begin
+          taken_valid <= 1'b0;
+        end
+        if (buffer_slot[release_buffer] == taken_prev_slot) begin
+          taken_prev_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     lost_clear <= '0;
     if (rst) begin
@@ -243,8 +285,14 @@ module wgt_loader
       if (header_wait && header_first) begin
         lost_clear[header_slot] <= 1'b1;
       end
-      if (accept && in_index == 4'd0 && !draining && wgt_tdata[74]) begin
+      if (port_first) begin
         lost_clear[wgt_tdata[73:72]] <= 1'b1;
+      end
+      if (taken_valid) begin
+        lost_clear[taken_slot] <= 1'b1;
+      end
+      if (taken_prev_named) begin
+        lost_clear[taken_prev_slot] <= 1'b1;
       end
     end else if (proceed && !locked && header_first && header_lost) begin
       lost_clear[header_slot] <= 1'b1;

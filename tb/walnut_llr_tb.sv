@@ -1457,6 +1457,265 @@ module walnut_llr_tb;
     optional_llr.delete();
   endtask
 
+  // The loader opens slot P, whose set follows O's, while the ingress is still inside O, and a core
+  // reset or an MBIST run comes then. P's start of slot comes after it, and a second reset finds the
+  // ingress holding that start. P's first set came before the first reset and does not come again.
+  // Then Q, R and S come late, as in reset_before_each_first_set_slots, each with a reset while the
+  // ingress holds its start. The next two slots, the first of them numbered as P, must come out
+  // whole. Core resets and MBIST runs alternate.
+  task automatic reset_ahead_then_late_slots(input bit mbist_first);
+    logic [31:0] status;
+    longint exit_edge;
+    longint busy_edge;
+    longint last_busy_edge;
+    longint idle_edge;
+    longint o_first_beat;
+    longint start_beat;
+    sample_beat held_samples[$];
+    int kind;
+    int slot;
+    slot = next_slot_number();
+    kind = int'(mbist_first);
+    o_first_beat = send_slot(slot, 1, 40, 12, 13);
+    model.to_expected = 1'b0;
+    model.stage_set((slot + 1) % 4, 0, 1'b1, 12, SET_NORMAL, 0);
+    release_weights();
+    model.stage_re((slot + 1) % 4, 1'b1, 1'b1, 4, 1'b1, 13);
+    held_samples = model.new_samples;
+    model.new_samples.delete();
+    model.to_expected = 1'b1;
+    model.side_out.delete();
+
+    // P open in the loader, the ingress inside O
+    wait_weights_sent();
+    wait_cycles(20);
+    if (smp_accepted >= o_first_beat + 40 * 4 - 8)
+      fail("bench: the ingress left slot O before the first reset");
+    if (kind % 2 == 1) begin
+      start_mbist_run(busy_edge);
+      wait_mbist_done(status, last_busy_edge, idle_edge);
+    end else begin
+      core_reset_pulse(6, exit_edge);
+    end
+    kind++;
+
+    // P's start of slot, then the second reset
+    start_beat = smp_released;
+    smp_released += held_samples.size();
+    smp_queue = {smp_queue, held_samples};
+    wait_samples_accepted(start_beat + 1);
+    wait_cycles(20);
+    if (kind % 2 == 1) begin
+      start_mbist_run(busy_edge);
+      wait_mbist_done(status, last_busy_edge, idle_edge);
+    end else begin
+      core_reset_pulse(6, exit_edge);
+    end
+    kind++;
+
+    for (int k = 2; k <= 4; k++) begin
+      // The slot's start of slot once the set before it is taken, and its first set held back
+      wait_weights_sent();
+      wait_cycles(20);
+      model.to_expected = 1'b0;
+      model.stage_set((slot + k) % 4, 0, 1'b1, 12, SET_NORMAL, 0);
+      hold_weights_late();
+      start_beat = smp_released;
+      model.stage_re((slot + k) % 4, 1'b1, 1'b1, 4, 1'b1, 13);
+      release_samples();
+      model.to_expected = 1'b1;
+      model.side_out.delete();
+      wait_samples_accepted(start_beat + 1);
+      wait_cycles(20);
+      if (kind % 2 == 1) begin
+        start_mbist_run(busy_edge);
+        wait_mbist_done(status, last_busy_edge, idle_edge);
+      end else begin
+        core_reset_pulse(6, exit_edge);
+      end
+      kind++;
+      release_late_weights();
+    end
+
+    // Two slots after the last reset, the first numbered as P
+    wait_weights_sent();
+    void'(send_slot((slot + 5) % 4, 1, 24, 12, 13));
+    void'(send_slot((slot + 6) % 4, 1, 24, 12, 13));
+    wait_cycles(8);
+    llr_protocol_exempt = 1'b0;
+    wait_drained();
+  endtask
+
+  // As reset_ahead_then_late_slots with the estimator two slots ahead: the loader has opened B and
+  // C while the ingress, done with the slot before them, has not taken B's start. After the first
+  // reset the ingress holds B's start at a second reset and C's at a third. Then D and E come late,
+  // each with a reset while the ingress holds its start. The next slot, F, numbered as B, has its
+  // first set ahead of its start of slot. F and the slot after it must come out whole.
+  task automatic reset_two_ahead_then_late_slots(input bit mbist_first);
+    logic [31:0] status;
+    longint exit_edge;
+    longint busy_edge;
+    longint last_busy_edge;
+    longint idle_edge;
+    longint b_first_beat;
+    longint start_beat;
+    sample_beat held_samples[$];
+    int kind;
+    int slot;
+    slot = next_slot_number();
+    kind = int'(mbist_first);
+    void'(send_slot(slot, 1, 4, 12, 13));
+    wait_drained();
+    model.to_expected = 1'b0;
+    model.stage_set((slot + 1) % 4, 0, 1'b1, 12, SET_NORMAL, 0);
+    model.stage_set((slot + 2) % 4, 0, 1'b1, 12, SET_NORMAL, 0);
+    release_weights();
+    model.stage_re((slot + 1) % 4, 1'b1, 1'b1, 4, 1'b1, 13);
+    model.stage_re((slot + 2) % 4, 1'b1, 1'b1, 4, 1'b1, 13);
+    held_samples = model.new_samples;
+    model.new_samples.delete();
+    model.to_expected = 1'b1;
+    model.side_out.delete();
+
+    // B and C open in the loader, then the first reset
+    wait_weights_sent();
+    wait_cycles(20);
+    if (kind % 2 == 1) begin
+      start_mbist_run(busy_edge);
+      wait_mbist_done(status, last_busy_edge, idle_edge);
+    end else begin
+      core_reset_pulse(6, exit_edge);
+    end
+    kind++;
+
+    // B's and C's starts of slot, each held at a reset
+    b_first_beat = smp_released;
+    smp_released += held_samples.size();
+    smp_queue = {smp_queue, held_samples};
+    for (int k = 0; k < 2; k++) begin
+      wait_samples_accepted(b_first_beat + 4 * k + 1);
+      wait_cycles(20);
+      if (kind % 2 == 1) begin
+        start_mbist_run(busy_edge);
+        wait_mbist_done(status, last_busy_edge, idle_edge);
+      end else begin
+        core_reset_pulse(6, exit_edge);
+      end
+      kind++;
+    end
+
+    for (int k = 3; k <= 4; k++) begin
+      // The slot's start of slot once the set before it is taken, and its first set held back
+      wait_weights_sent();
+      wait_cycles(20);
+      model.to_expected = 1'b0;
+      model.stage_set((slot + k) % 4, 0, 1'b1, 12, SET_NORMAL, 0);
+      hold_weights_late();
+      start_beat = smp_released;
+      model.stage_re((slot + k) % 4, 1'b1, 1'b1, 4, 1'b1, 13);
+      release_samples();
+      model.to_expected = 1'b1;
+      model.side_out.delete();
+      wait_samples_accepted(start_beat + 1);
+      wait_cycles(20);
+      if (kind % 2 == 1) begin
+        start_mbist_run(busy_edge);
+        wait_mbist_done(status, last_busy_edge, idle_edge);
+      end else begin
+        core_reset_pulse(6, exit_edge);
+      end
+      kind++;
+      release_late_weights();
+    end
+
+    // F, numbered as B, with its sets taken before its samples are sent, then one more slot
+    wait_weights_sent();
+    model.stage_sets((slot + 5) % 4, 0, model.groups_needed(24), 1'b1, 12);
+    release_weights();
+    wait_weights_sent();
+    model.stage_samples((slot + 5) % 4, 1, 24, 13);
+    release_samples();
+    void'(send_slot((slot + 6) % 4, 1, 24, 12, 13));
+    wait_cycles(8);
+    llr_protocol_exempt = 1'b0;
+    wait_drained();
+  endtask
+
+  // The loader has opened B and C while the ingress, done with the slot before them, has not taken
+  // B's start of slot. B's start is offered a given number of cycles after rst_n falls, so that over
+  // the offsets the ingress takes it at the port as the reset acts, or holds it without having found
+  // B open. Core resets then come while the ingress holds each later start: B's where it came after
+  // the reset, C's, and those of the late slots D and E. F, numbered as B, has its first set ahead
+  // of its start of slot. F and the slot after it must come out whole.
+  task automatic reset_open_slot_start_slots(input int offset);
+    longint exit_edge;
+    longint b_first_beat;
+    longint start_beat;
+    sample_beat held_samples[$];
+    int slot;
+    slot = next_slot_number();
+    void'(send_slot(slot, 1, 4, 12, 13));
+    wait_drained();
+    model.to_expected = 1'b0;
+    model.stage_set((slot + 1) % 4, 0, 1'b1, 12, SET_NORMAL, 0);
+    model.stage_set((slot + 2) % 4, 0, 1'b1, 12, SET_NORMAL, 0);
+    release_weights();
+    model.stage_re((slot + 1) % 4, 1'b1, 1'b1, 4, 1'b1, 13);
+    model.stage_re((slot + 2) % 4, 1'b1, 1'b1, 4, 1'b1, 13);
+    held_samples = model.new_samples;
+    model.new_samples.delete();
+    model.to_expected = 1'b1;
+    model.side_out.delete();
+
+    // B and C open in the loader, then B's start around the edge at which the reset acts
+    wait_weights_sent();
+    wait_cycles(20);
+    b_first_beat = smp_released;
+    fork
+      core_reset_pulse(6, exit_edge);
+      begin
+        wait_cycles(offset);
+        smp_released += held_samples.size();
+        smp_queue = {smp_queue, held_samples};
+      end
+    join
+    wait_cycles(20);
+    if (smp_accepted == b_first_beat + 1) core_reset_pulse(6, exit_edge);
+
+    // C's start of slot, then D and E late
+    wait_samples_accepted(b_first_beat + 5);
+    wait_cycles(20);
+    core_reset_pulse(6, exit_edge);
+    for (int k = 3; k <= 4; k++) begin
+      wait_weights_sent();
+      wait_cycles(20);
+      model.to_expected = 1'b0;
+      model.stage_set((slot + k) % 4, 0, 1'b1, 12, SET_NORMAL, 0);
+      hold_weights_late();
+      start_beat = smp_released;
+      model.stage_re((slot + k) % 4, 1'b1, 1'b1, 4, 1'b1, 13);
+      release_samples();
+      model.to_expected = 1'b1;
+      model.side_out.delete();
+      wait_samples_accepted(start_beat + 1);
+      wait_cycles(20);
+      core_reset_pulse(6, exit_edge);
+      release_late_weights();
+    end
+
+    // F, numbered as B, with its sets taken before its samples are sent, then one more slot
+    wait_weights_sent();
+    model.stage_sets((slot + 5) % 4, 0, model.groups_needed(24), 1'b1, 12);
+    release_weights();
+    wait_weights_sent();
+    model.stage_samples((slot + 5) % 4, 1, 24, 13);
+    release_samples();
+    void'(send_slot((slot + 6) % 4, 1, 24, 12, 13));
+    wait_cycles(8);
+    llr_protocol_exempt = 1'b0;
+    wait_drained();
+  endtask
+
   // power_virus
   task automatic test_power_virus();
     logic [31:0] data;
@@ -1875,6 +2134,22 @@ module walnut_llr_tb;
     watchdog_cycles = cycle + 30000;
     reset_after_three_slot_starts_late_slot(1'b0);
     reset_after_three_slot_starts_late_slot(1'b1);
+
+    // A reset while the loader has a slot open ahead of the ingress, a second one while the ingress
+    // holds that slot's start, then a reset while it holds each of three late slots' starts
+    watchdog_cycles = cycle + 50000;
+    reset_ahead_then_late_slots(1'b0);
+    reset_ahead_then_late_slots(1'b1);
+
+    // The same with the loader two slots ahead of the ingress at the first reset
+    watchdog_cycles = cycle + 50000;
+    reset_two_ahead_then_late_slots(1'b0);
+    reset_two_ahead_then_late_slots(1'b1);
+
+    // A core reset as the ingress takes, or holds unmatched, the start of a slot that the loader has
+    // open but is not its current slot, at seven offsets
+    watchdog_cycles = cycle + 40000;
+    for (int offset = 0; offset < 7; offset++) reset_open_slot_start_slots(offset);
     finish_run();
   endtask
 
