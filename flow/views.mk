@@ -4,7 +4,7 @@
 VIEWS_DIR ?= build/views
 # The layout's final run, named in the first line of each view. The committed views came from it,
 # and sign-off compares them with views built again.
-VIEW_RUN ?= r90-final
+VIEW_RUN ?= r91-final
 
 FLOW_VIEW = $(FLOW_BACKEND) run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl \
   VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_RUN="$(VIEW_RUN)" \

@@ -14,7 +14,7 @@ FOUR_LANE_PATCHES = $(ECO_PATCHES) $(FOUR_LANE_DIR)/lanes.patch $(FOUR_LANE_DIR)
 FOUR_LANE_COPIED = Makefile rtl tb flow scripts macros eco four_lane two_lane
 FOUR_LANE_CONFIG = signoff/walnut_llr_4lane.toml
 FOUR_LANE_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_4lane
-FOUR_LANE_VIEW_RUN ?= r88-final
+FOUR_LANE_VIEW_RUN ?= r93-final
 # One thread count for every run of the derivative, since only then do runs repeat exactly. At 10
 # threads the detailed route peaked at 38.7 GB (r64), and a CI run adds 7.8 GB, so 8 threads
 # leave room for CI beside the route in 48 GB.

@@ -19,7 +19,7 @@ TWO_LANE_PATCHES = $(ECO_PATCHES) $(FOUR_LANE_DIR)/views-through.patch \
   $(TWO_LANE_DIR)/eco-rounds.patch
 TWO_LANE_CONFIG = signoff/walnut_llr_v1_2.toml
 TWO_LANE_SIGNOFF_OUT = $(OUT)/signoff/walnut_llr_v1_2
-TWO_LANE_VIEW_RUN ?= r86-final
+TWO_LANE_VIEW_RUN ?= r92-final
 # Pinned, so that runs repeat exactly
 TWO_LANE_CORES := 8
 
@@ -34,7 +34,7 @@ TWO_LANE_RESULTS = $(TWO_LANE_BUILD)/flow/results/asap7/walnut_llr/base
 TWO_LANE_REPORTS = $(TWO_LANE_BUILD)/flow/reports/asap7/walnut_llr/base
 TWO_LANE_FINAL_ODB = $(abspath $(TWO_LANE_RESULTS))/6_final.odb
 
-.PHONY: release-1.3 two-lane-source two-lane-function two-lane-place two-lane-grt two-lane-final \
+.PHONY: release-1.4 two-lane-source two-lane-function two-lane-place two-lane-grt two-lane-final \
   two-lane-views two-lane-signoff
 
 # Patched copy, made aside and synchronized by content
@@ -80,7 +80,7 @@ two-lane-signoff: two-lane-source
 
 # Release 1.3: the two-lane slice from RTL to GDS, its views and the sign-off run under the
 # release bars. Release 1.2 is rebuilt by make release-1.2 at its own commit.
-release-1.3:
+release-1.4:
 	$(MAKE) --no-print-directory two-lane-signoff SIGNOFF_FLAGS=--release
 
 # Pictures of the two-lane layout: cells by unit from the final DEF, and the sign-off run's
