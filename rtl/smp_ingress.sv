@@ -197,11 +197,14 @@ module smp_ingress (
   // still to come. A start that the ingress holds at a core reset or an MBIST run, in an entry
   // whose slot was not yet found open, in the holding register, or taken at the port as the reset
   // acts, is lost in the reset, and its number is added. The loader's lost_clear takes a number
-  // out one cycle later where the loader has taken that slot's first set (its current slot when
-  // locked, or a first-set header that it holds or takes at the port as the reset acts), and
-  // whenever, unlocked, it discards that slot's first set as lost. A reset that finds the loader
-  // locked on a slot replaces the numbers, and one that finds it unlocked adds to them. Both
-  // resets together, as at power-on, clear them.
+  // out one cycle later where the loader has taken that slot's first set, since that first set
+  // does not come again: its current slot when locked, a first-set header that it holds or takes
+  // at the port as the reset acts, and the last two first sets taken at the port, which it keeps
+  // through core resets and MBIST runs until two later first sets come or the slot's buffer is
+  // released (the earlier of the two only where it is the slot just before the later). It also
+  // takes a number out whenever, unlocked, it discards that slot's first set as lost. A reset
+  // that finds the loader locked on a slot replaces the numbers, and one that finds it unlocked
+  // adds to them. Both resets together, as at power-on, clear them.
   assign stream_rst = core_rst && ctl_rst;
 
   always_comb begin
