@@ -37,6 +37,7 @@ include scripts/netlist_checks.mk
 include eco/eco.mk
 include four_lane/four_lane.mk
 include two_lane/two_lane.mk
+include tests/resync/resync.mk
 
 # constraints and taps on the placed database
 early: place
@@ -46,14 +47,15 @@ check-floorplan: place
 	$(FLOORPLAN_CHECK)
 
 # what CI runs on every landing: the function checks of release 1.0, of the release 1.1 patch
-# and of the four-lane derivative, beside synthesis, floorplan and global placement of 1.0 and of
+# and of the four-lane derivative, the resynchronization case of tests/resync at two and four
+# lanes, beside synthesis, floorplan and global placement of 1.0 and of
 # the derivative in folders of CI's own, then the early check and the floorplan rules on each
 # globally placed and legalized database, side by side
 CI_FLOW_BUILD = $(OUT)/ci-flow
 CI_PLACED_ODB = $(CI_FLOW_BUILD)/results/asap7/walnut_llr/base/3_ci_placed.odb
 ci: model-check cases-check
 	$(MAKE) -j6 --no-print-directory function eco-function ci-early ci-check-floorplan \
-	  four-lane-function four-lane-early four-lane-check-floorplan
+	  four-lane-function four-lane-early four-lane-check-floorplan resync-check four-lane-resync-check
 
 .PHONY: ci-gplace ci-early ci-check-floorplan
 # The flow's stage steps must run one after the other: -j1 keeps ci's -j3 from reaching them

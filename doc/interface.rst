@@ -316,8 +316,13 @@ After a core reset or an MBIST run, both streams resynchronize on a slot's first
   port as the reset acted (at most three numbers). The reset lost those slots' samples. A number
   is not taken in if the loader had already taken that slot's first set, since that first set
   does not come again: the slot that the loader had opened last, a first set whose header waited
-  in the loader for its buffer or its decision, and a first set taken at the port as the reset
-  acted. Each number leaves as soon as the loader discards that slot's first set. Numbers still
+  in the loader for its buffer or its decision, a first set taken at the port as the reset
+  acted, and the last two first sets that came to the port, also before an earlier reset. The
+  loader keeps those two numbers through core resets and MBIST runs. It forgets a number once
+  two later first sets have come or the slot's buffer has been released, since a start of slot
+  with that number then belongs to a later slot, and it names the earlier of the two only where
+  that slot is the one just before the later. Each number leaves as soon as the loader discards
+  that slot's first set. Numbers still
   waiting for their first sets stay through further core resets and MBIST runs: one that comes
   before the loader opens a slot adds the numbers that the ingress then holds, and one that
   comes after it replaces them. So the numbers never name a slot whose first set will not come,

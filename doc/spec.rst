@@ -357,8 +357,10 @@ asserted the ingress records, as a mask by slot number, the starts of slot that 
 having found their slot open (in an RE entry, in its holding register, or taken at the port as
 the reset acts), and the loader does not resynchronize on a first set of those slots, whose
 samples the reset lost. The mask leaves out a slot whose first set the loader has already taken
-(the slot it opened last, a first-set header that it holds, or one taken at the port as the reset
-acts), and a number leaves the mask when the loader discards that slot's first set. A later reset
+(the slot it opened last, a first-set header that it holds, one taken at the port as the reset
+acts, and the last two first sets that came to the port, which the loader keeps through core
+resets and MBIST runs until two later first sets come or the slot's buffer is released), and a
+number leaves the mask when the loader discards that slot's first set. A later reset
 before the loader opens a slot adds to the mask, and one after it replaces it. The mask thus
 names only slots whose first sets are still to come, and a slot whose first set and start of slot
 both come after the last reset is never discarded. The exact rules, and every framing error with its outcome, are in the interface
