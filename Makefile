@@ -37,7 +37,8 @@ include scripts/netlist_checks.mk
 include eco/eco.mk
 include four_lane/four_lane.mk
 include two_lane/two_lane.mk
-include tests/resync/resync.mk
+# The copies that the two-lane and four-lane targets make hold no tests/ folder
+-include tests/resync/resync.mk
 
 # constraints and taps on the placed database
 early: place

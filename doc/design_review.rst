@@ -340,8 +340,9 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        cycle later): a number whose first set it discards as lost while unlocked, and at a reset
        its current slot when locked, a first-set header that it holds, and a first-set header
        taken at the port as the reset acts (``wgt_loader``, ``smp_ingress``). The slot of the
-       other open buffer is not taken out, since the ingress may hold the start of the slot four
-       after it. The interface document (Slots and buffers) states the rule.
+       other open buffer is not taken out for being open, since the ingress may hold the start of
+       the slot four after it (row E10 adds the last two first sets). The interface document
+       (Slots and buffers) states the rule.
      - ``core_reset`` (four resets in a row, core resets and MBIST runs alternating, starting
        with each; three held starts and the loader holding the first one's header, then a second
        core reset or an MBIST run)
@@ -354,6 +355,24 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        ``r86`` (release 1.3, gate simulation 24 of 24 in ``r86-signoff`` and ``r86-release``) and
        of ``r87`` (four lanes, 24 of 24 in ``r87-signoff``; that layout fails sign-off's
        clock-pin slew and is not released)
+   * - E10
+     - The mend of E9 named at a reset only the first sets that the loader still held, and a core
+       reset or MBIST run clears the loader's lock, current slot and header. A held start whose
+       first set the loader had taken before an earlier reset, or the slot of its other open
+       buffer, then entered the mask at a later reset before the loader opened a slot, stayed
+       while further resets kept the loader unlocked, and the next slot with that number was
+       dropped, its place taken by the slot after it.
+     - high
+     - The loader keeps the numbers of the last two first sets taken at the port, through core
+       resets and MBIST runs, until two later first sets come or the slot's buffer is released,
+       and names them in ``lost_clear`` at every reset, the earlier only where it is the slot just
+       before the later (``wgt_loader``). The interface document (Slots and buffers) states the
+       rule.
+     - ``core_reset`` (one slot open ahead of the ingress at the first reset, then a reset at each
+       held start, core resets and MBIST runs alternating, starting with each; the same with two
+       slots open; a core reset as the ingress takes the start of the other open slot, at offsets
+       of 0 to 6 cycles)
+     - RESULT_E10
    * - D1
      - The SINR tables stood 19.9 to 28.3 um east of the last bump column, 24.6 to 60.1 um from
        their nearest bumps, the geometry of 1.0's first layout (31.5 to 59.3 um), whose drop
