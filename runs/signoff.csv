@@ -12,20 +12,20 @@ walnut_llr,bench_steady_end_ns,8610.9
 walnut_llr,bench_steady_start_ns,5766.1
 walnut_llr,bench_wmem_active_read_rate_inferred,0.125
 walnut_llr,bench_wmem_loading_write_rate_inferred,0.08
-walnut_llr,cell_area_um2,10657.5
+walnut_llr,cell_area_um2,10652.3
 walnut_llr,core_area_um2,36369
 walnut_llr,die_area_um2,37248.9
-walnut_llr,excepted_endpoints,6264
+walnut_llr,excepted_endpoints,6288
 walnut_llr,exceptions,13
-walnut_llr,hold_slack_ns,0.005317
+walnut_llr,hold_slack_ns,0.004466
 walnut_llr,lane_cycles_per_re,32
 walnut_llr,max_delays_ns,0.889
 walnut_llr,period_ns,0.889
-walnut_llr,power_mw,141.554
-walnut_llr,setup_slack_ns,0.006052
-walnut_llr,synth_cells,75632
-walnut_llr,timed_endpoints,74860
-walnut_llr,wire_length_um,444476
+walnut_llr,power_mw,141.721
+walnut_llr,setup_slack_ns,0.016978
+walnut_llr,synth_cells,75478
+walnut_llr,timed_endpoints,74908
+walnut_llr,wire_length_um,437054
 walnut_llr_4lane,bench_cycles,16270
 walnut_llr_4lane,bench_lanes,4
 walnut_llr_4lane,bench_llr_fifo_read_rate_inferred,0.25
