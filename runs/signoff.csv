@@ -39,20 +39,20 @@ walnut_llr_4lane,bench_steady_end_ns,11469.9
 walnut_llr_4lane,bench_steady_start_ns,2935.5
 walnut_llr_4lane,bench_wmem_active_read_rate_inferred,0.25
 walnut_llr_4lane,bench_wmem_loading_write_rate_inferred,0.173
-walnut_llr_4lane,cell_area_um2,13596.4
+walnut_llr_4lane,cell_area_um2,13725.3
 walnut_llr_4lane,core_area_um2,41754.3
 walnut_llr_4lane,die_area_um2,42696.6
-walnut_llr_4lane,excepted_endpoints,6246
+walnut_llr_4lane,excepted_endpoints,6286
 walnut_llr_4lane,exceptions,13
-walnut_llr_4lane,hold_slack_ns,0.005707
+walnut_llr_4lane,hold_slack_ns,0.008502
 walnut_llr_4lane,lane_cycles_per_re,32
 walnut_llr_4lane,max_delays_ns,0.889
 walnut_llr_4lane,period_ns,0.889
-walnut_llr_4lane,power_mw,162.472
-walnut_llr_4lane,setup_slack_ns,0.01767
-walnut_llr_4lane,synth_cells,96781
-walnut_llr_4lane,timed_endpoints,91674
-walnut_llr_4lane,wire_length_um,493004
+walnut_llr_4lane,power_mw,163.082
+walnut_llr_4lane,setup_slack_ns,0.012174
+walnut_llr_4lane,synth_cells,96715
+walnut_llr_4lane,timed_endpoints,91754
+walnut_llr_4lane,wire_length_um,494568
 walnut_llr_eco,bench_cycles,16266
 walnut_llr_eco,bench_lanes,2
 walnut_llr_eco,bench_llr_fifo_read_rate_inferred,0.125
