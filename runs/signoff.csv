@@ -93,17 +93,17 @@ walnut_llr_v1_2,bench_steady_end_ns,8610.9
 walnut_llr_v1_2,bench_steady_start_ns,5766.1
 walnut_llr_v1_2,bench_wmem_active_read_rate_inferred,0.125
 walnut_llr_v1_2,bench_wmem_loading_write_rate_inferred,0.08
-walnut_llr_v1_2,cell_area_um2,10687.2
+walnut_llr_v1_2,cell_area_um2,10686.4
 walnut_llr_v1_2,core_area_um2,36369
 walnut_llr_v1_2,die_area_um2,37248.9
-walnut_llr_v1_2,excepted_endpoints,6230
+walnut_llr_v1_2,excepted_endpoints,6254
 walnut_llr_v1_2,exceptions,13
-walnut_llr_v1_2,hold_slack_ns,0.005259
+walnut_llr_v1_2,hold_slack_ns,0.005422
 walnut_llr_v1_2,lane_cycles_per_re,32
 walnut_llr_v1_2,max_delays_ns,0.889
 walnut_llr_v1_2,period_ns,0.889
-walnut_llr_v1_2,power_mw,141.681
-walnut_llr_v1_2,setup_slack_ns,0.015524
-walnut_llr_v1_2,synth_cells,75633
-walnut_llr_v1_2,timed_endpoints,74866
-walnut_llr_v1_2,wire_length_um,440478
+walnut_llr_v1_2,power_mw,141.685
+walnut_llr_v1_2,setup_slack_ns,0.014092
+walnut_llr_v1_2,synth_cells,75479
+walnut_llr_v1_2,timed_endpoints,74914
+walnut_llr_v1_2,wire_length_um,431432
