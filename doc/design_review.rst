@@ -10,7 +10,7 @@ release 1.0 and is fixed in release 1.1. D1 to D6 come from the review of the fo
 derivative's plan (the specification's section Four-lane derivative), by a reviewer who had only
 the requirements and that plan. E1 to E6 were found by cases that the locked testbench gained
 after release 1.1, and by the constraint reasons of release 1.1; releases 1.2 and 2.0 carry their
-mends. E7 is a limit of the resynchronization that the documents state, with no mend. E8 was found by a case that the locked testbench gained after release 2.0; releases 1.2 and 2.1 carry its mend, and release 2.0 does not. E9 was found by cases that the locked testbench gained after releases 1.2 and 2.1; release 1.3 carries its mend, and no four-lane release does yet. The result column gives the runs' results.
+mends. E7 is a limit of the resynchronization that the documents state, with no mend. E8 was found by a case that the locked testbench gained after release 2.0; releases 1.2 and 2.1 carry its mend, and release 2.0 does not. E9 was found by cases that the locked testbench gained after releases 1.2 and 2.1, and E10 by cases that it gained after release 1.3; release 1.3 carries the mend of E9, and releases 1.4 and 2.2 carry both. The result column gives the runs' results.
 Bench results are from the RTL with assertions on;
 sign-off's gatesim check runs every bench run again on the synthesized and on the final netlist,
 from three random starts and from all ones (all 24 items pass in run ``r28-signoff``).
@@ -372,7 +372,16 @@ from three random starts and from all ones (all 24 items pass in run ``r28-signo
        held start, core resets and MBIST runs alternating, starting with each; the same with two
        slots open; a core reset as the ingress takes the start of the other open slot, at offsets
        of 0 to 6 cycles)
-     - RESULT_E10
+     - fails on the RTL before the mend at two and four lanes (``core_reset``: a wrong LLR beat at
+       core cycles 63,137 and 54,355, run ``r91-premend``). The mend passes with every other run
+       at two lanes, in the release 1.1 patch, in the two-lane copy and at four lanes, coverage
+       passing and mutants at 28 of 30 and 18 of 20 (``r91-function``), and on the synthesized
+       and final netlists of ``r91``, ``r92`` (release 1.4) and ``r93`` (release 2.2), gate
+       simulation 24 of 24 in each sign-off run. The rule that forgets a number
+       at its slot's buffer release is not in the locked bench: the project's own case
+       (``tests/resync``, a reused slot number after an idle reset and a second reset while its
+       start waits) passes at two and four lanes and fails on a loader without that rule, where
+       both streams stop
    * - D1
      - The SINR tables stood 19.9 to 28.3 um east of the last bump column, 24.6 to 60.1 um from
        their nearest bumps, the geometry of 1.0's first layout (31.5 to 59.3 um), whose drop

@@ -233,11 +233,14 @@ set (interface document, Slots and buffers). A slot that was open on either stre
 gives no LLRs, and the next slot whose first set and start of slot both come after the reset
 comes out whole, also when a second reset or run comes before that slot. Releases 1.0 and 1.1 can lose every slot after a reset inside a set, or after a
 start of slot that the ingress took before the loader took that slot's first set, since both
-streams then stop. Release 1.3 carries the mend in full; no four-lane release does yet. Releases
-1.2 and 2.1 carry it but for resets one after another before the loader opens a slot, each while the ingress holds a
-start of slot whose first set comes after it: there the slot numbers that the ingress keeps fill
-up with numbers whose first sets never come, and both streams can stop for good, or a later slot
-is dropped. Release 2.0 lacks the mend for a second reset or run before the first set of a slot
+streams then stop. Releases 1.4 (two lanes) and 2.2 (four lanes) carry the mend in full.
+Release 1.3 carries it but for a reset that finds the loader with one or two slots open ahead of
+the ingress, followed by further resets before the loader opens a slot: the number of such a slot
+can enter the slot numbers that the ingress keeps, and the next slot with that number is dropped,
+its place taken by the slot after it. Releases 1.2 and 2.1 also lack the mend for resets one
+after another before the loader opens a slot, each while the ingress holds a start of slot whose
+first set comes after it: there the slot numbers that the ingress keeps fill up with numbers
+whose first sets never come, and both streams can stop for good, or a later slot is dropped. Release 2.0 lacks the mend for a second reset or run before the first set of a slot
 that the first reset lost, after which both streams can stop. With ``rst_n`` and ``ctl_rst_n`` low
 together both streams must start again, as at power-up (above).
 
@@ -317,7 +320,7 @@ a LEF abstract, a pair of Liberty models for SS and a pair for FF, the netlist w
 supply pins, one SPEF per corner and the SDC of each mode. Each corner's models are written in a
 session with only that corner loaded, because with both loaded the fast model took the slow
 clock-to-output (542.7 ps against 324.7 ps on ``llr_tvalid`` in a trial on the ``r26-final``
-database). The LEF abstract and the four Liberty models of ``r90-final``, the layout that ``make
+database). The LEF abstract and the four Liberty models of ``r91-final``, the layout that ``make
 signoff`` builds from the mended sources (no release), are committed under ``views/``, each naming
 that run in its first line, and sign-off compares them with the views built again (``rebuilt``).
 Release 1.0's, of ``r52-final``, are under ``views/`` at its commit 3b1b95c; the two layouts' pins
@@ -390,22 +393,22 @@ Two-lane and four-lane slices
 =============================
 
 The block comes in two builds under one cell name, ``walnut_llr``. The two-lane slice is releases
-1.0, 1.1, 1.2 and 1.3, and the rest of this note describes it. The four-lane derivative is release 1.1 with
+1.0 to 1.4, and the rest of this note describes it. The four-lane derivative is release 1.1 with
 four lanes on a larger outline, as the specification's section Four-lane derivative describes. It
 carries a whole carrier, so the chip needs eight slices instead of sixteen.
 
 ============================= ============================== ==============================
 Item                          Two-lane slice                 Four-lane derivative
 ============================= ============================== ==============================
-releases                      1.0, 1.1, 1.2, 1.3             2.0, 2.1
+releases                      1.0 to 1.4                     2.0, 2.1, 2.2
 outline                       273.186 x 136.350 um           292.302 x 146.070 um
 RE rate of one slice          70.3 M RE/s                    140.6 M RE/s
 slices per carrier, per chip  2, 16                          1, 8
 ``CONFIG`` value              0x0000_8002                    0x0000_8004
 bump columns                  x = 36.593 + 50i, i = 0 to 4   x = 46.151 + 50i, i = 0 to 4
 bump rows                     y = 18.175 + 50j, j = 0 to 2   y = 23.035 + 50j, j = 0 to 2
-power at the power virus      141.0 mW (``r53-release``)     162.5 mW (``r85-signoff``)
-scan flops on 16 chains       8,326 (1.1: 8,327)             10,518 (``r85-final``)
+power at the power virus      141.0 mW (``r53-release``)     163.1 mW (``r93-signoff``)
+scan flops on 16 chains       8,326 (1.1: 8,327)             10,528 (``r93-final``)
 ============================= ============================== ==============================
 
 Both have the same ports, pin sides, clocks, resets and port budgets, and the same testbench runs
@@ -418,15 +421,14 @@ The bump array is centred on whichever slice is placed, with bump (i, j) VDD whe
 on both. On the four-lane outline no bump stands over the keep-out.
 
 
-Four-lane slice, release 2.1
+Four-lane slice, release 2.2
 ============================
 
-The four-lane slice is handed off as release 2.1, with every stream mend but that of review row
-E9 (see Resets) and the control reset's timing. No four-lane layout with the mend of row E9 is
-signed off yet. Its layout ``r85`` passes the sign-off command under ``--release`` and every project
-check (README, which gives the release's state). The figures below are that layout's, and the
-committed views are its views. Release 2.0 (layout ``r79``) lacks the mend for a second reset
-before the first set of a slot that the first reset lost (see Resets); a chip takes 2.1. What the sections above say of the two-lane
+The four-lane slice is handed off as release 2.2, with every stream mend (see Resets) and the
+control reset's timing. Its layout ``r93`` passes the sign-off command and every project check
+(README, which gives the release's state). The figures below are that layout's, and the
+committed views are its views. Releases 2.1 (layout ``r85``) and 2.0 (layout ``r79``) lack the
+later mends (see Resets); a chip takes 2.2. What the sections above say of the two-lane
 slice holds for it, with the differences below.
 
 Pins
@@ -448,9 +450,9 @@ South  control, TAP, scan, clock  149   x = 0 to 292.302
 
 The port budgets, the drive and load that the block assumes at its ports, the clocks and the
 resets are those of Pins and budgets, Clocks and Resets above. The 16 scan chains of the
-``r85`` final netlist are listed in ``scan_chains_4lane.rst`` (10,518 flops). The port registers
-of ``r85`` stand within 28.6 ps of the mean clock arrival at SS and 15.5 ps at FF (``clk``),
-8.6 and 5.4 ps (``ctl_clk``), against the budget's 44.45 and 88.9 ps.
+``r93`` final netlist are listed in ``scan_chains_4lane.rst`` (10,528 flops). The port registers
+of ``r93`` stand within 28.1 ps of the mean clock arrival at SS and 24.2 ps at FF (``clk``),
+8.2 and 5.1 ps (``ctl_clk``), against the budget's 44.45 and 88.9 ps.
 
 Views
 -----
@@ -458,7 +460,7 @@ Views
 ``make four-lane-views`` writes the views of the derivative's final database into
 ``build/four_lane/views``: the GDS, the LEF abstract, a pair of Liberty models for SS and a pair
 for FF, the netlist, one SPEF per corner and the SDC of each mode, in the same sessions as the
-two-lane views. The LEF abstract and the four Liberty models of ``r85-final`` are committed
+two-lane views. The LEF abstract and the four Liberty models of ``r93-final`` are committed
 under ``views/four_lane/``, each naming its run in its first line, and sign-off compares them
 with the views built again (``rebuilt``). The GDS,
 netlist, SPEF and SDC files are built by make and not committed.
@@ -474,31 +476,33 @@ setup and the early one for hold. ``make liberty-check`` in the copy (run by the
 compares them with the block at each corner. On ``r64``'s database the models of the first pass
 differed by up to 5.98 ps (``smp_out`` hold at FF) against the check's 3 ps, and the measured arcs
 brought every port group within 0.21 ps at SS and 0.09 ps at FF. On ``r73``'s layout every group
-was within 0.31 ps, and on ``r79``'s (release 2.0) within 0.17 ps. On ``r85``'s, whose views these are, every group is within 0.06 ps of setup and 0.04 ps of hold at SS and FF, the paths from ``ctl_rst_n`` to the five handshake outputs
+was within 0.31 ps, and on ``r79``'s (release 2.0) within 0.17 ps. On ``r85``'s (release 2.1) every group was within 0.06 ps of setup and 0.04 ps of hold at SS and FF. On ``r93``'s, whose views these are, every group is within 0.22 ps at SS and 0.02 ps at FF, the paths from ``ctl_rst_n`` to the five handshake outputs
 (timed since the control reset patch, and judged apart as ``axil_thru``) within 0.01 ps. Those five arcs are combinational
 in the views: the chip times them from its ``ctl_rst_n`` flop to its master's inputs.
 
 Power and drop
 --------------
 
-At the power virus ``r85`` draws 162.5 mW (``r79``: 162.4 mW), of which about 106 mW lie in the
+At the power virus ``r93`` draws 163.1 mW (``r85``: 162.5 mW), of which about 106 mW lie in the
 macros (their Liberty power and the estimates). The bumps stand at x = 46.151 + 50i (i = 0 to 4) and
 y = 23.035 + 50j (j = 0 to 2) um, 8 VDD and 7 VSS, and ``signoff/bump_sources_4lane.toml`` gives
-the feed points on the M9 straps under each pad. Static drop of ``r85``'s sign-off run per rail:
+the feed points on the M9 straps under each pad. Static drop of ``r93``'s sign-off run per rail:
 
 ====== ============ ============ ============== ================================== ===================================
 Rail   1 x power    1.25 x       Limit (1.25 x) Worst at (um)                      Picture
 ====== ============ ============ ============== ================================== ===================================
 VDD    1.64%        2.05%        3%             (255.7, 51.7), SINR table 1's pins ``figures/four_lane/drop_VDD.png``
-VSS    2.20%        2.75%        3%             (255.7, 17.7), SINR table 0's pins ``figures/four_lane/drop_VSS.png``
+VSS    2.29%        2.87%        3%             (262.5, 13.0), a clock leaf buffer ``figures/four_lane/drop_VSS.png``
 ====== ============ ============ ============== ================================== ===================================
 
 Clock cells at the end of a row's rails, beyond its outermost M5 strap beside a macro, set the
 worst VSS point twice: ``r68`` (3.21% at 1.25 x, two tree buffers placed there by the tap step) and
 ``r83`` (2.42% at 1 x against 2.4%, a macro clock buffer and a tree buffer). The tree stage now
 sets every clock cell beside its row's outermost strap (``four_lane/rail-ends.patch``). The
-chip's network up to the bumps has 0.95% of the 3% left on VDD (6.6 mV) and 0.25% on VSS (1.7
-mV) at 1.25 times the power virus.
+chip's network up to the bumps has 0.95% of the 3% left on VDD (6.6 mV) and 0.13% on VSS (0.9
+mV) at 1.25 times the power virus (release 2.1: 0.25%, 1.7 mV). The worst VSS point of ``r93`` is
+a leaf buffer of the register tree (``clkbuf_leaf_371_clk_regs``) near the south edge; why it
+draws more than release 2.1's worst point was not traced.
 
 What differs from the two-lane slice
 ------------------------------------

@@ -860,9 +860,10 @@ by the number of the last start alone (review row E6). At ``763daeb`` that choic
 a second core reset or MBIST run while the loader has not opened a slot since the one before
 (review row E8). At ``7833f51`` a number leaves the mask when the loader discards that slot's
 first set, and a reset does not add the number of a slot whose first set the loader has already
-taken (review row E9). Release 1.3 carries every one of these changes, and no four-lane release
-carries the last yet; releases 1.2 and 2.1 carry all but the last, and release 2.0 all but the
-last two.
+taken (review row E9). At ``74e932b`` the loader keeps the numbers of the last two first sets
+that came to its port through core resets and MBIST runs, and a reset does not add them (review
+row E10). Releases 1.4 and 2.2 carry every one of these changes, release 1.3 all but the last,
+releases 1.2 and 2.1 all but the last two, and release 2.0 all but the last three.
 
 The outline is fixed at the freeze from the measured cell area: 9,881.9 um2 of standard cells
 after the scan swap, at 52% of the free area and 2:1, gives a die of 273.186 x 136.350 um

@@ -17,7 +17,7 @@ the same cell name, has its layout closed: on the layout of run `r73`, with its 
 record committed at 425d9b6, `signoff run signoff/walnut_llr_4lane.toml --release` gives
 `SIGNOFF PASS walnut_llr_4lane` (`r73-recheck`) against the testbench of that time. At later
 commits `make signoff` builds the 1.0 flow on the mended sources, which is no release; its
-layout, `r90`, and the views and record committed from it are described under "The 1.0 flow on
+layout, `r91`, and the views and record committed from it are described under "The 1.0 flow on
 the mended sources" below.
 
 The locked testbench has since gained cases that releases 1.0 and 1.1 fail: a core reset or an
@@ -25,19 +25,14 @@ MBIST run inside a set, or after the ingress took the starts of one or two slots
 the loader had not taken (both streams can stop for good), a second reset before the first set
 of a slot that an earlier reset lost, resets one after another before the loader opens a slot, a
 slot after an idle reset that reuses the last slot's number, a start of slot after a whole RE and
-before `smp_tlast`, and a second set for a group right behind the first. The RTL is mended in the
-sources from which every slice is built, and the control reset's paths to the AXI4-Lite handshake
-outputs are timed from release 1.2 on (review rows E1 to E9 in `doc/design_review.rst`).
-Release 1.3 (two lanes) carries every mend: it is commit 79ab8b4, where `make release-1.3` on the
-layout of run `r86` gave `SIGNOFF PASS walnut_llr_v1_2: 29 passed; not applicable: lock, frozen, antenna, levels, faults` under `--release` with every project check passing
-(`r86-release`). No four-lane layout with the mend of row E9 is signed off: the first, `r87`,
-fails sign-off's clock-pin slew (68.2 ps at TT against 60 ps) at seven registers whose leaf
-buffer the rail-end step had moved away from them. The step is changed, and the next layout,
-`r88`, was stopped in its ECO stage after a clean detailed route (see the four-lane section). The last signed-off
-four-lane release is 2.1 (commit f689446, layout `r85`), which lacks the mend of row E9.
-Releases 1.2 (d82a1b8) and 2.1 carry every mend but that of row E9, so resets one after another
-before the loader opens a slot can stop both streams; release 2.0 (ef41d3d) also lacks that of
-row E8, and releases 1.0 and 1.1 lack every one of these mends.
+before `smp_tlast`, a second set for a group right behind the first, and resets one after
+another after a reset that found the loader with one or two slots open ahead of the ingress. The
+RTL is mended in the sources from which every slice is built, and the control reset's paths to
+the AXI4-Lite handshake outputs are timed from release 1.2 on (review rows E1 to E10 in
+`doc/design_review.rst`). Releases 1.4 (two lanes) and 2.2 (four lanes) carry every mend; their
+state is given under Releases below. Release 1.3 (79ab8b4, layout `r86`) lacks the mend of row
+E10, releases 1.2 (d82a1b8) and 2.1 (f689446, layout `r85`) also that of row E9, release 2.0
+(ef41d3d) also that of row E8, and releases 1.0 and 1.1 every one of these mends.
 
 ![Cells by unit](doc/figures/units.png)
 
@@ -78,7 +73,7 @@ the whole layout in each of the four modes (`func`, `mbist`, `shift`, `capture`)
 | Electrical | slew at most 0.32 ns | no pin over | r53-release |
 | Power | power-virus workload on the final netlist | 141.0 mW, of which 106.1 mW in the macros (their Liberty power plus the estimates of 6, 4 and 3 mW) | r53-release |
 | Static drop | 3% per rail at 1.25 x power-virus power (2.4% at 1 x) | VDD 1.58%, VSS 1.83% at 1 x; 1.97% and 2.28% at 1.25 x (`scripts/ir_per_rail.py`) | r53-release |
-| Hand-off views | GDS, LEF abstract, Liberty, drop per rail | LEF and Liberty SS and FF of r52-final under `views/` at 3b1b95c (`views/` now holds `r90-final`'s), each with an early companion model for hold (`*_early.lib`), equal to those that r53 built again (`rebuilt` passes); drop per rail in the integration notes. The Liberty check passes on the pairs: largest difference 1.93 ps on setup and 2.04 ps on hold, both at the `smp_*` outputs at FF | r52-final, r53-release |
+| Hand-off views | GDS, LEF abstract, Liberty, drop per rail | LEF and Liberty SS and FF of r52-final under `views/` at 3b1b95c (`views/` now holds `r91-final`'s), each with an early companion model for hold (`*_early.lib`), equal to those that r53 built again (`rebuilt` passes); drop per rail in the integration notes. The Liberty check passes on the pairs: largest difference 1.93 ps on setup and 2.04 ps on hold, both at the `smp_*` outputs at FF | r52-final, r53-release |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (30 passed; frozen, antenna, levels and faults not applicable), and every project check in `make signoff` passes | r53-release, 3b1b95c |
 
 Figures at placement use ideal clocks and estimated wires. The SRAM timing views are typical
@@ -122,7 +117,7 @@ clone with a corrupted four-lane patch.
 | `make eco-signoff` | the sign-off run of `signoff/walnut_llr_eco.toml` (`SIGNOFF_FLAGS` as for `make signoff`) and the project's own checks on the ECO layout: drop per rail, floorplan rules, scan shift, four-state, SINR latency and the Liberty check of the ECO's views |
 | `make eco-function` | the sign-off tool's lock, design, bench, coverage and mutant checks of the patched copy; in CI |
 | `make eco-figures` | the scan chain table of the ECO netlist (`doc/scan_chains_1.1.rst`) |
-| `make release-1.3` | release 1.3 from a clean checkout: `make two-lane-signoff SIGNOFF_FLAGS=--release`; outside CI (release 1.2 is rebuilt by `make release-1.2` at d82a1b8) |
+| `make release-1.4` | release 1.4 from a clean checkout: `make two-lane-signoff SIGNOFF_FLAGS=--release`; outside CI (releases 1.2 and 1.3 are rebuilt by `make release-1.2` at d82a1b8 and `make release-1.3` at 79ab8b4) |
 | `make two-lane-source` | a copy of the tree under `build/two_lane/source` with `eco/release-1.1.patch`, `eco/control-reset.patch`, the derivative's view patch for the arcs from `ctl_rst_n` (`four_lane/views-through.patch`) and `two_lane/eco-rounds.patch` (the ECO stage without the clock rounds) applied; the four channels of 18.2 um with the 4 um soft strip down channel 1, the hold-cell step and the port-measured output arcs come with the 1.0 flow |
 | `make two-lane-grt`, `make two-lane-final`, `make two-lane-views` | the copy's 1.0 flow stages and views under `build/two_lane`, on 8 threads (`TWO_LANE_CORES`) |
 | `make two-lane-signoff` | every stage to GDS, the views, the sign-off run of `signoff/walnut_llr_v1_2.toml` (the two-lane slice from release 1.2 on) and the own checks on the two-lane layout, as `make signoff` does for 1.0 |
@@ -166,7 +161,7 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, pa
 | `scripts/` | the project's own checks and the layout picture |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
-| `views/` | hand-off LEF abstract and Liberty models (SS, FF, each with an early companion for hold) of the final layout that `make signoff` builds (`r90-final`; release 1.0's are at 3b1b95c), written by `make views` (`flow/scripts/views.tcl`) |
+| `views/` | hand-off LEF abstract and Liberty models (SS, FF, each with an early companion for hold) of the final layout that `make signoff` builds (`r91-final`; release 1.0's are at 3b1b95c), written by `make views` (`flow/scripts/views.tcl`) |
 | `four_lane/` | the four-lane derivative: its patches, make targets and design description, the port-arrival trace (`port_arrivals/`) and the view writer's small case (`view_writer_case/`) |
 | `eco/` | release 1.1: the patch, the ECO scripts and make targets, the patched copy's design description, and the hand-off LEF and Liberty models of the ECO layout under `eco/views/` |
 
@@ -178,30 +173,64 @@ front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, pa
 | 1.1 | 6948624 | 1.0 with the control reset asserted one `ctl_clk` edge after `ctl_rst_n` falls, as a functional ECO on the 1.0 layout (`make release-1.1`) | `SIGNOFF PASS walnut_llr_eco: 31 passed; not applicable: antenna, levels, faults` with `--release`, and every project check on the ECO layout passing | r60 |
 | 1.2 | d82a1b8 | 1.1 with the stream mend and the control reset's timing (`eco/control-reset.patch`), two lanes, laid out from RTL with the 1.0 flow and outline, four channels of 18.2 um with a soft strip down channel 1, and the hold-cell step before the detailed route (`make release-1.2`, configuration `signoff/walnut_llr_v1_2.toml`) | `SIGNOFF PASS walnut_llr_v1_2: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r82, r82-release |
 | 1.3 | 79ab8b4 | 1.2 with the mend of review row E9 (the lost-slot mask names only slots whose first sets are still to come), laid out from RTL as 1.2 (`make release-1.3`, configuration `signoff/walnut_llr_v1_2.toml`) | `SIGNOFF PASS walnut_llr_v1_2: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r86, r86-release |
+| 1.4 | c13a274 | 1.3 with the mend of review row E10 (the loader keeps the last two first sets through resets, and the mask leaves them out), laid out from RTL as 1.3 (`make release-1.4`, configuration `signoff/walnut_llr_v1_2.toml`) | `SIGNOFF PASS walnut_llr_v1_2: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record` with `--record`, and every project check passing; no `--release` run | r92, r92-signoff |
 | 2.0 | ef41d3d | the four-lane derivative of 1.2, with the stream mend of review rows E1 to E6, not E8 (`make release-2.0`, configuration `signoff/walnut_llr_4lane.toml`) | `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r79, r81-release |
 | 2.1 | f689446 | the four-lane derivative of 1.2 with every mend (review rows E1 to E8), and the clock cells off the ends of the rows' rails (`make release-2.1`, configuration `signoff/walnut_llr_4lane.toml`) | `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` with `--release`, and every project check passing | r85, r85-release |
+| 2.2 | 9e00ec3 | the four-lane derivative with every mend (review rows E1 to E10), laid out from RTL with the rail-end step that keeps a leaf cell beside registers beyond its row's end (`make release-2.2`, configuration `signoff/walnut_llr_4lane.toml`) | `SIGNOFF PASS walnut_llr_4lane: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record` with `--record`, and every project check passing; no `--release` run | r93, r93-signoff |
 
 Releases 1.0 and 1.1 fail the bench runs `framing`, `late_groups`, `core_reset`, `mbist_axil`
 and `mbist_tap` of the present locked testbench, at the cases added after 1.1, and 1.1 leaves
 the paths from `ctl_rst_n` to the five AXI4-Lite handshake outputs untimed although its master
 may run on through the reset. Their layouts are kept as they are for chips that already use
-them; a chip that resets its block in mid-traffic needs 1.3. Releases 1.2 and 2.1 fail the
-cases of review row E9 in `core_reset` (resets one after another before the loader opens a
-slot), and release 2.0 the two-reset cases of row E8 as well. No four-lane release carries the
-mend of row E9 yet, so a four-lane chip that may reset one domain again before the loader opens a
-slot has no release that serves it.
+them; a chip that resets its block in mid-traffic needs 1.4 or 2.2. Release 1.3 fails the cases
+of review row E10 in `core_reset` (resets one after another after a reset that found the loader
+with slots open ahead of the ingress, where a later slot is dropped), releases 1.2 and 2.1 also
+those of row E9, and release 2.0 the two-reset cases of row E8 as well.
 
 Each release is rebuilt from its own commit. From c010644 on, the sources carry the stream mend,
 so at later commits `make signoff` builds the 1.0 flow on the mended RTL without the release 1.1
 patch, which is no release (see The 1.0 flow on the mended sources below), and `make release-1.1` no longer rebuilds 1.1: its functional ECO
 (`eco/netlist_diff.py`, `eco/functional_eco.tcl`, the `eco_route*.tcl` scripts and the ECO's
 configuration `signoff/walnut_llr_eco.toml`) stays in the tree for the record and runs at
-6948624. Releases 1.2 to 1.3 and 2.0 to 2.1 are laid out from RTL and need none of it. At later
-commits `make release-1.3` builds the two-lane layout and `make release-2.2` the four-lane layout
-with every mend; releases 1.2, 2.0 and 2.1 are rebuilt by `make release-1.2`, `make release-2.0`
-and `make release-2.1` at d82a1b8, ef41d3d and f689446. CI keeps running the function checks of
+6948624. Releases 1.2 to 1.4 and 2.0 to 2.2 are laid out from RTL and need none of it. At later
+commits `make release-1.4` builds the two-lane layout and `make release-2.2` the four-lane layout
+with every mend; releases 1.2, 1.3, 2.0 and 2.1 are rebuilt by `make release-1.2`, `make
+release-1.3`, `make release-2.0` and `make release-2.1` at d82a1b8, 79ab8b4, ef41d3d and f689446. CI keeps running the function checks of
 the mended sources without the release 1.1 patch (`make function`), with it (`make
 eco-function`, the RTL of the two-lane slice) and at four lanes (`make four-lane-function`).
+
+### Release 1.4 layout
+
+`r92`: a fresh clone of 64e94e1 (the kept first sets of review row E10) with an empty build
+folder; `make two-lane-grt` beside the global routes of `r91` and `r93`, then `make
+two-lane-final` and `make two-lane-views` on 8 threads, after the detailed routes of `r91` and
+`r93`. The global route's repair left setup at +11.3 ps at SS with no overflow. The detailed
+route took 1 h 16 min (beside the other layouts' ECO, view and sign-off runs) and left 0
+markers, and the final database reads setup +13.0 ps at SS and hold +6.5 ps at FF, with no pin over the slew limit. Its sign-off run with `--record` at b551b82, with the views committed (`r92-signoff`), gave
+`SIGNOFF PASS walnut_llr_v1_2: 28 passed; not applicable: lock, frozen, antenna, levels, faults,
+record`, with every own check passing: drop per rail, the floorplan rules on the final database (channels at 37.2%, 48.4%, 61.1% and 56.1%, regions up to 61.7%, 55.1% of the free rows, SLVT 4.0%), scan shift (16 chains, 660 shifts), four-state, SINR latency (15 cycles) and the Liberty check (within 0.17 ps at SS and 0.02 ps at FF), in 22 min 42 s. The record was committed at c13a274, which is release 1.4. The run of the
+sign-off command under `--release` (`make release-1.4`) was not made: the session's time ran out
+after the three layouts' sign-off runs. The runs are in
+`runs/kept-first-sets.rst`.
+
+![Release 1.4, cells by unit](doc/figures/two_lane/units.png)
+
+The picture is the final layout of run `r92-final` (273.186 x 136.350 um), drawn by
+`scripts/unit_picture.py` as above: four channels of 18.2 um between the weight macros, and
+channel 1 keeps its 4 um soft strip free of logic. The drop maps of `r92-signoff` are
+`doc/figures/two_lane/drop_VDD.png` and `drop_VSS.png`.
+
+| Target | Specification | Measured on `r92` |
+|---|---|---|
+| Clock, setup | 889 ps at SS, every mode | +14.1 ps at SS in func, mbist and capture, +158.4 ps in shift; +101.8 ps at TT, +145.3 ps at FF |
+| Clock, hold | no negative slack | +14.9 / +11.0 / +5.4 ps at SS / TT / FF |
+| Clock tree | clock-pin slew at most 60 ps; port registers within 44.45 ps of the mean | slew 30.3 ps; port skew `clk` 23.3 / 16.3 / 13.2 ps at SS / TT / FF, `ctl_clk` 6.4 / 7.4 / 8.6 ps, `tck` 11.4 / 9.7 / 8.0 ps |
+| Static drop | 3% per rail at 1.25 x | VDD 1.98%, VSS 2.29% at 1.25 x (1.58% and 1.83% at 1 x), 141.7 mW |
+| Cells | about 50,000 (ceiling 100,000) | 69,730 in sign-off's count, 82,749 on the final database (10,686 um2), 75,479 synthesized |
+| Routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass |
+| Electrical | slew at most 0.32 ns | no pin over (worst 0.263 ns at SS) |
+| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16, 24 of 24 gate simulations, 98.3% of lines and 96.3% of branches, mutants 28 of 30 and 18 of 20 |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS walnut_llr_v1_2: 28 passed` with `--record` (`r92-signoff`); no `--release` run |
 
 ### Release 1.3 layout
 
@@ -230,12 +259,7 @@ estimate reads under 15 ps of hold at FF, where setup keeps 15 ps at SS.
 since its routing did not converge on `r80`; it applies at commit 065e5a8. Release 1.2's layout
 (`r82`) and the layouts before it are recorded in `runs/stream-mend.rst`.
 
-![Release 1.3, cells by unit](doc/figures/two_lane/units.png)
-
-The picture is the final layout of run `r86-final` (273.186 x 136.350 um), drawn by
-`scripts/unit_picture.py` as above: four channels of 18.2 um between the weight macros, and
-channel 1 keeps its 4 um soft strip free of logic. The drop maps of `r86-release` are
-`doc/figures/two_lane/drop_VDD.png` and `drop_VSS.png`.
+The picture and drop maps of release 1.3 (`r86`) are at 79ab8b4.
 
 | Target | Specification | Measured on `r86` |
 |---|---|---|
@@ -263,31 +287,32 @@ FF on a scan link into the control registers and the port skew by 2.5 ps (report
 (65.9%); with the strip (`r90`) the Liberty check missed by 0.64 ps at FF on `wgt_tready`, which
 the view writer's change mended. The causes and runs are in `runs/base-flow-mended.rst`.
 
-`r90`: a fresh clone of 0d4d7e6 with an empty build folder, `make signoff SIGNOFF_FLAGS=--record`
-on 8 threads (2 h 7 min), its views written again at 5c4397e; with those views and its record
-committed, `make signoff` in the same clone at 7e11ff5 (`r90-release`, every stage up to date)
-gave `SIGNOFF PASS walnut_llr: 29 passed; not applicable: lock, frozen, antenna, levels, faults`
-with every own check passing and exit status 0, in 21 min 38 s (lock: the clone has no lock
-beside it; `signoff run --only lock` in the working checkout passes, 3 of 3). CI passed at
-7e11ff5 in 15 min 36 s beside that run.
+`r91` is the layout with the kept first sets (review row E10): a fresh clone of 64e94e1 with an
+empty build folder, `make grt`, then `make final views` and `make signoff SIGNOFF_FLAGS=--record`
+on 8 threads. Its sign-off run passed every check but `rebuilt`, which compared the committed
+views of `r90`. With its views and record committed, `make signoff` in the same clone at 52de779
+(`r91-release`, every stage up to date) gave `SIGNOFF PASS walnut_llr: 29 passed; not applicable:
+lock, frozen, antenna, levels, faults` with every own check passing, in 25 min 4 s (lock: the
+clone has no lock beside it; `signoff run --only lock` in the working checkout passes). The runs are in
+`runs/kept-first-sets.rst`; `r90`, the layout before that mend, is in `runs/base-flow-mended.rst`.
 
-| Target | Specification | Measured on `r90` |
+| Target | Specification | Measured on `r91` |
 |---|---|---|
-| Clock, setup | 889 ps at SS, every mode | +6.1 ps at SS in func, mbist and capture, +221.1 ps in shift; +104.2 ps at TT, +136.1 ps at FF |
-| Clock, hold | no negative slack | +26.9 / +16.6 / +5.3 ps at SS / TT / FF |
-| Clock tree | clock-pin slew at most 60 ps; port registers within 44.45 ps of the mean | slew 25.0 ps; port skew `clk` 24.9 / 20.7 / 18.1 ps at SS / TT / FF, `ctl_clk` 2.8 / 2.3 / 2.1 ps, `tck` 13.6 / 9.2 / 7.3 ps |
-| Static drop | 3% per rail at 1.25 x | VDD 1.99%, VSS 2.29% at 1.25 x (1.59% and 1.83% at 1 x), 141.6 mW |
-| Cells | about 50,000 (ceiling 100,000) | 69,776 in sign-off's count, 82,330 on the final database (10,657 um2), 75,632 synthesized |
+| Clock, setup | 889 ps at SS, every mode | +17.0 ps at SS in func, mbist and capture, +265.8 ps in shift; +101.9 ps at TT, +138.4 ps at FF |
+| Clock, hold | no negative slack | +14.3 / +10.6 / +4.5 ps at SS / TT / FF |
+| Clock tree | clock-pin slew at most 60 ps; port registers within 44.45 ps of the mean | slew 27.0 ps; port skew `clk` 20.2 / 14.9 / 13.4 ps at SS / TT / FF, `ctl_clk` 2.7 / 2.5 / 2.5 ps, `tck` 12.5 / 8.4 / 6.5 ps |
+| Static drop | 3% per rail at 1.25 x | VDD 1.97%, VSS 2.29% at 1.25 x (1.58% and 1.83% at 1 x), 141.7 mW |
+| Cells | about 50,000 (ceiling 100,000) | 69,729 in sign-off's count, 82,468 on the final database (10,652 um2), 75,478 synthesized |
 | Routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass |
-| Electrical | slew at most 0.32 ns | no pin over (worst 0.235 ns at SS) |
-| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16, 24 of 24 gate simulations, 98.3% of lines and 96.2% of branches, mutants 27 of 30 and 18 of 20 |
-| Own checks | floorplan rules, scan, four-state, SINR latency, Liberty views | pass: channels at 39.5%, 46.7%, 59.5% and 44.8%, regions up to 62.2%, 55.0% of the free rows, SLVT 4.5%; 16 chains, 658 shifts; control outputs known from cycle 16 of reset; 15 cycles; Liberty views within 0.05 ps at SS and 0.12 ps at FF |
+| Electrical | slew at most 0.32 ns | no pin over (worst 0.238 ns at SS) |
+| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16, 24 of 24 gate simulations, 98.3% of lines and 96.3% of branches, mutants 28 of 30 and 18 of 20 |
+| Own checks | floorplan rules, scan, four-state, SINR latency, Liberty views | pass: channels at 37.6%, 48.1%, 60.5% and 54.4%, regions up to 61.7%, 54.9% of the free rows, SLVT 4.8%; 16 chains, 659 shifts; control outputs known from cycle 16 of reset; 15 cycles; Liberty views within 0.13 ps at SS and 0.10 ps at FF |
 
 Its views under `views/` differ from release 1.0's: the pins stand at other places on the same
-edges (the pins follow the placement), and the record's `walnut_llr` rows count 74,860 timed
-endpoints and 6,264 under the same 13 exceptions, against 74,140 and 5,904 for 1.0, with 90
-more scan flops. The unit picture, the drop maps and `doc/scan_chains.rst` are still 1.0's
-(`r50`, `r53`); they were not drawn again from `r90`.
+edges (the pins follow the placement), and the record's `walnut_llr` rows count 74,908 timed
+endpoints and 6,288 under the same 13 exceptions, against 74,140 and 5,904 for 1.0, with 96 more
+scan flops (8,422). The unit picture, the drop maps and `doc/scan_chains.rst` are still 1.0's
+(`r50`, `r53`); they were not drawn again from `r91`.
 
 ### Release 1.0
 
@@ -357,7 +382,7 @@ those and of the new net in blue, over the orange where they are the same. Every
 The seventh pass released 1.1 first at bd31234, with every net routed again and not signed off
 (`SIGNOFF OPEN`, the goal on rerouted nets missed); that commit is superseded by 6948624.
 
-## Four-lane derivative, releases 2.0 and 2.1, and the layout with the mend of row E9
+## Four-lane derivative, releases 2.0 to 2.2
 
 The derivative is release 1.1 with `LANES` = 4: lane k computes layer k in one pass of eight
 cycles, so one slice carries 140.6 M RE/s against a carrier's 91.7 M and the chip needs eight
@@ -383,25 +408,40 @@ its review rows D1 to D6 in `doc/design_review.rst`; the first pass is recorded 
 `runs/four-lane-first-pass.rst`, and the closure in `runs/four-lane-closure.rst`. The integration
 notes give the slice's pins, views, power and drop in their section Four-lane slice, release 2.1.
 
-The four-lane layout with the mend of review row E9 is not signed off. `r87`, a fresh clone of
-7833f51 with an empty build folder built beside `r86`, routed with 0 markers (52 min 27 s, 36.5
-GB) and reads setup +17.3 ps at SS and hold +6.7 ps at FF; its sign-off run in groups
-(`r87-signoff`) passed every check but `clocks`: seven clock pins read up to 68.2 ps of slew at
-TT against 60 ps. They are all the registers of one leaf of the LLR generator's capture clock,
-which stand east of the first SINR table while the rail-end step had moved their leaf buffer
-4.9 um further west, to the row's outermost strap by the table's halo. The wire sets the slew
-(19.0 ps at the buffer's output), so no threshold swap or resize mends it (`r87-slew-probe`),
-and a routing ECO of moved clock buffers had not converged on this block before (`r69-reroute`).
-The rail-end step now leaves a leaf cell in place when one of its registers lies beyond its
-row's end (7cda5a8). `r88` is `r87`'s clone moved on to that commit, built again from the tree:
-the step kept eight leaf cells at their rows' ends (the six capture-clock leaves among them, at
-248.56 um as in `r83`, whose signed-off clock-pin slew was 40.9 ps) and moved 91, and the global
-route's repair left setup at +13.3 ps at SS with no overflow (`r88-grt`). Its detailed route
-left 0 markers (1 h 3 min 38 s, 36.7 GB), and its ECO stage read setup +25.2 ps and hold +22.5 ps
-at SS before it was stopped at its fast-corner session when this work was handed in, so `r88` has
-no final database, views or sign-off. The views in `views/four_lane/` and the four-lane rows of `runs/signoff.csv`
-stay release 2.1's until a layout with the mend signs off; `make release-2.2` is the target that
-will sign it off.
+Release 2.2 is the layout `r93`, the first four-lane layout with the mends of review rows E9 and
+E10: a fresh clone of 64e94e1 with an empty build folder, `make four-lane-grt` beside the global
+routes of `r91` and `r92` (at a lower priority), then `make four-lane-final` and `make
+four-lane-views` on 8 threads, after `r91`'s detailed route. The global route's repair left setup
+at +11.9 ps at SS with no overflow. The detailed route took 1 h 8 min and left 0 markers, the ECO
+stage's clock rounds made 9 swaps (port skew 28.1 ps at SS), and the final database reads setup
++11.5 ps at SS and hold +6.5 ps at FF, with no pin over the slew limit. Its sign-off run with `--record` at 43ebf5c, with the views committed (`r93-signoff`), gave
+`SIGNOFF PASS walnut_llr_4lane: 28 passed; not applicable: lock, frozen, antenna, levels, faults,
+record`, with every own check passing: drop per rail, the floorplan rules on the final database, scan shift (16 chains, 793 shifts), four-state, SINR latency (15 cycles), the Liberty check (every group within 0.22 ps at SS and 0.02 ps at FF, `axil_thru` within 0.01 ps) and the reset sample's settling time (466.5 ps at SS), in 66 min 36 s beside the other layouts' runs. The record was committed at 9e00ec3, which is release 2.2. The run of
+the sign-off command under `--release` (`make release-2.2`) was not made: the session's time ran
+out after the three layouts' sign-off runs.
+
+| Target | Specification | Measured on `r93` (release 2.2) |
+|---|---|---|
+| Cells | about 100,000 (ceiling 200,000) | 97,336 placed; 89,673 in sign-off's count, 105,556 on the final database (13,725 um2), 96,715 synthesized |
+| Clock, setup | 889 ps at SS, 5% OCV, 27 ps uncertainty, every mode | +12.2 ps at SS in func, mbist and capture, +157.9 ps in shift; +97.1 ps at TT, +142.4 ps at FF |
+| Clock, hold | no negative slack, 8 ps uncertainty | +8.5 ps at FF, +9.4 ps at TT, +9.2 ps at SS in every mode |
+| Clock tree | clock-pin slew at most 60 ps (TT); port registers within 44.45 ps of the mean | worst clock-pin slew 47.7 ps (release 2.1: 56.8 ps); port skew `clk` 28.1 / 25.1 / 24.2 ps at SS / TT / FF, `ctl_clk` 8.2 / 6.3 / 5.1 ps, `tck` 8.7 / 7.7 / 7.3 ps |
+| Static drop | 3% per rail at 1.25 x power-virus power (2.4% at 1 x) | VDD 2.05%, VSS 2.87% at 1.25 x (1.64% and 2.29% at 1 x) at 163.1 mW; the worst VSS point is a clock leaf buffer at (262.5, 13.0) um |
+| Routing, DRC, LVS | clean | 0 router markers (1 h 8 min on 8 threads); DRC and LVS pass |
+| Utilization, regions | at most 65% in any region | pass: channel 2 at 63.8% and channel 1 at 63.0% on the final database, the others up to 60.5%; 55.4% of the free rows; no row under 14 um; SLVT 4.8% |
+| Bench, gate simulation, coverage, mutants | pass; 90%; 85% and 70% | 16 of 16 bench items and 24 of 24 gate simulations; 98.3% of lines, 96.3% of branches; mutants 28 of 30 and 18 of 20 |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS walnut_llr_4lane: 28 passed` with `--record` (`r93-signoff`); no `--release` run |
+
+The record is `runs/kept-first-sets.rst`.
+
+Before it, two four-lane layouts with the mend of row E9 were not signed off. `r87` (7833f51)
+failed sign-off's clock-pin slew, 68.2 ps at TT against 60 ps, at seven registers of one leaf of
+the LLR generator's capture clock that stand east of the first SINR table, because the rail-end
+step had moved their leaf buffer 4.9 um west to the row's outermost strap. The wire sets that
+slew, so no threshold swap or resize mends it (`r87-slew-probe`). The step has since left a leaf
+cell in place when one of its registers lies beyond its row's end (7cda5a8). `r88`, built with
+that step, was stopped in its ECO stage after a clean detailed route. Both are recorded in
+`runs/stream-mend.rst`.
 
 Release 2.0 is the layout `r79`: the mended RTL with the lost-slot mask of review row E6, from
 a fresh clone of 205c89e with an empty build folder, signed off by `make release-2.0` at ef41d3d
@@ -440,11 +480,11 @@ sample's settling time, measured at 502.0 ps at SS: release 2.1. The record is `
 
 ![Four-lane slice, cells by unit](doc/figures/four_lane/units.png)
 
-The picture is the final layout of run `r85-final` (292.302 x 146.070 um), drawn by
+The picture is the final layout of run `r93-final` (292.302 x 146.070 um), drawn by
 `scripts/unit_picture.py` as above. The lanes sit mostly in the band below their layer pairs,
 with their word registers in the channels, and the ingress, the SINR unit and the sequencer in
-channel 1. The drop maps of `r85-release` are `doc/figures/four_lane/drop_VDD.png` and
-`drop_VSS.png`, and the scan chains of its final netlist `doc/scan_chains_4lane.rst` (10,518 flops, 657 to 658 a chain).
+channel 1. The drop maps of `r93-signoff` are `doc/figures/four_lane/drop_VDD.png` and
+`drop_VSS.png`, and the scan chains of its final netlist `doc/scan_chains_4lane.rst` (10,528 flops, 651 to 665 a chain).
 
 | Target | Specification | Measured on `r85` (release 2.1) |
 |---|---|---|
@@ -464,7 +504,7 @@ channel 1. The drop maps of `r85-release` are `doc/figures/four_lane/drop_VDD.pn
 | Sign-off | SIGNOFF PASS under `--release` | `SIGNOFF PASS walnut_llr_4lane: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (`r85-release`, `make release-2.1` at f689446) |
 
 The hand-off views of the derivative are in `views/four_lane/` (LEF, Liberty at SS and FF, each
-with its early companion), from `r85-final`, which the `rebuilt` entries of the sign-off
+with its early companion), from `r93-final` (release 2.2; release 2.1's are at f689446), which the `rebuilt` entries of the sign-off
 configuration name. The GDS, the netlist, the SPEF per corner and the SDC per mode are built by
 `make four-lane-views` into `build/four_lane/views`, and the drop maps and per-rail figures by
 `make release-2.2` or `make four-lane-signoff` and `make four-lane-figures`
@@ -506,7 +546,6 @@ inputs' hold and the tree stage's delay cells on their port nets before the stag
 
 Open for the derivative:
 
-- The mend of review row E9 is not in a released four-lane layout: `r87`, which carries it, fails the clock-pin slew (see above), and `r88`, with the changed rail-end step, was stopped in its ECO stage, after a clean detailed route. The last signed-off four-lane release, 2.1 (f689446), lacks the mend.
 - The Liberty check passes on `r79`. Paths from `ctl_rst_n` to the five handshake outputs are
   judged in rows of their own (`axil_thru`) against constraints without the clock reconvergence
   credit, which the block's timer gives only to paths that a register launches or captures, and
@@ -537,7 +576,7 @@ before it) the loader keeps its place in the weight stream through a core reset 
 and skips the slot whose start the ingress lost, a replaced set no longer marks its group valid,
 and the ingress ends a slot cut after a whole RE with a zero RE. At dac4a37 (reason: the bench
 cases of review row E6) the slots to skip are those whose starts of slot the ingress holds
-unmatched at the reset, chosen by a mask of slot numbers. At 763daeb (reason: the bench cases of review row E8) a second core reset or MBIST run adds to that mask while the loader has not locked on a slot since the first, where it replaced it before. At 7833f51 (reason: the bench cases of review row E9) a number leaves the mask when the loader discards that slot's first set, and a reset does not add the number of a slot whose first set the loader has already taken. Coverage (90% of lines and
+unmatched at the reset, chosen by a mask of slot numbers. At 763daeb (reason: the bench cases of review row E8) a second core reset or MBIST run adds to that mask while the loader has not locked on a slot since the first, where it replaced it before. At 7833f51 (reason: the bench cases of review row E9) a number leaves the mask when the loader discards that slot's first set, and a reset does not add the number of a slot whose first set the loader has already taken. At 74e932b (reason: the bench cases of review row E10) the loader keeps the numbers of the last two first sets that came to its port through core resets and MBIST runs, until two later first sets come or the slot's buffer is released, and a reset does not add them. Coverage (90% of lines and
 branches), the bench and the mutants run in CI on every landing.
 
 The fifth pass (`runs/fifth-pass.rst`) ran `make signoff FLOW_CORES=12 SIGNOFF_FLAGS=--record`
@@ -569,25 +608,22 @@ Open:
 - The hold-cell step's summary line counts the split buffers among the inserted cells ("32 of 31 planned" on `r82`).
 - The hold-cell step's check that every net of two or more pins has guides after its incremental global route (`FLW-0944`) has not been seen to fail on a bad input; its check of the plan's lines (`FLW-0941`) has.
 - The lost-slot mask names only slots whose first sets are still to come: a reset leaves out the
-  loader's current slot, a first-set header that the loader holds and one taken at the port as
-  the reset acts, and a number leaves when the loader discards its first set. One case is argued
-  and not bench-checked: a reset in the very cycle in which the ingress takes at the port, or
-  first finds open, the start of a slot that the loader has open but is not its current slot
-  (the weights two slots ahead of the samples) adds that slot's number, whose first set does not
-  come again. The loader cannot tell it from the start of the slot four later, which the ingress
-  may hold (review row E6), so the number is kept. It costs a slot only if further resets keep
-  the loader unlocked until the next slot with that number, and that slot's first set comes
-  before its start of slot.
-- Mutants: the check passes on the mended RTL in every configuration, 27 of 30 caught and 18 of
-  20 of the control group, with the same survivors in `r78-function` and, after the mend of
-  review row E9, in `r86-function`. One survivor sits in the
-  mended logic: the reset of the ingress's `extra_pending` stuck off (a reset while the zero RE
-  waits). With a reset of two cycles or more the reset frees the entries and the stuck flag clears
-  itself, so under the four-cycle minimum of the integration notes no run reaches it. The others
-  are a divider stage's subtractor bit, a bit of the SINR unit's queue, the LLR generator's table
-  address enable and a lane write's reset. `signoff/pending` lists the gate simulation of the
-  committed 1.1 layout, whose netlists come from the RTL before the mend (`make eco-signoff`);
-  `make signoff` builds its netlists from the mended RTL, and they pass.
+  loader's current slot, a first-set header that the loader holds or takes at the port as the
+  reset acts, and the last two first sets that came to the loader's port, which it keeps through
+  core resets and MBIST runs until two later first sets come or the slot's buffer is released.
+  The release rule is checked by the project's own case (`tests/resync`), not by the locked
+  bench. The kept numbers are slot numbers alone, so a renumbering after a reset that puts a new
+  slot on a kept number whose slot has not ended (which the interface document does not allow)
+  is not told apart.
+- Mutants: the check passes on the RTL with the kept first sets in every configuration, 28 of 30
+  caught and 18 of 20 of the control group (`r91-function`). The survivors are a divider stage's
+  subtractor bit, a bit of the SINR unit's queue, the LLR generator's table address enable and a
+  lane write's reset. The check draws its mutants from the design, and the survivor of
+  `r78-function` and `r86-function` in the ingress's `extra_pending` reset was not drawn this
+  time; no run reaches it, since a reset of two cycles or more frees the entries and the stuck
+  flag clears itself. `signoff/pending` lists the gate simulation of the committed 1.1 layout,
+  whose netlists come from the RTL before the stream mend (`make eco-signoff`); `make signoff`
+  builds its netlists from the present RTL.
 - The reference model does not count a malformed set that the loader discards while it waits for
   a first set after a reset, where the RTL and the interface document do (`ERR_WGT_SET`). No
   bench run meets the case.
